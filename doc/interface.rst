@@ -1,0 +1,213 @@
+.. ===========================================================================
+.. interface.rst : Gotland-JDE ports, registers and results
+.. ===========================================================================
+
+==========================================
+Gotland-JDE Interface Specification
+==========================================
+
+1. Ports
+========
+
+The ports are grouped by interface, and each interface sits on one edge of
+the macro, as the following table shows. ``LANES`` is 4.
+
+===================== ======= ===== =========== ============ ==============================================
+Port                  Width   Dir   Clock       Edge         Function
+===================== ======= ===== =========== ============ ==============================================
+clk_smp               1       in                southwest    sample clock, 1.125 GHz
+rst_smp_n             1       in    async       west         reset of the clk_smp domain, active low
+smp_data              160     in    clk_smp     south        sixteen 10-bit samples, sample 0 oldest
+smp_valid             1       in    clk_smp     south        word valid
+m_axis_tdata          64      out   clk_smp     east         four 16-bit TIE slots, slot k from lane k
+m_axis_tkeep          8       out   clk_smp     east         two bytes per filled slot
+m_axis_tvalid         1       out   clk_smp     east         beat valid
+m_axis_tlast          1       out   clk_smp     east         last beat of a window
+m_axis_tuser          17      out   clk_smp     east         [15:0] word stamp, [16] slot 0 from previous word
+m_axis_tready         1       in    clk_smp     east         consumer ready
+clk_ring              1       in                north        register ring clock, 100 MHz
+rst_ring_n            1       in    async       north        reset of the clk_ring domain, active low
+ring_in_valid         1       in    clk_ring    north        incoming frame valid
+ring_in_write         1       in    clk_ring    north        frame is a write
+ring_in_ack           1       in    clk_ring    north        frame already answered
+ring_in_addr          16      in    clk_ring    north        [15:12] node, [11:0] register or bank word
+ring_in_data          32      in    clk_ring    north        write data, or read data once answered
+ring_out_valid        1       out   clk_ring    north        forwarded frame valid
+ring_out_write        1       out   clk_ring    north        forwarded direction
+ring_out_ack          1       out   clk_ring    north        forwarded acknowledge
+ring_out_addr         16      out   clk_ring    north        forwarded address
+ring_out_data         32      out   clk_ring    north        forwarded data
+ring_node_id          4       in    clk_ring    north        static node address strap
+scan_en               1       in                west         scan shift enable
+scan_in               4       in                west         chain inputs, chains 0 to 2 clk_smp, 3 clk_ring
+scan_out              4       out               west         chain outputs
+===================== ======= ===== =========== ============ ==============================================
+
+2. Sample input
+===============
+
+A word is taken at every rising edge of ``clk_smp`` at which ``smp_valid`` is
+high. There is no back-pressure. Words with ``smp_valid`` low are lost time
+(plan, section 3.1). Words are ignored during a ``clk_smp`` reset and the
+clear pass after it, and while ``CTRL.RUN`` is clear.
+
+3. Stream output
+================
+
+The stream is an AXI4-Stream master. A beat transfers at a rising edge with
+``m_axis_tvalid`` and ``m_axis_tready`` both high. Beat contents are given in
+the plan, section 6. The consumer must keep ``m_axis_tready`` high while
+edges arrive at full rate. After a stall the FIFO does not drain at full
+load, so each beat carries its word stamp, and beats that find the FIFO full
+are dropped and counted in ``CNT_OVERFLOW``. A beat is never changed while
+``m_axis_tvalid`` is high and ``m_axis_tready`` low.
+
+4. Register ring
+================
+
+4.1 Frames
+----------
+
+Each node registers the incoming frame and forwards it on the next
+``clk_ring`` edge. A frame for another node, or with ``ack`` already high, is
+forwarded unchanged. A frame for this node (``ring_in_addr[15:12]`` equal to
+``ring_node_id``) is handled by the mailbox, which holds at most one access.
+The following table gives the outcome of a frame for this node in each
+mailbox state. A frame matches the held access when address and direction
+are equal and, for a write, the data too.
+
+================ ============================== ==================================== ===================
+Mailbox state    Frame                          Outcome                              Forwarded ack
+================ ============================== ==================================== ===================
+idle             any                            starts the access                    low
+busy             any                            ignored                              low
+done             matches                        result delivered, mailbox idle       high, with read data
+done             does not match                 result discarded, frame starts       low
+================ ============================== ==================================== ===================
+
+The host therefore repeats a frame until it returns with ``ack`` high. A read
+returns its data in ``ring_out_data``. A write returns its own data. The
+mailbox is busy from the start of an access until the ``clk_smp`` side has
+answered and the handshake has returned to zero. An access that is never
+collected stays in the done state until another frame for this node arrives.
+
+4.2 Register map
+----------------
+
+Registers are 32 bits wide at word addresses ``addr[11:0]``, as the following
+table shows. Unused bits read 0. Addresses not listed read 0 and ignore
+writes, and are acknowledged.
+
+======= ================ ===== ======================================================================= =============
+Address Name             Type  Fields                                                                  Reset
+======= ================ ===== ======================================================================= =============
+0x000   ID               RO    [31:8] 0x4A4445, [3:0] LANES                                            0x4A444504
+0x001   CTRL             RW    [0] RUN, [1] PAM4, [2] LOOP_EN                                          0
+0x002   STATUS           RO    [0] running, [1] fit busy, [2] clear pass busy, [3] bank access denied  0
+0x003   THRESH_LOW       RW    [9:0] T0, [25:16] T1 (signed)                                           0
+0x004   THRESH_HIGH      RW    [9:0] T2 (signed), [19:16] DIST                                         0x0002_0000
+0x005   UPS              RW    [23:0] UI per sample, Q0.24                                             0x0040_0000
+0x006   SPU              RW    [15:0] samples per UI, Q5.11, [19:16] LOOP_GAIN, [26:24] HIST_SHIFT     0x0000_2000
+0x007   PHASE_INIT       RW    [31:0] reference phase at slot 0, Q8.24                                 0
+0x008   WINDOW           RW    [15:0] WINDOW valid words, [24:16] TAIL_MIN                             0
+0x009   CNT_GAP          RO    [15:0] crossings lost to invalid words, saturating                      0
+0x00A   CNT_DROP         RO    [15:0] crossings dropped by the compaction, saturating                  0
+0x00B   CNT_OVERFLOW     RO    [15:0] beats dropped at the stream FIFO, saturating                     0
+0x00C   CNT_DISAGREE     RO    [15:0] records whose symbols disagree, saturating                       0
+0x010   RES_SEQ          RO    [15:0] window sequence, [16] left tail valid, [17] right tail valid     0
+0x011   RES_DDJ0..7      RO    DDJ of bit position 0 to 7 at 0x011 to 0x018, Q4.12 sign-extended       0
+0x019   RES_MU_LEFT      RO    left tail mean, Q4.12 sign-extended                                     0
+0x01A   RES_SIGMA_LEFT   RO    left tail sigma                                                         0
+0x01B   RES_MU_RIGHT     RO    right tail mean                                                         0
+0x01C   RES_SIGMA_RIGHT  RO    right tail sigma                                                        0
+0x01D   RES_DJ           RO    dual-Dirac DJ                                                           0
+0x01E   RES_RJ           RO    dual-Dirac RJ                                                           0
+0x01F   RES_EDGES        RO    [24:0] records accumulated in the window                                0
+0x020   RES_DISAGREE     RO    [24:0] of those, records with disagreeing symbols (closes a read)       0
+======= ================ ===== ======================================================================= =============
+
+``STATUS[3]`` is set when a bank access is refused and cleared by a read of
+``STATUS``. The counters clear at slot 0 of each run.
+
+4.3 Bank words
+--------------
+
+Bank words are at ``0x800`` to ``0xFFF``: ``addr[10:8]`` selects the bank
+(0 to 3 the pattern banks of lanes 0 to 3, 4 to 7 the histogram banks),
+``addr[7:1]`` the word and ``addr[0]`` the half (0 for bits 31..0, 1 for bits
+63..32). A write changes only its half. Banks can be accessed only while
+acquisition is stopped (``CTRL.RUN`` clear for at least 32 cycles, no fit and
+no clear pass). Otherwise the access is acknowledged, a write is ignored, a
+read returns 0, and ``STATUS[3]`` is set. The pseudo-inverse is written into
+histogram words 64 to 127 of lanes 0 and 1 (plan, section 8.2).
+
+5. Requests that meet
+=====================
+
+The following table gives the outcome wherever requests can meet on one
+address or resource.
+
+=========================================================== ===========================================================================
+Case                                                        Outcome
+=========================================================== ===========================================================================
+one bank entry hit by records in consecutive cycles         every update is applied in order, by forwarding (plan, section 7.3)
+one bank entry hit every second or third cycle               the same
+a bank entry hit by a record and by the fit                 cannot happen: the fit starts 32 slots after the window's last record
+ring access to a bank during a fit or while running          acknowledged, write ignored, read 0, STATUS[3] set
+ring access to a register during a fit                      served normally
+ring access during a clk_smp reset or clear pass            not answered until the pass ends, then served
+mailbox request while one is pending                        the frame is forwarded with ack low and changes nothing
+two crossings of one word for one lane                      cannot happen: the second takes the next lane, or the carry
+two crossings carried in a row                              both are timed, each one slot late, the carried record in lane 0
+stream back-pressure                                        beats wait in the four-beat FIFO, then are dropped and counted
+fit result ready while a result read is open                held in the second set until the read closes or RES_SEQ is read
+=========================================================== ===========================================================================
+
+6. Resets
+=========
+
+6.1 clk_smp reset
+-----------------
+
+Asserting ``rst_smp_n`` alone stops acquisition and clears every register of
+the ``clk_smp`` domain to its reset value, the pipeline and the stream
+(``m_axis_tvalid`` falls within 3 cycles of the reset edge and stays low).
+After the reset ends, a 128-cycle clear pass zeroes the pattern words and
+histogram words 0 to 63. During the reset and the pass, sample words are
+ignored and ring accesses to the engine are not answered (their frames return
+with ``ack`` low). The ``clk_smp`` half of the mailbox (request synchronizer,
+acknowledge, read data) is reset by the synchronized ``clk_ring`` reset and
+not by ``rst_smp_n``, so a ``clk_smp`` reset never changes a read result that
+the ring side may already have sampled. Its minimum length is 4 cycles of
+``clk_smp`` (4.5 ns): two for its synchronizer and two to clear the pipeline
+registers that the synchronized reset reaches.
+
+6.2 clk_ring reset
+------------------
+
+Asserting ``rst_ring_n`` alone holds ``ring_out_valid`` low, drops incoming
+frames, aborts any mailbox transfer and closes an open result read, while
+acquisition goes on with the current settings. A register write in flight
+when the reset arrives is either made whole or not made. Its minimum length
+is 4 cycles of ``clk_ring`` (40 ns), which covers its own synchronizer and the
+``clk_smp`` synchronizer with a wide margin.
+
+6.3 Transfers in reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset: sample
+words are ignored during a ``clk_smp`` reset and its clear pass, the stream
+holds ``m_axis_tvalid`` low, and the ring node drops frames during a
+``clk_ring`` reset. The first frame or word after a reset ends is handled
+normally.
+
+7. Bank macro model
+===================
+
+The project's model of ``fakeregfile_128x64`` reads ``rdata_out`` from
+``raddr_in`` at a rising ``rclk`` edge with ``ren_in`` high, and writes the
+bits that ``wmask_in`` selects at a rising ``wclk`` edge with ``wen_in``
+high. When one address is read and written at the same edge, the read returns
+unknown (X) data. The bank pipeline can read an entry at the edge at which it
+writes it, but it then takes the entry from its forwarding registers and never
+uses that read data.

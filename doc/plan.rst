@@ -1,0 +1,521 @@
+.. ===========================================================================
+.. plan.rst : Gotland-JDE specification, floorplan and clocking
+.. ===========================================================================
+
+==========================================
+Gotland-JDE Jitter Decomposition Engine
+==========================================
+
+1. Design
+=========
+
+Gotland-JDE is the jitter decomposition engine of one oscilloscope input
+channel. It finds threshold crossings in the ADC sample stream, times each
+crossing to 1/4096 sample, converts it to a time-interval error (TIE) against
+a tracked reference clock and streams the TIE records out. It also
+accumulates the records by data pattern and, at the end of each window,
+separates data-dependent jitter (DDJ) per bit position and fits dual-Dirac
+tails to the residual histogram.
+
+The block is one flat ASAP7 macro named ``jde``, clocked by ``clk_smp`` at
+1.125 GHz (888.889 ps). Its size is set by the parameter ``LANES``, the
+number of edge lanes, which is 4 (3 is also supported). Each lane times one
+crossing per cycle and owns one pattern bank and one histogram bank, each a
+``fakeregfile_128x64`` macro. Configuration and results are reached over the
+chip's register ring on ``clk_ring`` (100 MHz, asynchronous).
+
+Interface details (ports, registers, results and the outcome of every
+conflict) are given in the interface specification. This document gives the
+function, bit-exact, and the implementation plan.
+
+2. Notation and arithmetic
+==========================
+
+Samples are 10-bit two's-complement integers. Word *w* holds samples
+``x[16w]`` to ``x[16w+15]``, sample 0 of the word in ``smp_data[9:0]`` and
+sample *i* in ``smp_data[10i+9:10i]``. Inside a word, ``s[n]`` is sample *n*
+of the word being processed, and indices below 0 or above 15 reach into the
+previous or next word.
+
+Every rounding step in the design rounds to nearest with ties away from zero.
+For an integer *a* and a positive integer *b* it is written ``rnd(a / b)``:
+
+.. code-block:: text
+
+   rnd(a / b) = sign(a) * floor((2*|a| + b) / (2*b))
+
+``sat16(v)`` clamps *v* to -32768..32767. Sums and accumulators are sized by
+the bit-growth rule of the high-speed CIC decimation filter paper (section on
+filter structure): a sum of *K* terms of *B* bits needs ``B + ceil(log2 K)``
+bits, so no sum in the design wraps or rounds.
+
+3. Acquisition
+==============
+
+3.1 Word slots
+--------------
+
+The pipeline advances every cycle, and every cycle carries one word slot,
+valid or not. An invalid word (``smp_valid`` low) is lost time: no crossing is
+looked for in it, and no crossing is timed whose filter taps, qualification
+samples or symbol history reach into it. Such crossings are counted in
+``CNT_GAP``. Every word is processed a fixed number of cycles after it arrives.
+
+Acquisition starts when ``CTRL.RUN`` is set. Slot 0 is the first cycle after
+that in which ``smp_valid`` is high at the port, and slots then count every
+cycle. The slot number modulo 65,536 is the word stamp. At slot 0 the phase
+accumulator loads ``PHASE_INIT``, the counters ``CNT_*`` clear, and all word
+history is taken as invalid, so the words before slot 0 are never used.
+Clearing ``RUN`` stops acquisition at once: no crossing is looked for in later
+words, and a window in progress is abandoned without a fit. Records already in
+the pipeline complete.
+
+3.2 Level codes
+---------------
+
+Thresholds ``T0``, ``T1`` and ``T2`` are 10-bit signed registers. The level
+code of a sample is
+
+.. code-block:: text
+
+   NRZ:   L(s) = (s >= T1) ? 3 : 0
+   PAM4:  L(s) = (s >= T0) + (s >= T1) + (s >= T2)
+
+In NRZ mode only ``T1`` is used, and the bit of a sample is ``L[1]``.
+
+3.3 Crossings
+-------------
+
+Threshold *j* is crossed in pair *n* (samples ``s[n]`` and ``s[n+1]``,
+*n* = 0 to 15, ``s[16]`` being sample 0 of the next word) when
+``(s[n] >= Tj) != (s[n+1] >= Tj)``. The crossing is rising when
+``s[n+1] >= Tj``. NRZ mode looks only at ``T1``. PAM4 mode looks at all three.
+
+A crossing is a candidate when the level codes ``A = L(s[n-D])`` and
+``B = L(s[n+1+D])`` qualify it. ``D`` is the register ``DIST`` (1 to 8,
+normally half the samples per UI; 0 is taken as 1 and values above 8 as 8).
+
+.. code-block:: text
+
+   |B - A| = 1  and  j = min(A, B)       adjacent-level transition
+   |B - A| = 3  and  j = 1               outer-level transition (the only case in NRZ)
+   and the crossing is rising exactly when B > A
+
+For any pair at most one threshold can qualify, because *A* and *B* decide
+*j*. A pair therefore holds at most one candidate, with its threshold index.
+
+A candidate in pair *n* is timed unless a candidate of the same threshold lies
+in one of the pairs *n*-D+1 to *n*-1, which may be in the previous word (the
+hold-off). This state is carried across words. The first crossing of a noisy
+edge is thus timed and the rest are not, and two timed crossings of one
+threshold are always at least ``D`` pairs apart.
+
+A crossing needs samples ``s[n-D]`` to ``s[n+1+D]`` (taps ``s[n-1]`` to
+``s[n+2]`` lie inside that span). If the pair's own samples are valid but the
+span reaches an invalid word, the crossing is not timed, is not a candidate
+and is counted once in ``CNT_GAP``, whichever thresholds it crosses. If
+``s[n]`` or ``s[n+1]`` is in an invalid word, there is no crossing.
+
+3.4 Compaction and carry
+------------------------
+
+The timed crossings of word *w* are given to lanes in order of pair index. If
+a crossing was carried from word *w-1*, it takes lane 0 and the crossings of
+word *w* start at lane 1. When more crossings remain than lanes, the first
+one left over is carried into lane 0 of slot *w+1*, with its samples and a
+flag (``prev``) that marks it as belonging to the previous word. A carry is
+allowed in every slot, whether or not the next word is valid. Any crossings
+beyond the carried one are dropped and counted in ``CNT_DROP``.
+
+At 4 samples per UI, *n* words hold at most 4n+1 crossings while jitter stays
+under a UI, so four lanes with the carry time every edge at 4.5 GBd.
+
+4. Interpolation
+================
+
+4.1 Polyphase filter
+--------------------
+
+Phase *p* (0 to 8) of the filter estimates the signal at ``n + p/8`` from the
+four samples ``s[n-1]`` to ``s[n+2]``. The 32-tap prototype is the cubic
+convolution kernel (a = -1/2) sampled every 1/8 sample. It is split into
+eight 4-tap polyphase components, ``H(z) = sum over k of z^-k P_k(z^8)``, as
+in the multi-stage hybrid CIC-polyphase decimation paper (section on
+polyphase decomposition). The coefficients of phase *p*, scaled by 1024, are
+exact integers, so the filter output is exact.
+
+.. code-block:: text
+
+   c[-1](p) = -p^3 + 16 p^2 - 64 p
+   c[0](p)  = 3 p^3 - 40 p^2 + 1024
+   c[1](p)  = -3 p^3 + 32 p^2 + 64 p
+   c[2](p)  = p^3 - 8 p^2
+   y[p]     = c[-1] s[n-1] + c[0] s[n] + c[1] s[n+1] + c[2] s[n+2]
+
+The following table gives the coefficients. Each row sums to 1024, phase 0
+gives ``1024 s[n]`` and phase 8 gives ``1024 s[n+1]``.
+
+===== ====== ====== ====== ======
+p     c[-1]  c[0]   c[1]   c[2]
+===== ====== ====== ====== ======
+0     0      1024   0      0
+1     -49    987    93     -7
+2     -72    888    232    -24
+3     -75    745    399    -45
+4     -64    576    576    -64
+5     -45    399    745    -75
+6     -24    232    888    -72
+7     -7     93     987    -49
+8     0      0      1024   0
+===== ====== ====== ====== ======
+
+The outputs ``y[p]`` need 22 bits signed (10-bit samples, coefficient
+magnitudes summing to at most 1,330).
+
+4.2 Sub-interval and refinement
+-------------------------------
+
+With ``T = 1024 * Tj``, the sub-interval is the first *p* (0 to 7) for which
+``(y[p] >= T) != (y[p+1] >= T)``. One always exists, because phases 0 and 8
+are the pair's samples. The fraction is
+
+.. code-block:: text
+
+   rising:   f = rnd(512 * (T - y[p]) / (y[p+1] - y[p]))      0 < f <= 512
+   falling:  f = rnd(512 * (y[p] - T) / (y[p] - y[p+1]))      0 <= f < 512
+
+and the edge time, in units of 1/4096 sample from sample 0 of the edge's own
+word, is
+
+.. code-block:: text
+
+   t = 4096 n + 512 p + f          0 <= t <= 65536 (17 bits)
+
+A refinement that rounds up at the end of pair 15 gives 65,536, which is why
+*t* is carried as 17 bits. The direction of the refinement is the direction
+of the crossing, not of the sub-interval.
+
+5. Timing
+=========
+
+5.1 Reference clock
+-------------------
+
+The reference phase is a 32-bit accumulator ``P`` in UI, unsigned Q8.24,
+which wraps modulo 256 UI. ``P[w]`` is the reference phase at sample 0 of
+slot *w*. ``UPS`` (UI per sample, Q0.24) and ``SPU`` (samples per UI, Q5.11)
+are registers that software sets to agree. The supported range is 4 to 16
+samples per UI (1.125 to 4.5 GBd).
+
+.. code-block:: text
+
+   P[0]   = PHASE_INIT
+   P[w+1] = P[w] + 16 * UPS - C[w]          modulo 2^32
+   C[w]   = LOOP_EN ? rnd(S[w-3] / 2^G) * 4096 : 0
+   S[w]   = sum of the TIE values of the records produced in slot w
+
+``G`` is ``LOOP_GAIN`` (0 to 15), and ``S[w]`` is 0 for *w* < 0. The records
+produced in slot *w* are the crossings of word *w* and the crossing carried
+from word *w-1*. The correction is subtracted, so a reference that lags the
+edges (positive TIE) is advanced towards them and the mean TIE settles at
+zero. The three-slot delay of the loop is fixed.
+
+5.2 Time-interval error
+-----------------------
+
+For a crossing of word *v* with edge time *t* (for a carried crossing *v* is
+the previous word, and ``P[v]`` is that word's phase):
+
+.. code-block:: text
+
+   e    = t * UPS                                  exact, 41 bits, 36 fraction bits
+   phi  = (P[v] + rnd(e / 4096)) mod 2^32          Q8.24
+   k    = floor((phi + 2^23) / 2^24)               nearest whole UI, ties upward
+   d    = phi - k * 2^24                           -2^23 <= d < 2^23
+   TIE  = sat16(rnd(d / 4096))                     signed Q4.12, -2048 to +2048
+
+A positive TIE means the edge is late against the reference. The saturation
+never acts inside the supported range, but it is kept.
+
+5.3 Symbols and pattern
+-----------------------
+
+The symbols around an edge are the level codes at the UI centres on either
+side of the nearest reference edge. The reference edge and the centres, in
+1/4096 sample from sample 0 of word *v*, are
+
+.. code-block:: text
+
+   r      = t - rnd(TIE * SPU / 2048)
+   c[m]   = r + (2m + 1) * SPU                     m = -6 .. 0
+
+The timing unit keeps its own history of level codes for ten words, slot
+*w-7* to *w+2* when the records of slot *w* are produced, indexed 0 to 159
+with sample 0 of word *w* at index 112. A centre's sample index is
+
+.. code-block:: text
+
+   h[m] = floor((c[m] + 2048) / 4096) + base        base = 112, or 96 for a carried crossing
+
+clamped to 0..159. Inside the supported range the clamp never acts and all
+centres lie between 6.0 UI before and 1.0 UI after the crossing. The pattern
+address is
+
+.. code-block:: text
+
+   NRZ:   b[m] = L[1] at h[m]     addr = {b[-6], b[-5], b[-4], b[-3], b[-2], b[-1], b[0]}
+   PAM4:  S[m] = L at h[m]        addr = {0, S[-2], S[-1], S[0]}
+
+In NRZ the 64 addresses with ``b[-1] != b[0]`` are transition patterns. An
+edge whose rebuilt symbols disagree (``b[-1] == b[0]`` in NRZ,
+``S[-1] == S[0]`` in PAM4) is still recorded and accumulated, and is counted
+in ``CNT_DISAGREE``. The fit leaves the disagreeing addresses out.
+
+If a symbol index used by the pattern (m = -6 to 0 in NRZ, -2 to 0 in PAM4)
+falls in an invalid word, the crossing is not timed, produces no record,
+does not count in ``S[w]`` and is counted in ``CNT_GAP``.
+
+6. Records and stream
+=====================
+
+Each slot in which at least one record is produced, and each slot that ends a
+window, makes one stream beat. Slot *k* of the beat carries the TIE of lane
+*k* in ``m_axis_tdata[16k+15:16k]``, with ``m_axis_tkeep[2k+1:2k]`` set. An
+empty slot has zero data and zero keep. ``m_axis_tuser[15:0]`` is the slot's
+word stamp, and ``m_axis_tuser[16]`` is set when lane 0 holds a crossing
+carried from the previous word, whose stamp is one less. ``m_axis_tlast``
+marks the beat of the last slot of a window. That beat is made even when it
+holds no record. A crossing carried out of a window's last slot is sent in the
+next beat, and still belongs to the window by its stamp.
+
+The beats pass a four-beat FIFO. A beat that finds the FIFO full (four
+entries and no beat leaving in that cycle) is dropped and counted in
+``CNT_OVERFLOW``. If a dropped beat carried ``tlast``, the marker is kept
+pending, every later beat is dropped and counted until the FIFO has room, and
+an empty beat with ``tlast`` and the stamp of the window's last slot is then
+sent in place of the beat that arrives in that cycle. While ``m_axis_tready``
+stays high the FIFO never fills. When ``m_axis_tvalid`` is low, every other
+stream output is zero.
+
+The latency from a word at the port to its beat at the port is fixed. The
+budget is given in section 10.
+
+7. Pattern and histogram banks
+==============================
+
+7.1 Windows
+-----------
+
+A window is the run of slots from its first slot up to and including the
+slot of its ``WINDOW`` -th valid word. The first window starts at slot 0.
+After a window ends at slot *e*, a gap of 8,192 slots follows, in which the
+fit runs, and the next window starts at slot *e* + 8,193. Records of slots in
+the gap are timed and streamed but not accumulated. A crossing carried out of
+slot *e* is accumulated in the window. ``WINDOW`` = 0 disables windows: no
+record is accumulated and no beat has ``tlast``.
+
+7.2 Bank words
+--------------
+
+The following table gives the word formats of the two bank kinds.
+
+============== ============ ===================== ======================= ===================== =====================
+Bank           Address      Bits 63..48           Bits 47..32             Bits 31..16           Bits 15..0
+============== ============ ===================== ======================= ===================== =====================
+Pattern        pattern      sum, signed 32 (63..32)                       count, unsigned 16    mean, signed Q4.12
+Histogram      0 to 63      bin 4a+3              bin 4a+2                bin 4a+1              bin 4a
+Histogram      64 to 127    pseudo-inverse coefficients, signed Q1.15, four per word (lanes 0 and 1)
+============== ============ ===================== ======================= ===================== =====================
+
+7.3 Accumulation
+----------------
+
+Every record of a window updates its lane's pattern bank at its pattern
+address, and then its lane's histogram bank.
+
+.. code-block:: text
+
+   pattern:    if count != 65535:  sum = sum + TIE,  count = count + 1     (mean unchanged)
+   residual:   res = TIE - mean                                            (17 bits signed)
+   bin:        bin = clamp(rnd(res / 2^H) + 128, 0, 255)                   H = HIST_SHIFT, 0 to 7
+   histogram:  field bin[1:0] of word bin[7:2]:  if field != 65535: field = field + 1
+
+The count and bin saturate at 65,535 and the word is then left as it is.
+Within a window of at most 65,535 valid words each lane sees at most one
+record a slot, so saturation needs a window of that length with a carry in
+almost every slot. The sum of up to 65,535 TIE values of 12 bits and sign
+needs 29 bits, and 32 are kept.
+
+Each bank update is a four-stage read-modify-write (B0 to B3) with the last
+two written words kept (B4, B5) and forwarded newest first, so that one entry
+hit in every cycle, or in every second or third cycle, is correct in every
+cycle. The design never depends on the macro's behaviour when one address is
+read and written at the same edge.
+
+7.4 Clear pass
+--------------
+
+After a ``clk_smp`` reset, a 128-cycle pass writes zero to every pattern word
+and to histogram words 0 to 63 of every lane. Histogram words 64 to 127 (the
+pseudo-inverse) are kept across resets.
+
+8. Fit
+======
+
+The fit starts 32 slots after a window ends, when every record of the window
+has been written, and ends within the 8,192-slot gap. It owns the banks while
+it runs. Its steps are the following.
+
+8.1 Pattern merge
+-----------------
+
+For each address *a* = 0 to 127, over the lanes *l*:
+
+.. code-block:: text
+
+   S[a]    = sum of sum_l[a]                         34 bits signed
+   C[a]    = sum of count_l[a]                       18 bits
+   mean[a] = (C[a] == 0) ? 0 : sat16(rnd(S[a] / C[a]))
+   every lane's word a  =  {sum 0, count 0, mean[a]}
+   EDGES    = sum of C[a] over every a               25 bits
+   DISAGREE = sum of C[a] over the disagreeing addresses
+
+The disagreeing addresses are those with ``a[1] == a[0]`` in NRZ, and in PAM4
+those with ``a[3:2] == a[1:0]`` or ``a[6] == 1``.
+
+8.2 DDJ separation
+------------------
+
+The 64 fit means ``M[i]`` are ``mean[a(i)]`` with ``a(i)`` the *i*-th
+transition address in ascending order: in NRZ
+``a(i) = 4*floor(i/2) + (i odd ? 2 : 1)``, in PAM4 ``a(i) = i``. Coefficient
+``PINV[b][i]`` (*b* = 0 to 7) is stored in field ``k mod 4`` of histogram word
+``64 + floor((k mod 256) / 4)`` of lane ``floor(k / 256)``, where
+``k = 64 b + i``.
+
+.. code-block:: text
+
+   DDJ[b] = sat16(rnd(sum over i of PINV[b][i] * M[i] / 32768))        Q4.12
+
+The product sum needs 38 bits. The pseudo-inverse is loaded over the ring
+while acquisition is stopped.
+
+8.3 Histogram merge
+-------------------
+
+For each bin *k* = 0 to 255, ``Hm[k]`` is the sum over the lanes of bin *k*
+(18 bits). Every histogram word 0 to 63 is then cleared.
+
+8.4 Tail fit
+------------
+
+The tails are fitted on a Q-scale. With ``N = EDGES`` from the pattern merge,
+
+.. code-block:: text
+
+   CL[k] = Hm[0] + ... + Hm[k]                left cumulative count
+   CR[k] = N - CL[k-1]                         right cumulative count (CL[-1] = 0)
+   lg(v) = 16 e + m   for v >= 1, e = floor(log2 v), m = the four bits below the leading one
+   QL[k] = Q(lg(N) - lg(CL[k])),   QR[k] = Q(lg(N) - lg(CR[k]))
+
+``Q(d)`` is a table of 512 entries, ``Q(d) = max(0, round(256 * Qinv(2^(-d/16))))``
+with ``Qinv(p)`` the standard normal quantile of ``1 - p``. It is generated,
+with the RTL table, by the project's script.
+
+Bin *k* (1 to 254, with ``Hm[k] > 0``) is a left-tail point when
+``CL[k] >= 1`` and ``lg(N) - lg(CL[k]) >= TAIL_MIN``, with ``x = 2k - 255``
+and ``q = QL[k]``. It is a right-tail point when ``CR[k] >= 1`` and
+``lg(N) - lg(CR[k]) >= TAIL_MIN``, with ``x = 2k - 257`` and ``q = QR[k]``.
+``x`` is the bin edge in half bins from the centre. For each tail the sums
+``n``, ``Sq``, ``Sx``, ``Sqq`` and ``Sxq`` are taken over its points, and
+
+.. code-block:: text
+
+   Den   = n * Sqq - Sq * Sq
+   valid = (n >= 2) and (Den > 0)
+   sigma = valid ? sat16(rnd(|n * Sxq - Sq * Sx| * 2^(H+7) / Den)) : 0
+   mu    = valid ? sat16(rnd((Sx * Sqq - Sq * Sxq) * 2^H / (2 * Den))) : 0
+   DJ    = (both valid) ? sat16(mu_right - mu_left) : 0
+   RJ    = (both valid) ? rnd((sigma_left + sigma_right) / 2) : 0
+
+All results are in Q4.12 UI. Every product fits 64 bits signed.
+
+8.5 Results
+-----------
+
+The fit writes its results, with the window sequence number (windows
+completed since the last ``clk_smp`` reset, modulo 65,536), into a second
+result set. The second set is copied to the readable set whenever no read of
+the results is open. Reading ``RES_SEQ`` closes any open read, copies the
+newest complete set if it has not been copied, and opens a read. Reading
+``RES_DISAGREE``, the last result register, closes it and copies a waiting
+set. A ``clk_ring`` reset closes the read too. A read that starts at
+``RES_SEQ`` and ends at ``RES_DISAGREE`` therefore never mixes two windows,
+and polling ``RES_SEQ`` always sees the newest window.
+
+9. Register ring and resets
+===========================
+
+Each ring node registers the incoming frame and forwards it on the next
+``clk_ring`` edge. A frame whose ``ring_in_addr[15:12]`` equals
+``ring_node_id`` and whose ``ack`` is low is for this engine. Every register
+and bank word of the engine lives in the ``clk_smp`` domain and is reached
+through one mailbox, a four-phase request and acknowledge pair with address,
+direction and data held stable while the request is high. The frame rules,
+the register map and the reset behaviour are given in the interface
+specification.
+
+10. Pipeline and latency
+========================
+
+The following table budgets the path from the sample word at the port to its
+beat at the port, with ``m_axis_tready`` high. The total must stay at or
+below 24 cycles.
+
+====================================================== =======
+Stage                                                  Cycles
+====================================================== =======
+port register, look-ahead word                         2
+level codes, qualification, compaction, lane select    3
+polyphase filter, sub-interval, refinement             6
+edge phase, TIE, symbols                               4
+record, FIFO bypass, output register                   2
+total (one more for a carried crossing)                17
+====================================================== =======
+
+11. Clocks, resets and modes
+============================
+
+``clk_smp`` runs at 888.889 ps and ``clk_ring`` at 10 ns, asynchronous to each
+other. The functional mode is ``func``. In the scan shift mode ``shift``,
+``scan_en`` is 1 and both clocks run at 10 ns. Scan uses mux-D flops (ASAP7
+``SDFH``) in four chains, chains 0 to 2 on ``clk_smp`` and chain 3 on
+``clk_ring``, with no lockup latches.
+
+Each domain has its own active-low reset, synchronized by two flops in every
+domain that uses it and applied synchronously, because ASAP7 scan flops have
+no asynchronous reset.
+
+12. Floorplan
+=============
+
+The outline is a 1.5:1 rectangle at 54% utilization, placed along the data
+flow from south to north. The following table gives the regions.
+
+======================================== =====================================================================
+Region                                   Place
+======================================== =====================================================================
+Input registers, comparators             along the south edge, each sample under its own pins, sample 0 at the west
+Crossing flags, compaction, lane select  a band north of them
+Lanes 0 to 3                             four columns, west to east, with interpolator, TIE unit and bank logic
+Shared timing unit                       between lanes 1 and 2
+Banks                                    a row along the north edge, four lane pairs from the west
+Fit sequencer, registers, ring node      the northeast corner, east of the bank row
+Stream FIFO and output                   against the east edge, in the middle third
+======================================== =====================================================================
+
+``clk_smp`` enters at the southwest corner. A trunk runs to a hub near the
+centre, where the first-level clock gates sit: one for the front end, one for
+each lane with its banks, one for the fit sequencer, and an always-enabled
+gate for control, so that every sink passes through the same number of gate
+levels. The insertion delay cap is 350 ps and the skew cap 80 ps.
