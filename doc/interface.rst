@@ -179,7 +179,7 @@ with ``ack`` low). The ``clk_smp`` half of the mailbox (request synchronizer,
 acknowledge, read data) is reset by the synchronized ``clk_ring`` reset and
 not by ``rst_smp_n``, so a ``clk_smp`` reset never changes a read result that
 the ring side may already have sampled. Its minimum length is 4 cycles of
-``clk_smp`` (4.5 ns): two for its synchronizer and two to clear the pipeline
+``clk_smp`` (3.6 ns): two for its synchronizer and two to clear the pipeline
 registers that the synchronized reset reaches.
 
 6.2 clk_ring reset
