@@ -1,0 +1,378 @@
+// ============================================================================
+// jde_tie.v : edge phase, TIE and symbol pattern of one lane
+// ============================================================================
+
+module jde_tie (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         cfg_pam4,
+  input  wire [23:0]  cfg_ups,
+  input  wire [15:0]  cfg_spu,
+
+  input  wire         edge_valid,
+  input  wire         edge_prev,
+  input  wire         edge_accum,
+  input  wire [16:0]  edge_time,
+
+  input  wire [31:0]  phase_current,
+  input  wire [31:0]  phase_previous,
+  input  wire [319:0] history_levels,
+  input  wire [9:0]   history_valid,
+
+  output reg          rec_valid,
+  output reg          rec_prev,
+  output reg          rec_accum,
+  output reg  [15:0]  rec_tie,
+  output reg  [6:0]   rec_pattern,
+  output reg          rec_disagree,
+  output reg          rec_gap,
+  output wire         busy
+);
+
+  // The centre weight of T3 is 2048 * (t + SPU + ANCHOR) + 1023 - TIE * SPU
+  // + (TIE < 0), and its bits 30:23 give the history index of the centre after
+  // the edge. ANCHOR is 2048 for the rounding of the centre plus 4096 times the
+  // index of sample 0 of the edge's own word (112, or 96 for a carried
+  // crossing), less 87424 for the sign terms of the T3 product rows.
+  localparam [18:0] ANCHOR_OWN     = 19'd373376;
+  localparam [18:0] ANCHOR_CARRIED = 19'd307840;
+
+  genvar digit;
+  genvar k;
+
+  // --------------------------------------------------------------------------
+  // T1: edge time product
+  // --------------------------------------------------------------------------
+
+  // Radix-4 Booth rows of t * UPS, kept modulo 2^36, with the rounding 2048
+  // and the sign constant -(2^25 + 2^27 + .. + 2^35) placed in free bits
+  wire [18:0] time_bits = {1'b0, edge_time, 1'b0};
+  wire [7:0]  time_negative;
+  wire [35:0] time_row [0:8];
+
+  generate
+    for (digit = 0; digit < 9; digit = digit + 1) begin : g_time_digit
+      wire [2:0]  triple    = time_bits[2*digit +: 3];
+      wire        one       = triple[1] ^ triple[0];
+      wire        two       = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
+      wire [24:0] magnitude = ({25{one}} & {1'b0, cfg_ups}) | ({25{two}} & {cfg_ups, 1'b0});
+      wire [24:0] partial   = magnitude ^ {25{triple[2]}};
+      wire [35:0] placed    = {11'd0, partial} << (2 * digit);
+
+      // The top digit is never negative, because t is below 2^17
+      if (digit < 8) begin : g_sign
+        assign time_negative[digit] = triple[2];
+      end
+
+      if (digit == 0) begin : g_first
+        assign time_row[digit] = placed | {1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1,
+                                           ~triple[2], triple[2], triple[2], 25'd0};
+      end else if (digit <= 5) begin : g_signed
+        assign time_row[digit] = placed | ({35'd0, ~triple[2]} << (25 + 2 * digit)) |
+                                 ({35'd0, time_negative[digit-1]} << (2 * digit - 2));
+      end else if (digit == 6) begin : g_round
+        assign time_row[digit] = placed | ({35'd0, time_negative[digit-1]} << (2 * digit - 2)) |
+                                 36'h000000800;
+      end else begin : g_high
+        assign time_row[digit] = placed | ({35'd0, time_negative[digit-1]} << (2 * digit - 2));
+      end
+    end
+  endgenerate
+
+  // Carry-save levels 9 -> 6 -> 4 -> 3 -> 2
+  wire [35:0] time_a0 = time_row[0] ^ time_row[1] ^ time_row[2];
+  wire [35:0] time_a1 = {(time_row[0][34:0] & time_row[1][34:0]) | (time_row[0][34:0] & time_row[2][34:0]) |
+                         (time_row[1][34:0] & time_row[2][34:0]), 1'b0};
+  wire [35:0] time_a2 = time_row[3] ^ time_row[4] ^ time_row[5];
+  wire [35:0] time_a3 = {(time_row[3][34:0] & time_row[4][34:0]) | (time_row[3][34:0] & time_row[5][34:0]) |
+                         (time_row[4][34:0] & time_row[5][34:0]), 1'b0};
+  wire [35:0] time_a4 = time_row[6] ^ time_row[7] ^ time_row[8];
+  wire [35:0] time_a5 = {(time_row[6][34:0] & time_row[7][34:0]) | (time_row[6][34:0] & time_row[8][34:0]) |
+                         (time_row[7][34:0] & time_row[8][34:0]), 1'b0};
+
+  wire [35:0] time_b0 = time_a0 ^ time_a1 ^ time_a2;
+  wire [35:0] time_b1 = {(time_a0[34:0] & time_a1[34:0]) | (time_a0[34:0] & time_a2[34:0]) |
+                         (time_a1[34:0] & time_a2[34:0]), 1'b0};
+  wire [35:0] time_b2 = time_a3 ^ time_a4 ^ time_a5;
+  wire [35:0] time_b3 = {(time_a3[34:0] & time_a4[34:0]) | (time_a3[34:0] & time_a5[34:0]) |
+                         (time_a4[34:0] & time_a5[34:0]), 1'b0};
+
+  wire [35:0] time_c0 = time_b0 ^ time_b1 ^ time_b2;
+  wire [35:0] time_c1 = {(time_b0[34:0] & time_b1[34:0]) | (time_b0[34:0] & time_b2[34:0]) |
+                         (time_b1[34:0] & time_b2[34:0]), 1'b0};
+
+  wire [35:0] time_d0 = time_c0 ^ time_c1 ^ time_b3;
+  wire [35:0] time_d1 = {(time_c0[34:0] & time_c1[34:0]) | (time_c0[34:0] & time_b3[34:0]) |
+                         (time_c1[34:0] & time_b3[34:0]), 1'b0};
+
+  // t * UPS + 2048, of which bits 35:12 are rnd(t * UPS / 4096) modulo one UI
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [35:0] time_product = time_d0 + time_d1;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [18:0] anchor_base = edge_prev ? ANCHOR_CARRIED : ANCHOR_OWN;
+  wire [18:0] anchor      = {2'b00, edge_time} + {3'b000, cfg_spu} + anchor_base;
+
+  reg         stage1_valid;
+  reg         stage1_prev;
+  reg         stage1_accum;
+  reg  [23:0] stage1_offset;
+  reg  [18:0] stage1_anchor;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= edge_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (edge_valid) begin
+      stage1_prev   <= edge_prev;
+      stage1_accum  <= edge_accum;
+      stage1_offset <= time_product[35:12];
+      stage1_anchor <= anchor;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // T2: edge phase
+  // --------------------------------------------------------------------------
+
+  // Phase inputs are forced to zero without an edge, so that the adder stays
+  // still while the reference phase moves every cycle
+  wire        select_current  = stage1_valid & ~stage1_prev;
+  wire        select_previous = stage1_valid & stage1_prev;
+
+  // Only the phase below one UI reaches the TIE, because the TIE drops whole
+  // UIs
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [31:0] phase_edge = ({32{select_current}} & phase_current) |
+                           ({32{select_previous}} & phase_previous);
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire [23:0] edge_phase = phase_edge[23:0] + stage1_offset;
+
+  // TIE is D + round_up, with ties away from zero
+  wire [11:0] phase_whole  = edge_phase[23:12];
+  wire        round_up     = edge_phase[11] & (~edge_phase[23] | (|edge_phase[10:0]));
+  wire        tie_negative = phase_whole[11] & ~(&phase_whole & round_up);
+
+  reg         stage2_valid;
+  reg         stage2_prev;
+  reg         stage2_accum;
+  reg  [11:0] stage2_whole;
+  reg         stage2_round;
+  reg         stage2_negative;
+  reg  [18:0] stage2_anchor;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (stage1_valid) begin
+      stage2_prev     <= stage1_prev;
+      stage2_accum    <= stage1_accum;
+      stage2_whole    <= phase_whole;
+      stage2_round    <= round_up;
+      stage2_negative <= tie_negative;
+      stage2_anchor   <= stage1_anchor;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // T3: TIE and centre weight
+  // --------------------------------------------------------------------------
+
+  wire [12:0] tie_value = {stage2_whole[11], stage2_whole} + {12'd0, stage2_round};
+
+  // Radix-4 Booth rows of -D * SPU and the row of -round_up * SPU, with the
+  // +1 of each negation placed in a free bit of a later row
+  wire [12:0] whole_bits = {stage2_whole, 1'b0};
+  wire [5:0]  whole_negate;
+  wire [31:0] weight_row [0:5];
+
+  generate
+    for (digit = 0; digit < 6; digit = digit + 1) begin : g_whole_digit
+      wire [2:0]  triple    = whole_bits[2*digit +: 3];
+      wire        one       = triple[1] ^ triple[0];
+      wire        two       = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
+      wire [16:0] magnitude = ({17{one}} & {1'b0, cfg_spu}) | ({17{two}} & {cfg_spu, 1'b0});
+      wire [16:0] partial   = magnitude ^ {17{~triple[2]}};
+      wire [31:0] placed    = {14'd0, triple[2], partial} << (2 * digit);
+
+      assign whole_negate[digit] = ~triple[2];
+
+      if (digit == 0) begin : g_first
+        assign weight_row[digit] = placed;
+      end else if (digit == 2) begin : g_round
+        assign weight_row[digit] = placed | ({31'd0, whole_negate[digit-1]} << (2 * digit - 2)) |
+                                   {31'd0, stage2_round};
+      end else begin : g_later
+        assign weight_row[digit] = placed | ({31'd0, whole_negate[digit-1]} << (2 * digit - 2));
+      end
+    end
+  endgenerate
+
+  wire [31:0] round_row  = {14'd0, ~stage2_round, {17{stage2_round}} & ~{1'b0, cfg_spu}};
+  wire [31:0] anchor_row = {2'b00, stage2_anchor, stage2_negative, {10{~stage2_negative}}};
+  wire [31:0] last_row   = {21'd0, whole_negate[5], 10'd0};
+
+  // Carry-save levels 9 -> 6 -> 4 -> 3 -> 2
+  wire [31:0] weight_a0 = weight_row[0] ^ weight_row[1] ^ weight_row[2];
+  wire [31:0] weight_a1 = {(weight_row[0][30:0] & weight_row[1][30:0]) | (weight_row[0][30:0] & weight_row[2][30:0]) |
+                           (weight_row[1][30:0] & weight_row[2][30:0]), 1'b0};
+  wire [31:0] weight_a2 = weight_row[3] ^ weight_row[4] ^ weight_row[5];
+  wire [31:0] weight_a3 = {(weight_row[3][30:0] & weight_row[4][30:0]) | (weight_row[3][30:0] & weight_row[5][30:0]) |
+                           (weight_row[4][30:0] & weight_row[5][30:0]), 1'b0};
+  wire [31:0] weight_a4 = round_row ^ anchor_row ^ last_row;
+  wire [31:0] weight_a5 = {(round_row[30:0] & anchor_row[30:0]) | (round_row[30:0] & last_row[30:0]) |
+                           (anchor_row[30:0] & last_row[30:0]), 1'b0};
+
+  wire [31:0] weight_b0 = weight_a0 ^ weight_a1 ^ weight_a2;
+  wire [31:0] weight_b1 = {(weight_a0[30:0] & weight_a1[30:0]) | (weight_a0[30:0] & weight_a2[30:0]) |
+                           (weight_a1[30:0] & weight_a2[30:0]), 1'b0};
+  wire [31:0] weight_b2 = weight_a3 ^ weight_a4 ^ weight_a5;
+  wire [31:0] weight_b3 = {(weight_a3[30:0] & weight_a4[30:0]) | (weight_a3[30:0] & weight_a5[30:0]) |
+                           (weight_a4[30:0] & weight_a5[30:0]), 1'b0};
+
+  wire [31:0] weight_c0 = weight_b0 ^ weight_b1 ^ weight_b2;
+  wire [31:0] weight_c1 = {(weight_b0[30:0] & weight_b1[30:0]) | (weight_b0[30:0] & weight_b2[30:0]) |
+                           (weight_b1[30:0] & weight_b2[30:0]), 1'b0};
+
+  wire [31:0] weight_d0 = weight_c0 ^ weight_c1 ^ weight_b3;
+  wire [31:0] weight_d1 = {(weight_c0[30:0] & weight_c1[30:0]) | (weight_c0[30:0] & weight_b3[30:0]) |
+                           (weight_c1[30:0] & weight_b3[30:0]), 1'b0};
+
+  // The weight lies in 0 to 2^31, and bits 11:0 carry nothing past the sum
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [31:0] centre_weight = weight_d0 + weight_d1;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // UI centres m = -3, -5 and -6 lie 3, 5 and 6 times SPU / 2048 samples
+  // before the centre after the edge
+  wire [17:0] spu_times_3 = {2'b00, cfg_spu} + {1'b0, cfg_spu, 1'b0};
+  wire [18:0] spu_times_5 = {3'b000, cfg_spu} + {1'b0, cfg_spu, 2'b00};
+
+  reg         stage3_valid;
+  reg         stage3_prev;
+  reg         stage3_accum;
+  reg  [12:0] stage3_tie;
+  reg  [18:0] stage3_weight;
+  reg  [17:0] stage3_spu3;
+  reg  [18:0] stage3_spu5;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (stage2_valid) begin
+      stage3_prev   <= stage2_prev;
+      stage3_accum  <= stage2_accum;
+      stage3_tie    <= tie_value;
+      stage3_weight <= centre_weight[30:12];
+      stage3_spu3   <= spu_times_3;
+      stage3_spu5   <= spu_times_5;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // T4: symbol gather, pattern and gap rule
+  // --------------------------------------------------------------------------
+
+  wire [18:0] centre_offset [0:6];
+
+  assign centre_offset[0] = 19'd0;
+  assign centre_offset[1] = {3'b000, cfg_spu};
+  assign centre_offset[2] = {2'b00, cfg_spu, 1'b0};
+  assign centre_offset[3] = {1'b0, stage3_spu3};
+  assign centre_offset[4] = {1'b0, cfg_spu, 2'b00};
+  assign centre_offset[5] = stage3_spu5;
+  assign centre_offset[6] = {stage3_spu3, 1'b0};
+
+  // Indices past 159 read word 9 and indices below 0 read word 0, a clamp
+  // that only acts outside the supported rate
+  wire [511:0] levels_extended = {{96{history_levels[319:318]}}, history_levels};
+  wire [15:0]  valid_extended  = {{6{history_valid[9]}}, history_valid};
+
+  wire [1:0]  symbol [0:6];
+  wire [6:0]  symbol_word_valid;
+
+  generate
+    for (k = 0; k < 7; k = k + 1) begin : g_centre
+      // Bits 10:0 of the difference only carry into the index
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [19:0] centre_sum = {1'b0, stage3_weight} - {1'b0, centre_offset[k]};
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire        below      = centre_sum[19];
+      wire [7:0]  index      = centre_sum[18:11];
+
+      assign symbol_word_valid[k] = below ? history_valid[0] : valid_extended[index[7:4]];
+
+      // Centres before m = -2 only feed the NRZ bit
+      if (k < 3) begin : g_level
+        assign symbol[k] = below ? history_levels[1:0] : levels_extended[{index, 1'b0} +: 2];
+      end else begin : g_bit
+        assign symbol[k] = {below ? history_levels[1] : levels_extended[{index, 1'b1}], 1'b0};
+      end
+    end
+  endgenerate
+
+  wire [6:0] pattern_nrz   = {symbol[6][1], symbol[5][1], symbol[4][1], symbol[3][1],
+                              symbol[2][1], symbol[1][1], symbol[0][1]};
+  wire [6:0] pattern_pam4  = {1'b0, symbol[2], symbol[1], symbol[0]};
+
+  wire       gap_nrz       = ~&symbol_word_valid;
+  wire       gap_pam4      = ~&symbol_word_valid[2:0];
+  wire       symbol_gap    = cfg_pam4 ? gap_pam4 : gap_nrz;
+
+  wire       disagree_nrz  = symbol[1][1] == symbol[0][1];
+  wire       disagree_pam4 = symbol[1] == symbol[0];
+
+  wire       record        = stage3_valid & ~symbol_gap;
+
+  // --------------------------------------------------------------------------
+  // Record outputs
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rec_valid <= 1'b0;
+      rec_gap   <= 1'b0;
+    end else begin
+      rec_valid <= record;
+      rec_gap   <= stage3_valid & symbol_gap;
+    end
+  end
+
+  // Every record field is zero in a cycle without a record
+  always @(posedge clk) begin
+    if (reset) begin
+      rec_prev     <= 1'b0;
+      rec_accum    <= 1'b0;
+      rec_tie      <= 16'd0;
+      rec_pattern  <= 7'd0;
+      rec_disagree <= 1'b0;
+    end else if (stage3_valid | rec_valid) begin
+      rec_prev     <= record & stage3_prev;
+      rec_accum    <= record & stage3_accum;
+      rec_tie      <= {16{record}} & {{3{stage3_tie[12]}}, stage3_tie};
+      rec_pattern  <= {7{record}} & (cfg_pam4 ? pattern_pam4 : pattern_nrz);
+      rec_disagree <= record & (cfg_pam4 ? disagree_pam4 : disagree_nrz);
+    end
+  end
+
+  assign busy = stage1_valid | stage2_valid | stage3_valid | rec_valid | rec_gap;
+
+endmodule

@@ -1,0 +1,259 @@
+// ============================================================================
+// jde_timing.v : reference phase, level history and slot delay
+// ============================================================================
+
+module jde_timing #(
+  parameter LANES = 4
+) (
+  input  wire                clk,
+  input  wire                reset,
+  input  wire [23:0]         cfg_ups,
+  input  wire                cfg_loop_en,
+  input  wire [3:0]          cfg_loop_gain,
+  input  wire [31:0]         cfg_phase_init,
+
+  input  wire                slot_run,
+  input  wire                slot_first,
+  input  wire                slot_word_valid,
+  input  wire                slot_last,
+  input  wire [15:0]         slot_stamp,
+  input  wire [31:0]         slot_levels,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [LANES-1:0]    rec_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [LANES*16-1:0] rec_tie,
+
+  output reg  [31:0]         phase_current,
+  output reg  [31:0]         phase_previous,
+  output wire [319:0]        history_levels,
+  output wire [9:0]          history_valid,
+  output wire                record_run,
+  output wire                record_last,
+  output wire [15:0]         record_stamp
+);
+
+  genvar stage;
+  genvar lane;
+
+  // --------------------------------------------------------------------------
+  // Slot delay
+  // --------------------------------------------------------------------------
+
+  // Slot flags by age in cycles
+  reg  [10:1] run_delay;
+  reg  [8:1]  first_delay;
+  reg  [10:1] last_delay;
+  reg  [15:0] stamp_delay [1:10];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      run_delay   <= 10'd0;
+      first_delay <= 8'd0;
+      last_delay  <= 10'd0;
+    end else begin
+      run_delay   <= {run_delay[9:1], slot_run};
+      first_delay <= {first_delay[7:1], slot_first};
+      last_delay  <= {last_delay[9:1], slot_last};
+    end
+  end
+
+  // A crossing carried out of the last running slot lands in the slot after
+  // it, so that slot keeps its stamp as well
+  always @(posedge clk) begin
+    if (slot_run | run_delay[1]) begin
+      stamp_delay[1] <= slot_stamp;
+    end
+  end
+
+  generate
+    for (stage = 2; stage <= 10; stage = stage + 1) begin : g_stamp
+      always @(posedge clk) begin
+        if (run_delay[stage-1] | run_delay[stage]) begin
+          stamp_delay[stage] <= stamp_delay[stage-1];
+        end
+      end
+    end
+  endgenerate
+
+  assign record_run   = run_delay[10];
+  assign record_last  = last_delay[10];
+  assign record_stamp = stamp_delay[10];
+
+  // --------------------------------------------------------------------------
+  // Level history
+  // --------------------------------------------------------------------------
+
+  // Word d entered d + 1 cycles ago, so words 15 down to 6 are slots w-7 to
+  // w+2 of the edges in T4
+  reg  [31:0] history_word [0:15];
+  reg  [15:0] history_word_valid;
+
+  wire        word_valid = slot_run & slot_word_valid;
+
+  // Word valid bits, cleared behind slot 0
+  always @(posedge clk) begin
+    if (reset) begin
+      history_word_valid <= 16'd0;
+    end else begin
+      history_word_valid <= {history_word_valid[14:0] & {15{~slot_first}}, word_valid};
+    end
+  end
+
+  // Level words
+  always @(posedge clk) begin
+    if (word_valid) begin
+      history_word[0] <= slot_levels;
+    end
+  end
+
+  generate
+    for (stage = 1; stage < 16; stage = stage + 1) begin : g_word
+      always @(posedge clk) begin
+        if (history_word_valid[stage-1]) begin
+          history_word[stage] <= history_word[stage-1];
+        end
+      end
+    end
+  endgenerate
+
+  generate
+    for (stage = 0; stage < 10; stage = stage + 1) begin : g_history
+      assign history_levels[stage*32 +: 32] = history_word[15-stage];
+      assign history_valid[stage]           = history_word_valid[15-stage];
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Loop correction
+  // --------------------------------------------------------------------------
+
+  // The records arrive in the cycle that loads P[w+4], which leaves no time for
+  // a carry-propagate sum before the shift. The correction -rnd(S / 2^G) is
+  // taken as floor((h - 1 - S + (S < 0)) / 2^G) with h = 2^(G-1), or -S for
+  // G = 0. The sum stays in carry-save form, each vector is shifted by G on its
+  // own, and the carry out of the dropped bits (0 to 2) picks one of three
+  // phase sums at the end. The constant h - 1 + LANES is split at bit G.
+  localparam        SUM_WIDTH  = 35;
+  localparam [15:0] LANE_COUNT = LANES[15:0];
+
+  // Gain terms
+  wire        gain_zero_next = cfg_loop_gain == 4'd0;
+  wire [15:0] gain_one_hot   = 16'd1 << cfg_loop_gain;
+  wire [15:0] half_minus     = gain_zero_next ? 16'd0 : (gain_one_hot >> 1) - 16'd1;
+  wire [15:0] loop_constant  = half_minus + LANE_COUNT;
+  wire [14:0] gain_mask_next = gain_one_hot[14:0] - 15'd1;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0] whole_next     = loop_constant >> cfg_loop_gain;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // S of slots before slot 0 is zero, and those records reach the loop in the
+  // three cycles after P[0] is presented
+  wire        loop_active_next = cfg_loop_en & ~(first_delay[6] | first_delay[7] | first_delay[8]);
+
+  // Registered one cycle ahead of each phase update, so that the loop path
+  // starts from flops. A loop that is off selects no bit.
+  reg         gain_zero;
+  reg  [15:0] gain_select;
+  reg  [14:0] gain_mask;
+  reg  [14:0] constant_part;
+  reg  [28:4] phase_step;
+
+  always @(posedge clk) begin
+    if (run_delay[5]) begin
+      gain_zero      <= gain_zero_next;
+      gain_select    <= {16{loop_active_next}} & gain_one_hot;
+      gain_mask      <= gain_mask_next;
+      constant_part  <= loop_constant[14:0] & gain_mask_next;
+      phase_step     <= {1'b0, cfg_ups} + {14'd0, {3{loop_active_next}} & whole_next[2:0], 8'd0};
+    end
+  end
+
+  // Rows of -T - 1. A lane without a record presents a TIE of zero, so the
+  // rows need no mask.
+  wire [SUM_WIDTH-1:0] tie_row [0:3];
+  wire [17:0]          tie_extended [0:3];
+
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_row
+      if (lane < LANES) begin : g_used
+        assign tie_row[lane]      = ~{{(SUM_WIDTH-16){rec_tie[lane*16+15]}}, rec_tie[lane*16 +: 16]};
+        assign tie_extended[lane] = {{2{rec_tie[lane*16+15]}}, rec_tie[lane*16 +: 16]};
+      end else begin : g_unused
+        assign tie_row[lane]      = {SUM_WIDTH{1'b0}};
+        assign tie_extended[lane] = 18'd0;
+      end
+    end
+  endgenerate
+
+  // Two carry-save levels
+  wire [SUM_WIDTH-1:0] level1_sum   = tie_row[0] ^ tie_row[1] ^ tie_row[2];
+  wire [SUM_WIDTH-1:0] level1_carry = {(tie_row[0][SUM_WIDTH-2:0] & tie_row[1][SUM_WIDTH-2:0]) |
+                                       (tie_row[0][SUM_WIDTH-2:0] & tie_row[2][SUM_WIDTH-2:0]) |
+                                       (tie_row[1][SUM_WIDTH-2:0] & tie_row[2][SUM_WIDTH-2:0]), 1'b0};
+  wire [SUM_WIDTH-1:0] sum_vector   = level1_sum ^ level1_carry ^ tie_row[3];
+  wire [SUM_WIDTH-1:0] carry_vector = {(level1_sum[SUM_WIDTH-2:0] & level1_carry[SUM_WIDTH-2:0]) |
+                                       (level1_sum[SUM_WIDTH-2:0] & tie_row[3][SUM_WIDTH-2:0]) |
+                                       (level1_carry[SUM_WIDTH-2:0] & tie_row[3][SUM_WIDTH-2:0]), 1'b0};
+
+  // Vectors shifted by G, with the gain decoded one-hot
+  wire [19:0] correction_sum;
+  wire [19:0] correction_carry;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 20; bit_index = bit_index + 1) begin : g_shift
+      assign correction_sum[bit_index]   = |(gain_select & sum_vector[bit_index +: 16]);
+      assign correction_carry[bit_index] = |(gain_select & carry_vector[bit_index +: 16]);
+    end
+  endgenerate
+
+  // Sign of S
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [17:0] tie_total    = tie_extended[0] + tie_extended[1] + tie_extended[2] + tie_extended[3];
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        sum_negative = tie_total[17] & ~gain_zero;
+
+  // Carry out of the bits below G
+  wire [14:0] low_sum       = sum_vector[14:0] & gain_mask;
+  wire [14:0] low_carry     = carry_vector[14:0] & gain_mask;
+  wire [14:0] dropped_sum   = low_sum ^ low_carry ^ constant_part;
+  wire [15:0] dropped_carry = {(low_sum & low_carry) | (low_sum & constant_part) | (low_carry & constant_part), 1'b0};
+  wire [15:0] dropped_plain = {1'b0, dropped_sum} + (dropped_carry & {1'b0, gain_mask});
+  wire [15:0] dropped_sign  = {1'b0, dropped_sum} + (dropped_carry & {1'b0, gain_mask}) + 16'd1;
+
+  wire        round_first   = |(gain_select & dropped_carry);
+  wire        round_plain   = |(gain_select & dropped_plain);
+  wire        round_sign    = |(gain_select & dropped_sign);
+  wire        round_second  = sum_negative ? round_sign : round_plain;
+
+  // --------------------------------------------------------------------------
+  // Reference phase
+  // --------------------------------------------------------------------------
+
+  // P[w] in cycle D + 7 of slot w
+  wire        phase_load    = first_delay[6];
+  wire        phase_advance = run_delay[6];
+  wire [31:0] phase_base    = phase_current + {3'd0, phase_step, 4'd0};
+
+  // Phase sums for a carry of 0, 1 and 2
+  wire [19:0] high_sum      = phase_base[31:12] ^ correction_sum ^ correction_carry;
+  wire [19:0] high_carry    = {(phase_base[30:12] & correction_sum[18:0]) |
+                               (phase_base[30:12] & correction_carry[18:0]) |
+                               (correction_sum[18:0] & correction_carry[18:0]), 1'b0};
+  wire [19:0] phase_high_0  = high_sum + high_carry;
+  wire [19:0] phase_high_1  = high_sum + high_carry + 20'd1;
+  wire [19:0] phase_high_2  = high_sum + {high_carry[19:1], 1'b1} + 20'd1;
+  wire [19:0] phase_high    = (round_first & round_second) ? phase_high_2 :
+                              (round_first ^ round_second) ? phase_high_1 : phase_high_0;
+  wire [31:0] phase_next    = {phase_high, phase_base[11:0]};
+
+  always @(posedge clk) begin
+    if (phase_load | phase_advance) begin
+      phase_current  <= phase_load ? cfg_phase_init : phase_next;
+      phase_previous <= phase_current;
+    end
+  end
+
+endmodule
