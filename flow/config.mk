@@ -1,0 +1,116 @@
+# ==============================================================================
+# config.mk : layout flow settings of the jitter engine
+# ==============================================================================
+
+HOOK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+JDE_ROOT := $(patsubst %/,%,$(dir $(HOOK_DIR)))
+
+export DESIGN_NAME     = jde
+export DESIGN_NICKNAME = jde
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+# Synthesis writes the netlist; the flow starts from it.
+export VERILOG_FILES = $(sort $(wildcard $(JDE_ROOT)/rtl/*.v))
+export SDC_FILE      = $(JDE_ROOT)/constraints/jde_func.sdc
+export JDE_SDC       = $(SDC_FILE)
+
+# The flow leaves scan_en free, so that hold repair covers the shift paths.
+export JDE_SCAN_FREE = 1
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# LVT is the primary flavour (flops, clock buffers, taps, ties); SLVT joins it.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline holds the measured area at the target utilization: standard
+# cells with taps and scan flops as placed (run record "Outline from the first
+# placement"), plus 4% for the clock tree and hold buffers, and the banks. The die is 1.5:1, its width on
+# 0.432 um (site and M5 track). Rows start on the 0.27 um grid, and the core
+# ends on the 2.16 um grid (row and M4 track), so that the banks sit flush
+# with it on track; the height allows half a grid step for that.
+CELL_AREA_UM2   = 10760
+BANK_AREA_UM2   = 2247
+UTILIZATION_PCT = 54
+ASPECT_RATIO    = 1.5
+CORE_MARGIN_UM  = 1.3
+
+OUTLINE := $(shell awk -v cells=$(CELL_AREA_UM2) -v banks=$(BANK_AREA_UM2) \
+    -v util=$(UTILIZATION_PCT) -v aspect=$(ASPECT_RATIO) -v margin=$(CORE_MARGIN_UM) ' \
+    function up(v, grid) { return int(v / grid + 0.999999) * grid } \
+    function down(v, grid) { return int(v / grid + 0.000001) * grid } \
+    BEGIN { \
+        core = (cells + banks) * 100 / util; \
+        width = up(aspect * (sqrt(core / aspect) + 2 * margin + 1.08), 0.432); \
+        height = width / aspect; \
+        printf "%.3f %.3f %.3f %.3f %.3f %.3f", width, height, \
+            up(margin, 0.054), up(margin, 0.27), down(width - margin, 0.054), down(height - margin, 2.16) }')
+
+export DIE_AREA  = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = $(wordlist 3,6,$(OUTLINE))
+
+# Synthesis sized the netlist for its layout estimate, so the floorplan only
+# takes its buffers out instead of sizing without wires.
+export REMOVE_ABC_BUFFERS = 1
+
+export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(HOOK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+export PDN_TCL             = $(HOOK_DIR)/pdn.tcl
+
+# Rows stop this far from the banks; the lane channels keep whole rows.
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Bank row and lane channel, read by the pin and macro scripts
+export BANK_CHANNEL_UM = 14.04
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# Scan chains are stitched by location once the cells have places.
+export POST_GLOBAL_PLACE_TCL  = $(HOOK_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(HOOK_DIR)/place_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOK_DIR)/cts_post.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,227 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains by location after global placement
+# ==============================================================================
+
+# Chains 0 to 2 take the clk_smp flops in three bands from south to north,
+# chain 3 the clk_ring flops. Each band is walked in rows of alternate
+# direction, east first, so that it starts and ends at the west edge, where
+# the scan ports are. SDFH has only QN, so every chain inverts. scan_en then
+# gets a buffer tree by location.
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# The port at the root of a flop's clock, through buffers and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set net [[$cell findITerm [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
+# Orders flops {inst x y} into rows of alternate direction, an even count of
+# rows about row_height apart, so that the walk ends at the side it began.
+proc serpentine {flops row_height} {
+    set flops [lsort -real -index 2 $flops]
+    set low   [lindex $flops 0 2]
+    set high  [lindex $flops end 2]
+    set rows  [expr {max(2, 2 * int(round(($high - $low) / (2.0 * $row_height))))}]
+    set per_row [expr {double([llength $flops]) / $rows}]
+    set order {}
+    for {set row 0} {$row < $rows} {incr row} {
+        set part [lrange $flops [expr {int(round($row * $per_row))}] [expr {int(round(($row + 1) * $per_row)) - 1}]]
+        set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+        foreach flop [lsort -real $direction -index 1 $part] {
+            lappend order [lindex $flop 0]
+        }
+    }
+    return $order
+}
+
+# The net that carries a scan input port past its port buffer, if any
+proc port_input_net {block port} {
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$port getName]]
+        $port connect $net
+        return $net
+    }
+    set sinks [$net getITerms]
+    if {[llength $sinks] == 1} {
+        set inst [[lindex $sinks 0] getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Takes away the buffers, inverters and tie cells that drive nothing any more,
+# once a scan output or the scan enable has been wired anew.
+proc drop_dangling {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            set driver $iterm
+        }
+        set upstream "NULL"
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+                return
+            }
+            if {[$inst findITerm A] ne "NULL"} {
+                set upstream [[$inst findITerm A] getNet]
+                [$inst findITerm A] disconnect
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------------------
+
+set domains {clk_smp {} clk_ring {}}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    set root [clock_root $inst]
+    if {![dict exists $domains $root]} {
+        error "scan_stitch: [$inst getName] is clocked from '$root', not from clk_smp or clk_ring"
+    }
+    set box [$inst getBBox]
+    dict lappend domains $root [list $inst \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+set row_height 5.4
+set smp_flops  [lsort -real -index 2 [dict get $domains clk_smp]]
+set band       [expr {double([llength $smp_flops]) / 3}]
+set chains {}
+for {set chain 0} {$chain < 3} {incr chain} {
+    set part [lrange $smp_flops [expr {int(round($chain * $band))}] [expr {int(round(($chain + 1) * $band)) - 1}]]
+    lappend chains [serpentine $part $row_height]
+}
+lappend chains [serpentine [dict get $domains clk_ring] $row_height]
+
+for {set chain 0} {$chain < 4} {incr chain} {
+    set order [lindex $chains $chain]
+    if {![llength $order]} {
+        error "scan_stitch: chain $chain has no flops"
+    }
+
+    # A chain must not end on a synchronizer's first stage, whose output is
+    # not yet settled when the tester samples it.
+    if {[regexp {first_stage} [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+
+    set previous [port_input_net $block [$block findBTerm "scan_in\[$chain\]"]]
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old  [$port getNet]
+    $port disconnect
+    $port connect $previous
+    drop_dangling $old
+    puts "scan_stitch: chain $chain of [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# A leaf buffer drives the enables in each square of leaf_pitch, a branch
+# buffer the leaves in each square of branch_pitch, and the port drives the
+# branches. Placement legalizes the buffers where they are put.
+set db           [ord::get_db]
+set leaf_pitch   6.48
+set branch_pitch 34.56
+set leaf_cell    [$db findMaster BUFx4_ASAP7_75t_L]
+set branch_cell  [$db findMaster BUFx8_ASAP7_75t_L]
+
+proc add_buffer {block master name x y dbu} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+# Placement has buffered scan_en already; the enables are taken off that
+# tree, and it goes once it drives nothing.
+set source [port_input_net $block [$block findBTerm scan_en]]
+set leaves {}
+set old_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend leaves "[expr {int($x / $leaf_pitch)}]_[expr {int($y / $leaf_pitch)}]" [list $iterm $x $y]
+    if {[$iterm getNet] ne $source} {
+        dict set old_nets [[$iterm getNet] getName] 1
+    }
+}
+
+proc centre {members} {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+    }
+    list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+}
+
+set branches {}
+dict for {key members} $leaves {
+    lassign [centre $members] x y
+    set leaf [add_buffer $block $leaf_cell "scan_en_leaf_$key" $x $y $dbu]
+    foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm Y] getNet]
+    }
+    dict lappend branches "[expr {int($x / $branch_pitch)}]_[expr {int($y / $branch_pitch)}]" [list $leaf $x $y]
+}
+dict for {key members} $branches {
+    lassign [centre $members] x y
+    set branch [add_buffer $block $branch_cell "scan_en_branch_$key" $x $y $dbu]
+    foreach member $members {
+        [[lindex $member 0] findITerm A] connect [[$branch findITerm Y] getNet]
+    }
+    [$branch findITerm A] connect $source
+}
+foreach name [dict keys $old_nets] {
+    drop_dangling [$block findNet $name]
+}
+global_connect
+puts "scan_stitch: scan_en tree of [dict size $branches] branch and [dict size $leaves] leaf buffers"

@@ -1,0 +1,51 @@
+# ==============================================================================
+# floorplan_faults.tcl : the floorplan check against a spoiled placement
+# ==============================================================================
+
+# Loads the placed design, spoils one thing for each rule, and expects the
+# floorplan check to fail each of those rules.
+
+read_db $::env(JDE_ODB)
+set block [ord::get_db_block]
+
+# A histogram bank turned to face away from its channel
+foreach inst [$block getInsts] {
+    if {[regexp {g_lane\\?\[1\\?\]\.u_hist_bank} [$inst getName]] && [[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MY
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# A stream pin moved to the north edge
+set pin [lindex [[$block findBTerm m_axis_tvalid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBox_destroy $box
+set die [$block getDieArea]
+odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - $height}] \
+    [expr {[$die xMax] / 2 + $height}] [$die yMax]
+
+# The lane 2 channel left without its soft blockage
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        break
+    }
+}
+
+set ::keep_running 1
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] scripts check_floorplan.tcl]
+
+set missed {}
+foreach rule {macro_orientation pin_sides keepouts} {
+    if {[dict get $verdicts $rule]} {
+        lappend missed $rule
+    }
+}
+if {[llength $missed]} {
+    puts "floorplan_faults: the check passed spoiled rules: $missed"
+    exit 1
+}
+puts "floorplan_faults: the check failed every spoiled rule"
