@@ -90,6 +90,9 @@ returns its data in ``ring_out_data``. A write returns its own data. The
 mailbox is busy from the start of an access until the ``clk_smp`` side has
 answered and the handshake has returned to zero. An access that is never
 collected stays in the done state until another frame for this node arrives.
+A frame passes a node in one ``clk_ring`` cycle. Address matching uses
+``addr[11:0]``. The done state is entered only after the request has fallen
+and the synchronized acknowledge has fallen with it.
 
 4.2 Register map
 ----------------
@@ -126,8 +129,12 @@ Address Name             Type  Fields                                           
 0x020   RES_DISAGREE     RO    [24:0] of those, records with disagreeing symbols (closes a read)       0
 ======= ================ ===== ======================================================================= =============
 
-``STATUS[3]`` is set when a bank access is refused and cleared by a read of
-``STATUS``. The counters clear at slot 0 of each run.
+``STATUS[3]`` is set when a bank access is refused, and a read of ``STATUS``
+returns it and then clears it. The counters clear at slot 0 of each run, and
+take that cycle's own increments. ``RES_SEQ`` reads 0 before the first fit,
+and the first window after a reset is number 1. Every 16-bit result is
+sign-extended to 32 bits, sigma and RJ included. A read of ``RES_DISAGREE``
+returns the set that was open and copies a waiting set at the same edge.
 
 4.3 Bank words
 --------------
@@ -137,7 +144,8 @@ Bank words are at ``0x800`` to ``0xFFF``: ``addr[10:8]`` selects the bank
 ``addr[7:1]`` the word and ``addr[0]`` the half (0 for bits 31..0, 1 for bits
 63..32). A write changes only its half. Banks can be accessed only while
 acquisition is stopped (``CTRL.RUN`` clear for at least 32 cycles, no fit and
-no clear pass). Otherwise the access is acknowledged, a write is ignored, a
+no clear pass, which ``stopped`` marks from the 33rd cycle with ``RUN``
+clear). Otherwise the access is acknowledged, a write is ignored, a
 read returns 0, and ``STATUS[3]`` is set. The pseudo-inverse is written into
 histogram words 64 to 127 of lanes 0 and 1 (plan, section 8.2).
 
@@ -178,7 +186,10 @@ ignored and ring accesses to the engine are not answered (their frames return
 with ``ack`` low). The ``clk_smp`` half of the mailbox (request synchronizer,
 acknowledge, read data) is reset by the synchronized ``clk_ring`` reset and
 not by ``rst_smp_n``, so a ``clk_smp`` reset never changes a read result that
-the ring side may already have sampled. Its minimum length is 4 cycles of
+the ring side may already have sampled. An access that the ``clk_smp``
+side has not answered when the reset arrives is dropped there and served
+again from the request that the ring side still holds, after the clear pass.
+An acknowledge already raised is kept. Its minimum length is 4 cycles of
 ``clk_smp`` (3.6 ns): two for its synchronizer and two to clear the pipeline
 registers that the synchronized reset reaches.
 
@@ -187,8 +198,9 @@ registers that the synchronized reset reaches.
 
 Asserting ``rst_ring_n`` alone holds ``ring_out_valid`` low, drops incoming
 frames, aborts any mailbox transfer and closes an open result read, while
-acquisition goes on with the current settings. A register write in flight
-when the reset arrives is either made whole or not made. Its minimum length
+acquisition goes on with the current settings. The acknowledge and read
+data of the ``clk_smp`` half are cleared. A register or bank write already
+started on the ``clk_smp`` side is made whole, but not acknowledged. Its minimum length
 is 4 cycles of ``clk_ring`` (40 ns), which covers its own synchronizer and the
 ``clk_smp`` synchronizer with a wide margin.
 
@@ -205,9 +217,10 @@ normally.
 ===================
 
 The project's model of ``fakeregfile_128x64`` reads ``rdata_out`` from
-``raddr_in`` at a rising ``rclk`` edge with ``ren_in`` high, and writes the
+``raddr_in`` at a rising ``rclk`` edge with ``ren_in`` high (``rdata_out``
+holds while ``ren_in`` is low), and writes the
 bits that ``wmask_in`` selects at a rising ``wclk`` edge with ``wen_in``
-high. When one address is read and written at the same edge, the read returns
-unknown (X) data. The bank pipeline can read an entry at the edge at which it
+high. When one address is read and written at the same edge, the whole word
+read is unknown (X), whatever the mask. The bank pipeline can read an entry at the edge at which it
 writes it, but it then takes the entry from its forwarding registers and never
 uses that read data.

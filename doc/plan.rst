@@ -68,7 +68,12 @@ accumulator loads ``PHASE_INIT``, the counters ``CNT_*`` clear, and all word
 history is taken as invalid, so the words before slot 0 are never used.
 Clearing ``RUN`` stops acquisition at once: no crossing is looked for in later
 words, and a window in progress is abandoned without a fit. Records already in
-the pipeline complete.
+the pipeline complete. A window abandoned this way leaves its partial sums in
+the banks, and the next run's first window adds to them, so software clears
+the banks (or resets the ``clk_smp`` domain) before a new run when that
+matters. Cycles before slot 0 are not slots. The configuration registers are
+read at several pipeline stages, so they are changed only while acquisition
+is stopped.
 
 3.2 Level codes
 ---------------
@@ -169,8 +174,8 @@ p     c[-1]  c[0]   c[1]   c[2]
 8     0      0      1024   0
 ===== ====== ====== ====== ======
 
-The outputs ``y[p]`` need 22 bits signed (10-bit samples, coefficient
-magnitudes summing to at most 1,330).
+The outputs ``y[p]`` need 21 bits signed (10-bit samples, coefficient
+magnitudes summing to at most 1,280).
 
 4.2 Sub-interval and refinement
 -------------------------------
@@ -181,8 +186,8 @@ are the pair's samples. The fraction is
 
 .. code-block:: text
 
-   rising:   f = rnd(512 * (T - y[p]) / (y[p+1] - y[p]))      0 < f <= 512
-   falling:  f = rnd(512 * (y[p] - T) / (y[p] - y[p+1]))      0 <= f < 512
+   rising:   f = rnd(512 * (T - y[p]) / (y[p+1] - y[p]))      0 <= f <= 512
+   falling:  f = rnd(512 * (y[p] - T) / (y[p] - y[p+1]))      0 <= f <= 512
 
 and the edge time, in units of 1/4096 sample from sample 0 of the edge's own
 word, is
@@ -192,8 +197,8 @@ word, is
    t = 4096 n + 512 p + f          0 <= t <= 65536 (17 bits)
 
 A refinement that rounds up at the end of pair 15 gives 65,536, which is why
-*t* is carried as 17 bits. The direction of the refinement is the direction
-of the crossing, not of the sub-interval.
+*t* is carried as 17 bits. The first bracketing sub-interval always runs in
+the direction of the crossing.
 
 5. Timing
 =========
@@ -218,7 +223,14 @@ samples per UI (1.125 to 4.5 GBd).
 produced in slot *w* are the crossings of word *w* and the crossing carried
 from word *w-1*. The correction is subtracted, so a reference that lags the
 edges (positive TIE) is advanced towards them and the mean TIE settles at
-zero. The three-slot delay of the loop is fixed.
+zero. The three-slot delay of the loop is fixed. Records produced in the
+three slots after slot 0 that belong to an earlier run do not count in *S*.
+
+The loop is stable when ``2^G`` exceeds about 2.3 times the mean number of
+records per slot. At four records a slot ``G`` = 3 diverges, ``G`` = 4 leaves
+a limit cycle of about 2 LSB, and ``G`` = 5 settles. The rounding of the
+correction leaves a dead zone, so the mean TIE settles within
+``2^(G-1) / records per slot`` LSB of zero.
 
 5.2 Time-interval error
 -----------------------
@@ -293,9 +305,18 @@ entries and no beat leaving in that cycle) is dropped and counted in
 ``CNT_OVERFLOW``. If a dropped beat carried ``tlast``, the marker is kept
 pending, every later beat is dropped and counted until the FIFO has room, and
 an empty beat with ``tlast`` and the stamp of the window's last slot is then
-sent in place of the beat that arrives in that cycle. While ``m_axis_tready``
-stays high the FIFO never fills. When ``m_axis_tvalid`` is low, every other
-stream output is zero.
+written in the first cycle with room, whether or not a beat arrives. A beat
+that arrives in that cycle is dropped and counted. A second dropped ``tlast``
+beat replaces the pending stamp with its own. The four entries include the
+output register, and the count pulse comes one cycle after the drop. While
+``m_axis_tready`` stays high the FIFO never fills. When ``m_axis_tvalid`` is
+low, every other stream output is zero.
+
+A crossing whose symbol falls in an invalid word (section 5.3) leaves its
+lane empty in the beat. ``m_axis_tuser[16]`` is set only when lane 0 holds a
+carried record. A window end makes a beat only in a running slot. A crossing
+carried out of the last running slot completes in the next slot, with that
+slot's stamp.
 
 The latency from a word at the port to its beat at the port is fixed. The
 budget is given in section 10.
@@ -398,7 +419,9 @@ transition address in ascending order: in NRZ
    DDJ[b] = sat16(rnd(sum over i of PINV[b][i] * M[i] / 32768))        Q4.12
 
 The product sum needs 38 bits. The pseudo-inverse is loaded over the ring
-while acquisition is stopped.
+while acquisition is stopped. In PAM4 the 64 means include the 16
+disagreeing addresses, so software sets their columns of the pseudo-inverse
+to zero to leave them out of the separation.
 
 8.3 Histogram merge
 -------------------
@@ -416,16 +439,25 @@ The tails are fitted on a Q-scale. With ``N = EDGES`` from the pattern merge,
    CL[k] = Hm[0] + ... + Hm[k]                left cumulative count
    CR[k] = N - CL[k-1]                         right cumulative count (CL[-1] = 0)
    lg(v) = 16 e + m   for v >= 1, e = floor(log2 v), m = the four bits below the leading one
-   QL[k] = Q(lg(N) - lg(CL[k])),   QR[k] = Q(lg(N) - lg(CR[k]))
+   dL[k] = lg(N) - lg(CL[k]),       dR[k] = lg(N) - lg(CR[k])      tail depth
+   QL[k] = Q(dL[k] - 16),           QR[k] = Q(dR[k] - 16)          (Q of a negative index is 0)
 
 ``Q(d)`` is a table of 512 entries, ``Q(d) = max(0, round(256 * Qinv(2^(-d/16))))``
 with ``Qinv(p)`` the standard normal quantile of ``1 - p``. It is generated,
-with the RTL table, by the project's script.
+with the RTL table, by the project's script. The index is the depth less 16
+because each Dirac of the dual-Dirac model carries half of the edges, so a
+tail probability *p* is read on the Q-scale as *2p*. Without that
+normalization a histogram of two Gaussians 0.1 UI apart gave a DJ 20% low.
+A pure Gaussian then gives a small positive DJ, which is the usual behaviour
+of the dual-Dirac model.
 
 Bin *k* (1 to 254, with ``Hm[k] > 0``) is a left-tail point when
-``CL[k] >= 1`` and ``lg(N) - lg(CL[k]) >= TAIL_MIN``, with ``x = 2k - 255``
-and ``q = QL[k]``. It is a right-tail point when ``CR[k] >= 1`` and
-``lg(N) - lg(CR[k]) >= TAIL_MIN``, with ``x = 2k - 257`` and ``q = QR[k]``.
+``CL[k] >= 1``, ``dL[k] >= TAIL_MIN`` and ``QL[k] > 0``, with
+``x = 2k - 255`` and ``q = QL[k]``. It is a right-tail point when
+``CR[k] >= 1``, ``dR[k] >= TAIL_MIN`` and ``QR[k] > 0``, with ``x = 2k - 257``
+and ``q = QR[k]``. The condition on *q* keeps the body of the histogram out of
+the fit whatever ``TAIL_MIN`` is. A useful ``TAIL_MIN`` is 64 (tail
+probability 1/16).
 ``x`` is the bin edge in half bins from the centre. For each tail the sums
 ``n``, ``Sq``, ``Sx``, ``Sqq`` and ``Sxq`` are taken over its points, and
 
@@ -438,7 +470,10 @@ and ``q = QL[k]``. It is a right-tail point when ``CR[k] >= 1`` and
    DJ    = (both valid) ? sat16(mu_right - mu_left) : 0
    RJ    = (both valid) ? rnd((sigma_left + sigma_right) / 2) : 0
 
-All results are in Q4.12 UI. Every product fits 64 bits signed.
+All results are in Q4.12 UI. Every product fits 64 bits signed (54 bits at
+most). If a pattern count saturates while its bin keeps counting, ``N`` no
+longer equals the sum of ``Hm``, and a right cumulative count below 1 gives
+no point.
 
 8.5 Results
 -----------
