@@ -131,7 +131,10 @@ package jde_model_pkg;
     return 16 * e + m;
   endfunction
 
+  // Q of a negative index is 0
   function automatic int qscale(int d);
+    if (d < 0)
+      return 0;
     return int'(JDE_QSCALE_TABLE[9'(clamp(longint'(d), 0, 511))]);
   endfunction
 
@@ -811,8 +814,11 @@ package jde_model_pkg;
           depth = lg(edges) - lg(cumulative[s]);
           if (depth < tail_min)
             continue;
+          // Index is the depth less 16, body points have q = 0
+          q = longint'(qscale(depth - 16));
+          if (q <= 0)
+            continue;
           x = (s == 0) ? 2 * k - 255 : 2 * k - 257;
-          q = longint'(qscale(depth));
           n[s]      += 1;
           sum_q[s]  += q;
           sum_x[s]  += x;
