@@ -210,8 +210,10 @@ is 4 cycles of ``clk_ring`` (40 ns), which covers its own synchronizer and the
 No port accepts a transfer while the logic behind it is in reset: sample
 words are ignored during a ``clk_smp`` reset and its clear pass, the stream
 holds ``m_axis_tvalid`` low, and the ring node drops frames during a
-``clk_ring`` reset. The first frame or word after a reset ends is handled
-normally.
+``clk_ring`` reset. Each reset pin passes a two-flop synchronizer, so inside
+the block a reset ends at the second rising edge of its clock after the pin
+rises. The first frame or word taken at the third edge is handled normally
+(for ``clk_smp``, after the clear pass as well).
 
 7. Bank macro model
 ===================

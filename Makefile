@@ -1,0 +1,49 @@
+# ==============================================================================
+# Makefile : build, test and sign-off of the jitter engine
+# ==============================================================================
+
+JDE_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+SIGNOFF  ?= signoff
+CONFIG   := signoff/jde.toml
+
+.PHONY: all test bench mutants early signoff qscale clean
+
+all: place
+
+# Tool-specific stages: synthesis, layout, equivalence
+include tools/flow.mk
+
+# ------------------------------------------------------------------------------
+# Generated sources
+# ------------------------------------------------------------------------------
+
+# The Q-scale table in the RTL and in the model share one generator.
+qscale:
+	python3 scripts/gen_qscale.py
+
+# ------------------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff-early
+
+# Continuous integration: sources, bench and mutants, then the flow through
+# placement with its own checks, equivalence and the early sign-off
+test:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) flow-check flow-check-faults
+	$(MAKE) early
+
+clean:
+	rm -rf build/*
