@@ -131,7 +131,8 @@ Address Name             Type  Fields                                           
 
 ``STATUS[3]`` is set when a bank access is refused, and a read of ``STATUS``
 returns it and then clears it. The counters clear at slot 0 of each run, and
-take that cycle's own increments. ``RES_SEQ`` reads 0 before the first fit,
+take that cycle's own increments. ``STATUS[1]`` also reads 1 during the
+clear pass. ``RES_SEQ`` reads 0 before the first fit,
 and the first window after a reset is number 1. Every 16-bit result is
 sign-extended to 32 bits, sigma and RJ included. A read of ``RES_DISAGREE``
 returns the set that was open and copies a waiting set at the same edge.

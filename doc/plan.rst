@@ -384,7 +384,9 @@ pseudo-inverse) are kept across resets.
 ======
 
 The fit starts 32 slots after a window ends, when every record of the window
-has been written, and ends within the 8,192-slot gap. It owns the banks while
+has been written, and ends within the 8,192-slot gap (at most 3,563 cycles
+after the window's last slot). It takes ``PAM4``, ``HIST_SHIFT`` and
+``TAIL_MIN`` as they are at the window's last slot. It owns the banks while
 it runs. Its steps are the following.
 
 8.1 Pattern merge
@@ -439,6 +441,7 @@ The tails are fitted on a Q-scale. With ``N = EDGES`` from the pattern merge,
    CL[k] = Hm[0] + ... + Hm[k]                left cumulative count
    CR[k] = N - CL[k-1]                         right cumulative count (CL[-1] = 0)
    lg(v) = 16 e + m   for v >= 1, e = floor(log2 v), m = the four bits below the leading one
+                      (zero-filled on the right below 16, so lg(5) = 36), and lg(0) = 0
    dL[k] = lg(N) - lg(CL[k]),       dR[k] = lg(N) - lg(CR[k])      tail depth
    QL[k] = Q(dL[k] - 16),           QR[k] = Q(dR[k] - 16)          (Q of a negative index is 0)
 
