@@ -19,9 +19,11 @@ tails to the residual histogram.
 
 The block is one flat ASAP7 macro named ``jde``, clocked by ``clk_smp`` at
 1.125 GHz (888.889 ps). Its size is set by the parameter ``LANES``, the
-number of edge lanes, which is 4 (3 is also supported). Each lane times one
-crossing per cycle and owns one pattern bank and one histogram bank, each a
-``fakeregfile_128x64`` macro. Configuration and results are reached over the
+number of edge lanes. Each lane times one crossing per cycle and owns one
+pattern bank and one histogram bank, each a ``fakeregfile_128x64`` macro.
+``LANES`` is 3, with six bank macros. The first synthesis at full size gave
+66,147 cells for four lanes and about 55,000 for three, and three lanes come
+nearest the planned 50,000. Four lanes remain a supported build. Configuration and results are reached over the
 chip's register ring on ``clk_ring`` (100 MHz, asynchronous).
 
 Interface details (ports, registers, results and the outcome of every
@@ -132,8 +134,12 @@ flag (``prev``) that marks it as belonging to the previous word. A carry is
 allowed in every slot, whether or not the next word is valid. Any crossings
 beyond the carried one are dropped and counted in ``CNT_DROP``.
 
-At 4 samples per UI, *n* words hold at most 4n+1 crossings while jitter stays
-under a UI, so four lanes with the carry time every edge at 4.5 GBd.
+With *L* lanes and the carry, every edge is timed as long as *n* words hold at
+most *Ln*\ +1 crossings. Three lanes therefore time every edge up to three
+crossings a word on average: an NRZ rate of 3.375 GBd, or 5.33 samples per UI
+and more. At 4.5 GBd (4 samples per UI, four crossings a word) three lanes
+time three edges a slot, and the rest are carried and then dropped and
+counted in ``CNT_DROP``. Four lanes time every edge at 4.5 GBd.
 
 4. Interpolation
 ================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jde #(
-  parameter LANES       = 4,
+  parameter LANES       = 3,
   parameter SCAN_CHAINS = 4
 ) (
   input  wire                   clk_smp,
