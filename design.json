@@ -19,15 +19,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "jde_tb",
-    "files": ["model/jde_model_pkg.sv", "tb/jde_tb_pkg.sv", "tb/jde_tb.sv"],
-    "inc": ["model"],
+    "files": [
+      "model/jde_model_pkg.sv",
+      "tb/jde_tb_pkg.sv",
+      "tb/jde_tb.sv"
+    ],
+    "inc": [
+      "model"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -41,14 +65,29 @@
       "+test=fit",
       "+test=stream",
       "+test=ring",
-      "+test=resets"
+      "+test=rounding",
+      "+test=resets",
+      "+test=power"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/jde_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/jde_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/jde_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

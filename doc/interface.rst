@@ -10,7 +10,8 @@ Gotland-JDE Interface Specification
 ========
 
 The ports are grouped by interface, and each interface sits on one edge of
-the macro, as the following table shows. ``LANES`` is 4.
+the macro, as the following table shows. ``LANES`` is 3, so slot 3 of the
+stream beat is always empty.
 
 ===================== ======= ===== =========== ============ ==============================================
 Port                  Width   Dir   Clock       Edge         Function
@@ -147,7 +148,8 @@ Bank words are at ``0x800`` to ``0xFFF``: ``addr[10:8]`` selects the bank
 acquisition is stopped (``CTRL.RUN`` clear for at least 32 cycles, no fit and
 no clear pass, which ``stopped`` marks from the 33rd cycle with ``RUN``
 clear). Otherwise the access is acknowledged, a write is ignored, a
-read returns 0, and ``STATUS[3]`` is set. The pseudo-inverse is written into
+read returns 0, and ``STATUS[3]`` is set. An access to the bank of a lane
+that is not built is refused the same way. The pseudo-inverse is written into
 histogram words 64 to 127 of lanes 0 and 1 (plan, section 8.2).
 
 5. Requests that meet

@@ -9,8 +9,7 @@ module jde_tb;
   import jde_tb_pkg::*;
   import jde_model_pkg::*;
 
-  localparam int       LANES = 4;
-  localparam bit [3:0] NODE  = 4'h9;
+  localparam bit [3:0] NODE = 4'h9;
 
   // ==========================================================================
   // Engine and its ports
@@ -77,6 +76,8 @@ module jde_tb;
   // Run settings and shared objects
   // ==========================================================================
 
+  localparam int POWER_SLOTS = 10000;
+
   string       test_name   = "workload";
   int          seed        = 1;
   real         period_ns   = 0.888889;
@@ -142,6 +143,8 @@ module jde_tb;
 
   longint         cycle          = 0;
   bit             traffic_on     = 1'b0;
+  bit             hold_idle_word = 1'b0;
+  longint         valid_until    = -1;
   bit             start_request  = 1'b0;
   bit             stop_request   = 1'b0;
   bit             model_active   = 1'b0;
@@ -191,6 +194,10 @@ module jde_tb;
   longint         tie_from_slot   = 0;
   longint         tie_to_slot     = 0;
   int             tie_late_count  = 0;
+  longint         lanes_from_slot = 0;
+  longint         lanes_to_slot   = 0;
+  int             lane_records [4];
+  int             lane_beats      = 0;
 
   // ==========================================================================
   // Clocks
@@ -230,7 +237,7 @@ module jde_tb;
     bit [15:0] got_tie;
     bit [15:0] want_tie;
     checks_beats++;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < 4; k++) begin
       got_tie  = got.tdata[16*k +: 16];
       want_tie = want.tdata[16*k +: 16];
       if (got.tkeep[2*k +: 2] != want.tkeep[2*k +: 2] || got_tie != want_tie)
@@ -262,6 +269,8 @@ module jde_tb;
         fail($sformatf("slot %0d: tkeep 0x%0h splits lane %0d", slot, got.tkeep, k));
       if (!got.tkeep[2*k] && got.tdata[16*k +: 16] != 16'h0)
         fail($sformatf("slot %0d: lane %0d is empty but carries data 0x%0h", slot, k, got.tdata[16*k +: 16]));
+      if (k >= LANES && got.tkeep[2*k +: 2] != 2'b00)
+        fail($sformatf("slot %0d: lane %0d filled in an engine of %0d lanes", slot, k, LANES));
     end
     if (got.tuser[16] && !got.tkeep[0])
       fail($sformatf("slot %0d: carried flag set with lane 0 empty", slot));
@@ -319,6 +328,14 @@ module jde_tb;
         fail($sformatf("slot %0d: latency %0d cycles, earlier beats took %0d", slot, latency, latency_beat));
       if (got.tkeep != 8'h0 && latency + int'(got.tuser[16]) > latency_worst)
         latency_worst = latency + int'(got.tuser[16]);
+    end
+
+    // records by lane over a chosen span of slots
+    if (slot >= lanes_from_slot && slot < lanes_to_slot) begin
+      lane_beats++;
+      for (int k = 0; k < 4; k++)
+        if (got.tkeep[2*k])
+          lane_records[k]++;
     end
 
     // records by their own word
@@ -485,12 +502,14 @@ module jde_tb;
     end else if (traffic_on) begin
       word  = wave.next_word();
       valid = first_word || word_valid_now();
+      if (valid_until >= 0 && slots_pushed > valid_until)
+        valid = 1'b0;
       first_word = 1'b0;
       if (!valid)
         word = junk_word();
     end else begin
       valid = 1'b0;
-      word  = junk_word();
+      word  = hold_idle_word ? smp_data : junk_word();
     end
     smp_valid = valid;
     smp_data  = word;
@@ -533,6 +552,7 @@ module jde_tb;
   bit [15:0] sent_addr;
   bit [31:0] sent_data;
   bit       sent_checked    = 1'b0;
+  bit       sent_dropped    = 1'b0;
   bit       sent_quiet      = 1'b0;
   int       ring_frames     = 0;
   int       ring_answers    = 0;
@@ -553,15 +573,19 @@ module jde_tb;
                junk.next32());
   endtask
 
-  task automatic ring_foreign_frame();
+  task automatic ring_other_frame();
     bit [3:0] node;
     node = 4'(junk.below(15));
     if (node >= NODE)
       node = node + 4'd1;
+    ring_drive(1'b1, junk.chance(50), junk.chance(50), {node, 12'(junk.below(4096))}, junk.next32());
+  endtask
+
+  task automatic ring_foreign_frame();
     if (junk.chance(25))
       ring_drive(1'b1, junk.chance(50), 1'b1, {NODE, 12'(junk.below(4096))}, junk.next32());
     else
-      ring_drive(1'b1, junk.chance(50), junk.chance(50), {node, 12'(junk.below(4096))}, junk.next32());
+      ring_other_frame();
   endtask
 
   always @(posedge clk_ring) begin
@@ -577,7 +601,8 @@ module jde_tb;
       ring_low_edges = 0;
       ring_high_edges++;
     end
-    sent_checked = monitor_on && (rst_ring_n === 1'b1);
+    sent_checked = monitor_on && (ring_high_edges >= 3);
+    sent_dropped = monitor_on && (ring_high_edges == 1 || ring_high_edges == 2);
     sent_quiet   = monitor_on && (ring_low_edges >= 3);
   end
 
@@ -600,9 +625,31 @@ module jde_tb;
                          sent_addr, sent_data, ring_out_data));
         end
       end
+    end else if (sent_dropped) begin
+      checks_frames++;
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring: frame valid %0d addr 0x%0h at clk_ring edge %0d after rst_ring_n rose forwarded, inside the synchronized reset",
+                       sent_valid, sent_addr, ring_high_edges));
     end else if (sent_quiet && ring_out_valid !== 1'b0) begin
       fail("ring: ring_out_valid high during a clk_ring reset");
     end
+  end
+
+  // Frames for other nodes in every ring cycle, for the power phases. The
+  // test issues no access of its own while they run.
+  bit ring_traffic      = 1'b0;
+  bit ring_traffic_last = 1'b0;
+
+  always @(negedge clk_ring) begin
+    if (ring_traffic) begin
+      if (junk.chance(75))
+        ring_other_frame();
+      else
+        ring_idle();
+    end else if (ring_traffic_last) begin
+      ring_idle();
+    end
+    ring_traffic_last = ring_traffic;
   end
 
   // Accesses are queued to one server process. Keeping the frame loop in a
@@ -906,10 +953,17 @@ module jde_tb;
         fail($sformatf("%s: bank %0d word %0d expected 0x%016h, got 0x%016h", where, bank, word, want, value));
     endtask
 
-    // Words the model holds as nonzero, plus a few others of each bank
+    // Bank of a lane, 0 for the pattern bank and 1 for the histogram bank
+    function automatic int lane_bank(int lane, int kind);
+      return 4 * kind + lane;
+    endfunction
+
+    // Words the model holds as nonzero, plus a few others of each used bank
     task automatic bank_check_used(string where, int extra);
       bit [63:0] value;
       for (int bank = 0; bank < 8; bank++) begin
+        if (bank % 4 >= LANES)
+          continue;
         for (int word = 0; word < ((bank < 4) ? 128 : 64); word++) begin
           value = model.read_bank(bank, word);
           if (value != 64'h0)
@@ -1004,55 +1058,80 @@ module jde_tb;
     // Test: workload
     // ========================================================================
 
-    // Full-rate NRZ at 4 samples per UI. Edges sit 0.1 sample before each word
-    // boundary, so jitter moves them across it and the carry runs in series.
-    task automatic test_workload();
-      longint first_word;
-      longint end_word;
-      int     drift;
-      int     records;
-      int     target;
+    // Longest span of words from first_min on, ending before end_max, whose
+    // generator edge count is exactly LANES a word and whose ends lie clear
+    // of edges, so that engine and generator give each edge the same word
+    task automatic steady_span(longint first_min, longint end_max, output longint first_word,
+                               output longint end_word);
+      int drift;
+      first_word = first_min;
+      while (wave.edge_near(wave_word0 + first_word, 0.3))
+        first_word++;
+      drift    = 0;
+      end_word = first_word;
+      for (longint w = first_word; w < end_max; w++) begin
+        drift += wave.edges_between(wave_word0 + w, wave_word0 + w + 1) - LANES;
+        if (drift == 0 && !wave.edge_near(wave_word0 + w + 1, 0.3))
+          end_word = w + 1;
+      end
+    endtask
 
-      watchdog_us = 80.0;
-      power_up(1'b0);
-      reg_check(REG_ID, ID_VALUE, "ID");
+    function automatic int records_between(longint first_word, longint end_word);
+      int records;
+      records = 0;
+      for (longint w = first_word; w < end_word; w++)
+        if (records_by_word.exists(w))
+          records += records_by_word[w];
+      return records;
+    endfunction
 
-      nrz_setup(4.0, SOURCE_CLOCK);
-      wave.start     = 3.9;
+    // Full-rate NRZ clock pattern at 16/3 samples per UI, three edges a word,
+    // as many as the lanes time. The edges sit 0.1 sample before the word
+    // boundaries, so jitter moves them across and the carry runs in series.
+    task automatic nrz_full_rate();
+      nrz_setup(16.0 / 3.0, SOURCE_CLOCK);
+      wave.start     = 15.9;
       wave.rise      = 1.6;
       wave.rj        = 0.02;
       wave.pj        = 0.03;
       wave.pj_period = 97.0;
       wave.noise     = 2.0;
-      cfg.loop_en      = 1'b1;
-      cfg.loop_gain    = 5;
-      cfg.hist_shift   = 3;
+      cfg.loop_en    = 1'b1;
+      cfg.loop_gain  = 5;
+      cfg.hist_shift = 3;
+    endtask
+
+    task automatic test_workload();
+      bit [31:0] value;
+      longint    first_word;
+      longint    end_word;
+      int        records;
+      int        target;
+
+      watchdog_us = 80.0;
+      power_up(1'b0);
+      reg_check(REG_ID, ID_VALUE, "ID");
+
+      nrz_full_rate();
       cfg.window_words = 2048;
       cfg.tail_min     = 24;
       run_start(0.0);
+      expect_value("workload: UPS for 16/3 samples per UI", cfg.ups, 24'h30_0000);
+      expect_value("workload: SPU for 16/3 samples per UI", cfg.spu, 10923);
 
-      wait_slot(2300);
+      // Window 1 ends at slot 2047, and its fit within 3,563 cycles
+      wait_slot(2047 + 3564);
+      reg_read(REG_RES_SEQ, value);
+      expect_value("workload: RES_SEQ 3,564 cycles after the end of window 1", value[15:0], 1);
       wait_result(1, 1'b0, "workload window 1");
       wait_slot(11000);
       run_stop();
       check_counters("workload");
+      expect_value("workload: crossings dropped at the lane rate", model.cnt_drop, 0);
 
-      // Steady interval whose generator edge count is exactly LANES a slot
-      first_word = 200;
-      while (wave.edge_near(wave_word0 + first_word, 0.3))
-        first_word++;
-      drift    = 0;
-      end_word = first_word;
-      for (longint w = first_word; w < last_valid_slot - 200; w++) begin
-        drift += wave.edges_between(wave_word0 + w, wave_word0 + w + 1) - LANES;
-        if (drift == 0 && !wave.edge_near(wave_word0 + w + 1, 0.3))
-          end_word = w + 1;
-      end
+      steady_span(200, last_valid_slot - 200, first_word, end_word);
       target  = LANES * int'(end_word - first_word);
-      records = 0;
-      for (longint w = first_word; w < end_word; w++)
-        if (records_by_word.exists(w))
-          records += records_by_word[w];
+      records = records_between(first_word, end_word);
       expect_true($sformatf("workload: steady interval too short (%0d words)", end_word - first_word),
                   end_word - first_word > 5000);
       expect_true($sformatf("workload: carry used in consecutive slots only %0d times", carry_runs), carry_runs >= 20);
@@ -1078,6 +1157,15 @@ module jde_tb;
       tie_late_count = 0;
       tie_from_slot  = first;
       tie_to_slot   = last;
+    endtask
+
+    // Records by lane of the beats of slots first to last - 1
+    task automatic lane_window(longint first, longint last);
+      foreach (lane_records[k])
+        lane_records[k] = 0;
+      lane_beats      = 0;
+      lanes_from_slot = first;
+      lanes_to_slot   = last;
     endtask
 
     function automatic real tie_mean();
@@ -1478,10 +1566,19 @@ module jde_tb;
       return longint'(16 + log_code % 16) << (log_code / 16 - 4);
     endfunction
 
+    // Log code lg of a count of 16 and up
+    function automatic int log_of_count(longint count);
+      int exponent;
+      exponent = 4;
+      while ((count >> (exponent + 1)) != 0)
+        exponent++;
+      return 16 * exponent + int'((count >> (exponent - 4)) & 15);
+    endfunction
+
     // Fit whose left cumulative counts step through every log code from 64
     // to 319, one bin at a time, against a record count whose log code is
-    // log_n. The tail points then take every table index from log_n - 319
-    // to log_n - 64.
+    // log_n. The tail points then take every table index from log_n - 335
+    // to log_n - 80.
     task automatic fit_sweep(int window_number, int log_n);
       bit [63:0] word;
       longint    remaining;
@@ -1501,10 +1598,12 @@ module jde_tb;
       index     = 0;
       while (remaining > 0) begin
         count = (remaining > 65535) ? 65535 : remaining;
-        bank_write(index % 4, index / 4, {32'h0, 16'(count), 16'h0}, 2'b01);
+        bank_write(index % LANES, index / LANES, {32'h0, 16'(count), 16'h0}, 2'b01);
         remaining -= count;
         index++;
       end
+      expect_true($sformatf("fit sweep: lg(N) %0d needs more pattern counts than the lanes hold", log_n),
+                  index <= LANES * 128);
 
       nrz_setup(8.0, SOURCE_LIST);
       wave.pattern = '{1};
@@ -1521,6 +1620,7 @@ module jde_tb;
     // bins
     task automatic fit_extreme(int window_number);
       bit [63:0] word;
+      bit [31:0] status;
       word = {16'd20, 16'd300, 16'd2000, 16'd9000};
       bank_write(4, 0, word, 2'b11);
       word = {16'd9000, 16'd2000, 16'd300, 16'd20};
@@ -1534,8 +1634,53 @@ module jde_tb;
       cfg.tail_min     = 0;
       run_start(0.0);
       wait_slot(40);
-      wait_result(window_number, 1'b1, "fit of two peaks at the histogram ends");
       run_stop();
+
+      // New settings while the fit runs, which takes those of the window's
+      // last slot
+      cfg.hist_shift = 2;
+      cfg.tail_min   = 300;
+      reg_write(REG_SPU,    {5'h0, 3'(cfg.hist_shift), 4'h0, 4'(cfg.loop_gain), 16'(cfg.spu)});
+      reg_write(REG_WINDOW, {7'h0, 9'(cfg.tail_min), 16'(cfg.window_words)});
+      model.set_config(cfg);
+      reg_read(REG_STATUS, status);
+      expect_true("fit: the fit of two peaks ended before its settings were changed", status[1]);
+      wait_result(window_number, 1'b1, "fit of two peaks at the histogram ends");
+    endtask
+
+    // A CTRL write that stops acquisition and sets PAM4 lands between the
+    // window's last slot and the start of its fit. The signal holds still
+    // over the last 40 words of the window, so that no record is in the
+    // pipeline when the write lands and only the fit can see the new mode.
+    // The fit must keep NRZ, the mode of the window's last slot.
+    task automatic fit_mode_change(int window_number, int offset);
+      nrz_setup(8.0, SOURCE_PRBS7);
+      wave.start = 2.1;
+      wave.rise  = 3.0;
+      wave.rj    = 0.02;
+      cfg.hist_shift   = 2;
+      cfg.window_words = 200;
+      cfg.tail_min     = 24;
+      valid_until      = 199;
+      run_start(0.0);
+      wait_slot(159);
+      wave.source     = SOURCE_LIST;
+      wave.pattern    = '{1};
+      wave.list_index = 0;
+      wait_slot(199 + offset);
+      cfg.pam4 = 1'b1;
+      reg_write(REG_CTRL, ctrl_word(1'b0));
+      stop_request = 1'b1;
+      while (model_active)
+        @(negedge clk_smp);
+      model.set_config(cfg);
+      traffic_on  = 1'b0;
+      valid_until = -1;
+      stream_settle();
+      foreach (recent_records[i])
+        expect_true($sformatf("fit: record in slot %0d, inside the quiet end of the window", recent_records[i].slot),
+                    recent_records[i].slot < 175);
+      wait_result(window_number, 1'b1, $sformatf("fit after RUN cleared and PAM4 set %0d cycles after the window", offset));
     endtask
 
     task automatic test_fit();
@@ -1607,13 +1752,16 @@ module jde_tb;
       check_counters("fit");
       expect_true("fit: window 1 has no valid tails", model.results.size() > 0 && model.results[0].left_valid &&
                   model.results[0].right_valid);
-      for (int bank = 0; bank < 8; bank++)
-        repeat (4)
-          bank_check(bank, rng.below(bank < 4 ? 128 : 64), "fit banks");
+      for (int lane = 0; lane < LANES; lane++)
+        for (int kind = 0; kind < 2; kind++)
+          repeat (4)
+            bank_check(lane_bank(lane, kind), rng.below(kind == 0 ? 128 : 64), "fit banks");
       fit_preloaded(3);
-      fit_sweep(4, 399);
+      fit_sweep(4, log_of_count(longint'(LANES) * 128 * 65535));
       fit_sweep(5, 144);
       fit_extreme(6);
+      fit_mode_change(7, 0);
+      fit_mode_change(8, 12);
     endtask
 
     // ========================================================================
@@ -1639,22 +1787,24 @@ module jde_tb;
     // Crafted rising edges at pair 7 with one set of taps, so that t * UPS
     // and the edge phase both leave a remainder of exactly half a rounding
     // step: every such record meets a tie in both rounding steps of the TIE.
-    // The words around them move the crafted edge through lanes 0 to 3, the
-    // last through a carried crossing. The phase drifts by 1/4096 UI a slot,
-    // so the TIE sweeps through zero.
+    // The words around them move the crafted edge through lanes 0 to 2 and
+    // through a carried crossing. The phase drifts by 1/4096 UI a slot, so
+    // the TIE sweeps through zero.
     task automatic test_rounding();
       string      layouts [7] = '{"LLLLLL0123HHHHHH",    // lane 0
                                   "HHHLLL0123HHHHHH",    // lane 1
-                                  "HHLLLHHHLLLHHHLL",    // five crossings, one carried
-                                  "LLHHHL0123HHHHHH",    // lane 3 behind the carried one
-                                  "HHHHHHHHLLLLLLLL",
+                                  "HHLLLHHHLLLHHHLL",    // five crossings, one carried, one dropped
+                                  "LLHHHL0123HHHHHH",    // carried behind the carried one
+                                  "HHHHHHHHLLLLLLLL",    // carried crossing in lane 0
                                   "LLHHHL0123HHHHHH",    // lane 2
                                   "HHHHHHHHLLLLLLLL"};
-      int         lanes [7] = '{0, 1, -1, 3, -1, 2, -1};
+      int         lanes [7] = '{0, 1, -1, -1, 0, 2, -1};
+      bit         carried [7] = '{0, 0, 0, 0, 1, 0, 0};
       int         taps [4];
       int         edge_time;
       longint     product;
-      int         crafted_lanes [int];
+      int         crafted_places [int];
+      int         place;
 
       watchdog_us = 60.0;
       power_up(1'b0);
@@ -1692,14 +1842,17 @@ module jde_tb;
       run_stop();
       check_counters("rounding ties");
 
-      // Records of the crafted edges, found by slot and lane
-      foreach (recent_records[i])
-        if ((recent_records[i].slot - 1) % 7 != 2 && (recent_records[i].slot - 1) % 7 != 4 &&
-            (recent_records[i].slot - 1) % 7 != 6 && recent_records[i].slot > 0 &&
-            recent_records[i].lane == lanes[(recent_records[i].slot - 1) % 7])
-          crafted_lanes[recent_records[i].lane] = 1;
-      $display("rounding: edge time %0d, crafted edges seen in %0d lanes", edge_time, crafted_lanes.size());
-      expect_true("rounding: the crafted edge did not reach every lane", crafted_lanes.size() == 4);
+      // Records of the crafted edges, found by slot, lane and carry
+      foreach (recent_records[i]) begin
+        if (recent_records[i].slot <= 0)
+          continue;
+        place = (recent_records[i].slot - 1) % 7;
+        if (recent_records[i].lane == lanes[place] && recent_records[i].prev == carried[place])
+          crafted_places[place] = 1;
+      end
+      $display("rounding: edge time %0d, crafted edges seen in %0d of 4 places", edge_time, crafted_places.size());
+      expect_true("rounding: the crafted edge did not reach every lane and the carry", crafted_places.size() == 4);
+      expect_true("rounding: no crossing was dropped", model.cnt_drop > 0);
       crafted_words.delete();
       crafted_valid.delete();
     endtask
@@ -1721,6 +1874,31 @@ module jde_tb;
       run_stop();
       check_counters("stream above the lane rate");
       expect_true("stream: no crossing was dropped above the lane rate", model.cnt_drop > 0);
+
+      // At 4.5 GBd every word holds four crossings and late edges make five.
+      // Three lanes time three edges a slot, and the rest are carried and
+      // then dropped.
+      nrz_setup(4.0, SOURCE_CLOCK);
+      wave.start     = 3.9;
+      wave.rise      = 1.6;
+      wave.rj        = 0.02;
+      wave.pj        = 0.03;
+      wave.pj_period = 97.0;
+      wave.noise     = 2.0;
+      carry_runs     = 0;
+      run_start(0.0);
+      lane_window(100, 1400);
+      wait_slot(1500);
+      run_stop();
+      check_counters("stream at 4.5 GBd");
+      $display("stream at 4.5 GBd: %0d beats, records by lane %0d %0d %0d %0d, %0d carried in series, %0d dropped",
+               lane_beats, lane_records[0], lane_records[1], lane_records[2], lane_records[3], carry_runs,
+               model.cnt_drop);
+      for (int k = 0; k < LANES; k++)
+        expect_value($sformatf("stream at 4.5 GBd: records in lane %0d", k), lane_records[k], lane_beats);
+      expect_value("stream at 4.5 GBd: beats", lane_beats, 1300);
+      expect_true("stream at 4.5 GBd: too few crossings dropped", model.cnt_drop > 1000);
+      expect_true("stream at 4.5 GBd: too few carries in consecutive slots", carry_runs > 1000);
 
       // Random stalls at full load
       nrz_setup(4.0, SOURCE_CLOCK);
@@ -1777,7 +1955,7 @@ module jde_tb;
       wave.rise  = 1.2;
       cfg.spu    = 1;
       run_start(0.0);
-      wait_slot(16600);
+      wait_slot(22400);
       run_stop();
       check_counters("stream counter saturation");
       expect_true("stream: CNT_DISAGREE did not reach saturation", model.cnt_disagree > 65535);
@@ -1829,7 +2007,7 @@ module jde_tb;
 
       // Banks while stopped, a half at a time
       for (int n = 0; n < 12; n++) begin
-        bank  = rng.below(8);
+        bank  = lane_bank(rng.below(LANES), rng.below(2));
         index = rng.below(128);
         word  = {rng.next32(), rng.next32()};
         bank_write(bank, index, word, 2'b11);
@@ -1838,6 +2016,20 @@ module jde_tb;
         bank_write(bank, index, word, n[0] ? 2'b10 : 2'b01);
         bank_check(bank, index, "ring bank half");
       end
+
+      // Banks of the unused lanes read 0 and ignore writes. The interface
+      // specification does not say whether such an access sets STATUS[3], so
+      // STATUS is read to clear it and printed without a check.
+      for (int lane = LANES; lane < 4; lane++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          index = rng.below(128);
+          bank_write(lane_bank(lane, kind), index, {rng.next32(), rng.next32()}, 2'b11);
+          reg_check(bank_address(lane_bank(lane, kind), index, 0), 32'h0, "unused bank, low half");
+          reg_check(bank_address(lane_bank(lane, kind), index, 1), 32'h0, "unused bank, high half");
+        end
+      end
+      reg_read(REG_STATUS, value);
+      $display("ring: STATUS 0x%0h after accesses to the banks of unused lanes", value);
 
       // Mailbox: a write whose data changes after its first frame
       ring_single(1'b1, REG_THRESH_LOW, 32'h0111_0222);
@@ -1881,7 +2073,7 @@ module jde_tb;
       wave.rise  = 1.5;
       wave.rj    = 0.02;
       cfg.hist_shift = 2;
-      bank  = rng.below(8);
+      bank  = lane_bank(rng.below(LANES), rng.below(2));
       index = rng.below(64);
       word  = model.read_bank(bank, index);
       run_start(0.0);
@@ -1920,8 +2112,8 @@ module jde_tb;
       reg_check(REG_CNT_GAP,     32'h0,             {where, " CNT_GAP"});
       reg_check(REG_RES_SEQ,     32'h0,             {where, " RES_SEQ"});
       for (int n = 0; n < 3; n++) begin
-        bank_check(rng.below(4), rng.below(128), {where, " pattern word"});
-        bank_check(4 + rng.below(4), rng.below(64), {where, " histogram word"});
+        bank_check(lane_bank(rng.below(LANES), 0), rng.below(128), {where, " pattern word"});
+        bank_check(lane_bank(rng.below(LANES), 1), rng.below(64), {where, " histogram word"});
       end
     endtask
 
@@ -1940,6 +2132,38 @@ module jde_tb;
       check_counters(where);
     endtask
 
+    // Call as soon as rst_ring_n has risen. The reset ends inside the block at
+    // the second clk_ring edge after the pin rises, so the PHASE_INIT writes
+    // taken at the first two edges must be dropped, and the read taken at
+    // the third edge must start the access. The frame monitor checks that
+    // only the third frame is forwarded. The read is collected later by the
+    // first of its repeated frames.
+    task automatic access_after_ring_reset(bit [11:0] address, bit [31:0] expected_value, bit [31:0] phase_init,
+                                           string where);
+      int next_edge;
+      forever begin
+        @(negedge clk_ring);
+        next_edge = ring_high_edges + 1;
+        if (next_edge > 3) begin
+          fail($sformatf("%s: bench missed the third clk_ring edge after rst_ring_n rose", where));
+          break;
+        end
+        if (next_edge < 3) begin
+          ring_drive(1'b1, 1'b1, 1'b0, {NODE, REG_PHASE_INIT}, 32'hD0D0_0000 | 32'(next_edge));
+        end else begin
+          ring_drive(1'b1, 1'b0, 1'b0, {NODE, address}, junk.next32());
+          @(negedge clk_ring);
+          ring_idle();
+          break;
+        end
+      end
+      repeat (30)
+        @(negedge clk_ring);
+      reg_check(address, expected_value, {where, ", read taken at the third clk_ring edge"});
+      expect_value({where, ": frames to collect the read taken at the third clk_ring edge"}, last_frames, 1);
+      reg_check(REG_PHASE_INIT, phase_init, {where, ", writes at the first two clk_ring edges"});
+    endtask
+
     task automatic test_resets();
       bit [31:0]     value;
       bit [31:0]     span_start;
@@ -1954,8 +2178,10 @@ module jde_tb;
 
       watchdog_us = 400.0;
 
-      // Both resets at their minimum length from the power-up state
+      // Both resets at their minimum length from the power-up state, with
+      // frames at the first three clk_ring edges after the reset
       power_up(1'b1);
+      access_after_ring_reset(REG_ID, ID_VALUE, 32'h0, "after minimum resets at power-up");
       check_reset_state("after minimum resets at power-up");
 
       // rst_smp_n alone in mid-traffic, with a frame in the first ring cycle
@@ -1975,7 +2201,8 @@ module jde_tb;
       short_run("after clk_smp reset", 400);
 
       // rst_ring_n alone in mid-traffic, with a read in flight, a result read
-      // open and a write sent during the reset
+      // open, a write sent during the reset and frames at the first three
+      // clk_ring edges after it
       nrz_setup(4.7, SOURCE_PRBS7);
       wave.rise        = 1.8;
       wave.rj          = 0.03;
@@ -1999,7 +2226,8 @@ module jde_tb;
       @(posedge clk_ring);
       #(1.1);
       rst_ring_n = 1'b1;
-      reg_check(REG_SPU, {5'h0, 3'(cfg.hist_shift), 4'h0, 4'(cfg.loop_gain), 16'(cfg.spu)}, "first frame after a clk_ring reset");
+      access_after_ring_reset(REG_SPU, {5'h0, 3'(cfg.hist_shift), 4'h0, 4'(cfg.loop_gain), 16'(cfg.spu)},
+                              32'(cfg.phase_init), "after a clk_ring reset in traffic");
       reg_check(REG_THRESH_LOW, {6'h0, 10'(cfg.thresh1), 6'h0, 10'(cfg.thresh0)}, "write sent during a clk_ring reset");
       reg_check(REG_CTRL, ctrl_word(1'b1), "CTRL after a clk_ring reset");
       wait_slot(200 + 32);
@@ -2115,6 +2343,103 @@ module jde_tb;
       short_run("after both resets", 300);
     endtask
 
+    // ========================================================================
+    // Test: power
+    // ========================================================================
+
+    // Phases of one run for the power analysis, full load, a quarter of the
+    // full edge rate and idle, each POWER_SLOTS cycles long. Frames for other
+    // nodes pass the ring throughout, so that the ring's share is the same in
+    // every phase. In the idle phase RUN stays set and smp_data holds its last
+    // word.
+    task automatic test_power();
+      longint full_first;
+      longint full_end;
+      longint quarter_first;
+      longint quarter_end;
+      longint idle_first;
+      longint idle_end;
+      longint first_word;
+      longint end_word;
+      int     full_lanes [4];
+      int     full_beats;
+      int     records;
+      real    fraction;
+
+      watchdog_us = 90.0;
+      power_up(1'b0);
+
+      nrz_full_rate();
+      cfg.window_words = 65535;
+      cfg.tail_min     = 24;
+      run_start(0.0);
+      ring_traffic = 1'b1;
+
+      // Full load
+      full_first = 400;
+      full_end   = full_first + POWER_SLOTS;
+      lane_window(full_first, full_end);
+      wait_slot(full_end);
+
+      // Quarter load, one transition every fourth UI
+      wave.source     = SOURCE_LIST;
+      wave.pattern    = '{1, 1, 1, 1, 0, 0, 0, 0};
+      wave.list_index = 0;
+      quarter_first   = full_end + 300;
+      quarter_end     = quarter_first + POWER_SLOTS;
+      wait_slot(quarter_first);
+      full_lanes = lane_records;
+      full_beats = lane_beats;
+      lane_window(quarter_first, quarter_end);
+      wait_slot(quarter_end);
+
+      // Idle
+      hold_idle_word = 1'b1;
+      traffic_on     = 1'b0;
+      idle_first     = quarter_end + 100;
+      idle_end       = idle_first + POWER_SLOTS;
+      wait_slot(idle_first);
+      fraction = real'(lane_records[0] + lane_records[1] + lane_records[2] + lane_records[3]) /
+                 real'(full_lanes[0] + full_lanes[1] + full_lanes[2] + full_lanes[3]);
+      $display("power: full load %0d beats, records by lane %0d %0d %0d %0d", full_beats, full_lanes[0],
+               full_lanes[1], full_lanes[2], full_lanes[3]);
+      $display("power: quarter load %0d beats, records by lane %0d %0d %0d %0d", lane_beats, lane_records[0],
+               lane_records[1], lane_records[2], lane_records[3]);
+      for (int k = 1; k < 4; k++)
+        expect_value($sformatf("power: quarter load records in lane %0d", k), lane_records[k], 0);
+      expect_true($sformatf("power: quarter load at %0.4f of the full edge rate", fraction),
+                  fraction > 0.245 && fraction < 0.255);
+      lane_window(idle_first, idle_end);
+      wait_slot(idle_end);
+      expect_value("power: beats in the idle phase", lane_beats, 0);
+
+      ring_traffic = 1'b0;
+      repeat (2)
+        @(negedge clk_ring);
+      run_stop();
+      hold_idle_word = 1'b0;
+      check_counters("power");
+      expect_value("power: crossings dropped", model.cnt_drop, 0);
+      bank_check_used("power", 0);
+
+      // Every edge of the full phase timed
+      steady_span(full_first, full_end, first_word, end_word);
+      records = records_between(first_word, end_word);
+      $display("power: full load words %0d to %0d, %0d generator edges, %0d records", first_word, end_word - 1,
+               wave.edges_between(wave_word0 + first_word, wave_word0 + end_word), records);
+      expect_true($sformatf("power: steady span of the full phase too short (%0d words)", end_word - first_word),
+                  end_word - first_word > POWER_SLOTS / 2);
+      expect_value("power: full load records against LANES a word", records, LANES * int'(end_word - first_word));
+
+      $display("FIGURE quarter_load_fraction %0.4f", fraction);
+      $display("FIGURE full_start_ns %0.1f", slot0_time + period_ns * real'(full_first));
+      $display("FIGURE full_end_ns %0.1f", slot0_time + period_ns * real'(full_end));
+      $display("FIGURE quarter_start_ns %0.1f", slot0_time + period_ns * real'(quarter_first));
+      $display("FIGURE quarter_end_ns %0.1f", slot0_time + period_ns * real'(quarter_end));
+      $display("FIGURE idle_start_ns %0.1f", slot0_time + period_ns * real'(idle_first));
+      $display("FIGURE idle_end_ns %0.1f", slot0_time + period_ns * real'(idle_end));
+    endtask
+
   endclass
 
   jde_bench bench;
@@ -2152,6 +2477,7 @@ module jde_tb;
       "ring":     bench.test_ring();
       "rounding": bench.test_rounding();
       "resets":   bench.test_resets();
+      "power":    bench.test_power();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

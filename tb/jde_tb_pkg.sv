@@ -28,7 +28,10 @@ package jde_tb_pkg;
 
   localparam int RESULT_WORDS = 17;
 
-  localparam bit [31:0] ID_VALUE          = 32'h4A44_4504;
+  // Lanes of the engine as built
+  localparam int LANES = 3;
+
+  localparam bit [31:0] ID_VALUE          = {24'h4A_4445, 8'(LANES)};
   localparam bit [31:0] THRESH_HIGH_RESET = 32'h0002_0000;
   localparam bit [31:0] UPS_RESET         = 32'h0040_0000;
   localparam bit [31:0] SPU_RESET         = 32'h0000_2000;
