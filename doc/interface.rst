@@ -105,7 +105,7 @@ writes, and are acknowledged.
 ======= ================ ===== ======================================================================= =============
 Address Name             Type  Fields                                                                  Reset
 ======= ================ ===== ======================================================================= =============
-0x000   ID               RO    [31:8] 0x4A4445, [3:0] LANES                                            0x4A444504
+0x000   ID               RO    [31:8] 0x4A4445, [3:0] LANES                                            0x4A444503
 0x001   CTRL             RW    [0] RUN, [1] PAM4, [2] LOOP_EN                                          0
 0x002   STATUS           RO    [0] running, [1] fit busy, [2] clear pass busy, [3] bank access denied  0
 0x003   THRESH_LOW       RW    [9:0] T0, [25:16] T1 (signed)                                           0
