@@ -1,0 +1,208 @@
+# ==============================================================================
+# checks.mk : laypnr and Poppy runs of the project's own checks
+# ==============================================================================
+
+JDE_ROOT      ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM      ?= $(FLOW_HOME)/platforms/asap7
+RESULTS_DIR   ?= $(JDE_ROOT)/build/flow/results/asap7/jde/base
+SYNTH_DIR     ?= $(JDE_ROOT)/build/synth
+CHECKS_DIR    ?= $(JDE_ROOT)/build/checks
+CHECK_STAGE   ?= 3_place
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 3600
+CHECK_SEED    ?= 1
+
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(JDE_ROOT)/design.json)
+
+LAYPNR_CHECK = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -exit
+POPPY_CHECK  = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Cell models need only the functions, which every corner shares; power is
+# taken at the typical corner (1: corner).
+LIB_DIR     := $(PLATFORM)/lib/NLDM
+LIB_FILES    = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_$(1)_nldm_220123.lib \
+    INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz))
+MODEL_LIBS  := $(call LIB_FILES,SS)
+POWER_LIBS  := $(call LIB_FILES,TT) $(LIB_DIR)/fakeregfile_128x64.lib
+LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+BANK_MODEL  := model/fakeregfile_128x64.v
+
+# ------------------------------------------------------------------------------
+# Netlists of layout stages
+# ------------------------------------------------------------------------------
+
+# The checks read the layout results as they stand and never start the
+# flow; a missing database fails them.
+$(CHECKS_DIR)/netlist/%.v: $(RESULTS_DIR)/%.odb
+	@mkdir -p $(@D)
+	cd $(JDE_ROOT) && JDE_ODB=$< JDE_NETLIST=$@ $(LAYPNR_CHECK) checks/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# Shows a check's own lines and passes on exit status 0 with a PASS line
+# (1: check name, 2: log).
+define check_verdict
+status=$$?; grep '$(1):' $(2) || tail -20 $(2); \
+    [ $$status -ne 124 ] || echo "$(1): FAIL time-out after $(CHECK_TIMEOUT) s"; \
+    [ $$status -eq 0 ] && grep -q '^$(1): PASS' $(2)
+endef
+
+# Passes when the check failed on a spoiled input and said why
+# (1: check name, 2: log, 3: line that must be there).
+define check_failed
+grep '$(1):' $(2) || tail -20 $(2); \
+    grep -q '^$(1): FAIL' $(2) && grep -q '$(3)' $(2)
+endef
+
+.PHONY: check-clock-gating check-clock-gating-synth check-clock-gating-faults \
+    check-scan check-scan-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
+    check-power check-power-faults
+
+# ------------------------------------------------------------------------------
+# Clock-gated flop share
+# ------------------------------------------------------------------------------
+
+GATING_LOG = $(CHECKS_DIR)/clock_gating_$(1).log
+
+# Shows the share and the ungated flops by unit; the log also lists them by
+# name (1: log).
+define gating_verdict
+status=$$?; grep -e 'clock_gating:' -e '^  [^ ]' $(1) || tail -20 $(1); \
+    [ $$status -ne 124 ] || echo "clock_gating: FAIL time-out after $(CHECK_TIMEOUT) s"; \
+    [ $$status -eq 0 ] && grep -q '^clock_gating: PASS' $(1)
+endef
+
+check-clock-gating:
+	@mkdir -p $(CHECKS_DIR)
+	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb $(LAYPNR_CHECK) checks/clock_gating.tcl \
+	    > $(call GATING_LOG,$(CHECK_STAGE)) 2>&1; \
+	    $(call gating_verdict,$(call GATING_LOG,$(CHECK_STAGE)))
+
+check-clock-gating-synth:
+	@mkdir -p $(CHECKS_DIR)
+	cd $(JDE_ROOT) && JDE_NETLIST=$(SYNTH_DIR)/jde.v JDE_LEFS="$(LAYOUT_LEFS)" \
+	    $(LAYPNR_CHECK) checks/clock_gating.tcl > $(call GATING_LOG,synth) 2>&1; \
+	    $(call gating_verdict,$(call GATING_LOG,synth))
+
+# Lane gates tied always on must fail the check.
+check-clock-gating-faults:
+	@mkdir -p $(CHECKS_DIR)
+	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb $(LAYPNR_CHECK) \
+	    tests/cases/clock_gating_faults.tcl > $(call GATING_LOG,faults) 2>&1; \
+	    status=$$?; grep '^clock_gating' $(call GATING_LOG,faults) || tail -20 $(call GATING_LOG,faults); \
+	    exit $$status
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_DIR     = $(CHECKS_DIR)/scan_$(CHECK_STAGE)
+SCAN_NETLIST = $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
+
+# Bench arguments and cell models of the stage's netlist
+define scan_setup
+@mkdir -p $(SCAN_DIR)
+cd $(JDE_ROOT) && python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_DIR)/bench.args
+cd $(JDE_ROOT) && python3 checks/liberty_models.py --source $(SCAN_NETLIST) \
+    --output $(SCAN_DIR)/cells.v $(MODEL_LIBS)
+endef
+
+SCAN_SIM = cd $(JDE_ROOT) && $(POPPY_CHECK) -f $(SCAN_DIR)/bench.args $(SCAN_DIR)/cells.v $(BANK_MODEL) \
+    $(1) checks/scan_shift_tb.sv --top scan_shift_tb -nospecify > $(2) 2>&1
+
+check-scan: $(SCAN_NETLIST)
+	$(scan_setup)
+	$(call SCAN_SIM,$(SCAN_NETLIST),$(SCAN_DIR)/shift.log); \
+	    $(call check_verdict,scan_shift,$(SCAN_DIR)/shift.log)
+
+# A copy of the netlist with one chain link cut must fail.
+check-scan-faults: $(SCAN_NETLIST)
+	$(scan_setup)
+	cd $(JDE_ROOT) && python3 tests/cases/scan_shift_cut.py $(SCAN_NETLIST) $(SCAN_DIR)/cut.v
+	$(call SCAN_SIM,$(SCAN_DIR)/cut.v,$(SCAN_DIR)/cut.log); \
+	    $(call check_failed,scan_shift,$(SCAN_DIR)/cut.log,^scan_shift: chain .* gives no known output) \
+	    && echo "scan_shift: the check failed the cut chain, as it must"
+
+# ------------------------------------------------------------------------------
+# Outputs after reset, four-state
+# ------------------------------------------------------------------------------
+
+RESET_DIR      = $(CHECKS_DIR)/reset
+RESET_NETLIST ?= $(SYNTH_DIR)/jde.v
+
+RESET_SIM = cd $(JDE_ROOT) && $(POPPY_CHECK) $(1) checks/reset_x_tb.sv --top reset_x_tb > $(2) 2>&1
+
+check-reset-x:
+	@mkdir -p $(RESET_DIR)
+	cd $(JDE_ROOT) && python3 checks/liberty_models.py $(addprefix --source ,$(RTL_FILES)) \
+	    --output $(RESET_DIR)/rtl_cells.v $(MODEL_LIBS)
+	$(call RESET_SIM,$(RESET_DIR)/rtl_cells.v $(BANK_MODEL) $(RTL_FILES),$(RESET_DIR)/rtl.log); \
+	    $(call check_verdict,reset_x,$(RESET_DIR)/rtl.log)
+
+check-reset-x-netlist:
+	@mkdir -p $(RESET_DIR)
+	cd $(JDE_ROOT) && python3 checks/liberty_models.py --source $(RESET_NETLIST) \
+	    --output $(RESET_DIR)/netlist_cells.v $(MODEL_LIBS)
+	$(call RESET_SIM,-nospecify $(RESET_DIR)/netlist_cells.v $(BANK_MODEL) $(RESET_NETLIST), \
+	    $(RESET_DIR)/netlist.log); \
+	    $(call check_verdict,reset_x,$(RESET_DIR)/netlist.log)
+
+# A stream whose tlast register misses its reset must fail on m_axis_tlast.
+check-reset-x-faults:
+	@mkdir -p $(RESET_DIR)/faults
+	cd $(JDE_ROOT) && python3 checks/liberty_models.py $(addprefix --source ,$(RTL_FILES)) \
+	    --output $(RESET_DIR)/rtl_cells.v $(MODEL_LIBS)
+	cd $(JDE_ROOT) && python3 tests/cases/reset_x_unreset.py rtl/jde_stream.v $(RESET_DIR)/faults/jde_stream.v
+	$(call RESET_SIM,$(RESET_DIR)/rtl_cells.v $(BANK_MODEL) $(filter-out rtl/jde_stream.v,$(RTL_FILES)) \
+	    $(RESET_DIR)/faults/jde_stream.v,$(RESET_DIR)/faults.log); \
+	    $(call check_failed,reset_x,$(RESET_DIR)/faults.log,^reset_x: m_axis_tlast has) \
+	    && echo "reset_x: the check failed the unreset tlast register, as it must"
+
+# ------------------------------------------------------------------------------
+# Power ratios
+# ------------------------------------------------------------------------------
+
+POWER_DIR               = $(CHECKS_DIR)/power
+POWER_ODB              ?= $(RESULTS_DIR)/6_final.odb
+POWER_SPEF             ?= $(RESULTS_DIR)/6_final.spef
+POWER_SCOPE            ?= jde_tb/dut
+POWER_ACTIVITY_IDLE    ?= $(POWER_DIR)/idle.saif
+POWER_ACTIVITY_QUARTER ?= $(POWER_DIR)/quarter.saif
+POWER_ACTIVITY_FULL    ?= $(POWER_DIR)/full.saif
+
+POWER_ENV = JDE_LIBS="$(POWER_LIBS)" JDE_SDC=constraints/jde_func.sdc PLATFORM_DIR=$(PLATFORM)
+
+# Routed design, extracted parasitics and the three netlist runs of the bench
+check-power:
+	@mkdir -p $(POWER_DIR)
+	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(POWER_ODB) JDE_SPEF=$(POWER_SPEF) JDE_SCOPE=$(POWER_SCOPE) \
+	    JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) \
+	    JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) $(LAYPNR_CHECK) checks/power_ratio.tcl \
+	    > $(POWER_DIR)/power.log 2>&1; \
+	    $(call check_verdict,power_ratio,$(POWER_DIR)/power.log)
+
+# The reset bench on the placed netlist, from a random two-state start, gives
+# a short idle activity; it serves only as activity here, so its verdict is
+# not read, but the run must reach its closing line. One activity for all
+# three loads must fail the ratios. These figures come from estimated
+# parasitics and are no power result.
+POWER_DEMO_LOG     = $(POWER_DIR)/placed_idle.log
+POWER_DEMO_OPTIONS = --two-state=random:$(CHECK_SEED) --two-state-module jde \
+    --activity $(POWER_DIR)/placed_idle.saif --activity-scope reset_x_tb.u_dut
+
+check-power-faults: $(CHECKS_DIR)/netlist/3_place.v
+	@mkdir -p $(POWER_DIR)
+	cd $(JDE_ROOT) && python3 checks/liberty_models.py --source $< --output $(POWER_DIR)/cells.v $(MODEL_LIBS)
+	$(call RESET_SIM,-nospecify $(POWER_DIR)/cells.v $(BANK_MODEL) $< $(POWER_DEMO_OPTIONS),$(POWER_DEMO_LOG)); \
+	    grep -q '^reset_x: \(PASS\|FAIL\)' $(POWER_DEMO_LOG) || { tail -20 $(POWER_DEMO_LOG); exit 1; }
+	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_ESTIMATE_RC=flow/layer_rc.tcl \
+	    JDE_SCOPE=reset_x_tb/u_dut JDE_ACTIVITY_IDLE=$(POWER_DIR)/placed_idle.saif \
+	    $(LAYPNR_CHECK) tests/cases/power_ratio_flat.tcl > $(POWER_DIR)/flat.log 2>&1; \
+	    status=$$?; grep 'power_ratio' $(POWER_DIR)/flat.log || tail -20 $(POWER_DIR)/flat.log; exit $$status
