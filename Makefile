@@ -13,6 +13,9 @@ all: place
 # Tool-specific stages: synthesis, layout, equivalence
 include tools/flow.mk
 
+# The project's own checks of targets that sign-off does not measure
+include checks/checks.mk
+
 # ------------------------------------------------------------------------------
 # Generated sources
 # ------------------------------------------------------------------------------
@@ -35,7 +38,7 @@ mutants:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-early: place
+early: place $(RESULTS_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff-early
 
 # Continuous integration: sources, bench and mutants, then the flow through

@@ -70,8 +70,14 @@ module jde_ring (
     end
   end
 
+  // Reset so that an idle ring shows known frame fields after reset
   always @(posedge clk) begin
-    if (ring_in_valid) begin
+    if (reset) begin
+      ring_out_write <= 1'b0;
+      ring_out_ack   <= 1'b0;
+      ring_out_addr  <= 16'd0;
+      ring_out_data  <= 32'd0;
+    end else if (ring_in_valid) begin
       ring_out_write <= ring_in_write;
       ring_out_ack   <= ring_in_ack | deliver;
       ring_out_addr  <= ring_in_addr;

@@ -1,0 +1,245 @@
+# ==============================================================================
+# power_ratio.tcl : idle and quarter-load power against full load
+# ==============================================================================
+
+set loads        {idle quarter full}
+set limits       {idle 15.0 quarter 45.0}
+set max_cycles   50000
+set min_coverage 99.0
+set max_unknown  1.0
+
+proc fail {message} {
+    puts "power_ratio: FAIL $message"
+    exit 1
+}
+
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc readable {path} {
+    if {![file readable $path]} {
+        fail "cannot read $path"
+    }
+    return $path
+}
+
+# ------------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ------------------------------------------------------------------------------
+
+foreach liberty [need JDE_LIBS] {
+    read_liberty [readable $liberty]
+}
+
+if {[info exists ::env(JDE_ODB)]} {
+    read_db [readable $::env(JDE_ODB)]
+} else {
+    foreach lef [need JDE_LEFS] {
+        read_lef [readable $lef]
+    }
+    read_verilog [readable [need JDE_NETLIST]]
+    link_design jde
+}
+
+read_sdc [readable [need JDE_SDC]]
+
+# A cell without Liberty would add nothing to the power, so it fails the run.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [[$inst getMaster] getName] 1
+}
+foreach master [dict keys $masters] {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master] && ![llength [get_lib_cells -quiet */$master]]} {
+        fail "cell $master has no Liberty view"
+    }
+}
+
+if {[info exists ::env(JDE_SPEF)]} {
+    read_spef [readable $::env(JDE_SPEF)]
+    set parasitics "extracted, [file tail $::env(JDE_SPEF)]"
+} elseif {[info exists ::env(JDE_ESTIMATE_RC)]} {
+    source [readable $::env(JDE_ESTIMATE_RC)]
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, not for sign-off"
+} else {
+    fail "neither JDE_SPEF nor JDE_ESTIMATE_RC is set"
+}
+puts "power_ratio: parasitics $parasitics"
+
+set period [get_property [get_clocks clk_smp] period]
+set pins   [get_pins -hierarchical *]
+set scope  [need JDE_SCOPE]
+
+# ------------------------------------------------------------------------------
+# Activity files
+# ------------------------------------------------------------------------------
+
+proc picoseconds {value unit} {
+    set scale [dict create s 1e12 ms 1e9 us 1e6 ns 1e3 ps 1.0 fs 1e-3]
+    if {![dict exists $scale $unit]} {
+        fail "unknown time unit '$unit'"
+    }
+    expr {$value * [dict get $scale $unit]}
+}
+
+# Length of a SAIF run from its header, of a VCD from its last time stamp
+proc duration_ps {path} {
+    set handle [open $path]
+    set head [read $handle 65536]
+    if {[string match *.saif $path]} {
+        close $handle
+        if {![regexp {\(TIMESCALE\s+(\d+)\s*(\w+)\)} $head -> step unit]
+            || ![regexp {\(DURATION\s+([0-9.]+)\)} $head -> steps]} {
+            fail "$path has no TIMESCALE or DURATION"
+        }
+    } else {
+        if {![regexp {\$timescale\s+(\d+)\s*(\w+)\s+\$end} $head -> step unit]} {
+            close $handle
+            fail "$path has no \$timescale"
+        }
+        seek $handle [expr {max(0, [file size $path] - 1048576)}] start
+        set tail [read $handle]
+        close $handle
+        set stamps [regexp -all -inline -line {^#(\d+)} $tail]
+        if {![llength $stamps]} {
+            fail "$path has no time stamp in its last megabyte"
+        }
+        set steps [lindex $stamps end]
+    }
+    expr {[picoseconds $step $unit] * $steps}
+}
+
+# Unknown values carry no power figure: SAIF keeps their time apart, and a
+# VCD counts changes to and from them as transitions. Power runs therefore
+# start from random two-state values. Share of unknown net time (SAIF) or of
+# value changes with an unknown bit (VCD), in percent.
+proc unknown_share {path} {
+    set handle [open $path]
+    set unknown 0.0
+    set total 0.0
+    if {[string match *.saif $path]} {
+        while {[gets $handle line] >= 0} {
+            if {[regexp {\(T0 (\d+)\)\s*\(T1 (\d+)\)\s*\(TX (\d+)\)} $line -> low high unknown_time]} {
+                set total [expr {$total + $low + $high + $unknown_time}]
+                set unknown [expr {$unknown + $unknown_time}]
+            }
+        }
+    } else {
+        while {[gets $handle line] >= 0 && ![string match {$enddefinitions*} $line]} {}
+        while {[gets $handle line] >= 0} {
+            set first [string index $line 0]
+            if {$first in {0 1 x X z Z}} {
+                set total [expr {$total + 1}]
+                if {$first in {x X z Z}} {
+                    set unknown [expr {$unknown + 1}]
+                }
+            } elseif {$first in {b B}} {
+                set total [expr {$total + 1}]
+                if {[regexp {^[bB]\S*[xXzZ]} $line]} {
+                    set unknown [expr {$unknown + 1}]
+                }
+            }
+        }
+    }
+    close $handle
+    if {$total == 0} {
+        fail "$path holds no signal values"
+    }
+    expr {100.0 * $unknown / $total}
+}
+
+proc annotated_share {} {
+    sta::redirect_string_begin
+    report_activity_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^unannotated\s+(\d+)} $text -> missing]} {
+        fail "cannot read the activity annotation report"
+    }
+    set total [llength $::pins]
+    expr {100.0 * ($total - $missing) / $total}
+}
+
+# Standard-cell power is every group but macros and pads.
+proc cell_power {} {
+    sta::redirect_string_begin
+    report_power -format json -digits 6
+    set text [sta::redirect_string_end]
+    set groups {}
+    foreach {- group total} [regexp -all -inline {"(\w+)":\s*\{[^\}]*"total":\s*([-0-9.eE+]+)} $text] {
+        dict set groups $group $total
+    }
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+        if {![dict exists $groups $group]} {
+            fail "the power report has no group $group"
+        }
+    }
+    dict set groups Cells [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
+    return $groups
+}
+
+# ------------------------------------------------------------------------------
+# Power per load
+# ------------------------------------------------------------------------------
+
+set power {}
+foreach load $loads {
+    set path [readable [need JDE_ACTIVITY_[string toupper $load]]]
+    set cycles [expr {[duration_ps $path] / $period}]
+    if {$cycles >= $max_cycles} {
+        fail [format "%s activity runs %.0f cycles, not under %d" $load $cycles $max_cycles]
+    }
+
+    set unknown [unknown_share $path]
+    if {$unknown > $max_unknown} {
+        fail [format "%s activity is %.1f%% unknown, over %.0f%%" $load $unknown $max_unknown]
+    }
+
+    # Activities of the previous load go first, so that no pin keeps them.
+    unset_power_activity -input_ports [all_inputs] -pins $pins
+    if {[string match *.saif $path]} {
+        read_saif -scope $scope $path
+    } else {
+        read_vcd -scope $scope $path
+    }
+    set coverage [annotated_share]
+    if {$coverage < $min_coverage} {
+        fail [format "%s activity covers %.1f%% of the pins, under %.0f%%" $load $coverage $min_coverage]
+    }
+
+    set groups [cell_power]
+    dict set power $load [dict get $groups Cells]
+    puts [format "power_ratio: %-7s %8.3f mW cells (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW" \
+        $load [expr {1e3 * [dict get $groups Cells]}] [expr {1e3 * [dict get $groups Sequential]}] \
+        [expr {1e3 * [dict get $groups Combinational]}] [expr {1e3 * [dict get $groups Clock]}] \
+        [expr {1e3 * [dict get $groups Macro]}]]
+    puts [format "power_ratio: %-7s %s, %.0f cycles, %.1f%% of pins annotated, %.2f%% unknown" \
+        "" [file tail $path] $cycles $coverage $unknown]
+}
+
+# ------------------------------------------------------------------------------
+# Ratios
+# ------------------------------------------------------------------------------
+
+set full [dict get $power full]
+if {$full <= 0.0} {
+    fail "full-load power is not positive"
+}
+set verdict PASS
+foreach load {idle quarter} {
+    set ratio [expr {100.0 * [dict get $power $load] / $full}]
+    set limit [dict get $limits $load]
+    set ok [expr {$ratio <= $limit}]
+    if {!$ok} {
+        set verdict FAIL
+    }
+    puts [format "power_ratio: %-7s / full %6.1f%% against at most %.0f%%%s" $load $ratio $limit \
+        [expr {$ok ? "" : ", missed"}]]
+}
+puts "power_ratio: $verdict ratios of standard-cell power"
+if {$verdict ne "PASS" && ![info exists ::keep_running]} {
+    exit 1
+}
