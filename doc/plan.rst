@@ -551,9 +551,9 @@ Region                                   Place
 ======================================== =====================================================================
 Input registers, comparators             along the south edge, each sample under its own pins, sample 0 at the west
 Crossing flags, compaction, lane select  a band north of them
-Lanes 0 to 3                             four columns, west to east, with interpolator, TIE unit and bank logic
+Lanes 0 to 2                             three columns, west to east, with interpolator, TIE unit and bank logic
 Shared timing unit                       between lanes 1 and 2
-Banks                                    a row along the north edge, four lane pairs from the west
+Banks                                    a row along the north edge, three lane pairs from the west
 Fit sequencer, registers, ring node      the northeast corner, east of the bank row
 Stream FIFO and output                   against the east edge, in the middle third
 ======================================== =====================================================================
@@ -563,3 +563,54 @@ centre, where the first-level clock gates sit: one for the front end, one for
 each lane with its banks, one for the fit sequencer, and an always-enabled
 gate for control, so that every sink passes through the same number of gate
 levels. The insertion delay cap is 350 ps and the skew cap 80 ps.
+
+13. Sizes and margins
+=====================
+
+13.1 Bit growth
+---------------
+
+Every accumulator is sized by the bit-growth rule of section 2, as the
+following table shows, so that no sum wraps.
+
+=============================== ============= ============ ========== ==========
+Accumulator                     Term bits     Terms        Needed     Kept
+=============================== ============= ============ ========== ==========
+Pattern sum, one lane           13 (TIE)      65,535       29         32
+Pattern count, one lane         1             65,535       16         16
+Histogram bin, one lane         1             65,535       16         16
+Merged sum S                    32            3 lanes      34         34
+Merged count C, bin Hm          16            3 lanes      18         18
+EDGES, DISAGREE                 18            128          25         25
+DDJ product sum                 31            64           37         38
+Tail sums Sxq, Sqq              20, 22        254          28, 30     64
+Loop sum S[w]                   13            4 records    15         16
+=============================== ============= ============ ========== ==========
+
+13.2 Latency and fit
+--------------------
+
+A record leaves 17 cycles after its word arrives, and 18 for a carried
+crossing, against the limit of 24 (section 10). The fit takes at most 3,563
+cycles from the window's last slot, 43% of the 8,192-slot gap.
+
+13.3 Size and outline
+---------------------
+
+The first full-size synthesis gave 66,147 cells with four lanes and 52,191
+with three. The outline is a 1.5:1 rectangle sized from the placed cell area
+with taps, scan flops and an allowance for the clock tree and hold buffers,
+plus the bank macros (each 8.36 x 33.6 um), at 54% utilization. It is fixed
+from the routed area at RTL freeze, and ``flow/config.mk`` derives it in one
+place.
+
+13.4 Clock insertion
+--------------------
+
+The insertion budget from the ``clk_smp`` pin to the furthest sink is 350 ps
+at the slow corner: a trunk to the hub (about 100 um on M6 and M7), the
+first-level gate (46 to 75 ps at the slow corner), the gated tree below it
+and the second-level gates that synthesis inferred. Every sink passes the
+same number of gate levels, which keeps the skew within 80 ps. Port
+registers sit within 5% of the period (44 ps) of the mean arrival.
+
