@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : synthesis and layout through global placement
+# flow.mk : synthesis, layout and equivalence of the jitter engine
 # ==============================================================================
 
 JDE_ROOT  ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
@@ -8,28 +8,62 @@ THREADS   ?= 8
 
 SYNTH_DIR   := $(JDE_ROOT)/build/synth
 FLOW_DIR    := $(JDE_ROOT)/build/flow
+STAMP_DIR   := $(FLOW_DIR)/stamps
 RESULTS_DIR := $(FLOW_DIR)/results/asap7/jde/base
 REPORTS_DIR := $(FLOW_DIR)/reports/asap7/jde/base
+LOG_DIR     := $(FLOW_DIR)/logs/asap7/jde/base
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
 # The RTL as design.json lists it, else every file of rtl/
 RTL_FILES ?= $(if $(wildcard $(JDE_ROOT)/design.json),\
-    $(addprefix $(JDE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(JDE_ROOT)/design.json)),\
-    $(sort $(wildcard $(JDE_ROOT)/rtl/*.v)))
-FUNC_SDC  := $(JDE_ROOT)/constraints/jde_func.sdc
-FLOW_TCL  := $(filter-out %/place_report.tcl,$(wildcard $(JDE_ROOT)/flow/*.tcl))
+    $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(JDE_ROOT)/design.json),\
+    $(patsubst $(JDE_ROOT)/%,%,$(sort $(wildcard $(JDE_ROOT)/rtl/*.v))))
+FUNC_SDC  := constraints/jde_func.sdc
+SHIFT_SDC := constraints/jde_shift.sdc
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# Each stage has a stamp that holds the hash of its inputs' content and its
+# settings. The stamp is rewritten only when that hash changes, and the stage's
+# first result is then removed, so that the stage and all after it run again.
+# A file that is only touched changes nothing.
+define stamp_recipe
+	@mkdir -p $(@D)
+	@cd $(JDE_ROOT) && { sha256sum /dev/null $(STAGE_FILES_$*) && printf '%s\n' $(STAGE_SETTINGS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; \
+	 else rm -f $(STAGE_RESTART_$*); mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+endef
+
+$(STAMP_DIR)/%.sha256: FORCE
+	$(stamp_recipe)
+
+# Copies a file only when its content differs, so that its date moves only then.
+define copy_if_changed
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@ && echo "copied $(notdir $<) to $(notdir $@)"; }
+endef
 
 # ------------------------------------------------------------------------------
 # Synthesis (gatesyn)
 # ------------------------------------------------------------------------------
 
-$(SYNTH_DIR)/jde.v: $(RTL_FILES) $(JDE_ROOT)/tools/synth.tcl $(FUNC_SDC)
+STAGE_FILES_synth    = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+STAGE_SETTINGS_synth =
+STAGE_RESTART_synth  = $(SYNTH_DIR)/jde.v
+
+$(SYNTH_DIR)/jde.v: $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/gatesyn.log; exit 1; }
 
 # ------------------------------------------------------------------------------
-# Layout (ORFS stages on laypnr)
+# Layout stages (ORFS on laypnr)
 # ------------------------------------------------------------------------------
 
 # The stock bars on the smallest cells, the four-drive flop without a scan
@@ -38,7 +72,42 @@ $(SYNTH_DIR)/jde.v: $(RTL_FILES) $(JDE_ROOT)/tools/synth.tcl $(FUNC_SDC)
 # overwrites the variable, so it goes on the command line.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL
 
-# Synthesis is done here, so the flow's own step is marked as made.
+# The tree builder aims at a bounded skew on the clock pins. Its buffers are
+# SLVT, which takes about 40 ps off the insertion delay at the slow corner,
+# with BUFx12 at the root.
+CTS_SETTINGS := -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -root_buf BUFx12_ASAP7_75t_SL -max_skew 40 -apply_ndr root_only
+
+# Hooks by stage; the stamps hash them, and ORFS is told to ignore their dates.
+FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl \
+    flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_HOOKS       := flow/cts_pre.tcl flow/cts_post.tcl
+GRT_HOOKS       := flow/grt_pre.tcl flow/grt_post.tcl
+ROUTE_HOOKS     :=
+FINISH_HOOKS    :=
+LAYOUT_HOOKS    := $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS)
+
+STAGE_FILES_floorplan    = $(FLOORPLAN_HOOKS)
+STAGE_SETTINGS_floorplan = '$(LAYOUT_DONT_USE)'
+STAGE_RESTART_floorplan  = $(RESULTS_DIR)/1_synth.odb
+STAGE_FILES_place        = $(PLACE_HOOKS)
+STAGE_RESTART_place      = $(RESULTS_DIR)/3_1_place_gp_skip_io.odb
+STAGE_FILES_cts          = $(CTS_HOOKS)
+STAGE_SETTINGS_cts       = '$(CTS_SETTINGS)'
+STAGE_RESTART_cts        = $(RESULTS_DIR)/4_1_cts.odb
+STAGE_FILES_grt          = $(GRT_HOOKS)
+STAGE_RESTART_grt        = $(RESULTS_DIR)/5_1_grt.odb
+STAGE_FILES_route        = $(ROUTE_HOOKS)
+STAGE_RESTART_route      = $(RESULTS_DIR)/5_2_route.odb
+STAGE_FILES_finish       = $(FINISH_HOOKS)
+STAGE_RESTART_finish     = $(RESULTS_DIR)/6_1_fill.odb
+
+LAYOUT_STAMPS := $(foreach stage,floorplan place cts grt route finish,$(STAMP_DIR)/$(stage).sha256)
+
+# Synthesis is done here, so the flow's own step is marked as made. The
+# flow's KLayout check is a phony step before the GDS merge, which would
+# otherwise merge the GDS again on every call.
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(JDE_ROOT)/flow/config.mk \
     FLOW_HOME=$(FLOW_HOME) \
@@ -46,27 +115,36 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=/usr/local/bin/laypnr \
     NUM_CORES=$(THREADS) \
     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-    -o $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+    CTS_ARGS='$(CTS_SETTINGS)' \
+    -o $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil -o check-klayout \
+    $(foreach hook,$(LAYOUT_HOOKS),-o $(JDE_ROOT)/$(hook))
 
-# A changed hook or setting restarts the flow at its first stage; each stage
-# then runs only if its input is newer.
-$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/jde.v $(JDE_ROOT)/flow/config.mk $(FLOW_TCL)
-	mkdir -p $(RESULTS_DIR)
-	cp $(SYNTH_DIR)/jde.v $@
+$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/jde.v
+	$(copy_if_changed)
 
-$(RESULTS_DIR)/1_2_yosys.sdc: $(FUNC_SDC)
-	mkdir -p $(RESULTS_DIR)
-	cp $(FUNC_SDC) $@
+$(RESULTS_DIR)/1_2_yosys.sdc: $(JDE_ROOT)/$(FUNC_SDC)
+	$(copy_if_changed)
 
-.PHONY: synth floorplan place place-report flow-check flow-check-faults flow-clean
+LAYOUT_INPUTS := $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc $(LAYOUT_STAMPS)
+
+.PHONY: synth floorplan place cts grt route finish gds layout-def
 
 synth: $(SYNTH_DIR)/jde.v
 
-floorplan: $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc
-	$(ORFS) floorplan
+floorplan place cts grt route finish: $(LAYOUT_INPUTS)
+	$(ORFS) $@
 
-place: floorplan
-	$(ORFS) place
+gds: finish
+	$(ORFS) gds
+
+# DEF of a saved stage, for sign-off and pictures
+$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/5_1_grt.def: $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb
+	cd $(JDE_ROOT) && JDE_ODB=$< JDE_DEF=$@ laypnr -exit scripts/write_def.tcl > $(LOG_DIR)/$*_def.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$*_def.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Placement reports
+# ------------------------------------------------------------------------------
 
 # Setup at the slow corner and cells by unit: as placed, before the setup
 # repair, and after it
@@ -75,6 +153,9 @@ PLACE_REPORT = cd $(JDE_ROOT) && JDE_SDC=$(FUNC_SDC) JDE_ODB=$(RESULTS_DIR)/$(1)
     laypnr -threads $(THREADS) -exit tools/place_report.tcl > $(REPORTS_DIR)/$(2).log 2>&1 \
     || { tail -20 $(REPORTS_DIR)/$(2).log; exit 1; }
 
+.PHONY: place-report flow-check flow-check-faults flow-constraints flow-constraints-faults \
+    equivalence clock-check clock-check-faults stage-timing layout-picture flow-clean
+
 place-report: place
 	$(call PLACE_REPORT,3_4_place_resized,placed)
 	$(call PLACE_REPORT,3_place,repaired)
@@ -82,12 +163,108 @@ place-report: place
 	python3 scripts/place_summary.py $(REPORTS_DIR) repaired > $(REPORTS_DIR)/repaired_summary.txt
 	@grep -h -A1 "^worst slack" $(REPORTS_DIR)/placed_summary.txt $(REPORTS_DIR)/repaired_summary.txt
 
+# ------------------------------------------------------------------------------
+# Checks of the placed design
+# ------------------------------------------------------------------------------
+
 flow-check: place
 	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb laypnr -exit scripts/check_floorplan.tcl
 
 # The floorplan check must fail each rule that a spoiled copy breaks.
 flow-check-faults: place
 	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb laypnr -exit tests/cases/floorplan_faults.tcl
+
+# Constraints, macros and supplies of the placed design, in each mode
+CHECK_FLOW = cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb FLOW_HOME=$(FLOW_HOME) \
+    laypnr -threads $(THREADS) -exit
+
+flow-constraints: place
+	@status=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    log=$(REPORTS_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
+	    export JDE_SDC=$$sdc; $(CHECK_FLOW) scripts/check_flow.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|[0-9]+ passed)" $$log; \
+	    grep -q "^[0-9]* passed, 0 failed" $$log || status=1; \
+	done; exit $$status
+
+# The same check must fail each rule on a spoiled design and constraints.
+flow-constraints-faults: place
+	export JDE_SDC=$(FUNC_SDC); $(CHECK_FLOW) tests/cases/flow_faults.tcl > $(REPORTS_DIR)/flow_faults.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|flow_faults)" $(REPORTS_DIR)/flow_faults.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL (eqcheck)
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one level down.
+EQ_DIR := $(realpath $(JDE_ROOT)/build)/equivalence
+
+equivalence: place
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_NETLIST=$(EQ_DIR)/in/placed.v \
+	    laypnr -exit scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	cd $(JDE_ROOT) && gatesyn ref --top jde --remove-port scan_out \
+	    --lib $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    --lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+	    -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) \
+	    > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equivalence.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck exit $$status, which is no pass"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Clock tree and layout reports
+# ------------------------------------------------------------------------------
+
+# Insertion delay and skew of clk_smp at each corner, from the database of
+# CLOCK_STAGE
+CLOCK_STAGE   ?= 4_cts
+CLOCK_CORNERS := SS TT FF
+CLOCK_CHECK = cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(CLOCK_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
+    JDE_SDC=$(FUNC_SDC) laypnr -threads $(THREADS) -exit
+
+clock-check: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    log=$(REPORTS_DIR)/check_clock_$(CLOCK_STAGE)_$$corner.log; \
+	    export JDE_CORNER=$$corner; $(CLOCK_CHECK) scripts/check_clock.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|wires|[0-9]+ passed)" $$log; \
+	    grep -q "^[0-9]* passed, 0 failed" $$log || status=1; \
+	done; exit $$status
+
+# The clock check must fail each rule on a spoiled tree. It spoils the tree
+# before routing, since moved cells leave opens that extraction refuses.
+clock-check-faults: $(RESULTS_DIR)/4_cts.odb
+	export JDE_CORNER=SS; cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/4_cts.odb FLOW_HOME=$(FLOW_HOME) \
+	    JDE_SDC=$(FUNC_SDC) laypnr -threads $(THREADS) -exit tests/cases/clock_faults.tcl \
+	    > $(REPORTS_DIR)/clock_faults.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|clock_faults)" $(REPORTS_DIR)/clock_faults.log; exit $$status
+
+# Setup and hold of a saved stage at the slow and fast corners, with the
+# sign-off constraints of the functional mode (TIMING_STAGE)
+TIMING_STAGE ?= 5_1_grt
+
+stage-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
+	@for corner in SS FF; do \
+	    log=$(REPORTS_DIR)/timing_$(TIMING_STAGE)_$$corner.log; \
+	    export JDE_CORNER=$$corner; cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(TIMING_STAGE).odb \
+	        FLOW_HOME=$(FLOW_HOME) JDE_SDC=$(FUNC_SDC) laypnr -threads $(THREADS) -exit \
+	        scripts/stage_timing.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    echo "$(TIMING_STAGE) $$corner: $$(grep -E '^(worst slack|tns)' $$log | tr '\n' ' ')"; \
+	done
+
+# The final layout in full under build/, and a small copy for the repository
+# (runs/layout.png)
+LAYOUT_PICTURE = cd $(JDE_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) JDE_DEF=$< \
+    JDE_IMAGE=$(1) JDE_RESOLUTION=$(2) openroad -no_init -exit scripts/layout_picture.tcl \
+    > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
+
+layout-picture: $(RESULTS_DIR)/6_final.def
+	$(call LAYOUT_PICTURE,$(REPORTS_DIR)/layout.png,0.1)
+	$(call LAYOUT_PICTURE,$(JDE_ROOT)/runs/layout.png,0.4)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

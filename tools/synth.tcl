@@ -44,7 +44,8 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top jde -parameter LANES=4 -parameter SCAN_CHAINS=4 $rtl_files
+# The lane count and scan chains are the RTL's defaults.
+read_rtl -top jde $rtl_files
 
 # Every register of the text keeps its name and polarity, so that the
 # register-level checks pair them with the RTL.
