@@ -44,9 +44,20 @@ early: place $(RESULTS_DIR)/3_place.def
 # Continuous integration: sources, bench and mutants, then the flow through
 # placement with its own checks, equivalence and the early sign-off
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
-	$(MAKE) flow-check flow-check-faults
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) flow-check flow-check-faults flow-constraints flow-constraints-faults
+	$(MAKE) equivalence
 	$(MAKE) early
+
+# The layout to GDS, the sign-off command in full, then the project's own
+# checks of the routed design. Every part runs, and any failure fails the
+# target.
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -46,16 +46,21 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 # ------------------------------------------------------------------------------
 
 # The outline holds the measured area at the target utilization: standard
-# cells with taps and scan flops as placed (run record "Outline from the first
-# placement"), plus 4% for the clock tree and hold buffers, and the banks. The die is 1.5:1, its width on
-# 0.432 um (site and M5 track). Rows start on the 0.27 um grid, and the core
-# ends on the 2.16 um grid (row and M4 track), so that the banks sit flush
-# with it on track; the height allows half a grid step for that.
-CELL_AREA_UM2   = 10760
-BANK_AREA_UM2   = 2247
+# cells with taps and scan flops as placed with three lanes (run record
+# "Outline for three lanes"), plus 4% for the clock tree and hold buffers,
+# and the six banks of 280.9 um2. The die is 1.5:1, its width on 0.432 um
+# (site and M5 track). Rows start on the 0.27 um grid, and the core ends on
+# the 2.16 um grid (row and M4 track), so that the banks sit flush with it on
+# track; the height allows half a grid step for that. The core starts 1.296 um
+# in, where the first pattern bank's pins (its east edge at 9.656 um) lie
+# between two M5 tracks; at 1.35 um a track ran along the pin ends, and the
+# router left 105 end-of-line and spacing faults there (run record "Detailed
+# route of three lanes").
+CELL_AREA_UM2   = 8610
+BANK_AREA_UM2   = 1685
 UTILIZATION_PCT = 54
 ASPECT_RATIO    = 1.5
-CORE_MARGIN_UM  = 1.3
+CORE_MARGIN_UM  = 1.296
 
 OUTLINE := $(shell awk -v cells=$(CELL_AREA_UM2) -v banks=$(BANK_AREA_UM2) \
     -v util=$(UTILIZATION_PCT) -v aspect=$(ASPECT_RATIO) -v margin=$(CORE_MARGIN_UM) ' \
@@ -80,18 +85,23 @@ export IO_CONSTRAINTS      = $(HOOK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
 export PDN_TCL             = $(HOOK_DIR)/pdn.tcl
 
-# Rows stop this far from the banks; the lane channels keep whole rows.
-export MACRO_ROWS_HALO_X = 0
+# Rows stop two sites short of the banks, so that their M1 and M2 rails keep
+# their spacing to the banks' obstructions; rows that ended 10 nm short broke
+# it. The lane channels keep their rows.
+export MACRO_ROWS_HALO_X = 0.108
 export MACRO_ROWS_HALO_Y = 1.08
 
-# Bank row and lane channel, read by the pin and macro scripts
-export BANK_CHANNEL_UM = 14.04
+# Bank row and lane channel, read by the pin and macro scripts. A lane pair
+# (two banks and the channel) is 30.816 um wide, a multiple of 0.144 um, the
+# common pitch of the M3 and M5 tracks, so that every lane's bank pins meet
+# the tracks as the first lane's do.
+export BANK_CHANNEL_UM = 14.096
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
@@ -104,9 +114,16 @@ export POST_DETAIL_PLACE_TCL  = $(HOOK_DIR)/place_repair.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The first-level gates go to the hub and the bank clock pins come off before
+# the tree; the pins go on the register tree after it, and the constraints are
+# read again before the repair.
+export PRE_CTS_TCL            = $(HOOK_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/cts_post.tcl
+
+# The banks want about 50 ps of hold on their inputs, which the Liberty
+# holds; the margin covers the change from estimated to routed wires.
+export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -114,3 +131,6 @@ export POST_CTS_TCL           = $(HOOK_DIR)/cts_post.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_post.tcl

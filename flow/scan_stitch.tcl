@@ -144,12 +144,67 @@ for {set chain 0} {$chain < 4} {incr chain} {
         set previous [[$flop findITerm QN] getNet]
     }
 
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set old  [$port getNet]
+    # Outside shift the chain's last flop may hold any value, since not every
+    # flop has a reset, so the chain passes an AND with scan_en and then a
+    # buffer of its own beside the scan_out port: the port stays low in
+    # functional mode, as the RTL drives it, and no logic drives it directly.
+    # The port's old buffer and tie cell go.
+    set port   [$block findBTerm "scan_out\[$chain\]"]
+    set old    [$port getNet]
+    set box    [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x      [expr {[$box xMin] + round($dbu)}]
+    set gate   [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+    set gated  [odb::dbNet_create $block "scan_out_gate_${chain}_out"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    set output [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus PLACED
+    }
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_input_net $block [$block findBTerm scan_en]]
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $output
     $port disconnect
-    $port connect $previous
+    $port connect $output
     drop_dangling $old
     puts "scan_stitch: chain $chain of [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Synthesis ties SE of the gates that it infers low. Every gate takes
+# scan_en on SE instead, so that in shift every flop is clocked; the tie
+# cells go once unread.
+set scan_enable [port_input_net $block [$block findBTerm scan_en]]
+set gates  {}
+set orphans {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach inst $gates {
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq $scan_enable} continue
+    $enable disconnect
+    $enable connect $scan_enable
+    if {$net ne "NULL"} {
+        lappend orphans $net
+    }
+}
+foreach net [lsort -unique $orphans] {
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    odb::dbNet_destroy $net
 }
 
 # ------------------------------------------------------------------------------
@@ -165,11 +220,13 @@ set branch_pitch 34.56
 set leaf_cell    [$db findMaster BUFx4_ASAP7_75t_L]
 set branch_cell  [$db findMaster BUFx8_ASAP7_75t_L]
 
+# A buffer and the net it drives; the two take different names, since a
+# netlist reader may refuse a cell and a wire of one name.
 proc add_buffer {block master name x y dbu} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm Y] connect $net
     return $inst
 }
@@ -225,3 +282,33 @@ foreach name [dict keys $old_nets] {
 }
 global_connect
 puts "scan_stitch: scan_en tree of [dict size $branches] branch and [dict size $leaves] leaf buffers"
+
+# Every clock gate's SE is driven from the scan_en port through buffers.
+proc from_scan_enable {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "scan_en"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set stray {}
+foreach inst $gates {
+    if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
+        lappend stray [$inst getName]
+    }
+}
+if {[llength $stray]} {
+    error "scan_stitch: [llength $stray] clock gates have SE off scan_en: [lrange $stray 0 4]"
+}
+puts "scan_stitch: [llength $gates] clock gates with SE on scan_en"

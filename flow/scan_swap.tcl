@@ -3,8 +3,7 @@
 # ==============================================================================
 
 # Each flop becomes its scan twin under the same name, with SE on scan_en and
-# SI left open until the chains are stitched after global placement. Clock
-# gates get scan_en on SE, so that shift clocks pass every gate.
+# SI left open until the chains are stitched after global placement.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -53,36 +52,4 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# ------------------------------------------------------------------------------
-# Clock gates
-# ------------------------------------------------------------------------------
-
-# Synthesis ties SE of the gates it adds low; those tie cells go once unread.
-set gates  {}
-set orphans {}
-foreach inst [$block getInsts] {
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        lappend gates $inst
-    }
-}
-foreach inst $gates {
-    set enable [$inst findITerm SE]
-    set net [$enable getNet]
-    if {$net eq $scan_enable} continue
-    $enable disconnect
-    $enable connect $scan_enable
-    if {$net ne "NULL"} {
-        lappend orphans $net
-    }
-}
-foreach net [lsort -unique $orphans] {
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
-    foreach iterm [$net getITerms] {
-        if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$iterm getInst]
-        }
-    }
-    odb::dbNet_destroy $net
-}
-
-puts "scan_swap: $swapped flops swapped for scan flops, [llength $gates] clock gates on scan_en"
+puts "scan_swap: $swapped flops swapped for scan flops"

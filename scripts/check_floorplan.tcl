@@ -303,7 +303,8 @@ verdict routing_layers [expr {$layers eq "M2-M7"}] "signals on $layers; M8 and M
 
 # A chain runs from scan_in[k] through SI and QN of scan flops to scan_out[k].
 # Chains 0 to 2 are clocked by clk_smp and chain 3 by clk_ring, and no chain
-# ends on a synchronizer's first stage.
+# ends on a synchronizer's first stage. The last flop reaches its port
+# through the AND with scan_en that holds the port low outside shift.
 proc sink_pins {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -330,7 +331,8 @@ proc scan_inputs_behind {net {depth 0}} {
 }
 
 proc ports_behind {net {depth 0}} {
-    # Output ports that a net reaches directly or through buffers.
+    # Output ports that a net reaches directly, or through buffers and the
+    # A input of an AND (the scan_en gate before each scan_out).
     set found {}
     foreach bterm [$net getBTerms] {
         lappend found [$bterm getName]
@@ -338,7 +340,8 @@ proc ports_behind {net {depth 0}} {
     if {$depth < 8} {
         foreach iterm [sink_pins $net] {
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master] || ([regexp {^AND2} $master] && [[$iterm getMTerm] getName] eq "A")} {
                 lappend found {*}[ports_behind [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
             }
         }
@@ -403,6 +406,7 @@ foreach bterm [$block getBTerms] {
     if {[regexp {first_stage} [$last getName]]} {
         lappend chain_problems "chain $chain ends on the synchronizer stage [$last getName]"
     }
+
 }
 verdict scan_chains [expr {$chains == 4 && ![llength $chain_problems]}] \
     [expr {[llength $chain_problems] ? "$chains chains; [join $chain_problems {; }]" : "4 chains, 0 to 2 on clk_smp, 3 on clk_ring"}]
@@ -436,6 +440,38 @@ set port_net [[$block findBTerm scan_en] getNet]
 lassign [expr {$port_net eq "NULL" ? {0 0 0} : [enable_tree $port_net 0]}] reached deepest widest
 verdict scan_enable_tree [expr {$reached == $enables && $enables > 0 && $deepest <= 8 && $widest <= 100}] \
     "scan_en reaches $reached of $enables enables through $deepest levels, largest fanout $widest (limits 8 and 100)"
+
+# In shift every flop must be clocked, so every clock gate, inferred or
+# instantiated, has its SE driven from scan_en through buffers.
+proc from_scan_enable {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "scan_en"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set gates 0
+set stray {}
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    incr gates
+    if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
+        lappend stray [$inst getName]
+    }
+}
+verdict clock_gate_enables [expr {$gates > 0 && ![llength $stray]}] \
+    [expr {[llength $stray] ? "[llength $stray] of $gates clock gates have SE off scan_en: [lrange $stray 0 4]" : "$gates clock gates with SE on scan_en"}]
 
 puts "$passed passed, $failed failed"
 

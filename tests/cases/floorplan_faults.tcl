@@ -35,11 +35,23 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# An inferred clock gate with SE tied low again
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] spoiled_tie]
+        set low [odb::dbNet_create $block spoiled_low]
+        [$tie findITerm L] connect $low
+        [$inst findITerm SE] disconnect
+        [$inst findITerm SE] connect $low
+        break
+    }
+}
+
 set ::keep_running 1
 source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] scripts check_floorplan.tcl]
 
 set missed {}
-foreach rule {macro_orientation pin_sides keepouts} {
+foreach rule {macro_orientation pin_sides keepouts clock_gate_enables} {
     if {[dict get $verdicts $rule]} {
         lappend missed $rule
     }

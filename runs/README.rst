@@ -1,0 +1,58 @@
+.. ===========================================================================
+.. README.rst : layout runs of the jitter engine
+.. ===========================================================================
+
+=============
+Layout Runs
+=============
+
+1. Table of runs
+================
+
+The following table lists the runs that decided something, oldest first,
+each with its record. Setup is the worst slack at the slow corner and hold
+the worst over the slow and fast corners, with the sign-off constraints of
+the functional mode; before the tree the clocks are ideal, and before routing
+the wires are estimated. Overflow counts global-routing edges over capacity
+after repair, DRC the router's violations at the end, and area the
+standard cells with taps, banks left out.
+
+=============================== ============= ========= ========= ========= ========== ======= ============
+Run                             Stage         WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC     Area (um2)
+=============================== ============= ========= ========= ========= ========== ======= ============
+Outline from the first          placement     +38.7     0         \-        \-         \-      10,320
+placement (four lanes)
+Bank clocks on the register     clock tree    +18.6     0         +5.1      \-         \-      10,764
+tree (four lanes)
+Outline for three lanes         placement     +37.6     0         \-        \-         \-      8,227
+Global route of three lanes     global route  +14.2     0         +5.7      0 (first   \-      8,871
+                                                                            4)
+Detailed route of three lanes   detailed      \-        \-        \-        0          0 (first 8,871
+                                route                                                  1,072)
+Static drop at the bank row     sign-off      +20.5     0         +5.2      0          0       8,871
+=============================== ============= ========= ========= ========= ========== ======= ============
+
+The last row is the full sign-off run that wrote ``signoff.csv``. Its only
+failure before that file existed was the record itself. Sign-off counts
+8,792 um2 of cells, as it leaves taps out.
+
+2. Figures of the routed design
+===============================
+
+The following table gives the project's own clock check (``make
+clock-check CLOCK_STAGE=6_final``) on the routed design, with the wires
+extracted, against the specification's limits of 350 ps and 80 ps. Skew is
+the larger spread of late and of early arrivals over every register and bank
+clock pin of ``clk_smp``, 7,994 sinks in all.
+
+======== ==================== ====================
+Corner   Insertion (ps)       Skew (ps)
+======== ==================== ====================
+SS       272.2                45.5
+TT       208.9                37.6
+FF       174.2                35.7
+======== ==================== ====================
+
+``layout.png`` shows the routed design without its supply straps. It is
+written by ``make layout-picture``, which also writes a full-size picture
+under ``build/``.

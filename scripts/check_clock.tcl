@@ -1,0 +1,109 @@
+# ==============================================================================
+# check_clock.tcl : insertion delay and skew of clk_smp at one corner
+# ==============================================================================
+
+# Times the clock at every sink of a saved layout at one corner: each
+# register's clock pin and each bank clock pin.
+
+set insertion_limit 350.0
+set skew_limit      80.0
+
+set passed 0
+set failed 0
+set verdicts {}
+
+proc verdict {name ok detail} {
+    dict set ::verdicts $name $ok
+    if {$ok} {
+        incr ::passed
+        puts "PASS $name: $detail"
+    } else {
+        incr ::failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Corner and layout
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] load_corner.tcl]
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+
+# Register clock pins as the timer finds them, and the banks' clock pins,
+# which the timer does not count as register clocks when a port has no check.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+}
+set bank_pins 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach mterm [$master getMTerms] {
+        set lib_pin [lindex [get_lib_pins -quiet [$master getName]/[$mterm getName]] 0]
+        if {$lib_pin eq "" || ![get_property $lib_pin is_clock]} continue
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/[$mterm getName]]
+        dict set sinks [get_full_name $pin] $pin
+        incr bank_pins
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# Each sink's rising clock edge, late and early, derates included. A sink
+# that clk_smp does not reach is clocked by clk_ring alone or not at all; the
+# latter fails.
+set clock [get_clocks clk_smp]
+set late  {}
+set early {}
+set unclocked {}
+foreach {name pin} $sinks {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+        lappend unclocked $name
+        continue
+    }
+    if {[lsearch -exact [lmap item $clocks {get_name $item}] clk_smp] < 0} continue
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {$max eq "" || $min eq ""} {
+        lappend unclocked $name
+        continue
+    }
+    lappend late  [list $max $name]
+    lappend early [list $min $name]
+}
+
+verdict sinks_$corner [expr {![llength $unclocked] && [llength $late]}] \
+    [expr {[llength $unclocked] ? "[llength $unclocked] sinks without a clock: [lrange $unclocked 0 4]" : "[llength $late] sinks of clk_smp ($bank_pins bank clock pins among [dict size $sinks] sinks)"}]
+
+if {[llength $late]} {
+    set late  [lsort -real -index 0 $late]
+    set early [lsort -real -index 0 $early]
+    lassign [lindex $late end] latest latest_name
+    lassign [lindex $late 0] late_first late_first_name
+    lassign [lindex $early end] early_last
+    lassign [lindex $early 0] earliest earliest_name
+    set skew [expr {max($latest - $late_first, $early_last - $earliest)}]
+
+    verdict insertion_$corner [expr {$latest <= $insertion_limit}] \
+        [format "latest arrival %.1f ps at %s (limit %.0f), earliest %.1f ps at %s" \
+            $latest $latest_name $insertion_limit $earliest $earliest_name]
+    verdict skew_$corner [expr {$skew <= $skew_limit}] \
+        [format "%.1f ps between sinks, late %.1f to %.1f, early %.1f to %.1f (limit %.0f); %.1f ps from early to late" \
+            $skew $late_first $latest $earliest $early_last $skew_limit [expr {$latest - $earliest}]]
+}
+
+puts "wires $::wires"
+puts "$passed passed, $failed failed"
+
+# A caller that reads the verdicts itself sets keep_running.
+if {$failed && ![info exists ::keep_running]} {
+    exit 1
+}
