@@ -346,13 +346,33 @@ record is accumulated and no beat has ``tlast``.
 
 The following table gives the word formats of the two bank kinds.
 
-============== ============ ===================== ======================= ===================== =====================
-Bank           Address      Bits 63..48           Bits 47..32             Bits 31..16           Bits 15..0
-============== ============ ===================== ======================= ===================== =====================
-Pattern        pattern      sum, signed 32 (63..32)                       count, unsigned 16    mean, signed Q4.12
-Histogram      0 to 63      bin 4a+3              bin 4a+2                bin 4a+1              bin 4a
-Histogram      64 to 127    pseudo-inverse coefficients, signed Q1.15, four per word (lanes 0 and 1)
-============== ============ ===================== ======================= ===================== =====================
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Address
+     - Bits 63..48
+     - Bits 47..32
+     - Bits 31..16
+     - Bits 15..0
+   * - Pattern
+     - pattern
+     - sum, signed 32 (63..32)
+     -
+     - count, unsigned 16
+     - mean, signed Q4.12
+   * - Histogram
+     - 0 to 63
+     - bin 4a+3
+     - bin 4a+2
+     - bin 4a+1
+     - bin 4a
+   * - Histogram
+     - 64 to 127
+     - pseudo-inverse coefficients, signed Q1.15, four per word (lanes 0 and 1)
+     -
+     -
+     -
 
 7.3 Accumulation
 ----------------
