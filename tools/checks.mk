@@ -63,7 +63,7 @@ endef
 
 .PHONY: check-clock-gating check-clock-gating-synth check-clock-gating-faults \
     check-scan check-scan-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
-    check-power check-power-faults
+    check-power-activity check-power check-power-faults
 
 # ------------------------------------------------------------------------------
 # Clock-gated flop share
@@ -178,6 +178,46 @@ POWER_ACTIVITY_QUARTER ?= $(POWER_DIR)/quarter.saif
 POWER_ACTIVITY_FULL    ?= $(POWER_DIR)/full.saif
 
 POWER_ENV = JDE_LIBS="$(POWER_LIBS)" JDE_SDC=constraints/jde_func.sdc PLATFORM_DIR=$(PLATFORM)
+
+# The bench's power run on the netlist of POWER_ODB under Verilator, from a
+# random two-state start; its FIGURE lines give the phases. Verilator's SAIF
+# counts from time 0, so each phase is the difference of the dumps that end
+# at its start and at its end.
+POWER_SIM_DIR  = $(POWER_DIR)/sim
+POWER_NETLIST ?= $(CHECKS_DIR)/netlist/$(basename $(notdir $(POWER_ODB))).v
+POWER_TB      := model/jde_model_pkg.sv tb/jde_tb_pkg.sv tb/jde_tb.sv checks/power_dump.sv
+POWER_EDGES   := full_start full_end quarter_start quarter_end idle_start idle_end
+POWER_VERILATE = timeout $(CHECK_TIMEOUT) verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --trace-saif --trace-underscore \
+    --x-initial unique --x-assign unique --cc --main --exe --prefix Vpower --top-module jde_tb -o power_sim \
+    --output-groups $(CHECK_THREADS) --output-split-cfuncs 1000 -Imodel -Itb --Mdir $(POWER_SIM_DIR)/obj
+POWER_RUN      = timeout $(CHECK_TIMEOUT) $(POWER_SIM_DIR)/obj/power_sim +verilator+rand+reset+2 \
+    +verilator+seed+$(CHECK_SEED) +test=power
+
+# SAIF of one phase from its two dumps (1: phase, 2: output)
+define power_window
+cd $(JDE_ROOT) && python3 checks/power_window.py $(POWER_SIM_DIR)/$(1)_start.saif $(POWER_SIM_DIR)/$(1)_end.saif \
+    $$(sed -n 's/^FIGURE $(1)_start_ns //p' $(POWER_SIM_DIR)/run.log) \
+    $$(sed -n 's/^FIGURE $(1)_end_ns //p' $(POWER_SIM_DIR)/run.log) $(2)
+endef
+
+check-power-activity: $(POWER_NETLIST)
+	@mkdir -p $(POWER_SIM_DIR)
+	cd $(JDE_ROOT) && python3 checks/liberty_models.py --source $< --output $(POWER_SIM_DIR)/cells.v $(MODEL_LIBS)
+	cd $(JDE_ROOT) && { $(POWER_VERILATE) $(POWER_SIM_DIR)/cells.v $(BANK_MODEL) $< $(POWER_TB) \
+	    && make -s -C $(POWER_SIM_DIR)/obj -f Vpower.mk -j $(CHECK_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=; } \
+	    > $(POWER_SIM_DIR)/build.log 2>&1 || { tail -20 $(POWER_SIM_DIR)/build.log; exit 1; }
+	cd $(JDE_ROOT) && $(POWER_RUN) > $(POWER_SIM_DIR)/run.log 2>&1; \
+	    grep -e '^FIGURE' -e '^BENCH' $(POWER_SIM_DIR)/run.log || tail -20 $(POWER_SIM_DIR)/run.log; \
+	    grep -q '^BENCH PASS' $(POWER_SIM_DIR)/run.log
+	cd $(JDE_ROOT) && for edge in $(POWER_EDGES); do \
+	    echo $$edge $$(sed -n "s/^FIGURE $${edge}_ns //p" $(POWER_SIM_DIR)/run.log); done \
+	    | xargs -P $(CHECK_THREADS) -L 1 sh -c '[ -n "$$1" ] || { echo "power_dump: FAIL no figure $$0"; exit 1; }; \
+	    $(POWER_RUN) +dump_file=$(POWER_SIM_DIR)/$$0.saif +dump_end_ns=$$1 > $(POWER_SIM_DIR)/$$0.log 2>&1; \
+	    grep -q "^power_dump: end" $(POWER_SIM_DIR)/$$0.log || { tail -5 $(POWER_SIM_DIR)/$$0.log; exit 1; }'
+	$(call power_window,full,$(POWER_ACTIVITY_FULL))
+	$(call power_window,quarter,$(POWER_ACTIVITY_QUARTER))
+	$(call power_window,idle,$(POWER_ACTIVITY_IDLE))
 
 # Routed design, extracted parasitics and the three netlist runs of the bench
 check-power:
