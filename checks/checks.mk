@@ -39,7 +39,8 @@ check-slvt-faults:
 # Every check on the routed design, for the sign-off run
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k CHECK_STAGE=6_final RESET_NETLIST=$(RESULTS_DIR)/6_final.v \
-	    check-clock-gating check-slvt check-scan check-reset-x check-reset-x-netlist check-power
+	    check-clock-gating check-slvt check-scan check-reset-x check-reset-x-netlist \
+	    check-power-activity check-power
 
 # Every check on its spoiled input
 checks-faults:

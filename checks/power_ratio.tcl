@@ -113,19 +113,24 @@ proc duration_ps {path} {
     expr {[picoseconds $step $unit] * $steps}
 }
 
-# Unknown values carry no power figure: SAIF keeps their time apart, and a
-# VCD counts changes to and from them as transitions. Power runs therefore
-# start from random two-state values. Share of unknown net time (SAIF) or of
-# value changes with an unknown bit (VCD), in percent.
+# Unknown values carry no power figure: SAIF keeps their time apart (TX, and
+# TZ where given), and a VCD counts changes to and from them as transitions.
+# Power runs therefore start from random two-state values. Share of unknown
+# net time (SAIF) or of value changes with an unknown bit (VCD), in percent.
 proc unknown_share {path} {
     set handle [open $path]
     set unknown 0.0
     set total 0.0
     if {[string match *.saif $path]} {
         while {[gets $handle line] >= 0} {
-            if {[regexp {\(T0 (\d+)\)\s*\(T1 (\d+)\)\s*\(TX (\d+)\)} $line -> low high unknown_time]} {
-                set total [expr {$total + $low + $high + $unknown_time}]
-                set unknown [expr {$unknown + $unknown_time}]
+            # TZ is optional; floating time counts as unknown.
+            if {[regexp {\(T0 (\d+)\)\s*\(T1 (\d+)\)\s*(?:\(TZ (\d+)\)\s*)?\(TX (\d+)\)} $line -> \
+                    low high floating unknown_time]} {
+                if {$floating eq ""} {
+                    set floating 0
+                }
+                set total [expr {$total + $low + $high + $floating + $unknown_time}]
+                set unknown [expr {$unknown + $floating + $unknown_time}]
             }
         }
     } else {
