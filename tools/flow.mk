@@ -127,7 +127,7 @@ $(RESULTS_DIR)/1_2_yosys.sdc: $(JDE_ROOT)/$(FUNC_SDC)
 
 LAYOUT_INPUTS := $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc $(LAYOUT_STAMPS)
 
-.PHONY: synth floorplan place cts grt route finish gds layout-def
+.PHONY: synth floorplan place cts grt route finish gds
 
 synth: $(SYNTH_DIR)/jde.v
 
@@ -204,7 +204,7 @@ equivalence: place
 	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_NETLIST=$(EQ_DIR)/in/placed.v \
 	    laypnr -exit scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
-	cd $(JDE_ROOT) && gatesyn ref --top jde --remove-port scan_out \
+	cd $(JDE_ROOT) && gatesyn ref --top jde \
 	    --lib $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	    --lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
 	    -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) \
