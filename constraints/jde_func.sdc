@@ -115,14 +115,15 @@ set_output_delay {*}$ring_clock -min 0    $ring_scan_outputs
 # chain ends at the functional period, so these keep their hold checks alone.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
-# The chain outputs likewise, which the tester reads in shift mode only.
-set_false_path -setup -to [get_ports {scan_out[*]}]
-
 if {[info exists ::env(JDE_SCAN_FREE)]} {
     # With scan_en free in the layout flow, it reaches the scan and clock-gate
     # enables at the functional period. It changes at the tester's pace, so
     # the flow times it for hold alone.
     set_false_path -setup -from [get_ports scan_en]
+
+    # The tester reads the chain outputs in shift mode only. With scan_en
+    # held low, as sign-off holds it, they stay low and need no exception.
+    set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # ------------------------------------------------------------------------------

@@ -24,17 +24,21 @@ Outline from the first          placement     +38.7     0         \-        \-  
 placement (four lanes)
 Bank clocks on the register     clock tree    +18.6     0         +5.1      \-         \-      10,764
 tree (four lanes)
-Outline for three lanes         placement     +37.6     0         \-        \-         \-      8,227
-Global route of three lanes     global route  +14.2     0         +5.7      0 (first   \-      8,871
-                                                                            4)
-Detailed route of three lanes   detailed      \-        \-        \-        0          0 (first 8,871
-                                route                                                  1,072)
-Static drop at the bank row     sign-off      +20.5     0         +5.2      0          0       8,871
+Outline for three lanes         placement     +37.5     0         \-        \-         \-      8,252
+Global route of three lanes     global route  +14.5     0         +6.4      0          \-      8,883
+Detailed route of three lanes   detailed      \-        \-        \-        0          0       8,883
+                                route
+Static drop at the bank row     sign-off      +28.7     0         +4.0      0          0       8,883
 =============================== ============= ========= ========= ========= ========== ======= ============
 
-The last row is the full sign-off run that wrote ``signoff.csv``. Its only
-failure before that file existed was the record itself. Sign-off counts
-8,792 um2 of cells, as it leaves taps out.
+The first global route of three lanes left 4 edges over capacity after
+repair, and the first detailed route 1,072 violations; the figures above
+are those after the fixes that the records give.
+
+The last row is the full sign-off run that wrote ``signoff.csv`` and gave
+SIGNOFF PASS, on the layout with the scan outputs held low outside shift.
+Sign-off counts 8,804 um2 of cells, as it leaves taps out, and its
+utilization is 54.2%.
 
 2. Figures of the routed design
 ===============================
@@ -48,9 +52,9 @@ clock pin of ``clk_smp``, 7,994 sinks in all.
 ======== ==================== ====================
 Corner   Insertion (ps)       Skew (ps)
 ======== ==================== ====================
-SS       272.2                45.5
-TT       208.9                37.6
-FF       174.2                35.7
+SS       269.3                48.7
+TT       206.2                39.6
+FF       171.7                35.8
 ======== ==================== ====================
 
 ``layout.png`` shows the routed design without its supply straps. It is

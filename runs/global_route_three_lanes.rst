@@ -47,10 +47,10 @@ and FF, on wires estimated from the global routes.
 Figure                          Reservation 0.25     0.25 and 0.15        0.15 and 0.05
 =============================== ==================== ==================== ====================
 Edges over capacity, final      4                    0                    0
-Setup WNS at SS (ps)            +9.2 (flow)          +6.8                 +14.2
+Setup WNS at SS (ps)            +9.2 (flow)          +6.8                 +14.5
 Setup TNS (ps)                  0                    0                    0
-Hold WNS, SS and FF (ps)        \-                   +18.9, +4.9          +16.6, +5.7
-Wire length (um)                425,130              \-                   429,863
+Hold WNS, SS and FF (ps)        \-                   +18.9, +4.9          +18.7, +6.4
+Wire length (um)                425,130              \-                   426,765
 =============================== ==================== ==================== ====================
 
 The last column is the layout that was routed and signed off, with the

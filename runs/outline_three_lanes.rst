@@ -33,10 +33,12 @@ floorplan check and sign-off do.
 ============================== ============= ============= ============= =============
 Figure                         Placed        Clock tree    Global route  Final
 ============================== ============= ============= ============= =============
-Standard cells                 56,600        60,378        61,123        61,123
-Standard-cell area (um2)       8,227         8,793         8,871         8,871
-Utilization                    50.8%         53.7%         54.1%         54.1%
+Standard cells                 56,868        60,631        61,393        61,393
+Standard-cell area (um2)       8,252         8,819         8,883         8,883
+Utilization                    51.0%         53.9%         54.2%         54.2%
 ============================== ============= ============= ============= =============
 
-The final outline is fixed at RTL freeze from the routed area, which is now
-54.1% against the target of 54%, so it stands.
+The columns are those of the layout that was signed off, with the floorplan
+and grid changes of the later run records. The final outline is fixed at RTL
+freeze from the routed area, which is now 54.2% against the target of 54%,
+so it stands.

@@ -10,16 +10,16 @@ jde,bench_quarter_start_ns,10333.8
 jde,bench_steady_end_ns,10539.9
 jde,bench_steady_start_ns,1129.3
 jde,bench_stream_latency_cycles,17
-jde,cell_area_um2,8792.28
+jde,cell_area_um2,8804.34
 jde,core_area_um2,19500
 jde,die_area_um2,20407.3
-jde,excepted_endpoints,340
-jde,exceptions,16
-jde,hold_slack_ns,0.005155
+jde,excepted_endpoints,336
+jde,exceptions,15
+jde,hold_slack_ns,0.004019
 jde,max_delays_ns,10.8889
 jde,period_ns,0.888889
-jde,power_mw,82.8275
-jde,setup_slack_ns,0.020533
+jde,power_mw,82.7509
+jde,setup_slack_ns,0.028662
 jde,synth_cells,52373
 jde,timed_endpoints,35640
-jde,wire_length_um,320051
+jde,wire_length_um,321191

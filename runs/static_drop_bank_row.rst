@@ -47,27 +47,40 @@ where they were (the power grid document), with the feed points on the new
 straps. The constant outputs are listed under ``[[allow]]`` with their
 reason, and each chain now ends in a buffer of its own beside its port.
 
+The project's reset check on the routed netlist then found two scan outputs
+unknown for 220 cycles after both resets, because the last flop of a chain
+need not have a reset; choosing chain ends by their reset did not cure it.
+Each chain now passes an AND with ``scan_en`` before its buffer, so that the
+scan outputs are low outside shift, as the RTL drives them, and the
+equivalence check compares them too.
+
 4. Figures
 ==========
 
-The following table gives the sign-off figures before and after.
+The following table gives the sign-off figures before and after. The last
+column is the run that wrote ``signoff.csv``, on the layout with the scan
+output gates.
 
-=============================== ================ ================
-Figure                          First grid       Stronger grid
-=============================== ================ ================
-Drop on VDD                     5.75% (40.2 mV)  2.36% (16.5 mV)
-Drop on VSS                     4.89% (34.2 mV)  2.21% (15.5 mV)
-Power (mW)                      82.8             82.8
-Setup slack (ps)                +25.0            +20.5
-Hold slack (ps)                 +5.0             +5.2
-Clock latency, mean at SS (ps)  217.6            223.1
-Clock skew (ps)                 19.8             19.6
-Router violations               0                0
-Wire length (um)                322,576          320,051
-Checks failed                   4                1 (record)
-=============================== ================ ================
+=============================== ================ ================ ================
+Figure                          First grid       Stronger grid    Scan outputs
+                                                                  gated
+=============================== ================ ================ ================
+Drop on VDD                     5.75% (40.2 mV)  2.36% (16.5 mV)  2.36% (16.5 mV)
+Drop on VSS                     4.89% (34.2 mV)  2.21% (15.5 mV)  2.21% (15.5 mV)
+Power (mW)                      82.8             82.8             82.8
+Setup slack (ps)                +25.0            +20.5            +28.7
+Hold slack (ps)                 +5.0             +5.2             +4.0
+Clock latency, mean at SS (ps)  217.6            223.1            217.8
+Clock skew (ps)                 19.8             19.6             21.3
+Router violations               0                0                0
+Wire length (um)                322,576          320,051          321,191
+Checks failed                   4                1 (record)       none
+=============================== ================ ================ ================
+
+One run between the last two columns failed the exceptions check: with the
+scan outputs gated, the false path to them matched no path in functional
+mode. It now stands only in the layout flow, where ``scan_en`` is free.
 
 The drop passes with 0.14 points to spare, and rests on assumed bump sites
 and on the banks' power as the specification states it (3 mW each), so the
-figure is an estimate. The record of figures failed only because it had not
-been written; the run that wrote it is the one in the table of runs.
+figure is an estimate.
