@@ -84,3 +84,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_stream_latency_cycles"  # FIGURE stream_latency_cycles, worst over the runs that print it
 max = 24
+
+# Outline from the RTL freeze: a 1.5:1 rectangle at 54% utilization of the
+# measured area (174.96 x 116.64 um).
+
+[[goal]]
+figure = "die_area_um2"
+max = 20408
