@@ -65,18 +65,18 @@ with its severity, the fix now in the specification, and the testbench run
      - stream
    * - 9
      - A result read straddling the end of a fit mixed two windows
-     - edium
-     - econd result set, copied only while no read is open
+     - medium
+     - Second result set, copied only while no read is open
      - fit
    * - 10
      - A clk_smp reset cleared read data that the ring had already sampled
-     - edium
-     - he clk_smp half of the mailbox is reset only by the ring reset
+     - medium
+     - The clk_smp half of the mailbox is reset only by the ring reset
      - resets
    * - 11
      - Unit estimates summed to 57,000 cells, not 50,000, and the outline gave 58%
-     - edium
-     - ANES set from the first synthesis, outline fixed at RTL freeze
+     - medium
+     - LANES set from the first synthesis, outline fixed at RTL freeze
      - first synthesis count
    * - 12
      - The latency goal bound only the workload run
@@ -105,16 +105,16 @@ with its severity, the fix now in the specification, and the testbench run
      - workload
    * - 17
      - A write whose data changed after the first frame was acknowledged without being made, and an uncollected result could block the mailbox
-     - edium
-     - rites match on data as well, and a frame that does not match a done ccess discards it and starts anew
+     - medium
+     - Writes match on data as well, and a frame that does not match a done access discards it and starts anew
      - ring
    * - 18
      - A beat with a carried crossing had one stamp for records of two words
-     - edium
-     - _axis_tuser[16] marks a carried record in lane 0
+     - medium
+     - m_axis_tuser[16] marks a carried record in lane 0
      - workload
    * - 19
      - A window whose last slots hold no edge, or whose last beat overflows, had no tlast
-     - edium
-     - very window ends with a tlast beat, empty if need be, and a dropped marker is kept pending
+     - medium
+     - Every window ends with a tlast beat, empty if need be, and a dropped marker is kept pending
      - stream

@@ -6,59 +6,278 @@
 Gotland-JDE Integration Notes
 ==========================================
 
+Gotland-JDE is delivered as one flat ASAP7 macro, ``jde``, with three edge
+lanes and six bank macros inside it. The chip carries one for each input
+channel. Figures marked as coming from commit 8326978 are those of the
+sign-off run of that commit and of the project's checks on its routed
+layout. The final layout run will replace them.
+
 1. Hand-off views
 =================
 
-The macro is delivered as GDS, LEF, Liberty (slow and fast corners), the
-routed netlist, SPEF and the constraints of both modes. ``make`` builds every
-view from the repository. The six bank macros (``fakeregfile_128x64``) are
-placed inside the macro, and their typical-only timing view is derated by 10%
-in the constraints.
+``make views`` builds every view from the repository into ``build/views/``.
+The following table lists the views.
 
-2. Placement at the top
-=======================
+=================== ================================= ========================================= ==============
+View                File in ``build/views/``          Built from                                Corner
+=================== ================================= ========================================= ==============
+Layout              ``jde.gds``                       final GDS of the routed layout            all
+Abstract            ``jde.lef``                       routed layout                             all
+Timing, slow        ``jde_slow.lib``                  routed layout, SS libraries and SPEF      SS
+                                                      alone
+Timing, fast        ``jde_fast.lib``                  routed layout, FF libraries and SPEF      FF
+                                                      alone
+Netlist             ``jde.v``                         routed netlist without supply pins        all
+Netlist, supplies   ``jde_pg.v``                      routed netlist with ``VDD`` and ``VSS``   all
+Parasitics          ``jde_SS.spef``, ``jde_TT.spef``, extraction of the routed layout           SS, TT, FF
+                    ``jde_FF.spef``
+Constraints         ``jde_func.sdc``,                 both modes, written from the routed       all
+                    ``jde_shift.sdc``                 session
+=================== ================================= ========================================= ==============
 
-The following table gives the side of each interface. The macro is built for
-the orientation in which the sample word faces the ADC deinterleaver.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each Liberty model is written in a session of its own with only its corner
+loaded, because with both loaded the fast model takes the slow
+clock-to-output. Both are written from the constraints without their
+``set_driving_cell`` lines, since a timing model otherwise counts the clock
+port's driving cell into every arc. The chip's own drivers take its place.
 
-==================== ============= ===========================================================
-Interface            Edge          Neighbour
-==================== ============= ===========================================================
-``smp_data``         south         deinterleaver, abutted (360 ps input budget)
-``clk_smp``          southwest     ADC clock spine
-``m_axis_*``         east, middle  memory controller across the die (450 ps budget)
-``ring_*``           north         register ring, previous and next node
-``rst_ring_n``       north         ring reset
-``rst_smp_n``        west          sample-domain reset
-``scan_*``           west          tester scan ports
-==================== ============= ===========================================================
+The LEF and the two Liberty files are also committed in ``views/``, and
+sign-off checks that they equal the ones just built. The bank macros
+(``fakeregfile_128x64``) have no layout in the PDK, so their cells are empty
+in the GDS. Their timing view is typical only and is derated by 10% in the
+constraints, so every timing figure that involves them is an estimate.
 
-Signals are routed on M1 to M7 inside the macro. M8 and M9 carry the chip
-grid over the macro, and the supply pins are on M9.
+2. Outline and pins
+===================
 
-3. Clocks and resets
-====================
+The macro is 174.96 x 116.64 um. It is built in orientation N (R0) and is
+placed in the chip in that orientation, with the sample word facing south
+towards the ADC deinterleaver, the stream east and the ring north. The
+following table gives the pins, with positions of their centres along the
+edge in um from the south-west corner.
 
-``clk_smp`` must reach the macro's pin with the port budgets counted from the
-mean arrival at the port registers. The insertion delay inside the macro is
-at most 350 ps and the skew at most 80 ps. ``clk_ring`` is asynchronous to
-``clk_smp``. In scan shift both clocks run at 10 ns with ``scan_en`` high.
+======================================= ======= ======= ==========================================
+Pins                                    Edge    Layer   Position
+======================================= ======= ======= ==========================================
+``smp_data[159:0]``                     south   M5      x 3.8 to 171.1, ten bits a sample, sample 0
+                                                        at the west
+``smp_valid``                           south   M5      x 87.5
+``clk_smp``                             west    M4      y 2.0
+``rst_smp_n``                           west    M4      y 9.0
+``scan_en``                             west    M4      y 16.4
+``scan_in[3:0]``, ``scan_out[3:0]``     west    M4      y 23.7 to 75.2, in pairs by chain
+``m_axis_*``                            east    M4      y 39.1 to 77.5
+``clk_ring``                            north   M5      x 96.1
+``rst_ring_n``                          north   M5      x 96.8
+``ring_node_id[3:0]``                   north   M5      x 97.5 to 99.6
+``ring_in_*``, ``ring_out_*``           north   M5      x 100.3 to 171.3, each input beside its
+                                                        forwarded output
+``VDD``                                 core    M9      24 straps at x 6.896 + 7.2 k
+``VSS``                                 core    M9      24 straps at x 3.296 + 7.2 k
+======================================= ======= ======= ==========================================
 
-Both resets are asynchronous active-low pins with a two-flop synchronizer in
-every domain that uses them. Their minimum lengths and effects are given in
-the interface specification, section 6.
+Signals are routed on M2 to M7 inside the macro. M8 and M9 carry the supply
+grid. The supply pins are its vertical M9 straps, 2 um wide, running from
+y 1.34 to 114.49 um, and the chip grid joins them from above.
 
-4. Stream consumer
+3. Clocks
+=========
+
+``clk_smp`` runs at 1.125 GHz (888.889 ps) and enters at the south-west
+corner. ``clk_ring`` runs at 100 MHz, asynchronous to it. In the shift mode
+both run at 10 ns.
+
+The following table gives the arrivals from each clock pin to the register
+and bank clock pins, for balancing in the chip's tree. They come from the
+routed layout of commit 8326978. The latest and earliest arrivals are those
+of the project's clock check, with the 5% late and early derates, and the
+mean arrivals are sign-off's.
+
+======== ================= ================= ================= =================
+Corner   ``clk_smp``       ``clk_smp``       ``clk_smp``       ``clk_ring``
+         latest (ps)       earliest (ps)     mean (ps)         mean (ps)
+======== ================= ================= ================= =================
+SS       269.3             188.7             217.8             83.6
+TT       206.2             142.2             166.1             63.7
+FF       171.7             116.5             137.8             52.6
+======== ================= ================= ================= =================
+
+The port budgets of section 4 count from the mean arrival. The chip's tree
+should therefore bring the ``clk_smp`` edge to the chip registers that
+exchange data with the macro at the mean arrival after the pin. The macro's
+port registers lie within 7 ps of the mean (sign-off, limit 44 ps).
+
+4. Port budgets
+===============
+
+Each budget is the time spent outside the macro, counted from the clock edge
+at the macro's registers, taken at their mean arrival at each corner. An
+input must reach its pin no later than its maximum delay after that edge, and
+must not change before it. An output leaves its pin in time for its maximum
+delay outside, and changes no earlier than that edge. The following table
+gives the budgets of the functional mode.
+
+=========================================== ===== =========== =========== =========== ===============================
+Ports                                       Dir   Clock       Max (ps)    Min (ps)    Outside
+=========================================== ===== =========== =========== =========== ===============================
+``smp_data``, ``smp_valid``                 in    clk_smp     360         0           deinterleaver, abutted
+``m_axis_tready``                           in    clk_smp     450         0           memory controller
+``m_axis_tdata``, ``_tkeep``, ``_tvalid``,  out   clk_smp     450         0           memory controller, across the
+``_tlast``, ``_tuser``                                                                die
+``ring_in_*``                                in    clk_ring    4,500       0           previous ring node
+``ring_node_id``                            in    clk_ring    4,500       0           static strap
+``ring_out_*``                              out   clk_ring    4,500       0           next ring node
+``scan_en``, ``scan_in[2:0]``               in    clk_smp     4,500       0           tester
+``scan_out[2:0]``                           out   clk_smp     4,500       0           tester
+``scan_in[3]``, ``scan_out[3]``             both  clk_ring    4,500       0           tester
+``rst_smp_n``, ``rst_ring_n``               in    own clock   0           0           reset source, asynchronous
+=========================================== ===== =========== =========== =========== ===============================
+
+The macro's side of each budget is timed with 27 ps of setup and 8 ps of
+hold uncertainty and the 5% derates, with a ``BUFx2`` driving each input (a
+``BUFx8`` each clock) and 10 fF on each output. In the functional mode
+``scan_en`` is held low, and the scan inputs keep their hold checks alone,
+since the tester shifts only in the shift mode. In the shift mode every port
+has 4,500 ps at the 10 ns period. The path from each reset pin to its
+synchronizers is bounded to one ``clk_smp`` period inside the macro and has
+no hold check.
+
+Hold on the macro alone is +17.7 ps at SS, +10.3 ps at TT and +4.0 ps at FF,
+the same in both modes (sign-off run of commit 8326978). The specification
+asks for at least +10 ps at every corner and mode, to leave room for flat
+timing in the chip and for its tree at the ``clk_smp`` pin (specification,
+section 13.6). The FF figure does not meet that yet.
+
+5. Resets
+=========
+
+Both resets are active low and can be asserted and released at any time
+against their clocks. Inside the macro they act synchronously, because the
+ASAP7 scan flops have no asynchronous reset, so the clocks must run while a
+reset is held and its minimum length counts running cycles. The following
+table gives the two resets.
+
+================ ================================= ============================ ========================
+Reset            Clears                            Synchronizers                Minimum length
+================ ================================= ============================ ========================
+``rst_smp_n``    the ``clk_smp`` domain            two flops on ``clk_smp``     4 cycles of ``clk_smp``
+                                                                                (3.6 ns)
+``rst_ring_n``   the ``clk_ring`` domain and the   two flops on ``clk_ring``,   4 cycles of ``clk_ring``
+                 ``clk_smp`` half of the mailbox   two flops on ``clk_smp``     (40 ns)
+================ ================================= ============================ ========================
+
+Since ``rst_ring_n`` also reaches the ``clk_smp`` half of the mailbox,
+``clk_smp`` must run during it as well. Inside the macro a reset ends at the
+second rising edge of its clock after the pin rises, and the first word or
+frame taken at the third edge is handled normally. After ``rst_smp_n`` that
+holds only once the 128-cycle clear pass has ended, and during the pass
+sample words are ignored and ring accesses to the engine are not answered.
+Either reset can be given alone. What each one does alone is given in the
+interface specification, section 6.
+
+6. Scan
+=======
+
+The macro has four scan chains of mux-D flops (ASAP7 ``SDFH``), stitched by
+location after placement. The following table gives them as stitched in the
+layout of commit 8326978. Stitching sets the lengths anew in every layout
+run, so the final run will give its own.
+
+====== ================================= ============ ========= ===================================
+Chain  Ports                             Clock        Flops     Flops taken
+====== ================================= ============ ========= ===================================
+0      ``scan_in[0]``, ``scan_out[0]``   clk_smp      2,661     southern third of the clk_smp flops
+1      ``scan_in[1]``, ``scan_out[1]``   clk_smp      2,660     middle third
+2      ``scan_in[2]``, ``scan_out[2]``   clk_smp      2,661     northern third
+3      ``scan_in[3]``, ``scan_out[3]``   clk_ring     135       every clk_ring flop
+====== ================================= ============ ========= ===================================
+
+Each chain runs through its band in rows of alternate direction, east first,
+so it starts and ends at the west edge beside its ports. The scan flop has an
+inverting output only, so every flop inverts the data, and a chain of odd
+length returns it inverted. No chain ends on a synchronizer's first stage.
+The last flop passes an AND with ``scan_en`` and a buffer, so ``scan_out`` is
+low outside shift. There are no lockup latches, no chain crosses between the
+clocks, and the bank macros are on no chain.
+
+In the shift mode ``scan_en`` is high and both clocks run at 10 ns. Every
+clock gate takes ``scan_en`` on its test enable, so every flop is clocked
+during shift. Capture has no mode of its own. With ``scan_en`` low, the
+functional mode times every capture path at 888.9 ps, shorter than the
+tester's period. The project's shift simulation of the routed netlist passed
+every bit through every chain, 8,117 of 8,117 scan flops.
+
+7. Supply and bumps
+===================
+
+The macro has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of
+section 2. Its static drop was computed with the chip feeding those straps at
+the bump sites of the following table, 16 um square pads centred on the
+sites, twelve for each rail (Gotland-JDE Power Grid and Bumps, section 2).
+
+========== ================================= =================================
+Row y (um) ``VDD`` bumps, x (um)             ``VSS`` bumps, x (um)
+========== ================================= =================================
+20         10.5, 53.7, 96.9, 140.1           32.1, 75.3, 118.5, 161.7
+58         32.1, 75.3, 118.5, 161.7          10.5, 53.7, 96.9, 140.1
+96         10.5, 53.7, 96.9, 140.1           32.1, 75.3, 118.5, 161.7
+========== ================================= =================================
+
+The chip's bump map must give each rail at least this cover over the macro,
+with every M9 strap of the rail that lies under a pad joined to it. The
+specification limits the static drop to 2.5% a rail, and the drops of the
+chip and the macro add. The following table gives the macro's drop in the
+sign-off run of commit 8326978 and the share left to the chip, from its
+bumps to the macro's pins.
+
+======= ======================== ==============================
+Rail    Drop in the macro        Left to the chip
+======= ======================== ==============================
+VDD     2.36% (16.5 mV)          0.14 points (about 1.0 mV)
+VSS     2.21% (15.5 mV)          0.29 points (about 2.0 mV)
+======= ======================== ==============================
+
+The drop takes each bank macro as 3 mW, as the specification sets, with the
+standard cells at their power on the testbench workload. On that workload the
+same run gave 82.8 mW in all at the typical corner, 32.0 mW in standard
+cells and 50.8 mW in the six bank macros, whose power view is typical only,
+so the bank figure is an estimate and lies well above the 3 mW a bank that
+the drop assumes. The project's power check gave 41.1 mW of standard-cell
+power at full load, 21.1 mW at quarter load and 2.1 mW idle.
+
+8. Stream consumer
 ==================
 
-The consumer must keep ``m_axis_tready`` high while edges arrive at the full
-rate, because the four-beat FIFO does not drain at full load after a stall.
-Beats that find the FIFO full are dropped and counted in ``CNT_OVERFLOW``, and
-each beat carries the stamp of its word in ``m_axis_tuser[15:0]``, so the
-consumer can place every record in time regardless.
+The consumer must hold ``m_axis_tready`` high whenever edges arrive at the
+full rate, one beat a cycle. The stream passes a four-beat FIFO, output
+register included, which never fills while ``m_axis_tready`` stays high.
 
-5. Software sequence
-====================
+When ``m_axis_tready`` falls at full load, beats wait until the FIFO is full,
+and every later beat that finds it full is dropped and counted in
+``CNT_OVERFLOW``. Beats keep arriving one a cycle, so the FIFO does not drain
+after the stall, and a later stall drops beats from its first cycle. A
+dropped window end is kept pending and sent as an empty beat with
+``m_axis_tlast`` once there is room. Each beat carries its word stamp in
+``m_axis_tuser[15:0]``, so the records that arrive can still be placed in
+time. A beat is never changed while ``m_axis_tvalid`` is high and
+``m_axis_tready`` low.
+
+9. Edge rate
+============
+
+Each lane times one crossing a cycle, and one crossing of a word can be
+carried into the next slot. With three lanes every edge is timed as long as
+the edges average at most three a word, which an NRZ signal with an edge in
+every UI meets up to 3.375 GBd (5.33 samples per UI). At 4.5 GBd (4 samples
+per UI) such a signal brings four edges a word, and one edge a word is
+dropped and counted in ``CNT_DROP``. Four lanes (``LANES`` = 4) time every
+edge at 4.5 GBd. That build gave 66,147 cells at the first full-size
+synthesis against 52,191 for three lanes, and was taken through the clock
+tree but not routed.
+
+10. Software sequence
+=====================
 
 A measurement is set up while ``CTRL.RUN`` is clear: thresholds, ``DIST``,
 ``UPS`` and ``SPU``, the loop gain, ``HIST_SHIFT``, ``WINDOW`` and

@@ -43,19 +43,29 @@ utilization is 54.2%.
 2. Figures of the routed design
 ===============================
 
-The following table gives the project's own clock check (``make
-clock-check CLOCK_STAGE=6_final``) on the routed design, with the wires
-extracted, against the specification's limits of 350 ps and 80 ps. Skew is
-the larger spread of late and of early arrivals over every register and bank
-clock pin of ``clk_smp``, 7,994 sinks in all.
+The project's own clock check (``make clock-check CLOCK_STAGE=6_final``)
+times every register and bank clock pin of ``clk_smp`` on the routed design
+of the last row above, 7,994 sinks in all, with the wires extracted and one
+corner loaded at a time. Insertion is the latest arrival. Skew is the spread
+of the late arrivals, from the earliest sink to the latest, and the spread of
+the early arrivals is smaller at every corner. Every late arrival carries the
+same 5% late derate, which puts no derate between two sinks and makes the
+figure 1.05 times the spread without derates. The specification reads its
+80 ps limit against that spread (specification, section 13.5). The last column is the latest late
+arrival less the earliest early arrival, each with its 5% derate, and is
+given for information.
 
-======== ==================== ====================
-Corner   Insertion (ps)       Skew (ps)
-======== ==================== ====================
-SS       269.3                48.7
-TT       206.2                39.6
-FF       171.7                35.8
-======== ==================== ====================
+The following table gives the check's figures against the specification's
+limits of 350 ps and 80 ps.
+
+======== ==================== ==================== ====================
+Corner   Insertion (ps)       Skew (ps)            Late against early
+                                                   with derates (ps)
+======== ==================== ==================== ====================
+SS       269.3                48.7                 80.6
+TT       206.2                39.6                 64.0
+FF       171.7                35.8                 55.2
+======== ==================== ==================== ====================
 
 ``layout.png`` shows the routed design without its supply straps. It is
 written by ``make layout-picture``, which also writes a full-size picture
