@@ -246,3 +246,62 @@ check-power-faults: $(CHECKS_DIR)/netlist/3_place.v
 	    JDE_SCOPE=reset_x_tb/u_dut JDE_ACTIVITY_IDLE=$(POWER_DIR)/placed_idle.saif \
 	    $(LAYPNR_CHECK) tests/cases/power_ratio_flat.tcl > $(POWER_DIR)/flat.log 2>&1; \
 	    status=$$?; grep 'power_ratio' $(POWER_DIR)/flat.log || tail -20 $(POWER_DIR)/flat.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Operand isolation
+# ------------------------------------------------------------------------------
+
+ISOLATION_DIR      = $(CHECKS_DIR)/operand_isolation
+ISOLATION_NETLIST ?= $(POWER_NETLIST)
+ISOLATION_LIST    := checks/operand_isolation.txt
+ISOLATION_TB      := model/jde_model_pkg.sv tb/jde_tb_pkg.sv tb/jde_tb.sv
+ISOLATION_VERILATE = timeout $(CHECK_TIMEOUT) verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    --cc --main --exe --prefix Visolation --top-module jde_tb -o isolation_sim \
+    --output-groups $(CHECK_THREADS) --output-split-cfuncs 1000 -Imodel -Itb --Mdir $(1)/obj
+
+# The bench's power run with the monitor bound in, from the random two-state
+# start of the power activity run (1: folder, 2: design label, 3: monitor
+# options, 4: design files). A run that stops early leaves no end line in the
+# monitor log, which the report fails.
+define isolation_run
+@mkdir -p $(1)
+cd $(JDE_ROOT) && python3 checks/liberty_models.py $(addprefix --source ,$(4)) --output $(1)/cells.v $(MODEL_LIBS)
+cd $(JDE_ROOT) && python3 checks/operand_isolation.py monitor --list $(ISOLATION_LIST) --design "$(2)" $(3) \
+    --output $(1)/monitor.sv $(RTL_FILES)
+cd $(JDE_ROOT) && { $(call ISOLATION_VERILATE,$(1)) $(1)/cells.v $(BANK_MODEL) $(4) $(ISOLATION_TB) $(1)/monitor.sv \
+    && make -s -C $(1)/obj -f Visolation.mk -j $(CHECK_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=; } \
+    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+cd $(JDE_ROOT) && rm -f $(1)/monitor.log && timeout $(CHECK_TIMEOUT) $(1)/obj/isolation_sim +verilator+rand+reset+2 \
+    +verilator+seed+$(CHECK_SEED) +test=power +isolation_file=$(1)/monitor.log > $(1)/run.log 2>&1; \
+    [ $$? -ne 124 ] || echo "operand_isolation: FAIL time-out after $(CHECK_TIMEOUT) s"
+cd $(JDE_ROOT) && python3 checks/operand_isolation.py report $(1)/monitor.log $(1)/run.log > $(1)/report.log 2>&1
+endef
+
+.PHONY: check-operand-isolation check-operand-isolation-rtl check-operand-isolation-netlist \
+    check-operand-isolation-faults
+
+check-operand-isolation: check-operand-isolation-rtl check-operand-isolation-netlist
+
+check-operand-isolation-rtl:
+	$(call isolation_run,$(ISOLATION_DIR)/rtl,rtl,,$(RTL_FILES)); \
+	    $(call check_verdict,operand_isolation,$(ISOLATION_DIR)/rtl/report.log)
+
+check-operand-isolation-netlist: $(ISOLATION_NETLIST)
+	$(call isolation_run,$(ISOLATION_DIR)/netlist,netlist $<,--netlist $<,$<); \
+	    $(call check_verdict,operand_isolation,$(ISOLATION_DIR)/netlist/report.log)
+
+# An RTL copy whose lane 2 compaction registers load the window of pair 0 in
+# every cycle without a crossing for the lane must fail on them in lane 2.
+ISOLATION_SPOILED = $(ISOLATION_DIR)/faults/jde_detect.v
+
+check-operand-isolation-faults:
+	@mkdir -p $(ISOLATION_DIR)/faults
+	cd $(JDE_ROOT) && sed -e 's/if (lane_next) begin/if (lane_next | (d == 2)) begin/' \
+	    -e 's/pick(chosen, rank_window/pick(chosen | ((d == 2) \& ~(|chosen)), rank_window/' \
+	    rtl/jde_detect.v > $(ISOLATION_SPOILED) && grep -q 'lane_next | (d == 2)' $(ISOLATION_SPOILED) \
+	    && grep -q 'pick(chosen | ((d == 2) & ~(|chosen))' $(ISOLATION_SPOILED)
+	$(call isolation_run,$(ISOLATION_DIR)/faults,spoiled rtl,,$(filter-out rtl/jde_detect.v,$(RTL_FILES)) \
+	    $(ISOLATION_SPOILED)); \
+	    $(call check_failed,operand_isolation,$(ISOLATION_DIR)/faults/report.log,^operand_isolation: lane 2 register u_detect.lane_samples\[119:80\]: ) \
+	    && echo "operand_isolation: the check failed the lane 2 registers that load without an edge, as it must"
