@@ -6,7 +6,8 @@ JDE_ROOT    ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..))
 RESULTS_DIR ?= $(JDE_ROOT)/build/flow/results/asap7/jde/base
 CHECKS_DIR  ?= $(JDE_ROOT)/build/checks
 
-# Tool runs: clock gating, scan shift, outputs after reset, power ratios
+# Tool runs: clock gating, scan shift, outputs after reset, power ratios,
+# operand isolation
 include $(JDE_ROOT)/tools/checks.mk
 
 .PHONY: checks checks-faults check-slvt check-slvt-placed check-slvt-final check-slvt-faults
@@ -40,9 +41,10 @@ check-slvt-faults:
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k CHECK_STAGE=6_final RESET_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    check-clock-gating check-slvt check-scan check-reset-x check-reset-x-netlist \
-	    check-power-activity check-power
+	    check-power-activity check-power check-operand-isolation
 
 # Every check on its spoiled input
 checks-faults:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k \
-	    check-clock-gating-faults check-slvt-faults check-scan-faults check-reset-x-faults check-power-faults
+	    check-clock-gating-faults check-slvt-faults check-scan-faults check-reset-x-faults check-power-faults \
+	    check-operand-isolation-faults

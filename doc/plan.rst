@@ -22,8 +22,8 @@ The block is one flat ASAP7 macro named ``jde``, clocked by ``clk_smp`` at
 number of edge lanes. Each lane times one crossing per cycle and owns one
 pattern bank and one histogram bank, each a ``fakeregfile_128x64`` macro.
 ``LANES`` is 3, with six bank macros. The first synthesis at full size gave
-66,147 cells for four lanes and about 55,000 for three, and three lanes come
-nearest the planned 50,000. Four lanes remain a supported build. Configuration and results are reached over the
+66,147 cells for four lanes and 52,191 for three (run record "Outline for
+three lanes"), and three lanes come nearest the planned 50,000. Four lanes remain a supported build. Configuration and results are reached over the
 chip's register ring on ``clk_ring`` (100 MHz, asynchronous).
 
 Interface details (ports, registers, results and the outcome of every
@@ -547,6 +547,84 @@ record, FIFO bypass, output register                   2
 total (one more for a carried crossing)                17
 ====================================================== =======
 
+10.1 Operand isolation
+----------------------
+
+A lane without an edge holds its datapath inputs still. These inputs are the
+registers of the lane's pipeline stages other than their valid flags: the
+lane's registers in the compaction, the interpolator stages, the TIE unit
+stages up to the record, and stages B1 to B5 of the lane's pattern and
+histogram banks. A stage of lane *L* has an edge in slot *k* when its flag in
+the table below is set in slot *k*. A flag is set in slot *k* when it is 1
+after the rising edge of ``clk_smp`` that starts slot *k*, which is the edge
+that loads the stage with that slot's values. The registers of a stage may
+take a new value only at the edge that starts a slot in which the stage has
+an edge. In every other slot each of them keeps its value, whatever the other
+lanes, the lane's other stages and the shared units do.
+
+A carried crossing is an edge of lane 0 in the slot in which it is timed, and
+sets ``lane_valid[0]`` in that slot like any other crossing. The carry
+registers hold it from the slot that it is carried out of.
+
+The following table gives the stages of one lane, their registers and their
+flags. The compaction registers are lane *L*'s field of each port of the
+detector (``lane_samples[40L+39:40L]`` and so on).
+
+================= ============ ===================================================== ==================================
+Unit              Stage        Registers                                             Edge in slot *k* when
+================= ============ ===================================================== ==================================
+Detector          compaction   ``lane_samples``, ``lane_level``, ``lane_pair``,      ``lane_valid[L]``
+                               ``lane_rising``, ``lane_accum``, ``lane_carried``
+                               (lane 0)
+Detector          carry        ``carry_samples``, ``carry_pair``, ``carry_index``,   ``carry_valid``
+                  (lane 0)     ``carry_rising``, ``carry_accum``
+Interpolator      filter       ``filter_phase_0`` to ``filter_phase_8``,             ``filter_valid``
+                               ``filter_pair``, ``filter_rising``, ``filter_prev``,
+                               ``filter_accum``
+Interpolator      select       ``select_numerator``, ``select_divisor``,             ``select_valid``
+                               ``select_coarse``, ``select_prev``, ``select_accum``
+Interpolator      upper,       ``*_remainder``, ``*_divisor``, ``*_quotient``,       ``upper_valid``, ``middle_valid``,
+                  middle,      ``*_coarse``, ``*_prev``, ``*_accum``                 ``lower_valid``
+                  lower
+Interpolator      edge         ``edge_time``, ``edge_prev``, ``edge_accum``          ``edge_valid``
+TIE unit          T1           ``stage1_offset``, ``stage1_anchor``,                 ``stage1_valid``
+                               ``stage1_prev``, ``stage1_accum``
+TIE unit          T2           ``stage2_whole``, ``stage2_round``,                   ``stage2_valid``
+                               ``stage2_negative``, ``stage2_anchor``,
+                               ``stage2_prev``, ``stage2_accum``
+TIE unit          T3           ``stage3_tie``, ``stage3_weight``, ``stage3_spu3``,   ``stage3_valid``
+                               ``stage3_spu5``, ``stage3_prev``, ``stage3_accum``
+TIE unit          record       ``rec_tie``, ``rec_pattern``, ``rec_prev``,           ``rec_valid`` or ``rec_gap``
+                               ``rec_accum``, ``rec_disagree``
+Pattern bank      B1           ``b1_address``, ``b1_tie``                            ``b1_valid``
+Pattern bank      B2           ``b2_address``, ``b2_tie``, ``b2_read``,              ``b2_valid``, or ``ext_pending``
+                               ``b2_from_b3`` to ``b2_from_read``                    in slot *k*-1
+Pattern bank      B3           ``b3_address``, ``b3_word``, ``b3_residual``          ``b3_valid``
+Pattern bank      bin          ``bin``                                               ``bin_valid``
+Pattern bank      B4           ``b4_address``, ``b4_word``                           ``b3_valid`` in slot *k*-1
+Pattern bank      B5           ``b5_word``                                           ``b3_valid`` in slot *k*-2
+Histogram bank    B1           ``b1_address``, ``b1_field``                          ``b1_valid``
+Histogram bank    B2           ``b2_address``, ``b2_field``, ``b2_read``,            ``b2_valid``, or ``ext_pending``
+                               ``b2_from_b3`` to ``b2_from_read``                    in slot *k*-1
+Histogram bank    B3           ``b3_address``, ``b3_word``                           ``b3_valid``
+Histogram bank    B4           ``b4_address``, ``b4_word``                           ``b3_valid`` in slot *k*-1
+Histogram bank    B5           ``b5_word``                                           ``b3_valid`` in slot *k*-2
+================= ============ ===================================================== ==================================
+
+B4 and B5 take the B3 flag of one and two slots before, because the lane
+clock can stop with ``b4_valid`` still set. The read register ``b2_read`` also
+takes the words that the fit sequencer or the ring reads from the bank, one
+slot after ``ext_pending``. The record stage holds its fields after a record
+like every other stage, so an empty stream slot is zeroed in the stream, not
+in the record.
+
+The port register, the look-ahead, flag and rank stages of the detector, with
+the sample window ``rank_window``, serve every lane and load with every valid
+word. They are no lane's inputs. The reference phase of the timing unit
+changes in every slot and reaches T2 forced to zero in a slot without an edge.
+The configuration registers do not change while acquisition runs
+(section 3.1).
+
 11. Clocks, resets and modes
 ============================
 
@@ -618,7 +696,8 @@ cycles from the window's last slot, 43% of the 8,192-slot gap.
 ---------------------
 
 The first full-size synthesis gave 66,147 cells with four lanes and 52,191
-with three. The outline is a 1.5:1 rectangle sized from the placed cell area
+with three, of which 8,117 are registers (run record "Outline for three
+lanes"). The outline is a 1.5:1 rectangle sized from the placed cell area
 with taps, scan flops and an allowance for the clock tree and hold buffers,
 plus the bank macros (each 8.36 x 33.6 um), at 54% utilization. It is fixed
 from the routed area at RTL freeze, and ``flow/config.mk`` derives it in one
@@ -633,4 +712,31 @@ first-level gate (46 to 75 ps at the slow corner), the gated tree below it
 and the second-level gates that synthesis inferred. Every sink passes the
 same number of gate levels, which keeps the skew within 80 ps. Port
 registers sit within 5% of the period (44 ps) of the mean arrival.
+
+13.5 Clock skew
+---------------
+
+The skew limit of 80 ps is read against the spread of the clock arrivals
+over every ``clk_smp`` sink (register and bank clock pins) at one corner
+without derates, which is a property of the tree alone. Sign-off applies
+the 5% OCV derate in every setup and hold check, with common path pessimism
+removed, so counting it into skew as well would count it twice.
+
+The project's clock check gives 48.7 ps at the slow corner on the routed
+design of commit 8326978 (Layout Runs, section 2). It takes the late
+arrivals, which all carry the same late derate, so its figure is 1.05 times
+the spread without derates. For information, the latest late arrival
+against the earliest early arrival, each with its derate, spreads 80.6 ps at
+the same corner.
+
+13.6 Hold margin
+----------------
+
+The macro keeps a hold margin for chip integration. Its worst hold slack,
+timed on the macro alone, must be at least +10 ps at every sign-off corner
+(SS, TT and FF) and in both modes. Hold across the macro's pins can read 4 to
+6 ps worse when the macro is timed flat in the chip top than on the macro
+alone, and the rest of the margin covers the variation of the chip's tree at
+the ``clk_smp`` pin. The sign-off run of commit 8326978 gave +4.0 ps at FF,
+so its layout does not keep this margin.
 
