@@ -268,3 +268,6 @@ layout-picture: $(RESULTS_DIR)/6_final.def
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Hand-off views of the routed layout
+include $(JDE_ROOT)/tools/views.mk
