@@ -6,7 +6,7 @@ JDE_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 SIGNOFF  ?= signoff
 CONFIG   := signoff/jde.toml
 
-.PHONY: all test bench mutants early signoff qscale clean
+.PHONY: all test bench mutants early views signoff qscale clean
 
 all: place
 
@@ -35,6 +35,17 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, Liberty, netlists, SPEF and SDC of the routed layout in
+# build/views; a view that is missing or empty fails the target.
+views: $(VIEW_FILES)
+	@status=0; for view in $(VIEW_FILES); do \
+	    [ -s $$view ] || { echo "views: $$view is missing or empty"; status=1; }; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -49,11 +60,12 @@ test:
 	$(MAKE) equivalence
 	$(MAKE) early
 
-# The layout to GDS, the sign-off command in full, then the project's own
-# checks of the routed design. Every part runs, and any failure fails the
-# target.
+# The layout to GDS, its hand-off views, the sign-off command in full, then
+# the project's own checks of the routed design. Every part runs, and any
+# failure fails the target.
 signoff: finish
 	@status=0; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
 	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) -k checks || status=1; \

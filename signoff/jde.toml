@@ -74,6 +74,24 @@ names  = ["m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_td
 reason = "slot 3 of the stream word has no lane with three lanes and is held low"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed abstract and timing models, which make views builds again
+# from the routed layout.
+[[rebuilt]]
+committed = "views/jde.lef"
+built     = "build/views/jde.lef"
+
+[[rebuilt]]
+committed = "views/jde_SS.lib"
+built     = "build/views/jde_SS.lib"
+
+[[rebuilt]]
+committed = "views/jde_FF.lib"
+built     = "build/views/jde_FF.lib"
+
+# ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 

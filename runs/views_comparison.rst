@@ -1,0 +1,222 @@
+.. ===========================================================================
+.. views_comparison.rst : run record, hand-off views against flat timing
+.. ===========================================================================
+
+=========================================
+Hand-off Views against Flat Timing
+=========================================
+
+1. Runs
+=======
+
+The hand-off views were built by ``make views`` from the routed layout of
+the last sign-off run (``6_final.odb``, SHA-256 ``144b0c53``) at commit
+``b224c6f``, and compared by ``make views-compare``, both at three threads.
+The following table gives the runs and their wall times.
+
+=================================================== ===========
+Run                                                 Wall time
+=================================================== ===========
+``make views``, empty ``build/views``               60 s
+``make views``, again from an empty folder          60 s
+``make views``, nothing changed                     0.2 s
+``make views-compare``                              11 s
+``make views-compare COMPARE_CLOCKS=ideal``         13 s
+``signoff run ... --only rebuilt``                  1.5 s
+=================================================== ===========
+
+The following table lists the views in ``build/views``. The LEF and the
+two models are also kept in ``views/``.
+
+============ ================================ ==================================================
+View         Files                            Written from
+============ ================================ ==================================================
+GDS          ``jde.gds``                      the flow's merged GDS, copied
+LEF          ``jde.lef``                      the routed database, every layer in use blocked
+Liberty      ``jde_SS.lib``, ``jde_FF.lib``   functional mode without port drivers, one corner
+                                              to a session
+Netlist      ``jde.v``, ``jde_supply.v``      without supply pins and without taps, fill and
+                                              decap cells; with supply pins and every cell
+SPEF         ``jde_SS.spef`` and so on        OpenROAD's extraction, one file for each corner
+SDC          ``jde_func.sdc``, ``jde_shift``  each mode's constraints as resolved on the
+             ``.sdc``                         routed layout at all three corners
+============ ================================ ==================================================
+
+The timing models are written one corner to a session from the functional
+constraints without their ``set_driving_cell`` lines. The test top
+(``tests/views/jde_top.v``) places one ``DFFHQNx1`` on every data pin of the
+macro, clocked through a ``BUFx12`` for each clock, and drives the clock
+ports with the chip's ``BUFx8``. It is read once with the LEF and model of a
+corner, and once with the routed netlist and the corner's SPEF, at SS and at
+FF.
+
+2. Parasitics
+=============
+
+The SPEF of each corner is OpenROAD's extraction of the routed layout with
+the kit's rules and the flow's layer values, which give the cut layers the
+resistance that the technology LEF leaves at zero. The kit's rules hold one
+model, so the three corners get the same parasitics, as in sign-off. All
+three files equal sign-off's ``parasitics/SS.spef``, ``TT.spef`` and
+``FF.spef`` byte for byte, apart from the ``*DATE`` line.
+
+The router's own extraction of the same layout (the flow's
+``6_final.spef``), read in a trial session with the functional constraints,
+gave 21.3 ps of setup slack at SS, where sign-off's parasitics gave 28.4 ps
+in a session of the same kind. The views therefore take OpenROAD's extraction.
+
+The SDC of each mode is written in a session with all three corners and the
+views' SPEF loaded. The following table sets the worst slack of that session
+beside the figures of sign-off's report, in ps.
+
+====== ====== =============== =============== =============== ===============
+Mode   Corner Setup, views    Setup, sign-off Hold, views     Hold, sign-off
+====== ====== =============== =============== =============== ===============
+func   SS     28.4            28.7            17.7            17.7
+func   TT     171.6           170.5           10.3            10.3
+func   FF     220.4           220.3           4.2             4.0
+shift  SS     4969.9          4977.7          17.7            17.7
+shift  TT     5115.2          5121.0          10.3            10.3
+shift  FF     5193.4          5197.8          4.2             4.0
+====== ====== =============== =============== =============== ===============
+
+The worst shift path (``ring_in_addr[10]`` to
+``u_ring.ring_out_data[15]``) starts within 1.5 ps of sign-off's, from a
+reference register of the same latency, but two ``AO33x2`` stages on it take
+39.6 and 38.1 ps in the session against 35.9 and 34.3 ps in sign-off's
+report. The cause was not traced. Each written SDC, read alone in a session
+of one corner, gave the figures of the table at SS, TT and FF in both modes.
+
+3. Timing models against flat timing
+====================================
+
+The following table gives the worst slack of each interface, and the
+model's difference from flat timing over every port of it. A positive
+difference is optimism of the model. The 18 stream bits of the fourth slot
+are constant and have no path in either view.
+
+====== ========== ===== ======== ======= ======= ========== ==============
+Corner Interface  Check Ports    Model   Flat    Difference Range
+====== ========== ===== ======== ======= ======= ========== ==============
+SS     sample     setup 161/161  532.4   532.9   -0.5       -1.0 to 0.0
+SS     sample     hold  161/161  -13.0   -12.4   -0.6       -1.0 to -0.1
+SS     stream_in  setup 1/1      590.7   591.0   -0.3       -0.3 to -0.3
+SS     stream_in  hold  1/1      -22.2   -21.6   -0.6       -0.6 to -0.6
+SS     stream_out setup 73/91    554.4   555.3   -0.9       -1.1 to -0.8
+SS     stream_out hold  73/91    143.2   143.4   -0.2       -0.4 to -0.2
+SS     ring_in    setup 55/55    9439.4  9439.5  -0.1       -0.2 to -0.1
+SS     ring_in    hold  55/55    44.6    44.6    0.0        -0.1 to 0.0
+SS     ring_out   setup 51/51    9794.8  9795.2  -0.4       -0.4 to -0.3
+SS     ring_out   hold  51/51    72.4    72.4    0.0        -0.1 to 0.0
+FF     sample     setup 161/161  696.9   698.8   -1.9       -2.4 to -1.7
+FF     sample     hold  161/161  -39.4   -40.4   1.0        0.9 to 1.7
+FF     stream_in  setup 1/1      727.3   729.0   -1.7       -1.7 to -1.7
+FF     stream_in  hold  1/1      -38.2   -39.2   0.9        0.9 to 0.9
+FF     stream_out setup 73/91    679.3   678.6   0.8        0.7 to 0.8
+FF     stream_out hold  73/91    92.7    94.4    -1.7       -1.7 to -1.6
+FF     ring_in    setup 55/55    9686.5  9686.6  -0.1       -0.2 to -0.1
+FF     ring_in    hold  55/55    11.1    11.1    0.0        0.0 to 0.0
+FF     ring_out   setup 51/51    9874.6  9874.8  -0.2       -0.2 to -0.1
+FF     ring_out   hold  51/51    41.9    42.0    -0.1       -0.1 to -0.1
+====== ========== ===== ======== ======= ======= ========== ==============
+
+The following table gives the clock latency from the clock port without
+derate: the earliest and latest arrival at the macro's sinks in flat timing
+(registers and bank clock pins), and the pin arrival plus the model's
+``min_clock_tree_path`` and ``max_clock_tree_path`` at the pin's slew.
+
+====== ======== ===== ======== ========= ========== ======== ========= ==========
+Corner Clock    Sinks Flat     Model min Difference Flat     Model max Difference
+                      earliest                      latest
+====== ======== ===== ======== ========= ========== ======== ========= ==========
+SS     clk_smp  7988  202.5    206.8     4.3        261.4    265.8     4.3
+SS     clk_ring 135   79.7     80.1      0.3        90.2     90.6      0.3
+FF     clk_smp  7988  125.6    128.2     2.6        166.7    169.3     2.6
+FF     clk_ring 135   49.1     49.3      0.2        56.9     57.1      0.2
+====== ======== ===== ======== ========= ========== ======== ========= ==========
+
+The negative hold slack of the sample and stream inputs belongs to the test
+top, whose flops are clocked about 100 ps after the port, well before the
+macro's registers. A chip clocks its flops near the macro's insertion delay,
+which the clock tree arcs give.
+
+4. Differences
+==============
+
+With the clock ports driven ideally (``COMPARE_CLOCKS=ideal``), every port
+lies within 0.9 ps of flat timing and the latencies agree to 0.1 ps, at
+both corners. The rest of the difference above comes from the ``BUFx8``
+driver. To the driver, the model's ``clk_smp`` pin is 17.0 fF at one node,
+where flat timing has the port wire's resistance between the driver and most of
+that capacitance. The driver's delay is 4.3 ps longer at SS (2.6 ps at FF)
+in the model, for the macro and for the top's flops on the same net, so the
+port slacks move by 2.4 ps at most. The ``clk_ring`` pin is 4.1 fF, and
+its difference is 0.3 ps.
+
+The model carries its clock-to-output and clock tree delays without derate,
+and its setup and hold checks with the constraints' derates inside. The top
+therefore derates the model as it derates a cell. In a trial with the
+model's derate set to 1.0, the stream outputs read 20.7 ps more setup slack
+and 12.9 ps more hold slack than flat timing.
+
+Flat timing needs the macro's parasitics joined to the top's nets. With the
+macro's SPEF read under its instance name, the nets through the macro's
+ports were annotated in part, and the wire between each port and the
+macro's first cell was lost. In a trial with an earlier test top,
+``clk_smp`` then reached the root buffer at 0 ps instead of 12.1 ps, and the
+two views disagreed by up to 34 ps. ``scripts/views/stitch_spef.py`` now
+writes one SPEF for the top, in which each port node is taken by the top's
+pin on that net. Its first version dropped the first net of the file, which
+is ``clk_ring``. The following table gives the ring figures of the driven
+run before and after that fix.
+
+======================================== ============ ============
+Figure (ps)                              Before       After
+======================================== ============ ============
+Ring input hold difference, SS           -1.3         0.0
+Ring output setup difference, SS         -1.7         -0.4
+Ring input setup difference, FF          0.8          -0.1
+Ring output hold difference, FF          0.8          -0.1
+``clk_ring`` latency difference, ideal   1.1 to 1.3   0.0
+======================================== ============ ============
+
+The stitch now fails when it writes fewer nets than it reads, and the
+comparison fails when a net that reaches a pin of the macro has no
+parasitics. Run on the stitched SPEF without ``clk_ring``, it stopped with
+``nets into the macro lack parasitics: clk_ring``.
+
+The model writer warns that it leaves out exceptions given with ``-to``.
+Those are the bounds between the two clocks, and the model has no arc
+between a pin of one clock and a register of the other, so no port arc is
+affected.
+
+5. Repeatability
+================
+
+Two builds from empty folders gave byte-identical LEF, Liberty, SDC and
+netlists, and a model written at one thread equals the one written at three.
+Each committed view carries a first line that names ``make views`` in place
+of the writer's stamp. Sign-off's ``rebuilt`` check compared the committed
+views with the built ones:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+           pass views/jde.lef: equals build/views/jde.lef
+           pass views/jde_SS.lib: 0 entries differ from build/views/jde_SS.lib
+           pass views/jde_FF.lib: 0 entries differ from build/views/jde_FF.lib
+
+A new layout changes the built views, and ``make views-update`` then copies
+them to ``views/`` for the commit.
+
+6. Not done
+===========
+
+The models cover the functional mode at SS and FF only. Scan shift and the
+typical corner have no model. The comparison sets no bound on the
+differences and passes whenever both views give figures for the same ports.
+The written SDC keeps no comments, so the reasons for its exceptions stand
+in the source constraints only. The cause of the 7.8 ps shift-mode
+difference from sign-off was not found. The GDS is the flow's merged GDS,
+copied, and the LEF abstract was checked only against the Liberty pin list
+and by the ``rebuilt`` check.
