@@ -85,8 +85,9 @@ PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_HOOKS       := flow/cts_pre.tcl flow/cts_post.tcl
 GRT_HOOKS       := flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS     :=
+ECO_HOOKS       := flow/eco.tcl
 FINISH_HOOKS    :=
-LAYOUT_HOOKS    := $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS)
+LAYOUT_HOOKS    := $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS) $(ECO_HOOKS) $(FINISH_HOOKS)
 
 STAGE_FILES_floorplan    = $(FLOORPLAN_HOOKS)
 STAGE_SETTINGS_floorplan = '$(LAYOUT_DONT_USE)'
@@ -102,8 +103,10 @@ STAGE_FILES_route        = $(ROUTE_HOOKS)
 STAGE_RESTART_route      = $(RESULTS_DIR)/5_2_route.odb
 STAGE_FILES_finish       = $(FINISH_HOOKS)
 STAGE_RESTART_finish     = $(RESULTS_DIR)/6_1_fill.odb
+STAGE_FILES_eco          = $(ECO_HOOKS) scripts/views/extract.tcl
+STAGE_RESTART_eco        = $(RESULTS_DIR)/6_1_fill.odb
 
-LAYOUT_STAMPS := $(foreach stage,floorplan place cts grt route finish,$(STAMP_DIR)/$(stage).sha256)
+LAYOUT_STAMPS := $(foreach stage,floorplan place cts grt route eco finish,$(STAMP_DIR)/$(stage).sha256)
 
 # Synthesis is done here, so the flow's own step is marked as made. The
 # flow's KLayout check is a phony step before the GDS merge, which would
@@ -131,8 +134,27 @@ LAYOUT_INPUTS := $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc $(LAYOU
 
 synth: $(SYNTH_DIR)/jde.v
 
-floorplan place cts grt route finish: $(LAYOUT_INPUTS)
+floorplan place cts grt route: $(LAYOUT_INPUTS)
 	$(ORFS) $@
+
+finish: $(LAYOUT_INPUTS) $(RESULTS_DIR)/6_1_fill.odb
+	$(ORFS) $@
+
+# ECO stage (flow/eco.tcl) between detailed routing and the final report.
+# Without USE_FILL the flow's density fill step only copies 5_route.odb to
+# 6_1_fill.odb, so the ECO writes that file instead, and the flow's final
+# report, DEF and GDS take it as it stands. laypnr runs it through ORFS's
+# run target, which gives the script the flow's variables and exits with
+# its status. Its wires are extracted by OpenROAD with the hand-off views'
+# script, which the stamp covers too.
+$(RESULTS_DIR)/5_route.odb: route
+
+$(RESULTS_DIR)/6_1_fill.odb: $(RESULTS_DIR)/5_route.odb $(STAMP_DIR)/eco.sha256
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	    || { tail -20 $(LOG_DIR)/5_4_eco.log; exit 1; }
+	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(LOG_DIR)/5_4_eco.log"; exit 1; }
+	@sed '/^\(PASS\|FAIL\|MISSED,\)/q' $(REPORTS_DIR)/5_4_eco.rpt
 
 gds: finish
 	$(ORFS) gds
