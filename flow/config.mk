@@ -122,7 +122,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/cts_post.tcl
 
 # The banks want about 50 ps of hold on their inputs, which the Liberty
-# holds; the margin covers the change from estimated to routed wires.
+# holds. The flow repairs hold to 5 ps, and the ECO stage takes the routed
+# layout to the macro's own margin. Repaired to 10 or 13 ps here instead,
+# the layout lost 7 to 8 ps of setup slack at SS and came out larger, for
+# about the same hold after the ECO (run record "Hold margin ECO").
 export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------------------
@@ -134,3 +137,22 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_post.tcl
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The routed layout keeps a hold slack of at least 10 ps at SS, TT and FF
+# (specification, section 13.6 "Hold margin"). The ECO stage times TT as
+# well, which the flow leaves out, and aims 2 ps past the margin, because
+# its timer read hold up to 0.7 ps better than sign-off's on the same layout
+# (run record "Hold margin ECO").
+export ECO_CORNERS       = slow typical fast
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB)
+export ECO_HOLD_MARGIN   = 10
+export ECO_HOLD_GUARD    = 2
+export ECO_DELAY_CELL    = BUFx2_ASAP7_75t_L
+
+# A miss fails the stage. ECO_ALLOW_MISS=1 on make's command line writes the
+# layout all the same, with the miss in its report.
+export ECO_ALLOW_MISS   ?= 0
