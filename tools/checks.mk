@@ -248,6 +248,25 @@ check-power-faults: $(CHECKS_DIR)/netlist/3_place.v
 	    status=$$?; grep 'power_ratio' $(POWER_DIR)/flat.log || tail -20 $(POWER_DIR)/flat.log; exit $$status
 
 # ------------------------------------------------------------------------------
+# Power by unit and kind
+# ------------------------------------------------------------------------------
+
+# Standard-cell power of the three phases by unit and by kind, from the
+# power check's design, parasitics and activity files
+POWER_BREAKDOWN ?= $(POWER_DIR)/breakdown
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_BREAKDOWN))
+	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(POWER_ODB) JDE_SPEF=$(POWER_SPEF) JDE_SCOPE=$(POWER_SCOPE) \
+	    JDE_PHASES="full quarter idle" JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) \
+	    JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) \
+	    JDE_BREAKDOWN=$(POWER_BREAKDOWN) $(LAYPNR_CHECK) scripts/power_breakdown.tcl \
+	    > $(POWER_BREAKDOWN).log 2>&1; \
+	    $(call check_verdict,power_breakdown,$(POWER_BREAKDOWN).log)
+
+# ------------------------------------------------------------------------------
 # Operand isolation
 # ------------------------------------------------------------------------------
 
