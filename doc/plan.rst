@@ -594,7 +594,7 @@ TIE unit          T2           ``stage2_whole``, ``stage2_round``,              
                                ``stage2_prev``, ``stage2_accum``
 TIE unit          T3           ``stage3_tie``, ``stage3_weight``, ``stage3_spu3``,   ``stage3_valid``
                                ``stage3_spu5``, ``stage3_prev``, ``stage3_accum``
-TIE unit          record       ``rec_tie``, ``rec_pattern``, ``rec_prev``,           ``rec_valid`` or ``rec_gap``
+TIE unit          record       ``record_tie``, ``rec_pattern``, ``rec_prev``,        ``rec_valid`` or ``rec_gap``
                                ``rec_accum``, ``rec_disagree``
 Pattern bank      B1           ``b1_address``, ``b1_tie``                            ``b1_valid``
 Pattern bank      B2           ``b2_address``, ``b2_tie``, ``b2_read``,              ``b2_valid``, or ``ext_pending``
@@ -615,8 +615,10 @@ B4 and B5 take the B3 flag of one and two slots before, because the lane
 clock can stop with ``b4_valid`` still set. The read register ``b2_read`` also
 takes the words that the fit sequencer or the ring reads from the bank, one
 slot after ``ext_pending``. The record stage holds its fields after a record
-like every other stage, so an empty stream slot is zeroed in the stream, not
-in the record.
+like every other stage, and each reader qualifies them with ``rec_valid``.
+Only the TIE output is forced to zero without a record (``record_tie`` AND
+``rec_valid``), because the loop sum of the timing unit adds the TIE of every
+lane.
 
 The port register, the look-ahead, flag and rank stages of the detector, with
 the sample window ``rank_window``, serve every lane and load with every valid

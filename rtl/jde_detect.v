@@ -701,16 +701,19 @@ module jde_detect #(
           lane_level[10*d +: 10]   <= threshold;
         end
       end
+
+      // The interpolator takes the carried flag only with lane_valid[0]
+      if (d == 0) begin : g_carried
+        always @(posedge clk_front) begin
+          if (reset) begin
+            lane_carried <= 1'b0;
+          end else if (lane_next) begin
+            lane_carried <= carry_valid;
+          end
+        end
+      end
     end
   endgenerate
-
-  always @(posedge clk_front) begin
-    if (reset) begin
-      lane_carried <= 1'b0;
-    end else begin
-      lane_carried <= carry_valid;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Slot outputs

@@ -31,11 +31,11 @@ module jde_stream #(
   // Beat of the record slot
   // --------------------------------------------------------------------------
 
-  // Every record field is zero in a lane without a record, so the TIE slots
-  // and the carried flag go into the beat as they are
+  // The TIE of a lane without a record arrives as zero, but the carried flag
+  // holds after a record, so it is taken with lane 0's record flag
   wire        beat_last  = record_run & record_last;
   wire        beat_valid = (|rec_valid) | beat_last;
-  wire [16:0] beat_user  = {rec_prev, record_stamp};
+  wire [16:0] beat_user  = {rec_valid[0] & rec_prev, record_stamp};
 
   // --------------------------------------------------------------------------
   // Admission

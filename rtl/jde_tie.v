@@ -22,7 +22,7 @@ module jde_tie (
   output reg          rec_valid,
   output reg          rec_prev,
   output reg          rec_accum,
-  output reg  [15:0]  rec_tie,
+  output wire [15:0]  rec_tie,
   output reg  [6:0]   rec_pattern,
   output reg          rec_disagree,
   output reg          rec_gap,
@@ -356,22 +356,22 @@ module jde_tie (
     end
   end
 
-  // Every record field is zero in a cycle without a record
+  reg  [15:0] record_tie;
+
+  // Fields hold after a record, and readers take them with rec_valid
   always @(posedge clk) begin
-    if (reset) begin
-      rec_prev     <= 1'b0;
-      rec_accum    <= 1'b0;
-      rec_tie      <= 16'd0;
-      rec_pattern  <= 7'd0;
-      rec_disagree <= 1'b0;
-    end else if (stage3_valid | rec_valid) begin
-      rec_prev     <= record & stage3_prev;
-      rec_accum    <= record & stage3_accum;
-      rec_tie      <= {16{record}} & {{3{stage3_tie[12]}}, stage3_tie};
-      rec_pattern  <= {7{record}} & (cfg_pam4 ? pattern_pam4 : pattern_nrz);
-      rec_disagree <= record & (cfg_pam4 ? disagree_pam4 : disagree_nrz);
+    if (record) begin
+      rec_prev     <= stage3_prev;
+      rec_accum    <= stage3_accum;
+      record_tie   <= {{3{stage3_tie[12]}}, stage3_tie};
+      rec_pattern  <= cfg_pam4 ? pattern_pam4 : pattern_nrz;
+      rec_disagree <= cfg_pam4 ? disagree_pam4 : disagree_nrz;
     end
   end
+
+  // The loop sum in the timing unit adds the TIE of every lane unmasked, so
+  // a lane without a record presents zero here
+  assign rec_tie = {16{rec_valid}} & record_tie;
 
   assign busy = stage1_valid | stage2_valid | stage3_valid | rec_valid | rec_gap;
 
