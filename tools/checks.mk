@@ -171,7 +171,9 @@ check-reset-x-faults:
 
 POWER_DIR               = $(CHECKS_DIR)/power
 POWER_ODB              ?= $(RESULTS_DIR)/6_final.odb
-POWER_SPEF             ?= $(RESULTS_DIR)/6_final.spef
+# The hand-off views' TT parasitics, extracted by OpenROAD as sign-off does;
+# laypnr's own extraction (6_final.spef) gives about 9% more capacitance.
+POWER_SPEF             ?= $(JDE_ROOT)/build/views/jde_TT.spef
 POWER_SCOPE            ?= jde_tb/dut
 POWER_ACTIVITY_IDLE    ?= $(POWER_DIR)/idle.saif
 POWER_ACTIVITY_QUARTER ?= $(POWER_DIR)/quarter.saif
@@ -220,7 +222,7 @@ check-power-activity: $(POWER_NETLIST)
 	$(call power_window,idle,$(POWER_ACTIVITY_IDLE))
 
 # Routed design, extracted parasitics and the three netlist runs of the bench
-check-power:
+check-power: $(POWER_SPEF)
 	@mkdir -p $(POWER_DIR)
 	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(POWER_ODB) JDE_SPEF=$(POWER_SPEF) JDE_SCOPE=$(POWER_SCOPE) \
 	    JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) \
@@ -257,7 +259,7 @@ POWER_BREAKDOWN ?= $(POWER_DIR)/breakdown
 
 .PHONY: power-breakdown
 
-power-breakdown:
+power-breakdown: $(POWER_SPEF)
 	@mkdir -p $(dir $(POWER_BREAKDOWN))
 	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(POWER_ODB) JDE_SPEF=$(POWER_SPEF) JDE_SCOPE=$(POWER_SCOPE) \
 	    JDE_PHASES="full quarter idle" JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) \
