@@ -593,7 +593,8 @@ TIE unit          T2           ``stage2_whole``, ``stage2_round``,              
                                ``stage2_negative``, ``stage2_anchor``,
                                ``stage2_prev``, ``stage2_accum``
 TIE unit          T3           ``stage3_tie``, ``stage3_weight``, ``stage3_spu3``,   ``stage3_valid``
-                               ``stage3_spu5``, ``stage3_prev``, ``stage3_accum``
+                               ``stage3_spu5``, ``stage3_pointer``,
+                               ``stage3_prev``, ``stage3_accum``
 TIE unit          record       ``record_tie``, ``rec_pattern``, ``rec_prev``,        ``rec_valid`` or ``rec_gap``
                                ``rec_accum``, ``rec_disagree``
 Pattern bank      B1           ``b1_address``, ``b1_tie``                            ``b1_valid``
@@ -620,10 +621,14 @@ Only the TIE output is forced to zero without a record (``record_tie`` AND
 ``rec_valid``), because the loop sum of the timing unit adds the TIE of every
 lane.
 
-The port register, the look-ahead, flag and rank stages of the detector, with
-the sample window ``rank_window``, serve every lane and load with every valid
-word. They are no lane's inputs. The reference phase of the timing unit
-changes in every slot and reaches T2 forced to zero in a slot without an edge.
+The port register and the look-ahead, flag and rank stages of the detector
+serve every lane and are no lane's inputs. Their sample copies load only as
+taps of a pair that crosses (section 14.1), and their other registers
+advance with every word slot. The reference phase of the timing unit changes in
+every slot and reaches T2 forced to zero in a slot without an edge. The level
+history reaches T4 through the lane's own pointer ``stage3_pointer``, and only
+the word that a slot writes changes. Its two clamp words reach T4 forced to
+zero in a slot without an edge (section 14.2).
 The configuration registers do not change while acquisition runs
 (section 3.1).
 
@@ -703,7 +708,10 @@ lanes"). The outline is a 1.5:1 rectangle sized from the placed cell area
 with taps, scan flops and an allowance for the clock tree and hold buffers,
 plus the bank macros (each 8.36 x 33.6 um), at 54% utilization. It is fixed
 from the routed area at RTL freeze, and ``flow/config.mk`` derives it in one
-place.
+place. The power changes of section 14 came after the freeze and keep the
+outline. In synthesis they take the design from 52,430 to 53,959 cells and
+from 9,000 to 9,208 um2 of cell area. Their routed utilization has not been
+measured.
 
 13.4 Clock insertion
 --------------------
@@ -742,3 +750,63 @@ alone, and the rest of the margin covers the variation of the chip's tree at
 the ``clk_smp`` pin. The sign-off run of commit 8326978 gave +4.0 ps at FF,
 so its layout does not keep this margin.
 
+14. Power
+=========
+
+The detector's sample copies and the timing unit's level history are built so
+that a register loads only when its value is used, which lowers the power at
+part load. Nothing changes at the ports.
+
+14.1 Sample and settings copies
+-------------------------------
+
+After the port register the detector holds three copies of the sample word:
+the look-ahead word ``word_data``, the flag stage ``flag_data`` and the rank
+window ``rank_window``. Pair *n* reads samples *n-1* to *n+2*, so a copy of
+sample *i* is needed only when pair *i-2*, *i-1*, *i* or *i+1* can be timed. A
+copy is therefore loaded only when one of those pairs holds a crossing of a
+threshold in use (``T1`` in NRZ, any threshold in PAM4) between two valid
+samples. Every timed crossing is such a crossing. The following table gives
+the condition for each copy.
+
+============== ============== =============================================================
+Copy           Samples        Loaded when
+============== ============== =============================================================
+look-ahead     0 to 13        the word is valid and pair *i-2* to *i+1* crosses, or for
+                              samples 0 and 1, pair 14 or 15 of the word before crosses
+look-ahead     14, 15         the word is valid
+flag stage     0 to 15        pair *i-2* to *i+1* crosses, or for sample 15, pair 0 of the
+                              next word crosses
+rank window    s[-1]          pair 0 crosses
+rank window    s[0] to s[15]  the flag-stage condition of the same sample held
+rank window    s[16], s[17]   pair 14 or 15 crosses
+============== ============== =============================================================
+
+A copy that is not loaded keeps a sample that no lane reads. The port
+register, the compares, the level codes, the hold-off state, the level words
+of the history and the valid and slot flags advance in every valid slot.
+
+The detector keeps local copies of the thresholds, ``DIST`` and ``PAM4``, and
+loads them only while acquisition is stopped. The first word of a run is taken
+at an edge at which the detector is not yet running, so settings written
+before ``RUN`` is set apply from slot 0. The words taken before the write that
+clears ``RUN`` are detected with the settings of their run.
+
+14.2 Level history and record stamp
+-----------------------------------
+
+The timing unit keeps the level codes of sixteen slots in sixteen words that
+are written in turn, and no word moves. A pointer advances in every cycle and
+names the word that the next slot writes, which is also the oldest word. A
+valid slot writes its word and sets its valid bit, an invalid slot clears the
+valid bit only, and slot 0 clears the other valid bits. History word *j* of
+section 5.3 is stored word ``(pointer + j) mod 16``, so a centre index *h*
+reads stored word ``(floor(h / 16) + pointer) mod 16`` at sample ``h mod 16``.
+T3 takes the pointer of the cycle in which T4 reads (``stage3_pointer``). The
+timing unit also presents history word 0 sample 0 and history word 9
+sample 15 with their valid bits, which a clamped index reads.
+
+The record stage counts the word stamp itself. The count is cleared with
+slot 0 of a run and advances with each running slot, ten cycles behind the
+slot flags of the detector. The slot after the last running slot reads the last stamp
+plus one, which a crossing carried out of the last slot needs.

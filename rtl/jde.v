@@ -161,7 +161,6 @@ module jde #(
   wire        slot_first;
   wire        slot_word_valid;
   wire        slot_last;
-  wire [15:0] slot_stamp;
   wire [31:0] slot_levels;
   wire [4:0]  gap_front_count;
   wire [4:0]  drop_count;
@@ -197,7 +196,6 @@ module jde #(
     .slot_first       (slot_first),
     .slot_word_valid  (slot_word_valid),
     .slot_last        (slot_last),
-    .slot_stamp       (slot_stamp),
     .slot_levels      (slot_levels),
     .window_end       (window_end),
     .gap_count        (gap_front_count),
@@ -210,8 +208,11 @@ module jde #(
 
   wire [31:0]      phase_current;
   wire [31:0]      phase_previous;
-  wire [319:0]     history_levels;
-  wire [9:0]       history_valid;
+  wire [511:0]     history_levels;
+  wire [15:0]      history_valid;
+  wire [3:0]       history_pointer_next;
+  wire [2:0]       history_oldest;
+  wire [2:0]       history_newest;
   wire             record_run;
   wire             record_last;
   wire [15:0]      record_stamp;
@@ -227,27 +228,29 @@ module jde #(
   jde_timing #(
     .LANES (LANES)
   ) u_timing (
-    .clk             (clk_ctrl),
-    .reset           (smp_reset),
-    .cfg_ups         (cfg_ups),
-    .cfg_loop_en     (cfg_loop_en),
-    .cfg_loop_gain   (cfg_loop_gain),
-    .cfg_phase_init  (cfg_phase_init),
-    .slot_run        (slot_run),
-    .slot_first      (slot_first),
-    .slot_word_valid (slot_word_valid),
-    .slot_last       (slot_last),
-    .slot_stamp      (slot_stamp),
-    .slot_levels     (slot_levels),
-    .rec_valid       (rec_valid),
-    .rec_tie         (rec_tie),
-    .phase_current   (phase_current),
-    .phase_previous  (phase_previous),
-    .history_levels  (history_levels),
-    .history_valid   (history_valid),
-    .record_run      (record_run),
-    .record_last     (record_last),
-    .record_stamp    (record_stamp)
+    .clk                  (clk_ctrl),
+    .reset                (smp_reset),
+    .cfg_ups              (cfg_ups),
+    .cfg_loop_en          (cfg_loop_en),
+    .cfg_loop_gain        (cfg_loop_gain),
+    .cfg_phase_init       (cfg_phase_init),
+    .slot_run             (slot_run),
+    .slot_first           (slot_first),
+    .slot_word_valid      (slot_word_valid),
+    .slot_last            (slot_last),
+    .slot_levels          (slot_levels),
+    .rec_valid            (rec_valid),
+    .rec_tie              (rec_tie),
+    .phase_current        (phase_current),
+    .phase_previous       (phase_previous),
+    .history_levels       (history_levels),
+    .history_valid        (history_valid),
+    .history_pointer_next (history_pointer_next),
+    .history_oldest       (history_oldest),
+    .history_newest       (history_newest),
+    .record_run           (record_run),
+    .record_last          (record_last),
+    .record_stamp         (record_stamp)
   );
 
   // --------------------------------------------------------------------------
@@ -298,27 +301,30 @@ module jde #(
       );
 
       jde_tie u_tie (
-        .clk            (clk_lane[lane]),
-        .reset          (smp_reset),
-        .cfg_pam4       (cfg_pam4),
-        .cfg_ups        (cfg_ups),
-        .cfg_spu        (cfg_spu),
-        .edge_valid     (edge_valid),
-        .edge_prev      (edge_prev),
-        .edge_accum     (edge_accum),
-        .edge_time      (edge_time),
-        .phase_current  (phase_current),
-        .phase_previous (phase_previous),
-        .history_levels (history_levels),
-        .history_valid  (history_valid),
-        .rec_valid      (rec_valid[lane]),
-        .rec_prev       (rec_prev[lane]),
-        .rec_accum      (rec_accum[lane]),
-        .rec_tie        (rec_tie[lane*16 +: 16]),
-        .rec_pattern    (rec_pattern[lane*7 +: 7]),
-        .rec_disagree   (rec_disagree[lane]),
-        .rec_gap        (rec_gap[lane]),
-        .busy           (tie_busy[lane])
+        .clk                  (clk_lane[lane]),
+        .reset                (smp_reset),
+        .cfg_pam4             (cfg_pam4),
+        .cfg_ups              (cfg_ups),
+        .cfg_spu              (cfg_spu),
+        .edge_valid           (edge_valid),
+        .edge_prev            (edge_prev),
+        .edge_accum           (edge_accum),
+        .edge_time            (edge_time),
+        .phase_current        (phase_current),
+        .phase_previous       (phase_previous),
+        .history_levels       (history_levels),
+        .history_valid        (history_valid),
+        .history_pointer_next (history_pointer_next),
+        .history_oldest       (history_oldest),
+        .history_newest       (history_newest),
+        .rec_valid            (rec_valid[lane]),
+        .rec_prev             (rec_prev[lane]),
+        .rec_accum            (rec_accum[lane]),
+        .rec_tie              (rec_tie[lane*16 +: 16]),
+        .rec_pattern          (rec_pattern[lane*7 +: 7]),
+        .rec_disagree         (rec_disagree[lane]),
+        .rec_gap              (rec_gap[lane]),
+        .busy                 (tie_busy[lane])
       );
 
       jde_pattern_bank u_pattern_bank (

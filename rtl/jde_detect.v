@@ -35,7 +35,6 @@ module jde_detect #(
   output reg                  slot_first,
   output reg                  slot_word_valid,
   output reg                  slot_last,
-  output reg  [15:0]          slot_stamp,
   output reg  [31:0]          slot_levels,
   output wire                 window_end,
   output wire [4:0]           gap_count,
@@ -132,8 +131,10 @@ module jde_detect #(
   // --------------------------------------------------------------------------
 
   // The settings come from the register block in the far corner and fan out
-  // to every compare, so a local copy is taken on the front clock. It follows
-  // a change at the first edge, which always comes before a word is used.
+  // to every compare, so a local copy is taken on the front clock. The copies
+  // load only while acquisition is stopped. The first word of a run is taken
+  // at an edge at which running is still low, so they follow a change up to
+  // that edge, and the words taken before RUN is cleared keep their settings.
   wire [3:0] distance = (cfg_dist == 4'd0) ? 4'd1 : (cfg_dist > 4'd8) ? 4'd8 : cfg_dist;
 
   reg       pam4_mode;
@@ -147,21 +148,27 @@ module jde_detect #(
   generate
     for (d = 1; d <= 8; d = d + 1) begin : g_distance_select
       always @(posedge clk_front) begin
-        distance_select[d] <= (distance == d);
+        if (~running) begin
+          distance_select[d] <= (distance == d);
+        end
       end
     end
     for (d = 1; d < 8; d = d + 1) begin : g_distance_over
       always @(posedge clk_front) begin
-        distance_over[d] <= (distance > d);
+        if (~running) begin
+          distance_over[d] <= (distance > d);
+        end
       end
     end
   endgenerate
 
   always @(posedge clk_front) begin
-    pam4_mode   <= cfg_pam4;
-    threshold_0 <= cfg_thresh0;
-    threshold_1 <= cfg_thresh1;
-    threshold_2 <= cfg_thresh2;
+    if (~running) begin
+      pam4_mode   <= cfg_pam4;
+      threshold_0 <= cfg_thresh0;
+      threshold_1 <= cfg_thresh1;
+      threshold_2 <= cfg_thresh2;
+    end
   end
 
   // distance_above[k] is set for D > k
@@ -299,9 +306,52 @@ module jde_detect #(
 
   always @(posedge clk_front) begin
     if (input_valid) begin
-      word_data   <= input_data;
       word_above  <= input_above;
       word_before <= before_level;
+    end
+  end
+
+  // Crossings in pairs 0 to 14 of the word in the port register
+  wire [14:0] input_crossed;
+
+  generate
+    for (n = 0; n < 15; n = n + 1) begin : g_input_crossed
+      wire [2:0] crossed = input_above[3*n +: 3] ^ input_above[3*(n+1) +: 3];
+
+      assign input_crossed[n] = pam4_mode ? |crossed : crossed[1];
+    end
+  endgenerate
+
+  // A sample is copied only as a tap of a pair that crosses. Sample i is a
+  // tap of pairs i-2 to i+1, and samples 0 and 1 also of pairs 14 and 15 of
+  // the word before. Samples 14 and 15 always load, because pair 15 and the
+  // next word's pair 0 are not known yet.
+  wire [15:0] pair_crossed;
+  wire        tail_crossed = pair_crossed[14] | pair_crossed[15];
+  wire [13:0] word_need;
+
+  generate
+    for (i = 0; i < 14; i = i + 1) begin : g_word_need
+      localparam LOW  = (i < 2) ? 0 : i - 2;
+      localparam HIGH = i + 1;
+
+      if (i < 2) begin : g_head
+        assign word_need[i] = (|input_crossed[HIGH:LOW]) | tail_crossed;
+      end else begin : g_body
+        assign word_need[i] = |input_crossed[HIGH:LOW];
+      end
+
+      always @(posedge clk_front) begin
+        if (input_valid & word_need[i]) begin
+          word_data[10*i +: 10] <= input_data[10*i +: 10];
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk_front) begin
+    if (input_valid) begin
+      word_data[159:140] <= input_data[159:140];
     end
   end
 
@@ -372,6 +422,7 @@ module jde_detect #(
                                                   outcome_3;
 
       wire pair_valid   = word_valid & ((n < 15) | next_valid);
+      wire any_crossed  = pam4_mode ? |crossed : crossed[1];
       wire reach_before = distance_above[n];
       wire reach_after;
 
@@ -389,11 +440,10 @@ module jde_detect #(
       assign candidate[3*n+2]      = qualified & (outcome[2:1] == 2'd2);
       assign candidate_rising[n]   = outcome[0];
       assign word_levels[2*n +: 2] = level_code(word_above[3*n +: 3], pam4_mode);
+      assign pair_crossed[n]       = pair_valid & any_crossed;
 
       // Pair 15 always has the word after, so it never loses its span
       if (n < 15) begin : g_gap
-        wire any_crossed = pam4_mode ? |crossed : crossed[1];
-
         assign gap[n] = pair_valid & ~span_valid & any_crossed;
       end
     end
@@ -425,9 +475,44 @@ module jde_detect #(
 
   always @(posedge clk_front) begin
     if (word_valid) begin
-      flag_data   <= word_data;
       flag_rising <= candidate_rising;
       flag_levels <= word_levels;
+    end
+  end
+
+  // Sample 15 is also a tap of pair 0 of the next word, which crosses in the
+  // port register
+  wire        next_crossed = input_valid & input_crossed[0];
+  wire [15:0] sample_need;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_sample_need
+      localparam LOW  = (i < 2) ? 0 : i - 2;
+      localparam HIGH = (i < 15) ? i + 1 : 15;
+
+      if (i < 15) begin : g_inner
+        assign sample_need[i] = |pair_crossed[HIGH:LOW];
+      end else begin : g_last
+        assign sample_need[i] = word_valid & ((|pair_crossed[HIGH:LOW]) | next_crossed);
+      end
+
+      always @(posedge clk_front) begin
+        if (sample_need[i]) begin
+          flag_data[10*i +: 10] <= word_data[10*i +: 10];
+        end
+      end
+    end
+  endgenerate
+
+  // Window fields needed by the word in the flag stage: s[16] and s[17],
+  // s[0] to s[15], s[-1]
+  reg [17:0] flag_need;
+
+  always @(posedge clk_front) begin
+    if (reset) begin
+      flag_need <= 18'd0;
+    end else begin
+      flag_need <= {tail_crossed, sample_need, pair_crossed[0]};
     end
   end
 
@@ -562,15 +647,37 @@ module jde_detect #(
     end
   end
 
-  // The sample window holds s[-1] to s[17]. Sample 15 of the word before is
-  // still in the window, and samples 0 and 1 of the word after are in the
-  // look-ahead stage.
   always @(posedge clk_front) begin
     if (flag_valid) begin
-      rank_window <= {word_data[19:0], flag_data, rank_window[169:160]};
       rank_rising <= flag_rising;
       rank_index  <= candidate_index;
       rank_levels <= flag_levels;
+    end
+  end
+
+  // The sample window holds s[-1] to s[17]. Sample 15 of the word before is
+  // still in the window, and samples 0 and 1 of the word after are in the
+  // look-ahead stage. A field that does not load holds a sample that no pick
+  // reads.
+  always @(posedge clk_front) begin
+    if (flag_valid & flag_need[0]) begin
+      rank_window[9:0] <= rank_window[169:160];
+    end
+  end
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_window
+      always @(posedge clk_front) begin
+        if (flag_valid & flag_need[i+1]) begin
+          rank_window[10*i+10 +: 10] <= flag_data[10*i +: 10];
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk_front) begin
+    if (flag_valid & flag_need[17]) begin
+      rank_window[189:170] <= word_data[19:0];
     end
   end
 
@@ -745,19 +852,15 @@ module jde_detect #(
     end
   end
 
-  // The stamp of a slot after the end of a run is the last one plus one, so
-  // that a crossing carried out of the last slot keeps its place.
   always @(posedge clk) begin
     if (reset) begin
       slot_run   <= 1'b0;
       slot_first <= 1'b0;
       slot_last  <= 1'b0;
-      slot_stamp <= 16'd0;
     end else begin
       slot_run   <= rank_run;
       slot_first <= rank_first;
       slot_last  <= window_last;
-      slot_stamp <= rank_first ? 16'd0 : slot_stamp + {15'd0, slot_run};
     end
   end
 

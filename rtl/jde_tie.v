@@ -16,8 +16,11 @@ module jde_tie (
 
   input  wire [31:0]  phase_current,
   input  wire [31:0]  phase_previous,
-  input  wire [319:0] history_levels,
-  input  wire [9:0]   history_valid,
+  input  wire [511:0] history_levels,
+  input  wire [15:0]  history_valid,
+  input  wire [3:0]   history_pointer_next,
+  input  wire [2:0]   history_oldest,
+  input  wire [2:0]   history_newest,
 
   output reg          rec_valid,
   output reg          rec_prev,
@@ -267,6 +270,7 @@ module jde_tie (
   reg  [18:0] stage3_weight;
   reg  [17:0] stage3_spu3;
   reg  [18:0] stage3_spu5;
+  reg  [3:0]  stage3_pointer;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -278,12 +282,13 @@ module jde_tie (
 
   always @(posedge clk) begin
     if (stage2_valid) begin
-      stage3_prev   <= stage2_prev;
-      stage3_accum  <= stage2_accum;
-      stage3_tie    <= tie_value;
-      stage3_weight <= centre_weight[30:12];
-      stage3_spu3   <= spu_times_3;
-      stage3_spu5   <= spu_times_5;
+      stage3_prev    <= stage2_prev;
+      stage3_accum   <= stage2_accum;
+      stage3_tie     <= tie_value;
+      stage3_weight  <= centre_weight[30:12];
+      stage3_spu3    <= spu_times_3;
+      stage3_spu5    <= spu_times_5;
+      stage3_pointer <= history_pointer_next;
     end
   end
 
@@ -301,30 +306,38 @@ module jde_tie (
   assign centre_offset[5] = stage3_spu5;
   assign centre_offset[6] = {stage3_spu3, 1'b0};
 
-  // Indices past 159 read word 9 and indices below 0 read word 0, a clamp
-  // that only acts outside the supported rate
-  wire [511:0] levels_extended = {{96{history_levels[319:318]}}, history_levels};
-  wire [15:0]  valid_extended  = {{6{history_valid[9]}}, history_valid};
+  // Indices below 0 read history word 0 sample 0 and indices past 159 read
+  // word 9 sample 15, a clamp that only acts outside the supported rate. The
+  // clamp words are shared by the lanes, so they enter only with an edge.
+  wire [2:0] oldest    = {3{stage3_valid}} & history_oldest;
+  wire [2:0] newest    = {3{stage3_valid}} & history_newest;
+  wire [3:0] word_base = stage3_weight[18:15] + stage3_pointer;
 
   wire [1:0]  symbol [0:6];
   wire [6:0]  symbol_word_valid;
 
   generate
     for (k = 0; k < 7; k = k + 1) begin : g_centre
-      // Bits 10:0 of the difference only carry into the index
+      // The difference is split at bit 15, and the pointer is added to the
+      // word part while the low bits borrow, so the select keeps its depth.
+      // Bits 10:0 only carry into the index.
       /* verilator lint_off UNUSEDSIGNAL */
-      wire [19:0] centre_sum = {1'b0, stage3_weight} - {1'b0, centre_offset[k]};
+      wire [15:0] low_difference = {1'b0, stage3_weight[14:0]} - {1'b0, centre_offset[k][14:0]};
       /* verilator lint_on UNUSEDSIGNAL */
-      wire        below      = centre_sum[19];
-      wire [7:0]  index      = centre_sum[18:11];
+      wire        borrow         = low_difference[15];
+      wire [4:0]  logical_word   = {1'b0, stage3_weight[18:15]} - {1'b0, centre_offset[k][18:15]} - {4'd0, borrow};
+      wire [3:0]  stored_word    = word_base - centre_offset[k][18:15] - {3'd0, borrow};
+      wire        below          = logical_word[4];
+      wire        above          = ~below & (logical_word[3:0] > 4'd9);
+      wire [7:0]  index          = {stored_word, low_difference[14:11]};
 
-      assign symbol_word_valid[k] = below ? history_valid[0] : valid_extended[index[7:4]];
+      assign symbol_word_valid[k] = below ? oldest[2] : above ? newest[2] : history_valid[stored_word];
 
       // Centres before m = -2 only feed the NRZ bit
       if (k < 3) begin : g_level
-        assign symbol[k] = below ? history_levels[1:0] : levels_extended[{index, 1'b0} +: 2];
+        assign symbol[k] = below ? oldest[1:0] : above ? newest[1:0] : history_levels[{index, 1'b0} +: 2];
       end else begin : g_bit
-        assign symbol[k] = {below ? history_levels[1] : levels_extended[{index, 1'b1}], 1'b0};
+        assign symbol[k] = {below ? oldest[1] : above ? newest[1] : history_levels[{index, 1'b1}], 1'b0};
       end
     end
   endgenerate

@@ -16,7 +16,6 @@ module jde_timing #(
   input  wire                slot_first,
   input  wire                slot_word_valid,
   input  wire                slot_last,
-  input  wire [15:0]         slot_stamp,
   input  wire [31:0]         slot_levels,
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -26,14 +25,17 @@ module jde_timing #(
 
   output reg  [31:0]         phase_current,
   output reg  [31:0]         phase_previous,
-  output wire [319:0]        history_levels,
-  output wire [9:0]          history_valid,
+  output wire [511:0]        history_levels,
+  output wire [15:0]         history_valid,
+  output wire [3:0]          history_pointer_next,
+  output wire [2:0]          history_oldest,
+  output wire [2:0]          history_newest,
   output wire                record_run,
   output wire                record_last,
-  output wire [15:0]         record_stamp
+  output reg  [15:0]         record_stamp
 );
 
-  genvar stage;
+  genvar entry;
   genvar lane;
 
   // --------------------------------------------------------------------------
@@ -42,87 +44,90 @@ module jde_timing #(
 
   // Slot flags by age in cycles
   reg  [10:1] run_delay;
-  reg  [8:1]  first_delay;
+  reg  [9:1]  first_delay;
   reg  [10:1] last_delay;
-  reg  [15:0] stamp_delay [1:10];
 
   always @(posedge clk) begin
     if (reset) begin
       run_delay   <= 10'd0;
-      first_delay <= 8'd0;
+      first_delay <= 9'd0;
       last_delay  <= 10'd0;
     end else begin
       run_delay   <= {run_delay[9:1], slot_run};
-      first_delay <= {first_delay[7:1], slot_first};
+      first_delay <= {first_delay[8:1], slot_first};
       last_delay  <= {last_delay[9:1], slot_last};
     end
   end
 
-  // A crossing carried out of the last running slot lands in the slot after
-  // it, so that slot keeps its stamp as well
+  assign record_run  = run_delay[10];
+  assign record_last = last_delay[10];
+
+  // Record stamp, counted ten cycles behind the slots. A crossing carried out
+  // of the last running slot lands in the slot after it, which reads the last
+  // stamp plus one.
   always @(posedge clk) begin
-    if (slot_run | run_delay[1]) begin
-      stamp_delay[1] <= slot_stamp;
+    if (reset | first_delay[9]) begin
+      record_stamp <= 16'd0;
+    end else begin
+      record_stamp <= record_stamp + {15'd0, run_delay[10]};
     end
   end
-
-  generate
-    for (stage = 2; stage <= 10; stage = stage + 1) begin : g_stamp
-      always @(posedge clk) begin
-        if (run_delay[stage-1] | run_delay[stage]) begin
-          stamp_delay[stage] <= stamp_delay[stage-1];
-        end
-      end
-    end
-  endgenerate
-
-  assign record_run   = run_delay[10];
-  assign record_last  = last_delay[10];
-  assign record_stamp = stamp_delay[10];
 
   // --------------------------------------------------------------------------
   // Level history
   // --------------------------------------------------------------------------
 
-  // Word d entered d + 1 cycles ago, so words 15 down to 6 are slots w-7 to
-  // w+2 of the edges in T4
+  // Sixteen words written in turn. The pointer advances in every cycle, so
+  // ages count slots, and it names the oldest word, which the next slot
+  // replaces. History word j of the edges in T4 is stored word pointer + j.
   reg  [31:0] history_word [0:15];
   reg  [15:0] history_word_valid;
+  reg  [3:0]  history_pointer;
 
   wire        word_valid = slot_run & slot_word_valid;
 
-  // Word valid bits, cleared behind slot 0
   always @(posedge clk) begin
     if (reset) begin
-      history_word_valid <= 16'd0;
+      history_pointer <= 4'd0;
     end else begin
-      history_word_valid <= {history_word_valid[14:0] & {15{~slot_first}}, word_valid};
-    end
-  end
-
-  // Level words
-  always @(posedge clk) begin
-    if (word_valid) begin
-      history_word[0] <= slot_levels;
+      history_pointer <= history_pointer + 4'd1;
     end
   end
 
   generate
-    for (stage = 1; stage < 16; stage = stage + 1) begin : g_word
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_store
+      wire written = history_pointer == entry;
+
+      // Valid bits, cleared behind slot 0
       always @(posedge clk) begin
-        if (history_word_valid[stage-1]) begin
-          history_word[stage] <= history_word[stage-1];
+        if (reset) begin
+          history_word_valid[entry] <= 1'b0;
+        end else if (written) begin
+          history_word_valid[entry] <= word_valid;
+        end else begin
+          history_word_valid[entry] <= history_word_valid[entry] & ~slot_first;
         end
       end
+
+      // An invalid slot leaves a stale word that is never read as valid
+      always @(posedge clk) begin
+        if (written & word_valid) begin
+          history_word[entry] <= slot_levels;
+        end
+      end
+
+      assign history_levels[32*entry +: 32] = history_word[entry];
     end
   endgenerate
 
-  generate
-    for (stage = 0; stage < 10; stage = stage + 1) begin : g_history
-      assign history_levels[stage*32 +: 32] = history_word[15-stage];
-      assign history_valid[stage]           = history_word_valid[15-stage];
-    end
-  endgenerate
+  assign history_valid        = history_word_valid;
+  assign history_pointer_next = history_pointer + 4'd1;
+
+  // Clamped indices read history word 0 sample 0 and word 9 sample 15
+  wire [3:0] newest_pointer = history_pointer + 4'd9;
+
+  assign history_oldest = {history_word_valid[history_pointer], history_word[history_pointer][1:0]};
+  assign history_newest = {history_word_valid[newest_pointer], history_word[newest_pointer][31:30]};
 
   // --------------------------------------------------------------------------
   // Loop correction
