@@ -147,7 +147,11 @@ finish: $(LAYOUT_INPUTS) $(RESULTS_DIR)/6_1_fill.odb
 # run target, which gives the script the flow's variables and exits with
 # its status. Its wires are extracted by OpenROAD with the hand-off views'
 # script, which the stamp covers too.
+# The empty recipe makes make read the routed database's date again after
+# the flow's run; without it the ECO stage compared the date from before
+# routing and was skipped.
 $(RESULTS_DIR)/5_route.odb: route
+	@:
 
 $(RESULTS_DIR)/6_1_fill.odb: $(RESULTS_DIR)/5_route.odb $(STAMP_DIR)/eco.sha256
 	rm -f $@
