@@ -69,13 +69,17 @@ cycle. The slot number modulo 65,536 is the word stamp. At slot 0 the phase
 accumulator loads ``PHASE_INIT``, the counters ``CNT_*`` clear, and all word
 history is taken as invalid, so the words before slot 0 are never used.
 Clearing ``RUN`` stops acquisition at once: no crossing is looked for in later
-words, and a window in progress is abandoned without a fit. Records already in
-the pipeline complete. A window abandoned this way leaves its partial sums in
-the banks, and the next run's first window adds to them, so software clears
-the banks (or resets the ``clk_smp`` domain) before a new run when that
-matters. Cycles before slot 0 are not slots. The configuration registers are
-read at several pipeline stages, so they are changed only while acquisition
-is stopped.
+words, and a window in progress is abandoned without a fit. The words taken
+before the clock edge at which the clearing write lands, and the word taken at
+that edge, belong to the run, and their crossings and records complete with
+the settings of the run (its mode and thresholds included). Settings written
+in the clearing ``CTRL`` write itself (``PAM4``, ``LOOP_EN``) or after it apply
+from the next run. A window abandoned this way leaves its partial sums in the
+banks, and the next run's first window adds to them, so software clears the
+banks (or resets the ``clk_smp`` domain) before a new run when that matters.
+Cycles before slot 0 are not slots. The configuration registers are read at
+several pipeline stages, so apart from the fields of the ``CTRL`` write that
+clears ``RUN`` they are changed only while acquisition is stopped.
 
 3.2 Level codes
 ---------------

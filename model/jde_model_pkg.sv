@@ -235,15 +235,13 @@ package jde_model_pkg;
     return rnd(tie_sum, longint'(1) << cfg.loop_gain) * 4096;
   endfunction
 
-  // Symbol history index of centre m (m = -6 to 0)
-  function automatic int centre_index(int t, int tie, int spu, int m, bit prev);
+  // Symbol history index of centre m (m = -6 to 0), before the clamp
+  function automatic int centre_position(int t, int tie, int spu, int m, bit prev);
     longint r;
     longint c;
-    longint h;
     r = longint'(t) - rnd(longint'(tie) * spu, 2048);
     c = r + longint'(2 * m + 1) * spu;
-    h = ((c + 2048) >>> FRACTION_SHIFT) + (prev ? 96 : 112);
-    return int'(clamp(h, 0, 159));
+    return int'(((c + 2048) >>> FRACTION_SHIFT) + (prev ? 96 : 112));
   endfunction
 
   function automatic bit disagreeing(bit [6:0] address, bit pam4);
@@ -264,6 +262,13 @@ package jde_model_pkg;
     int          cnt_gap;
     int          cnt_drop;
     int          cnt_disagree;
+
+    // Records that read a clamped history index, and crossings lost only
+    // because a clamped index fell in an invalid word, since creation
+    int          clamp_below_records;
+    int          clamp_above_records;
+    int          clamp_below_gaps;
+    int          clamp_above_gaps;
 
     local int          lane_count;
     local jde_config_t cfg;
@@ -301,7 +306,11 @@ package jde_model_pkg;
     local jde_config_t fit_config;
 
     function new(int lanes = 4);
-      lane_count = lanes;
+      lane_count          = lanes;
+      clamp_below_records = 0;
+      clamp_above_records = 0;
+      clamp_below_gaps    = 0;
+      clamp_above_gaps    = 0;
       foreach (hist_bank[l, a])
         hist_bank[l][a] = '0;
       smp_reset();
@@ -643,6 +652,12 @@ package jde_model_pkg;
       int symbol [7];
       int first;
       int address;
+      bit below;
+      bit above;
+      bit lost;
+      bit lost_below;
+      bit lost_above;
+      bit lost_plain;
 
       record.slot     = w;
       record.lane     = lane;
@@ -652,17 +667,41 @@ package jde_model_pkg;
       record.pattern  = 0;
       record.disagree = 0;
 
-      // Symbols at the UI centres
-      first = slot_cfg.pam4 ? 4 : 0;
+      // Symbols at the UI centres. A clamped index reads history index 0 or
+      // 159, with the valid bit of that word.
+      first      = slot_cfg.pam4 ? 4 : 0;
+      below      = 0;
+      above      = 0;
+      lost       = 0;
+      lost_below = 0;
+      lost_above = 0;
+      lost_plain = 0;
       for (int i = first; i < 7; i++) begin
+        int position;
         int h;
-        h = centre_index(crossing.t, record.tie, slot_cfg.spu, i - 6, crossing.prev);
+        position = centre_position(crossing.t, record.tie, slot_cfg.spu, i - 6, crossing.prev);
+        h        = int'(clamp(longint'(position), 0, 159));
+        below   |= position < 0;
+        above   |= position > 159;
         if (!valid_word(w - 7 + h / 16)) begin
-          cnt_gap++;
-          return 0;
+          lost        = 1;
+          lost_below |= position < 0;
+          lost_above |= position > 159;
+          lost_plain |= position == h;
+        end else begin
+          symbol[i] = int'(word_levels[(w - 7 + h / 16) & 15][2 * (h % 16) +: 2]);
         end
-        symbol[i] = int'(word_levels[(w - 7 + h / 16) & 15][2 * (h % 16) +: 2]);
       end
+      if (lost) begin
+        cnt_gap++;
+        if (!lost_plain) begin
+          clamp_below_gaps += int'(lost_below);
+          clamp_above_gaps += int'(lost_above);
+        end
+        return 0;
+      end
+      clamp_below_records += int'(below);
+      clamp_above_records += int'(above);
 
       // Pattern address
       address = 0;

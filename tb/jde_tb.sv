@@ -194,10 +194,14 @@ module jde_tb;
   longint         tie_from_slot   = 0;
   longint         tie_to_slot     = 0;
   int             tie_late_count  = 0;
+  int             tie_early_count = 0;
   longint         lanes_from_slot = 0;
   longint         lanes_to_slot   = 0;
   int             lane_records [4];
   int             lane_beats      = 0;
+  longint         loop_last_slot [4];
+  int             loop_last_tie [4];
+  int             loop_quiet_slots [4];
 
   // ==========================================================================
   // Clocks
@@ -350,6 +354,8 @@ module jde_tb;
           tie_count++;
           if ($signed(got.tdata[16*k +: 16]) <= -16'sd1925)
             tie_late_count++;
+          if ($signed(got.tdata[16*k +: 16]) >= 16'sd1925)
+            tie_early_count++;
         end
       end
     end
@@ -442,9 +448,21 @@ module jde_tb;
     while (model.records.size() > 0) begin
       recent_records.push_back(model.records.pop_front());
       model_records++;
+      note_loop_term(recent_records[recent_records.size() - 1]);
       if (recent_records.size() > 512)
         void'(recent_records.pop_front());
     end
+  endfunction
+
+  // Slots in which a lane has no record right after one with a nonzero TIE
+  // while the loop runs. A record field that held its TIE into such a slot
+  // would add it to the loop sum a second time.
+  function automatic void note_loop_term(jde_record_t record);
+    if (cfg.loop_en && loop_last_slot[record.lane] >= 0 && record.slot > loop_last_slot[record.lane] + 1 &&
+        loop_last_tie[record.lane] != 0)
+      loop_quiet_slots[record.lane]++;
+    loop_last_slot[record.lane] = record.slot;
+    loop_last_tie[record.lane]  = record.tie;
   endfunction
 
   function automatic bit [159:0] junk_word();
@@ -489,6 +507,8 @@ module jde_tb;
       beats_dropped    = 0;
       recent_records.delete();
       records_by_word.delete();
+      foreach (loop_last_slot[k])
+        loop_last_slot[k] = -1;
       gap_left         = 0;
       gap_countdown    = rng.between(gap_spacing_min, gap_spacing_max);
     end
@@ -1115,6 +1135,7 @@ module jde_tb;
       nrz_full_rate();
       cfg.window_words = 2048;
       cfg.tail_min     = 24;
+      loop_terms_clear();
       run_start(0.0);
       expect_value("workload: UPS for 16/3 samples per UI", cfg.ups, 24'h30_0000);
       expect_value("workload: SPU for 16/3 samples per UI", cfg.spu, 10923);
@@ -1128,6 +1149,7 @@ module jde_tb;
       run_stop();
       check_counters("workload");
       expect_value("workload: crossings dropped at the lane rate", model.cnt_drop, 0);
+      loop_terms_check("workload", -1);
 
       steady_span(200, last_valid_slot - 200, first_word, end_word);
       target  = LANES * int'(end_word - first_word);
@@ -1152,11 +1174,12 @@ module jde_tb;
     // offsets of both signs and check that the mean TIE settles at zero.
     // Mean TIE in UI of the records of slots first to last - 1 of a run
     task automatic tie_window(longint first, longint last);
-      tie_sum        = 0;
-      tie_count      = 0;
-      tie_late_count = 0;
-      tie_from_slot  = first;
-      tie_to_slot   = last;
+      tie_sum         = 0;
+      tie_count       = 0;
+      tie_late_count  = 0;
+      tie_early_count = 0;
+      tie_from_slot   = first;
+      tie_to_slot     = last;
     endtask
 
     // Records by lane of the beats of slots first to last - 1
@@ -1171,6 +1194,21 @@ module jde_tb;
     function automatic real tie_mean();
       return (tie_count > 0) ? real'(tie_sum) / real'(tie_count) / 4096.0 : 99.0;
     endfunction
+
+    task automatic loop_terms_clear();
+      foreach (loop_quiet_slots[k])
+        loop_quiet_slots[k] = 0;
+    endtask
+
+    // Lanes 0 to top_lane must have fallen idle after a record with the loop
+    // on. A negative top_lane only prints the counts.
+    task automatic loop_terms_check(string where, int top_lane);
+      $display("%s: slots without a record right after a record, with the loop on, by lane: %0d %0d %0d %0d",
+               where, loop_quiet_slots[0], loop_quiet_slots[1], loop_quiet_slots[2], loop_quiet_slots[3]);
+      for (int k = 0; k <= top_lane; k++)
+        expect_true($sformatf("%s: lane %0d never fell idle after a record with the loop on", where, k),
+                    loop_quiet_slots[k] > 0);
+    endtask
 
     task automatic test_nrz16();
       real offsets [2] = '{0.3, -0.3};
@@ -1198,6 +1236,7 @@ module jde_tb;
                   tie_count > 500 && tie_late_count * 2 > tie_count);
       bank_check_used("nrz16 patterns", 0);
 
+      loop_terms_clear();
       foreach (offsets[i]) begin
         cfg.loop_en      = 1'b1;
         cfg.loop_gain    = 2;
@@ -1221,6 +1260,7 @@ module jde_tb;
         expect_true($sformatf("nrz16: mean TIE %0.4f UI did not settle at zero from %0.1f UI", mean, offsets[i]),
                     tie_count > 100 && mean < 0.01 && mean > -0.01);
       end
+      loop_terms_check("nrz16 loop", 0);
     endtask
 
     // ========================================================================
@@ -1233,7 +1273,7 @@ module jde_tb;
       int s_before;
       int s_after;
 
-      watchdog_us = 150.0;
+      watchdog_us = 250.0;
       power_up(1'b0);
 
       wave.pam4   = 1'b1;
@@ -1305,6 +1345,129 @@ module jde_tb;
       wave.snap_levels.delete();
       check_counters("pam4 at 8 samples per UI");
       bank_check_used("pam4 patterns", 1);
+
+      // 16 samples per UI, edges at the end of a word with TIE near -0.5 UI,
+      // so that the centre after the edge lies in word k+2, then edges at
+      // the start of a word with TIE near +0.5 UI
+      pam4_wide("pam4 at 16 samples per UI, TIE near -0.5 UI", 15.95, -0.495);
+      $display("pam4 at 16 samples per UI: %0d of %0d records with TIE at or below -0.47 UI", tie_late_count,
+               tie_count);
+      expect_true("pam4: too few edges at the end of a word with TIE near -0.5 UI",
+                  tie_count > 400 && tie_late_count * 2 > tie_count);
+      pam4_wide("pam4 at 16 samples per UI, TIE near +0.5 UI", 0.4, 0.495);
+      $display("pam4 at 16 samples per UI: %0d of %0d records with TIE at or above +0.47 UI", tie_early_count,
+               tie_count);
+      expect_true("pam4: too few edges at the start of a word with TIE near +0.5 UI",
+                  tie_count > 400 && tie_early_count * 2 > tie_count);
+      bank_check_used("pam4 at 16 samples per UI", 0);
+
+      // Stops whose CTRL write changes PAM4 or LOOP_EN while crossings of the
+      // last words are in flight. They must complete with the run's settings.
+      wave.spu    = 4.0;
+      wave.start  = 1.3;
+      wave.rise   = 1.2;
+      wave.rj     = 0.02;
+      wave.noise  = 3.0;
+      cfg.distance     = 2;
+      cfg.loop_gain    = 4;
+      cfg.window_words = 60000;
+      set_rate(4.0);
+      stop_trial("stop 1, NRZ kept",               1'b0, 1'b0, 1'b0, 1'b0, 0);
+      stop_trial("stop 2, NRZ to PAM4",            1'b0, 1'b0, 1'b1, 1'b0, 0);
+      stop_trial("stop 3, NRZ to PAM4",            1'b0, 1'b0, 1'b1, 1'b0, 1);
+      stop_trial("stop 4, PAM4 kept",              1'b1, 1'b0, 1'b1, 1'b0, 0);
+      stop_trial("stop 5, PAM4 to NRZ",            1'b1, 1'b0, 1'b0, 1'b0, 0);
+      stop_trial("stop 6, PAM4 to NRZ",            1'b1, 1'b0, 1'b0, 1'b0, 2);
+      stop_trial("stop 7, NRZ, loop switched off", 1'b0, 1'b1, 1'b0, 1'b0, 1);
+      stop_trial("stop 8, PAM4, loop switched on", 1'b1, 1'b0, 1'b1, 1'b1, 2);
+    endtask
+
+    // clk_smp edges from the clk_ring edge at which the node takes a frame to
+    // the edge that writes the register: two synchronizer stages, the start
+    // of the access and the write. The interface specification does not give
+    // this latency. Stops 1 and 4, which change no setting, fail if it becomes
+    // shorter.
+    localparam int WRITE_EDGES = 4;
+
+    task automatic pam4_wide(string where, real start, real tie_ui);
+      wave.spu    = 16.0;
+      wave.start  = start;
+      wave.rise   = 4.0;
+      wave.rj     = 0.004;
+      wave.noise  = 1.5;
+      wave.source = SOURCE_RANDOM;
+      cfg.distance     = 8;
+      cfg.loop_en      = 1'b0;
+      cfg.window_words = 60000;
+      set_rate(16.0);
+      tie_window(0, 1000000);
+      run_start(tie_ui);
+      wait_slot(1500);
+      run_stop();
+      check_counters(where);
+    endtask
+
+    // Each stop starts from a clk_smp reset, so that the banks hold only its
+    // own records
+    task automatic stop_trial(string where, bit pam4, bit loop_en, bit pam4_next, bit loop_next, int lag);
+      smp_reset_pulse(4);
+      cfg.pam4    = pam4;
+      cfg.loop_en = loop_en;
+      run_start(0.05);
+      wait_slot(300);
+      stop_in_flight(where, pam4_next, loop_next, lag);
+    endtask
+
+    // The frame that clears RUN is driven straight onto the ring, and the
+    // last valid word is taken lag clk_smp edges before the edge that writes
+    // CTRL. A lag of 0 puts the last valid word on that edge, where RUN still
+    // reads set. The access is collected later by its first repeated frame.
+    task automatic stop_in_flight(string where, bit pam4_next, bit loop_next, int lag);
+      bit [31:0] ctrl;
+      longint    last_slot;
+      int        failures;
+      int        late_records;
+      bit        checked [int];
+
+      failures = errors;
+      ctrl     = {29'h0, loop_next, pam4_next, 1'b0};
+      @(negedge clk_ring);
+      ring_drive(1'b1, 1'b1, 1'b0, {NODE, REG_CTRL}, ctrl);
+      @(posedge clk_ring);
+      last_slot   = (clk_smp ? slots_pushed - 1 : slots_pushed - 2) + WRITE_EDGES - lag;
+      valid_until = last_slot;
+      @(negedge clk_ring);
+      ring_idle();
+      repeat (30)
+        @(negedge clk_ring);
+      reg_write(REG_CTRL, ctrl);
+      expect_value({where, ": frames to collect the CTRL write"}, last_frames, 1);
+
+      stop_request = 1'b1;
+      while (model_active)
+        @(negedge clk_smp);
+      cfg.pam4    = pam4_next;
+      cfg.loop_en = loop_next;
+      model.set_config(cfg);
+      traffic_on  = 1'b0;
+      valid_until = -1;
+      stream_settle();
+      check_counters(where);
+
+      // Pattern words of the records still in the lanes when the write
+      // landed
+      late_records = 0;
+      foreach (recent_records[i]) begin
+        if (recent_records[i].slot > last_slot - 16 && recent_records[i].accum)
+          checked[128 * recent_records[i].lane + recent_records[i].pattern] = 1;
+        if (recent_records[i].slot > last_slot - 5)
+          late_records++;
+      end
+      foreach (checked[key])
+        bank_check(lane_bank(key / 128, 0), key % 128, where);
+      $display("%s: last valid word in slot %0d, %0d records of the last five words, %0d failed checks", where,
+               last_slot, late_records, errors - failures);
+      expect_true({where, ": no record of the last five words"}, late_records > 0);
     endtask
 
     // ========================================================================
@@ -1329,11 +1492,13 @@ module jde_tb;
       wave.snap_width  = 3;
       gap_spacing_min  = 4;
       gap_spacing_max  = 40;
+      loop_terms_clear();
       run_start(0.1);
       wait_slot(1900);
       wait_result(1, 1'b0, "gaps window 1");
       run_stop();
       check_counters("gaps");
+      loop_terms_check("gaps", LANES - 1);
       expect_true($sformatf("gaps: only %0d gaps made", gaps_made), gaps_made > 80);
       expect_true("gaps: no crossing was lost to a gap", model.cnt_gap > 0);
       gap_spacing_max = 0;
@@ -1805,6 +1970,10 @@ module jde_tb;
       longint     product;
       int         crafted_places [int];
       int         place;
+      int         below_records;
+      int         above_records;
+      int         below_gaps;
+      int         above_gaps;
 
       watchdog_us = 60.0;
       power_up(1'b0);
@@ -1832,12 +2001,7 @@ module jde_tb;
       cfg.hist_shift = 3;
       product        = longint'(edge_time) * cfg.ups;
       cfg.phase_init = (64'h00C0_0800 - rnd(product, 4096) - 16 * cfg.ups) & 64'hFFFF_FFFF;
-      write_config();
-      model.set_config(cfg);
-      reg_write(REG_CTRL, ctrl_word(1'b1));
-      start_request = 1'b1;
-      while (!model_active)
-        @(negedge clk_smp);
+      crafted_start();
       wait_slot(2000);
       run_stop();
       check_counters("rounding ties");
@@ -1853,6 +2017,156 @@ module jde_tb;
       $display("rounding: edge time %0d, crafted edges seen in %0d of 4 places", edge_time, crafted_places.size());
       expect_true("rounding: the crafted edge did not reach every lane and the carry", crafted_places.size() == 4);
       expect_true("rounding: no crossing was dropped", model.cnt_drop > 0);
+      crafted_words.delete();
+      crafted_valid.delete();
+
+      // Centres outside the history, where the index is clamped
+      below_records = model.clamp_below_records;
+      above_records = model.clamp_above_records;
+      below_gaps    = model.clamp_below_gaps;
+      above_gaps    = model.clamp_above_gaps;
+      tie_window(0, 1000000);
+      clamp_run("clamp, NRZ, PHASE_INIT 0", 1'b0, 32'd0, 200);
+      clamp_run("clamp, NRZ, TIE -2048 at t = 63,490", 1'b0, CLAMP_EDGE, 200);
+      clamp_run("clamp, NRZ, every TIE below -0.48 UI clamped", 1'b0, CLAMP_ALL, 200);
+      clamp_run("clamp, PAM4, every TIE below -0.48 UI clamped", 1'b1, CLAMP_ALL, 200);
+      bank_check_used("clamp patterns", 0);
+      below_records = model.clamp_below_records - below_records;
+      above_records = model.clamp_above_records - above_records;
+      below_gaps    = model.clamp_below_gaps - below_gaps;
+      above_gaps    = model.clamp_above_gaps - above_gaps;
+      $display("clamp: index below 0 in %0d records and %0d crossings lost to it, above 159 in %0d records and %0d lost",
+               below_records, below_gaps, above_records, above_gaps);
+      $display("clamp: %0d records with TIE at or below -0.47 UI, %0d at or above +0.47 UI", tie_late_count,
+               tie_early_count);
+      expect_true("clamp: no record read an index clamped to 0", below_records > 0);
+      expect_true("clamp: no record read an index clamped to 159", above_records > 0);
+      expect_true("clamp: no crossing was lost to an invalid word read through an index clamped to 0",
+                  below_gaps > 0);
+      expect_true("clamp: no crossing was lost to an invalid word read through an index clamped to 159",
+                  above_gaps > 0);
+      expect_true("clamp: no record with TIE near -0.5 or +0.5 UI", tie_late_count > 0 && tie_early_count > 0);
+    endtask
+
+    // ========================================================================
+    // Test: rounding, clamps of the history index
+    // ========================================================================
+
+    // With SPU 0xFFFF and UPS 0x080000 the reference edge after a crossing of
+    // an even slot with TIE below 0 lies at (2^24 - PHASE_INIT) / 128, and
+    // the centre after it reaches index 160 from 129,025 on. CLAMP_EDGE puts
+    // a crossing at t = 63,490 on TIE -2048 with that edge on the limit, so
+    // the rounding of the TIE decides between 159 and 160. CLAMP_ALL keeps
+    // the edge 16 clear of it, so every crossing from t = 63,505 on (TIE
+    // -2048 to -1985) reads index 160.
+    localparam bit [31:0] CLAMP_EDGE = 32'd261888;
+    localparam bit [31:0] CLAMP_ALL  = 32'd259968;
+
+    task automatic crafted_start();
+      write_config();
+      model.set_config(cfg);
+      reg_write(REG_CTRL, ctrl_word(1'b1));
+      start_request = 1'b1;
+      while (!model_active)
+        @(negedge clk_smp);
+    endtask
+
+    function automatic void push_crafted(int samples [16], bit valid);
+      bit [159:0] word;
+      foreach (samples[i])
+        word[10*i +: 10] = 10'(samples[i]);
+      crafted_words.push_back(word);
+      crafted_valid.push_back(valid);
+    endfunction
+
+    // Taps of a rising crossing of T1 = 0 in pair 15, timed at the end of the
+    // pair (t = 65,536), from 63,505 on, or from 62,000 to 63,504
+    function automatic void end_taps(output int taps [4]);
+      int choice;
+      int t;
+      choice = rng.below(10);
+      if (choice < 3) begin
+        taps = '{-100, -40, 0, 40};
+        return;
+      end
+      do begin
+        taps[0] = rng.between(-200, -40);
+        taps[1] = rng.between(-120, -1);
+        taps[2] = rng.between(0, 120);
+        taps[3] = rng.between(40, 200);
+        t       = crossing_time(15, taps[0], taps[1], taps[2], taps[3], 0, 1'b1);
+      end while ((choice < 9) ? (t < 63505) : (t < 62000 || t >= 63505));
+    endfunction
+
+    // A run at 32 samples per UI (SPU 0xFFFF, UPS 0x080000), outside the
+    // supported range. Each block holds a word with a rising crossing in pair
+    // 15, the word after it, a high word whose last sample is read through an
+    // index clamped to 159, and a low word, with a second low word in half the
+    // blocks. The first sample of a low word, which an index clamped to 0 may
+    // read, takes a random level. The reference steps by half a UI a word, so
+    // the TIE of the pair 15 crossings swings between about -0.5 or +0.5 UI
+    // and 0 with the parity of the slot, and the centres 5.5 UI before the
+    // edge fall below index 0. Some high words and some second low words are
+    // invalid, so that a clamped index meets an invalid word.
+    task automatic clamp_run(string name, bit pam4, bit [31:0] phase_init, int blocks);
+      int levels [4];
+      int taps [4];
+      int samples [16];
+      int words;
+
+      levels  = pam4 ? '{-300, -100, 100, 300} : '{-200, -200, 200, 200};
+      samples = '{default: levels[0]};
+      words   = 0;
+      repeat (8) begin
+        push_crafted(samples, 1'b1);
+        words++;
+      end
+      repeat (blocks) begin
+        end_taps(taps);
+        samples     = '{default: levels[0]};
+        samples[14] = taps[0];
+        samples[15] = taps[1];
+        push_crafted(samples, 1'b1);
+        samples     = '{default: levels[3]};
+        samples[0]  = taps[2];
+        samples[1]  = taps[3];
+        push_crafted(samples, 1'b1);
+        samples     = '{default: levels[3]};
+        samples[15] = levels[rng.below(4)];
+        push_crafted(samples, !rng.chance(10));
+        samples     = '{default: levels[0]};
+        samples[0]  = levels[rng.below(4)];
+        push_crafted(samples, 1'b1);
+        words += 4;
+        if (rng.chance(50)) begin
+          samples[0] = levels[rng.below(4)];
+          push_crafted(samples, !rng.chance(30));
+          words++;
+        end
+      end
+      samples = '{default: levels[0]};
+      repeat (4) begin
+        push_crafted(samples, 1'b1);
+        words++;
+      end
+
+      cfg              = model.reset_config();
+      cfg.pam4         = pam4;
+      cfg.thresh0      = -200;
+      cfg.thresh1      = 0;
+      cfg.thresh2      = 200;
+      cfg.distance     = 8;
+      cfg.ups          = 24'h08_0000;
+      cfg.spu          = 16'hFFFF;
+      cfg.hist_shift   = 4;
+      cfg.window_words = 60000;
+      cfg.phase_init   = phase_init;
+      crafted_start();
+
+      // The padding words at the end need not all be sent
+      wait_slot(words - 3);
+      run_stop();
+      check_counters(name);
       crafted_words.delete();
       crafted_valid.delete();
     endtask
