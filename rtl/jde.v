@@ -216,6 +216,7 @@ module jde #(
   wire             record_run;
   wire             record_last;
   wire [15:0]      record_stamp;
+  wire             run_pam4;
 
   wire [LANES-1:0]    rec_valid;
   wire [LANES-1:0]    rec_prev;
@@ -231,6 +232,7 @@ module jde #(
     .clk                  (clk_ctrl),
     .reset                (smp_reset),
     .cfg_ups              (cfg_ups),
+    .cfg_pam4             (cfg_pam4),
     .cfg_loop_en          (cfg_loop_en),
     .cfg_loop_gain        (cfg_loop_gain),
     .cfg_phase_init       (cfg_phase_init),
@@ -250,7 +252,8 @@ module jde #(
     .history_newest       (history_newest),
     .record_run           (record_run),
     .record_last          (record_last),
-    .record_stamp         (record_stamp)
+    .record_stamp         (record_stamp),
+    .run_pam4             (run_pam4)
   );
 
   // --------------------------------------------------------------------------
@@ -303,7 +306,7 @@ module jde #(
       jde_tie u_tie (
         .clk                  (clk_lane[lane]),
         .reset                (smp_reset),
-        .cfg_pam4             (cfg_pam4),
+        .cfg_pam4             (run_pam4),
         .cfg_ups              (cfg_ups),
         .cfg_spu              (cfg_spu),
         .edge_valid           (edge_valid),

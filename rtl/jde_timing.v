@@ -8,6 +8,7 @@ module jde_timing #(
   input  wire                clk,
   input  wire                reset,
   input  wire [23:0]         cfg_ups,
+  input  wire                cfg_pam4,
   input  wire                cfg_loop_en,
   input  wire [3:0]          cfg_loop_gain,
   input  wire [31:0]         cfg_phase_init,
@@ -32,7 +33,8 @@ module jde_timing #(
   output wire [2:0]          history_newest,
   output wire                record_run,
   output wire                record_last,
-  output reg  [15:0]         record_stamp
+  output reg  [15:0]         record_stamp,
+  output reg                 run_pam4
 );
 
   genvar entry;
@@ -153,9 +155,30 @@ module jde_timing #(
   wire [15:0] whole_next     = loop_constant >> cfg_loop_gain;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Settings of the run
+  // Slots still in flight when a write clears RUN finish with the run's mode
+  // and loop setting. Each copy takes the setting when the run's first slot
+  // reaches the stage that reads it, and follows it while no slot of a run
+  // is on the way there, so that a reset mid-run leaves no stale copy.
+  reg         run_loop_en;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      run_pam4    <= 1'b0;
+      run_loop_en <= 1'b0;
+    end else begin
+      if (first_delay[8] | ~(|run_delay[9:1])) begin
+        run_pam4 <= cfg_pam4;
+      end
+      if (first_delay[4] | ~(|run_delay[5:1])) begin
+        run_loop_en <= cfg_loop_en;
+      end
+    end
+  end
+
   // S of slots before slot 0 is zero, and those records reach the loop in the
   // three cycles after P[0] is presented
-  wire        loop_active_next = cfg_loop_en & ~(first_delay[6] | first_delay[7] | first_delay[8]);
+  wire        loop_active_next = run_loop_en & ~(first_delay[6] | first_delay[7] | first_delay[8]);
 
   // Registered one cycle ahead of each phase update, so that the loop path
   // starts from flops. A loop that is off selects no bit.
