@@ -272,6 +272,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {!$inserted} break
     }
 
+    # A hold buffer on a wide net, such as a bank's write mask, can break the
+    # slew limit at the slow corner, so the round ends with a design repair.
+    repair_design -verbose
+
     # Unchanged cells are locked, so that only new and resized cells move.
     set locked {}
     foreach inst [$block getInsts] {
