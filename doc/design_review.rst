@@ -118,3 +118,54 @@ with its severity, the fix now in the specification, and the testbench run
      - medium
      - Every window ends with a tlast beat, empty if need be, and a dropped marker is kept pending
      - stream
+
+2. Review of the power change
+=============================
+
+The change that brought quarter-load power within its limit (specification,
+section 14) was reviewed before its RTL was written, against the
+requirements and the plan, by working concrete cases through it: edges at
+word boundaries, 16 samples per UI with TIE near either half-UI end,
+carried crossings, gaps, a reset in mid-run, and a stop with words in
+flight. The following table keeps each finding that held, numbered on from
+section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 20
+     - With the TIE record fields held after a record, a lane without a record in the next slot added its last TIE to the tracking loop's sum again (61 of the nrz16 run's checks failed on such a copy)
+     - high
+     - The TIE output is masked by rec_valid, so a lane without a record presents zero to the loop
+     - nrz16, gaps, loop-sum checker
+   * - 21
+     - No run read a clamped history index, so faults in the new clamp-word selection passed every run; the upper clamp needs a crossing of the lane's own word at about 32 samples per UI and TIE of -2048
+     - medium
+     - No change to the design; the bench gains clamp trials
+     - rounding
+   * - 22
+     - A write that cleared RUN and changed PAM4 or LOOP_EN altered the records still in flight, because the detector, the TIE units and the loop read the settings directly
+     - medium
+     - Words accepted before the write that clears RUN finish with the run's settings: the detector's copies load only while not running, and the timing unit holds PAM4 for the TIE units and LOOP_EN for the loop per run
+     - pam4
+   * - 23
+     - The new history pointer register of T3 was not on the operand isolation list, and the carried flag, if read only with its flag, still changed in a slot without an edge
+     - low
+     - The pointer is listed, and the carried flag loads only when lane 0 loads
+     - operand isolation check
+   * - 24
+     - PAM4 at 16 samples per UI with TIE near -0.5 UI, the case of finding 2, was not in any run
+     - low
+     - No change to the design; the bench gains two 16 samples per UI phases
+     - pam4
+   * - 25
+     - The estimate of 43% at quarter load left 0.6 mW of margin, and half the saving of the per-sample enables would have missed 45%
+     - medium
+     - The ratio is measured on the routed design before sign-off
+     - power check

@@ -45,10 +45,12 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline holds the measured area at the target utilization: standard
-# cells with taps and scan flops as placed with three lanes (run record
-# "Outline for three lanes"), plus 4% for the clock tree and hold buffers,
-# and the six banks of 280.9 um2. The die is 1.5:1, its width on 0.432 um
+# The outline holds the measured area at the target utilization. The power
+# change took the standard cells with taps to about 9,280 um2 after global
+# route and the hold ECO, against 8,883 um2 at the frozen outline (run record
+# "Outline after the power change"). The rows and halos give about 2.3% more
+# core than the outline formula, so 9,030 um2 here lands the routed design
+# at 54%. The six banks are 280.9 um2 each. The die is 1.5:1, its width on 0.432 um
 # (site and M5 track). Rows start on the 0.27 um grid, and the core ends on
 # the 2.16 um grid (row and M4 track), so that the banks sit flush with it on
 # track; the height allows half a grid step for that. The core starts 1.296 um
@@ -56,7 +58,7 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 # between two M5 tracks; at 1.35 um a track ran along the pin ends, and the
 # router left 105 end-of-line and spacing faults there (run record "Detailed
 # route of three lanes").
-CELL_AREA_UM2   = 8610
+CELL_AREA_UM2   = 9030
 BANK_AREA_UM2   = 1685
 UTILIZATION_PCT = 54
 ASPECT_RATIO    = 1.5
