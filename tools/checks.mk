@@ -326,3 +326,60 @@ check-operand-isolation-faults:
 	    $(ISOLATION_SPOILED)); \
 	    $(call check_failed,operand_isolation,$(ISOLATION_DIR)/faults/report.log,^operand_isolation: lane 2 register u_detect.lane_samples\[119:80\]: ) \
 	    && echo "operand_isolation: the check failed the lane 2 registers that load without an edge, as it must"
+
+# ------------------------------------------------------------------------------
+# Loop sum terms
+# ------------------------------------------------------------------------------
+
+LOOP_SUM_DIR    = $(CHECKS_DIR)/loop_sum
+LOOP_SUM_RUNS  ?= nrz16 gaps workload pam4
+LOOP_SUM_TB    := model/jde_model_pkg.sv tb/jde_tb_pkg.sv tb/jde_tb.sv tb/jde_tb_loop.sv
+LOOP_SUM_PERIOD = 0.888889
+
+# The bench with the checker bound into the timing unit, each run on the RTL
+# (1: folder, 2: design files, 3: runs). A run that stops early, including
+# one stopped by the checker, leaves no BENCH PASS, and one that never clocks
+# the timing unit out of reset reports no cycles checked.
+define loop_sum_run
+@mkdir -p $(1)
+cd $(JDE_ROOT) && python3 checks/liberty_models.py $(addprefix --source ,$(2)) --output $(1)/cells.v $(MODEL_LIBS)
+cd $(JDE_ROOT) && timeout $(CHECK_TIMEOUT) verilator --binary --timing -Wno-fatal --top-module jde_tb -Imodel \
+    -j $(CHECK_THREADS) --Mdir $(1)/obj -o loop_sum_sim $(1)/cells.v $(BANK_MODEL) $(2) $(LOOP_SUM_TB) \
+    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+cd $(JDE_ROOT) && rm -f $(1)/*.status && printf '%s\n' $(3) | xargs -P $(CHECK_THREADS) -I {} sh -c \
+    'timeout $(CHECK_TIMEOUT) $(1)/obj/loop_sum_sim +test={} +seed=$(CHECK_SEED) +period_ns=$(LOOP_SUM_PERIOD) \
+    > $(1)/{}.log 2>&1; echo $$? > $(1)/{}.status'
+cd $(JDE_ROOT) && { failed=0; for run in $(3); do \
+    log=$(1)/$$run.log; status=$$(cat $(1)/$$run.status 2>/dev/null || echo none); \
+    counts=$$(sed -n 's/^loop_sum: \([0-9]*\) cycles checked, \([0-9]*\) lane terms .*, \([0-9]*\) of them .*/\1 \2 \3/p' $$log); \
+    set -- $$counts 0 0 0; \
+    if [ "$$status" = 124 ]; then echo "loop_sum: $$run: time-out after $(CHECK_TIMEOUT) s"; failed=1; \
+    elif grep -q 'loop sum: lane' $$log; then \
+        echo "loop_sum: $$run: the checker fired, $$(grep -m 1 -o 'loop sum: lane.*' $$log)"; failed=1; \
+    elif [ "$$status" != 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+        echo "loop_sum: $$run: the bench did not pass (exit status $$status), $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
+        failed=1; \
+    elif [ "$$1" -eq 0 ] || [ "$$3" -eq 0 ]; then \
+        echo "loop_sum: $$run: no cycles checked ($$1 cycles, $$3 lane terms right after a record)"; failed=1; \
+    else echo "loop_sum: $$run: $$1 cycles, $$2 lane terms without a record, $$3 right after one"; fi; \
+    done; \
+    if [ $$failed -eq 0 ]; then echo "loop_sum: PASS"; else echo "loop_sum: FAIL"; fi; } > $(1)/report.log 2>&1
+endef
+
+.PHONY: check-loop-sum check-loop-sum-faults
+
+check-loop-sum:
+	$(call loop_sum_run,$(LOOP_SUM_DIR)/rtl,$(RTL_FILES),$(LOOP_SUM_RUNS)); \
+	    $(call check_verdict,loop_sum,$(LOOP_SUM_DIR)/rtl/report.log)
+
+# An RTL copy whose TIE units present the held record TIE without the
+# rec_valid mask must fire the checker.
+LOOP_SUM_SPOILED = $(LOOP_SUM_DIR)/faults/jde_tie.v
+
+check-loop-sum-faults:
+	@mkdir -p $(LOOP_SUM_DIR)/faults
+	cd $(JDE_ROOT) && sed 's/assign rec_tie = {16{rec_valid}} & record_tie;/assign rec_tie = record_tie;/' \
+	    rtl/jde_tie.v > $(LOOP_SUM_SPOILED) && grep -q '^  assign rec_tie = record_tie;' $(LOOP_SUM_SPOILED)
+	$(call loop_sum_run,$(LOOP_SUM_DIR)/faults,$(filter-out rtl/jde_tie.v,$(RTL_FILES)) $(LOOP_SUM_SPOILED),nrz16); \
+	    $(call check_failed,loop_sum,$(LOOP_SUM_DIR)/faults/report.log,loop sum: lane [0-9]* presents TIE) \
+	    && echo "loop_sum: the checker fired on the unmasked TIE outputs, as it must"
