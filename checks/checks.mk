@@ -7,7 +7,7 @@ RESULTS_DIR ?= $(JDE_ROOT)/build/flow/results/asap7/jde/base
 CHECKS_DIR  ?= $(JDE_ROOT)/build/checks
 
 # Tool runs: clock gating, scan shift, outputs after reset, power ratios,
-# operand isolation
+# operand isolation, loop sum terms
 include $(JDE_ROOT)/tools/checks.mk
 
 .PHONY: checks checks-faults check-slvt check-slvt-placed check-slvt-final check-slvt-faults
@@ -41,10 +41,10 @@ check-slvt-faults:
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k CHECK_STAGE=6_final RESET_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    check-clock-gating check-slvt check-scan check-reset-x check-reset-x-netlist \
-	    check-power-activity check-power check-operand-isolation
+	    check-power-activity check-power check-operand-isolation check-loop-sum
 
 # Every check on its spoiled input
 checks-faults:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k \
 	    check-clock-gating-faults check-slvt-faults check-scan-faults check-reset-x-faults check-power-faults \
-	    check-operand-isolation-faults
+	    check-operand-isolation-faults check-loop-sum-faults

@@ -77,7 +77,12 @@ in the clearing ``CTRL`` write itself (``PAM4``, ``LOOP_EN``) or after it apply
 from the next run. A window abandoned this way leaves its partial sums in the
 banks, and the next run's first window adds to them, so software clears the
 banks (or resets the ``clk_smp`` domain) before a new run when that matters.
-Cycles before slot 0 are not slots. The configuration registers are read at
+Cycles before slot 0 are not slots.
+
+The thresholds ``T0`` to ``T2`` and ``DIST`` may be written while ``RUN`` is
+set, and take effect from the next run. Every word of the current run, those
+still in the pipeline when ``RUN`` clears included, is detected with the
+values that held at slot 0. The other configuration registers are read at
 several pipeline stages, so apart from the fields of the ``CTRL`` write that
 clears ``RUN`` they are changed only while acquisition is stopped.
 

@@ -282,6 +282,9 @@ package jde_model_pkg;
     local int pushed;
     local int next_slot;
 
+    // Detector settings of the run, taken at slot 0
+    local jde_config_t run_detector;
+
     // Word ring, indexed by slot modulo 16
     local bit [159:0]   word_data   [16];
     local bit           word_valid  [16];
@@ -401,14 +404,19 @@ package jde_model_pkg;
         begin_run();
       end
 
-      index              = 4'(pushed);
-      word_data[index]   = data;
-      word_valid[index]  = valid;
-      word_config[index] = cfg;
-      word_levels[index] = '0;
+      // Thresholds and DIST written during the run apply from the next run
+      index                       = 4'(pushed);
+      word_data[index]            = data;
+      word_valid[index]           = valid;
+      word_config[index]          = cfg;
+      word_config[index].thresh0  = run_detector.thresh0;
+      word_config[index].thresh1  = run_detector.thresh1;
+      word_config[index].thresh2  = run_detector.thresh2;
+      word_config[index].distance = run_detector.distance;
+      word_levels[index]          = '0;
       if (valid)
         for (int i = 0; i < 16; i++)
-          word_levels[index][2 * i +: 2] = 2'(level_code(sample_of(data, i), cfg));
+          word_levels[index][2 * i +: 2] = 2'(level_code(sample_of(data, i), word_config[index]));
       pushed++;
 
       while (next_slot + 2 < pushed) begin
@@ -473,6 +481,7 @@ package jde_model_pkg;
 
     local function void begin_run();
       started      = 1;
+      run_detector = cfg;
       pushed       = 0;
       next_slot    = 0;
       cnt_gap      = 0;

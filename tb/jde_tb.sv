@@ -790,9 +790,13 @@ module jde_tb;
       return {29'h0, cfg.loop_en, cfg.pam4, run};
     endfunction
 
-    task automatic write_config();
-      reg_write(REG_THRESH_LOW,  {6'h0, 10'(cfg.thresh1), 6'h0, 10'(cfg.thresh0)});
-      reg_write(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)});
+    // Without detector the threshold registers keep what an earlier write
+    // left there
+    task automatic write_config(bit detector = 1'b1);
+      if (detector) begin
+        reg_write(REG_THRESH_LOW,  {6'h0, 10'(cfg.thresh1), 6'h0, 10'(cfg.thresh0)});
+        reg_write(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)});
+      end
       reg_write(REG_UPS,         {8'h0, 24'(cfg.ups)});
       reg_write(REG_SPU,         {5'h0, 3'(cfg.hist_shift), 4'h0, 4'(cfg.loop_gain), 16'(cfg.spu)});
       reg_write(REG_PHASE_INIT,  32'(cfg.phase_init));
@@ -811,12 +815,12 @@ module jde_tb;
 
     // Start a run whose reference lags the signal by tie_ui. Words stay invalid
     // until the CTRL write is answered, so that slot 0 is the first word after.
-    task automatic run_start(real tie_ui);
+    task automatic run_start(real tie_ui, bit detector = 1'b1);
       traffic_on = 1'b0;
       wait_cycles(2);
       wave.retime();
       cfg.phase_init = longint'(wave.phase_at_next(tie_ui, real'(16777216.0) / real'(cfg.ups)));
-      write_config();
+      write_config(detector);
       model.set_config(cfg);
       reg_write(REG_CTRL, ctrl_word(1'b1));
       start_request = 1'b1;
@@ -1273,7 +1277,7 @@ module jde_tb;
       int s_before;
       int s_after;
 
-      watchdog_us = 250.0;
+      watchdog_us = 320.0;
       power_up(1'b0);
 
       wave.pam4   = 1'b1;
@@ -1380,6 +1384,12 @@ module jde_tb;
       stop_trial("stop 6, PAM4 to NRZ",            1'b1, 1'b0, 1'b0, 1'b0, 2);
       stop_trial("stop 7, NRZ, loop switched off", 1'b0, 1'b1, 1'b0, 1'b0, 1);
       stop_trial("stop 8, PAM4, loop switched on", 1'b1, 1'b0, 1'b1, 1'b1, 2);
+
+      // DIST and T2 for the next signal written while RUN is set. The run
+      // keeps its own until it stops, and the next run takes them without
+      // another write.
+      settings_trial("settings 1, stop after the last record", 1'b0);
+      settings_trial("settings 2, stop with words in flight", 1'b1);
     endtask
 
     // clk_smp edges from the clk_ring edge at which the node takes a frame to
@@ -1468,6 +1478,61 @@ module jde_tb;
       $display("%s: last valid word in slot %0d, %0d records of the last five words, %0d failed checks", where,
                last_slot, late_records, errors - failures);
       expect_true({where, ": no record of the last five words"}, late_records > 0);
+    endtask
+
+    // PAM4 at 4 samples per UI with DIST 2 and T2 200, then 10 samples per UI
+    // with DIST 5 and T2 150. Taken too early, DIST 5 holds off crossings of
+    // one threshold one UI apart, and T2 150 moves every T2 crossing.
+    task automatic settings_trial(string where, bit in_flight);
+      int failures;
+      int upper_records;
+
+      failures = errors;
+      smp_reset_pulse(4);
+      wave.spu    = 4.0;
+      wave.start  = 1.3;
+      wave.rise   = 1.2;
+      wave.rj     = 0.02;
+      wave.noise  = 3.0;
+      wave.source = SOURCE_RANDOM;
+      cfg.pam4         = 1'b1;
+      cfg.loop_en      = 1'b0;
+      cfg.thresh2      = 200;
+      cfg.distance     = 2;
+      cfg.window_words = 60000;
+      set_rate(4.0);
+      run_start(0.05);
+      wait_slot(300);
+
+      cfg.thresh2  = 150;
+      cfg.distance = 5;
+      reg_write(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)});
+      model.set_config(cfg);
+      reg_check(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)}, {where, " THRESH_HIGH"});
+      wait_slot(900);
+      if (in_flight) begin
+        stop_in_flight(where, cfg.pam4, cfg.loop_en, 0);
+      end else begin
+        run_stop();
+        check_counters(where);
+      end
+
+      // Records that step between levels 2 and 3
+      upper_records = 0;
+      foreach (recent_records[i])
+        if (recent_records[i].slot > 400 && ((recent_records[i].pattern >> 2) & 3) + (recent_records[i].pattern & 3) == 5)
+          upper_records++;
+      expect_true({where, ": no T2 record after the write"}, upper_records > 20);
+
+      wave.spu  = 10.0;
+      wave.rise = 3.0;
+      set_rate(10.0);
+      run_start(0.05, 1'b0);
+      wait_slot(900);
+      run_stop();
+      check_counters({where, ", next run"});
+      bank_check_used(where, 0);
+      $display("%s: %0d T2 records after the write, %0d failed checks", where, upper_records, errors - failures);
     endtask
 
     // ========================================================================
