@@ -132,9 +132,13 @@ module jde_detect #(
 
   // The settings come from the register block in the far corner and fan out
   // to every compare, so a local copy is taken on the front clock. The copies
-  // load only while acquisition is stopped. The first word of a run is taken
-  // at an edge at which running is still low, so they follow a change up to
-  // that edge, and the words taken before RUN is cleared keep their settings.
+  // load only while acquisition is stopped and no word of the last run is
+  // left in the port, flag and rank stages or the carry. The first word of a
+  // run is taken at an edge at which running is still low, so they follow a
+  // change up to that edge, and the words taken before RUN is cleared keep
+  // their settings. A run set again within three cycles of the clearing
+  // write would start on the old settings; the mailbox spaces writes further.
+  wire       settings_load;
   wire [3:0] distance = (cfg_dist == 4'd0) ? 4'd1 : (cfg_dist > 4'd8) ? 4'd8 : cfg_dist;
 
   reg       pam4_mode;
@@ -148,14 +152,14 @@ module jde_detect #(
   generate
     for (d = 1; d <= 8; d = d + 1) begin : g_distance_select
       always @(posedge clk_front) begin
-        if (~running) begin
+        if (settings_load) begin
           distance_select[d] <= (distance == d);
         end
       end
     end
     for (d = 1; d < 8; d = d + 1) begin : g_distance_over
       always @(posedge clk_front) begin
-        if (~running) begin
+        if (settings_load) begin
           distance_over[d] <= (distance > d);
         end
       end
@@ -163,7 +167,7 @@ module jde_detect #(
   endgenerate
 
   always @(posedge clk_front) begin
-    if (~running) begin
+    if (settings_load) begin
       pam4_mode   <= cfg_pam4;
       threshold_0 <= cfg_thresh0;
       threshold_1 <= cfg_thresh1;
@@ -725,6 +729,8 @@ module jde_detect #(
   reg [3:0]  carry_pair;
   reg [1:0]  carry_index;
   reg [39:0] carry_samples;
+
+  assign settings_load = ~(running | word_run | flag_run | rank_run | carry_valid);
 
   // take[LANES*n + k]: pair n goes to lane k. Lane 0 belongs to the carried
   // crossing when there is one.
