@@ -1388,8 +1388,8 @@ module jde_tb;
       // DIST and T2 for the next signal written while RUN is set. The run
       // keeps its own until it stops, and the next run takes them without
       // another write.
-      settings_trial("settings 1, stop after the last record", 1'b0);
-      settings_trial("settings 2, stop with words in flight", 1'b1);
+      settings_trial("settings 1, stop after the last record", 1'b0, '{1, 8, 3, 6});
+      settings_trial("settings 2, stop with words in flight", 1'b1, '{2, 7, 4, 5});
     endtask
 
     // clk_smp edges from the clk_ring edge at which the node takes a frame to
@@ -1480,10 +1480,15 @@ module jde_tb;
       expect_true({where, ": no record of the last five words"}, late_records > 0);
     endtask
 
-    // PAM4 at 4 samples per UI with DIST 2 and T2 200, then 10 samples per UI
-    // with DIST 5 and T2 150. Taken too early, DIST 5 holds off crossings of
-    // one threshold one UI apart, and T2 150 moves every T2 crossing.
-    task automatic settings_trial(string where, bit in_flight);
+    // PAM4 at 4 samples per UI with T2 200 and the first DIST, three writes
+    // while RUN is set, then a run at 10 samples per UI that must take T2 150
+    // and the last DIST. Across the two trials every DIST value is held or
+    // written while running. Taken too early, a DIST of 5 or more holds off
+    // crossings of one threshold one UI apart, and T2 150 moves every T2
+    // crossing. At exactly 4 samples per UI the crossings keep their pairs, so
+    // the first trial adds 0.5 UI of periodic jitter to move them through
+    // every pair, and gaps to reach the spans that a larger DIST extends.
+    task automatic settings_trial(string where, bit in_flight, int distances [4]);
       int failures;
       int upper_records;
 
@@ -1494,28 +1499,36 @@ module jde_tb;
       wave.rise   = 1.2;
       wave.rj     = 0.02;
       wave.noise  = 3.0;
+      wave.pj        = in_flight ? 0.0 : 0.5;
+      wave.pj_period = 61.0;
       wave.source = SOURCE_RANDOM;
       cfg.pam4         = 1'b1;
       cfg.loop_en      = 1'b0;
       cfg.thresh2      = 200;
-      cfg.distance     = 2;
+      cfg.distance     = distances[0];
       cfg.window_words = 60000;
       set_rate(4.0);
+      gap_spacing_min = 4;
+      gap_spacing_max = in_flight ? 0 : 40;
       run_start(0.05);
-      wait_slot(300);
 
-      cfg.thresh2  = 150;
-      cfg.distance = 5;
-      reg_write(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)});
-      model.set_config(cfg);
-      reg_check(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)}, {where, " THRESH_HIGH"});
-      wait_slot(900);
+      for (int step = 1; step < 4; step++) begin
+        wait_slot(300 * step);
+        cfg.thresh2  = 150;
+        cfg.distance = distances[step];
+        reg_write(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)});
+        model.set_config(cfg);
+        reg_check(REG_THRESH_HIGH, {12'h0, 4'(cfg.distance), 6'h0, 10'(cfg.thresh2)}, {where, " THRESH_HIGH"});
+      end
+
+      wait_slot(1200);
       if (in_flight) begin
         stop_in_flight(where, cfg.pam4, cfg.loop_en, 0);
       end else begin
         run_stop();
         check_counters(where);
       end
+      gap_spacing_max = 0;
 
       // Records that step between levels 2 and 3
       upper_records = 0;
