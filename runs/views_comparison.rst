@@ -90,7 +90,10 @@ of one corner, gave the figures of the table at SS, TT and FF in both modes.
 3. Timing models against flat timing
 ====================================
 
-The following table gives the worst slack of each interface, and the
+The comparison was repeated by ``make views-compare`` on the refitted,
+ECO'd layout of the power change (layout inputs of commit b519a5d), which
+the tables of this section give; sections 1 and 2 are from the first
+build. The following table gives the worst slack of each interface, and the
 model's difference from flat timing over every port of it. A positive
 difference is optimism of the model. The 18 stream bits of the fourth slot
 are constant and have no path in either view.
@@ -98,26 +101,26 @@ are constant and have no path in either view.
 ====== ========== ===== ======== ======= ======= ========== ==============
 Corner Interface  Check Ports    Model   Flat    Difference Range
 ====== ========== ===== ======== ======= ======= ========== ==============
-SS     sample     setup 161/161  532.4   532.9   -0.5       -1.0 to 0.0
-SS     sample     hold  161/161  -13.0   -12.4   -0.6       -1.0 to -0.1
-SS     stream_in  setup 1/1      590.7   591.0   -0.3       -0.3 to -0.3
-SS     stream_in  hold  1/1      -22.2   -21.6   -0.6       -0.6 to -0.6
-SS     stream_out setup 73/91    554.4   555.3   -0.9       -1.1 to -0.8
-SS     stream_out hold  73/91    143.2   143.4   -0.2       -0.4 to -0.2
-SS     ring_in    setup 55/55    9439.4  9439.5  -0.1       -0.2 to -0.1
-SS     ring_in    hold  55/55    44.6    44.6    0.0        -0.1 to 0.0
-SS     ring_out   setup 51/51    9794.8  9795.2  -0.4       -0.4 to -0.3
-SS     ring_out   hold  51/51    72.4    72.4    0.0        -0.1 to 0.0
-FF     sample     setup 161/161  696.9   698.8   -1.9       -2.4 to -1.7
-FF     sample     hold  161/161  -39.4   -40.4   1.0        0.9 to 1.7
-FF     stream_in  setup 1/1      727.3   729.0   -1.7       -1.7 to -1.7
-FF     stream_in  hold  1/1      -38.2   -39.2   0.9        0.9 to 0.9
-FF     stream_out setup 73/91    679.3   678.6   0.8        0.7 to 0.8
-FF     stream_out hold  73/91    92.7    94.4    -1.7       -1.7 to -1.6
-FF     ring_in    setup 55/55    9686.5  9686.6  -0.1       -0.2 to -0.1
-FF     ring_in    hold  55/55    11.1    11.1    0.0        0.0 to 0.0
-FF     ring_out   setup 51/51    9874.6  9874.8  -0.2       -0.2 to -0.1
-FF     ring_out   hold  51/51    41.9    42.0    -0.1       -0.1 to -0.1
+SS     sample     setup 161/161  558.1   558.7   -0.5       -0.9 to -0.3
+SS     sample     hold  161/161  -13.1   -12.6   -0.5       -0.6 to -0.2
+SS     stream_in  setup 1/1      560.9   561.2   -0.3       -0.3 to -0.3
+SS     stream_in  hold  1/1      -14.7   -14.2   -0.6       -0.6 to -0.6
+SS     stream_out setup 73/91    553.9   554.9   -0.9       -1.0 to -0.9
+SS     stream_out hold  73/91    158.6   158.9   -0.2       -0.3 to -0.2
+SS     ring_in    setup 55/55    9390.6  9390.7  -0.1       -0.1 to 0.0
+SS     ring_in    hold  55/55    62.5    62.5    0.0        -0.1 to 0.0
+SS     ring_out   setup 51/51    9789.6  9790.0  -0.4       -0.4 to -0.4
+SS     ring_out   hold  51/51    71.2    71.2    0.0        0.0 to 0.1
+FF     sample     setup 161/161  710.3   712.2   -1.9       -2.2 to -1.7
+FF     sample     hold  161/161  -41.4   -42.4   1.0        1.0 to 1.6
+FF     stream_in  setup 1/1      717.6   719.3   -1.7       -1.7 to -1.7
+FF     stream_in  hold  1/1      -31.6   -32.6   1.0        1.0 to 1.0
+FF     stream_out setup 73/91    679.9   679.1   0.8        0.8 to 0.8
+FF     stream_out hold  73/91    100.5   102.2   -1.7       -1.7 to -1.7
+FF     ring_in    setup 55/55    9676.0  9676.1  -0.1       -0.2 to -0.1
+FF     ring_in    hold  55/55    21.6    21.6    0.0        0.0 to 0.1
+FF     ring_out   setup 51/51    9875.5  9875.6  -0.2       -0.2 to -0.1
+FF     ring_out   hold  51/51    40.5    40.6    -0.1       -0.1 to 0.0
 ====== ========== ===== ======== ======= ======= ========== ==============
 
 The following table gives the clock latency from the clock port without
@@ -129,10 +132,10 @@ derate: the earliest and latest arrival at the macro's sinks in flat timing
 Corner Clock    Sinks Flat     Model min Difference Flat     Model max Difference
                       earliest                      latest
 ====== ======== ===== ======== ========= ========== ======== ========= ==========
-SS     clk_smp  7988  202.5    206.8     4.3        261.4    265.8     4.3
-SS     clk_ring 135   79.7     80.1      0.3        90.2     90.6      0.3
-FF     clk_smp  7988  125.6    128.2     2.6        166.7    169.3     2.6
-FF     clk_ring 135   49.1     49.3      0.2        56.9     57.1      0.2
+SS     clk_smp  7865  205.2    209.5     4.3        262.4    266.6     4.3
+SS     clk_ring 135   78.2     78.6      0.4        86.9     87.3      0.4
+FF     clk_smp  7865  128.2    130.7     2.5        167.3    169.9     2.5
+FF     clk_ring 135   48.1     48.4      0.2        54.2     54.4      0.2
 ====== ======== ===== ======== ========= ========== ======== ========= ==========
 
 The negative hold slack of the sample and stream inputs belongs to the test
