@@ -128,7 +128,8 @@ requirements and the plan, by working concrete cases through it: edges at
 word boundaries, 16 samples per UI with TIE near either half-UI end,
 carried crossings, gaps, a reset in mid-run, and a stop with words in
 flight. The following table keeps each finding that held, numbered on from
-section 1.
+section 1. Rows 26 and 27 came later, from the bench trials written for
+row 22 and from a mutant that survived them.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,13 @@ section 1.
      - medium
      - The ratio is measured on the routed design before sign-off
      - power check
+   * - 26
+     - No run wrote a detector setting while RUN was set, so a settings copy that loads in every cycle passed every run
+     - low
+     - The specification lets T0 to T2 and DIST be written while RUN is set, taking effect from the next run, and the model holds them for the run
+     - pam4
+   * - 27
+     - With DIST and T2 written while RUN was set and the last word taken at the edge of the clearing write, the detector's copies reloaded while the run's last two words were in its flag and rank stages, which timed their crossings at the new level
+     - medium
+     - The copies load only while no word of a run is in the port, flag and rank stages or the carry
+     - pam4

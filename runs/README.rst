@@ -29,31 +29,52 @@ Global route of three lanes     global route  +14.5     0         +6.4      0   
 Detailed route of three lanes   detailed      \-        \-        \-        0          0       8,883
                                 route
 Static drop at the bank row     sign-off      +28.7     0         +4.0      0          0       8,883
+Standard-cell power by unit     sign-off      +28.7     0         +4.0      0          0       8,883
+and kind
+Hold margin ECO                 ECO           +28.7     0         +12.5     \-         0       9,000
+Power change at the frozen      global route  \-        \-        \-        1          \-      9,187
+outline
+Outline after the power change  sign-off      +17.3     0         +12.9     0          0       9,288
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
 repair, and the first detailed route 1,072 violations; the figures above
 are those after the fixes that the records give.
 
-The last row is the full sign-off run that wrote ``signoff.csv`` and gave
-SIGNOFF PASS, on the layout with the scan outputs held low outside shift.
-Sign-off counts 8,804 um2 of cells, as it leaves taps out, and its
-utilization is 54.2%.
+The static drop run is the full sign-off run of the RTL freeze (commit
+8326978), which gave SIGNOFF PASS on the layout with the scan outputs held
+low outside shift. Sign-off counts 8,804 um2 of cells there, as it leaves
+taps out, and its utilization is 54.2%. The power breakdown reads that
+signed-off layout and adds no layout stage, so its row repeats the figures
+of that layout. The hold margin ECO ran on a copy of the same routed
+database, and its row gives sign-off's slack check on the ECO'd layout and
+the final report's area less the banks.
+
+The power change (run record "Quarter-Load Power at Its Cause") was first
+laid out at the frozen outline. Global routing stopped there with one edge
+over capacity after repair, at 56% utilization, and the timing of that run
+was not measured with the sign-off constraints. The last row is the full
+sign-off run of commit 71c3544 on the refitted outline, which
+wrote ``signoff.csv``. Sign-off counts 9,204 um2 of cells and 54.1%
+utilization there, and gave SIGNOFF OPEN because the die area goal is not
+met (specification, section 13.3). Both layouts of the power change are in
+the record "Outline after the Power Change".
 
 2. Figures of the routed design
 ===============================
 
 The project's own clock check (``make clock-check CLOCK_STAGE=6_final``)
 times every register and bank clock pin of ``clk_smp`` on the routed design
-of the last row above, 7,994 sinks in all, with the wires extracted and one
-corner loaded at a time. Insertion is the latest arrival. Skew is the spread
+of the last row above (commit 71c3544), 7,871 sinks in all, of
+which 12 are bank clock pins, with the wires extracted and one corner loaded
+at a time. Insertion is the latest arrival. Skew is the spread
 of the late arrivals, from the earliest sink to the latest, and the spread of
 the early arrivals is smaller at every corner. Every late arrival carries the
 same 5% late derate, which puts no derate between two sinks and makes the
 figure 1.05 times the spread without derates. The specification reads its
-80 ps limit against that spread (specification, section 13.5). The last column is the latest late
-arrival less the earliest early arrival, each with its 5% derate, and is
-given for information.
+80 ps limit against that spread (specification, section 13.5). The last
+column is the latest late arrival less the earliest early arrival, each with
+its 5% derate, and is given for information.
 
 The following table gives the check's figures against the specification's
 limits of 350 ps and 80 ps.
@@ -62,11 +83,11 @@ limits of 350 ps and 80 ps.
 Corner   Insertion (ps)       Skew (ps)            Late against early
                                                    with derates (ps)
 ======== ==================== ==================== ====================
-SS       269.3                48.7                 80.6
-TT       206.2                39.6                 64.0
-FF       171.7                35.8                 55.2
+SS       271.8                43.5                 77.8
+TT       208.3                37.0                 61.4
+FF       173.0                34.3                 52.1
 ======== ==================== ==================== ====================
 
-``layout.png`` shows the routed design without its supply straps. It is
-written by ``make layout-picture``, which also writes a full-size picture
-under ``build/``.
+``layout.png`` shows the routed design of the last row above without its
+supply straps. It is written by ``make layout-picture``, which also writes a
+full-size picture under ``build/``.

@@ -45,8 +45,8 @@ of the refitted layout, whose sign-off run is recorded in ``signoff.csv``.
 ============================== ============= ============= ============= =============
 Figure                         Placed        Clock tree    Global route  Sign-off
 ============================== ============= ============= ============= =============
-Design area with banks (um2)   10,135        10,421        10,808        \-
-Utilization                    50%           51%           53%           53.9%
+Design area with banks (um2)   10,146        10,446        10,854        \-
+Utilization                    50%           52%           54%           54.1%
 Overflow                       \-            \-            0             \-
 ============================== ============= ============= ============= =============
 
@@ -58,7 +58,7 @@ Figure           Frozen outline        Refitted outline
 Die (um)         174.96 x 116.64       178.416 x 118.944
 Die area (um2)   20,407                21,222
 Core area (um2)  19,500                20,271
-Utilization      56% at global route   53.9% at sign-off
+Utilization      56% at global route   54.1% at sign-off
 ================ ===================== =====================
 
 4. Not Tried

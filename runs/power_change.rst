@@ -58,12 +58,14 @@ E only, commit 4a4d761               41.141     20.940    2.186     50.9%      5
 A to E, commit 2ebfa8c               36.582     15.909    1.728     43.5%      4.7%
 A to E with the run's settings held  37.101     16.097    1.762     43.4%      4.7%
 and the outline refitted
+As above with the detector's         36.695     15.875    1.778     43.3%      4.8%
+settings fix, commit b519a5d
 ==================================== ========== ========= ========= ========== ==========
 
 E alone moved little, as expected: it serves operand isolation, and the
 record fields were a small load. A to E took 5.0 mW off quarter load and
 4.5 mW off full load, so full-load power fell as well. The last row is the
-layout of the sign-off run. The outline of that row is refitted to the
+layout of the sign-off run. The outline of the last two rows is refitted to the
 larger area of the change (run record "Outline after the power change").
 
 4. Power by Unit after the Change
@@ -78,19 +80,19 @@ parentheses).
 Unit                 Freeze, full / quarter    After, full / quarter
                      (mW)                      (mW)
 ==================== ========================= =========================
-detector             6.782 / 5.275 (77.8%)     6.075 / 3.653 (60.1%)
-timing unit          3.747 / 3.280 (87.5%)     1.089 / 0.946 (86.9%)
-lane 1 TIE           1.785 / 0.292 (16.3%)     1.701 / 0.032 (1.9%)
-lane 2 TIE           1.767 / 0.258 (14.6%)     1.689 / 0.031 (1.9%)
-top level            4.135 / 2.626 (63.5%)     3.393 / 1.853 (54.6%)
-clock tree           3.866 / 2.423 (62.7%)     4.028 / 2.558 (63.5%)
-standard cells       41.060 / 21.054 (51.3%)   37.101 / 16.097 (43.4%)
+detector             6.782 / 5.275 (77.8%)     6.081 / 3.679 (60.5%)
+timing unit          3.747 / 3.280 (87.5%)     1.093 / 0.950 (86.9%)
+lane 1 TIE           1.785 / 0.292 (16.3%)     1.612 / 0.026 (1.6%)
+lane 2 TIE           1.767 / 0.258 (14.6%)     1.619 / 0.024 (1.5%)
+top level            4.135 / 2.626 (63.5%)     3.673 / 1.929 (52.5%)
+clock tree           3.866 / 2.423 (62.7%)     3.761 / 2.409 (64.0%)
+standard cells       41.060 / 21.054 (51.3%)   36.695 / 15.875 (43.3%)
 ==================== ========================= =========================
 
 The stopped lanes' TIE units no longer switch with the history, and the
 timing unit draws a quarter of its former power. Lane 0, which takes every
 record at quarter load, and the clock tree now hold most of what is left:
-quarter load has 0.7 mW of margin to the limit.
+quarter load has 0.6 mW of margin to the limit.
 
 5. Not Checked
 ==============

@@ -63,3 +63,23 @@ freeze (a carry bit of the loop's phase adder, the lane 0 clock gate
 enable stuck at 1, and one load of the TIE unit's stage 3), which no port
 shows within a short run. The stuck gate enable only raises power, and no
 test of the project was seen to catch it.
+
+4. Release Run
+==============
+
+``make signoff`` was then run in a clean checkout of commit 71c3544 with an
+empty build folder, at eight threads. It took 1,258 s from synthesis to the
+last own check, and gave the same verdict. The record check passed 26 of 26
+items, so the layout repeated the recorded one, and the hand-off timing
+models equalled the committed ones byte for byte.
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF OPEN jde (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+   clock_gating: PASS 7883 of 7994 flops gated, 98.61% against at least 90%
+   slvt_share: PASS 6128 of 62687 cells SLVT, 9.78% against at most 25%
+   scan_shift: PASS 4 chains, 7994 of 7994 scan flops
+   power_ratio: quarter / full   43.3% against at most 45%
+   operand_isolation: PASS 30431 slots in each of 3 lanes, no operand change without an edge
+   loop_sum: PASS
