@@ -52,6 +52,16 @@ derates. The chip must therefore derate the model as it derates any cell.
 The three SPEF files are the same extraction, because the kit's rules hold
 one RC model, and they equal the parasitics of sign-off.
 
+``make views-compare`` times a test top with one flop on every data pin of
+the macro, once through the models and once through the routed netlist with
+its parasitics. It fails when the setup or hold slack at any port differs by
+more than 3 ps, or a clock latency by more than 5 ps. These bounds are small
+against the 44 ps within which the port registers lie around the mean
+arrival and the 10 ps hold margin kept for integration (specification,
+sections 13.4 and 13.6). The largest differences were 2.2 ps at a port and
+4.3 ps on the ``clk_smp`` latency at SS (run record "Hand-off Views against
+Flat Timing").
+
 The LEF and the two Liberty files are also committed in ``views/``, and
 sign-off checks that they equal the ones just built. The bank macros
 (``fakeregfile_128x64``) have no layout in the PDK, so their cells are empty
