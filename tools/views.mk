@@ -40,7 +40,7 @@ sed -i -e '1i $(2)$(VIEWS_NOTE)$(3)' -e '1{/generated-by: laypnr/d}' -e '2{/^# l
 ! grep -q laypnr $(1) || { echo "views: $(1) still names its writer"; exit 1; }
 endef
 
-.PHONY: views-update views-compare
+.PHONY: views-update views-compare views-compare-faults
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -130,11 +130,27 @@ views-update: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
 
 # COMPARE_CLOCKS=ideal drives the top's clock ports ideally, to tell the
 # driver's view of the macro's clock pin from the rest of the model.
+# COMPARE_DIR can be set to keep a comparison out of the build folder.
 COMPARE_CLOCKS ?= driven
-COMPARE_DIR    := $(VIEWS_WORK)/compare_$(COMPARE_CLOCKS)
+COMPARE_DIR    ?= $(VIEWS_WORK)/compare_$(COMPARE_CLOCKS)
+
+# Times the test top in one view at one corner (1: model or flat, 2: corner,
+# 3: timing model, 4: output folder).
+define compare_session
+( cd $(JDE_ROOT) && FLOW_HOME=$(FLOW_HOME) JDE_VIEW=$(1) JDE_CORNER=$(2) \
+    JDE_TOP=tests/views/jde_top.v JDE_TOP_SDC=tests/views/jde_top.sdc \
+    JDE_IDEAL_CLOCK_PORTS=$(if $(filter ideal,$(COMPARE_CLOCKS)),1,0) \
+    JDE_LEF=$(VIEWS_DIR)/jde.lef JDE_LIBERTY=$(3) \
+    JDE_NETLIST=$(VIEWS_DIR)/jde.v JDE_SPEF=$(COMPARE_DIR)/jde_top_$(2).spef \
+    JDE_OUTPUT=$(4)/$(1)_$(2).tsv \
+    laypnr -threads $(THREADS) -exit scripts/views/compare_timing.tcl > $(4)/$(1)_$(2).log 2>&1 ) \
+    || { tail -20 $(4)/$(1)_$(2).log; exit 1; }
+endef
 
 # The test top is generated from the macro's pins and kept in tests/views;
-# a copy that no longer matches the LEF stops the comparison.
+# a copy that no longer matches the LEF stops the comparison. The bounds on
+# the differences stand in compare_timing.py, which fails on any figure
+# beyond them.
 views-compare: $(VIEWS_DIR)/jde.lef $(VIEWS_DIR)/jde.v $(VIEW_MODELS) $(VIEW_SPEFS)
 	@mkdir -p $(COMPARE_DIR)
 	cd $(JDE_ROOT) && python3 scripts/views/test_top.py $(VIEWS_DIR)/jde.lef $(COMPARE_DIR)/jde_top.v
@@ -144,16 +160,58 @@ views-compare: $(VIEWS_DIR)/jde.lef $(VIEWS_DIR)/jde.v $(VIEW_MODELS) $(VIEW_SPE
 	    python3 scripts/views/stitch_spef.py tests/views/jde_top.v u_jde $(VIEWS_DIR)/jde_$$corner.spef \
 	        $(COMPARE_DIR)/jde_top_$$corner.spef || exit 1; \
 	    for view in model flat; do \
-	        log=$(COMPARE_DIR)/$${view}_$$corner.log; \
-	        ( FLOW_HOME=$(FLOW_HOME) JDE_VIEW=$$view JDE_CORNER=$$corner \
-	            JDE_TOP=tests/views/jde_top.v JDE_TOP_SDC=tests/views/jde_top.sdc \
-	            JDE_IDEAL_CLOCK_PORTS=$(if $(filter ideal,$(COMPARE_CLOCKS)),1,0) \
-	            JDE_LEF=$(VIEWS_DIR)/jde.lef JDE_LIBERTY=$(VIEWS_DIR)/jde_$$corner.lib \
-	            JDE_NETLIST=$(VIEWS_DIR)/jde.v JDE_SPEF=$(COMPARE_DIR)/jde_top_$$corner.spef \
-	            JDE_OUTPUT=$(COMPARE_DIR)/$${view}_$$corner.tsv \
-	            laypnr -threads $(THREADS) -exit scripts/views/compare_timing.tcl > $$log 2>&1 ) \
-	            || { tail -20 $$log; exit 1; }; \
+	        $(call compare_session,$${view},$${corner},$(VIEWS_DIR)/jde_$${corner}.lib,$(COMPARE_DIR)); \
 	    done; \
 	done
 	@cd $(JDE_ROOT) && python3 scripts/views/compare_timing.py $(COMPARE_DIR) $(VIEW_MODELS) > $(COMPARE_DIR)/summary.rst; \
 	    status=$$?; cat $(COMPARE_DIR)/summary.rst; exit $$status
+
+# ------------------------------------------------------------------------------
+# Spoiled comparisons
+# ------------------------------------------------------------------------------
+
+COMPARE_FAULTS = $(COMPARE_DIR)/faults
+
+# Runs one spoiled SS comparison, which must fail with the given message
+# and name no other figure (1: case, 2: timing model, 3: message).
+define compare_fault
+cd $(JDE_ROOT) && python3 scripts/views/compare_timing.py $(COMPARE_FAULTS)/$(1) $(2) \
+    > $(COMPARE_FAULTS)/$(1).log 2>&1; status=$$?; \
+    grep '^compare_timing: ' $(COMPARE_FAULTS)/$(1).log || tail -20 $(COMPARE_FAULTS)/$(1).log; \
+    if [ $$status -ne 0 ] && grep -q '$(3)' $(COMPARE_FAULTS)/$(1).log \
+        && ! grep '^compare_timing: FAIL [A-Z]' $(COMPARE_FAULTS)/$(1).log | grep -qv '$(3)'; then \
+        echo "views-compare-faults: the $(1) case failed, as it must"; \
+    else \
+        echo "views-compare-faults: the $(1) case was not caught"; exit 1; \
+    fi
+endef
+
+# Each case spoils one figure of the SS comparison that views-compare has
+# just passed: the arcs from clk_smp to one stream output and the clk_smp
+# clock tree, each moved by 20 ps, a flat latency left out, and a port slack
+# that cannot be read.
+views-compare-faults: views-compare
+	@rm -rf $(COMPARE_FAULTS)
+	@mkdir -p $(addprefix $(COMPARE_FAULTS)/,port latency missing unparsed)
+	cd $(JDE_ROOT) && python3 tests/cases/views_model_shift.py $(VIEWS_DIR)/jde_SS.lib \
+	    $(COMPARE_FAULTS)/port/jde_SS.lib 'm_axis_tdata[0]' rising_edge 20
+	cd $(JDE_ROOT) && python3 tests/cases/views_model_shift.py $(VIEWS_DIR)/jde_SS.lib \
+	    $(COMPARE_FAULTS)/latency/jde_SS.lib clk_smp max_clock_tree_path 20
+	@for case in port latency; do \
+	    $(call compare_session,model,SS,$(COMPARE_FAULTS)/$$case/jde_SS.lib,$(COMPARE_FAULTS)/$$case); \
+	    cp $(COMPARE_DIR)/flat_SS.tsv $(COMPARE_FAULTS)/$$case/ || exit 1; \
+	done
+	@cp $(COMPARE_DIR)/model_SS.tsv $(COMPARE_FAULTS)/missing/
+	@cp $(COMPARE_DIR)/flat_SS.tsv $(COMPARE_FAULTS)/unparsed/
+	@awk -F'\t' '!($$1 == "clock" && $$2 == "clk_ring" && $$3 == "arrival_max_rise")' \
+	    $(COMPARE_DIR)/flat_SS.tsv > $(COMPARE_FAULTS)/missing/flat_SS.tsv; \
+	    ! cmp -s $(COMPARE_DIR)/flat_SS.tsv $(COMPARE_FAULTS)/missing/flat_SS.tsv \
+	    || { echo "views-compare-faults: no clk_ring arrival to leave out"; exit 1; }
+	@awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "smp_data[0]" { $$4 = "n/a" } { print }' \
+	    $(COMPARE_DIR)/model_SS.tsv > $(COMPARE_FAULTS)/unparsed/model_SS.tsv; \
+	    ! cmp -s $(COMPARE_DIR)/model_SS.tsv $(COMPARE_FAULTS)/unparsed/model_SS.tsv \
+	    || { echo "views-compare-faults: no smp_data[0] slack to spoil"; exit 1; }
+	@$(call compare_fault,port,$(COMPARE_FAULTS)/port/jde_SS.lib,m_axis_tdata\[0\]: )
+	@$(call compare_fault,latency,$(COMPARE_FAULTS)/latency/jde_SS.lib,latest latency clk_smp: )
+	@$(call compare_fault,missing,$(VIEWS_DIR)/jde_SS.lib,lacks the arrival_max_rise figure of clk_ring)
+	@$(call compare_fault,unparsed,$(VIEWS_DIR)/jde_SS.lib,unparsed figure .n/a.)
