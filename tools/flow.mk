@@ -189,6 +189,39 @@ place-report: place
 	python3 scripts/place_summary.py $(REPORTS_DIR) repaired > $(REPORTS_DIR)/repaired_summary.txt
 	@grep -h -A1 "^worst slack" $(REPORTS_DIR)/placed_summary.txt $(REPORTS_DIR)/repaired_summary.txt
 
+# Standard-cell area by unit and by kind at every saved stage, of this build
+# or of another one's results (AREA_RESULTS_DIR) and synthesized netlist.
+# The stages are read as they stand, so a missing one fails the target
+# instead of starting the flow. AREA_BASE_DIR adds the growth against the
+# area reports of another build.
+AREA_STAGES        := 1_synth 3_place 4_cts 5_1_grt 5_route 6_1_fill 6_final
+AREA_RESULTS_DIR   ?= $(RESULTS_DIR)
+AREA_REPORTS_DIR   ?= $(REPORTS_DIR)
+AREA_SYNTH_NETLIST ?= $(AREA_RESULTS_DIR)/1_2_yosys.v
+AREA_BASE_DIR      ?=
+
+.PHONY: area-breakdown
+
+area-breakdown:
+	@for stage in $(AREA_STAGES); do \
+	    test -f $(abspath $(AREA_RESULTS_DIR))/$$stage.odb \
+	        || { echo "area-breakdown: no $$stage.odb in $(abspath $(AREA_RESULTS_DIR))"; exit 1; }; \
+	done
+	mkdir -p $(AREA_REPORTS_DIR)
+	rm -f $(AREA_REPORTS_DIR)/area_*.csv $(AREA_REPORTS_DIR)/area_breakdown.txt
+	@for stage in $(AREA_STAGES); do \
+	    log=$(abspath $(AREA_REPORTS_DIR))/area_$$stage.log; \
+	    cd $(JDE_ROOT) && JDE_ODB=$(abspath $(AREA_RESULTS_DIR))/$$stage.odb \
+	        JDE_SYNTH_NETLIST=$(abspath $(AREA_SYNTH_NETLIST)) JDE_OUT=$(abspath $(AREA_REPORTS_DIR))/area_$$stage.csv \
+	        laypnr -threads $(THREADS) -exit scripts/area_breakdown.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    echo "$$stage: $$(grep '^area_breakdown: [0-9]' $$log)"; \
+	done
+	python3 $(JDE_ROOT)/scripts/area_table.py $(AREA_REPORTS_DIR) $(if $(AREA_BASE_DIR),--against $(AREA_BASE_DIR)) \
+	    > $(AREA_REPORTS_DIR)/area_breakdown.txt.partial
+	mv $(AREA_REPORTS_DIR)/area_breakdown.txt.partial $(AREA_REPORTS_DIR)/area_breakdown.txt
+	@echo "area-breakdown: wrote $(AREA_REPORTS_DIR)/area_breakdown.txt"
+
 # ------------------------------------------------------------------------------
 # Checks of the placed design
 # ------------------------------------------------------------------------------
