@@ -3,10 +3,14 @@
 # ==============================================================================
 
 # Chains 0 to 2 take the clk_smp flops in three bands from south to north,
-# chain 3 the clk_ring flops. Each band is walked in rows of alternate
-# direction, east first, so that it starts and ends at the west edge, where
-# the scan ports are. SDFH has only QN, so every chain inverts. scan_en then
-# gets a buffer tree by location.
+# chain 3 the clk_ring flops. A chain takes the flops of one clock gate in a
+# run, because the tree balances each gate's branch within itself but gated
+# branches only coarsely against each other. Chained by location alone, most
+# links joined two gates' branches, and 2,636 of them needed hold buffers
+# (run record "Area recovery"). Each band is walked in rows of alternate
+# direction, east first, through the gates' centres, so that it starts and
+# ends at the west edge, where the scan ports are. SDFH has only QN, so every
+# chain inverts. scan_en then gets a buffer tree by location.
 
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
@@ -29,6 +33,27 @@ proc clock_root {inst} {
         set net [[$cell findITerm [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
     }
     return ""
+}
+
+# The clock gate that drives a flop's clock through buffers, or the flop
+# itself where none does
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$inst getName]
 }
 
 # Orders flops {inst x y} into rows of alternate direction, an even count of
@@ -116,15 +141,77 @@ foreach inst [$block getInsts] {
 # Chains
 # ------------------------------------------------------------------------------
 
-set row_height 5.4
-set smp_flops  [lsort -real -index 2 [dict get $domains clk_smp]]
-set band       [expr {double([llength $smp_flops]) / 3}]
-set chains {}
-for {set chain 0} {$chain < 3} {incr chain} {
-    set part [lrange $smp_flops [expr {int(round($chain * $band))}] [expr {int(round(($chain + 1) * $band)) - 1}]]
-    lappend chains [serpentine $part $row_height]
+# Groups {name x y count} of flops {inst x y} by clock gate, at their centres
+proc gate_groups {flops members_name} {
+    upvar $members_name members
+    set members {}
+    foreach flop $flops {
+        dict lappend members [clock_gate [lindex $flop 0]] $flop
+    }
+    set groups {}
+    dict for {gate list} $members {
+        set x 0.0
+        set y 0.0
+        foreach flop $list {
+            set x [expr {$x + [lindex $flop 1]}]
+            set y [expr {$y + [lindex $flop 2]}]
+        }
+        set count [llength $list]
+        lappend groups [list $gate [expr {$x / $count}] [expr {$y / $count}] $count]
+    }
+    return $groups
 }
-lappend chains [serpentine [dict get $domains clk_ring] $row_height]
+
+# Flops of the groups in the order given, each group walked from the flop
+# nearest the one before it, always to the nearest flop left
+proc walk_groups {order members} {
+    set chain {}
+    set x ""
+    foreach gate $order {
+        set left [dict get $members $gate]
+        if {$x eq ""} {
+            set left [lsort -real -index 1 $left]
+            lassign [lindex $left 0] inst x y
+        }
+        while {[llength $left]} {
+            set best 0
+            set best_distance ""
+            set index 0
+            foreach flop $left {
+                set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $left $best] inst x y
+            lappend chain $inst
+            set left [lreplace $left $best $best]
+        }
+    }
+    return $chain
+}
+
+set row_height 5.4
+set smp_groups [lsort -real -index 2 [gate_groups [dict get $domains clk_smp] smp_members]]
+set smp_count  [llength [dict get $domains clk_smp]]
+set chains {}
+set taken 0
+set part {}
+set chain 0
+foreach group $smp_groups {
+    lappend part $group
+    incr taken [lindex $group 3]
+    if {$chain < 2 && $taken >= ($chain + 1) * $smp_count / 3.0} {
+        lappend chains [walk_groups [serpentine $part $row_height] $smp_members]
+        set part {}
+        incr chain
+    }
+}
+lappend chains [walk_groups [serpentine $part $row_height] $smp_members]
+set ring_groups [gate_groups [dict get $domains clk_ring] ring_members]
+lappend chains [walk_groups [serpentine $ring_groups $row_height] $ring_members]
 
 for {set chain 0} {$chain < 4} {incr chain} {
     set order [lindex $chains $chain]
