@@ -66,11 +66,15 @@ $(SYNTH_DIR)/jde.v: $(STAMP_DIR)/synth.sha256
 # Layout stages (ORFS on laypnr)
 # ------------------------------------------------------------------------------
 
-# The stock bars on the smallest cells, the four-drive flop without a scan
-# twin, and SLVT registers and clock gates, so that these stay LVT. Scan flops
-# and clock gates come in by script, and repair may size them. The platform
-# overwrites the variable, so it goes on the command line.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL
+# The stock bars the 1.5-drive cells; its bar on the small xp cells, set
+# against congestion, is lifted, as in synthesis. Also barred are the
+# four-drive flop without a scan twin, and SLVT registers and clock gates, so
+# that these stay LVT. Scan flops and clock gates come in by script, and
+# repair may size them. The platform overwrites the variable, so it goes on
+# the command line. With the xp cells, hold repair takes the delay cells
+# HB1xp67 to HB4xp67, which give up to twice the delay of BUFx2 per unit of
+# area at the fast corner.
+LAYOUT_DONT_USE := *x1p*_ASAP7* DFFHQx4_* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL
 
 # The tree builder aims at a bounded skew on the clock pins. Its buffers are
 # SLVT, which takes about 40 ps off the insertion delay at the slow corner,

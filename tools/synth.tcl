@@ -29,11 +29,14 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# Cells the layout bars for congestion, the four-drive flop that has no scan
-# twin, the adder cells, scan flops (swapped in after the floorplan) and every
-# SLVT register and clock gate, so that flops and gates stay LVT.
+# The 1.5-drive cells that the layout bars, the four-drive flop that has no
+# scan twin, the adder cells, scan flops (swapped in after the floorplan) and
+# every SLVT register and clock gate, so that flops and gates stay LVT.
+# The small xp cells are free, as in the layout: they took 5% off the routed
+# cell area at the frozen outline, which still routed with no overflow and
+# no DRC (run record "Area recovery").
 set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7*
+    *x1p*_ASAP7* HAxp5_*
     DFFHQx4_* FAx1_* SDF*
     DFF*_SL DHL*_SL DLL*_SL ICG*_SL
 }
