@@ -19,12 +19,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# One leaf buffer of the tree moved to the die's far corner from the clock pin
+# One leaf buffer of the tree moved to the die's far corner from the clock
+# pin, and made the weakest buffer. Moved alone, it reached only 343 ps at
+# SS on the layout of release 1.1, under the limit that it must break.
 set moved ""
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_* [$inst getName]]} {
         set die [$block getDieArea]
         $inst setLocation [expr {[$die xMax] - 2000}] [expr {[$die yMax] - 2000}]
+        $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
         set moved [$inst getName]
         break
     }
