@@ -86,7 +86,7 @@ proc port_input_net {block port} {
     set sinks [$net getITerms]
     if {[llength $sinks] == 1} {
         set inst [[lindex $sinks 0] getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             return [[$inst findITerm Y] getNet]
         }
     }
@@ -94,7 +94,9 @@ proc port_input_net {block port} {
 }
 
 # Takes away the buffers, inverters and tie cells that drive nothing any more,
-# once a scan output or the scan enable has been wired anew.
+# once a scan output or the scan enable has been wired anew. Placement also
+# buffers with the delay cells, and a chain of 21 of them on scan_en was left
+# driving nothing before they were taken away too.
 proc drop_dangling {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver ""
@@ -107,7 +109,7 @@ proc drop_dangling {net} {
         set upstream "NULL"
         if {$driver ne ""} {
             set inst [$driver getInst]
-            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|HB|INV|TIE)} [[$inst getMaster] getName]]} {
                 return
             }
             if {[$inst findITerm A] ne "NULL"} {
@@ -382,7 +384,7 @@ proc from_scan_enable {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
