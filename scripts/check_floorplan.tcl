@@ -473,6 +473,37 @@ foreach inst [$block getInsts] {
 verdict clock_gate_enables [expr {$gates > 0 && ![llength $stray]}] \
     [expr {[llength $stray] ? "[llength $stray] of $gates clock gates have SE off scan_en: [lrange $stray 0 4]" : "$gates clock gates with SE on scan_en"}]
 
+# ------------------------------------------------------------------------------
+# Cells without loads
+# ------------------------------------------------------------------------------
+
+# Every standard cell drives a pin or a port. A chain of buffers that lost
+# its loads when scan_en was wired anew once stayed behind.
+set idle {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr loads [llength [$net getBTerms]]
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                incr loads
+            }
+        }
+    }
+    if {$outputs && !$loads} {
+        lappend idle [$inst getName]
+    }
+}
+verdict cell_loads [expr {![llength $idle]}] \
+    [expr {[llength $idle] ? "[llength $idle] cells drive nothing: [lrange $idle 0 4]" : "every cell drives a pin or a port"}]
+
 puts "$passed passed, $failed failed"
 
 # A caller that reads the verdicts itself sets keep_running.

@@ -47,11 +47,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A buffer on scan_en that drives nothing
+set idle [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] spoiled_idle]
+[$idle findITerm A] connect [[$block findBTerm scan_en] getNet]
+[$idle findITerm Y] connect [odb::dbNet_create $block spoiled_idle_out]
+
 set ::keep_running 1
 source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] scripts check_floorplan.tcl]
 
 set missed {}
-foreach rule {macro_orientation pin_sides keepouts clock_gate_enables} {
+foreach rule {macro_orientation pin_sides keepouts clock_gate_enables cell_loads} {
     if {[dict get $verdicts $rule]} {
         lappend missed $rule
     }
