@@ -10,16 +10,16 @@ jde,bench_quarter_start_ns,10333.8
 jde,bench_steady_end_ns,10539.9
 jde,bench_steady_start_ns,1129.3
 jde,bench_stream_latency_cycles,17
-jde,cell_area_um2,9203.84
-jde,core_area_um2,20270.7
-jde,die_area_um2,21221.5
+jde,cell_area_um2,7928.39
+jde,core_area_um2,19500
+jde,die_area_um2,20407.3
 jde,excepted_endpoints,336
 jde,exceptions,15
-jde,hold_slack_ns,0.012899
+jde,hold_slack_ns,0.012858
 jde,max_delays_ns,10.8889
 jde,period_ns,0.888889
-jde,power_mw,79.0111
-jde,setup_slack_ns,0.017332
-jde,synth_cells,54105
+jde,power_mw,74.5512
+jde,setup_slack_ns,0.025272
+jde,synth_cells,56990
 jde,timed_endpoints,35152
-jde,wire_length_um,335999
+jde,wire_length_um,341676
