@@ -35,6 +35,12 @@ Hold margin ECO                 ECO           +28.7     0         +12.5     \-  
 Power change at the frozen      global route  \-        \-        \-        1          \-      9,187
 outline
 Outline after the power change  sign-off      +17.3     0         +12.9     0          0       9,288
+Area recovery: chains by clock  ECO           +19.5     0         +13.0     0          0       8,962
+gate and delay cells, frozen
+outline
+Area recovery: small cells in   ECO           +21.0     0         +13.0     0          0       8,048
+synthesis and layout
+Release 1.1                     sign-off      +25.3     0         +12.9     0          0       8,007
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -60,12 +66,20 @@ utilization there, and gave SIGNOFF OPEN because the die area goal is not
 met (specification, section 13.3). Both layouts of the power change are in
 the record "Outline after the Power Change".
 
+The area recovery (record "Area Recovery") took the design back to the
+outline fixed at RTL freeze. Its two rows give the ECO stage's own timer on
+the routed layout and the final report's area less the banks; the record
+gives every run of it. The row of release 1.1 is the full sign-off run of
+``make signoff`` from an empty build folder in a clean checkout of commit
+4508505. It gave SIGNOFF PASS. Sign-off counts 7,928 um2 of cells there,
+without taps, and 49.7% utilization.
+
 2. Figures of the routed design
 ===============================
 
 The project's own clock check (``make clock-check CLOCK_STAGE=6_final``)
 times every register and bank clock pin of ``clk_smp`` on the routed design
-of the last row above (commit 71c3544), 7,871 sinks in all, of
+of the last row above (commit 4508505), 7,871 sinks in all, of
 which 12 are bank clock pins, with the wires extracted and one corner loaded
 at a time. Insertion is the latest arrival. Skew is the spread
 of the late arrivals, from the earliest sink to the latest, and the spread of
@@ -77,15 +91,17 @@ column is the latest late arrival less the earliest early arrival, each with
 its 5% derate, and is given for information.
 
 The following table gives the check's figures against the specification's
-limits of 350 ps and 80 ps.
+limits of 350 ps and 80 ps. At SS the last column is over 80 ps, and the
+limit is not read against it. Release 1.0 gave 271.8, 43.5 and 77.8 ps at
+SS.
 
 ======== ==================== ==================== ====================
 Corner   Insertion (ps)       Skew (ps)            Late against early
                                                    with derates (ps)
 ======== ==================== ==================== ====================
-SS       271.8                43.5                 77.8
-TT       208.3                37.0                 61.4
-FF       173.0                34.3                 52.1
+SS       285.7                47.2                 81.6
+TT       216.8                38.9                 62.7
+FF       180.3                35.6                 54.3
 ======== ==================== ==================== ====================
 
 ``layout.png`` shows the routed design of the last row above without its

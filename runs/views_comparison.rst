@@ -212,14 +212,53 @@ views with the built ones:
 A new layout changes the built views, and ``make views-update`` then copies
 them to ``views/`` for the commit.
 
-6. Not done
+6. Release 1.1 layout
+=====================
+
+The comparison was run again with ``make views-compare`` and
+``make views-compare-faults`` on the layout at the frozen outline, in an
+earlier build of that layout. Its routed DEF, LEF, timing models, netlists
+and SDC files are byte-identical to those of the sign-off run of commit
+4508505, its SPEF files differ only in the ``*DATE`` line, and its GDS only
+in time stamps, so the figures hold for the layout of commit 4508505. Every
+port slack and clock latency was within its bound (1,372 figures). The
+following table gives the largest difference from flat timing at each
+corner, with the sign of section 3.
+
+====== ==================== ============ ============ ============
+Corner Largest at a port    Port (ps)    ``clk_smp``  ``clk_ring``
+                                         latency (ps) latency (ps)
+====== ==================== ============ ============ ============
+SS     stream_out setup     -1.1         4.6          0.4
+FF     sample setup         -2.3         2.7          0.2
+====== ==================== ============ ============ ============
+
+On the layout of section 3 the same figures were -1.0 and -2.2 ps at the
+ports and 4.3 and 2.5 ps on the ``clk_smp`` latency. Each of the four
+spoiled comparisons failed on its own figure:
+
+.. code-block:: text
+
+   compare_timing: FAIL SS stream_out setup m_axis_tdata[0]: model 521.88, flat 543.83, differs by -21.95 ps, 18.95 ps over the 3.0 ps bound
+   compare_timing: FAIL SS latest latency clk_smp: model 298.36, flat 273.79, differs by +24.58 ps, 19.58 ps over the 5.0 ps bound
+   compare_timing: .../faults/missing/flat_SS.tsv lacks the arrival_max_rise figure of clk_ring
+   compare_timing: .../faults/unparsed/model_SS.tsv:160: unparsed figure 'n/a'
+
+7. Not done
 ===========
 
 The models cover the functional mode at SS and FF only. Scan shift and the
-typical corner have no model. The comparison sets no bound on the
-differences and passes whenever both views give figures for the same ports.
-The written SDC keeps no comments, so the reasons for its exceptions stand
-in the source constraints only. The cause of the 7.8 ps shift-mode
-difference from sign-off was not found. The GDS is the flow's merged GDS,
-copied, and the LEF abstract was checked only against the Liberty pin list
-and by the ``rebuilt`` check.
+typical corner have no model. The comparison fails when a port slack differs
+from flat timing by more than 3 ps or a clock latency by more than 5 ps
+(``scripts/views/compare_timing.py``), and ``make views-compare-faults``
+shows it failing on spoiled models. The largest differences lie 0.7 ps and
+0.4 ps under their bounds, so a later layout may break them without a fault
+in the models. Those bounds came after the runs of
+sections 1 to 4, which passed whenever both views gave figures for the same
+ports, and section 6 gives the first run held to them. The ideal-clock run
+of section 4 and the repeatability builds of section 5 were not repeated on
+the layout of release 1.1. The written SDC keeps no comments, so the reasons
+for its exceptions stand in the source constraints only. The cause of the
+7.8 ps shift-mode difference from sign-off was not found. The GDS is the
+flow's merged GDS, copied, and the LEF abstract was checked only against the
+Liberty pin list and by the ``rebuilt`` check.
