@@ -8,10 +8,10 @@ Gotland-JDE Integration Notes
 
 Gotland-JDE is delivered as one flat ASAP7 macro, ``jde``, with three edge
 lanes and six bank macros inside it. The chip carries one for each input
-channel. Its figures are those of the sign-off run of commit
-71c3544 and of the project's checks on the routed layout of that
-run. A figure kept from the RTL freeze, for comparison, says that it is from
-commit 8326978.
+channel. These notes describe release 1.1. Its figures are those of the
+sign-off run of commit 4508505 and of the project's checks on the routed
+layout of that run. A figure kept from the RTL freeze, for comparison, says
+that it is from commit 8326978.
 
 1. Hand-off views
 =================
@@ -58,9 +58,10 @@ its parasitics. It fails when the setup or hold slack at any port differs by
 more than 3 ps, or a clock latency by more than 5 ps. These bounds are small
 against the 44 ps within which the port registers lie around the mean
 arrival and the 10 ps hold margin kept for integration (specification,
-sections 13.4 and 13.6). The largest differences were 2.2 ps at a port and
-4.3 ps on the ``clk_smp`` latency at SS (run record "Hand-off Views against
-Flat Timing").
+sections 13.4 and 13.6). On the layout of commit 4508505 the largest
+differences were 2.3 ps at a port (setup of the sample inputs at FF) and
+4.6 ps on the ``clk_smp`` latency at SS (run record "Hand-off Views against
+Flat Timing", section 6).
 
 The LEF and the two Liberty files are also committed in ``views/``, and
 sign-off checks that they equal the ones just built. The bank macros
@@ -71,39 +72,37 @@ constraints, so every timing figure that involves them is an estimate.
 2. Outline and pins
 ===================
 
-The macro is 178.416 x 118.944 um (21,222 um2). It is built in orientation
+The macro is 174.96 x 116.64 um (20,407 um2). It is built in orientation
 N (R0) and is placed in the chip in that orientation, with the sample word
 facing south towards the ADC deinterleaver, the stream east and the ring
-north. The outline was derived again after the power change of the
-specification (section 14) and is 4.0% larger than the 174.96 x 116.64 um
-fixed at the RTL freeze (commit 8326978), so the die area goal of 20,408 um2
-is not met (specification, section 13.3). The following table gives the
-pins, with positions of their centres along the edge in um from the
-south-west corner.
+north. The outline is the one fixed at the RTL freeze (commit 8326978), and
+it meets the die area goal of 20,408 um2 (specification, section 13.3).
+The following table gives the pins, with positions of their centres along
+the edge in um from the south-west corner.
 
 ======================================= ======= ======= ==========================================
 Pins                                    Edge    Layer   Position
 ======================================= ======= ======= ==========================================
-``smp_data[159:0]``                     south   M5      x 3.9 to 174.6, ten bits a sample, sample 0
+``smp_data[159:0]``                     south   M5      x 3.8 to 171.1, ten bits a sample, sample 0
                                                         at the west
-``smp_valid``                           south   M5      x 89.2
+``smp_valid``                           south   M5      x 87.5
 ``clk_smp``                             west    M4      y 2.0
-``rst_smp_n``                           west    M4      y 9.1
-``scan_en``                             west    M4      y 16.7
-``scan_in[3:0]``, ``scan_out[3:0]``     west    M4      y 24.3 to 77.2, in pairs by chain
-``m_axis_*``                            east    M4      y 39.9 to 79.1
+``rst_smp_n``                           west    M4      y 9.0
+``scan_en``                             west    M4      y 16.4
+``scan_in[3:0]``, ``scan_out[3:0]``     west    M4      y 23.7 to 75.2, in pairs by chain
+``m_axis_*``                            east    M4      y 39.1 to 77.5
 ``clk_ring``                            north   M5      x 96.1
 ``rst_ring_n``                          north   M5      x 96.8
-``ring_node_id[3:0]``                   north   M5      x 97.6 to 99.8
-``ring_in_*``, ``ring_out_*``           north   M5      x 100.5 to 174.7, each input beside its
+``ring_node_id[3:0]``                   north   M5      x 97.5 to 99.6
+``ring_in_*``, ``ring_out_*``           north   M5      x 100.3 to 171.3, each input beside its
                                                         forwarded output
 ``VDD``                                 core    M9      24 straps at x 6.896 + 7.2 k
-``VSS``                                 core    M9      25 straps at x 3.296 + 7.2 k
+``VSS``                                 core    M9      24 straps at x 3.296 + 7.2 k
 ======================================= ======= ======= ==========================================
 
 Signals are routed on M2 to M7 inside the macro. M8 and M9 carry the supply
 grid. The supply pins are its vertical M9 straps, 2 um wide, running from
-y 1.34 to 116.65 um, and the chip grid joins them from above.
+y 1.34 to 114.49 um, and the chip grid joins them from above.
 
 3. Clocks
 =========
@@ -114,7 +113,7 @@ both run at 10 ns.
 
 The following table gives the arrivals from each clock pin to the register
 and bank clock pins, for balancing in the chip's tree. They come from the
-routed layout of commit 71c3544. The latest and earliest arrivals
+routed layout of commit 4508505. The latest and earliest arrivals
 are those of the project's clock check, with the 5% late and early derates,
 and the mean arrivals are those of sign-off's port register check.
 
@@ -122,18 +121,18 @@ and the mean arrivals are those of sign-off's port register check.
 Corner   ``clk_smp``       ``clk_smp``       ``clk_smp``       ``clk_ring``
          latest (ps)       earliest (ps)     mean (ps)         mean (ps)
 ======== ================= ================= ================= =================
-SS       271.8             194.0             221.1             81.3
-TT       208.3             146.9             168.9             61.3
-FF       173.0             120.9             140.2             50.1
+SS       285.7             204.0             232.0             82.4
+TT       216.8             154.1             176.6             62.3
+FF       180.3             126.0             146.6             51.1
 ======== ================= ================= ================= =================
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore bring the ``clk_smp`` edge to the chip registers that
 exchange data with the macro at the mean arrival after the pin. The macro's
-``clk_smp`` port registers lie within 7.6 ps of the mean at SS, 7.8 ps at TT
-and 8.8 ps at FF, against sign-off's limit of 44 ps, and its ``clk_ring``
-port registers within 2.2 ps. In the project's clock check the late
-arrivals at every ``clk_smp`` sink spread 43.5 ps at SS (specification,
+``clk_smp`` port registers lie within 7.8 ps of the mean at SS, 5.4 ps at TT
+and 5.1 ps at FF, against sign-off's limit of 44 ps, and its ``clk_ring``
+port registers within 2.1 ps. In the project's clock check the late
+arrivals at every ``clk_smp`` sink spread 47.2 ps at SS (specification,
 section 13.5).
 
 4. Port budgets
@@ -171,13 +170,13 @@ has 4,500 ps at the 10 ns period. The path from each reset pin to its
 synchronizers is bounded to one ``clk_smp`` period inside the macro and has
 no hold check.
 
-Hold on the macro alone is +24.4 ps at SS, +18.2 ps at TT and +12.9 ps at
-FF, the same in both modes (sign-off run of commit 71c3544). The
+Hold on the macro alone is +32.0 ps at SS, +20.3 ps at TT and +12.9 ps at
+FF, the same in both modes (sign-off run of commit 4508505). The
 specification asks for at least +10 ps at every corner and mode, to leave
 room for flat timing in the chip and for its tree at the ``clk_smp`` pin
 (specification, section 13.6), and every corner meets it. The margin is
 made by the hold ECO stage of the layout flow (run record "Hold Margin
-ECO"). Setup on the macro alone is +17.3 ps at SS.
+ECO"). Setup on the macro alone is +25.3 ps at SS.
 
 5. Resets
 =========
@@ -210,26 +209,29 @@ interface specification, section 6.
 =======
 
 The macro has four scan chains of mux-D flops (ASAP7 ``SDFH``), stitched by
-location after placement. Stitching sets the lengths anew in every layout
-run. The following table gives them as stitched in the layout of commit
-71c3544.
+location after placement, the flops of each clock gate in one run.
+Stitching sets the lengths anew in every layout run. The following table
+gives them as stitched in the layout of commit 4508505.
 
 ====== ================================= ============ ========= ===================================
 Chain  Ports                             Clock        Flops     Flops taken
 ====== ================================= ============ ========= ===================================
-0      ``scan_in[0]``, ``scan_out[0]``   clk_smp      2,620     southern third of the clk_smp flops
-1      ``scan_in[1]``, ``scan_out[1]``   clk_smp      2,619     middle third
-2      ``scan_in[2]``, ``scan_out[2]``   clk_smp      2,620     northern third
+0      ``scan_in[0]``, ``scan_out[0]``   clk_smp      2,633     gates of the southern third of the
+                                                                clk_smp flops
+1      ``scan_in[1]``, ``scan_out[1]``   clk_smp      2,618     gates of the middle third
+2      ``scan_in[2]``, ``scan_out[2]``   clk_smp      2,608     gates of the northern third
 3      ``scan_in[3]``, ``scan_out[3]``   clk_ring     135       every clk_ring flop
 ====== ================================= ============ ========= ===================================
 
-Each chain runs through its band in rows of alternate direction, east first,
-so it starts and ends at the west edge beside its ports. The scan flop has an
-inverting output only, so every flop inverts the data, and a chain of odd
-length returns it inverted. No chain ends on a synchronizer's first stage.
-The last flop passes an AND with ``scan_en`` and a buffer, so ``scan_out`` is
-low outside shift. There are no lockup latches, no chain crosses between the
-clocks, and the bank macros are on no chain.
+Each chain visits the clock gates of its band in rows of alternate
+direction, east first, taking each gate's flops from the one nearest the
+last, so it starts and ends near the west edge beside its ports. The three
+``clk_smp`` bands are cut at whole gates, so their lengths differ a little.
+The scan flop has an inverting output only, so every flop inverts the data,
+and a chain of odd length returns it inverted. No chain ends on a
+synchronizer's first stage. The last flop passes an AND with ``scan_en`` and
+a buffer, so ``scan_out`` is low outside shift. There are no lockup latches,
+no chain crosses between the clocks, and the bank macros are on no chain.
 
 In the shift mode ``scan_en`` is high and both clocks run at 10 ns. Every
 clock gate takes ``scan_en`` on its test enable, so every flop is clocked
@@ -258,24 +260,24 @@ The chip's bump map must give each rail at least this cover over the macro,
 with every M9 strap of the rail that lies under a pad joined to it. The
 specification limits the static drop to 2.5% a rail, and the drops of the
 chip and the macro add. The following table gives the macro's drop in the
-sign-off run of commit 71c3544 and the share left to the chip,
+sign-off run of commit 4508505 and the share left to the chip,
 from its bumps to the macro's pins.
 
 ======= ======================== ==============================
 Rail    Drop in the macro        Left to the chip
 ======= ======================== ==============================
-VDD     2.158% (15.1 mV)         0.34 points (about 2.4 mV)
-VSS     2.134% (14.9 mV)         0.37 points (about 2.6 mV)
+VDD     2.358% (16.5 mV)         0.14 points (about 1.0 mV)
+VSS     2.198% (15.4 mV)         0.30 points (about 2.1 mV)
 ======= ======================== ==============================
 
 The drop takes each bank macro as 3 mW, as the specification sets, with the
 standard cells at their power on the testbench workload. On that workload the
-same run gave 79.0 mW in all at the typical corner, 28.2 mW in standard
+same run gave 74.6 mW in all at the typical corner, 23.7 mW in standard
 cells and 50.8 mW in the six bank macros, whose power view is typical only,
 so the bank figure is an estimate and lies well above the 3 mW a bank that
 the drop assumes. The project's power check on the same layout gave
-36.7 mW of standard-cell power at full load, 15.9 mW at quarter load
-(43.3%) and 1.8 mW idle (4.8%), which section 14.3 of the specification
+31.0 mW of standard-cell power at full load, 13.4 mW at quarter load
+(43.1%) and 1.7 mW idle (5.4%), which section 14.3 of the specification
 gives in full.
 
 8. Stream consumer

@@ -717,28 +717,34 @@ lanes"). The outline is a 1.5:1 rectangle sized from the placed cell area
 with taps, scan flops and an allowance for the clock tree and hold buffers,
 plus the bank macros (each 8.36 x 33.6 um), at 54% utilization, and
 ``flow/config.mk`` derives it in one place. It was fixed from the routed
-area at RTL freeze. The power changes of section 14 came after the freeze.
-Laid out at the frozen outline, they took the design to 56% utilization at
-global route, which then overflowed, so the outline was derived again from
-their area (run record "Outline after the power change"). The following
-table gives both outlines with the area measured by sign-off.
+area at RTL freeze, 174.96 x 116.64 um. The power changes of section 14
+came after the freeze and grew the routed cells by 405 um2, so release 1.0
+was laid out on an outline derived again from their area (run record
+"Outline after the power change"). Release 1.1 is back on the frozen
+outline. Its scan chains take the flops of one clock gate in a run, hold
+repair may use the delay cells, and synthesis and layout may use the small
+xp cells that the platform bars against congestion (run record "Area
+recovery"). Utilization at sign-off must stay at or below 54.5%. The
+following table gives the three layouts with the area measured by
+sign-off.
 
-=============================== ===================== ============================
-Figure                          RTL freeze            Power change
-                                (commit 8326978)      (commit 71c3544)
-=============================== ===================== ============================
-Die (um)                        174.96 x 116.64       178.416 x 118.944
-Die area (um2)                  20,407                21,222
-Core area (um2)                 19,500                20,271
-Cells after synthesis           52,373                54,105
-Standard-cell area (um2)        8,804                 9,204
-Utilization                     54.2%                 54.1%
-=============================== ===================== ============================
+=============================== ================ ================ ================
+Figure                          RTL freeze       Release 1.0      Release 1.1
+                                (commit          (commit          (commit
+                                8326978)         71c3544)         4508505)
+=============================== ================ ================ ================
+Die (um)                        174.96 x 116.64  178.416 x        174.96 x 116.64
+                                                 118.944
+Die area (um2)                  20,407           21,222           20,407
+Core area (um2)                 19,500           20,271           19,500
+Cells after synthesis           52,373           54,105           56,990
+Standard-cell area (um2)        8,804            9,204            7,928
+Utilization                     54.2%            54.1%            49.7%
+=============================== ================ ================ ================
 
 The standard-cell area leaves taps out, while utilization counts the taps
-and the bank macros. The die area goal of 20,408 um2, locked at RTL freeze,
-is therefore not met, and it stands open in the pending list of the sign-off
-configuration with both figures.
+and the bank macros. The small cells raise the cell count, since logic
+maps to more and smaller cells, and lower the area.
 
 13.4 Clock insertion
 --------------------
@@ -750,11 +756,10 @@ and the second-level gates that synthesis inferred. Every sink passes the
 same number of gate levels, which keeps the skew within 80 ps. Port
 registers sit within 5% of the period (44 ps) of the mean arrival.
 
-On the routed design of commit 71c3544 the project's clock check
-gives a latest arrival of 271.8 ps at the slow corner, at the read clock pin
-of the lane 0 pattern bank (Layout Runs, section 2). Sign-off puts every
-``clk_smp`` port register within 7.6 ps of the mean arrival at SS and within
-8.8 ps at FF.
+On the routed design of commit 4508505 the project's clock check
+gives a latest arrival of 285.7 ps at the slow corner, at the read clock pin
+of the lane 2 pattern bank (Layout Runs, section 2). Sign-off puts every
+``clk_smp`` port register within 7.8 ps of the mean arrival.
 
 13.5 Clock skew
 ---------------
@@ -765,12 +770,14 @@ without derates, which is a property of the tree alone. Sign-off applies
 the 5% OCV derate in every setup and hold check, with common path pessimism
 removed, so counting it into skew as well would count it twice.
 
-The project's clock check gives 43.5 ps at the slow corner on the routed
-design of commit 71c3544 (Layout Runs, section 2). It takes the
+The project's clock check gives 47.2 ps at the slow corner on the routed
+design of commit 4508505 (Layout Runs, section 2). It takes the
 late arrivals, which all carry the same late derate, so its figure is 1.05
 times the spread without derates. For information, the latest late arrival
-against the earliest early arrival, each with its derate, spreads 77.8 ps at
-the same corner.
+against the earliest early arrival, each with its derate, spreads 81.6 ps at
+the same corner. That is over 80 ps, but it counts the derates a second
+time, and the limit is not read against it. Release 1.0 gave 43.5 ps and
+77.8 ps.
 
 13.6 Hold margin
 ----------------
@@ -782,14 +789,14 @@ timed on the macro alone, must be at least +10 ps at every sign-off corner
 alone, and the rest of the margin covers the variation of the chip's tree at
 the ``clk_smp`` pin. The layout flow mends hold to the margin on the routed
 design in an ECO stage (run record "Hold Margin ECO"). The following table
-gives the worst hold slack in the sign-off run of commit 71c3544,
+gives the worst hold slack in the sign-off run of commit 4508505,
 which meets the margin at every corner and in both modes.
 
 ====== =========== =========== ===========
 Mode   SS (ps)     TT (ps)     FF (ps)
 ====== =========== =========== ===========
-func   +24.4       +18.2       +12.9
-shift  +24.4       +18.2       +12.9
+func   +32.0       +20.3       +12.9
+shift  +32.0       +20.3       +12.9
 ====== =========== =========== ===========
 
 The RTL freeze (commit 8326978) gave +4.0 ps at FF and did not keep the
@@ -864,24 +871,24 @@ load, a quarter of the full edge rate, and idle (``smp_valid`` low with
 ``RUN`` set and the ring running). Idle must stay at or below 15% of full
 load, and quarter load at or below 45%, with every phase run for under
 50,000 cycles. The following table gives the project's power check on the
-routed design of commit 71c3544.
+routed design of commit 4508505.
 
 ======================== ======================================================= ============
 Figure                   Value                                                   Limit
 ======================== ======================================================= ============
-Full load                36.695 mW                                               \-
-Quarter load             15.875 mW                                               \-
-Idle                     1.778 mW                                                \-
-Quarter load / full      43.3%                                                   45%
-Idle / full              4.8%                                                    15%
+Full load                30.997 mW                                               \-
+Quarter load             13.361 mW                                               \-
+Idle                     1.687 mW                                                \-
+Quarter load / full      43.1%                                                   45%
+Idle / full              5.4%                                                    15%
 Corner                   TT                                                      \-
 Parasitics               TT extraction of the hand-off views, equal to           \-
                          sign-off's
 Activity                 the testbench's power run on the routed netlist,        50,000
                          10,000 cycles a phase                                   cycles
-Run                      power check, commit 71c3544                  \-
+Run                      power check, commit 4508505                             \-
 ======================== ======================================================= ============
 
 The six bank macros are left out of the ratios. In the same run they drew
-37.178 mW at full load, 12.942 mW at quarter load and 0.773 mW idle. Their
+37.177 mW at full load, 12.941 mW at quarter load and 0.773 mW idle. Their
 power view is typical only, so these figures are estimates.
