@@ -104,7 +104,7 @@ A step that sized cells down on paths with slack after global routing
 (``repair_timing -recover_power``) was tried and changed nothing with the
 flow's cell bars, and was taken out again. Useful skew at the bank clock
 pins was not tried: their inputs had 131 ps of setup slack at SS, and a
-clock earlier by one buffer level would have saved about 30 um2.
+clock earlier by one buffer level was estimated to save about 30 um2.
 
 4. Runs
 =======
@@ -121,7 +121,7 @@ Run                             Outline     Setup    Hold     Overflow  DRC   Ar
                                             (ps)     (ps)                     (um2)
 =============================== =========== ======== ======== ========= ===== ======== ======
 Release 1.0                     refitted    +17.3    +12.9    0         0     10,973   54.1%
-Chains by clock gate, delay     refitted    +23.3    +13.0    0         0     10,659   52.6%
+Chains by clock gate, delay     refitted    +23.3    +13.0    0         \-    10,659   52.6%
 cells
 The same                        frozen      +19.5    +13.0    0         0     10,647   54.6%
 Small cells in layout           frozen      +19.5    +13.1    0         0     10,208   52.3%
@@ -130,7 +130,8 @@ layout
 Release 1.1                     frozen      +24.6    +13.1    0         0     9,692    49.7%
 =============================== =========== ======== ======== ========= ===== ======== ======
 
-The frozen-outline run of chains and delay cells alone was laid out again
+The router's violations of the refitted run were not read. The
+frozen-outline run of chains and delay cells alone was laid out again
 at four threads for its power, and its row gives that layout. It missed the
 specification's 54.5%, and the small cells brought the design well within
 it. The run with small cells in layout alone left 21 delay cells driving
