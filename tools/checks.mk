@@ -63,7 +63,7 @@ endef
 
 .PHONY: check-clock-gating check-clock-gating-synth check-clock-gating-faults \
     check-scan check-scan-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
-    check-power-activity check-power check-power-faults
+    check-power-activity check-power check-power-faults check-power-workload-faults
 
 # ------------------------------------------------------------------------------
 # Clock-gated flop share
@@ -179,6 +179,12 @@ POWER_ACTIVITY_IDLE    ?= $(POWER_DIR)/idle.saif
 POWER_ACTIVITY_QUARTER ?= $(POWER_DIR)/quarter.saif
 POWER_ACTIVITY_FULL    ?= $(POWER_DIR)/full.saif
 
+# Phases on pseudo-random data, and the workloads that the check judges
+POWER_RANDOM_PHASES := random_full random_quarter random_pam4_full random_pam4_quarter random_idle
+POWER_WORKLOADS     ?= pattern random random_pam4
+POWER_RANDOM_ENV     = $(foreach phase,$(POWER_RANDOM_PHASES),\
+    JDE_ACTIVITY_$(shell echo $(phase) | tr a-z A-Z)=$(POWER_DIR)/$(phase).saif)
+
 POWER_ENV = JDE_LIBS="$(POWER_LIBS)" JDE_SDC=constraints/jde_func.sdc PLATFORM_DIR=$(PLATFORM)
 
 # The bench's power run on the netlist of POWER_ODB under Verilator, from a
@@ -188,7 +194,9 @@ POWER_ENV = JDE_LIBS="$(POWER_LIBS)" JDE_SDC=constraints/jde_func.sdc PLATFORM_D
 POWER_SIM_DIR  = $(POWER_DIR)/sim
 POWER_NETLIST ?= $(CHECKS_DIR)/netlist/$(basename $(notdir $(POWER_ODB))).v
 POWER_TB      := model/jde_model_pkg.sv tb/jde_tb_pkg.sv tb/jde_tb.sv checks/power_dump.sv
-POWER_EDGES   := full_start full_end quarter_start quarter_end idle_start idle_end
+# Latest dumps first, so that the parallel runs end together
+POWER_EDGES   := $(foreach phase,random_idle random_pam4_quarter random_pam4_full random_quarter random_full \
+    idle quarter full,$(phase)_end $(phase)_start)
 POWER_VERILATE = timeout $(CHECK_TIMEOUT) verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --trace-saif --trace-underscore \
     --x-initial unique --x-assign unique --cc --main --exe --prefix Vpower --top-module jde_tb -o power_sim \
@@ -220,15 +228,34 @@ check-power-activity: $(POWER_NETLIST)
 	$(call power_window,full,$(POWER_ACTIVITY_FULL))
 	$(call power_window,quarter,$(POWER_ACTIVITY_QUARTER))
 	$(call power_window,idle,$(POWER_ACTIVITY_IDLE))
+	cd $(JDE_ROOT) && for phase in $(POWER_RANDOM_PHASES); do \
+	    python3 checks/power_window.py $(POWER_SIM_DIR)/$${phase}_start.saif $(POWER_SIM_DIR)/$${phase}_end.saif \
+	    $$(sed -n "s/^FIGURE $${phase}_start_ns //p" $(POWER_SIM_DIR)/run.log) \
+	    $$(sed -n "s/^FIGURE $${phase}_end_ns //p" $(POWER_SIM_DIR)/run.log) $(POWER_DIR)/$${phase}.saif || exit 1; \
+	    done
 
-# Routed design, extracted parasitics and the three netlist runs of the bench
+# Routed design, extracted parasitics and the phases of the netlist run
 check-power: $(POWER_SPEF)
 	@mkdir -p $(POWER_DIR)
 	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(POWER_ODB) JDE_SPEF=$(POWER_SPEF) JDE_SCOPE=$(POWER_SCOPE) \
-	    JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) \
-	    JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) $(LAYPNR_CHECK) checks/power_ratio.tcl \
-	    > $(POWER_DIR)/power.log 2>&1; \
+	    JDE_WORKLOADS="$(POWER_WORKLOADS)" JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) \
+	    JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) $(POWER_RANDOM_ENV) \
+	    $(LAYPNR_CHECK) checks/power_ratio.tcl > $(POWER_DIR)/power.log 2>&1; \
 	    $(call check_verdict,power_ratio,$(POWER_DIR)/power.log)
+
+# The routed check with the NRZ pseudo-random quarter load given the activity
+# of its full load must fail that workload alone (100%), while the pattern
+# workload keeps its ratios.
+check-power-workload-faults: $(POWER_SPEF)
+	@mkdir -p $(POWER_DIR)
+	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(POWER_ODB) JDE_SPEF=$(POWER_SPEF) JDE_SCOPE=$(POWER_SCOPE) \
+	    JDE_WORKLOADS="pattern random" JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) \
+	    JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) $(POWER_RANDOM_ENV) \
+	    JDE_ACTIVITY_RANDOM_QUARTER=$(POWER_DIR)/random_full.saif \
+	    $(LAYPNR_CHECK) checks/power_ratio.tcl > $(POWER_DIR)/workload_faults.log 2>&1; \
+	    $(call check_failed,power_ratio,$(POWER_DIR)/workload_faults.log,^power_ratio: random  *quarter / full  *100.0% .*missed) \
+	    && ! grep -q '^power_ratio: pattern .*missed' $(POWER_DIR)/workload_faults.log \
+	    && echo "power_ratio: the check failed the pseudo-random workload alone, as it must"
 
 # The reset bench on the placed netlist, from a random two-state start, gives
 # a short idle activity; it serves only as activity here, so its verdict is
@@ -245,7 +272,7 @@ check-power-faults: $(CHECKS_DIR)/netlist/3_place.v
 	$(call RESET_SIM,-nospecify $(POWER_DIR)/cells.v $(BANK_MODEL) $< $(POWER_DEMO_OPTIONS),$(POWER_DEMO_LOG)); \
 	    grep -q '^reset_x: \(PASS\|FAIL\)' $(POWER_DEMO_LOG) || { tail -20 $(POWER_DEMO_LOG); exit 1; }
 	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_ESTIMATE_RC=flow/layer_rc.tcl \
-	    JDE_SCOPE=reset_x_tb/u_dut JDE_ACTIVITY_IDLE=$(POWER_DIR)/placed_idle.saif \
+	    JDE_SCOPE=reset_x_tb/u_dut JDE_WORKLOADS=pattern JDE_ACTIVITY_IDLE=$(POWER_DIR)/placed_idle.saif \
 	    $(LAYPNR_CHECK) tests/cases/power_ratio_flat.tcl > $(POWER_DIR)/flat.log 2>&1; \
 	    status=$$?; grep 'power_ratio' $(POWER_DIR)/flat.log || tail -20 $(POWER_DIR)/flat.log; exit $$status
 
@@ -253,17 +280,18 @@ check-power-faults: $(CHECKS_DIR)/netlist/3_place.v
 # Power by unit and kind
 # ------------------------------------------------------------------------------
 
-# Standard-cell power of the three phases by unit and by kind, from the
-# power check's design, parasitics and activity files
-POWER_BREAKDOWN ?= $(POWER_DIR)/breakdown
+# Standard-cell power of the phases by unit and by kind, from the power
+# check's design, parasitics and activity files
+POWER_BREAKDOWN        ?= $(POWER_DIR)/breakdown
+POWER_BREAKDOWN_PHASES ?= full quarter idle
 
 .PHONY: power-breakdown
 
 power-breakdown: $(POWER_SPEF)
 	@mkdir -p $(dir $(POWER_BREAKDOWN))
 	cd $(JDE_ROOT) && $(POWER_ENV) JDE_ODB=$(POWER_ODB) JDE_SPEF=$(POWER_SPEF) JDE_SCOPE=$(POWER_SCOPE) \
-	    JDE_PHASES="full quarter idle" JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) \
-	    JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) \
+	    JDE_PHASES="$(POWER_BREAKDOWN_PHASES)" JDE_ACTIVITY_FULL=$(POWER_ACTIVITY_FULL) \
+	    JDE_ACTIVITY_QUARTER=$(POWER_ACTIVITY_QUARTER) JDE_ACTIVITY_IDLE=$(POWER_ACTIVITY_IDLE) $(POWER_RANDOM_ENV) \
 	    JDE_BREAKDOWN=$(POWER_BREAKDOWN) $(LAYPNR_CHECK) scripts/power_breakdown.tcl \
 	    > $(POWER_BREAKDOWN).log 2>&1; \
 	    $(call check_verdict,power_breakdown,$(POWER_BREAKDOWN).log)

@@ -11,6 +11,8 @@ FLOW_DIR    := $(JDE_ROOT)/build/flow
 STAMP_DIR   := $(FLOW_DIR)/stamps
 RESULTS_DIR := $(FLOW_DIR)/results/asap7/jde/base
 REPORTS_DIR := $(FLOW_DIR)/reports/asap7/jde/base
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/jde/eco
+ECO_REPORTS := $(FLOW_DIR)/reports/asap7/jde/eco
 LOG_DIR     := $(FLOW_DIR)/logs/asap7/jde/base
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
@@ -285,13 +287,15 @@ equivalence: place
 # Insertion delay and skew of clk_smp at each corner, from the database of
 # CLOCK_STAGE
 CLOCK_STAGE   ?= 4_cts
+CLOCK_RESULTS ?= $(RESULTS_DIR)
+CLOCK_REPORTS ?= $(REPORTS_DIR)
 CLOCK_CORNERS := SS TT FF
-CLOCK_CHECK = cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(CLOCK_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
+CLOCK_CHECK = cd $(JDE_ROOT) && JDE_ODB=$(CLOCK_RESULTS)/$(CLOCK_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
     JDE_SDC=$(FUNC_SDC) laypnr -threads $(THREADS) -exit
 
-clock-check: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
+clock-check: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	    log=$(REPORTS_DIR)/check_clock_$(CLOCK_STAGE)_$$corner.log; \
+	    log=$(CLOCK_REPORTS)/check_clock_$(CLOCK_STAGE)_$$corner.log; \
 	    export JDE_CORNER=$$corner; $(CLOCK_CHECK) scripts/check_clock.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL|wires|[0-9]+ passed)" $$log; \
 	    grep -q "^[0-9]* passed, 0 failed" $$log || status=1; \
@@ -332,5 +336,100 @@ layout-picture: $(RESULTS_DIR)/6_final.def
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
-# Hand-off views of the routed layout
+# Hand-off views of the routed layout, which is the functional ECO's
+VIEWS_RESULTS := $(ECO_RESULTS)
 include $(JDE_ROOT)/tools/views.mk
+
+# ------------------------------------------------------------------------------
+# Functional ECO of release 1.1
+# ------------------------------------------------------------------------------
+
+# The RTL and bench of release 1.2 are those of 1.1 with the patches of eco/,
+# applied to a copy. Synthesis of that copy gives the netlist against which
+# the routed 1.1 layout is patched.
+ECO_BUILD      := $(JDE_ROOT)/build/eco
+ECO_SOURCES    := $(ECO_BUILD)/src
+ECO_SYNTH_DIR  := $(ECO_BUILD)/synth
+ECO_LOGS       := $(FLOW_DIR)/logs/asap7/jde/eco
+ECO_PATCHES    := $(sort $(wildcard $(JDE_ROOT)/eco/*.patch))
+ECO_RTL_FILES   = $(if $(wildcard $(ECO_BUILD)/design.json),\
+    $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json))
+
+ECO_ORFS := $(subst DESIGN_CONFIG=$(JDE_ROOT)/flow/config.mk,DESIGN_CONFIG=$(JDE_ROOT)/flow/eco_config.mk,$(ORFS)) \
+    -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc \
+    -o $(JDE_ROOT)/flow/eco_config.mk -o $(JDE_ROOT)/flow/eco_patch.tcl
+
+.PHONY: eco-sources eco-synth eco-patch eco-finish
+
+# Sources of 1.2: the patches applied to a copy of rtl/, tb/, model/ and the
+# design description. The copy also links the project's other folders, so
+# that the own checks run on it as they run on the project. Sign-off reads a
+# second design description whose paths name the copy.
+ECO_LINKED := checks constraints doc flow runs scripts signoff tests tools views
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+$(ECO_SOURCES)/design.json: $(JDE_ROOT)/design.json $(ECO_PATCHES) $(JDE_ROOT)/scripts/eco_design.py \
+        $(wildcard $(JDE_ROOT)/rtl/*.v $(JDE_ROOT)/tb/* $(JDE_ROOT)/model/*)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cd $(JDE_ROOT) && cp -r rtl tb model design.json $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$(basename $$patch)"; \
+	    patch -s -p1 -d $(ECO_SOURCES) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	for folder in $(ECO_LINKED); do ln -s $(JDE_ROOT)/$$folder $(ECO_SOURCES)/$$folder; done
+	ln -s $(realpath $(JDE_ROOT)/build) $(ECO_SOURCES)/build
+	cd $(JDE_ROOT) && python3 scripts/eco_design.py $(ECO_SOURCES)/design.json build/eco/src $(ECO_BUILD)/design.json
+
+STAGE_FILES_eco_synth    = $(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+STAGE_RESTART_eco_synth  = $(ECO_SYNTH_DIR)/jde.v
+
+eco-synth: $(ECO_SYNTH_DIR)/jde.v
+
+$(ECO_SYNTH_DIR)/jde.v: $(ECO_SOURCES)/design.json $(STAMP_DIR)/eco_synth.sha256
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	    gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/gatesyn.log 2>&1 \
+	    || { tail -40 $(ECO_SYNTH_DIR)/gatesyn.log; exit 1; }
+
+# The netlist change as a layout script
+ECO_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(PLATFORM)/lef/fakeregfile_128x64.lef
+ECO_LIBS := $(foreach vt,LVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_SYNTH_DIR)/jde.v $(JDE_ROOT)/scripts/eco_netlist.py | finish
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cd $(JDE_ROOT) && python3 scripts/eco_netlist.py $(SYNTH_DIR)/jde.v $(ECO_SYNTH_DIR)/jde.v $(RESULTS_DIR)/6_final.v \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach lib,$(ECO_LIBS),--liberty $(lib)) \
+	    $(if $(wildcard $(JDE_ROOT)/eco/forced.txt),--forced eco/forced.txt) \
+	    --sat "eqcheck sat" --patch $@.partial --report $(ECO_REPORTS)/eco_netlist.rpt
+	mv $@.partial $@
+
+# The patch on the routed 1.1 layout, placed and routed
+eco-patch: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
+        $(JDE_ROOT)/flow/eco_patch.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.1.sha256
+	rm -f $@
+	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
+	    ECO_START_ODB=$(RESULTS_DIR)/6_final.odb ECO_START_DEF=$(RESULTS_DIR)/6_final.def \
+	    ECO_START_SUM=$(JDE_ROOT)/runs/release_1.1.sha256 ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl > /dev/null \
+	    || { tail -20 $(ECO_LOGS)/5_0_eco_patch.log; exit 1; }
+	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_0_eco_patch.log"; exit 1; }
+	@sed -n '1,12p' $(ECO_REPORTS)/5_0_eco_patch.rpt
+
+# Hold and setup rounds and the design repair, as after routing in 1.1
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_route.odb $(JDE_ROOT)/flow/eco.tcl
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	    || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
+	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_4_eco.log"; exit 1; }
+	@sed '/^\(PASS\|FAIL\|MISSED,\)/q' $(ECO_REPORTS)/5_4_eco.rpt
+
+eco-finish: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) finish

@@ -5,7 +5,8 @@
 VIEWS_DIR     := $(JDE_ROOT)/build/views
 VIEWS_WORK    := $(JDE_ROOT)/build/views_work
 VIEWS_STAMPS  := $(VIEWS_WORK)/stamps
-ROUTED        := $(patsubst $(JDE_ROOT)/%,%,$(RESULTS_DIR))/6_final
+VIEWS_RESULTS ?= $(RESULTS_DIR)
+ROUTED        := $(patsubst $(JDE_ROOT)/%,%,$(VIEWS_RESULTS))/6_final
 VIEW_CORNERS  := SS TT FF
 MODEL_CORNERS := SS FF
 VIEW_MODES    := func shift
@@ -64,7 +65,7 @@ $(VIEWS_STAMPS)/%.sha256: FORCE
 # ------------------------------------------------------------------------------
 
 # The views read the routed layout as it stands and never start the flow.
-$(VIEWS_DIR)/jde.gds: $(RESULTS_DIR)/6_final.gds
+$(VIEWS_DIR)/jde.gds: $(VIEWS_RESULTS)/6_final.gds
 	$(copy_if_changed)
 
 $(VIEWS_DIR)/jde.lef $(VIEWS_DIR)/jde.v $(VIEWS_DIR)/jde_supply.v $(VIEWS_WORK)/jde.def &: \
