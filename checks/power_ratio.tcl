@@ -2,7 +2,6 @@
 # power_ratio.tcl : idle and quarter-load power against full load
 # ==============================================================================
 
-set loads        {idle quarter full}
 set limits       {idle 15.0 quarter 45.0}
 set max_cycles   50000
 set min_coverage 99.0
@@ -186,24 +185,75 @@ proc cell_power {} {
     return $groups
 }
 
+# Toggles of the level history store, one bit of each stored sample
+proc store_toggles {} {
+    set bits 0
+    set never 0
+    set density 0.0
+    foreach inst [get_cells -quiet u_timing.history_word*] {
+        if {![regexp {^u_timing\.history_word\[\d+\]\[\d+\]} [get_full_name $inst]]} {
+            continue
+        }
+        set pins [get_pins -quiet -of_objects $inst -filter "direction == output"]
+        if {[llength $pins] != 1} {
+            fail "store flop [get_full_name $inst] has [llength $pins] outputs"
+        }
+        lassign [get_property $pins activity] pin_density duty origin
+        if {$origin ni {saif vcd}} {
+            fail "store flop [get_full_name $inst] has no activity from the file ($origin)"
+        }
+        incr bits
+        set density [expr {$density + $pin_density}]
+        if {$pin_density == 0.0} {
+            incr never
+        }
+    }
+    if {$bits != 512} {
+        fail "found $bits bits of the level history store, not 512"
+    }
+    # The period is in picoseconds, the library's time unit, and the density
+    # in transitions a second.
+    list $bits [expr {$density * $::period * 1e-12 / $bits}] $never
+}
+
 # ------------------------------------------------------------------------------
-# Power per load
+# Power per phase
 # ------------------------------------------------------------------------------
 
+# Each workload names the phases of its three loads. Both pseudo-random
+# pairs share the idle phase that follows them.
+set workloads {
+    pattern     {idle idle        quarter quarter             full full}
+    random      {idle random_idle quarter random_quarter      full random_full}
+    random_pam4 {idle random_idle quarter random_pam4_quarter full random_pam4_full}
+}
+set chosen [need JDE_WORKLOADS]
+set phases {}
+foreach workload $chosen {
+    if {![dict exists $workloads $workload]} {
+        fail "unknown workload $workload"
+    }
+    foreach phase [dict values [dict get $workloads $workload]] {
+        if {$phase ni $phases} {
+            lappend phases $phase
+        }
+    }
+}
+
 set power {}
-foreach load $loads {
-    set path [readable [need JDE_ACTIVITY_[string toupper $load]]]
+foreach phase $phases {
+    set path [readable [need JDE_ACTIVITY_[string toupper $phase]]]
     set cycles [expr {[duration_ps $path] / $period}]
     if {$cycles >= $max_cycles} {
-        fail [format "%s activity runs %.0f cycles, not under %d" $load $cycles $max_cycles]
+        fail [format "%s activity runs %.0f cycles, not under %d" $phase $cycles $max_cycles]
     }
 
     set unknown [unknown_share $path]
     if {$unknown > $max_unknown} {
-        fail [format "%s activity is %.1f%% unknown, over %.0f%%" $load $unknown $max_unknown]
+        fail [format "%s activity is %.1f%% unknown, over %.0f%%" $phase $unknown $max_unknown]
     }
 
-    # Activities of the previous load go first, so that no pin keeps them.
+    # Activities of the previous phase go first, so that no pin keeps them.
     unset_power_activity -input_ports [all_inputs] -pins $pins
     if {[string match *.saif $path]} {
         read_saif -scope $scope $path
@@ -212,37 +262,42 @@ foreach load $loads {
     }
     set coverage [annotated_share]
     if {$coverage < $min_coverage} {
-        fail [format "%s activity covers %.1f%% of the pins, under %.0f%%" $load $coverage $min_coverage]
+        fail [format "%s activity covers %.1f%% of the pins, under %.0f%%" $phase $coverage $min_coverage]
     }
 
     set groups [cell_power]
-    dict set power $load [dict get $groups Cells]
-    puts [format "power_ratio: %-7s %8.3f mW cells (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW" \
-        $load [expr {1e3 * [dict get $groups Cells]}] [expr {1e3 * [dict get $groups Sequential]}] \
+    dict set power $phase [dict get $groups Cells]
+    puts [format "power_ratio: %-19s %8.3f mW cells (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW" \
+        $phase [expr {1e3 * [dict get $groups Cells]}] [expr {1e3 * [dict get $groups Sequential]}] \
         [expr {1e3 * [dict get $groups Combinational]}] [expr {1e3 * [dict get $groups Clock]}] \
         [expr {1e3 * [dict get $groups Macro]}]]
-    puts [format "power_ratio: %-7s %s, %.0f cycles, %.1f%% of pins annotated, %.2f%% unknown" \
+    puts [format "power_ratio: %-19s %s, %.0f cycles, %.1f%% of pins annotated, %.2f%% unknown" \
         "" [file tail $path] $cycles $coverage $unknown]
+    lassign [store_toggles] bits rate never
+    puts [format "power_ratio: %-19s history store %d bits, %.4f toggles a bit and cycle, %d bits never toggle" \
+        "" $bits $rate $never]
 }
 
 # ------------------------------------------------------------------------------
 # Ratios
 # ------------------------------------------------------------------------------
 
-set full [dict get $power full]
-if {$full <= 0.0} {
-    fail "full-load power is not positive"
-}
 set verdict PASS
-foreach load {idle quarter} {
-    set ratio [expr {100.0 * [dict get $power $load] / $full}]
-    set limit [dict get $limits $load]
-    set ok [expr {$ratio <= $limit}]
-    if {!$ok} {
-        set verdict FAIL
+foreach workload $chosen {
+    set full [dict get $power [dict get $workloads $workload full]]
+    if {$full <= 0.0} {
+        fail "full-load power of workload $workload is not positive"
     }
-    puts [format "power_ratio: %-7s / full %6.1f%% against at most %.0f%%%s" $load $ratio $limit \
-        [expr {$ok ? "" : ", missed"}]]
+    foreach load {idle quarter} {
+        set ratio [expr {100.0 * [dict get $power [dict get $workloads $workload $load]] / $full}]
+        set limit [dict get $limits $load]
+        set ok [expr {$ratio <= $limit}]
+        if {!$ok} {
+            set verdict FAIL
+        }
+        puts [format "power_ratio: %-11s %-7s / full %6.1f%% against at most %.0f%%%s" $workload $load $ratio \
+            $limit [expr {$ok ? "" : ", missed"}]]
+    }
 }
 puts "power_ratio: $verdict ratios of standard-cell power"
 if {$verdict ne "PASS" && ![info exists ::keep_running]} {

@@ -335,8 +335,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     destroy_wires [dict values $round_nets]
     set congestion_report $::env(REPORTS_DIR)/congestion_eco.rpt
     global_route -end_incremental -congestion_report_file $congestion_report
+    set overflow_edges 0
     if {[file exists $congestion_report]} {
-        error "eco: gcell edges are over capacity after the incremental global route ($congestion_report)"
+        set handle [open $congestion_report]
+        set overflow_edges [regexp -all {violation type:} [read $handle]]
+        close $handle
+    }
+    set allowed [expr {[info exists ::env(ECO_OVERFLOW_EDGES)] ? $::env(ECO_OVERFLOW_EDGES) : 0}]
+    if {$overflow_edges > $allowed} {
+        error "eco: $overflow_edges gcell edges are over capacity after the incremental global route ($congestion_report)"
     }
 
     # The router can stop with DRT-1231 on a pin without an access point, on

@@ -1,0 +1,22 @@
+# ==============================================================================
+# eco_config.mk : layout settings of the functional ECO
+# ==============================================================================
+
+# The ECO works on the routed layout of release 1.1, whose settings stay as
+# they are.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export FLOW_VARIANT = eco
+
+# Spare cells as a share of the start layout's cell area
+export ECO_SPARE_SHARE = 0.015
+
+# The change is placed among locked cells, and the incremental global route
+# can leave a few gcell edges over the adjusted capacity where tracks are
+# still free. Up to this many are left to the detailed router, which must
+# end with no violation.
+export ECO_OVERFLOW_EDGES = 20
+
+# Delay cell on each new scan link between two clock nets
+export ECO_SCAN_DELAY_CELL = HB3xp67_ASAP7_75t_L
+
