@@ -180,3 +180,55 @@ row 22 and from a mutant that survived them.
      - medium
      - The copies load only while no word of a run is in the port, flag and rank stages or the carry
      - pam4
+
+3. Review of the settings change
+================================
+
+The change that holds every setting for the run that uses it (interface
+specification, section 4.3) was reviewed before its RTL was written, by
+working concrete cases through the RTL of release 1.1 and the draft of the
+specification: a clearing write in the last cycles of a window, writes with
+records in flight and during a fit, a run set again at the fastest spacing
+that the mailbox allows, and either reset in each cycle of a register write.
+The review read the RTL and simulated nothing. The following table keeps each
+finding that held, numbered on from section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 28
+     - A run set while the fit of the previous run's last window was still running (set 77 cycles after a clearing write that landed just after the window's end) sent its records into banks that the fit owned. They took the bank read port and won every write that met a merge write-back, so the old window's results and the new window's sums were wrong, and a new window that ended before the fit got no fit. Release 1.1 has the same fault
+     - high
+     - No design change. ``RUN`` may be set only while ``STATUS[1]`` reads 0, and the specification gives the outcome of a run set earlier. Holding back slot 0 while the fit is busy would change the detector's port control and the meaning of slot 0. The rule stands as a known weakness
+     - fit, pam4
+   * - 29
+     - Thresholds, ``DIST`` and ``PHASE_INIT`` written after the write that sets ``RUN`` but before the first valid word applied to that run in release 1.1, and apply to the next run with the settings held from the write that sets ``RUN``, which changes the run's TIE values
+     - medium
+     - The commit point stays at the write that sets ``RUN``, because a commit at slot 0 would need the detector's slot timing in the register block and a load edge that cannot split the detector's copies from the timing unit. The change against release 1.1 is stated in the specification
+     - pam4
+   * - 30
+     - The change put the two staged ``CTRL`` fields on a clock gate of ``CTRL`` writes that does not exist. ``cfg_run``, ``cfg_pam4`` and ``cfg_loop_en`` are on the always-on control gate, because three flops are below the smallest group that synthesis gates
+     - low
+     - No design change. ``stage_pam4``, ``stage_loop_en`` and ``settings_pending`` stay on the always-on gate and ``cfg_pam4`` and ``cfg_loop_en`` join the gated load group, so one more flop is ungated (4 against 3), as the synthesis of the change shows
+     - clock-gating check
+   * - 31
+     - The specification gave 77 cycles between two register writes whenever no ``clk_ring`` reset came between them, but a write left unanswered by a ``clk_smp`` reset is served after the clear pass at any phase of ``clk_ring``, and the next write can land 71 cycles after it
+     - low
+     - No design change. The specification gives at least 69 cycles in every case and 77 with no reset between the writes. The settings need 33
+     - resets
+   * - 32
+     - ``stopped`` had two definitions: ``RUN`` clear for 32 cycles in the settings section, and with no fit and no clear pass as well in the bank section. A ``THRESH_HIGH`` write that landed while the last fit ran took effect at once under the first and after the fit under the second
+     - low
+     - No design change. ``stopped`` is defined once, as ``RUN`` clear for 32 cycles, which is what the RTL builds, and the conditions for a bank access are listed apart from it
+     - ring
+   * - 33
+     - The specification said that a register write already started on the ``clk_smp`` side is made whole under a ``clk_ring`` reset, but a write whose last cycle meets the synchronized ring reset is dropped. Only a bank write runs to its end
+     - low
+     - No design change. The specification now says that a register write is made or dropped, never partly made, and that a bank write is made whole
+     - resets

@@ -316,7 +316,15 @@ tree but not routed.
 A measurement is set up while ``CTRL.RUN`` is clear: thresholds, ``DIST``,
 ``UPS`` and ``SPU``, the loop gain, ``HIST_SHIFT``, ``WINDOW`` and
 ``TAIL_MIN``, and the pseudo-inverse in histogram words 64 to 127 of lanes 0
-and 1. Setting ``RUN`` starts acquisition at the next valid word. Results are
-read from ``RES_SEQ`` to ``RES_DISAGREE`` in order, and polling ``RES_SEQ``
-shows each new window. Configuration registers are changed only while
-acquisition is stopped.
+and 1. Setting ``RUN`` starts acquisition at the next valid word, with the
+settings that hold when that write lands. Results are read from ``RES_SEQ`` to
+``RES_DISAGREE`` in order, and polling ``RES_SEQ`` shows each new window.
+
+Configuration registers may be written at any time. A write while ``RUN`` is
+set, or in the 32 ``clk_smp`` cycles after the write that clears it, is held
+and takes effect from the next run, and a read returns the value written
+(interface specification, section 4.3). Unlike release 1.1, this includes
+thresholds, ``DIST`` and ``PHASE_INIT`` written after the write that sets
+``RUN`` but before the first valid word. After a run, software waits until
+``STATUS[1]`` reads 0 before it sets ``RUN`` again, because the fit of the
+run's last window may still own the banks for up to 3,563 cycles.

@@ -138,18 +138,105 @@ and the first window after a reset is number 1. Every 16-bit result is
 sign-extended to 32 bits, sigma and RJ included. A read of ``RES_DISAGREE``
 returns the set that was open and copies a waiting set at the same edge.
 
-4.3 Bank words
+4.3 Settings
+------------
+
+Every configuration field is written into a staging register, and a read
+returns the value written. The units read working copies, which take the
+staged values only while acquisition is stopped. Acquisition is stopped from
+the 33rd cycle of ``clk_smp`` in which ``CTRL.RUN`` has been clear, and the
+engine marks this with ``stopped``. A run therefore uses the settings that
+hold when the write that sets ``RUN`` lands, the ``PAM4`` and ``LOOP_EN`` of
+that write included, and keeps them until its last record and the fit of its
+last window are complete. A write that lands while ``RUN`` is set, in the
+write that clears it or in the 32 cycles after that, takes effect from the
+next run. A write while acquisition is stopped takes effect one edge after it
+lands, and the ``PAM4`` and ``LOOP_EN`` of a ``CTRL`` write at the edge at
+which it lands. ``RUN`` itself is not staged, and the words taken up to and
+including the edge at which the clearing write lands belong to the run (plan,
+section 3.1).
+
+Release 1.1 took the thresholds and ``DIST`` at slot 0 and ``PHASE_INIT`` in
+cycle 10 of slot 0, so a write that landed after the write that set ``RUN``
+but before the first valid word still applied to that run. From release 1.2
+such a write applies from the next run, like every other write while ``RUN``
+is set.
+
+The following table gives every configuration field, each unit that reads it
+and the cycle in which the unit reads it. Cycles count from the ``clk_smp``
+edge that takes the word into the port register. A carried crossing is read
+one cycle later in every lane stage.
+
+================ ============================= =========================================== ====================
+Field            Unit                          Read in cycle                               Write while running
+================ ============================= =========================================== ====================
+``RUN``          port control                  every cycle, before the port register       next edge
+``PAM4``         detector                      0 to 3                                      next run
+``PAM4``         TIE unit, symbols             13                                          next run
+``PAM4``         fit                           4 of the window's last word                 next run
+``LOOP_EN``      tracking loop                 9 of every slot                             next run
+``T0`` to ``T2`` detector                      0 to 3                                      next run
+``DIST``         detector                      0 to 3                                      next run
+``UPS``          reference phase               9 of every slot                             next run
+``UPS``          TIE unit, edge phase          10                                          next run
+``SPU``          TIE unit, TIE and centres     10, 12 and 13                               next run
+``LOOP_GAIN``    tracking loop                 9 of every slot                             next run
+``HIST_SHIFT``   pattern banks, bin            17 of every accumulated record              next run
+``HIST_SHIFT``   fit                           4 of the window's last word                 next run
+``PHASE_INIT``   reference phase               10 of slot 0                                next run
+``WINDOW``       detector, window count        3 of every slot                             next run
+``TAIL_MIN``     fit                           4 of the window's last word                 next run
+================ ============================= =========================================== ====================
+
+The last reader of a run is the bin of a crossing carried out of its last
+slot, 18 cycles after the clearing write lands, and the working copies change
+33 cycles after it at the earliest. The fit copies its settings at the end of
+its window and keeps them while it runs, so a write during a fit never
+changes its result.
+
+The fit of a window that ends shortly before the clearing write runs on for
+up to 3,563 cycles after the window's last slot and owns the banks meanwhile
+(plan, section 8). ``RUN`` may therefore be set only while ``STATUS[1]`` reads
+0, and software that stops a run polls ``STATUS`` before it sets ``RUN``
+again. A fit that the run's last window starts is busy by the time any later
+access lands, so the first ``STATUS`` read after the clearing write already
+shows it. With this rule every record and every fit of a run use the run's
+own settings. Section 5 gives the outcome when ``RUN`` is set earlier.
+
+Two register writes land at least 69 cycles of ``clk_smp`` apart in every
+case, and at least 77 when no reset comes between them. A write lands at the
+fourth ``clk_smp`` edge after the ``clk_ring`` edge that starts it. The next
+access can start no sooner than seven ``clk_ring`` cycles (70 ns, 78.75
+cycles) after the first, because the request and the acknowledge each rise
+and fall through a two-flop synchronizer before the mailbox is done. The two
+writes then land 78 or 79 cycles apart, and 77 when the first request's
+synchronizer resolves a cycle late. A write left unanswered by a ``clk_smp``
+reset is served after the clear pass at any phase of ``clk_ring``, and the
+next write can land 71 cycles after it. A ``clk_ring`` reset lasts at least
+40 ns and the first frame after it is taken at the third edge (section 6.3),
+which leaves 69 cycles. A run set again by the write that follows the
+clearing write therefore always starts after the staged values have been
+taken, which needs 33 cycles.
+
+A ``clk_smp`` reset sets the staged values and the working copies to the reset
+values of section 4.2. A ``clk_ring`` reset changes neither.
+
+4.4 Bank words
 --------------
 
 Bank words are at ``0x800`` to ``0xFFF``: ``addr[10:8]`` selects the bank
 (0 to 3 the pattern banks of lanes 0 to 3, 4 to 7 the histogram banks),
 ``addr[7:1]`` the word and ``addr[0]`` the half (0 for bits 31..0, 1 for bits
-63..32). A write changes only its half. Banks can be accessed only while
-acquisition is stopped (``CTRL.RUN`` clear for at least 32 cycles, no fit and
-no clear pass, which ``stopped`` marks from the 33rd cycle with ``RUN``
-clear). Otherwise the access is acknowledged, a write is ignored, a
-read returns 0, and ``STATUS[3]`` is set. An access to the bank of a lane
-that is not built is refused the same way. The pseudo-inverse is written into
+63..32). A write changes only its half. A bank access is served only when
+every one of the following holds as it starts:
+
+* acquisition is stopped (section 4.3),
+* no fit is running, from the end of a window until its results are out,
+* no clear pass is running,
+* the bank belongs to a lane that is built.
+
+Otherwise the access is acknowledged, a write is ignored, a read returns 0,
+and ``STATUS[3]`` is set. The pseudo-inverse is written into
 histogram words 64 to 127 of lanes 0 and 1 (plan, section 8.2).
 
 5. Requests that meet
@@ -163,7 +250,11 @@ Case                                                        Outcome
 =========================================================== ===========================================================================
 one bank entry hit by records in consecutive cycles         every update is applied in order, by forwarding (plan, section 7.3)
 one bank entry hit every second or third cycle               the same
-a bank entry hit by a record and by the fit                 cannot happen: the fit starts 32 slots after the window's last record
+a bank entry hit by a record and by the fit                 cannot happen in a run: the fit starts 32 slots after the window's last record
+RUN set while STATUS[1] reads 1 (forbidden, section 4.3)    records of the new run take the bank ports from the fit: the old window's
+                                                            results and the new window's sums are wrong, and a new window that ends
+                                                            before the fit gets no fit and adds its sums to the next window
+register write while RUN is set                             staged, takes effect from the next run (section 4.3)
 ring access to a bank during a fit or while running          acknowledged, write ignored, read 0, STATUS[3] set
 ring access to a register during a fit                      served normally
 ring access during a clk_smp reset or clear pass            not answered until the pass ends, then served
@@ -202,8 +293,11 @@ registers that the synchronized reset reaches.
 Asserting ``rst_ring_n`` alone holds ``ring_out_valid`` low, drops incoming
 frames, aborts any mailbox transfer and closes an open result read, while
 acquisition goes on with the current settings. The acknowledge and read
-data of the ``clk_smp`` half are cleared. A register or bank write already
-started on the ``clk_smp`` side is made whole, but not acknowledged. Its minimum length
+data of the ``clk_smp`` half are cleared, and the staged and working settings
+are kept. A bank write already started on the ``clk_smp`` side is made whole,
+but not acknowledged. A register write is made when it completes before the
+synchronized reset reaches the ``clk_smp`` half, and is dropped otherwise,
+so it never changes part of a register. The minimum length of the reset
 is 4 cycles of ``clk_ring`` (40 ns), which covers its own synchronizer and the
 ``clk_smp`` synchronizer with a wide margin.
 

@@ -71,20 +71,26 @@ history is taken as invalid, so the words before slot 0 are never used.
 Clearing ``RUN`` stops acquisition at once: no crossing is looked for in later
 words, and a window in progress is abandoned without a fit. The words taken
 before the clock edge at which the clearing write lands, and the word taken at
-that edge, belong to the run, and their crossings and records complete with
-the settings of the run (its mode and thresholds included). Settings written
-in the clearing ``CTRL`` write itself (``PAM4``, ``LOOP_EN``) or after it apply
-from the next run. A window abandoned this way leaves its partial sums in the
-banks, and the next run's first window adds to them, so software clears the
-banks (or resets the ``clk_smp`` domain) before a new run when that matters.
+that edge, belong to the run, and their crossings, their records and the fit
+of a window that ended before the stop complete with the settings of the run.
+Settings written in the clearing ``CTRL`` write itself (``PAM4``, ``LOOP_EN``)
+or after it apply from the next run. A window abandoned this way leaves its
+partial sums in the banks, and the next run's first window adds to them, so
+software clears the banks (or resets the ``clk_smp`` domain) before a new run
+when that matters.
 Cycles before slot 0 are not slots.
 
-The thresholds ``T0`` to ``T2`` and ``DIST`` may be written while ``RUN`` is
-set, and take effect from the next run. Every word of the current run, those
-still in the pipeline when ``RUN`` clears included, is detected with the
-values that held at slot 0. The other configuration registers are read at
-several pipeline stages, so apart from the fields of the ``CTRL`` write that
-clears ``RUN`` they are changed only while acquisition is stopped.
+A run uses the settings that hold when the write that sets ``RUN`` lands,
+the ``PAM4`` and ``LOOP_EN`` of that write included. Every configuration
+register may be written while ``RUN`` is set. The write is held and takes
+effect from the next run, and a read returns the value written. The interface
+specification, section 4.3, gives the units that read each field and when a
+write takes effect. Release 1.1 took ``T0`` to ``T2`` and ``DIST`` at slot 0
+and ``PHASE_INIT`` when slot 0 reached the timing unit, so a write that landed
+between the write that set ``RUN`` and the first valid word applied to that
+run. It now applies to the next run. ``RUN`` may be set only while
+``STATUS[1]`` reads 0, because the fit of the previous run's last window owns
+the banks (section 8).
 
 3.2 Level codes
 ---------------
@@ -234,12 +240,15 @@ samples per UI (1.125 to 4.5 GBd).
    C[w]   = LOOP_EN ? rnd(S[w-3] / 2^G) * 4096 : 0
    S[w]   = sum of the TIE values of the records produced in slot w
 
-``G`` is ``LOOP_GAIN`` (0 to 15), and ``S[w]`` is 0 for *w* < 0. The records
-produced in slot *w* are the crossings of word *w* and the crossing carried
-from word *w-1*. The correction is subtracted, so a reference that lags the
-edges (positive TIE) is advanced towards them and the mean TIE settles at
-zero. The three-slot delay of the loop is fixed. Records produced in the
-three slots after slot 0 that belong to an earlier run do not count in *S*.
+``G`` is ``LOOP_GAIN`` (0 to 15), and ``S[w]`` is 0 for *w* < 0. ``UPS``,
+``SPU``, ``LOOP_EN``, ``LOOP_GAIN`` and ``PHASE_INIT`` are the run's values,
+those that held when the write that set ``RUN`` landed (section 3.1). The
+records produced in slot *w* are the crossings of word *w* and the crossing
+carried from word *w-1*. The correction is subtracted, so a reference that
+lags the edges (positive TIE) is advanced towards them and the mean TIE
+settles at zero. The three-slot delay of the loop is fixed. Records produced
+in the three slots after slot 0 that belong to an earlier run do not count in
+*S*.
 
 The loop is stable when ``2^G`` exceeds about 2.3 times the mean number of
 records per slot. At four records a slot ``G`` = 3 diverges, ``G`` = 4 leaves
@@ -420,9 +429,10 @@ pseudo-inverse) are kept across resets.
 
 The fit starts 32 slots after a window ends, when every record of the window
 has been written, and ends within the 8,192-slot gap (at most 3,563 cycles
-after the window's last slot). It takes ``PAM4``, ``HIST_SHIFT`` and
-``TAIL_MIN`` as they are at the window's last slot. It owns the banks while
-it runs. Its steps are the following.
+after the window's last slot). It copies the run's ``PAM4``, ``HIST_SHIFT``
+and ``TAIL_MIN`` at the window's last slot and keeps them while it runs. It
+owns the banks while it runs, and ``STATUS[1]`` reads 1 until it ends. Its
+steps are the following.
 
 8.1 Pattern merge
 -----------------
@@ -638,8 +648,8 @@ every slot and reaches T2 forced to zero in a slot without an edge. The level
 history reaches T4 through the lane's own pointer ``stage3_pointer``, and only
 the word that a slot writes changes. Its two clamp words reach T4 forced to
 zero in a slot without an edge (section 14.2).
-The configuration registers do not change while acquisition runs
-(section 3.1).
+The settings that the units read do not change while a run or its last fit
+uses them (section 3.1).
 
 11. Clocks, resets and modes
 ============================
@@ -838,11 +848,13 @@ A copy that is not loaded keeps a sample that no lane reads. The port
 register, the compares, the level codes, the hold-off state, the level words
 of the history and the valid and slot flags advance in every valid slot.
 
-The detector keeps local copies of the thresholds, ``DIST`` and ``PAM4``, and
-loads them only while acquisition is stopped. The first word of a run is taken
-at an edge at which the detector is not yet running, so settings written
-before ``RUN`` is set apply from slot 0. The words taken before the write that
-clears ``RUN`` are detected with the settings of their run.
+The detector keeps local copies of the thresholds, ``DIST`` and ``PAM4``,
+which follow the settings of section 3.1 only while no word of a run is in its
+port, flag and rank stages or the carry. The write that sets ``RUN`` sets
+``PAM4`` at the edge at which it lands, and the first word of the run is taken
+one edge later at the earliest, so the copies hold the run's settings from
+slot 0. The words taken before the write that clears ``RUN`` are detected with
+the settings of their run.
 
 14.2 Level history and record stamp
 -----------------------------------
