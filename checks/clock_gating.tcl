@@ -152,6 +152,7 @@ proc unit_of {name} {
 set total 0
 set gated 0
 set latches 0
+set spares 0
 set ungated {}
 set by_root {}
 foreach inst [$block getInsts] {
@@ -161,6 +162,12 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master]} continue
+
+    # Spare flops hold their clock low for later metal-only changes.
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
         error "clock_gating: FAIL flop [$inst getName] has no clock net"
@@ -191,6 +198,9 @@ foreach root $clock_ports {
     set count [expr {[dict exists $by_root "$root total"] ? [dict get $by_root "$root total"] : 0}]
     set stop  [expr {[dict exists $by_root "$root gated"] ? [dict get $by_root "$root gated"] : 0}]
     puts [format "  %-10s %7d flops %7d gated" $root $count $stop]
+}
+if {$spares} {
+    puts "clock_gating: $spares spare flops are not counted"
 }
 if {$latches} {
     puts "clock_gating: $latches latches are not counted"

@@ -149,16 +149,32 @@ proc eco_port {port kind value} {
 }
 
 # A clock pin takes the clock net of the nearest cell that shares its clock.
+# A register takes a net that no other register of the change has joined,
+# where there is one: three new flops on one leaf net of the control gate
+# broke the clock slew limit at TT (62.6 ps).
+set ::clock_loads {}
 proc eco_clock {name siblings} {
     set inst [find_inst $name]
+    set register [expr {![regexp {^ICG} [[$inst getMaster] getName]]}]
     set best ""
     set best_distance 1e30
+    set spare ""
+    set spare_distance 1e30
     set here [cell_centre $inst]
     foreach sibling $siblings {
         set other [[ord::get_db_block] findInst $sibling]
         if {$other eq "NULL" || $other eq $inst} continue
         set net [[$other findITerm CLK] getNet]
         if {$net eq "NULL"} continue
+        if {$register && [dict exists $::clock_loads [$net getName]]} {
+            lassign [cell_centre $other] x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$distance < $spare_distance} {
+                set spare $net
+                set spare_distance $distance
+            }
+            continue
+        }
         lassign [cell_centre $other] x y
         set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
         if {$distance < $best_distance} {
@@ -167,7 +183,13 @@ proc eco_clock {name siblings} {
         }
     }
     if {$best eq ""} {
+        set best $spare
+    }
+    if {$best eq ""} {
         error "eco_patch: no clock net found for $name"
+    }
+    if {$register} {
+        dict incr ::clock_loads [$best getName]
     }
     set iterm [find_pin $inst CLK]
     free_pin $iterm
@@ -293,10 +315,43 @@ foreach net [$block getNets] {
 
 source $flow_dir/grt_pre.tcl
 remove_fillers
-global_route -start_incremental
 
 source $patch_file
 puts "eco_patch: [llength $::added_cells] cells added, [llength $::removed] registers removed, $::rewired pins rewired"
+
+# Synthesis ties SE of the gates that it infers low. As in the scan
+# stitching of the layout, every new gate takes scan_en on SE instead, from
+# the buffered net of the nearest old gate, so that its flops shift.
+set old_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && $inst ni $::added_cells &&
+        ![string match spare_* [$inst getName]] && [[$inst findITerm SE] getNet] ne "NULL"} {
+        lappend old_gates $inst
+    }
+}
+set gates_on_scan 0
+foreach inst $::added_cells {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    lassign [cell_centre $inst] x y
+    set best ""
+    set best_distance 1e30
+    foreach gate $old_gates {
+        lassign [cell_centre $gate] gx gy
+        set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+        if {$distance < $best_distance} {
+            set best $gate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco_patch: no clock gate with SE on scan_en for [$inst getName]"
+    }
+    set iterm [$inst findITerm SE]
+    free_pin $iterm
+    $iterm connect [[$best findITerm SE] getNet]
+    incr gates_on_scan
+}
+puts "eco_patch: $gates_on_scan new clock gates with SE on scan_en"
 
 # ------------------------------------------------------------------------------
 # Sweep
@@ -692,6 +747,19 @@ foreach net [dict values $touched] {
 }
 puts "eco_patch: [dict size $touched] nets to route again, $moved start cells moved"
 
+# The incremental global route takes the nets whose pins change while it is
+# open. With the repair on estimated wires inside that window, it left 214
+# changed nets without guides, and so unrouted. The window is opened here
+# instead, and each changed net is marked by taking one pin off and back on.
+global_route -start_incremental
+foreach net [dict values $touched] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 set congestion_report $::env(REPORTS_DIR)/congestion_eco_patch.rpt
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -720,6 +788,17 @@ foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bot
 detailed_route {*}$route_args
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
     error "eco_patch: the router left violations ($drc_report)"
+}
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "eco_patch: [llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_0_eco_patch_antennas.log]
 if {$antennas} {

@@ -35,10 +35,18 @@ source [file join [file dirname [file normalize [info script]]] load_corner.tcl]
 
 # Register clock pins as the timer finds them, and the banks' clock pins,
 # which the timer does not count as register clocks when a port has no check.
+# Spare cells (spare_*) hold their clock pins low for later metal-only
+# changes, so they are no sinks.
 set sinks {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
     dict set sinks [get_full_name $pin] $pin
 }
+puts "check_clock: $spares clock pins of spare cells left out"
 set bank_pins 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
