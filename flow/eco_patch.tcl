@@ -754,10 +754,13 @@ puts "eco_patch: [dict size $touched] nets to route again, $moved start cells mo
 global_route -start_incremental
 foreach net [dict values $touched] {
     set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
+    if {$iterm eq ""} continue
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
 }
 
 set congestion_report $::env(REPORTS_DIR)/congestion_eco_patch.rpt
