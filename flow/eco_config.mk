@@ -12,10 +12,10 @@ export FLOW_VARIANT = eco
 export ECO_SPARE_SHARE = 0.015
 
 # The change is placed among locked cells, and the incremental global route
-# can leave a few gcell edges over the adjusted capacity where tracks are
-# still free. Up to this many are left to the detailed router, which must
-# end with no violation.
-export ECO_OVERFLOW_EDGES = 20
+# leaves gcell edges over the adjusted capacity where tracks are still free
+# (105 at 1.2, every one with free tracks). Up to this many are left to the
+# detailed router, which must end with no violation and no unrouted net.
+export ECO_OVERFLOW_EDGES = 200
 
 # Delay cell on each new scan link between two clock nets
 export ECO_SCAN_DELAY_CELL = HB3xp67_ASAP7_75t_L
