@@ -160,6 +160,7 @@ proc eco_clock {name siblings} {
     set best_distance 1e30
     set spare ""
     set spare_distance 1e30
+    set candidates {}
     set here [cell_centre $inst]
     foreach sibling $siblings {
         set other [[ord::get_db_block] findInst $sibling]
@@ -177,9 +178,24 @@ proc eco_clock {name siblings} {
         }
         lassign [cell_centre $other] x y
         set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        dict set candidates $net $distance
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
+        }
+    }
+
+    # A register takes, of the nets within 20 um of the nearest, the one
+    # with the fewest pins: one new flop on a loaded leaf net of the control
+    # gate still put its slew 0.3 ps over the limit at TT.
+    if {$register && $best ne ""} {
+        set reach [expr {$best_distance + 20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        set fewest [llength [$best getITerms]]
+        dict for {net distance} $candidates {
+            if {$distance <= $reach && [llength [$net getITerms]] < $fewest} {
+                set best $net
+                set fewest [llength [$net getITerms]]
+            }
         }
     }
     if {$best eq ""} {

@@ -195,6 +195,12 @@ def normal(net):
     return unescape(net)
 
 
+def layout_name(name):
+    """A cell name as the layout database holds it, with the brackets of a
+    flattened name escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def register_key(name):
     return name.split("$", 1)[0]
 
@@ -655,9 +661,9 @@ class Patch:
             if CLOCK_GATE.match(master):
                 # Synthesis numbers its gates, so a new gate can take the
                 # name of an old one.
-                placed_name = name
+                placed_name = layout_name(name)
                 if name in self.routed.cells:
-                    placed_name = name.replace("clockgate$_", "clockgate$_eco_")
+                    placed_name = layout_name(name.replace("clockgate$_", "clockgate$_eco_"))
                 self.gate_names[name] = placed_name
                 self.new_gates.append(placed_name)
                 self.emit(f"eco_cell {{{placed_name}}} {master} {{{name}}}")
@@ -665,7 +671,8 @@ class Patch:
                 if master not in SCAN_TWIN:
                     raise PatchError(f"new register {name} is a {master}, which has no scan twin here")
                 self.new_flops.append(name)
-                self.emit(f"eco_cell {{{name}}} {SCAN_TWIN[master]} {{{name}}}")
+                self.gate_names[name] = layout_name(name)
+                self.emit(f"eco_cell {{{layout_name(name)}}} {SCAN_TWIN[master]} {{{name}}}")
             for pin, net in pins.items():
                 if pin in self.outputs[master] and net is not None:
                     output = self.new_net()
@@ -717,7 +724,7 @@ class Patch:
             self.emit(f"eco_rewire {{{target}}} {pin} {kind} {{{value}}}")
             self.rewired.append((target, pin))
         for name in self.new_flops:
-            self.emit(f"eco_scan {{{name}}}")
+            self.emit(f"eco_scan {{{layout_name(name)}}}")
         return changed
 
     def clock_of(self, inst, target, net):
