@@ -20,3 +20,6 @@ export ECO_OVERFLOW_EDGES = 200
 # Delay cell on each new scan link between two clock nets
 export ECO_SCAN_DELAY_CELL = HB3xp67_ASAP7_75t_L
 
+
+# Size of the new clock gates
+export ECO_CLOCK_GATE = ICGx4DC_ASAP7_75t_L

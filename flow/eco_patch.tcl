@@ -369,6 +369,16 @@ foreach inst $::added_cells {
 }
 puts "eco_patch: $gates_on_scan new clock gates with SE on scan_en"
 
+# Repair leaves clock nets alone, and a new gate of synthesis' size drove
+# its flops with 66 ps of slew at TT, over the 60 ps limit. New gates take
+# ICGx4DC, the smallest size that repair left on the flow's own gates in
+# any number.
+foreach inst $::added_cells {
+    if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {
+        $inst swapMaster [$db findMaster $::env(ECO_CLOCK_GATE)]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Sweep
 # ------------------------------------------------------------------------------
