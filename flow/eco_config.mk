@@ -22,4 +22,4 @@ export ECO_SCAN_DELAY_CELL = HB3xp67_ASAP7_75t_L
 
 
 # Size of the new clock gates
-export ECO_CLOCK_GATE = ICGx4DC_ASAP7_75t_L
+export ECO_CLOCK_GATE = ICGx6p67DC_ASAP7_75t_L

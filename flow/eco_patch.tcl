@@ -162,11 +162,23 @@ proc eco_clock {name siblings} {
     set spare_distance 1e30
     set candidates {}
     set here [cell_centre $inst]
+    set same_kind 0
+    foreach sibling $siblings {
+        set other [[ord::get_db_block] findInst $sibling]
+        if {$other ne "NULL" && $other ne $inst && $register != [regexp {^ICG} [[$other getMaster] getName]]} {
+            set same_kind 1
+            break
+        }
+    }
     foreach sibling $siblings {
         set other [[ord::get_db_block] findInst $sibling]
         if {$other eq "NULL" || $other eq $inst} continue
         set net [[$other findITerm CLK] getNet]
         if {$net eq "NULL"} continue
+
+        # A register joins the nets of registers, a gate those of gates, so
+        # that each sits at the depth of the tree that its kind has.
+        if {$same_kind && $register == [regexp {^ICG} [[$other getMaster] getName]]} continue
         if {$register && [dict exists $::clock_loads [$net getName]]} {
             lassign [cell_centre $other] x y
             set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
@@ -371,8 +383,8 @@ puts "eco_patch: $gates_on_scan new clock gates with SE on scan_en"
 
 # Repair leaves clock nets alone, and a new gate of synthesis' size drove
 # its flops with 66 ps of slew at TT, over the 60 ps limit. New gates take
-# ICGx4DC, the smallest size that repair left on the flow's own gates in
-# any number.
+# ECO_CLOCK_GATE: with ICGx4DC their flops were still the latest sinks of
+# the tree, 81.5 ps after the earliest at SS.
 foreach inst $::added_cells {
     if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {
         $inst swapMaster [$db findMaster $::env(ECO_CLOCK_GATE)]
