@@ -28,11 +28,10 @@ qscale:
 # Verification
 # ------------------------------------------------------------------------------
 
-# The bench and RTL of the release are the patched copy under build/eco/src.
-bench: eco-sources
+bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
-mutants: eco-sources
+mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
 
 # ------------------------------------------------------------------------------
@@ -55,13 +54,13 @@ early: place $(RESULTS_DIR)/3_place.def
 
 # Continuous integration: sources, bench and mutants, then the flow through
 # placement with its own checks, equivalence and the early sign-off
-test: eco-sources
+test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) flow-check flow-check-faults flow-constraints flow-constraints-faults
 	$(MAKE) equivalence
 	$(MAKE) early
 
-# The own checks of the release: the ECO's layout, with the patched sources
+# The own checks of a functional ECO's layout, with the patched sources
 ECO_CHECKS = $(MAKE) --no-print-directory -C $(JDE_ROOT)/build/eco/src -f checks/checks.mk \
     JDE_ROOT=$(JDE_ROOT)/build/eco/src RESULTS_DIR=$(ECO_RESULTS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
     CHECKS_DIR=$(JDE_ROOT)/build/eco/checks
@@ -69,16 +68,15 @@ ECO_CHECKS = $(MAKE) --no-print-directory -C $(JDE_ROOT)/build/eco/src -f checks
 eco-checks: eco-finish
 	$(ECO_CHECKS) -k checks
 
-# The 1.1 layout to GDS, its functional ECO, the hand-off views, the sign-off
-# command in full, then the project's own checks of the routed design. Every
-# part runs, and any failure fails the target.
-signoff: eco-finish
+# The layout to GDS, its hand-off views, the sign-off command in full, then
+# the project's own checks of the routed design. Every part runs, and any
+# failure fails the target.
+signoff: finish
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
-	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final \
-	    CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_REPORTS=$(ECO_REPORTS) || status=1; \
-	$(ECO_CHECKS) -k checks || status=1; \
+	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 clean:

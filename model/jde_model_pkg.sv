@@ -271,7 +271,8 @@ package jde_model_pkg;
     int          clamp_above_gaps;
 
     local int          lane_count;
-    local jde_config_t cfg;
+    local jde_config_t written;
+    local jde_config_t settings;
     local bit [63:0]   pattern_bank [4][128];
     local bit [63:0]   hist_bank    [4][128];
     local int          seq;
@@ -282,14 +283,10 @@ package jde_model_pkg;
     local int pushed;
     local int next_slot;
 
-    // Detector settings of the run, taken at slot 0
-    local jde_config_t run_detector;
-
     // Word ring, indexed by slot modulo 16
     local bit [159:0]   word_data   [16];
     local bit           word_valid  [16];
     local bit [31:0]    word_levels [16];
-    local jde_config_t  word_config [16];
 
     // Loop history, indexed by slot modulo 8
     local longint phase   [8];
@@ -342,7 +339,8 @@ package jde_model_pkg;
     endfunction
 
     function void smp_reset();
-      cfg = reset_config();
+      written  = reset_config();
+      settings = written;
       foreach (pattern_bank[l, a])
         pattern_bank[l][a] = '0;
       foreach (hist_bank[l, a])
@@ -358,27 +356,39 @@ package jde_model_pkg;
       fit_slot     = -1;
     endfunction
 
-    // Register fields keep only their own widths
+    // A write is held until the next run starts. Register fields keep only
+    // their own widths.
     function void set_config(jde_config_t value);
-      cfg              = value;
-      cfg.thresh0      = int'($signed(10'(value.thresh0)));
-      cfg.thresh1      = int'($signed(10'(value.thresh1)));
-      cfg.thresh2      = int'($signed(10'(value.thresh2)));
-      cfg.distance     = value.distance & 15;
-      cfg.ups          = value.ups & 64'hFF_FFFF;
-      cfg.spu          = value.spu & 'hFFFF;
-      cfg.loop_gain    = value.loop_gain & 15;
-      cfg.hist_shift   = value.hist_shift & 7;
-      cfg.phase_init   = value.phase_init & PHASE_MASK;
-      cfg.window_words = value.window_words & 'hFFFF;
-      cfg.tail_min     = value.tail_min & 'h1FF;
+      written              = value;
+      written.thresh0      = int'($signed(10'(value.thresh0)));
+      written.thresh1      = int'($signed(10'(value.thresh1)));
+      written.thresh2      = int'($signed(10'(value.thresh2)));
+      written.distance     = value.distance & 15;
+      written.ups          = value.ups & 64'hFF_FFFF;
+      written.spu          = value.spu & 'hFFFF;
+      written.loop_gain    = value.loop_gain & 15;
+      written.hist_shift   = value.hist_shift & 7;
+      written.phase_init   = value.phase_init & PHASE_MASK;
+      written.window_words = value.window_words & 'hFFFF;
+      written.tail_min     = value.tail_min & 'h1FF;
+    endfunction
+
+    // Values that register reads return
+    function jde_config_t written_config();
+      return written;
+    endfunction
+
+    // Settings of the current run, or of the last one
+    function jde_config_t run_config();
+      return settings;
     endfunction
 
     function void start_run();
       if (running)
         stop_run();
-      running = 1;
-      started = 0;
+      running  = 1;
+      started  = 0;
+      settings = written;
     endfunction
 
     // Words after the stop count as invalid. A crossing carried out of the
@@ -404,19 +414,13 @@ package jde_model_pkg;
         begin_run();
       end
 
-      // Thresholds and DIST written during the run apply from the next run
-      index                       = 4'(pushed);
-      word_data[index]            = data;
-      word_valid[index]           = valid;
-      word_config[index]          = cfg;
-      word_config[index].thresh0  = run_detector.thresh0;
-      word_config[index].thresh1  = run_detector.thresh1;
-      word_config[index].thresh2  = run_detector.thresh2;
-      word_config[index].distance = run_detector.distance;
-      word_levels[index]          = '0;
+      index              = 4'(pushed);
+      word_data[index]   = data;
+      word_valid[index]  = valid;
+      word_levels[index] = '0;
       if (valid)
         for (int i = 0; i < 16; i++)
-          word_levels[index][2 * i +: 2] = 2'(level_code(sample_of(data, i), word_config[index]));
+          word_levels[index][2 * i +: 2] = 2'(level_code(sample_of(data, i), settings));
       pushed++;
 
       while (next_slot + 2 < pushed) begin
@@ -469,19 +473,12 @@ package jde_model_pkg;
       return valid_word(w + ((i + 16) / 16) - 1);
     endfunction
 
-    local function jde_config_t config_of(int w);
-      if (w < pushed)
-        return word_config[w & 15];
-      return word_config[(pushed - 1) & 15];
-    endfunction
-
     // ------------------------------------------------------------------------
     // Slot processing
     // ------------------------------------------------------------------------
 
     local function void begin_run();
       started      = 1;
-      run_detector = cfg;
       pushed       = 0;
       next_slot    = 0;
       cnt_gap      = 0;
@@ -492,7 +489,7 @@ package jde_model_pkg;
         candidate_seen[j] = 0;
       foreach (tie_sum[i])
         tie_sum[i] = 0;
-      phase[0]     = cfg.phase_init;
+      phase[0]     = settings.phase_init;
       window_open  = 0;
       window_next  = 0;
       window_count = 0;
@@ -509,7 +506,9 @@ package jde_model_pkg;
       bit            any_record;
       longint        sum;
 
-      slot_cfg = config_of(w);
+      // Copied through run_config(), because Verilator 5.046 passed
+      // in_window to detect_word as 0 after a direct copy of the member
+      slot_cfg = run_config();
 
       // Window membership
       in_window   = 0;

@@ -3,33 +3,12 @@
 # ==============================================================================
 
 include = "signoff/jde.limits.toml"
-design  = "build/eco/design.json"
+design  = "design.json"
 
-# Release 1.2 is a functional ECO of the routed layout of release 1.1. Its
-# RTL and bench are those of 1.1 with the patches of eco/, which make applies
-# to a copy under build/eco/src, and files.synth is that copy synthesized.
 [files]
-synth = "build/eco/synth/jde.v"
-def   = "build/flow/results/asap7/jde/eco/6_final.def"
-gds   = "build/flow/results/asap7/jde/eco/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Frozen layout
-# ------------------------------------------------------------------------------
-
-# The ECO starts from the routed layout of release 1.1, which make rebuilds
-# from the same sources and holds to the checksum in runs/. Placement is not
-# kept: the change removes the logic that it leaves without loads, which the
-# figure cells_removed counts. No other cell of the start moves, which the
-# figure cells_moved shows.
-# The clock tree is kept but for the register block, whose configuration
-# registers and clock gates the change rebuilds, the leaf buffers of its
-# removed gates, and the spare cells, whose flops and clock gate are tied.
-[frozen]
-start  = "build/flow/results/asap7/jde/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.*", "clkbuf_leaf_*_u_regs_*", "spare_*"]
-reason = "the register block is rebuilt by the change, the buffers of its removed clock gates go with them, and spare cells are added"
+synth = "build/synth/jde.v"
+def   = "build/flow/results/asap7/jde/base/6_final.def"
+gds   = "build/flow/results/asap7/jde/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

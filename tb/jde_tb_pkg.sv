@@ -129,6 +129,9 @@ package jde_tb_pkg;
   localparam int SOURCE_PRBS7  = 1;
   localparam int SOURCE_LIST   = 2;
   localparam int SOURCE_RANDOM = 3;
+  localparam int SOURCE_PRBS23 = 4;
+  localparam int SOURCE_DENSE  = 5;
+  localparam int SOURCE_WALK   = 6;
 
   function automatic int round_real(real value);
     if (value >= 0.0)
@@ -224,6 +227,8 @@ package jde_tb_pkg;
     int     settled      = 0;
     int     last_symbol  = 0;
     int     prbs_state   = 7'h5B;
+    int     prbs23_state = 23'h7F_FFFF;
+    int     prbs23_last  = 0;
     int     list_index   = 0;
 
     // Edges (symbol changes) by the word that holds their crossing
@@ -236,6 +241,14 @@ package jde_tb_pkg;
       rng = source_rng;
     endfunction
 
+
+    // PRBS23, x^23 + x^18 + 1
+    function int prbs23_bit();
+      int bit_value;
+      bit_value    = ((prbs23_state >> 22) ^ (prbs23_state >> 17)) & 1;
+      prbs23_state = ((prbs23_state << 1) | bit_value) & 23'h7F_FFFF;
+      return bit_value;
+    endfunction
 
     function int next_symbol();
       int value;
@@ -253,6 +266,25 @@ package jde_tb_pkg;
             prbs_state = ((prbs_state << 1) | bit_value) & 7'h7F;
             value      = (value & 2) | bit_value;
           end
+        end
+        SOURCE_PRBS23: begin
+          value = prbs23_bit() ? 3 : 0;
+          if (pam4)
+            value = (value & 2) | prbs23_bit();
+        end
+        // NRZ that changes in three UI of four: the symbol changes unless
+        // two successive PRBS23 bits are both zero
+        SOURCE_DENSE: begin
+          bit_value   = prbs23_bit();
+          value       = (last_symbol >= 2) ? 3 : 0;
+          if (bit_value | prbs23_last)
+            value = 3 - value;
+          prbs23_last = bit_value;
+        end
+        // PAM4 that takes one timed step in every UI: up or down one level,
+        // modulo 4, so that 3 to 0 and 0 to 3 are outer transitions
+        SOURCE_WALK: begin
+          value = (last_symbol + (prbs23_bit() ? 1 : 3)) % 4;
         end
         SOURCE_LIST: begin
           value      = pattern[list_index];
