@@ -336,8 +336,8 @@ layout-picture: $(RESULTS_DIR)/6_final.def
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
-# Hand-off views of the routed layout, which is the functional ECO's
-VIEWS_RESULTS := $(ECO_RESULTS)
+# Hand-off views of the routed layout
+VIEWS_RESULTS := $(RESULTS_DIR)
 include $(JDE_ROOT)/tools/views.mk
 
 # ------------------------------------------------------------------------------
@@ -378,7 +378,7 @@ $(ECO_SOURCES)/design.json: $(JDE_ROOT)/design.json $(ECO_PATCHES) $(JDE_ROOT)/s
 	    patch -s -p1 -d $(ECO_SOURCES) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	for folder in $(ECO_LINKED); do ln -s $(JDE_ROOT)/$$folder $(ECO_SOURCES)/$$folder; done
-	ln -s $(realpath $(JDE_ROOT)/build) $(ECO_SOURCES)/build
+	ln -s "$$(cd $(JDE_ROOT)/build && pwd -P)" $(ECO_SOURCES)/build
 	cd $(JDE_ROOT) && python3 scripts/eco_design.py $(ECO_SOURCES)/design.json build/eco/src $(ECO_BUILD)/design.json
 
 STAGE_FILES_eco_synth    = $(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC)
