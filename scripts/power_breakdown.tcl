@@ -203,6 +203,74 @@ foreach inst $registers {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree cells by first-level gate
+# ------------------------------------------------------------------------------
+
+# The first-level gate of a clock cell is the clock gate nearest the port on
+# its path from clk_smp. A cell with a second clock gate between it and that
+# gate is counted apart, since it runs only while both are enabled.
+proc clock_driver {inst} {
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            return [get_cells -of_objects $driver]
+        }
+    }
+    return ""
+}
+
+proc clock_port {inst} {
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+        if {[sta::is_clock $pin]} {
+            foreach port [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+                return [get_full_name $port]
+            }
+        }
+    }
+    return "no port"
+}
+
+proc clock_branch {inst} {
+    set gates {}
+    set top $inst
+    set current [clock_driver $inst]
+    while {$current ne ""} {
+        if {[string match ICG* [get_property $current ref_name]]} {
+            lappend gates $current
+        }
+        set top $current
+        set current [clock_driver $current]
+    }
+    if {![llength $gates]} {
+        return "root of [clock_port $top]"
+    }
+    set name [get_full_name [lindex $gates end]]
+    set unit [unit_of $name 1]
+    regsub {\.u_cell$} $name {} name
+    if {$unit ne {clock tree}} {
+        set name "$unit gates"
+    }
+    if {[llength $gates] > 1} {
+        return "$name, below unit gates"
+    }
+    return $name
+}
+
+set branches {}
+foreach cell $cells {
+    lassign $cell inst name unit class
+    if {$unit eq {clock tree}} {
+        dict set branches $name [clock_branch $inst]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Connections of top-level cells
 # ------------------------------------------------------------------------------
 
@@ -303,6 +371,7 @@ proc close_to {value reference} {
 set power   {}
 set totals  {}
 set linked  {}
+set branch_power {}
 set ranking {}
 foreach phase $phases {
     set path [dict get $activity $phase]
@@ -348,6 +417,9 @@ foreach phase $phases {
         }
         if {[dict exists $links $name]} {
             add linked [list [dict get $links $name] $phase] $all
+        }
+        if {[dict exists $branches $name]} {
+            add branch_power [list [dict get $branches $name] $phase] $all
         }
     }
 
@@ -620,6 +692,27 @@ foreach phase $phases {
     }
     puts $text ""
 }
+
+# Clock tree cells by first-level gate
+set header [format "%-56s %5s" "Clock tree cells by first-level gate (mW)" Cells]
+foreach phase $phases {
+    append header [format " %9s" $phase]
+}
+puts $text $header
+puts $text [string repeat - [string length $header]]
+set cell_count {}
+dict for {name branch} $branches {
+    dict incr cell_count $branch
+}
+foreach branch [lsort [dict keys $branch_power]] {
+    set line [format "%-56s %5d" $branch [dict get $cell_count $branch]]
+    foreach phase $phases {
+        set value [expr {[dict exists $branch_power $branch $phase] ? [dict get $branch_power $branch $phase] : 0.0}]
+        append line [format " %9s" [mw $value]]
+    }
+    puts $text $line
+}
+puts $text ""
 
 # Top-level cells by origin and by the units they join
 set rows {}
