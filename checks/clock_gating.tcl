@@ -9,6 +9,21 @@ set minimum_share 90.0
 # Design
 # ------------------------------------------------------------------------------
 
+# Spare cells hold their clock pins low and are left out by their list,
+# read first, so that a missing one fails before the design loads. A netlist
+# from synthesis has no spare cells, and its caller says so with "none";
+# with that, any spare flop fails the clock tracing below.
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts spare_list.tcl]
+if {[catch {
+    set spare_cells {}
+    if {[spare_list_path] ne "none"} {
+        set spare_cells [spare_list_read [spare_list_path]]
+    }
+} message]} {
+    puts "clock_gating: FAIL spare list: $message"
+    exit 1
+}
+
 if {[ord::get_db_block] eq "NULL"} {
     if {[info exists ::env(JDE_ODB)]} {
         if {![file readable $::env(JDE_ODB)]} {
@@ -29,6 +44,14 @@ if {[ord::get_db_block] eq "NULL"} {
     }
 }
 set block [ord::get_db_block]
+
+set spare_faults [spare_list_faults $block $spare_cells]
+foreach fault $spare_faults {
+    puts "clock_gating: FAIL listed spare cell $fault"
+}
+if {[dict size $spare_cells] && ![llength $spare_faults]} {
+    puts "clock_gating: [dict size $spare_cells] listed cells are spares, inputs tied, outputs open"
+}
 
 # ------------------------------------------------------------------------------
 # Net tracing
@@ -163,8 +186,7 @@ foreach inst [$block getInsts] {
     }
     if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master]} continue
 
-    # Spare flops hold their clock low for later metal-only changes.
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $spare_cells [$inst getName]]} {
         incr spares
         continue
     }
@@ -200,7 +222,7 @@ foreach root $clock_ports {
     puts [format "  %-10s %7d flops %7d gated" $root $count $stop]
 }
 if {$spares} {
-    puts "clock_gating: $spares spare flops are not counted"
+    puts "clock_gating: $spares listed spare flops are not counted"
 }
 if {$latches} {
     puts "clock_gating: $latches latches are not counted"
@@ -216,9 +238,10 @@ foreach unit [lsort [dict keys $ungated]] {
 }
 
 set share [expr {100.0 * $gated / $total}]
-set verdict [expr {$share >= $minimum_share ? "PASS" : "FAIL"}]
-puts [format "clock_gating: %s %d of %d flops gated, %.2f%% against at least %.0f%%" \
-    $verdict $gated $total $share $minimum_share]
+set verdict [expr {$share >= $minimum_share && ![llength $spare_faults] ? "PASS" : "FAIL"}]
+puts [format "clock_gating: %s %d of %d flops gated, %.2f%% against at least %.0f%%%s" \
+    $verdict $gated $total $share $minimum_share \
+    [expr {[llength $spare_faults] ? ", and [llength $spare_faults] listed cells are no spares" : ""}]]
 if {$verdict ne "PASS" && ![info exists ::keep_running]} {
     exit 1
 }

@@ -109,7 +109,15 @@ export TNS_END_PERCENT        = 100
 
 # Scan chains are stitched by location once the cells have places.
 export POST_GLOBAL_PLACE_TCL  = $(HOOK_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(HOOK_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL  = $(HOOK_DIR)/place_repair.tcl
+
+# Spare groups for later metal-only changes take this share of the placed
+# cell area, as the groups of release 1.2 did (76 groups, 50.8% utilization
+# at sign-off against the target of 54%). They go in after the chains are
+# stitched, and the list of their cells (spare_cells.txt among the results)
+# tells the own checks which cells to leave out.
+export SPARE_AREA_SHARE       = 0.015
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -38,6 +38,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
+# Spare cells as placed, proved again before the layout is written
+source $::env(JDE_ROOT)/scripts/spare_list.tcl
+set spare_file $::env(RESULTS_DIR)/spare_cells.txt
+spare_list_verify $block $spare_file eco
+
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
@@ -460,5 +465,6 @@ close $summary
 if {[llength $missed] && !$allow_miss} {
     error "eco: [join $missed {; }] (see $summary_file)"
 }
+spare_list_verify $block $spare_file eco
 write_db $result_odb
 puts "eco: wrote [file tail $result_odb], summary in $summary_file"

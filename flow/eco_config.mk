@@ -8,9 +8,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export FLOW_VARIANT = eco
 
-# Spare cells as a share of the start layout's cell area
-export ECO_SPARE_SHARE = 0.015
-
 # The change is placed among locked cells, and the incremental global route
 # leaves gcell edges over the adjusted capacity where tracks are still free
 # (105 at 1.2, every one with free tracks). Up to this many are left to the

@@ -45,6 +45,15 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
+# The spare cells that the main flow placed stay as they are, for later
+# metal-only changes, and their list goes on with the ECO's results once
+# every listed cell is proved still a spare. No spare cells are added here.
+source [file join [file dirname $flow_dir] scripts spare_list.tcl]
+set spare_file $::env(RESULTS_DIR)/spare_cells.txt
+file delete -force $spare_file
+set spares [spare_list_verify $block $::env(ECO_START_SPARES) eco_patch]
+puts "eco_patch: [dict size $spares] spare cells of the start layout kept"
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -353,7 +362,7 @@ puts "eco_patch: [llength $::added_cells] cells added, [llength $::removed] regi
 set old_gates {}
 foreach inst [$block getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]] && $inst ni $::added_cells &&
-        ![string match spare_* [$inst getName]] && [[$inst findITerm SE] getNet] ne "NULL"} {
+        ![dict exists $spares [$inst getName]] && [[$inst findITerm SE] getNet] ne "NULL"} {
         lappend old_gates $inst
     }
 }
@@ -600,105 +609,6 @@ foreach flop $::scan_flops {
 puts "eco_patch: [llength $::scan_flops] flops stitched into the chains, $::scan_delays delay cells on links between clock nets"
 
 # ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# Groups for later metal-only changes, spread over the core in proportion to
-# each unit's cell area, so that a unit with more logic has more spares near
-# it. Each group's inputs are tied low by its own tie cell, and the group stays
-# off the scan chains. The kit has no mux cell: an AO22 with the group's
-# inverter on the select serves as one.
-set spare_group {
-    DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L
-    NAND2xp5_ASAP7_75t_L NAND2xp5_ASAP7_75t_L NOR2xp33_ASAP7_75t_L NOR2xp33_ASAP7_75t_L
-    INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
-    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
-}
-set spare_share $::env(ECO_SPARE_SHARE)
-
-# Cell area and cells of each unit (the first part of the name)
-proc unit_of {inst} {
-    return [string map {\\ {}} [lindex [split [$inst getName] .] 0]]
-}
-
-set unit_area  {}
-set unit_cells {}
-set cell_area  0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    set unit [unit_of $inst]
-    if {![regexp {^(u_|g_lane)} $unit]} continue
-    dict incr unit_cells $unit
-    dict set unit_area $unit [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] + $area : $area}]
-}
-set group_area 0.0
-foreach name $spare_group {
-    set master [$db findMaster $name]
-    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-}
-set groups_wanted [expr {int(ceil($cell_area * $spare_share / $group_area))}]
-
-# Groups by unit, at the unit's cells taken at even steps through its list,
-# which spreads them over the area that the unit covers
-set spare_sites {}
-set units_total 0.0
-dict for {unit area} $unit_area {
-    set units_total [expr {$units_total + $area}]
-}
-set spares {}
-set spare_index 0
-foreach unit [lsort [dict keys $unit_area]] {
-    set count [expr {int(round($groups_wanted * [dict get $unit_area $unit] / $units_total))}]
-    if {$count < 1} continue
-    set members {}
-    foreach inst [$block getInsts] {
-        if {[unit_of $inst] eq $unit && [[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
-            lappend members $inst
-        }
-    }
-    set members [lsort -command {apply {{a b} {
-        set ya [lindex [$a getLocation] 1]
-        set yb [lindex [$b getLocation] 1]
-        if {$ya != $yb} { return [expr {$ya < $yb ? -1 : 1}] }
-        return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
-    }}} $members]
-    set step [expr {double([llength $members]) / $count}]
-    for {set group 0} {$group < $count} {incr group} {
-        set anchor [lindex $members [expr {int(($group + 0.5) * $step)}]]
-        lassign [$anchor getLocation] x y
-        incr spare_index
-        set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-        set tie [odb::dbInst_create $block $tie_master "spare_${spare_index}_tie"]
-        set tie_net [odb::dbNet_create $block "spare_${spare_index}_low"]
-        [$tie findITerm L] connect $tie_net
-        $tie setLocation $x $y
-        $tie setPlacementStatus PLACED
-        lappend spares $tie
-        set cell 0
-        foreach name $spare_group {
-            incr cell
-            set inst [odb::dbInst_create $block [$db findMaster $name] "spare_${spare_index}_$cell"]
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] && [$iterm getSigType] in {SIGNAL CLOCK}} {
-                    $iterm connect $tie_net
-                }
-            }
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            lappend spares $inst
-        }
-        lappend spare_sites [list $spare_index $unit [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    }
-}
-foreach inst $spares {
-    $inst setDoNotTouch 1
-}
-puts "eco_patch: [llength $spare_sites] spare groups of [format %.3f $group_area] um2 ([llength $spares] cells)"
-
-# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -869,20 +779,18 @@ puts $handle "registers removed        [llength $::removed]"
 puts $handle "pins rewired             $::rewired"
 puts $handle "cells swept              [llength $swept]"
 puts $handle "flops stitched           [llength $::scan_flops]"
-puts $handle "spare groups             [llength $spare_sites] of [format %.3f $group_area] um2, [llength $spares] cells"
+puts $handle "spare cells kept         [dict size $spares]"
 puts $handle "start cells moved        $moved"
 puts $handle "nets routed again        [dict size $touched]"
 puts $handle "gcell edges over        $overflow_edges after the incremental global route (at most $::env(ECO_OVERFLOW_EDGES))"
 puts $handle [format "utilization              %.2f%% (cells and banks over the core)" [expr {100.0 * $logic_area / $core_area}]]
 puts $handle "run time                 [expr {[clock seconds] - $started}] s"
-foreach site $spare_sites {
-    lassign $site index unit x y
-    puts $handle [format "spare %3d %-24s %9.3f %9.3f" $index $unit $x $y]
-}
 foreach name $swept {
     puts $handle "swept: $name"
 }
 close $handle
 
+spare_list_verify $block $::env(ECO_START_SPARES) eco_patch
+file copy -force $::env(ECO_START_SPARES) $spare_file
 write_db $result_odb
 puts "eco_patch: wrote [file tail $result_odb], summary in $summary"

@@ -14,3 +14,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Spare cells
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts spare_list.tcl]
+set spares [spare_list_verify [ord::get_db_block] $::env(RESULTS_DIR)/spare_cells.txt place_repair]
+puts "place_repair: [dict size $spares] listed spare cells in place"

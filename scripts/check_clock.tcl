@@ -24,10 +24,27 @@ proc verdict {name ok detail} {
 }
 
 # ------------------------------------------------------------------------------
-# Corner and layout
+# Spare list, corner and layout
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] load_corner.tcl]
+# The list is read first, so that a missing one fails before the layout loads.
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir spare_list.tcl]
+if {[catch {spare_list_read [spare_list_path]} spare_cells]} {
+    verdict spare_cells 0 $spare_cells
+    puts "$passed passed, $failed failed"
+    if {[info exists ::keep_running]} {
+        return
+    }
+    exit 1
+}
+
+source [file join $script_dir load_corner.tcl]
+
+# Every listed cell must be a spare, since its clock pins are left out.
+set spare_faults [spare_list_faults $block $spare_cells]
+verdict spare_cells [expr {![llength $spare_faults]}] \
+    [expr {[llength $spare_faults] ? "[llength $spare_faults] of [dict size $spare_cells] listed cells are no spares: [join [lrange $spare_faults 0 4] {; }]" : "[dict size $spare_cells] listed cells are spares, inputs tied, outputs open"}]
 
 # ------------------------------------------------------------------------------
 # Sinks
@@ -35,18 +52,19 @@ source [file join [file dirname [file normalize [info script]]] load_corner.tcl]
 
 # Register clock pins as the timer finds them, and the banks' clock pins,
 # which the timer does not count as register clocks when a port has no check.
-# Spare cells (spare_*) hold their clock pins low for later metal-only
-# changes, so they are no sinks.
+# The listed spare cells hold their clock pins low, so they are no sinks.
 set sinks {}
 set spares 0
+set spare_names [spare_plain_names $spare_cells]
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]]} {
+    set owner [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $spare_names $owner]} {
         incr spares
         continue
     }
     dict set sinks [get_full_name $pin] $pin
 }
-puts "check_clock: $spares clock pins of spare cells left out"
+puts "check_clock: $spares clock pins of listed spare cells left out"
 set bank_pins 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

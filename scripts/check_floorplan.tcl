@@ -6,11 +6,6 @@
 # ends with the counts. Settings that the rules need come from config.mk.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-if {[ord::get_db_block] eq "NULL"} {
-    read_db $::env(JDE_ODB)
-}
-set block  [ord::get_db_block]
-set dbu    [expr {double([$block getDbUnitsPerMicron])}]
 set passed   0
 set failed   0
 set verdicts {}
@@ -26,6 +21,24 @@ proc verdict {name ok detail} {
         puts "FAIL $name: $detail"
     }
 }
+
+# The spare list is read first, so that a missing one fails before the
+# layout loads.
+source $root/scripts/spare_list.tcl
+if {[catch {spare_list_read [spare_list_path]} spare_cells]} {
+    verdict spare_cells 0 $spare_cells
+    puts "$passed passed, $failed failed"
+    if {[info exists ::keep_running]} {
+        return
+    }
+    exit 1
+}
+
+if {[ord::get_db_block] eq "NULL"} {
+    read_db $::env(JDE_ODB)
+}
+set block  [ord::get_db_block]
+set dbu    [expr {double([$block getDbUnitsPerMicron])}]
 
 proc um {value} {
     upvar #0 dbu dbu
@@ -298,6 +311,16 @@ set layers "[dict get $settings MIN_ROUTING_LAYER]-[dict get $settings MAX_ROUTI
 verdict routing_layers [expr {$layers eq "M2-M7"}] "signals on $layers; M8 and M9 carry the chip grid"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The listed spare cells are left out of the scan and load rules below, so
+# each must be a spare: inputs on tie cells, outputs open, on no chain.
+set spare_faults [spare_list_faults $block $spare_cells]
+verdict spare_cells [expr {[dict size $spare_cells] && ![llength $spare_faults]}] \
+    [expr {[llength $spare_faults] ? "[llength $spare_faults] of [dict size $spare_cells] listed cells are no spares: [join [lrange $spare_faults 0 4] {; }]" : "[dict size $spare_cells] listed cells are spares, inputs tied, outputs open"}]
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -432,7 +455,7 @@ proc enable_tree {net depth} {
 }
 set enables 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]] && ![dict exists $spare_cells [$inst getName]]} {
         incr enables
     }
 }
@@ -464,7 +487,7 @@ proc from_scan_enable {net} {
 set gates 0
 set stray {}
 foreach inst [$block getInsts] {
-    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || [dict exists $spare_cells [$inst getName]]} continue
     incr gates
     if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
         lappend stray [$inst getName]
@@ -477,12 +500,18 @@ verdict clock_gate_enables [expr {$gates > 0 && ![llength $stray]}] \
 # Cells without loads
 # ------------------------------------------------------------------------------
 
-# Every standard cell drives a pin or a port. A chain of buffers that lost
-# its loads when scan_en was wired anew once stayed behind.
+# Every standard cell but the listed spares drives a pin or a port. A chain
+# of buffers that lost its loads when scan_en was wired anew once stayed
+# behind.
 set idle {}
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[dict exists $spare_cells [$inst getName]]} {
+        incr spare_count
+        continue
+    }
     set outputs 0
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -502,7 +531,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict cell_loads [expr {![llength $idle]}] \
-    [expr {[llength $idle] ? "[llength $idle] cells drive nothing: [lrange $idle 0 4]" : "every cell drives a pin or a port"}]
+    [expr {[llength $idle] ? "[llength $idle] cells drive nothing: [lrange $idle 0 4]" : "every cell drives a pin or a port, $spare_count listed spare cells left out"}]
 
 puts "$passed passed, $failed failed"
 

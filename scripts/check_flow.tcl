@@ -27,8 +27,20 @@ proc listing {items} {
 }
 
 # ------------------------------------------------------------------------------
-# Libraries and layout
+# Spare list, libraries and layout
 # ------------------------------------------------------------------------------
+
+# The spare list is read first, so that a missing one fails before the
+# layout loads.
+source [file join [file dirname [file normalize [info script]]] spare_list.tcl]
+if {[catch {spare_list_read [spare_list_path]} spare_cells]} {
+    verdict spare_cells 0 $spare_cells
+    puts "$passed passed, $failed failed"
+    if {[info exists ::keep_running]} {
+        return
+    }
+    exit 1
+}
 
 foreach vt {LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
@@ -44,6 +56,12 @@ if {[ord::get_db_block] eq "NULL"} {
 }
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# The listed cells' clock pins are tied low, so the timer finds them
+# unclocked; each must therefore be a spare.
+set spare_faults [spare_list_faults $block $spare_cells]
+verdict spare_cells [expr {![llength $spare_faults]}] \
+    [expr {[llength $spare_faults] ? "[llength $spare_faults] of [dict size $spare_cells] listed cells are no spares: [listing $spare_faults]" : "[dict size $spare_cells] listed cells are spares, inputs tied, outputs open"}]
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -84,13 +102,46 @@ verdict sdc_matches_$mode [expr {$read_error eq "" && ![llength $::unmatched]}] 
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# Every endpoint timed, every register clocked, every port delayed, no loop
+# Every endpoint timed, every register clocked, every port delayed, no loop.
+# The report gives a warning line for each kind of fault, with the pins
+# indented below it. Pins of listed spare cells are left out, and so is a
+# warning left with none.
+proc spare_free_report {report spare_names count_name} {
+    upvar $count_name left_out
+    set left_out 0
+    set sections {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*$} $line]} continue
+        if {![regexp {^\s} $line] || ![llength $sections]} {
+            lappend sections [list $line {} 0]
+            continue
+        }
+        lassign [lindex $sections end] warning pins spares
+        regsub {/[^/]*$} [string map {\\ {}} [string trim $line]] {} owner
+        if {[dict exists $spare_names $owner]} {
+            incr spares
+            incr left_out
+        } else {
+            lappend pins $line
+        }
+        lset sections end [list $warning $pins $spares]
+    }
+    set kept {}
+    foreach section $sections {
+        lassign $section warning pins spares
+        if {[llength $pins] || !$spares} {
+            lappend kept $warning {*}$pins
+        }
+    }
+    return $kept
+}
+
 if {[catch {with_output_to_variable report {check_setup -verbose}} message]} {
     verdict constrained_$mode 0 "check_setup stopped: $message"
 } else {
-    set lines [lsearch -all -inline -not -regexp [split $report "\n"] {^\s*$}]
+    set lines [spare_free_report $report [spare_plain_names $spare_cells] spare_pins]
     verdict constrained_$mode [expr {![llength $lines]}] \
-        [expr {[llength $lines] ? "check_setup: [listing $lines]" : "check_setup finds nothing"}]
+        [expr {[llength $lines] ? "check_setup: [listing $lines]" : "check_setup finds nothing but $spare_pins pins of listed spare cells"}]
 }
 
 # ------------------------------------------------------------------------------
