@@ -19,6 +19,10 @@ RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 LAYPNR_CHECK = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -exit
 POPPY_CHECK  = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
+# The checks leave out the spare cells that the placement step lists.
+SPARE_LIST ?= $(RESULTS_DIR)/spare_cells.txt
+include $(JDE_ROOT)/tools/spare_faults.mk
+
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
@@ -79,25 +83,29 @@ status=$$?; grep -e 'clock_gating:' -e '^  [^ ]' $(1) || tail -20 $(1); \
     [ $$status -eq 0 ] && grep -q '^clock_gating: PASS' $(1)
 endef
 
+GATING_CHECK = JDE_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb $(LAYPNR_CHECK) checks/clock_gating.tcl
+
 check-clock-gating:
 	@mkdir -p $(CHECKS_DIR)
-	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb $(LAYPNR_CHECK) checks/clock_gating.tcl \
-	    > $(call GATING_LOG,$(CHECK_STAGE)) 2>&1; \
+	cd $(JDE_ROOT) && JDE_SPARES=$(SPARE_LIST) $(GATING_CHECK) > $(call GATING_LOG,$(CHECK_STAGE)) 2>&1; \
 	    $(call gating_verdict,$(call GATING_LOG,$(CHECK_STAGE)))
 
+# Synthesis places no spare cells.
 check-clock-gating-synth:
 	@mkdir -p $(CHECKS_DIR)
-	cd $(JDE_ROOT) && JDE_NETLIST=$(SYNTH_DIR)/jde.v JDE_LEFS="$(LAYOUT_LEFS)" \
+	cd $(JDE_ROOT) && JDE_NETLIST=$(SYNTH_DIR)/jde.v JDE_LEFS="$(LAYOUT_LEFS)" JDE_SPARES=none \
 	    $(LAYPNR_CHECK) checks/clock_gating.tcl > $(call GATING_LOG,synth) 2>&1; \
 	    $(call gating_verdict,$(call GATING_LOG,synth))
 
-# Lane gates tied always on must fail the check.
+# Lane gates tied always on must fail the check, and so must a spoiled spare
+# list.
 check-clock-gating-faults:
 	@mkdir -p $(CHECKS_DIR)
-	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb $(LAYPNR_CHECK) \
+	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb JDE_SPARES=$(SPARE_LIST) $(LAYPNR_CHECK) \
 	    tests/cases/clock_gating_faults.tcl > $(call GATING_LOG,faults) 2>&1; \
 	    status=$$?; grep '^clock_gating' $(call GATING_LOG,faults) || tail -20 $(call GATING_LOG,faults); \
 	    exit $$status
+	$(call spare_list_faults,$(RESULTS_DIR)/$(CHECK_STAGE).odb,$(SPARE_LIST),$(CHECKS_DIR)/clock_gating_spares,$(GATING_CHECK),clock_gating: FAIL)
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -106,10 +114,14 @@ check-clock-gating-faults:
 SCAN_DIR     = $(CHECKS_DIR)/scan_$(CHECK_STAGE)
 SCAN_NETLIST = $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 
-# Bench arguments and cell models of the stage's netlist
+# Bench arguments and cell models of the stage's netlist. The arguments are
+# written only when every flop without scan is a listed spare and every
+# listed cell a spare.
+SCAN_ARGUMENTS = python3 checks/scan_shift.py $(SCAN_NETLIST) $(1) $(addprefix --lef ,$(LAYOUT_LEFS))
+
 define scan_setup
 @mkdir -p $(SCAN_DIR)
-cd $(JDE_ROOT) && python3 checks/scan_shift.py $(SCAN_NETLIST) $(SCAN_DIR)/bench.args
+cd $(JDE_ROOT) && JDE_SPARES=$(SPARE_LIST) $(call SCAN_ARGUMENTS,$(SCAN_DIR)/bench.args)
 cd $(JDE_ROOT) && python3 checks/liberty_models.py --source $(SCAN_NETLIST) \
     --output $(SCAN_DIR)/cells.v $(MODEL_LIBS)
 endef
@@ -122,13 +134,15 @@ check-scan: $(SCAN_NETLIST)
 	$(call SCAN_SIM,$(SCAN_NETLIST),$(SCAN_DIR)/shift.log); \
 	    $(call check_verdict,scan_shift,$(SCAN_DIR)/shift.log)
 
-# A copy of the netlist with one chain link cut must fail.
+# A copy of the netlist with one chain link cut must fail, and so must a
+# spoiled spare list.
 check-scan-faults: $(SCAN_NETLIST)
 	$(scan_setup)
 	cd $(JDE_ROOT) && python3 tests/cases/scan_shift_cut.py $(SCAN_NETLIST) $(SCAN_DIR)/cut.v
 	$(call SCAN_SIM,$(SCAN_DIR)/cut.v,$(SCAN_DIR)/cut.log); \
 	    $(call check_failed,scan_shift,$(SCAN_DIR)/cut.log,^scan_shift: chain .* gives no known output) \
 	    && echo "scan_shift: the check failed the cut chain, as it must"
+	$(call spare_list_faults,$(RESULTS_DIR)/$(CHECK_STAGE).odb,$(SPARE_LIST),$(SCAN_DIR)/spares,$(call SCAN_ARGUMENTS,$(SCAN_DIR)/spares.args),scan_shift: FAIL)
 
 # ------------------------------------------------------------------------------
 # Outputs after reset, four-state

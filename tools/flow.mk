@@ -87,7 +87,7 @@ CTS_SETTINGS := -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75
 # Hooks by stage; the stamps hash them, and ORFS is told to ignore their dates.
 FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl \
     flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 CTS_HOOKS       := flow/cts_pre.tcl flow/cts_post.tcl
 GRT_HOOKS       := flow/grt_pre.tcl flow/grt_post.tcl
 ROUTE_HOOKS     :=
@@ -98,7 +98,7 @@ LAYOUT_HOOKS    := $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $
 STAGE_FILES_floorplan    = $(FLOORPLAN_HOOKS)
 STAGE_SETTINGS_floorplan = '$(LAYOUT_DONT_USE)'
 STAGE_RESTART_floorplan  = $(RESULTS_DIR)/1_synth.odb
-STAGE_FILES_place        = $(PLACE_HOOKS)
+STAGE_FILES_place        = $(PLACE_HOOKS) scripts/spare_list.tcl
 STAGE_RESTART_place      = $(RESULTS_DIR)/3_1_place_gp_skip_io.odb
 STAGE_FILES_cts          = $(CTS_HOOKS)
 STAGE_SETTINGS_cts       = '$(CTS_SETTINGS)'
@@ -109,7 +109,7 @@ STAGE_FILES_route        = $(ROUTE_HOOKS)
 STAGE_RESTART_route      = $(RESULTS_DIR)/5_2_route.odb
 STAGE_FILES_finish       = $(FINISH_HOOKS)
 STAGE_RESTART_finish     = $(RESULTS_DIR)/6_1_fill.odb
-STAGE_FILES_eco          = $(ECO_HOOKS) scripts/views/extract.tcl
+STAGE_FILES_eco          = $(ECO_HOOKS) scripts/views/extract.tcl scripts/spare_list.tcl
 STAGE_RESTART_eco        = $(RESULTS_DIR)/6_1_fill.odb
 
 LAYOUT_STAMPS := $(foreach stage,floorplan place cts grt route eco finish,$(STAMP_DIR)/$(stage).sha256)
@@ -232,16 +232,26 @@ area-breakdown:
 # Checks of the placed design
 # ------------------------------------------------------------------------------
 
-flow-check: place
-	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb laypnr -exit scripts/check_floorplan.tcl
+# The own checks leave out the spare cells that the placement step lists.
+SPARE_LIST := $(RESULTS_DIR)/spare_cells.txt
+include $(JDE_ROOT)/tools/spare_faults.mk
 
-# The floorplan check must fail each rule that a spoiled copy breaks.
+FLOORPLAN_CHECK = JDE_ODB=$(RESULTS_DIR)/3_place.odb laypnr -exit scripts/check_floorplan.tcl
+
+flow-check: place
+	cd $(JDE_ROOT) && JDE_SPARES=$(SPARE_LIST) $(FLOORPLAN_CHECK)
+
+# The floorplan check must fail each rule that a spoiled copy breaks, and a
+# spoiled spare list.
 flow-check-faults: place
-	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb laypnr -exit tests/cases/floorplan_faults.tcl
+	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_SPARES=$(SPARE_LIST) laypnr -exit tests/cases/floorplan_faults.tcl
+	$(call spare_list_faults,$(RESULTS_DIR)/3_place.odb,$(SPARE_LIST),$(REPORTS_DIR)/floorplan_spares,$(FLOORPLAN_CHECK),FAIL spare_cells)
 
 # Constraints, macros and supplies of the placed design, in each mode
-CHECK_FLOW = cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb FLOW_HOME=$(FLOW_HOME) \
+CHECK_FLOW = cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb FLOW_HOME=$(FLOW_HOME) JDE_SPARES=$(SPARE_LIST) \
     laypnr -threads $(THREADS) -exit
+FLOW_SPARES_CHECK = JDE_SDC=$(FUNC_SDC) JDE_ODB=$(RESULTS_DIR)/3_place.odb FLOW_HOME=$(FLOW_HOME) \
+    laypnr -threads $(THREADS) -exit scripts/check_flow.tcl
 
 flow-constraints: place
 	@status=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
@@ -251,10 +261,12 @@ flow-constraints: place
 	    grep -q "^[0-9]* passed, 0 failed" $$log || status=1; \
 	done; exit $$status
 
-# The same check must fail each rule on a spoiled design and constraints.
+# The same check must fail each rule on a spoiled design and constraints,
+# and a spoiled spare list.
 flow-constraints-faults: place
 	export JDE_SDC=$(FUNC_SDC); $(CHECK_FLOW) tests/cases/flow_faults.tcl > $(REPORTS_DIR)/flow_faults.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|flow_faults)" $(REPORTS_DIR)/flow_faults.log; exit $$status
+	$(call spare_list_faults,$(RESULTS_DIR)/3_place.odb,$(SPARE_LIST),$(REPORTS_DIR)/flow_spares,$(FLOW_SPARES_CHECK),FAIL spare_cells)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL (eqcheck)
@@ -291,7 +303,7 @@ CLOCK_RESULTS ?= $(RESULTS_DIR)
 CLOCK_REPORTS ?= $(REPORTS_DIR)
 CLOCK_CORNERS := SS TT FF
 CLOCK_CHECK = cd $(JDE_ROOT) && JDE_ODB=$(CLOCK_RESULTS)/$(CLOCK_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
-    JDE_SDC=$(FUNC_SDC) laypnr -threads $(THREADS) -exit
+    JDE_SDC=$(FUNC_SDC) JDE_SPARES=$(CLOCK_RESULTS)/spare_cells.txt laypnr -threads $(THREADS) -exit
 
 clock-check: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
 	@status=0; for corner in $(CLOCK_CORNERS); do \
@@ -301,13 +313,18 @@ clock-check: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
 	    grep -q "^[0-9]* passed, 0 failed" $$log || status=1; \
 	done; exit $$status
 
-# The clock check must fail each rule on a spoiled tree. It spoils the tree
-# before routing, since moved cells leave opens that extraction refuses.
+CLOCK_SPARES_CHECK = JDE_CORNER=SS JDE_ODB=$(RESULTS_DIR)/4_cts.odb FLOW_HOME=$(FLOW_HOME) JDE_SDC=$(FUNC_SDC) \
+    laypnr -threads $(THREADS) -exit scripts/check_clock.tcl
+
+# The clock check must fail each rule on a spoiled tree, and a spoiled spare
+# list. It spoils the tree before routing, since moved cells leave opens that
+# extraction refuses.
 clock-check-faults: $(RESULTS_DIR)/4_cts.odb
 	export JDE_CORNER=SS; cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/4_cts.odb FLOW_HOME=$(FLOW_HOME) \
-	    JDE_SDC=$(FUNC_SDC) laypnr -threads $(THREADS) -exit tests/cases/clock_faults.tcl \
+	    JDE_SDC=$(FUNC_SDC) JDE_SPARES=$(SPARE_LIST) laypnr -threads $(THREADS) -exit tests/cases/clock_faults.tcl \
 	    > $(REPORTS_DIR)/clock_faults.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|clock_faults)" $(REPORTS_DIR)/clock_faults.log; exit $$status
+	$(call spare_list_faults,$(RESULTS_DIR)/4_cts.odb,$(SPARE_LIST),$(REPORTS_DIR)/clock_spares,$(CLOCK_SPARES_CHECK),FAIL spare_cells)
 
 # Setup and hold of a saved stage at the slow and fast corners, with the
 # sign-off constraints of the functional mode (TIMING_STAGE)
@@ -411,14 +428,16 @@ $(ECO_RESULTS)/eco_patch.tcl: $(ECO_SYNTH_DIR)/jde.v $(JDE_ROOT)/scripts/eco_net
 eco-patch: $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
-        $(JDE_ROOT)/flow/eco_patch.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.1.sha256
+        $(JDE_ROOT)/flow/eco_patch.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.1.sha256 \
+        $(JDE_ROOT)/scripts/spare_list.tcl
 	rm -f $@
 	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
 	    ECO_START_ODB=$(RESULTS_DIR)/6_final.odb ECO_START_DEF=$(RESULTS_DIR)/6_final.def \
-	    ECO_START_SUM=$(JDE_ROOT)/runs/release_1.1.sha256 ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl > /dev/null \
+	    ECO_START_SUM=$(JDE_ROOT)/runs/release_1.1.sha256 ECO_START_SPARES=$(SPARE_LIST) \
+	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl > /dev/null \
 	    || { tail -20 $(ECO_LOGS)/5_0_eco_patch.log; exit 1; }
 	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_0_eco_patch.log"; exit 1; }
 	@sed -n '1,12p' $(ECO_REPORTS)/5_0_eco_patch.rpt
