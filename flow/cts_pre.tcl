@@ -24,12 +24,12 @@ set lanes 0
 foreach name $names {
     if {[regexp {^g_gate\[[0-9]+\]\.u_gate_lane\.} $name]} {
         incr lanes
-    } elseif {![regexp {^u_gate_(ctrl|front|fit)\.} $name]} {
+    } elseif {![regexp {^u_gate_(ctrl|front|regs|fit)\.} $name]} {
         error "cts_pre: $name drives from clk_smp but is no first-level gate"
     }
 }
-if {$lanes == 0 || [llength $names] != $lanes + 3} {
-    error "cts_pre: found the first-level gates {$names}, expected u_gate_ctrl, u_gate_front, u_gate_fit and one for each lane"
+if {$lanes == 0 || [llength $names] != $lanes + 4} {
+    error "cts_pre: found the first-level gates {$names}, expected u_gate_ctrl, u_gate_front, u_gate_regs, u_gate_fit and one for each lane"
 }
 
 # ------------------------------------------------------------------------------

@@ -125,6 +125,17 @@ module jde #(
     .gclk        (clk_front)
   );
 
+  // Register block, on from any of its load conditions
+  wire clk_regs;
+  wire regs_enable;
+
+  jde_clock_gate u_gate_regs (
+    .clk         (clk_smp),
+    .enable      (regs_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_regs)
+  );
+
   jde_clock_gate u_gate_fit (
     .clk         (clk_smp),
     .enable      (fit_busy | window_end | bank_req | smp_reset),
@@ -236,6 +247,7 @@ module jde #(
     .cfg_loop_en          (cfg_loop_en),
     .cfg_loop_gain        (cfg_loop_gain),
     .cfg_phase_init       (cfg_phase_init),
+    .stopped              (stopped),
     .slot_run             (slot_run),
     .slot_first           (slot_first),
     .slot_word_valid      (slot_word_valid),
@@ -478,6 +490,7 @@ module jde #(
     .LANES (LANES)
   ) u_regs (
     .clk                (clk_ctrl),
+    .clk_regs           (clk_regs),
     .reset              (smp_reset),
     .reset_ring         (ring_reset_smp),
     .mbox_req           (mbox_req),
@@ -529,7 +542,8 @@ module jde #(
     .result_dj          (result_dj),
     .result_rj          (result_rj),
     .result_edges       (result_edges),
-    .result_disagree    (result_disagree)
+    .result_disagree    (result_disagree),
+    .load_enable        (regs_enable)
   );
 
   jde_ring u_ring (

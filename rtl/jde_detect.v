@@ -310,10 +310,27 @@ module jde_detect #(
 
   always @(posedge clk_front) begin
     if (input_valid) begin
-      word_above  <= input_above;
       word_before <= before_level;
     end
   end
+
+  // NRZ reads only the middle threshold, so the outer compares hold there
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_word_above
+      always @(posedge clk_front) begin
+        if (input_valid) begin
+          word_above[3*i+1] <= input_above[3*i+1];
+        end
+      end
+
+      always @(posedge clk_front) begin
+        if (input_valid & pam4_mode) begin
+          word_above[3*i]   <= input_above[3*i];
+          word_above[3*i+2] <= input_above[3*i+2];
+        end
+      end
+    end
+  endgenerate
 
   // Crossings in pairs 0 to 14 of the word in the port register
   wire [14:0] input_crossed;
@@ -465,15 +482,34 @@ module jde_detect #(
 
   always @(posedge clk_front) begin
     if (reset) begin
-      flag_valid     <= 1'b0;
-      flag_candidate <= 48'd0;
-      flag_previous  <= 21'd0;
-      flag_gap       <= 15'd0;
+      flag_valid <= 1'b0;
     end else begin
-      flag_valid     <= word_valid;
+      flag_valid <= word_valid;
+    end
+  end
+
+  // Mostly zero, so each loads only while it or its next value is nonzero
+  always @(posedge clk_front) begin
+    if (reset) begin
+      flag_candidate <= 48'd0;
+    end else if ((|candidate) | (|flag_candidate)) begin
       flag_candidate <= candidate;
-      flag_previous  <= flag_candidate[47:27];
-      flag_gap       <= gap;
+    end
+  end
+
+  always @(posedge clk_front) begin
+    if (reset) begin
+      flag_previous <= 21'd0;
+    end else if ((|flag_candidate[47:27]) | (|flag_previous)) begin
+      flag_previous <= flag_candidate[47:27];
+    end
+  end
+
+  always @(posedge clk_front) begin
+    if (reset) begin
+      flag_gap <= 15'd0;
+    end else if ((|gap) | (|flag_gap)) begin
+      flag_gap <= gap;
     end
   end
 
@@ -588,6 +624,11 @@ module jde_detect #(
   // so only the first n+1 of its bits are stored.
   wire [RANKS*16-1:0] rank_select;
 
+  // Pairs 0 to 2 hold six select bits between them and share one enable,
+  // because synthesis gates no group below four bits
+  wire [15:0] select_active;
+  wire        early_select_load = |select_active[2:0];
+
   generate
     for (n = 0; n < 16; n = n + 1) begin : g_rank
       localparam WIDTH = (n < RANKS) ? n + 1 : RANKS;
@@ -595,6 +636,7 @@ module jde_detect #(
       wire [RANKS:0]   before_count;
       wire [RANKS-1:0] rank;
       reg  [WIDTH-1:0] select;
+      wire             select_load;
 
       if (n == 0) begin : g_first_pair
         assign before_count = {{RANKS{1'b0}}, 1'b1};
@@ -604,10 +646,18 @@ module jde_detect #(
 
       assign rank = {RANKS{timed[n]}} & before_count[RANKS-1:0] & ~before_count[RANKS:1];
 
+      assign select_active[n] = (|rank[WIDTH-1:0]) | (|select);
+
+      if (n < 3) begin : g_early_load
+        assign select_load = early_select_load;
+      end else begin : g_own_load
+        assign select_load = select_active[n];
+      end
+
       always @(posedge clk_front) begin
         if (reset) begin
           select <= {WIDTH{1'b0}};
-        end else begin
+        end else if (select_load) begin
           select <= rank[WIDTH-1:0];
         end
       end
@@ -643,19 +693,31 @@ module jde_detect #(
     if (reset) begin
       rank_valid  <= 1'b0;
       rank_total  <= 5'd0;
-      rank_gap    <= 4'd0;
     end else begin
       rank_valid  <= flag_valid;
       rank_total  <= {1'b0, popcount(timed[14:0])} + {4'd0, timed[15]};
-      rank_gap    <= popcount(flag_gap);
+    end
+  end
+
+  // The gap count is nonzero exactly when a gap flag is set
+  always @(posedge clk_front) begin
+    if (reset) begin
+      rank_gap <= 4'd0;
+    end else if ((|flag_gap) | (|rank_gap)) begin
+      rank_gap <= popcount(flag_gap);
     end
   end
 
   always @(posedge clk_front) begin
     if (flag_valid) begin
       rank_rising <= flag_rising;
-      rank_index  <= candidate_index;
       rank_levels <= flag_levels;
+    end
+  end
+
+  always @(posedge clk_front) begin
+    if (flag_valid & ((|candidate_index) | (|rank_index))) begin
+      rank_index <= candidate_index;
     end
   end
 
@@ -849,12 +911,18 @@ module jde_detect #(
       slot_word_valid <= 1'b0;
       slot_gap        <= 4'd0;
       slot_levels     <= 32'd0;
-      slot_drop       <= 4'd0;
     end else begin
       slot_word_valid <= rank_valid;
       slot_gap        <= rank_gap;
       slot_levels     <= rank_valid ? rank_levels : 32'd0;
-      slot_drop       <= dropped;
+    end
+  end
+
+  always @(posedge clk_front) begin
+    if (reset) begin
+      slot_drop <= 4'd0;
+    end else if ((|dropped) | (|slot_drop)) begin
+      slot_drop <= dropped;
     end
   end
 

@@ -6,6 +6,7 @@ module jde_regs #(
   parameter LANES = 4
 ) (
   input  wire               clk,
+  input  wire               clk_regs,
   input  wire               reset,
   input  wire               reset_ring,
 
@@ -63,7 +64,9 @@ module jde_regs #(
   input  wire [15:0]        result_dj,
   input  wire [15:0]        result_rj,
   input  wire [24:0]        result_edges,
-  input  wire [24:0]        result_disagree
+  input  wire [24:0]        result_disagree,
+
+  output wire               load_enable
 );
 
   // --------------------------------------------------------------------------
@@ -133,7 +136,7 @@ module jde_regs #(
 
   // Address, direction and data are held by the ring side while the request
   // is high, and are taken once it has passed the synchronizer.
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (start) begin
       access_addr  <= mbox_addr;
       access_write <= mbox_write;
@@ -144,7 +147,7 @@ module jde_regs #(
   // A clk_smp reset abandons an access that has not been answered. The ring
   // side still holds its request, so the access runs again after the clear
   // pass.
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset | reset_ring) begin
       access_active <= 1'b0;
     end else if (start) begin
@@ -154,12 +157,17 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  // The acknowledge loads only when it changes, so that an idle mailbox
+  // leaves the register clock stopped
+  wire ack_clear = ~request_sync & mbox_ack;
+  wire ack_set   = request_sync & complete;
+
+  always @(posedge clk_regs) begin
     if (reset_ring) begin
       mbox_ack <= 1'b0;
-    end else if (~request_sync) begin
+    end else if (ack_clear) begin
       mbox_ack <= 1'b0;
-    end else if (complete) begin
+    end else if (ack_set) begin
       mbox_ack <= 1'b1;
     end
   end
@@ -170,12 +178,14 @@ module jde_regs #(
 
   // A bank access runs to bank_done even when reset_ring abandons it, so a
   // bank write is made whole and the fit sees a complete request.
-  always @(posedge clk) begin
+  wire bank_claim = access_active & access_addr[11] & ~reset_ring;
+
+  always @(posedge clk_regs) begin
     if (reset) begin
       bank_req <= 1'b0;
     end else if (bank_done) begin
       bank_req <= 1'b0;
-    end else if (access_active & access_addr[11] & ~reset_ring) begin
+    end else if (bank_claim) begin
       bank_req <= 1'b1;
     end
   end
@@ -229,7 +239,7 @@ module jde_regs #(
   reg [15:0] stage_window_words;
   reg [8:0]  stage_tail_min;
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       stage_pam4    <= 1'b0;
       stage_loop_en <= 1'b0;
@@ -239,7 +249,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       stage_thresh0 <= 10'd0;
       stage_thresh1 <= 10'd0;
@@ -249,7 +259,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       stage_thresh2 <= 10'd0;
       stage_dist    <= 4'd2;
@@ -259,7 +269,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       stage_ups <= 24'h400000;
     end else if (register_write & (offset == ADDR_UPS)) begin
@@ -267,7 +277,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       stage_spu        <= 16'h2000;
       stage_loop_gain  <= 4'd0;
@@ -279,7 +289,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       stage_phase_init <= 32'd0;
     end else if (register_write & (offset == ADDR_PHASE_INIT)) begin
@@ -287,7 +297,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       stage_window_words <= 16'd0;
       stage_tail_min     <= 9'd0;
@@ -301,12 +311,14 @@ module jde_regs #(
   // it is low, every cfg_* register equals its staged value.
   reg settings_pending;
 
-  always @(posedge clk) begin
+  wire settings_clear = stopped & settings_pending;
+
+  always @(posedge clk_regs) begin
     if (reset) begin
       settings_pending <= 1'b0;
     end else if (config_write) begin
       settings_pending <= 1'b1;
-    end else if (stopped) begin
+    end else if (settings_clear) begin
       settings_pending <= 1'b0;
     end
   end
@@ -317,7 +329,7 @@ module jde_regs #(
   // Configuration registers
   // --------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_run <= 1'b0;
     end else if (ctrl_write) begin
@@ -328,7 +340,7 @@ module jde_regs #(
   // The write that sets RUN may take slot 0 at the next edge, so PAM4 and
   // LOOP_EN come straight from that write rather than a cycle later through
   // the staging registers.
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_pam4    <= 1'b0;
       cfg_loop_en <= 1'b0;
@@ -338,7 +350,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_thresh0 <= 10'd0;
       cfg_thresh1 <= 10'd0;
@@ -348,7 +360,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_thresh2 <= 10'd0;
       cfg_dist    <= 4'd2;
@@ -358,7 +370,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_ups <= 24'h400000;
     end else if (settings_load) begin
@@ -366,7 +378,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_spu        <= 16'h2000;
       cfg_loop_gain  <= 4'd0;
@@ -378,7 +390,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_phase_init <= 32'd0;
     end else if (settings_load) begin
@@ -386,7 +398,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       cfg_window_words <= 16'd0;
       cfg_tail_min     <= 9'd0;
@@ -402,10 +414,13 @@ module jde_regs #(
 
   reg [5:0] stop_count;
 
-  always @(posedge clk) begin
-    if (reset | cfg_run) begin
+  wire stop_clear   = cfg_run & (|stop_count);
+  wire stop_advance = ~cfg_run & ~stop_count[5];
+
+  always @(posedge clk_regs) begin
+    if (reset | stop_clear) begin
       stop_count <= 6'd0;
-    end else if (~stop_count[5]) begin
+    end else if (stop_advance) begin
       stop_count <= stop_count + 6'd1;
     end
   end
@@ -418,10 +433,12 @@ module jde_regs #(
 
   reg bank_refused;
 
-  always @(posedge clk) begin
+  wire bank_refusal = bank_finish & bank_denied;
+
+  always @(posedge clk_regs) begin
     if (reset | status_read) begin
       bank_refused <= 1'b0;
-    end else if (bank_finish & bank_denied) begin
+    end else if (bank_refusal) begin
       bank_refused <= 1'b1;
     end
   end
@@ -459,6 +476,11 @@ module jde_regs #(
   wire [5:0] overflow_increment = {5'd0, overflow};
   wire [5:0] disagree_increment = {2'd0, disagreements};
 
+  // Increments are nonzero exactly when one of their event flags is set
+  wire gap_event      = (|gap_front_count) | (|gap_tie);
+  wire drop_event     = |drop_count;
+  wire disagree_event = |disagree;
+
   reg [15:0] count_gap;
   reg [15:0] count_drop;
   reg [15:0] count_overflow;
@@ -470,23 +492,23 @@ module jde_regs #(
   wire [15:0] base_overflow = count_clear ? 16'd0 : count_overflow;
   wire [15:0] base_disagree = count_clear ? 16'd0 : count_disagree;
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       count_gap <= 16'd0;
-    end else if (count_clear | (|gap_increment)) begin
+    end else if (count_clear | gap_event) begin
       count_gap <= saturate_add(base_gap, gap_increment);
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       count_drop <= 16'd0;
-    end else if (count_clear | (|drop_increment)) begin
+    end else if (count_clear | drop_event) begin
       count_drop <= saturate_add(base_drop, drop_increment);
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       count_overflow <= 16'd0;
     end else if (count_clear | overflow) begin
@@ -494,10 +516,10 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       count_disagree <= 16'd0;
-    end else if (count_clear | (|disagree_increment)) begin
+    end else if (count_clear | disagree_event) begin
       count_disagree <= saturate_add(base_disagree, disagree_increment);
     end
   end
@@ -517,7 +539,7 @@ module jde_regs #(
   wire [15:0] next_seq = pending_seq + {15'd0, result_valid};
   wire        copy     = waiting & (~read_open | seq_read | disagree_read);
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       pending_seq <= 16'd0;
     end else if (result_valid) begin
@@ -533,7 +555,7 @@ module jde_regs #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset | reset_ring) begin
       read_open <= 1'b0;
     end else if (seq_read) begin
@@ -555,7 +577,7 @@ module jde_regs #(
   reg [24:0]  res_edges;
   reg [24:0]  res_disagree;
 
-  always @(posedge clk) begin
+  always @(posedge clk_regs) begin
     if (reset) begin
       res_seq         <= 16'd0;
       res_tail_valid  <= 2'd0;
@@ -629,12 +651,30 @@ module jde_regs #(
   end
 
   // The fit returns 0 for a denied bank read
-  always @(posedge clk) begin
+  wire read_complete = complete & ~access_write;
+
+  always @(posedge clk_regs) begin
     if (reset_ring) begin
       mbox_rdata <= 32'd0;
-    end else if (complete & ~access_write) begin
+    end else if (read_complete) begin
       mbox_rdata <= register_access ? register_value : bank_rdata;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Register clock enable
+  // --------------------------------------------------------------------------
+
+  // Every load condition of the registers on clk_regs. The request
+  // synchronizer and pending_seq_valid load in every cycle and stay on clk.
+  assign load_enable = reset | reset_ring |
+                       start | complete | ack_clear | ack_set |
+                       bank_done | bank_claim |
+                       config_write | settings_clear | settings_load |
+                       ctrl_write | stop_clear | stop_advance |
+                       status_read | bank_refusal |
+                       count_clear | gap_event | drop_event | overflow | disagree_event |
+                       result_valid | seq_read | disagree_read | copy |
+                       read_complete;
 
 endmodule

@@ -12,6 +12,7 @@ module jde_timing #(
   input  wire                cfg_loop_en,
   input  wire [3:0]          cfg_loop_gain,
   input  wire [31:0]         cfg_phase_init,
+  input  wire                stopped,
 
   input  wire                slot_run,
   input  wire                slot_first,
@@ -190,11 +191,19 @@ module jde_timing #(
 
   always @(posedge clk) begin
     if (run_delay[5]) begin
-      gain_zero      <= gain_zero_next;
       gain_select    <= {16{loop_active_next}} & gain_one_hot;
+      phase_step     <= {1'b0, cfg_ups} + {14'd0, {3{loop_active_next}} & whole_next[2:0], 8'd0};
+    end
+  end
+
+  // The gain setting changes only while acquisition is stopped, or at a reset
+  // that is followed by a stopped stretch before any run, and every use of
+  // these is masked by gain_select. They load while stopped and hold in a run.
+  always @(posedge clk) begin
+    if (stopped) begin
+      gain_zero      <= gain_zero_next;
       gain_mask      <= gain_mask_next;
       constant_part  <= loop_constant[14:0] & gain_mask_next;
-      phase_step     <= {1'b0, cfg_ups} + {14'd0, {3{loop_active_next}} & whole_next[2:0], 8'd0};
     end
   end
 
