@@ -644,7 +644,8 @@ The port register and the look-ahead, flag and rank stages of the detector
 serve every lane and are no lane's inputs. Their sample copies load only as
 taps of a pair that crosses (section 14.1), and their other registers
 advance with every word slot. The reference phase of the timing unit changes in
-every slot and reaches T2 forced to zero in a slot without an edge. The level
+every slot, and T2 adds the phase held from the lane's last edge in a slot
+without an edge (``phase_held``), so that its adder stays still. The level
 history reaches T4 through the lane's own pointer ``stage3_pointer``, and only
 the word that a slot writes changes. Its two clamp words reach T4 forced to
 zero in a slot without an edge (section 14.2).

@@ -143,19 +143,26 @@ module jde_tie (
   // T2: edge phase
   // --------------------------------------------------------------------------
 
-  // Phase inputs are forced to zero without an edge, so that the adder stays
-  // still while the reference phase moves every cycle
-  wire        select_current  = stage1_valid & ~stage1_prev;
-  wire        select_previous = stage1_valid & stage1_prev;
-
+  // Without an edge the adder holds the last edge's phase, so that it stays
+  // still while the reference phase moves every cycle. A phase forced to zero
+  // between edges would switch the adder twice for each lone edge.
   // Only the phase below one UI reaches the TIE, because the TIE drops whole
-  // UIs
+  // UIs.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [31:0] phase_edge = ({32{select_current}} & phase_current) |
-                           ({32{select_previous}} & phase_previous);
+  wire [31:0] phase_selected = stage1_prev ? phase_previous : phase_current;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  wire [23:0] edge_phase = phase_edge[23:0] + stage1_offset;
+  reg  [23:0] phase_held;
+
+  always @(posedge clk) begin
+    if (stage1_valid) begin
+      phase_held <= phase_selected[23:0];
+    end
+  end
+
+  wire [23:0] phase_edge = stage1_valid ? phase_selected[23:0] : phase_held;
+
+  wire [23:0] edge_phase = phase_edge + stage1_offset;
 
   // TIE is D + round_up, with ties away from zero
   wire [11:0] phase_whole  = edge_phase[23:12];
