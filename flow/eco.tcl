@@ -52,7 +52,28 @@ spare_list_verify $block $spare_file eco
 # extraction gave 9% more capacitance than OpenROAD's with the same rules
 # (half as much again to ground, a third less coupling), and read hold at a
 # bank input 6 ps better than sign-off (run record "Hold margin ECO").
+#
+# The extraction writes no parasitics for a net without wires, and read_spef
+# leaves such a net with those of the last reading. A net that a round left
+# unrouted would then be timed on its old wires, while sign-off times it on
+# its pins alone, which put hold at the new clock gates' scan links of
+# release 1.2 well over sign-off's at FF. A net with two or more pins and no
+# wires therefore stops the stage.
+proc unrouted_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend names [$net getName]
+    }
+    return $names
+}
+
 proc extract_wires {stem} {
+    set unrouted [unrouted_nets [ord::get_db_block]]
+    if {[llength $unrouted]} {
+        error "eco: [llength $unrouted] nets have no wires, so their parasitics would be stale ([lrange $unrouted 0 4])"
+    }
     write_def $stem.def
     set ::env(JDE_DEF)     $stem.def
     set ::env(JDE_CORNERS) extracted

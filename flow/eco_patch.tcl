@@ -395,7 +395,7 @@ puts "eco_patch: $gates_on_scan new clock gates with SE on scan_en"
 # ECO_CLOCK_GATE: with ICGx4DC their flops were still the latest sinks of
 # the tree, 81.5 ps after the earliest at SS.
 foreach inst $::added_cells {
-    if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster [$db findMaster $::env(ECO_CLOCK_GATE)]
     }
 }
