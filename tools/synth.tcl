@@ -61,7 +61,7 @@ set_keep_hierarchy -all -across
 
 # Second-level gates for enabled register groups, below the first-level gates
 # of the RTL.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+set_clock_gating -cells ICGx4_ASAP7_75t_L -min_bits 4 -max_bits 256
 
 read_sdc -read_dir /opt/signoff $root/constraints/jde_func.sdc
 
