@@ -232,3 +232,70 @@ finding that held, numbered on from section 2.
      - low
      - No design change. The specification now says that a register write is made or dropped, never partly made, and that a bank write is made whole
      - resets
+
+4. Review of the power recovery
+===============================
+
+The changes that recover quarter-load power on the pseudo-random workload
+(specification, section 14.4) were reviewed in three rounds, each before its
+RTL or synthesis setting was written, by working concrete cases through the
+RTL of release 1.2, the flow scripts and the power breakdown of the
+pseudo-random workload (run record "Power Breakdown of the Pseudo-Random
+Workload"). The reviews read the RTL and the layout reports and simulated
+nothing. The following table keeps each finding that held, numbered on from
+section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 34
+     - First-level gates for every lane stage at the hub were predicted to save 1.3 mW at random quarter load, but the saving counted the clock pins and the gated nets of the second-level gates, which already run only when their stage loads. Only the branch tree above those gates scales, at most 0.79 mW, which leaves the random NRZ ratio over 45%
+     - high
+     - The change was laid out as a trial before it was taken. It saved 0.5 mW in the lane trees but cost 0.2 mW at the root and raised full load by 1.1 to 1.4 mW, so it was not taken (run record "Power Recovery", attempt 1)
+     - power check
+   * - 35
+     - A stage gate fed from the free clock for the histogram bank's last stage, enabled by ``b4_valid``, which is not in the lane's busy term, opens in every cycle after a record while the lane is stopped
+     - low
+     - Every stage gate of the trial was enabled by the lane enable and its stage's load condition, so that each register loaded exactly as in release 1.2
+     - bench
+   * - 36
+     - The settings-derived registers of the timing unit and the TIE units were to load only while stopped, but ``gain_select``, ``phase_step``, ``run_delay``, ``first_delay``, ``last_delay`` and the TIE's ``SPU`` copies follow the run, and would freeze a stale ``LOOP_EN``, stop the slot flags or leave the copies unclocked
+     - high
+     - Only ``gain_zero``, ``gain_mask`` and ``constant_part`` load while stopped
+     - bench, loop-sum check
+   * - 37
+     - The register block's first-level gate, enabled by the OR of every load condition in the block, would be enabled in every cycle, because the stop counter, ``settings_pending`` and ``mbox_ack`` load in every cycle of a run or of a stop
+     - high
+     - These three load only where their value changes, which keeps every value of release 1.2; the request synchronizer stages and ``pending_seq_valid`` stay on the control gate. The gate is enabled in 0% of the pattern and quarter-load cycles and 25% of the random full-load cycles (drop counter)
+     - bench, power activity
+   * - 38
+     - The enable ``|next | |present`` of the detector's flag, select and rank registers has no reset term, so from an unknown start the registers stay unknown through reset
+     - medium
+     - The enable is ``reset | |next | |present``; ``rank_index`` keeps its ``flag_valid`` term
+     - reset check
+   * - 39
+     - The clock tree script accepts only the first-level gates of release 1.2 and their count, so the flow stops at the tree with any new first-level gate
+     - low
+     - The script finds the gates by name, with the count taken from ``LANES``
+     - flow
+   * - 40
+     - With second-level gates of up to 256 flops, the gate of the 160 input-register flops, enabled by ``smp_valid``, clocks 76 ps before the mean arrival at SS, and the stream's gates enabled by ``m_axis_tready`` 43 ps before it, against a port-register window of 44 ps, if a gate that a port enables counts as a port register
+     - medium
+     - No design change. Sign-off's port-skew check counts the port registers, not their gates: 7.2 ps at SS, 0 of 448 registers over, on the layout of the combined change
+     - sign-off ``clocks``
+   * - 41
+     - The same change leaves 3.9 ps of the 65 ps skew aim on the trial layout (61.1 ps late spread at SS), less than layouts move the figure
+     - low
+     - No design change. The aim is read on the release layout, and the input register's gate is the lever if it is missed
+     - own clock check
+   * - 42
+     - The held phase of the TIE adder is a new register that the operand-isolation list did not name, and the specification still said that the reference phase reaches T2 forced to zero
+     - low
+     - ``phase_held`` joins the list of stage T2, and the specification describes the held phase
+     - operand-isolation check
