@@ -685,9 +685,9 @@ Stream FIFO and output                   against the east edge, in the middle th
 
 ``clk_smp`` enters at the southwest corner. A trunk runs to a hub near the
 centre, where the first-level clock gates sit: one for the front end, one for
-each lane with its banks, one for the fit sequencer, and an always-enabled
-gate for control, so that every sink passes through the same number of gate
-levels. The insertion delay cap is 350 ps and the skew cap 80 ps.
+each lane with its banks, one for the fit sequencer, one for the register
+block, and an always-enabled gate for control, so that every sink passes
+through the same number of gate levels. The insertion delay cap is 350 ps and the skew cap 80 ps.
 
 13. Sizes and margins
 =====================
@@ -876,7 +876,33 @@ slot 0 of a run and advances with each running slot, ten cycles behind the
 slot flags of the detector. The slot after the last running slot reads the last stamp
 plus one, which a crossing carried out of the last slot needs.
 
-14.3 Standard-cell power
+14.3 Clock gates and holding registers
+--------------------------------------
+
+Second-level gates are inferred by synthesis for each group of at least four
+register bits that share an enable, as four-drive gates (``ICGx4``) of up
+to 256 bits each, about 210 in all. The tree of a first-level branch then
+reaches few gates, and the clock tree behind each gate runs only in the
+cycles in which that gate is enabled. At a quarter of the edge rate lane 1
+takes a record in one cycle of eight, but its first-level gate is open for
+nearly every cycle, because a record keeps it open through all sixteen
+stages of the lane.
+
+The register block has a first-level gate of its own, enabled by the OR of
+the load conditions of its registers. The stop counter, the settings
+pending flag and the mailbox acknowledge load only where their value
+changes. The two stages of the request synchronizer and the pending
+sequence flag stay on the control gate.
+
+In NRZ mode the detector's compares of thresholds 0 and 2 hold. The
+detector's crossing flags, rank selects, rank indexes and gap and drop flags
+load only when their next or present value is not zero, so that they
+hold zero without a clock edge in words without a crossing. The timing
+unit's gain mask and constant part load only while acquisition is stopped.
+The TIE's edge-phase adder holds the phase of the lane's last edge in a slot
+without an edge (section 10.1).
+
+14.4 Standard-cell power
 ------------------------
 
 Standard-cell power is measured on the routed design in three phases: full
