@@ -237,7 +237,7 @@ finding that held, numbered on from section 2.
 ===============================
 
 The changes that recover quarter-load power on the pseudo-random workload
-(specification, section 14.4) were reviewed in three rounds, each before its
+(specification, section 14.3) were reviewed in three rounds, each before its
 RTL or synthesis setting was written, by working concrete cases through the
 RTL of release 1.2, the flow scripts and the power breakdown of the
 pseudo-random workload (run record "Power Breakdown of the Pseudo-Random
