@@ -24,16 +24,16 @@ jde,bench_random_quarter_start_ns,40448.3
 jde,bench_steady_end_ns,10539.9
 jde,bench_steady_start_ns,1129.3
 jde,bench_stream_latency_cycles,17
-jde,cell_area_um2,8143.89
+jde,cell_area_um2,7985.41
 jde,core_area_um2,19500
 jde,die_area_um2,20407.3
 jde,excepted_endpoints,336
 jde,exceptions,15
-jde,hold_slack_ns,0.012837
+jde,hold_slack_ns,0.012924
 jde,max_delays_ns,10.8889
 jde,period_ns,0.888889
-jde,power_mw,74.652
-jde,setup_slack_ns,0.002882
-jde,synth_cells,57470
-jde,timed_endpoints,35702
-jde,wire_length_um,353901
+jde,power_mw,72.4047
+jde,setup_slack_ns,0.028129
+jde,synth_cells,57705
+jde,timed_endpoints,35210
+jde,wire_length_um,338677
