@@ -428,7 +428,7 @@ $(ECO_RESULTS)/eco_patch.tcl: $(ECO_SYNTH_DIR)/jde.v $(JDE_ROOT)/scripts/eco_net
 eco-patch: $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
-        $(JDE_ROOT)/flow/eco_patch.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.1.sha256 \
+        $(JDE_ROOT)/flow/eco_patch.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.3.sha256 \
         $(JDE_ROOT)/scripts/spare_list.tcl
 	rm -f $@
 	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
@@ -436,7 +436,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
 	    ECO_START_ODB=$(RESULTS_DIR)/6_final.odb ECO_START_DEF=$(RESULTS_DIR)/6_final.def \
-	    ECO_START_SUM=$(JDE_ROOT)/runs/release_1.1.sha256 ECO_START_SPARES=$(SPARE_LIST) \
+	    ECO_START_SUM=$(JDE_ROOT)/runs/release_1.3.sha256 ECO_START_SPARES=$(SPARE_LIST) \
 	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl > /dev/null \
 	    || { tail -20 $(ECO_LOGS)/5_0_eco_patch.log; exit 1; }
 	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_0_eco_patch.log"; exit 1; }
