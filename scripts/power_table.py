@@ -11,17 +11,47 @@ WORKLOADS = [("pattern", "full", "quarter"),
              ("PAM4", "random_pam4_full", "random_pam4_quarter")]
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: power_table.py BREAKDOWN_CSV")
+def read_breakdown(path):
     rows = {}
     units = []
-    with open(sys.argv[1], newline="") as handle:
+    with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
-            key = (row["phase"], row["unit"])
-            rows[key] = float(row["total_mW"])
+            rows[(row["phase"], row["unit"])] = float(row["total_mW"])
             if row["unit"] not in units:
                 units.append(row["unit"])
+    return rows, units
+
+
+def compare(before_path, after_path, labels):
+    before, _ = read_breakdown(before_path)
+    after, units = read_breakdown(after_path)
+    phases = ["random_full", "random_quarter", "random_pam4_full", "random_pam4_quarter"]
+    for unit in units:
+        for phase in phases:
+            if (phase, unit) not in before or (phase, unit) not in after:
+                sys.exit(f"power_table: no {phase} figure for {unit} in both files")
+    widths = [24] + [9] * (2 * len(phases))
+    rule = " ".join("=" * width for width in widths)
+    print(rule)
+    head = ["Unit", "NRZ full", "", "quarter", "", "PAM4 full", "", "quarter", ""]
+    print(" ".join(text.ljust(width) for text, width in zip(head, widths)).rstrip())
+    print(" ".join(text.ljust(width) for text, width in zip([""] + labels * len(phases), widths)).rstrip())
+    print(rule)
+    for unit in units:
+        cells = [unit]
+        for phase in phases:
+            cells += [f"{before[(phase, unit)]:.3f}", f"{after[(phase, unit)]:.3f}"]
+        print(" ".join(text.ljust(width) for text, width in zip(cells, widths)).rstrip())
+    print(rule)
+
+
+def main():
+    if len(sys.argv) == 6 and sys.argv[1] == "--compare":
+        compare(sys.argv[2], sys.argv[3], sys.argv[4:6])
+        return
+    if len(sys.argv) != 2:
+        sys.exit("usage: power_table.py BREAKDOWN_CSV | --compare BEFORE_CSV AFTER_CSV BEFORE_LABEL AFTER_LABEL")
+    rows, units = read_breakdown(sys.argv[1])
     for _, full, quarter in WORKLOADS:
         for unit in units:
             if (full, unit) not in rows or (quarter, unit) not in rows:
