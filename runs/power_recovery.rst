@@ -131,6 +131,18 @@ and ``--record``), and the run with ``--record`` on the same build gave:
 
    SIGNOFF PASS jde: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
+The run with ``--release`` on the same build gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS jde: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The clone has no shared lock beside it, so ``lock`` did not apply there;
+``signoff lock`` in the project passes. The views comparison (``make
+views-compare``) on the same build gave 2.5 ps on port slacks and 4.7 ps on
+clock latency, within its bounds of 3 and 5 ps (``compare_timing: PASS 1372
+figures within their bounds``).
+
 The own checks of the same build gave:
 
 .. code-block:: text
