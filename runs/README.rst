@@ -44,6 +44,9 @@ Release 1.1                     sign-off      +25.3     0         +12.9     0   
 Functional ECO, first full      sign-off      +5.2      0         +12.8     \-         0       8,220
 build (commit 154f07b)
 Release 1.2                     sign-off      +2.9      0         +12.8     \-         0       8,223
+1.2 RTL through the main flow   sign-off      +20.5     0         +12.9     0          0       8,076
+(commit efca0a5)
+Release 1.3                     sign-off      +28.1     0         +12.9     0          0       8,064
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -77,19 +80,28 @@ gives every run of it. The row of release 1.1 is the full sign-off run of
 4508505. It gave SIGNOFF PASS. Sign-off counts 7,928 um2 of cells there,
 without taps, and 49.7% utilization.
 
-The last two rows are the functional ECO of release 1.2 (record "Functional
+The two rows after release 1.1 are the functional ECO of release 1.2 (record "Functional
 ECO"), each the full sign-off run of ``make signoff`` from an empty build
 folder in a clean checkout. Overflow is left blank because the ECO's
 incremental global route leaves gcell edges over the adjusted capacity,
 every one with free tracks, which the detailed router cleared. Area there is
 the final report's, less the banks, with the spare cells.
 
+The last two rows are full sign-off runs of the main flow. The first is
+the layout of the 1.2 RTL, without spare cells, that the records "Power
+Breakdown of the Pseudo-Random Workload" and "ECO Hold Rounds against
+Sign-Off" read; the attempts of the record "Power Recovery" were laid out
+from it and measured by the power check, not by sign-off. The second is
+release 1.3, made with ``make signoff`` from an empty build folder in a
+clean checkout of commit e1c21c9. Area is the final report's, less the
+banks, with the spare cells.
+
 2. Figures of the routed design
 ===============================
 
 The project's own clock check (``make clock-check CLOCK_STAGE=6_final``)
 times every register and bank clock pin of ``clk_smp`` on the routed design
-of the last row above (commit d1ccaa1), 8,004 sinks in all, of
+of the last row above (commit e1c21c9), 8,076 sinks in all, of
 which 12 are bank clock pins, the spare cells' tied clock pins left out, with the wires extracted and one corner loaded
 at a time. Insertion is the latest arrival. Skew is the spread
 of the late arrivals, from the earliest sink to the latest, and the spread of
@@ -101,17 +113,18 @@ column is the latest late arrival less the earliest early arrival, each with
 its 5% derate, and is given for information.
 
 The following table gives the check's figures against the specification's
-limits of 350 ps and 80 ps. At SS and TT the last column is over 80 ps,
-and the limit is not read against it. Release 1.0 gave 271.8, 43.5 and
-77.8 ps at SS, and release 1.1 285.7, 47.2 and 81.6 ps.
+limits of 350 ps and 80 ps. At SS the last column is over 80 ps, and the
+limit is not read against it. Release 1.0 gave 271.8, 43.5 and 77.8 ps at
+SS, release 1.1 285.7, 47.2 and 81.6 ps, and release 1.2 314.5, 77.4 and
+111.2 ps.
 
 ======== ==================== ==================== ====================
 Corner   Insertion (ps)       Skew (ps)            Late against early
                                                    with derates (ps)
 ======== ==================== ==================== ====================
-SS       314.5                77.4                 111.2
-TT       239.6                62.4                 86.9
-FF       202.0                57.4                 76.6
+SS       287.3                52.3                 84.1
+TT       217.5                42.3                 64.9
+FF       179.1                37.0                 55.1
 ======== ==================== ==================== ====================
 
 ``layout.png`` shows the routed design of the last row above without its
