@@ -689,6 +689,14 @@ each lane with its banks, one for the fit sequencer, one for the register
 block, and an always-enabled gate for control, so that every sink passes
 through the same number of gate levels. The insertion delay cap is 350 ps and the skew cap 80 ps.
 
+Spare cells for later metal-only changes are placed after global placement
+and scan stitching: groups of two flops, a clock gate, NAND, NOR, inverters,
+AO22 and buffers with a tie cell, 1.5% of the placed cell area, spread over
+the units in proportion to their area. Their inputs and clock pins are tied
+low, their outputs are open, and none is on a scan chain. The flow lists
+them in ``spare_cells.txt``, and the project's checks leave out the listed
+cells and fail on a listed cell that is not such a spare.
+
 13. Sizes and margins
 =====================
 
@@ -736,26 +744,27 @@ outline. Its scan chains take the flops of one clock gate in a run, hold
 repair may use the delay cells, and synthesis and layout may use the small
 xp cells that the platform bars against congestion (run record "Area
 recovery"). Utilization at sign-off must stay at or below 54.5%. The
-following table gives the three layouts with the area measured by
+following table gives four layouts with the area measured by
 sign-off.
 
-=============================== ================ ================ ================
-Figure                          RTL freeze       Release 1.0      Release 1.1
-                                (commit          (commit          (commit
-                                8326978)         71c3544)         4508505)
-=============================== ================ ================ ================
-Die (um)                        174.96 x 116.64  178.416 x        174.96 x 116.64
+=============================== ================ ================ ================ ================
+Figure                          RTL freeze       Release 1.0      Release 1.1      Release 1.3
+                                (commit          (commit          (commit          (commit
+                                8326978)         71c3544)         4508505)         e1c21c9)
+=============================== ================ ================ ================ ================
+Die (um)                        174.96 x 116.64  178.416 x        174.96 x 116.64  174.96 x 116.64
                                                  118.944
-Die area (um2)                  20,407           21,222           20,407
-Core area (um2)                 19,500           20,271           19,500
-Cells after synthesis           52,373           54,105           56,990
-Standard-cell area (um2)        8,804            9,204            7,928
-Utilization                     54.2%            54.1%            49.7%
-=============================== ================ ================ ================
+Die area (um2)                  20,407           21,222           20,407           20,407
+Core area (um2)                 19,500           20,271           19,500           19,500
+Cells after synthesis           52,373           54,105           56,990           57,705
+Standard-cell area (um2)        8,804            9,204            7,928            7,985
+Utilization                     54.2%            54.1%            49.7%            50.0%
+=============================== ================ ================ ================ ================
 
 The standard-cell area leaves taps out, while utilization counts the taps
 and the bank macros. The small cells raise the cell count, since logic
-maps to more and smaller cells, and lower the area.
+maps to more and smaller cells, and lower the area. Release 1.3 holds the
+spare cells of section 12 (69 groups, 1.5% of the placed cell area).
 
 13.4 Clock insertion
 --------------------
@@ -767,10 +776,10 @@ and the second-level gates that synthesis inferred. Every sink passes the
 same number of gate levels, which keeps the skew within 80 ps. Port
 registers sit within 5% of the period (44 ps) of the mean arrival.
 
-On the routed design of commit 4508505 the project's clock check
-gives a latest arrival of 285.7 ps at the slow corner, at the read clock pin
-of the lane 2 pattern bank (Layout Runs, section 2). Sign-off puts every
-``clk_smp`` port register within 7.8 ps of the mean arrival.
+On the routed design of commit e1c21c9 the project's clock check
+gives a latest arrival of 287.3 ps at the slow corner, at the read clock pin
+of the lane 1 pattern bank (Layout Runs, section 2). Sign-off puts every
+``clk_smp`` port register within 7.7 ps of the mean arrival.
 
 13.5 Clock skew
 ---------------
@@ -781,14 +790,14 @@ without derates, which is a property of the tree alone. Sign-off applies
 the 5% OCV derate in every setup and hold check, with common path pessimism
 removed, so counting it into skew as well would count it twice.
 
-The project's clock check gives 47.2 ps at the slow corner on the routed
-design of commit 4508505 (Layout Runs, section 2). It takes the
+The project's clock check gives 52.3 ps at the slow corner on the routed
+design of commit e1c21c9 (Layout Runs, section 2). It takes the
 late arrivals, which all carry the same late derate, so its figure is 1.05
 times the spread without derates. For information, the latest late arrival
-against the earliest early arrival, each with its derate, spreads 81.6 ps at
+against the earliest early arrival, each with its derate, spreads 84.1 ps at
 the same corner. That is over 80 ps, but it counts the derates a second
 time, and the limit is not read against it. Release 1.0 gave 43.5 ps and
-77.8 ps.
+77.8 ps, and release 1.1 47.2 ps and 81.6 ps.
 
 13.6 Hold margin
 ----------------
@@ -800,14 +809,14 @@ timed on the macro alone, must be at least +10 ps at every sign-off corner
 alone, and the rest of the margin covers the variation of the chip's tree at
 the ``clk_smp`` pin. The layout flow mends hold to the margin on the routed
 design in an ECO stage (run record "Hold Margin ECO"). The following table
-gives the worst hold slack in the sign-off run of commit 4508505,
+gives the worst hold slack in the sign-off run of commit e1c21c9,
 which meets the margin at every corner and in both modes.
 
 ====== =========== =========== ===========
 Mode   SS (ps)     TT (ps)     FF (ps)
 ====== =========== =========== ===========
-func   +32.0       +20.3       +12.9
-shift  +32.0       +20.3       +12.9
+func   +34.0       +20.4       +12.9
+shift  +34.0       +20.4       +12.9
 ====== =========== =========== ===========
 
 The RTL freeze (commit 8326978) gave +4.0 ps at FF and did not keep the
@@ -909,25 +918,26 @@ Standard-cell power is measured on the routed design in three phases: full
 load, a quarter of the full edge rate, and idle (``smp_valid`` low with
 ``RUN`` set and the ring running). Idle must stay at or below 15% of full
 load, and quarter load at or below 45%, with every phase run for under
-50,000 cycles. The following table gives the project's power check on the
-routed design of commit 4508505.
+50,000 cycles. The power check judges the pattern workload and the
+pseudo-random NRZ and PAM4 workloads (testbench notes, section 6), each with
+its own full load. The following table gives the project's power check on
+the routed design of commit e1c21c9.
 
 ======================== ======================================================= ============
 Figure                   Value                                                   Limit
 ======================== ======================================================= ============
-Full load                30.997 mW                                               \-
-Quarter load             13.361 mW                                               \-
-Idle                     1.687 mW                                                \-
-Quarter load / full      43.1%                                                   45%
-Idle / full              5.4%                                                    15%
+Full load                29.069 mW (pattern), 26.488 mW (NRZ), 28.332 mW (PAM4)  \-
+Quarter load             12.074 mW, 11.730 mW, 12.096 mW                         \-
+Idle                     0.975 mW (pattern), 0.985 mW (pseudo-random)            \-
+Quarter load / full      41.5%, 44.3%, 42.7%                                     45%
+Idle / full              3.4%, 3.7%, 3.5%                                        15%
 Corner                   TT                                                      \-
 Parasitics               TT extraction of the hand-off views, equal to           \-
                          sign-off's
 Activity                 the testbench's power run on the routed netlist,        50,000
                          10,000 cycles a phase                                   cycles
-Run                      power check, commit 4508505                             \-
+Run                      power check, commit e1c21c9                             \-
 ======================== ======================================================= ============
 
-The six bank macros are left out of the ratios. In the same run they drew
-37.177 mW at full load, 12.941 mW at quarter load and 0.773 mW idle. Their
-power view is typical only, so these figures are estimates.
+The six bank macros are left out of the ratios. Their power view is typical
+only, so their figures are estimates.
