@@ -58,7 +58,8 @@ E    41.5%      44.3%      42.7%      3.4%
 Runs A, B and C have no spare cells, and the others have the spare groups
 of the main flow, which add leakage of a few microwatts. Run B applies
 ``runs/power_recovery_stage_gates.patch`` to commit a807f21. Run C is the
-RTL of commit 923c6b4 on commit 73de502, D is the synthesis setting of
+RTL of commit 923c6b4 on commit 73de502, the held TIE phase alone is the
+TIE unit of commit 4de76ca on commit 85dfd34, D is the synthesis setting of
 commit 651514d on commit 85dfd34, and E is the RTL and synthesis setting of
 commit 651514d on commit 85dfd34, without the ECO stage's check for nets
 without wires, which found none. Its DEF equals that of run F.
