@@ -19,8 +19,11 @@ RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 LAYPNR_CHECK = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -exit
 POPPY_CHECK  = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
-# The checks leave out the spare cells that the placement step lists.
-SPARE_LIST ?= $(RESULTS_DIR)/spare_cells.txt
+# The checks leave out the spare cells that the placement step lists. The
+# scan check also takes a list of functional flops that a metal-only change
+# left off the chains, or none.
+SPARE_LIST     ?= $(RESULTS_DIR)/spare_cells.txt
+UNSCANNED_LIST ?= none
 include $(JDE_ROOT)/tools/spare_faults.mk
 
 # ------------------------------------------------------------------------------
@@ -117,7 +120,8 @@ SCAN_NETLIST = $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 # Bench arguments and cell models of the stage's netlist. The arguments are
 # written only when every flop without scan is a listed spare and every
 # listed cell a spare.
-SCAN_ARGUMENTS = python3 checks/scan_shift.py $(SCAN_NETLIST) $(1) $(addprefix --lef ,$(LAYOUT_LEFS))
+SCAN_ARGUMENTS = JDE_UNSCANNED=$(UNSCANNED_LIST) python3 checks/scan_shift.py $(SCAN_NETLIST) $(1) \
+    $(addprefix --lef ,$(LAYOUT_LEFS))
 
 define scan_setup
 @mkdir -p $(SCAN_DIR)
@@ -143,6 +147,11 @@ check-scan-faults: $(SCAN_NETLIST)
 	    $(call check_failed,scan_shift,$(SCAN_DIR)/cut.log,^scan_shift: chain .* gives no known output) \
 	    && echo "scan_shift: the check failed the cut chain, as it must"
 	$(call spare_list_faults,$(RESULTS_DIR)/$(CHECK_STAGE).odb,$(SPARE_LIST),$(SCAN_DIR)/spares,$(call SCAN_ARGUMENTS,$(SCAN_DIR)/spares.args),scan_shift: FAIL)
+	awk 'NR == 1 || $$4 !~ /^DFF/ || taken++' $(SPARE_LIST) > $(SCAN_DIR)/unlisted_spares.txt
+	cd $(JDE_ROOT) && JDE_SPARES=$(SCAN_DIR)/unlisted_spares.txt JDE_UNSCANNED=none python3 checks/scan_shift.py \
+	    $(SCAN_NETLIST) $(SCAN_DIR)/unlisted.args $(addprefix --lef ,$(LAYOUT_LEFS)) > $(SCAN_DIR)/unlisted.log 2>&1; \
+	    $(call check_failed,scan_shift,$(SCAN_DIR)/unlisted.log,listed neither as a spare nor as an unscanned flop) \
+	    && echo "scan_shift: the check failed a flop without scan on neither list, as it must"
 
 # ------------------------------------------------------------------------------
 # Outputs after reset, four-state

@@ -354,16 +354,17 @@ flow-clean:
 	rm -rf $(FLOW_DIR)
 
 # Hand-off views of the routed layout
-VIEWS_RESULTS := $(RESULTS_DIR)
+VIEWS_RESULTS := $(ECO_RESULTS)
 include $(JDE_ROOT)/tools/views.mk
 
 # ------------------------------------------------------------------------------
-# Functional ECO of release 1.1
+# Metal-only ECO of release 1.3
 # ------------------------------------------------------------------------------
 
-# The RTL and bench of release 1.2 are those of 1.1 with the patches of eco/,
-# applied to a copy. Synthesis of that copy gives the netlist against which
-# the routed 1.1 layout is patched.
+# The RTL and bench of release 1.4 are those of 1.3 with the patches of eco/,
+# applied to a copy. Synthesis of that copy is the reference of the
+# equivalence check, and the change itself is wired from the spare cells of
+# the routed 1.3 layout.
 ECO_BUILD      := $(JDE_ROOT)/build/eco
 ECO_SOURCES    := $(ECO_BUILD)/src
 ECO_SYNTH_DIR  := $(ECO_BUILD)/synth
@@ -374,11 +375,11 @@ ECO_RTL_FILES   = $(if $(wildcard $(ECO_BUILD)/design.json),\
 
 ECO_ORFS := $(subst DESIGN_CONFIG=$(JDE_ROOT)/flow/config.mk,DESIGN_CONFIG=$(JDE_ROOT)/flow/eco_config.mk,$(ORFS)) \
     -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc \
-    -o $(JDE_ROOT)/flow/eco_config.mk -o $(JDE_ROOT)/flow/eco_patch.tcl
+    -o $(JDE_ROOT)/flow/eco_config.mk -o $(JDE_ROOT)/flow/eco_spares.tcl
 
 .PHONY: eco-sources eco-synth eco-patch eco-finish
 
-# Sources of 1.2: the patches applied to a copy of rtl/, tb/, model/ and the
+# Sources of 1.4: the patches applied to a copy of rtl/, tb/, model/ and the
 # design description. The copy also links the project's other folders, so
 # that the own checks run on it as they run on the project. Sign-off reads a
 # second design description whose paths name the copy.
@@ -409,46 +410,45 @@ $(ECO_SYNTH_DIR)/jde.v: $(ECO_SOURCES)/design.json $(STAMP_DIR)/eco_synth.sha256
 	    gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(ECO_SYNTH_DIR)/gatesyn.log; exit 1; }
 
-# The netlist change as a layout script
+# The change on the spare cells, as a layout script
+ECO_CHANGE := $(JDE_ROOT)/eco/run_interlock.txt
 ECO_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(PLATFORM)/lef/fakeregfile_128x64.lef
 ECO_LIBS := $(foreach vt,LVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
 
-$(ECO_RESULTS)/eco_patch.tcl: $(ECO_SYNTH_DIR)/jde.v $(JDE_ROOT)/scripts/eco_netlist.py | finish
+$(ECO_RESULTS)/eco_patch.tcl: $(ECO_CHANGE) $(JDE_ROOT)/scripts/eco_spares.py $(JDE_ROOT)/scripts/eco_netlist.py | finish
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cd $(JDE_ROOT) && python3 scripts/eco_netlist.py $(SYNTH_DIR)/jde.v $(ECO_SYNTH_DIR)/jde.v $(RESULTS_DIR)/6_final.v \
+	cd $(JDE_ROOT) && python3 scripts/eco_spares.py $(ECO_CHANGE) \
+	    $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(SPARE_LIST) \
 	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach lib,$(ECO_LIBS),--liberty $(lib)) \
-	    $(if $(wildcard $(JDE_ROOT)/eco/forced.txt),--forced eco/forced.txt) \
-	    --sat "eqcheck sat" --patch $@.partial --report $(ECO_REPORTS)/eco_netlist.rpt
+	    --patch $@.partial --report $(ECO_REPORTS)/eco_spares.rpt > /dev/null
 	mv $@.partial $@
 
-# The patch on the routed 1.1 layout, placed and routed
+# The patch on the routed 1.3 layout, its changed nets routed again
 eco-patch: $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
-        $(JDE_ROOT)/flow/eco_patch.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.3.sha256 \
+        $(JDE_ROOT)/flow/eco_spares.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.3.sha256 \
         $(JDE_ROOT)/scripts/spare_list.tcl
-	rm -f $@
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
-	    ECO_START_ODB=$(RESULTS_DIR)/6_final.odb ECO_START_DEF=$(RESULTS_DIR)/6_final.def \
+	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
+	    ECO_START_DEF=$(RESULTS_DIR)/6_final.def \
 	    ECO_START_SUM=$(JDE_ROOT)/runs/release_1.3.sha256 ECO_START_SPARES=$(SPARE_LIST) \
 	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl > /dev/null \
 	    || { tail -20 $(ECO_LOGS)/5_0_eco_patch.log; exit 1; }
 	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_0_eco_patch.log"; exit 1; }
-	@sed -n '1,12p' $(ECO_REPORTS)/5_0_eco_patch.rpt
+	@sed -n '1,8p' $(ECO_REPORTS)/5_0_eco_patch.rpt
 
-# Hold and setup rounds and the design repair, as after routing in 1.1
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_route.odb $(JDE_ROOT)/flow/eco.tcl
-	rm -f $@
-	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
-	    || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
-	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_4_eco.log"; exit 1; }
-	@sed '/^\(PASS\|FAIL\|MISSED,\)/q' $(ECO_REPORTS)/5_4_eco.rpt
+# No repair follows: a metal-only change adds no cell, so the routed patch
+# goes to the final report as it stands.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_route.odb
+	cp $< $@
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 eco-finish: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) finish
