@@ -28,10 +28,10 @@ qscale:
 # Verification
 # ------------------------------------------------------------------------------
 
-bench:
+bench: eco-sources
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
-mutants:
+mutants: eco-sources
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
 
 # ------------------------------------------------------------------------------
@@ -54,29 +54,31 @@ early: place $(RESULTS_DIR)/3_place.def
 
 # Continuous integration: sources, bench and mutants, then the flow through
 # placement with its own checks, equivalence and the early sign-off
-test:
+test: eco-sources
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) flow-check flow-check-faults flow-constraints flow-constraints-faults
 	$(MAKE) equivalence
 	$(MAKE) early
 
-# The own checks of a functional ECO's layout, with the patched sources
+# The own checks of the release: the ECO's layout, with the patched sources.
+# The flop of the change that no chain reaches is listed with its reason.
 ECO_CHECKS = $(MAKE) --no-print-directory -C $(JDE_ROOT)/build/eco/src -f checks/checks.mk \
     JDE_ROOT=$(JDE_ROOT)/build/eco/src RESULTS_DIR=$(ECO_RESULTS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-    CHECKS_DIR=$(JDE_ROOT)/build/eco/checks
+    CHECKS_DIR=$(JDE_ROOT)/build/eco/checks UNSCANNED_LIST=$(JDE_ROOT)/eco/unscanned_flops.txt
 
 eco-checks: eco-finish
 	$(ECO_CHECKS) -k checks
 
-# The layout to GDS, its hand-off views, the sign-off command in full, then
-# the project's own checks of the routed design. Every part runs, and any
-# failure fails the target.
-signoff: finish
+# The 1.3 layout to GDS, its metal-only ECO, the hand-off views, the sign-off
+# command in full, then the project's own checks of the routed design. Every
+# part runs, and any failure fails the target.
+signoff: eco-finish
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
-	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final \
+	    CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_REPORTS=$(ECO_REPORTS) || status=1; \
+	$(ECO_CHECKS) -k checks || status=1; \
 	exit $$status
 
 clean:

@@ -118,11 +118,37 @@ def read_spares(path):
     return cells
 
 
+# Functional flops left off the chains {plain name: reason}. The file holds
+# one flop a line, its name and then the reason. "none" stands for no list; a
+# named file that cannot be read, or a line without a reason, fails.
+UNSCANNED_HEADER = "# Functional flops on no scan chain: cell, reason"
+
+
+def read_unscanned(path):
+    if path == "none":
+        return {}
+    if not os.path.isfile(path) or not os.access(path, os.R_OK):
+        raise NetlistError(f"no readable list of unscanned flops at {path}")
+    with open(path) as handle:
+        lines = handle.read().rstrip("\n").split("\n")
+    if lines[0] != UNSCANNED_HEADER:
+        raise NetlistError(f"{path} does not begin with the header '{UNSCANNED_HEADER}'")
+    flops = {}
+    for number, line in enumerate(lines[1:], start=2):
+        match = re.fullmatch(r"(\S+)\s+(\S.*)", line)
+        if not match:
+            raise NetlistError(f"{path} line {number} does not read as cell and reason: '{line}'")
+        if plain(match.group(1)) in flops:
+            raise NetlistError(f"{path} lists {match.group(1)} twice")
+        flops[plain(match.group(1))] = match.group(2)
+    return flops
+
+
 # Reasons why each listed cell is no spare: absent, another type, an input
 # not driven by a tie cell alone, an output that reaches a pin or a port.
 # A tie cell drives listed cells alone. A flop without scan that is not
 # listed is a fault too, since the chains leave it out.
-def spare_faults(spares, ports, instances, directions):
+def spare_faults(spares, unscanned, ports, instances, directions):
     drivers = {}
     loads = {}
     for name, (cell, pins) in instances.items():
@@ -167,8 +193,15 @@ def spare_faults(spares, ports, instances, directions):
             faults[listed] = found
 
     for name, (cell, _pins) in instances.items():
-        if PLAIN_FLOP.match(cell) and name not in spares:
-            faults[name] = [f"a {cell} without scan, and not listed as a spare"]
+        if PLAIN_FLOP.match(cell) and name not in spares and name not in unscanned:
+            faults[name] = [f"a {cell} without scan, listed neither as a spare nor as an unscanned flop"]
+    for name in unscanned:
+        if name in spares:
+            faults[name] = ["listed both as a spare and as an unscanned functional flop"]
+        elif name not in instances:
+            faults[name] = ["listed as an unscanned flop, and not in the netlist"]
+        elif not PLAIN_FLOP.match(instances[name][0]):
+            faults[name] = [f"listed as an unscanned flop, and a {instances[name][0]}"]
     return faults
 
 
@@ -176,8 +209,9 @@ def spare_faults(spares, ports, instances, directions):
 # Bench arguments
 # ------------------------------------------------------------------------------
 
-# The spare list comes from JDE_SPARES. Every flop without scan must be a
-# listed spare, and every listed cell a spare, off the chains.
+# The spare list comes from JDE_SPARES and the list of unscanned functional
+# flops from JDE_UNSCANNED. Every flop without scan must be on one of them,
+# and every listed spare a spare, off the chains.
 def main():
     parser = argparse.ArgumentParser(description="Write the scan shift bench's arguments for a netlist.")
     parser.add_argument("netlist")
@@ -188,8 +222,11 @@ def main():
     if not os.environ.get("JDE_SPARES"):
         raise NetlistError("JDE_SPARES names no spare list")
     spares = read_spares(os.environ["JDE_SPARES"])
+    if not os.environ.get("JDE_UNSCANNED"):
+        raise NetlistError("JDE_UNSCANNED names no list of unscanned flops, nor none")
+    unscanned = read_unscanned(os.environ["JDE_UNSCANNED"])
     chains, ports, instances = read_netlist(arguments.netlist)
-    faults = spare_faults(spares, ports, instances, read_directions(arguments.lef))
+    faults = spare_faults(spares, unscanned, ports, instances, read_directions(arguments.lef))
     if faults:
         for name, found in sorted(faults.items()):
             print(f"scan_shift: FAIL {name} is no spare ({', '.join(found)})", file=sys.stderr)
@@ -197,13 +234,16 @@ def main():
 
     cells = [cell for cell, _pins in instances.values()]
     scan = sum(1 for cell in cells if SCAN_FLOP.match(cell))
-    spare_flops = sum(1 for cell in cells if PLAIN_FLOP.match(cell))
+    spare_flops = sum(1 for name, (cell, _pins) in instances.items()
+                      if PLAIN_FLOP.match(cell) and name in spares)
     if scan == 0:
         raise NetlistError(f"{arguments.netlist} holds no scan flops")
     with open(arguments.arguments, "w") as handle:
         handle.write(f"-GSCAN_CHAINS={chains}\n+scan_flops={scan}\n")
     print(f"scan_shift: {arguments.netlist} has {chains} chains and {scan} scan flops")
     print(f"scan_shift: {len(spares)} listed cells are spares, {spare_flops} of them flops on no chain")
+    for name, reason in sorted(unscanned.items()):
+        print(f"scan_shift: functional flop {name} is on no chain, as listed: {reason}")
 
 
 if __name__ == "__main__":

@@ -107,7 +107,8 @@ Address Name             Type  Fields                                           
 ======= ================ ===== ======================================================================= =============
 0x000   ID               RO    [31:8] 0x4A4445, [3:0] LANES                                            0x4A444503
 0x001   CTRL             RW    [0] RUN, [1] PAM4, [2] LOOP_EN                                          0
-0x002   STATUS           RO    [0] running, [1] fit busy, [2] clear pass busy, [3] bank access denied  0
+0x002   STATUS           RO    [0] running, [1] fit busy, [2] clear pass busy, [3] bank access denied, 0
+                               [4] RUN refused
 0x003   THRESH_LOW       RW    [9:0] T0, [25:16] T1 (signed)                                           0
 0x004   THRESH_HIGH      RW    [9:0] T2 (signed), [19:16] DIST                                         0x0002_0000
 0x005   UPS              RW    [23:0] UI per sample, Q0.24                                             0x0040_0000
@@ -130,8 +131,9 @@ Address Name             Type  Fields                                           
 0x020   RES_DISAGREE     RO    [24:0] of those, records with disagreeing symbols (closes a read)       0
 ======= ================ ===== ======================================================================= =============
 
-``STATUS[3]`` is set when a bank access is refused, and a read of ``STATUS``
-returns it and then clears it. The counters clear at slot 0 of each run, and
+``STATUS[3]`` is set when a bank access is refused, and ``STATUS[4]`` when a
+write that sets ``RUN`` is refused (section 4.3). A read of ``STATUS`` returns
+both and then clears them. The counters clear at slot 0 of each run, and
 take that cycle's own increments. ``STATUS[1]`` also reads 1 during the
 clear pass. ``RES_SEQ`` reads 0 before the first fit,
 and the first window after a reset is number 1. Every 16-bit result is
@@ -196,12 +198,33 @@ changes its result.
 
 The fit of a window that ends shortly before the clearing write runs on for
 up to 3,563 cycles after the window's last slot and owns the banks meanwhile
-(plan, section 8). ``RUN`` may therefore be set only while ``STATUS[1]`` reads
-0, and software that stops a run polls ``STATUS`` before it sets ``RUN``
-again. A fit that the run's last window starts is busy by the time any later
-access lands, so the first ``STATUS`` read after the clearing write already
-shows it. With this rule every record and every fit of a run use the run's
-own settings. Section 5 gives the outcome when ``RUN`` is set earlier.
+(plan, section 8). A ``CTRL`` write with ``RUN`` = 1 that lands while ``RUN``
+is clear and the fit is busy is therefore refused. The decision is made at
+the ``clk_smp`` edge at which the write lands, from the fit's busy flag in the
+cycle before that edge, which is the ``STATUS[1]`` that a read landing at the
+same edge would return. A refused write leaves ``RUN`` clear and sets
+``STATUS[4]``. Its frame is acknowledged as usual, and its ``PAM4`` and
+``LOOP_EN`` are staged and loaded as for any write while acquisition is
+stopped, so a ``CTRL`` read then returns them with ``RUN`` = 0. An
+acknowledge therefore does not show that a run has started. A write with
+``RUN`` = 0, and a write that lands while ``RUN`` is set, are never refused. A
+write that lands at the first edge at which a ``STATUS`` read would return
+``STATUS[1]`` = 0 is accepted. A refused start leaves the fit, its results and
+the banks as they were, and software sets ``RUN`` again once ``STATUS[1]``
+reads 0. A fit that the run's last window starts is busy by the time any
+later access lands, so the first ``STATUS`` read after the clearing write
+already shows it.
+
+Refusing the write was chosen over holding the start until the fit ends.
+Refusal needs one flag and a few gates in the register block, which the
+spare cells near it can build without a change to the base layers. A held
+start would need a pending flag that sets ``RUN`` at the fit's last cycle,
+with no write to open the register block's clock, and would move slot 0 away
+from the write that sets ``RUN``, which the detector's port control and the
+settings rule of this section both take as their reference. Writes between
+the held write and the start would also change the settings of the held run.
+Release 1.3 had no interlock, and a start during a fit corrupted both
+windows.
 
 Two register writes land at least 69 cycles of ``clk_smp`` apart in every
 case, and at least 77 when no reset comes between them. A write lands at the
@@ -251,9 +274,11 @@ Case                                                        Outcome
 one bank entry hit by records in consecutive cycles         every update is applied in order, by forwarding (plan, section 7.3)
 one bank entry hit every second or third cycle               the same
 a bank entry hit by a record and by the fit                 cannot happen in a run: the fit starts 32 slots after the window's last record
-RUN set while STATUS[1] reads 1 (forbidden, section 4.3)    records of the new run take the bank ports from the fit: the old window's
-                                                            results and the new window's sums are wrong, and a new window that ends
-                                                            before the fit gets no fit and adds its sums to the next window
+RUN set while STATUS[1] reads 1 (section 4.3)               refused: the frame is acknowledged, RUN stays clear, STATUS[4] is set, and
+                                                            the fit, its results and the banks are unchanged. Release 1.3 let the new
+                                                            run's records take the bank ports from the fit
+CTRL write with RUN = 0, or while RUN is set, during a fit  served normally, never refused
+STATUS read, then rst_ring_n before the result is taken     STATUS[3] and STATUS[4] are cleared, and the result is lost
 register write while RUN is set                             staged, takes effect from the next run (section 4.3)
 ring access to a bank during a fit or while running          acknowledged, write ignored, read 0, STATUS[3] set
 ring access to a register during a fit                      served normally
@@ -283,7 +308,7 @@ not by ``rst_smp_n``, so a ``clk_smp`` reset never changes a read result that
 the ring side may already have sampled. An access that the ``clk_smp``
 side has not answered when the reset arrives is dropped there and served
 again from the request that the ring side still holds, after the clear pass.
-An acknowledge already raised is kept. Its minimum length is 4 cycles of
+An acknowledge already raised is kept. The reset clears ``STATUS[3]`` and ``STATUS[4]``. Its minimum length is 4 cycles of
 ``clk_smp`` (3.6 ns): two for its synchronizer and two to clear the pipeline
 registers that the synchronized reset reaches.
 
@@ -294,7 +319,9 @@ Asserting ``rst_ring_n`` alone holds ``ring_out_valid`` low, drops incoming
 frames, aborts any mailbox transfer and closes an open result read, while
 acquisition goes on with the current settings. The acknowledge and read
 data of the ``clk_smp`` half are cleared, and the staged and working settings
-are kept. A bank write already started on the ``clk_smp`` side is made whole,
+and ``STATUS[3]`` and ``STATUS[4]`` are kept. A ``STATUS`` read that completed
+on the ``clk_smp`` side has already cleared both bits, even when the reset then
+drops its result before the ring side takes it. A bank write already started on the ``clk_smp`` side is made whole,
 but not acknowledged. A register write is made when it completes before the
 synchronized reset reaches the ``clk_smp`` half, and is dropped otherwise,
 so it never changes part of a register. The minimum length of the reset

@@ -88,9 +88,10 @@ specification, section 4.3, gives the units that read each field and when a
 write takes effect. Release 1.1 took ``T0`` to ``T2`` and ``DIST`` at slot 0
 and ``PHASE_INIT`` when slot 0 reached the timing unit, so a write that landed
 between the write that set ``RUN`` and the first valid word applied to that
-run. It now applies to the next run. ``RUN`` may be set only while
-``STATUS[1]`` reads 0, because the fit of the previous run's last window owns
-the banks (section 8).
+run. It now applies to the next run. A write that would set ``RUN`` while
+``STATUS[1]`` reads 1 is refused and marked in ``STATUS[4]``, because the fit
+of the previous run's last window owns the banks (section 8). The interface
+specification, section 4.3, gives the cycle of the decision.
 
 3.2 Level codes
 ---------------
@@ -659,7 +660,9 @@ uses them (section 3.1).
 other. The functional mode is ``func``. In the scan shift mode ``shift``,
 ``scan_en`` is 1 and both clocks run at 10 ns. Scan uses mux-D flops (ASAP7
 ``SDFH``) in four chains, chains 0 to 2 on ``clk_smp`` and chain 3 on
-``clk_ring``, with no lockup latches.
+``clk_ring``, with no lockup latches. Release 1.4 adds one functional flop on
+no chain, the ``STATUS[4]`` flag of the ``RUN`` interlock, which a metal-only
+change built from a spare flop without scan (section 12).
 
 Each domain has its own active-low reset, synchronized by two flops in every
 domain that uses it and applied synchronously, because ASAP7 scan flops have
@@ -696,6 +699,13 @@ the units in proportion to their area. Their inputs and clock pins are tied
 low, their outputs are open, and none is on a scan chain. The flow lists
 them in ``spare_cells.txt``, and the project's checks leave out the listed
 cells and fail on a listed cell that is not such a spare.
+
+A metal-only change takes its cells from the groups nearest to the logic it
+joins, and the used cells leave the list. Release 1.4 built the ``RUN``
+interlock from nine cells of the two northern groups of the register block
+(run record "Metal-only ECO"). A spare flop has no scan input, so a used one
+is listed by the scan check as a functional flop on no chain, with its
+reason.
 
 13. Sizes and margins
 =====================

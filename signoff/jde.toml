@@ -3,12 +3,28 @@
 # ==============================================================================
 
 include = "signoff/jde.limits.toml"
-design  = "design.json"
+design  = "build/eco/design.json"
 
+# Release 1.4 is a metal-only ECO of the routed layout of release 1.3. Its
+# RTL and bench are those of 1.3 with the patches of eco/, which make applies
+# to a copy under build/eco/src, and files.synth is that copy synthesized.
 [files]
-synth = "build/synth/jde.v"
-def   = "build/flow/results/asap7/jde/base/6_final.def"
-gds   = "build/flow/results/asap7/jde/base/6_final.gds"
+synth = "build/eco/synth/jde.v"
+def   = "build/flow/results/asap7/jde/eco/6_final.def"
+gds   = "build/flow/results/asap7/jde/eco/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# The ECO starts from the routed layout of release 1.3, which make rebuilds
+# from the same sources and holds to the checksum in runs/. The change is
+# wired in metal from spare cells that the main flow placed, so every cell,
+# fill included, stays where it was.
+[frozen]
+start  = "build/flow/results/asap7/jde/base/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only change: only wires and vias may differ from the routed 1.3 layout"
 
 # ------------------------------------------------------------------------------
 # Modes
