@@ -47,7 +47,15 @@ BANK_MODEL  := model/fakeregfile_128x64.v
 # ------------------------------------------------------------------------------
 
 # The checks read the layout results as they stand and never start the
-# flow; a missing database fails them.
+# flow; a missing database fails them. A metal-only ECO has no placement of
+# its own, so the placed stage may come from the layout it started from.
+PLACED_RESULTS_DIR ?= $(RESULTS_DIR)
+
+$(CHECKS_DIR)/netlist/3_place.v: $(PLACED_RESULTS_DIR)/3_place.odb
+	@mkdir -p $(@D)
+	cd $(JDE_ROOT) && JDE_ODB=$< JDE_NETLIST=$@ $(LAYPNR_CHECK) checks/write_netlist.tcl > $(@D)/3_place.log 2>&1 \
+	    || { tail -20 $(@D)/3_place.log; rm -f $@; exit 1; }
+
 $(CHECKS_DIR)/netlist/%.v: $(RESULTS_DIR)/%.odb
 	@mkdir -p $(@D)
 	cd $(JDE_ROOT) && JDE_ODB=$< JDE_NETLIST=$@ $(LAYPNR_CHECK) checks/write_netlist.tcl > $(@D)/$*.log 2>&1 \

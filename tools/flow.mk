@@ -340,15 +340,22 @@ stage-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	    echo "$(TIMING_STAGE) $$corner: $$(grep -E '^(worst slack|tns)' $$log | tr '\n' ' ')"; \
 	done
 
-# The final layout in full under build/, and a small copy for the repository
-# (runs/layout.png)
+# The final layout of the metal-only ECO in full under build/, a small copy
+# for the repository (runs/layout.png), and the change's area with its used
+# spares and new nets highlighted (runs/eco_change.png), which needs the GUI
+# build of OpenROAD, off screen
 LAYOUT_PICTURE = cd $(JDE_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) JDE_DEF=$< \
     JDE_IMAGE=$(1) JDE_RESOLUTION=$(2) openroad -no_init -exit scripts/layout_picture.tcl \
     > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
 
-layout-picture: $(RESULTS_DIR)/6_final.def
-	$(call LAYOUT_PICTURE,$(REPORTS_DIR)/layout.png,0.1)
+layout-picture: $(ECO_RESULTS)/6_final.def
+	$(call LAYOUT_PICTURE,$(ECO_REPORTS)/layout.png,0.1)
 	$(call LAYOUT_PICTURE,$(JDE_ROOT)/runs/layout.png,0.4)
+	cd $(JDE_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) JDE_DEF=$< \
+	    JDE_SPARES_BEFORE=$(SPARE_LIST) JDE_SPARES_AFTER=$(ECO_RESULTS)/spare_cells.txt \
+	    JDE_IMAGE=$(JDE_ROOT)/runs/eco_change.png JDE_RESOLUTION=0.03 \
+	    openroad -no_init -gui scripts/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
