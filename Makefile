@@ -64,7 +64,8 @@ test: eco-sources
 # The flop of the change that no chain reaches is listed with its reason.
 ECO_CHECKS = $(MAKE) --no-print-directory -C $(JDE_ROOT)/build/eco/src -f checks/checks.mk \
     JDE_ROOT=$(JDE_ROOT)/build/eco/src RESULTS_DIR=$(ECO_RESULTS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-    CHECKS_DIR=$(JDE_ROOT)/build/eco/checks UNSCANNED_LIST=$(JDE_ROOT)/eco/unscanned_flops.txt
+    CHECKS_DIR=$(JDE_ROOT)/build/eco/checks UNSCANNED_LIST=$(JDE_ROOT)/eco/unscanned_flops.txt \
+    PLACED_RESULTS_DIR=$(RESULTS_DIR)
 
 eco-checks: eco-finish
 	$(ECO_CHECKS) -k checks
