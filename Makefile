@@ -73,7 +73,7 @@ eco-checks: eco-finish
 # The 1.3 layout to GDS, its metal-only ECO, the hand-off views, the sign-off
 # command in full, then the project's own checks of the routed design. Every
 # part runs, and any failure fails the target.
-signoff: eco-finish
+signoff: eco-finish eco-synth
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
