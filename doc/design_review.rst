@@ -205,8 +205,8 @@ finding that held, numbered on from section 2.
    * - 28
      - A run set while the fit of the previous run's last window was still running (set 77 cycles after a clearing write that landed just after the window's end) sent its records into banks that the fit owned. They took the bank read port and won every write that met a merge write-back, so the old window's results and the new window's sums were wrong, and a new window that ended before the fit got no fit. Release 1.1 has the same fault
      - high
-     - No design change. ``RUN`` may be set only while ``STATUS[1]`` reads 0, and the specification gives the outcome of a run set earlier. Holding back slot 0 while the fit is busy would change the detector's port control and the meaning of slot 0. The rule stands as a known weakness
-     - fit, pam4
+     - Release 1.3: no design change, a software rule. Release 1.4: a write that would set ``RUN`` while the fit is busy is refused and marked in ``STATUS[4]`` (section 5)
+     - fit, interlock cases 2 to 8
    * - 29
      - Thresholds, ``DIST`` and ``PHASE_INIT`` written after the write that sets ``RUN`` but before the first valid word applied to that run in release 1.1, and apply to the next run with the settings held from the write that sets ``RUN``, which changes the run's TIE values
      - medium
@@ -299,3 +299,72 @@ section 3.
      - low
      - ``phase_held`` joins the list of stage T2, and the specification describes the held phase
      - operand-isolation check
+
+5. Review of the RUN interlock
+==============================
+
+The interlock of release 1.4 (interface specification, sections 4.3, 5 and
+6) was reviewed by working concrete cases through the RTL change, the RTL of
+release 1.3 and the draft of the specification, cycle by cycle: the window's
+end and the fit's wait, every term of the fit's busy flag, a set in the cycle
+in which the fit starts or ends, a set shortly after a clearing write, the
+staged settings, the register block's clock gate, and resets of both
+domains. The review read the RTL and the spare-cell change and simulated
+nothing. It found no path by which a new run's records reach the banks while
+the fit owns them, and found that the RTL decides in the cycle that the
+specification states. The following table keeps each finding that held,
+numbered on from section 4. The interlock cases are those of the testbench
+notes, section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 43
+     - No sequence set ``RUN`` during a fit, so the interlock tied off, ``STATUS[4]`` tied to 0, or a refusal without the ``RUN``-clear term (which would stop a run at a ``CTRL`` write during an in-run fit) all passed the testbench
+     - medium
+     - Eight interlock cases in ``fit``: a write that keeps ``RUN`` set at the fit's first busy cycle, starts back to back with the clearing write, in the middle, in the last busy cycle and in the first cycle after, set-clear-set, and each reset with ``STATUS[4]`` unread, in NRZ and PAM4. Each checks ``STATUS``, ``CTRL``, the old window's results and bank words and the next run against the model. Six fail on release 1.3
+     - fit, interlock cases 1 to 8
+   * - 44
+     - The specification said that a write during a fit with ``RUN`` clear sets ``STATUS[4]``, without requiring ``RUN`` = 1 in the write: a ``CTRL`` write of 0x2 during the fit would then set it, which the RTL does not
+     - low
+     - The specification refuses only a write with ``RUN`` = 1 that lands while ``RUN`` is clear, and says that a write with ``RUN`` = 0, or one that lands while ``RUN`` is set, is never refused
+     - fit, interlock cases 1 and 6
+   * - 45
+     - A refused write is acknowledged with its own data, and a later ``CTRL`` read shows the write's ``PAM4`` and ``LOOP_EN`` with ``RUN`` = 0, which the specification did not say; an acknowledge does not show that a run started
+     - low
+     - Stated in section 4.3, in the table of section 5, and in the integration notes
+     - fit, interlock cases 2 to 4
+   * - 46
+     - "The first cycle after the fit ends" could be read as the edge at which the busy flag falls or the next one
+     - low
+     - The specification names the first edge at which a ``STATUS`` read would return ``STATUS[1]`` = 0
+     - fit, interlock cases 4 and 5
+   * - 47
+     - The reset rules of ``STATUS[4]`` stood in the reasons for the choice, and a ``STATUS`` read whose result a ``clk_ring`` reset drops clears both flags without reporting them
+     - low
+     - Reset rules moved to section 6, and the lost read is a row of section 5. No design change
+     - fit, interlock cases 7 and 8
+   * - 48
+     - The plan, the integration notes, the README and finding 28 still gave the software rule of release 1.3
+     - low
+     - Updated with the interlock
+     - none (documents)
+   * - 49
+     - The used spare flop is a functional flop on no scan chain, which the scan check fails unless listed, and it is a new sink of the register block's clock leaf
+     - low
+     - The scan check takes a list of unscanned functional flops, each with its reason, and fails on an unlisted one. The clock check and sign-off's ``clocks`` were run on the ECO's layout
+     - own scan and clock checks
+
+Holding the start until the fit ends was also worked through and rejected: it
+needs a start without a write, when the register block's clock may be
+stopped, writes between the held write and the start would change the held
+run's settings, a clearing write and either reset must cancel it, and
+software cannot see when the run starts. It would also need more spare cells
+than the two groups beside the register block hold.
+

@@ -432,7 +432,10 @@ The fit starts 32 slots after a window ends, when every record of the window
 has been written, and ends within the 8,192-slot gap (at most 3,563 cycles
 after the window's last slot). It copies the run's ``PAM4``, ``HIST_SHIFT``
 and ``TAIL_MIN`` at the window's last slot and keeps them while it runs. It
-owns the banks while it runs, and ``STATUS[1]`` reads 1 until it ends. Its
+owns the banks while it runs, and ``STATUS[1]`` reads 1 until it ends.
+``STATUS[1]`` rises 6 cycles after the window's last slot, at the start of
+the 32-slot wait, and falls when the results are out (3,552 cycles after the
+last slot for the one-word windows of the testbench's interlock cases). Its
 steps are the following.
 
 8.1 Pattern merge
