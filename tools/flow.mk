@@ -451,6 +451,31 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
 	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_0_eco_patch.log"; exit 1; }
 	@sed -n '1,8p' $(ECO_REPORTS)/5_0_eco_patch.rpt
 
+# The ECO stage must fail a patch that leaves a used spare's input on its tie
+# net, a patch that moves a cell, and a start whose DEF differs from the
+# recorded one. Each runs in a variant of its own, ecofault.
+ECO_FAULT_RESULTS := $(FLOW_DIR)/results/asap7/jde/ecofault
+ECO_FAULT_RUN = cp $(RESULTS_DIR)/6_final.odb $(ECO_FAULT_RESULTS)/5_0_start.odb; \
+    cp $(RESULTS_DIR)/6_final.sdc $(ECO_FAULT_RESULTS)/5_0_start.sdc; \
+    $(ECO_ORFS) run FLOW_VARIANT=ecofault RUN_SCRIPT=$(JDE_ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_0_eco_$(1) \
+    ECO_START_DEF=$(RESULTS_DIR)/6_final.def ECO_START_SUM=$(2) ECO_START_SPARES=$(SPARE_LIST) \
+    ECO_PATCH=$(3) > $(ECO_FAULT_RESULTS)/$(1).log 2>&1; \
+    if grep -q '$(4)' $(ECO_FAULT_RESULTS)/$(1).log; then echo "eco-patch-faults: $(1) failed, as it must"; \
+    else echo "eco-patch-faults: FAIL $(1) was not refused"; exit 1; fi
+
+.PHONY: eco-patch-faults
+
+eco-patch-faults: $(ECO_RESULTS)/eco_patch.tcl
+	rm -rf $(ECO_FAULT_RESULTS) && mkdir -p $(ECO_FAULT_RESULTS)
+	awk '/eco_connect .* A1 / && !done { done = 1; next } { print }' $< > $(ECO_FAULT_RESULTS)/tied.tcl
+	{ cat $<; echo 'set moved [eco_find_inst spare_1_2]; $$moved setLocation {*}[$$moved getLocation]; $$moved setOrient MX'; } \
+	    > $(ECO_FAULT_RESULTS)/moved.tcl
+	sed 's/^[0-9a-f]\{64\}  6_final.def/0000000000000000000000000000000000000000000000000000000000000000  6_final.def/' \
+	    $(JDE_ROOT)/runs/release_1.3.sha256 > $(ECO_FAULT_RESULTS)/start.sha256
+	$(call ECO_FAULT_RUN,tied,$(JDE_ROOT)/runs/release_1.3.sha256,$(ECO_FAULT_RESULTS)/tied.tcl,is still tied or open)
+	$(call ECO_FAULT_RUN,moved,$(JDE_ROOT)/runs/release_1.3.sha256,$(ECO_FAULT_RESULTS)/moved.tcl,the change altered the cell)
+	$(call ECO_FAULT_RUN,start,$(ECO_FAULT_RESULTS)/start.sha256,$<,the release recorded)
+
 # No repair follows: a metal-only change adds no cell, so the routed patch
 # goes to the final report as it stands.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_route.odb
