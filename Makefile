@@ -77,6 +77,7 @@ signoff: eco-finish eco-synth
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
+	$(MAKE) eco-patch-faults || status=1; \
 	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final \
 	    CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_REPORTS=$(ECO_REPORTS) || status=1; \
 	$(ECO_CHECKS) -k checks || status=1; \
