@@ -76,6 +76,40 @@ grep '$(1):' $(2) || tail -20 $(2); \
     grep -q '^$(1): FAIL' $(2) && grep -q '$(3)' $(2)
 endef
 
+# ------------------------------------------------------------------------------
+# Testbench under the second simulator
+# ------------------------------------------------------------------------------
+
+# Every run of the design description, seed 1, under Poppy, which follows
+# the standard where sign-off's simulator is lenient. A run passes on a last
+# line of BENCH PASS with no BENCH FAIL, since the bench reports its failures
+# by printing them and Poppy then still exits 0.
+BENCH_DESIGN  = $(JDE_ROOT)/design.json
+BENCH_PERIOD  = 0.888889
+BENCH_SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    print(" ".join(d["files"] + d["bench"]["files"] + [x for x in [d["model"]] if x and x not in d["bench"]["files"]]))' $(BENCH_DESIGN))
+BENCH_INCLUDES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    print(" ".join("-I" + x for x in d["inc"] + d["bench"]["inc"]))' $(BENCH_DESIGN))
+BENCH_TESTS   = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    print(" ".join(a.replace("+test=", "") for a in d["bench"]["plusargs"]))' $(BENCH_DESIGN))
+BENCH_MODELS  = model/fakeregfile_128x64.v tb/jde_tb_icg.v
+
+.PHONY: check-bench-second
+
+check-bench-second:
+	@mkdir -p $(CHECKS_DIR)/bench_second
+	@test -n "$(BENCH_TESTS)" || { echo "bench_second: FAIL no runs in $(BENCH_DESIGN)"; exit 1; }
+	@status=0; for test in $(BENCH_TESTS); do \
+	    log=$(CHECKS_DIR)/bench_second/$$test.log; \
+	    cd $(JDE_ROOT) && timeout $(CHECK_TIMEOUT) poppy sim --threads 1 --seed $(CHECK_SEED) --top jde_tb \
+	        --timescale 1ns/1ps $(BENCH_INCLUDES) $(BENCH_SOURCES) $(BENCH_MODELS) \
+	        +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "bench_second: $$test passes"; \
+	    else echo "bench_second: FAIL $$test: $$(grep -m1 'BENCH FAIL' $$log || tail -1 $$log)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench_second: PASS $(words $(BENCH_TESTS)) runs"; fi; exit $$status
+
 .PHONY: check-clock-gating check-clock-gating-synth check-clock-gating-faults \
     check-scan check-scan-faults check-reset-x check-reset-x-netlist check-reset-x-faults \
     check-power-activity check-power check-power-faults check-power-workload-faults
