@@ -59,6 +59,7 @@ test: eco-sources
 	$(MAKE) flow-check flow-check-faults flow-constraints flow-constraints-faults
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(ECO_CHECKS) check-bench-second
 
 # The own checks of the release: the ECO's layout, with the patched sources.
 # The flop of the change that no chain reaches is listed with its reason.

@@ -41,7 +41,8 @@ check-slvt-faults:
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k CHECK_STAGE=6_final RESET_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    check-clock-gating check-slvt check-scan check-reset-x check-reset-x-netlist \
-	    check-power-activity check-power check-power-workload-faults check-operand-isolation check-loop-sum
+	    check-power-activity check-power check-power-workload-faults check-operand-isolation check-loop-sum \
+	    check-bench-second
 
 # Every check on its spoiled input
 checks-faults:
