@@ -1,8 +1,7 @@
-diff --git a/model/README.rst b/model/README.rst
-index 96c7c04..aa298d1 100644
+diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -37,6 +37,9 @@ Member                                 Function
+@@ -37,6 +37,9 @@
  ``written_config()``                   values that the configuration registers read
  ``run_config()``                       settings of the current run, or of the last one
  ``start_run()``                        CTRL.RUN set, which takes the run's settings
@@ -12,7 +11,7 @@ index 96c7c04..aa298d1 100644
  ``push_slot(valid, data)``             word and valid bit at the port in one cycle
  ``stop_run()``                         CTRL.RUN cleared
  ``read_bank(bank, word)``              64-bit bank word, banks 0 to 3 pattern, 4 to 7 histogram
-@@ -47,6 +50,7 @@ Member                                 Function
+@@ -47,6 +50,7 @@
  ``cnt_gap``                            CNT_GAP of the run, not saturated
  ``cnt_drop``                           CNT_DROP of the run, not saturated
  ``cnt_disagree``                       CNT_DISAGREE of the run, not saturated
@@ -20,7 +19,7 @@ index 96c7c04..aa298d1 100644
  ``clamp_below_records``                records that read a centre index clamped to 0
  ``clamp_above_records``                records that read a centre index clamped to 159
  ``clamp_below_gaps``                   crossings lost only because an index clamped to 0 fell
-@@ -109,6 +113,14 @@ Ring accesses to bank words are mirrored with ``read_bank`` and
+@@ -109,6 +113,14 @@
  ``write_bank``, after the testbench has decided that the engine accepts them.
  A 32-bit half maps to a mask of 32 ones.
  
@@ -35,7 +34,7 @@ index 96c7c04..aa298d1 100644
  4. Conventions
  ==============
  
-@@ -151,9 +163,10 @@ The model settles the following points in the way given here.
+@@ -151,9 +163,10 @@
  The model has no cycle timing. The testbench handles the stream FIFO, its
  drops and ``CNT_OVERFLOW``, the latency, the back-pressure and the stream
  outputs while ``m_axis_tvalid`` is low. It also handles the ring and mailbox
@@ -49,11 +48,21 @@ index 96c7c04..aa298d1 100644
  performs the clear pass at once. The staged values reach the working copies
  33 cycles after the clearing write at the earliest, and the model does not
  show that step: the testbench places each write before or after
-diff --git a/model/jde_model_pkg.sv b/model/jde_model_pkg.sv
-index c7ab0fd..112cfc7 100644
+diff -ruN a/model/jde_model_pkg.sv b/model/jde_model_pkg.sv
 --- a/model/jde_model_pkg.sv
 +++ b/model/jde_model_pkg.sv
-@@ -263,6 +263,9 @@ package jde_model_pkg;
+@@ -135,7 +135,9 @@
+   function automatic int qscale(int d);
+     if (d < 0)
+       return 0;
+-    return int'(JDE_QSCALE_TABLE[9'(clamp(longint'(d), 0, 511))]);
++    // The index is cast to int, not to 9 bits, because a sized cast keeps the
++    // sign of its operand and would turn indices 256 to 511 negative.
++    return int'(JDE_QSCALE_TABLE[int'(clamp(longint'(d), 0, 511))]);
+   endfunction
+ 
+   // ==========================================================================
+@@ -263,6 +265,9 @@
      int          cnt_drop;
      int          cnt_disagree;
  
@@ -63,7 +72,7 @@ index c7ab0fd..112cfc7 100644
      // Records that read a clamped history index, and crossings lost only
      // because a clamped index fell in an invalid word, since creation
      int          clamp_below_records;
-@@ -354,6 +357,7 @@ package jde_model_pkg;
+@@ -354,6 +359,7 @@
        started      = 0;
        carry_valid  = 0;
        fit_slot     = -1;
@@ -71,7 +80,7 @@ index c7ab0fd..112cfc7 100644
      endfunction
  
      // A write is held until the next run starts. Register fields keep only
-@@ -391,6 +395,29 @@ package jde_model_pkg;
+@@ -391,6 +397,29 @@
        settings = written;
      endfunction
  
@@ -101,11 +110,10 @@ index c7ab0fd..112cfc7 100644
      // Words after the stop count as invalid. A crossing carried out of the
      // last slot still completes in the slot after it.
      function void stop_run();
-diff --git a/tb/README.rst b/tb/README.rst
-index 215285c..d52cc6d 100644
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -27,8 +27,8 @@ model (package ``jde_model_pkg``). It holds four parts:
+@@ -27,8 +27,8 @@
  The same words go to the engine and to the model, slot by slot. Slot 0 of a
  run is the first valid word after the ``CTRL`` write that sets ``RUN`` has been
  answered, so the model and the engine agree on it without looking inside the
@@ -116,7 +124,7 @@ index 215285c..d52cc6d 100644
  prints a ``BENCH FAIL`` line with the slot, lane or register, and the expected
  and received values.
  
-@@ -94,7 +94,12 @@ fit        pseudo-inverse load, two windows with their fits, a result read that
+@@ -94,7 +94,12 @@
             ``PAM4`` and lands 0 to 4 cycles after a window's last word, and runs A, B and C,
             which write every configuration field while ``RUN`` is set, in and right after the
             clearing write and between ``RUN`` and slot 0, and set ``RUN`` again back to back
@@ -130,7 +138,7 @@ index 215285c..d52cc6d 100644
  stream     crossings above the lane rate (``CNT_DROP``), 4.5 GBd with four and five crossings a
             word (three records a slot, the rest carried and dropped), random stalls at full load
             (``CNT_OVERFLOW``), ``tlast`` on an empty window end, the marker after an overflow,
-@@ -126,10 +131,14 @@ The design description lists the twelve runs with these plusargs:
+@@ -126,10 +131,14 @@
  ``+test=workload``, ``+test=nrz16``, ``+test=pam4``, ``+test=gaps``,
  ``+test=noise``, ``+test=banks``, ``+test=fit``, ``+test=stream``,
  ``+test=ring``, ``+test=rounding``, ``+test=resets`` and ``+test=power``.
@@ -149,7 +157,7 @@ index 215285c..d52cc6d 100644
  
  A stop in ``pam4`` places its last valid word by the clock edge at which
  ``CTRL`` is written, which lies 4 ``clk_smp`` edges after the ``clk_ring`` edge
-@@ -287,11 +296,15 @@ no write after the clearing write can reach a record of the run. The hold for
+@@ -287,11 +296,15 @@
  records is therefore shown by writes that land while ``RUN`` is set, and the
  hold for the fit also by writes during the fit after the clear.
  
@@ -170,7 +178,7 @@ index 215285c..d52cc6d 100644
  
  A write while acquisition is stopped takes effect at once, and one that
  lands in the 32 cycles after the clearing write waits for the next run. No
-@@ -690,3 +703,132 @@ history, and 97, ``sample_need[14]`` stuck at 1 in the detector
+@@ -690,3 +703,132 @@
  (``jde_detect.v``), which loads one sample copy in more cycles than it needs.
  Neither was analysed or probed.
  
@@ -303,11 +311,10 @@ index 215285c..d52cc6d 100644
 +==== ================================================= ===================================================
 +
 +Seeds 2 and 3 fail the same six sequences on the release 1.3 RTL.
-diff --git a/tb/jde_tb.sv b/tb/jde_tb.sv
-index 927f3b7..821995b 100644
+diff -ruN a/tb/jde_tb.sv b/tb/jde_tb.sv
 --- a/tb/jde_tb.sv
 +++ b/tb/jde_tb.sv
-@@ -95,15 +95,16 @@ module jde_tb;
+@@ -95,15 +95,16 @@
    // ==========================================================================
  
    int errors        = 0;
@@ -326,7 +333,7 @@ index 927f3b7..821995b 100644
        $display("further failures are counted but not printed");
    endfunction
  
-@@ -224,6 +225,7 @@ module jde_tb;
+@@ -224,6 +225,7 @@
    longint smp_first_ps    = -1;
    longint smp_first_cycle = 0;
    longint ring_mark_ps    = 0;
@@ -334,7 +341,7 @@ index 927f3b7..821995b 100644
  
    // Taken into a real variable first, because Verilator truncates $realtime
    // to whole ns when it is multiplied in the same expression
-@@ -242,6 +244,9 @@ module jde_tb;
+@@ -242,6 +244,9 @@
      end
    end
  
@@ -344,7 +351,18 @@ index 927f3b7..821995b 100644
    // ==========================================================================
    // Clocks
    // ==========================================================================
-@@ -2050,7 +2055,7 @@ module jde_tb;
+@@ -711,7 +716,9 @@
+   // Forwarded fields with valid low
+   // The node loads its frame fields only with a valid frame, so they hold the
+   // last frame (zero after reset) through the idle cycles that carry junk.
+-  bit [49:0] ring_out_held;
++  // The copy is four-state, so that unknown DDJ data read before the
++  // pseudo-inverse is loaded compares equal to itself while it is held.
++  logic [49:0] ring_out_held;
+ 
+   always @(negedge clk_ring) begin
+     if (sent_checked && !sent_valid &&
+@@ -2050,7 +2057,7 @@
        bit            busy_seen;
        int            value;
  
@@ -353,7 +371,7 @@ index 927f3b7..821995b 100644
        power_up(1'b0);
  
        // Pseudo-inverse, mostly small with some full-scale entries
-@@ -2128,6 +2133,7 @@ module jde_tb;
+@@ -2128,6 +2135,7 @@
          fit_mode_stop(9 + lag, lag);
        settings_held(14);
        fit_held_set();
@@ -361,11 +379,10 @@ index 927f3b7..821995b 100644
      endtask
  
      // ========================================================================
-@@ -2608,6 +2614,582 @@ module jde_tb;
-       pattern_check({where, " patterns"}, 0, 16);
+@@ -2609,6 +2617,582 @@
      endtask
  
-+    // ========================================================================
+     // ========================================================================
 +    // Start refused during a fit (sequences of fit)
 +    // ========================================================================
 +
@@ -941,10 +958,20 @@ index 927f3b7..821995b 100644
 +      interlock_ring_reset();
 +    endtask
 +
-     // ========================================================================
++    // ========================================================================
      // Test: stream
      // ========================================================================
-@@ -2901,6 +3483,18 @@ module jde_tb;
+ 
+@@ -2679,7 +3263,7 @@
+       cfg.spu        = 16384;
+       cfg.hist_shift = 3;
+       product        = longint'(edge_time) * cfg.ups;
+-      cfg.phase_init = (64'h00C0_0800 - rnd(product, 4096) - 16 * cfg.ups) & 64'hFFFF_FFFF;
++      cfg.phase_init = (64'h00C0_0800 - jde_model_pkg::rnd(product, 4096) - 16 * cfg.ups) & 64'hFFFF_FFFF;
+       crafted_start();
+       wait_slot(2000);
+       run_stop();
+@@ -2901,6 +3485,18 @@
        expect_true({name, ": lanes 1 and 2 took too few records"}, lane_records[1] > 50 && lane_records[2] > 50);
      endtask
  
@@ -963,7 +990,7 @@ index 927f3b7..821995b 100644
      task automatic test_stream();
        longint end_slot;
  
-@@ -2968,6 +3562,7 @@ module jde_tb;
+@@ -2968,6 +3564,7 @@
        cfg.distance         = 8;
        cfg.window_words = 300;
        model_empty_tlast = 0;
@@ -971,7 +998,7 @@ index 927f3b7..821995b 100644
        run_start(0.1);
        wait_slot(600);
        run_stop();
-@@ -2980,6 +3575,7 @@ module jde_tb;
+@@ -2980,6 +3577,7 @@
        wave.rise  = 1.2;
        cfg.window_words = 400;
        tlast_resent = 0;
@@ -979,7 +1006,7 @@ index 927f3b7..821995b 100644
        run_start(0.0);
        end_slot    = 399;
        if (latency_beat < 0)
-@@ -2998,6 +3594,7 @@ module jde_tb;
+@@ -2998,6 +3596,7 @@
        wave.start = 1.7;
        wave.rise  = 1.2;
        cfg.spu    = 1;
