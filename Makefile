@@ -16,6 +16,9 @@ include tools/flow.mk
 # The project's own checks of targets that sign-off does not measure
 include checks/checks.mk
 
+# Equivalence proofs of mutant survivors, outside CI
+include checks/mutant_proofs.mk
+
 # ------------------------------------------------------------------------------
 # Generated sources
 # ------------------------------------------------------------------------------
