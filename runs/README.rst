@@ -47,6 +47,7 @@ Release 1.2                     sign-off      +2.9      0         +12.8     \-  
 1.2 RTL through the main flow   sign-off      +20.5     0         +12.9     0          0       8,076
 (commit efca0a5)
 Release 1.3                     sign-off      +28.1     0         +12.9     0          0       8,064
+Release 1.4: metal-only ECO     sign-off      +28.1     0         +13.0     0          0       8,064
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -96,12 +97,19 @@ release 1.3, made with ``make signoff`` from an empty build folder in a
 clean checkout of commit e1c21c9. Area is the final report's, less the
 banks, with the spare cells.
 
+The row of release 1.4 is the full sign-off run of ``make signoff`` from an
+empty build folder in a clean checkout (the README gives the commit), which
+rebuilt the 1.3 layout, held it to its checksum and wired the interlock from
+nine spare cells (record "Metal-only ECO"). The incremental global route of
+the 18 changed nets left no edge over capacity. The area is unchanged, since
+no cell was added or moved.
+
 2. Figures of the routed design
 ===============================
 
 The project's own clock check (``make clock-check CLOCK_STAGE=6_final``)
 times every register and bank clock pin of ``clk_smp`` on the routed design
-of the last row above (commit e1c21c9), 8,076 sinks in all, of
+of the last row above (release 1.4), 8,077 sinks in all, of
 which 12 are bank clock pins, the spare cells' tied clock pins left out, with the wires extracted and one corner loaded
 at a time. Insertion is the latest arrival. Skew is the spread
 of the late arrivals, from the earliest sink to the latest, and the spread of
@@ -116,7 +124,8 @@ The following table gives the check's figures against the specification's
 limits of 350 ps and 80 ps. At SS the last column is over 80 ps, and the
 limit is not read against it. Release 1.0 gave 271.8, 43.5 and 77.8 ps at
 SS, release 1.1 285.7, 47.2 and 81.6 ps, and release 1.2 314.5, 77.4 and
-111.2 ps.
+111.2 ps. Release 1.3 gave the same figures as 1.4, whose one new sink is the
+used spare flop on a leaf of the register block's gate.
 
 ======== ==================== ==================== ====================
 Corner   Insertion (ps)       Skew (ps)            Late against early
@@ -129,4 +138,5 @@ FF       179.1                37.0                 55.1
 
 ``layout.png`` shows the routed design of the last row above without its
 supply straps. It is written by ``make layout-picture``, which also writes a
-full-size picture under ``build/``.
+full-size picture under ``build/`` and ``eco_change.png``, the area of the
+metal-only change with its used cells and new nets highlighted.
