@@ -305,28 +305,30 @@ ignored and ring accesses to the engine are not answered (their frames return
 with ``ack`` low). The ``clk_smp`` half of the mailbox (request synchronizer,
 acknowledge, read data) is reset by the synchronized ``clk_ring`` reset and
 not by ``rst_smp_n``, so a ``clk_smp`` reset never changes a read result that
-the ring side may already have sampled. An access that the ``clk_smp``
-side has not answered when the reset arrives is dropped there and served
-again from the request that the ring side still holds, after the clear pass.
-An acknowledge already raised is kept. The reset clears ``STATUS[3]`` and ``STATUS[4]``. Its minimum length is 4 cycles of
-``clk_smp`` (3.6 ns): two for its synchronizer and two to clear the pipeline
-registers that the synchronized reset reaches.
+the ring side may already have sampled. An access that the ``clk_smp`` side
+has not answered when the reset arrives is dropped there and served again from
+the request that the ring side still holds, after the clear pass. An
+acknowledge already raised is kept. The reset clears ``STATUS[3]`` and
+``STATUS[4]``. Its minimum length is 4 cycles of ``clk_smp`` (3.6 ns): two for
+its synchronizer and two to clear the pipeline registers that the synchronized
+reset reaches.
 
 6.2 clk_ring reset
 ------------------
 
 Asserting ``rst_ring_n`` alone holds ``ring_out_valid`` low, drops incoming
 frames, aborts any mailbox transfer and closes an open result read, while
-acquisition goes on with the current settings. The acknowledge and read
-data of the ``clk_smp`` half are cleared, and the staged and working settings
-and ``STATUS[3]`` and ``STATUS[4]`` are kept. A ``STATUS`` read that completed
-on the ``clk_smp`` side has already cleared both bits, even when the reset then
-drops its result before the ring side takes it. A bank write already started on the ``clk_smp`` side is made whole,
-but not acknowledged. A register write is made when it completes before the
-synchronized reset reaches the ``clk_smp`` half, and is dropped otherwise,
-so it never changes part of a register. The minimum length of the reset
-is 4 cycles of ``clk_ring`` (40 ns), which covers its own synchronizer and the
-``clk_smp`` synchronizer with a wide margin.
+acquisition goes on with the current settings. The acknowledge and read data
+of the ``clk_smp`` half are cleared, and the staged and working settings and
+``STATUS[3]`` and ``STATUS[4]`` are kept. A ``STATUS`` read that completed on
+the ``clk_smp`` side has already cleared both bits, even when the reset then
+drops its result before the ring side takes it. A bank write already started
+on the ``clk_smp`` side is made whole, but not acknowledged. A register write
+is made when it completes before the synchronized reset reaches the
+``clk_smp`` half, and is dropped otherwise, so it never changes part of a
+register. The minimum length of the reset is 4 cycles of ``clk_ring`` (40 ns),
+which covers its own synchronizer and the ``clk_smp`` synchronizer with a wide
+margin.
 
 6.3 Transfers in reset
 ----------------------
