@@ -9,7 +9,7 @@ MUTANT_SECONDS ?= 1200
 
 # Survivors to prove, by draw and number, and mutants that change the
 # outputs, which the check must refute
-MUTANT_PROOFS  ?= default_5 default_17 draw1_18
+MUTANT_PROOFS  ?= default_5 default_17 draw1_18 s4_28
 MUTANT_FAULTS  := fault_counter
 
 MUTANT_SOURCES := jde_sync jde_clock_gate jde_bank_ram jde_detect jde_interp jde_timing jde_tie \
