@@ -90,8 +90,15 @@ and ``PHASE_INIT`` when slot 0 reached the timing unit, so a write that landed
 between the write that set ``RUN`` and the first valid word applied to that
 run. It now applies to the next run. A write that would set ``RUN`` while
 ``STATUS[1]`` reads 1 is refused and marked in ``STATUS[4]``, because the fit
-of the previous run's last window owns the banks (section 8). The interface
-specification, section 4.3, gives the cycle of the decision.
+of the previous run's last window owns the banks (section 8). The decision
+is taken at the ``clk_smp`` edge at which the write lands, from the fit's busy
+flag in the cycle before it, the value that a ``STATUS`` read landing at the
+same edge returns (interface specification, section 4.3). Refusing was chosen
+over holding the start until the fit ends, because it needs only one flag and
+a few gates in the register block, which the spare cells beside it could
+build in metal, and because a held start would move slot 0 away from the
+write that sets ``RUN``, which the port control and the settings rule take as
+their reference.
 
 3.2 Level codes
 ---------------
