@@ -98,7 +98,7 @@ clean checkout of commit e1c21c9. Area is the final report's, less the
 banks, with the spare cells.
 
 The row of release 1.4 is the full sign-off run of ``make signoff`` from an
-empty build folder in a clean checkout (the README gives the commit), which
+empty build folder in a clean checkout of commit 79dfece, which
 rebuilt the 1.3 layout, held it to its checksum and wired the interlock from
 nine spare cells (record "Metal-only ECO"). The incremental global route of
 the 18 changed nets left no edge over capacity. The area is unchanged, since

@@ -29,11 +29,11 @@ jde,core_area_um2,19500
 jde,die_area_um2,20407.3
 jde,excepted_endpoints,336
 jde,exceptions,15
-jde,hold_slack_ns,0.012924
+jde,hold_slack_ns,0.012977
 jde,max_delays_ns,10.8889
 jde,period_ns,0.888889
-jde,power_mw,72.4047
+jde,power_mw,72.4048
 jde,setup_slack_ns,0.028129
-jde,synth_cells,57705
-jde,timed_endpoints,35210
-jde,wire_length_um,338677
+jde,synth_cells,57863
+jde,timed_endpoints,35212
+jde,wire_length_um,338792
