@@ -135,7 +135,9 @@ package jde_model_pkg;
   function automatic int qscale(int d);
     if (d < 0)
       return 0;
-    return int'(JDE_QSCALE_TABLE[9'(clamp(longint'(d), 0, 511))]);
+    // The index is cast to int, not to 9 bits, because a sized cast keeps the
+    // sign of its operand and would turn indices 256 to 511 negative.
+    return int'(JDE_QSCALE_TABLE[int'(clamp(longint'(d), 0, 511))]);
   endfunction
 
   // ==========================================================================
@@ -263,6 +265,9 @@ package jde_model_pkg;
     int          cnt_drop;
     int          cnt_disagree;
 
+    // STATUS[4], a refused write that would have set RUN
+    bit          run_refused;
+
     // Records that read a clamped history index, and crossings lost only
     // because a clamped index fell in an invalid word, since creation
     int          clamp_below_records;
@@ -354,6 +359,7 @@ package jde_model_pkg;
       started      = 0;
       carry_valid  = 0;
       fit_slot     = -1;
+      run_refused  = 0;
     endfunction
 
     // A write is held until the next run starts. Register fields keep only
@@ -389,6 +395,29 @@ package jde_model_pkg;
       running  = 1;
       started  = 0;
       settings = written;
+    endfunction
+
+    // CTRL write with RUN set, given the fit's busy flag in the cycle before
+    // the edge at which it lands. A write that would start a run while the
+    // fit is busy is refused, and one that keeps RUN set changes nothing.
+    // Returns whether RUN is set after the write.
+    function bit set_run(bit fit_busy);
+      if (running)
+        return 1;
+      if (fit_busy) begin
+        run_refused = 1;
+        return 0;
+      end
+      start_run();
+      return 1;
+    endfunction
+
+    // STATUS read, which returns STATUS[4] and clears it
+    function bit read_run_refused();
+      bit value;
+      value       = run_refused;
+      run_refused = 0;
+      return value;
     endfunction
 
     // Words after the stop count as invalid. A crossing carried out of the

@@ -95,15 +95,16 @@ module jde_tb;
   // ==========================================================================
 
   int errors        = 0;
+  int errors_shown  = 0;
   int checks_beats  = 0;
   int checks_values = 0;
   int checks_frames = 0;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 60)
+    if (errors - errors_shown <= 60)
       $display("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
-    else if (errors == 61)
+    else if (errors - errors_shown == 61)
       $display("further failures are counted but not printed");
   endfunction
 
@@ -224,6 +225,7 @@ module jde_tb;
   longint smp_first_ps    = -1;
   longint smp_first_cycle = 0;
   longint ring_mark_ps    = 0;
+  longint ring_rises      = 0;
 
   // Taken into a real variable first, because Verilator truncates $realtime
   // to whole ns when it is multiplied in the same expression
@@ -241,6 +243,9 @@ module jde_tb;
       smp_first_cycle = cycle;
     end
   end
+
+  always @(posedge clk_ring)
+    ring_rises++;
 
   // ==========================================================================
   // Clocks
@@ -711,7 +716,9 @@ module jde_tb;
   // Forwarded fields with valid low
   // The node loads its frame fields only with a valid frame, so they hold the
   // last frame (zero after reset) through the idle cycles that carry junk.
-  bit [49:0] ring_out_held;
+  // The copy is four-state, so that unknown DDJ data read before the
+  // pseudo-inverse is loaded compares equal to itself while it is held.
+  logic [49:0] ring_out_held;
 
   always @(negedge clk_ring) begin
     if (sent_checked && !sent_valid &&
@@ -1331,6 +1338,18 @@ module jde_tb;
                     tie_count > 100 && mean < 0.01 && mean > -0.01);
       end
       loop_terms_check("nrz16 loop", 0);
+
+      // Loop gains 6 to 15 at three edges a slot, from 0.45 UI, so that
+      // the sum of a slot reaches 2^12 and the high gains round it to 1 LSB
+      for (int gain = 6; gain < 16; gain++) begin
+        nrz_full_rate();
+        cfg.loop_gain    = gain;
+        cfg.window_words = 0;
+        run_start(0.45);
+        wait_slot(200);
+        run_stop();
+        check_counters($sformatf("nrz16 loop gain %0d", gain));
+      end
     endtask
 
     // ========================================================================
@@ -1725,6 +1744,70 @@ module jde_tb;
       expect_true("noise: too few edges on word boundaries cross the threshold more than once",
                   crossings_seen > wave.edges_total * 11 / 10);
       check_one_record_per_edge("noise on word boundaries");
+
+      hold_sweep(1'b0, 1);
+      for (int threshold = 0; threshold < 3; threshold++)
+        hold_sweep(1'b1, threshold);
+    endtask
+
+    // Words in which a candidate in pair n - d holds off one of the same
+    // threshold in pair n under DIST = 8, for d = 2 to 7 and n = d to 15,
+    // rising and falling. A crossing back in pair n - d + 1 lies between the
+    // two and is no candidate, because its direction disagrees with its
+    // level codes. Each word sits between words at its start and end levels,
+    // so every span reads clean codes and only pair n - d is timed. Four low
+    // words lead, so that the NRZ pattern of the first edge finds its history.
+    task automatic hold_sweep(bit pam4, int threshold);
+      int    lows [3]  = '{-300, -100, 100};
+      int    highs [3] = '{-100, 100, 300};
+      int    samples [16];
+      int    low;
+      int    high;
+      int    sign;
+      int    patterns;
+      string where;
+
+      where    = pam4 ? $sformatf("hold sweep, PAM4, T%0d", threshold) : "hold sweep, NRZ";
+      low      = pam4 ? lows[threshold] : -200;
+      high     = pam4 ? highs[threshold] : 200;
+      samples  = '{default: low};
+      patterns = 0;
+      repeat (4)
+        push_crafted(samples, 1'b1);
+      for (int d = 2; d < 8; d++)
+        for (int n = d; n < 16; n++)
+          for (int rising = 1; rising >= 0; rising--) begin
+            sign = rising ? 1 : -1;
+            foreach (samples[i])
+              samples[i] = (i <= n - d) ? (rising ? low : high) :
+                           (i == n - d + 1) ? (low + high) / 2 + 50 * sign :
+                           (i <= n) ? (low + high) / 2 - 50 * sign : (rising ? high : low);
+            push_crafted(samples, 1'b1);
+            samples = '{default: rising ? high : low};
+            push_crafted(samples, 1'b1);
+            patterns++;
+          end
+      repeat (4)
+        push_crafted(samples, 1'b1);
+
+      cfg          = model.reset_config();
+      cfg.pam4     = pam4;
+      cfg.thresh0  = -200;
+      cfg.thresh1  = 0;
+      cfg.thresh2  = 200;
+      cfg.distance = 8;
+      set_rate(8.0);
+      cfg.hist_shift   = 3;
+      cfg.window_words = 60000;
+      cfg.phase_init   = rng.next32();
+      crafted_start();
+      wait_slot(2 * patterns + 6);
+      run_stop();
+      check_counters(where);
+      $display("%s: %0d words with a held-off candidate, %0d records", where, patterns, recent_records.size());
+      expect_value({where, ": records"}, recent_records.size(), patterns);
+      crafted_words.delete();
+      crafted_valid.delete();
     endtask
 
     // ========================================================================
@@ -2050,7 +2133,7 @@ module jde_tb;
       bit            busy_seen;
       int            value;
 
-      watchdog_us = 500.0;
+      watchdog_us = 900.0;
       power_up(1'b0);
 
       // Pseudo-inverse, mostly small with some full-scale entries
@@ -2128,6 +2211,7 @@ module jde_tb;
         fit_mode_stop(9 + lag, lag);
       settings_held(14);
       fit_held_set();
+      interlock();
     endtask
 
     // ========================================================================
@@ -2609,6 +2693,582 @@ module jde_tb;
     endtask
 
     // ========================================================================
+    // Start refused during a fit (sequences of fit)
+    // ========================================================================
+
+    // Landing slots, counted from the slot 0 of a one-word window on the
+    // loaded banks, of the first and the last read that returns STATUS[1]
+    int busy_first = -1;
+    int busy_last  = -1;
+
+    // Every sequence starts from a clk_smp reset, so that the banks hold only
+    // the loaded words and a fault in one sequence does not reach the next
+    task automatic interlock_reset();
+      errors_shown   = errors;
+      traffic_on     = 1'b0;
+      start_at_cycle = -1;
+      stop_at_cycle  = -1;
+      model_armed    = 1'b0;
+      wait_cycles(2);
+      smp_reset_pulse(4);
+      cfg = model.reset_config();
+    endtask
+
+    // Two peaks in the histograms of lanes 0 and 1 and their edges in three
+    // pattern words, transition patterns in NRZ and in PAM4
+    task automatic interlock_load();
+      bank_write(4, 20, {16'd600, 16'd2500, 16'd900, 16'd40}, 2'b11);
+      bank_write(5, 44, {16'd30, 16'd800, 16'd2200, 16'd500}, 2'b11);
+      bank_write(0, 1, {32'(-120 * 3000), 16'd3000, 16'h0}, 2'b11);
+      bank_write(1, 6, {32'(85 * 2570), 16'd2570, 16'h0}, 2'b11);
+      bank_write(2, 9, {32'(17 * 2000 + 999), 16'd2000, 16'h0}, 2'b11);
+    endtask
+
+    task automatic interlock_banks(string where);
+      bank_check(4, 20, where);
+      bank_check(5, 44, where);
+      bank_check(0, 1, where);
+      bank_check(1, 6, where);
+      bank_check(2, 9, where);
+    endtask
+
+    // One-word window on the loaded banks, after a reset. With an offset of
+    // 0 or more, slot 0 is held back so that a frame taken at the returned
+    // clk_ring edge after the mark lands offset cycles after slot 0, in the
+    // returned cycle. With a negative offset slot 0 comes at once.
+    task automatic interlock_window(bit pam4, int offset, output longint mark, output int edges,
+                                    output longint landing);
+      bit near;
+
+      interlock_reset();
+      interlock_load();
+      nrz_setup(8.0, SOURCE_LIST);
+      wave.pattern     = '{1};
+      cfg.pam4         = pam4;
+      cfg.hist_shift   = 3;
+      cfg.window_words = 1;
+      cfg.tail_min     = 16;
+      wave.retime();
+      cfg.phase_init = longint'(wave.phase_at_next(0.0, real'(16777216.0) / real'(cfg.ups)));
+      write_config();
+      model.set_config(cfg);
+      reg_write(REG_CTRL, ctrl_word(1'b1));
+      expect_true("interlock: start of the one-word window refused by the model", model.set_run(1'b0));
+      model_armed = 1'b1;
+
+      ring_mark();
+      #(0.1);
+      mark    = ring_rises;
+      edges   = 0;
+      landing = -1;
+      if (offset < 0) begin
+        start_at_cycle = cycle + 3;
+      end else begin
+        edges          = clear_edge((4 * offset) / 45 + 2, 1'b0);
+        landing        = landing_cycle(edges, near);
+        start_at_cycle = landing - offset;
+        while (start_at_cycle <= cycle + 2) begin
+          edges          = clear_edge(edges + 1, 1'b0);
+          landing        = landing_cycle(edges, near);
+          start_at_cycle = landing - offset;
+        end
+      end
+      if (offset < 0)
+        interlock_slot0(-1);
+    endtask
+
+    // Waits for the slot 0 that interlock_window placed
+    task automatic interlock_slot0(longint placed);
+      while (!model_active)
+        @(negedge clk_smp);
+      if (placed >= 0)
+        expect_value("interlock: slot 0 of the one-word window", slot0_cycle, placed);
+    endtask
+
+    // RUN cleared with the run's own PAM4 and LOOP_EN, no record in flight
+    task automatic interlock_clear();
+      traffic_on = 1'b0;
+      reg_write(REG_CTRL, ctrl_word(1'b0));
+      stop_request = 1'b1;
+      while (model_active)
+        @(negedge clk_smp);
+      stream_settle();
+    endtask
+
+    // One frame taken at the given clk_ring edge after the mark, and
+    // collected later by its first repeated frame
+    task automatic frame_far(longint mark, int edges, bit write, bit [11:0] address, bit [31:0] data,
+                             longint landing, string where);
+      while (ring_rises < mark + edges - 1)
+        @(negedge clk_ring);
+      expect_value({where, ": clk_ring edge of the placed frame"}, ring_rises, mark + edges - 1);
+      ring_drive(1'b1, write, 1'b0, {NODE, address}, write ? data : junk.next32());
+      ring_frames++;
+      @(posedge clk_ring);
+      expect_value({where, ": clk_smp cycle of the word at the edge at which the access lands"},
+                   clk_smp ? cycle + WRITE_EDGES : cycle + WRITE_EDGES - 1, landing);
+      @(negedge clk_ring);
+      ring_idle();
+    endtask
+
+    // The answer goes to a member instead of an output argument, because
+    // the simulator then cleared a string local to the caller.
+    bit [31:0] collected;
+
+    task automatic frame_collect(bit write, bit [11:0] address, bit [31:0] data, string where);
+      repeat (8)
+        @(negedge clk_ring);
+      ring_access(write, address, write ? data : 32'h0, collected);
+      expect_value({where, ": frames to collect the placed access"}, last_frames, 1);
+    endtask
+
+    // STATUS with the model's STATUS[4], which the read clears
+    task automatic status_check(string where, bit running, bit busy);
+      reg_check(REG_STATUS, {27'h0, model.read_run_refused(), 2'b00, busy, running}, {where, " STATUS"});
+    endtask
+
+    // Polls STATUS until the fit has ended
+    task automatic interlock_idle(string where);
+      bit [31:0] value;
+      for (int polls = 0; polls < 100; polls++) begin
+        reg_read(REG_STATUS, value);
+        expect_word({where, " STATUS while the fit ends, other than bit 1"}, value & ~32'h2,
+                    {27'h0, model.read_run_refused(), 4'h0});
+        if (!value[1])
+          return;
+      end
+      fail($sformatf("%s: fit still busy after 100 reads of STATUS", where));
+    endtask
+
+    // Signal for the words sent while RUN is expected to stay clear, whose
+    // records would show a run that started
+    task automatic interlock_traffic();
+      wave.source = SOURCE_PRBS7;
+      wave.rise   = 3.0;
+      wave.rj     = 0.02;
+      traffic_on  = 1'b1;
+    endtask
+
+    // The next run, set once the fit has ended, with a window of 160 words
+    // and its fit
+    task automatic interlock_next_run(string where, bit pam4, int window_number);
+      if (pam4) begin
+        pam4_random(5.0);
+      end else begin
+        nrz_setup(5.0, SOURCE_PRBS7);
+        wave.start = 1.7;
+        wave.rise  = 1.5;
+        wave.rj    = 0.02;
+        wave.noise = 2.0;
+      end
+      cfg              = model.reset_config();
+      cfg.pam4         = pam4;
+      cfg.loop_en      = !pam4;
+      cfg.loop_gain    = 4;
+      cfg.thresh0      = -200;
+      cfg.thresh1      = 0;
+      cfg.thresh2      = 200;
+      cfg.distance     = 2;
+      cfg.hist_shift   = 2;
+      cfg.window_words = 160;
+      cfg.tail_min     = 16;
+      set_rate(5.0);
+      run_start(0.0);
+      wait_slot(cfg.window_words + 40);
+      wait_result(window_number, 1'b1, {where, ", next run"});
+      run_stop();
+      check_counters({where, ", next run"});
+    endtask
+
+    // STATUS[1] as a read returns it that lands offset cycles after the slot
+    // 0 of a one-word window. RUN is kept set for a probe of the fit's start
+    // and cleared at slot 60 for a probe of its end.
+    task automatic busy_probe(int offset, bit keep_run, output bit busy);
+      string     probe_where;
+      longint    mark;
+      int        edges;
+      longint    landing;
+      bit [31:0] value;
+
+      probe_where = $sformatf("interlock, STATUS read %0d cycles after a window", offset);
+      interlock_window(1'b0, offset, mark, edges, landing);
+      if (!keep_run) begin
+        interlock_slot0(landing - offset);
+        wait_slot(60);
+        interlock_clear();
+      end
+      frame_far(mark, edges, 1'b0, REG_STATUS, 32'h0, landing, probe_where);
+      if (keep_run)
+        interlock_slot0(landing - offset);
+      frame_collect(1'b0, REG_STATUS, 32'h0, probe_where);
+      value = collected;
+      // STATUS[0] rises in a cycle near slot 0 that the specification does
+      // not give, so it is not checked there
+      if (offset < 8)
+        value[0] = keep_run;
+      expect_word({probe_where, ", STATUS other than bit 1"}, value & ~32'h2, {31'h0, keep_run});
+      busy = value[1];
+      $display("%s: STATUS 0x%0h", probe_where, value);
+    endtask
+
+    // First landing slot that reads the fit busy. The fit owns the banks
+    // from the end of the window, so the search starts between slots 0 and
+    // 12.
+    task automatic find_busy_first();
+      int below;
+      int above;
+      int middle;
+      bit busy;
+
+      below = 0;
+      busy_probe(below, 1'b1, busy);
+      expect_true("interlock: fit busy at a read landing in slot 0", !busy);
+      above = 12;
+      busy_probe(above, 1'b1, busy);
+      while (!busy && above < 200) begin
+        above += 16;
+        busy_probe(above, 1'b1, busy);
+      end
+      expect_true($sformatf("interlock: no read up to slot %0d found the fit busy", above), busy);
+      while (above - below > 1) begin
+        middle = (below + above) / 2;
+        busy_probe(middle, 1'b1, busy);
+        if (busy)
+          above = middle;
+        else
+          below = middle;
+      end
+      busy_first = above;
+      $display("interlock: the first read that finds the fit busy lands %0d cycles after the window's last slot",
+               busy_first);
+    endtask
+
+    // Last landing slot that reads the fit busy. Reads polled through the
+    // ring bound it, because each one lands between its call and its answer,
+    // and placed reads then halve the interval. Both ends of the result are
+    // read by placed reads.
+    task automatic find_busy_last();
+      longint    mark;
+      int        edges;
+      longint    landing;
+      bit [31:0] value;
+      longint    asked;
+      int        low;
+      int        high;
+      int        middle;
+      bit        busy;
+      bit        low_read;
+      bit        high_read;
+
+      interlock_window(1'b0, -1, mark, edges, landing);
+      wait_slot(60);
+      interlock_clear();
+      low  = -1;
+      high = -1;
+      for (int polls = 0; polls < 100; polls++) begin
+        asked = slot_now();
+        reg_read(REG_STATUS, value);
+        if (value[1]) begin
+          low = int'(asked);
+        end else begin
+          high = int'(slot_now());
+          break;
+        end
+      end
+      expect_true("interlock: polled reads did not bound the fit's end", low >= 0 && high > low);
+      $display("interlock: polled reads put the fit's last busy read between slots %0d and %0d", low, high - 1);
+
+      low_read  = 1'b0;
+      high_read = 1'b0;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        busy_probe(middle, 1'b0, busy);
+        if (busy) begin
+          low      = middle;
+          low_read = 1'b1;
+        end else begin
+          high      = middle;
+          high_read = 1'b1;
+        end
+      end
+      if (!low_read) begin
+        busy_probe(low, 1'b0, busy);
+        expect_true($sformatf("interlock: read at slot %0d after the window found the fit ended", low), busy);
+      end
+      if (!high_read) begin
+        busy_probe(high, 1'b0, busy);
+        expect_true($sformatf("interlock: read at slot %0d after the window found the fit busy", high), !busy);
+      end
+      busy_last = low;
+      $display("interlock: the last read that finds the fit busy lands %0d cycles after the window's last slot",
+               busy_last);
+    endtask
+
+    // A write that keeps RUN set lands in the first cycle that reads the fit
+    // busy and is taken, with PAM4 and LOOP_EN for the next run
+    task automatic interlock_keep_first();
+      string     where;
+      longint    mark;
+      int        edges;
+      longint    landing;
+
+      where = "interlock, RUN kept set in the first busy cycle of a fit";
+      $display("%s", where);
+      interlock_window(1'b0, busy_first, mark, edges, landing);
+      cfg.pam4    = 1'b1;
+      cfg.loop_en = 1'b1;
+      frame_far(mark, edges, 1'b1, REG_CTRL, ctrl_word(1'b1), landing, where);
+      interlock_slot0(landing - busy_first);
+      interlock_traffic();
+      model.set_config(cfg);
+      expect_true({where, ": the model refused a write that keeps RUN set"}, model.set_run(1'b1));
+      frame_collect(1'b1, REG_CTRL, ctrl_word(1'b1), where);
+      status_check(where, 1'b1, 1'b1);
+      reg_check(REG_CTRL, ctrl_word(1'b1), {where, " CTRL"});
+      wait_slot(500);
+      run_stop();
+      check_counters(where);
+      wait_result(1, 1'b1, where);
+      interlock_banks({where, ", banks after the fit"});
+      interlock_next_run(where, 1'b1, 2);
+    endtask
+
+    // RUN cleared at the window's last word and set back to back, the
+    // earliest that a second write can land after a clearing one
+    task automatic interlock_back_to_back();
+      string  where;
+      longint window_last;
+
+      where = "interlock, RUN set back to back with the clearing write at a window's end";
+      $display("%s", where);
+      interlock_reset();
+      nrz_setup(5.0, SOURCE_PRBS7);
+      wave.start = 1.3;
+      wave.rise  = 1.5;
+      wave.rj    = 0.02;
+      wave.noise = 2.0;
+      cfg.thresh0      = -200;
+      cfg.thresh2      = 200;
+      cfg.distance     = 2;
+      cfg.hist_shift   = 2;
+      cfg.window_words = 300;
+      cfg.tail_min     = 16;
+      run_start(0.0);
+      wait_slot(cfg.window_words - 100);
+      clear_after_window(where, cfg.window_words, ctrl_word(1'b0), 0, REG_CTRL, {29'h0, 1'b1, 1'b1, 1'b1},
+                         window_last);
+      cfg.pam4    = 1'b1;
+      cfg.loop_en = 1'b1;
+      model.set_config(cfg);
+      expect_true({where, ": the model took a start during the fit"}, !model.set_run(1'b1));
+      interlock_traffic();
+      stream_settle();
+      expect_value({where, ": slot of the window's last word"}, model_tlast_slot, window_last);
+      status_check(where, 1'b0, 1'b1);
+      status_check({where, ", read again"}, 1'b0, 1'b1);
+      reg_check(REG_CTRL, ctrl_word(1'b0), {where, " CTRL"});
+      traffic_on = 1'b0;
+      interlock_idle(where);
+      check_counters(where);
+      wait_result(1, 1'b1, where);
+      pattern_check({where, " patterns"}, window_last - 14, window_last + 1);
+      interlock_next_run(where, 1'b1, 2);
+    endtask
+
+    // A start refused in the middle of the fit of a one-word window, or in
+    // its last busy cycle
+    task automatic interlock_refused_at(bit last, bit pam4, int offset, bit busy_after, bit pam4_next);
+      string     refused_where;
+      longint    mark;
+      int        edges;
+      longint    landing;
+
+      if (last)
+        refused_where = "interlock, RUN set in the last busy cycle of a fit";
+      else
+        refused_where = "interlock, RUN set in the middle of a fit";
+      $display("%s", refused_where);
+      interlock_window(pam4, offset, mark, edges, landing);
+      interlock_slot0(landing - offset);
+      wait_slot(60);
+      interlock_clear();
+      cfg.pam4    = pam4_next;
+      cfg.loop_en = !pam4_next;
+      interlock_traffic();
+      frame_far(mark, edges, 1'b1, REG_CTRL, ctrl_word(1'b1), landing, refused_where);
+      model.set_config(cfg);
+      expect_true({refused_where, ": the model took a start during the fit"}, !model.set_run(1'b1));
+      frame_collect(1'b1, REG_CTRL, ctrl_word(1'b1), refused_where);
+      status_check(refused_where, 1'b0, busy_after);
+      status_check({refused_where, ", read again"}, 1'b0, busy_after);
+      reg_check(REG_CTRL, ctrl_word(1'b0), {refused_where, " CTRL"});
+      traffic_on = 1'b0;
+      interlock_idle(refused_where);
+      wait_result(1, 1'b1, refused_where);
+      interlock_banks({refused_where, ", banks after the fit"});
+      interlock_next_run(refused_where, pam4_next, 2);
+    endtask
+
+    // A start at the first cycle after the fit is taken, with slot 0 on the
+    // edge after it and settings written during the fit
+    task automatic interlock_first_after();
+      string     where;
+      longint    mark;
+      int        edges;
+      longint    landing;
+
+      where = "interlock, RUN set in the first cycle after a fit";
+      $display("%s", where);
+      interlock_window(1'b0, busy_last + 1, mark, edges, landing);
+      interlock_slot0(landing - busy_last - 1);
+      wait_slot(60);
+      interlock_clear();
+
+      pam4_random(5.0);
+      cfg.pam4         = 1'b1;
+      cfg.loop_en      = 1'b1;
+      cfg.loop_gain    = 3;
+      cfg.thresh0      = -200;
+      cfg.thresh1      = 0;
+      cfg.thresh2      = 200;
+      cfg.distance     = 2;
+      cfg.hist_shift   = 2;
+      cfg.window_words = 160;
+      cfg.tail_min     = 16;
+      set_rate(5.0);
+      wave.retime();
+      cfg.phase_init = longint'(wave.phase_at_next(0.0, 5.0));
+      write_config();
+      model.set_config(cfg);
+      expect_true({where, ": bench too late for the placed start"}, slot_now() < busy_last - 100);
+      expect_true({where, ": the model refused a start after the fit"}, model.set_run(1'b0));
+      model_armed    = 1'b1;
+      start_at_cycle = landing + 1;
+      frame_far(mark, edges, 1'b1, REG_CTRL, ctrl_word(1'b1), landing, where);
+      frame_collect(1'b1, REG_CTRL, ctrl_word(1'b1), where);
+      expect_value({where, ": slot 0 of the next run"}, slot0_cycle, landing + 1);
+      status_check({where, ", next run"}, 1'b1, 1'b0);
+      wait_result(1, 1'b1, where);
+      wait_slot(cfg.window_words + 40);
+      wait_result(2, 1'b1, {where, ", next run"});
+      run_stop();
+      check_counters({where, ", next run"});
+    endtask
+
+    // Set, cleared and set again while the fit is busy, with STATUS read
+    // after each set
+    task automatic interlock_set_clear_set();
+      string  where;
+      longint mark;
+      int     edges;
+      longint landing;
+
+      where = "interlock, RUN set, cleared and set again during a fit";
+      $display("%s", where);
+      interlock_window(1'b0, -1, mark, edges, landing);
+      wait_slot(60);
+      interlock_clear();
+      wait_slot(300);
+      interlock_traffic();
+      cfg.pam4 = 1'b1;
+      config_write(REG_CTRL, 1'b1);
+      expect_true({where, ": the model took the first start"}, !model.set_run(1'b1));
+      status_check({where, ", first set"}, 1'b0, 1'b1);
+      cfg.loop_en = 1'b1;
+      config_write(REG_CTRL, 1'b0);
+      reg_check(REG_CTRL, ctrl_word(1'b0), {where, " CTRL after the clear"});
+      status_check({where, ", clear"}, 1'b0, 1'b1);
+      cfg.pam4 = 1'b0;
+      config_write(REG_CTRL, 1'b1);
+      expect_true({where, ": the model took the second start"}, !model.set_run(1'b1));
+      status_check({where, ", second set"}, 1'b0, 1'b1);
+      status_check({where, ", second set, read again"}, 1'b0, 1'b1);
+      reg_check(REG_CTRL, ctrl_word(1'b0), {where, " CTRL"});
+      expect_true({where, ": writes ran past the fit"}, slot_now() < busy_last - 100);
+      traffic_on = 1'b0;
+      interlock_idle(where);
+      wait_result(1, 1'b1, where);
+      interlock_banks({where, ", banks after the fit"});
+      interlock_next_run(where, 1'b0, 2);
+    endtask
+
+    // clk_smp reset while STATUS[4] is set and unread
+    task automatic interlock_smp_reset();
+      string  where;
+      longint mark;
+      int     edges;
+      longint landing;
+
+      where = "interlock, clk_smp reset with a refused start unread";
+      $display("%s", where);
+      interlock_window(1'b1, -1, mark, edges, landing);
+      wait_slot(60);
+      interlock_clear();
+      interlock_traffic();
+      cfg.pam4 = 1'b0;
+      config_write(REG_CTRL, 1'b1);
+      expect_true({where, ": the model took a start during the fit"}, !model.set_run(1'b1));
+      reg_check(REG_CTRL, ctrl_word(1'b0), {where, " CTRL"});
+      expect_true({where, ": reset too late for the fit"}, slot_now() < busy_last - 100);
+      traffic_on = 1'b0;
+      smp_reset_pulse(4);
+      expect_true({where, ": model keeps STATUS[4] through a clk_smp reset"}, !model.read_run_refused());
+      check_reset_state(where);
+      wait_cycles(3600);
+      reg_check(REG_STATUS, 32'h0, {where, ", STATUS after the fit would have ended"});
+      reg_check(REG_RES_SEQ, 32'h0, {where, ", RES_SEQ after the fit would have ended"});
+      interlock_next_run(where, 1'b0, 1);
+    endtask
+
+    // clk_ring reset while STATUS[4] is set and unread
+    task automatic interlock_ring_reset();
+      string  where;
+      longint mark;
+      int     edges;
+      longint landing;
+
+      where = "interlock, clk_ring reset with a refused start unread";
+      $display("%s", where);
+      interlock_window(1'b0, -1, mark, edges, landing);
+      wait_slot(60);
+      interlock_clear();
+      interlock_traffic();
+      cfg.pam4    = 1'b1;
+      cfg.loop_en = 1'b1;
+      config_write(REG_CTRL, 1'b1);
+      expect_true({where, ": the model took a start during the fit"}, !model.set_run(1'b1));
+      @(negedge clk_ring);
+      #(2.3);
+      rst_ring_n = 1'b0;
+      #(40.0);
+      rst_ring_n = 1'b1;
+      repeat (3)
+        @(negedge clk_ring);
+      status_check(where, 1'b0, 1'b1);
+      status_check({where, ", read again"}, 1'b0, 1'b1);
+      reg_check(REG_CTRL, ctrl_word(1'b0), {where, " CTRL"});
+      expect_true({where, ": reset and reads ran past the fit"}, slot_now() < busy_last - 100);
+      traffic_on = 1'b0;
+      interlock_idle(where);
+      wait_result(1, 1'b1, where);
+      interlock_banks({where, ", banks after the fit"});
+      interlock_next_run(where, 1'b1, 2);
+    endtask
+
+    task automatic interlock();
+      find_busy_first();
+      find_busy_last();
+      interlock_keep_first();
+      interlock_back_to_back();
+      interlock_refused_at(1'b0, 1'b1, 1800, 1'b1, 1'b0);
+      interlock_refused_at(1'b1, 1'b0, busy_last, 1'b0, 1'b1);
+      interlock_first_after();
+      interlock_set_clear_set();
+      interlock_smp_reset();
+      interlock_ring_reset();
+    endtask
+
+    // ========================================================================
     // Test: stream
     // ========================================================================
 
@@ -2634,16 +3294,17 @@ module jde_tb;
     // The words around them move the crafted edge through lanes 0 to 2 and
     // through a carried crossing. The phase drifts by 1/4096 UI a slot, so
     // the TIE sweeps through zero.
+    string tie_layouts [7] = '{"LLLLLL0123HHHHHH",    // lane 0
+                               "HHHLLL0123HHHHHH",    // lane 1
+                               "HHLLLHHHLLLHHHLL",    // five crossings, one carried, one dropped
+                               "LLHHHL0123HHHHHH",    // carried behind the carried one
+                               "HHHHHHHHLLLLLLLL",    // carried crossing in lane 0
+                               "LLHHHL0123HHHHHH",    // lane 2
+                               "HHHHHHHHLLLLLLLL"};
+    int    tie_lanes [7]   = '{0, 1, -1, -1, 0, 2, -1};
+    bit    tie_carried [7] = '{0, 0, 0, 0, 1, 0, 0};
+
     task automatic test_rounding();
-      string      layouts [7] = '{"LLLLLL0123HHHHHH",    // lane 0
-                                  "HHHLLL0123HHHHHH",    // lane 1
-                                  "HHLLLHHHLLLHHHLL",    // five crossings, one carried, one dropped
-                                  "LLHHHL0123HHHHHH",    // carried behind the carried one
-                                  "HHHHHHHHLLLLLLLL",    // carried crossing in lane 0
-                                  "LLHHHL0123HHHHHH",    // lane 2
-                                  "HHHHHHHHLLLLLLLL"};
-      int         lanes [7] = '{0, 1, -1, -1, 0, 2, -1};
-      bit         carried [7] = '{0, 0, 0, 0, 1, 0, 0};
       int         taps [4];
       int         edge_time;
       longint     product;
@@ -2654,7 +3315,7 @@ module jde_tb;
       int         below_gaps;
       int         above_gaps;
 
-      watchdog_us = 120.0;
+      watchdog_us = 200.0;
       power_up(1'b0);
 
       do begin
@@ -2668,7 +3329,7 @@ module jde_tb;
       crafted_words.push_back(build_word("LLLLLLLLLLLLLLLL", taps));
       crafted_valid.push_back(1'b1);
       for (int slot = 1; slot < 2000; slot++) begin
-        crafted_words.push_back(build_word(layouts[(slot - 1) % 7], taps));
+        crafted_words.push_back(build_word(tie_layouts[(slot - 1) % 7], taps));
         crafted_valid.push_back(1'b1);
       end
 
@@ -2679,7 +3340,7 @@ module jde_tb;
       cfg.spu        = 16384;
       cfg.hist_shift = 3;
       product        = longint'(edge_time) * cfg.ups;
-      cfg.phase_init = (64'h00C0_0800 - rnd(product, 4096) - 16 * cfg.ups) & 64'hFFFF_FFFF;
+      cfg.phase_init = (64'h00C0_0800 - jde_model_pkg::rnd(product, 4096) - 16 * cfg.ups) & 64'hFFFF_FFFF;
       crafted_start();
       wait_slot(2000);
       run_stop();
@@ -2690,7 +3351,7 @@ module jde_tb;
         if (recent_records[i].slot <= 0)
           continue;
         place = (recent_records[i].slot - 1) % 7;
-        if (recent_records[i].lane == lanes[place] && recent_records[i].prev == carried[place])
+        if (recent_records[i].lane == tie_lanes[place] && recent_records[i].prev == tie_carried[place])
           crafted_places[place] = 1;
       end
       $display("rounding: edge time %0d, crafted edges seen in %0d of 4 places", edge_time, crafted_places.size());
@@ -2733,6 +3394,105 @@ module jde_tb;
         for (int word = 0; word < 128; word++)
           if (model.read_bank(lane, word) != 64'h0)
             bank_check(lane, word, "random levels");
+
+      rounding_sweep(36);
+    endtask
+
+    // Taps of a rising crossing of T1 = 0 in pair 7 whose edge time leaves
+    // one of the given remainders modulo 16
+    function automatic int tie_taps(int remainder_a, int remainder_b, output int taps [4]);
+      int edge_time;
+      do begin
+        taps[0] = rng.between(-200, -120);
+        taps[1] = rng.between(-110, -1);
+        taps[2] = rng.between(0, 110);
+        taps[3] = rng.between(120, 200);
+        edge_time = crossing_time(7, taps[0], taps[1], taps[2], taps[3], 0, 1'b1);
+      end while (edge_time % 16 != remainder_a && edge_time % 16 != remainder_b);
+      return edge_time;
+    endfunction
+
+    // Short runs of the crafted layouts at 16, 8, 16/3 or 4 samples per UI
+    // (UPS j * 2^20, j = 1 to 4), in three kinds taken in turn.
+    //   Ties: UPS + 4096 i + 256 with t at 8 modulo 16, so t * UPS leaves
+    //   2048, and the edge phase leaves 2048, as in the run above.
+    //   Below the tie: the same UPS with t at 6 or 7 modulo 16, so the
+    //   rounding of t * UPS drops 1536 or 1792, and the edge phase leaves 2047.
+    //   Spread: UPS j * 2^20 with j odd and new taps for every crafted edge,
+    //   all with one edge time modulo 16, so every edge phase leaves 2049.
+    // The first two kinds keep one set of taps for the run, and UPS is 256
+    // above a multiple of 4096, so the edge phase keeps its remainder in every
+    // slot while the TIE moves by 16 i + 1 a slot. In the third the phase
+    // advances by whole UIs, and the TIE follows the edge time alone. The
+    // product rows thus change from run to run, and in the third kind from
+    // edge to edge. Each kind must time crafted edges with a positive TIE
+    // in lanes 0 and 2.
+    task automatic rounding_sweep(int runs);
+      string  kinds [3] = '{"ties", "below the tie", "spread"};
+      int     taps [4];
+      int     edge_time;
+      int     remainder;
+      int     phase_low;
+      int     kind;
+      int     rate;
+      longint product;
+      int     place;
+      int     positive [3][3];
+
+      foreach (positive[k, lane])
+        positive[k][lane] = 0;
+      for (int run = 0; run < runs; run++) begin
+        kind = run % 3;
+        rate = (kind == 2) ? 1 + 2 * rng.below(2) : rng.between(1, 4);
+        case (kind)
+          0: edge_time = tie_taps(8, 8, taps);
+          1: edge_time = tie_taps(6, 7, taps);
+          default: edge_time = tie_taps(rng.below(16), -1, taps);
+        endcase
+        remainder = edge_time % 16;
+        phase_low = (kind == 0) ? 2048 : (kind == 1) ? 2047 : 2049;
+
+        crafted_words.push_back(build_word("LLLLLLLLLLLLLLLL", taps));
+        crafted_valid.push_back(1'b1);
+        for (int slot = 1; slot < 50; slot++) begin
+          if (kind == 2 && slot > 1)
+            void'(tie_taps(remainder, -1, taps));
+          crafted_words.push_back(build_word(tie_layouts[(slot - 1) % 7], taps));
+          crafted_valid.push_back(1'b1);
+        end
+
+        cfg            = model.reset_config();
+        cfg.thresh1    = 0;
+        cfg.distance   = 2;
+        cfg.ups        = (rate << 20) + ((kind == 2) ? 0 : (rng.below(256) << 12) + 256);
+        cfg.spu        = (32768 + rate / 2) / rate;
+        cfg.hist_shift = 3;
+        product        = longint'(edge_time) * cfg.ups;
+        cfg.phase_init = (64'h0040_0000 + phase_low - jde_model_pkg::rnd(product, 4096) - 16 * cfg.ups) &
+                         64'hFFFF_FFFF;
+        crafted_start();
+        wait_slot(50);
+        run_stop();
+        check_counters($sformatf("rounding sweep, run %0d", run));
+
+        foreach (recent_records[i]) begin
+          if (recent_records[i].slot <= 0 || recent_records[i].tie <= 0)
+            continue;
+          place = (recent_records[i].slot - 1) % 7;
+          if (tie_lanes[place] >= 0 && recent_records[i].lane == tie_lanes[place] &&
+              recent_records[i].prev == tie_carried[place])
+            positive[kind][tie_lanes[place]]++;
+        end
+        crafted_words.delete();
+        crafted_valid.delete();
+      end
+
+      foreach (positive[k]) begin
+        $display("rounding sweep, %s: crafted edges with positive TIE in lanes 0 to 2: %0d %0d %0d", kinds[k],
+                 positive[k][0], positive[k][1], positive[k][2]);
+        expect_true({"rounding sweep, ", kinds[k], ": no crafted edge with positive TIE in lane 0 or 2"},
+                    positive[k][0] > 0 && positive[k][2] > 0);
+      end
     endtask
 
     // ========================================================================
@@ -2901,6 +3661,18 @@ module jde_tb;
       expect_true({name, ": lanes 1 and 2 took too few records"}, lane_records[1] > 50 && lane_records[2] > 50);
     endtask
 
+    // The fit of a window that ended before the stop is still running when
+    // the next run is set up, so RUN is set again only once STATUS[1] reads 0
+    task automatic stream_fit_wait();
+      bit [31:0] status;
+      for (int polls = 0; polls < 100; polls++) begin
+        reg_read(REG_STATUS, status);
+        if (!status[1])
+          return;
+      end
+      fail("stream: fit still busy after 100 reads of STATUS");
+    endtask
+
     task automatic test_stream();
       longint end_slot;
 
@@ -2968,6 +3740,7 @@ module jde_tb;
       cfg.distance         = 8;
       cfg.window_words = 300;
       model_empty_tlast = 0;
+      stream_fit_wait();
       run_start(0.1);
       wait_slot(600);
       run_stop();
@@ -2980,6 +3753,7 @@ module jde_tb;
       wave.rise  = 1.2;
       cfg.window_words = 400;
       tlast_resent = 0;
+      stream_fit_wait();
       run_start(0.0);
       end_slot    = 399;
       if (latency_beat < 0)
@@ -2998,6 +3772,7 @@ module jde_tb;
       wave.start = 1.7;
       wave.rise  = 1.2;
       cfg.spu    = 1;
+      stream_fit_wait();
       run_start(0.0);
       wait_slot(22400);
       run_stop();
