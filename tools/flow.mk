@@ -60,7 +60,7 @@ STAGE_RESTART_synth  = $(SYNTH_DIR)/jde.v
 
 $(SYNTH_DIR)/jde.v: $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
-	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) JDE_TOP=jde FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/gatesyn.log; exit 1; }
 
@@ -413,7 +413,7 @@ eco-synth: $(ECO_SYNTH_DIR)/jde.v
 
 $(ECO_SYNTH_DIR)/jde.v: $(ECO_SOURCES)/design.json $(STAMP_DIR)/eco_synth.sha256
 	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) JDE_TOP=jde FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(ECO_SYNTH_DIR)/gatesyn.log; exit 1; }
 

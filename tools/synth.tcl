@@ -7,6 +7,7 @@ set out_dir   [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
 set root      $::env(JDE_ROOT)
 set platform  $::env(FLOW_HOME)/platforms/asap7
+set top       $::env(JDE_TOP)
 
 set_thread_count $::env(THREADS)
 
@@ -47,8 +48,9 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # Design
 # ------------------------------------------------------------------------------
 
-# The lane count and scan chains are the RTL's defaults.
-read_rtl -top jde $rtl_files
+# The lane count and scan chains are the top module's defaults; both tops
+# include their shared body from rtl/.
+read_rtl -top $top -include $root/rtl $rtl_files
 
 # Every register of the text keeps its name and polarity, so that the
 # register-level checks pair them with the RTL.
@@ -83,4 +85,4 @@ report_estimate -path_count 4   > $out_dir/estimate.txt
 report_checks -path_count 50 -format end > $out_dir/endpoints.txt
 report_checks -path_count 10    > $out_dir/paths.txt
 
-write_netlist -flat -paths $out_dir/jde.v
+write_netlist -flat -paths $out_dir/$top.v
