@@ -17,7 +17,9 @@
     "rtl/jde_ring.v",
     "rtl/jde.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_smp",
