@@ -71,10 +71,12 @@ module jde_stream #(
   wire drop          = beat_valid & (marker_pending | ~room);
   wire push          = insert_marker | accept;
 
-  wire [DATA_WIDTH-1:0] push_data = insert_marker ? {DATA_WIDTH{1'b0}} : rec_tie;
-  wire [LANES-1:0]      push_keep = insert_marker ? {LANES{1'b0}} : rec_valid;
-  wire                  push_last = insert_marker | beat_last;
-  wire [16:0]           push_user = insert_marker ? {1'b0, marker_stamp} : beat_user;
+  // The pushed beat is read only when there is room, where insert_marker
+  // equals marker_pending, so its fields take no path from m_axis_tready
+  wire [DATA_WIDTH-1:0] push_data = marker_pending ? {DATA_WIDTH{1'b0}} : rec_tie;
+  wire [LANES-1:0]      push_keep = marker_pending ? {LANES{1'b0}} : rec_valid;
+  wire                  push_last = marker_pending | beat_last;
+  wire [16:0]           push_user = marker_pending ? {1'b0, marker_stamp} : beat_user;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -146,6 +148,13 @@ module jde_stream #(
     end
   end
 
+  // The next head is chosen without m_axis_tready, which only enables the
+  // load: with the output register advancing, the buffer is read when it
+  // holds a beat, and an empty buffer always has room for the pushed one.
+  wire head_buffered = buffer_count != 2'd0;
+  wire head_pushed   = marker_pending | beat_valid;
+  wire output_load   = output_valid ? m_axis_tready : head_pushed;
+
   // Every field is zero while the beat is not valid
   always @(posedge clk) begin
     if (reset) begin
@@ -153,13 +162,13 @@ module jde_stream #(
       output_keep <= {LANES{1'b0}};
       output_last <= 1'b0;
       output_user <= 17'd0;
-    end else if (advance & (output_valid | push)) begin
-      if (from_buffer) begin
+    end else if (output_load) begin
+      if (head_buffered) begin
         output_data <= buffer_data[read_pointer];
         output_keep <= buffer_keep[read_pointer];
         output_last <= buffer_last[read_pointer];
         output_user <= buffer_user[read_pointer];
-      end else if (bypass) begin
+      end else if (head_pushed) begin
         output_data <= push_data;
         output_keep <= push_keep;
         output_last <= push_last;
