@@ -157,6 +157,7 @@ module jde_fit #(
   reg  [7:0]  merge_issue;
   reg  [4:0]  merge_tick;
   reg         merge_live;
+  reg  [47:0] merge_word;
   reg         merge_disagree;
   reg  [33:0] merge_sum;
   reg  [17:0] merge_count;
@@ -186,6 +187,7 @@ module jde_fit #(
 
   // Histogram merge and tail loop
   reg  [9:0]  hist_count;
+  reg  [LANES*16-1:0] bin_taken;
   reg         merged_valid;
   reg  [17:0] merged_count;
   reg         left_pending;
@@ -322,7 +324,7 @@ module jde_fit #(
   assign hist_ext_wdata = write_data;
   assign hist_ext_wmask = write_mask;
 
-  // Bins being merged
+  // Bins being merged, taken from the read registers a cycle before the sum
   wire [1:0]  bin_field = hist_count[2:1] - 2'd1;
   wire [15:0] lane_bin [0:3];
 
@@ -330,18 +332,16 @@ module jde_fit #(
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_bin
       if (lane < LANES) begin : g_present
-        assign lane_bin[lane] = hist_ext_rdata[lane*64 + 16*bin_field +: 16];
+        assign lane_bin[lane] = bin_taken[lane*16 +: 16];
       end else begin : g_absent
         assign lane_bin[lane] = 16'd0;
       end
     end
   endgenerate
 
-  // One bank word at a time for the ring, the pattern merge and the
-  // coefficients, selected by bank kind (bit 2) and lane
-  wire [1:0] merge_lane  = merge_tick[1:0] - 2'd3;
-  wire [2:0] word_select = phase_pattern ? {1'b0, merge_lane} :
-                           phase_ddj     ? {2'b10, ddj_use[8]} : bank_select;
+  // One bank word at a time for the ring and the coefficients, selected by
+  // bank kind (bit 2) and lane
+  wire [2:0] word_select = phase_ddj ? {2'b10, ddj_use[8]} : bank_select;
 
   reg [63:0] selected_word;
 
@@ -436,15 +436,17 @@ module jde_fit #(
   // the DDJ terms (lanes 0 and 1) and the tail results (lane 2) until the
   // end of the fit, which reads them back and clears the word again. A DDJ
   // term is written two cycles after a coefficient read, never with one.
-  wire merge_read_now;
-  wire merge_write_now;
-  wire hist_read_now;
-  wire hist_clear_now;
-  wire tail_write_now;
-  wire ddj_read_now;
-  wire ddj_write_now;
-  wire access_start;
-  wire access_denied;
+  wire       merge_read_now;
+  wire [7:0] merge_address;
+  wire       merge_write_now;
+  wire       hist_read_now;
+  wire [5:0] hist_word;
+  wire       hist_clear_now;
+  wire       tail_write_now;
+  wire       ddj_read_now;
+  wire       ddj_write_now;
+  wire       access_start;
+  wire       access_denied;
 
   wire [5:0]  ddj_position = ddj_issue[5:0];
   wire [2:0]  ddj_row      = ddj_issue[8:6];
@@ -475,7 +477,7 @@ module jde_fit #(
     // Pattern merge
     if (merge_read_now) begin
       pattern_read_next    = ALL_LANES;
-      pattern_address_next = merge_issue[6:0];
+      pattern_address_next = merge_address[6:0];
     end
     if (merge_write_now) begin
       pattern_write_next   = ALL_LANES;
@@ -488,7 +490,7 @@ module jde_fit #(
     // Histogram merge
     if (hist_read_now) begin
       hist_read_next    = ALL_LANES;
-      hist_address_next = {1'b0, hist_count[8:3]};
+      hist_address_next = {1'b0, hist_word};
     end
     if (hist_clear_now) begin
       hist_write_next   = ALL_LANES;
@@ -635,39 +637,58 @@ module jde_fit #(
   // --------------------------------------------------------------------------
 
   // One address every 17 cycles, the period of the divider. The word is read
-  // in tick 1, the lanes are added from their read registers in ticks 3 to 6
-  // and the divider takes the sum in tick 7.
-  wire merge_accumulate = merge_live & (merge_tick >= 5'd3) & (merge_tick < 5'd3 + {2'd0, LANE_COUNT});
-  wire merge_load       = merge_live & (merge_tick == 5'd7);
-  wire merge_first      = merge_tick == 5'd3;
-  wire issue_disagree   = fit_pam4 ? (merge_issue[3:2] == merge_issue[1:0]) | merge_issue[6] :
-                                     (merge_issue[1] == merge_issue[0]);
+  // in tick 0, so its request goes out in the cycle before, the last of the
+  // wait or tick 16 of the address before. Lane l's sum and count are taken
+  // from its read register in tick 2 + l and added in tick 3 + l, so that the
+  // far banks reach a register and not the adder, and the divider takes the
+  // sum in tick 7.
+  wire       merge_issue_tick = wait_done | (phase_pattern & (merge_tick == 5'd16));
+  wire       merge_take       = merge_live & (merge_tick >= 5'd2) & (merge_tick < 5'd2 + {2'd0, LANE_COUNT});
+  wire       merge_accumulate = merge_live & (merge_tick >= 5'd3) & (merge_tick < 5'd3 + {2'd0, LANE_COUNT});
+  wire       merge_load       = merge_live & (merge_tick == 5'd7);
+  wire       merge_first      = merge_tick == 5'd3;
+  wire [1:0] merge_lane       = merge_tick[1:0] - 2'd2;
+  wire       issue_disagree   = fit_pam4 ? (merge_address[3:2] == merge_address[1:0]) | merge_address[6] :
+                                           (merge_address[1] == merge_address[0]);
 
-  assign merge_read_now  = phase_pattern & (merge_tick == 5'd0) & ~merge_issue[7];
+  assign merge_address   = wait_done ? 8'd0 : merge_issue;
+  assign merge_read_now  = merge_issue_tick & ~merge_address[7];
   assign merge_write_now = quotient_valid & (quotient_kind == KIND_MEAN);
   assign pattern_done    = merge_write_now & (writeback_address == 7'd127);
 
   always @(posedge clk) begin
     if (wait_done) begin
-      merge_issue <= 8'd0;
-      merge_tick  <= 5'd0;
-      merge_live  <= 1'b0;
+      merge_tick <= 5'd0;
     end else if (phase_pattern) begin
       merge_tick <= (merge_tick == 5'd16) ? 5'd0 : merge_tick + 5'd1;
-      if (merge_tick == 5'd0) begin
-        merge_live <= ~merge_issue[7];
-      end
-      if (merge_read_now) begin
-        merge_issue    <= merge_issue + 8'd1;
-        merge_disagree <= issue_disagree;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (merge_issue_tick) begin
+      merge_issue <= merge_address + {7'd0, merge_read_now};
+      merge_live  <= merge_read_now;
+    end
+    if (merge_read_now) begin
+      merge_disagree <= issue_disagree;
+    end
+  end
+
+  integer merge_select;
+  always @(posedge clk) begin
+    if (merge_take) begin
+      for (merge_select = 0; merge_select < LANES; merge_select = merge_select + 1) begin
+        if (merge_lane == merge_select[1:0]) begin
+          merge_word <= pattern_ext_rdata[merge_select*64 + 16 +: 48];
+        end
       end
     end
   end
 
   always @(posedge clk) begin
     if (merge_accumulate) begin
-      merge_sum   <= (merge_first ? 34'd0 : merge_sum) + {{2{selected_word[63]}}, selected_word[63:32]};
-      merge_count <= (merge_first ? 18'd0 : merge_count) + {2'd0, selected_word[31:16]};
+      merge_sum   <= (merge_first ? 34'd0 : merge_sum) + {{2{merge_word[47]}}, merge_word[47:16]};
+      merge_count <= (merge_first ? 18'd0 : merge_count) + {2'd0, merge_word[15:0]};
     end
   end
 
@@ -790,12 +811,15 @@ module jde_fit #(
   // Histogram merge
   // --------------------------------------------------------------------------
 
-  // Word w is read in cycle 8w+1 of the phase and cleared in 8w+2. Its four
-  // bins are summed in cycles 8w+3 to 8w+9, two cycles apart, while the read
-  // data is held.
-  wire bin_now = phase_hist & hist_count[0] & (hist_count >= 10'd3) & (hist_count < 10'd514);
+  // Word w is read in cycle 8w of the phase, word 0 in the last cycle of the
+  // pattern merge, and cleared in 8w+2. Its four bins are taken from the read
+  // registers in cycles 8w+2 to 8w+8 and summed a cycle later, two cycles
+  // apart, while the read data is held.
+  wire       bin_take  = phase_hist & ~hist_count[0] & (hist_count >= 10'd2) & (hist_count < 10'd513);
+  wire       bin_now   = phase_hist & hist_count[0] & (hist_count >= 10'd3) & (hist_count < 10'd514);
 
-  assign hist_read_now  = phase_hist & (hist_count[2:0] == 3'd0) & ~hist_count[9];
+  assign hist_word      = phase_hist ? hist_count[8:3] + 6'd1 : 6'd0;
+  assign hist_read_now  = pattern_done | (phase_hist & (hist_count[2:0] == 3'd7) & (hist_count < 10'd504));
   assign hist_clear_now = phase_hist & (hist_count[2:0] == 3'd1) & ~hist_count[9];
 
   always @(posedge clk) begin
@@ -815,6 +839,16 @@ module jde_fit #(
       left_pending <= merged_valid;
     end
   end
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_bin_take
+      always @(posedge clk) begin
+        if (bin_take) begin
+          bin_taken[lane*16 +: 16] <= hist_ext_rdata[lane*64 + 16*bin_field +: 16];
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (bin_now) begin
