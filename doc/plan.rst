@@ -17,14 +17,28 @@ accumulates the records by data pattern and, at the end of each window,
 separates data-dependent jitter (DDJ) per bit position and fits dual-Dirac
 tails to the residual histogram.
 
-The block is one flat ASAP7 macro named ``jde``, clocked by ``clk_smp`` at
-1.125 GHz (888.889 ps). Its size is set by the parameter ``LANES``, the
-number of edge lanes. Each lane times one crossing per cycle and owns one
-pattern bank and one histogram bank, each a ``fakeregfile_128x64`` macro.
-``LANES`` is 3, with six bank macros. The first synthesis at full size gave
-66,147 cells for four lanes and 52,191 for three (run record "Outline for
-three lanes"), and three lanes come nearest the planned 50,000. Four lanes remain a supported build. Configuration and results are reached over the
-chip's register ring on ``clk_ring`` (100 MHz, asynchronous).
+The engine is one flat ASAP7 macro, clocked by ``clk_smp`` at 1.125 GHz
+(888.889 ps). Its size is set by the parameter ``LANES``, the number of edge
+lanes. Each lane times one crossing per cycle and owns one pattern bank and
+one histogram bank, each a ``fakeregfile_128x64`` macro. Configuration and
+results are reached over the chip's register ring on ``clk_ring`` (100 MHz,
+asynchronous).
+
+The same RTL is built at two levels, each a macro of its own name, so that
+one chip can hold both. The following table gives them.
+
+========= ================ ========= ======= ===================================
+Level     Top and macro    LANES     Banks   Release
+========= ================ ========= ======= ===================================
+``jde``   ``jde``          3         6       1.4, signed off
+``jde4``  ``jde4``         4         8       2.0, four-lane derivative (section 15)
+========= ================ ========= ======= ===================================
+
+The first synthesis at full size gave 66,147 cells for four lanes and 52,191
+for three (run record "Outline for three lanes"), and three lanes came
+nearest the planned 50,000, so release 1.4 has three. Both levels have the
+same ports, clocks, resets and modes. Where a figure of this document is
+measured, it belongs to ``jde`` unless section 15 gives it for ``jde4``.
 
 Interface details (ports, registers, results and the outcome of every
 conflict) are given in the interface specification. This document gives the
@@ -162,7 +176,19 @@ most *Ln*\ +1 crossings. Three lanes therefore time every edge up to three
 crossings a word on average: an NRZ rate of 3.375 GBd, or 5.33 samples per UI
 and more. At 4.5 GBd (4 samples per UI, four crossings a word) three lanes
 time three edges a slot, and the rest are carried and then dropped and
-counted in ``CNT_DROP``. Four lanes time every edge at 4.5 GBd.
+counted in ``CNT_DROP``.
+
+Four lanes (``jde4``) time every edge at 4.5 GBd, and ``CNT_DROP`` stays 0
+while *n* words hold at most 4\ *n*\ +1 crossings. Take edges at pairs 0, 4,
+8 and 12 of every word, and slow jitter that moves them 0.2 sample earlier
+from word *w*\ +1 on. Word *w* then holds five crossings, the fifth being the
+edge of pair 0 of word *w*\ +1, which now lies in pair 15 of word *w*. Lanes 0
+to 3 take four and the fifth is carried. Every later word holds four again,
+and with the carried one in lane 0 each slot again has five to place, so a
+crossing is carried in every slot while the shift holds and none is dropped.
+A second carry in a row is therefore never a drop. Only a word whose own
+crossings and the carried one exceed five drops, and it drops those beyond
+the fifth.
 
 4. Interpolation
 ================
@@ -325,12 +351,15 @@ does not count in ``S[w]`` and is counted in ``CNT_GAP``.
 Each slot in which at least one record is produced, and each slot that ends a
 window, makes one stream beat. Slot *k* of the beat carries the TIE of lane
 *k* in ``m_axis_tdata[16k+15:16k]``, with ``m_axis_tkeep[2k+1:2k]`` set. An
-empty slot has zero data and zero keep. ``m_axis_tuser[15:0]`` is the slot's
-word stamp, and ``m_axis_tuser[16]`` is set when lane 0 holds a crossing
-carried from the previous word, whose stamp is one less. ``m_axis_tlast``
-marks the beat of the last slot of a window. That beat is made even when it
-holds no record. A crossing carried out of a window's last slot is sent in the
-next beat, and still belongs to the window by its stamp.
+empty slot has zero data and zero keep. Slot 3 carries lane 3 in ``jde4``.
+In ``jde``, which has no lane 3, it is always empty, and
+``m_axis_tdata[63:48]`` and ``m_axis_tkeep[7:6]`` are tied to 0.
+``m_axis_tuser[15:0]`` is the slot's word stamp, and ``m_axis_tuser[16]`` is
+set when lane 0 holds a crossing carried from the previous word, whose stamp
+is one less. ``m_axis_tlast`` marks the beat of the last slot of a window.
+That beat is made even when it holds no record. A crossing carried out of a
+window's last slot is sent in the next beat, and still belongs to the window
+by its stamp.
 
 The beats pass a four-beat FIFO. A beat that finds the FIFO full (four
 entries and no beat leaving in that cycle) is dropped and counted in
@@ -436,8 +465,8 @@ pseudo-inverse) are kept across resets.
 ======
 
 The fit starts 32 slots after a window ends, when every record of the window
-has been written, and ends within the 8,192-slot gap (at most 3,563 cycles
-after the window's last slot). It copies the run's ``PAM4``, ``HIST_SHIFT``
+has been written, and ends within the 8,192-slot gap (at most 3,568 cycles
+after the window's last slot, section 13.2). It copies the run's ``PAM4``, ``HIST_SHIFT``
 and ``TAIL_MIN`` at the window's last slot and keeps them while it runs. It
 owns the banks while it runs, and ``STATUS[1]`` reads 1 until it ends.
 ``STATUS[1]`` rises 6 cycles after the window's last slot, at the start of
@@ -670,9 +699,11 @@ uses them (section 3.1).
 other. The functional mode is ``func``. In the scan shift mode ``shift``,
 ``scan_en`` is 1 and both clocks run at 10 ns. Scan uses mux-D flops (ASAP7
 ``SDFH``) in four chains, chains 0 to 2 on ``clk_smp`` and chain 3 on
-``clk_ring``, with no lockup latches. Release 1.4 adds one functional flop on
-no chain, the ``STATUS[4]`` flag of the ``RUN`` interlock, which a metal-only
-change built from a spare flop without scan (section 12).
+``clk_ring``, with no lockup latches, at both levels. Release 1.4 adds one
+functional flop on no chain, the ``STATUS[4]`` flag of the ``RUN`` interlock,
+which a metal-only change built from a spare flop without scan (section 12).
+The layouts of release 2.0 are built by the main flow from the sources of
+release 1.4, so in both of them that flag is an ordinary scan flop.
 
 Each domain has its own active-low reset, synchronized by two flops in every
 domain that uses it and applied synchronously, because ASAP7 scan flops have
@@ -682,7 +713,8 @@ no asynchronous reset.
 =============
 
 The outline is a 1.5:1 rectangle at 54% utilization, placed along the data
-flow from south to north. The following table gives the regions.
+flow from south to north. The following table gives the regions of ``jde``,
+and section 15.5 gives those of ``jde4``.
 
 ======================================== =====================================================================
 Region                                   Place
@@ -700,7 +732,8 @@ Stream FIFO and output                   against the east edge, in the middle th
 centre, where the first-level clock gates sit: one for the front end, one for
 each lane with its banks, one for the fit sequencer, one for the register
 block, and an always-enabled gate for control, so that every sink passes
-through the same number of gate levels. The insertion delay cap is 350 ps and the skew cap 80 ps.
+through the same number of gate levels. The insertion delay cap is 350 ps
+and the skew cap 80 ps.
 
 Spare cells for later metal-only changes are placed after global placement
 and scan stitching: groups of two flops, a clock gate, NAND, NOR, inverters,
@@ -720,6 +753,10 @@ reason.
 13. Sizes and margins
 =====================
 
+The rules of this section hold at both levels. The figures measured in
+sections 13.3 to 13.6 are those of ``jde``, and section 15 gives those of
+``jde4``.
+
 13.1 Bit growth
 ---------------
 
@@ -732,27 +769,55 @@ Accumulator                     Term bits     Terms        Needed     Kept
 Pattern sum, one lane           13 (TIE)      65,535       29         32
 Pattern count, one lane         1             65,535       16         16
 Histogram bin, one lane         1             65,535       16         16
-Merged sum S                    32            3 lanes      34         34
-Merged count C, bin Hm          16            3 lanes      18         18
+Merged sum S                    32            3 or 4 lanes 34         34
+Merged count C, bin Hm          16            3 or 4 lanes 18         18
 EDGES, DISAGREE                 18            128          25         25
 DDJ product sum                 31            64           37         38
 Tail sums Sxq, Sqq              20, 22        254          28, 30     64
-Loop sum S[w]                   13            4 records    15         16
+Loop sum S[w]                   13            3 or 4       15         16
+                                              records
 =============================== ============= ============ ========== ==========
+
+Three and four lanes both add two bits in the merge, so the merged widths
+are the same at both levels, and four lanes give at most 4 x 65,535 =
+262,140 in a merged count or bin, below 2^18.
 
 13.2 Latency and fit
 --------------------
 
 A record leaves 17 cycles after its word arrives, and 18 for a carried
-crossing, against the limit of 24 (section 10). The fit takes at most 3,563
-cycles from the window's last slot, 43% of the 8,192-slot gap.
+crossing, against the limit of 24 (section 10), at both levels.
+
+The fit must end within the 8,192-slot gap after its window. Its schedule is
+fixed and does not depend on the data or on ``LANES``: the pattern merge adds
+the lanes of one address in cycles 3 to 6 of its 17-cycle step, the period of
+the divider, and the histogram merge adds four bins in every step, a lane
+that is not built giving zero. The following table gives the budget, in
+cycles from the window's last slot, with ``H`` = ``HIST_SHIFT``.
+
+============================== ===================================== ===============
+Step                           Work                                  Cycles
+============================== ===================================== ===============
+wait                           last records of the window written    35
+pattern merge                  128 addresses, 17 cycles each         2,185
+histogram merge                64 words, 8 cycles each               522
+tail fit                       48 products and four divisions of     274 + 4H
+                               54 + H and 46 + H steps
+DDJ separation, read-back      512 products, one a cycle             524
+total                                                                3,540 + 4H
+============================== ===================================== ===============
+
+The fit therefore takes 3,552 cycles at ``H`` = 3, as the testbench's
+interlock cases measure on ``jde`` (testbench notes, section 8), and at most
+3,568 at ``H`` = 7, 44% of the gap. The measurement on ``jde4`` is to come
+from its bench run.
 
 13.3 Size and outline
 ---------------------
 
 The first full-size synthesis gave 66,147 cells with four lanes and 52,191
 with three, of which 8,117 are registers (run record "Outline for three
-lanes"). The outline is a 1.5:1 rectangle sized from the placed cell area
+lanes"). The outline of ``jde`` is a 1.5:1 rectangle sized from the placed cell area
 with taps, scan flops and an allowance for the clock tree and hold buffers,
 plus the bank macros (each 8.36 x 33.6 um), at 54% utilization, and
 ``flow/config.mk`` derives it in one place. It was fixed from the routed
@@ -910,12 +975,12 @@ plus one, which a crossing carried out of the last slot needs.
 
 Second-level gates are inferred by synthesis for each group of at least four
 register bits that share an enable, as four-drive gates (``ICGx4``) of up
-to 256 bits each, about 210 in all. The tree of a first-level branch then
-reaches few gates, and the clock tree behind each gate runs only in the
-cycles in which that gate is enabled. At a quarter of the edge rate lane 1
-takes a record in one cycle of eight, but its first-level gate is open for
-nearly every cycle, because a record keeps it open through all sixteen
-stages of the lane.
+to 256 bits each, about 210 in all in ``jde``. The tree of a first-level
+branch then reaches few gates, and the clock tree behind each gate runs only
+in the cycles in which that gate is enabled. At a quarter of the edge rate
+on pseudo-random NRZ, lane 1 of ``jde`` takes a record in one cycle of
+eight, but its first-level gate is open for nearly every cycle, because a
+record keeps it open through all sixteen stages of the lane.
 
 The register block has a first-level gate of its own, enabled by the OR of
 the load conditions of its registers. The stop counter, the settings
@@ -941,7 +1006,7 @@ load, and quarter load at or below 45%, with every phase run for under
 50,000 cycles. The power check judges the pattern workload and the
 pseudo-random NRZ and PAM4 workloads (testbench notes, section 6), each with
 its own full load. The following table gives the project's power check on
-the routed design of commit e1c21c9.
+the routed ``jde`` of commit e1c21c9.
 
 ======================== ======================================================= ============
 Figure                   Value                                                   Limit
@@ -959,5 +1024,276 @@ Activity                 the testbench's power run on the routed netlist,       
 Run                      power check, commit e1c21c9                             \-
 ======================== ======================================================= ============
 
-The six bank macros are left out of the ratios. Their power view is typical
-only, so their figures are estimates.
+The bank macros (six in ``jde``, eight in ``jde4``) are left out of the
+ratios. Their power view is typical only, so their figures are estimates.
+
+15. Four-lane derivative
+========================
+
+Release 2.0 adds ``jde4``, the RTL of release 1.4 with ``LANES`` = 4 under
+the top module ``jde4``. Both top modules include one body, so every
+instance path below the top (``u_detect``, ``g_lane[k].u_interp``,
+``u_regs``, ``u_ring``, ``g_gate[k].u_gate_lane`` and the rest) is the same
+at both levels. No unit is reduced and nothing is added for size. ``jde4``
+is signed off with ``signoff/jde4.toml`` against its own locked limits, which
+hold every target of ``jde`` and take eight banks at 3 mW each.
+
+Both levels are laid out by the main flow from the sources of release 1.4,
+with the ``RUN`` interlock in the RTL. ``jde`` is laid out again on its
+frozen outline of 174.96 x 116.64 um, and the level parameter must not change
+its layout. Release 1.4, the metal-only change, keeps its signed-off figures.
+Its commit holds no limits of ``jde4``, and the lock check needs a copy of
+every locked file, so it is rebuilt from that commit in a clean clone with
+no lock folder beside it, and its DEF and GDS are held to the release
+checksums (``runs/release_1.4.sha256``).
+
+15.1 Ports and registers
+------------------------
+
+The ports, clocks, resets, modes and port prefixes of ``jde4`` are those of
+``jde``. What is seen at the ports and registers differs only as the
+following table shows (interface specification, sections 1, 4.2 and 4.4).
+
+=================================== ============================= =================================
+Item                                ``jde``                       ``jde4``
+=================================== ============================= =================================
+``ID`` reset value                  0x4A444503                    0x4A444504
+Stream slot 3 (data bits 63 to 48,  always empty, tied to 0       lane 3
+keep bits 7 and 6)
+Bank words at 0xB00 to 0xBFF and    not built, access refused     pattern and histogram bank of
+0xF00 to 0xFFF                      and ``STATUS[3]`` set         lane 3
+Records a slot, terms of *S[w]*     up to 3                       up to 4
+``CNT_DROP`` at 4.5 GBd, four       about one a word              0 while *n* words hold at most
+crossings a word                                                  4\ *n*\ +1 crossings
+=================================== ============================= =================================
+
+At four records a slot the tracking loop settles only with ``LOOP_GAIN`` of
+5 or more (section 5.1). The carry at 4.5 GBd is given in section 3.4. The
+merged sums keep 34 bits and the merged counts and bins 18, which the
+bit-growth rule gives for four lanes as for three (section 13.1). The fit
+takes the cycles of section 13.2 at both levels, at most 3,568 of the
+8,192-slot gap.
+
+15.2 Size
+---------
+
+The following table gives the first synthesis of ``jde4`` (commit 6744a05,
+slow corner) beside that of ``jde`` at the same commit.
+
+============================== ============ ============ ==========
+Figure                         ``jde``      ``jde4``     Ratio
+============================== ============ ============ ==========
+Cells                          57,711       71,502       1.24
+Registers                      8,199        9,552        1.17
+Standard-cell area (um2)       8,310        10,394       1.25
+============================== ============ ============ ==========
+
+The requirements plan four lanes at about 50,000 cells, as an estimate. The
+planned size of ``jde4`` is corrected to its synthesized count, about 71,500
+cells and 10,400 um2, and is neither padded nor cut. The fourth lane, with
+its share of the compaction and the stream, adds 13,791 cells.
+
+15.3 Outline
+------------
+
+The outline is a 1.5:1 rectangle at 54% utilization, derived in the flow
+settings as for ``jde`` (section 13.3). Utilization counts cells, taps,
+clock and hold buffers and spares, without fill, plus the eight banks of
+280.9 um2 (2,247 um2), over the core.
+
+The routed standard-cell area of ``jde`` was 96% of its synthesized area
+(7,985 um2 on release 1.3 against 8,310 um2), so ``jde4`` is estimated at
+about 10,000 um2 of routed cells. With the banks and taps, 54% gives a first
+outline of about 190 x 127 um (about 24,100 um2 of die), on which the
+routed layout is expected near 53%. The first full layout of ``jde4`` runs
+on that outline.
+
+An outline taken from placed area would be too small. In ``jde`` the cells
+grew 9.1% from placement (8,252 um2) to the hold repair (9,000 um2), and the
+spares add 1.5%, so 54% of the placed area of ``jde4`` would route at about
+58.6%, over the sign-off bar of 54.5%. The outline is therefore derived once,
+from the routed area of the first full layout at 54%, and the next layout
+runs on it. Its die area joins the locked limits as a goal on
+``die_area_um2`` only after a layout on it shows 54.5% or less. The derived
+outline and its utilization are to come from the utilization check on the
+routed ``jde4`` and the run record "Four-lane derivative: first full pass".
+
+15.4 Floorplan
+--------------
+
+The data flow runs south to north as in ``jde``. The following table gives
+the regions of ``jde4``.
+
+======================================== ======================================================================
+Region                                   Place
+======================================== ======================================================================
+Input registers, comparators             along the south edge, each sample under its own pins, sample 0 at the
+                                         west
+Crossing flags, compaction into four     a band north of them
+lanes, lane select
+Lanes 0 to 3                             four columns, west to east, each with its interpolator, TIE unit and
+                                         bank logic
+Shared timing unit                       between lanes 1 and 2, under the clock hub
+Banks                                    a row along the north edge, four lane pairs from the west, each pair
+                                         facing its own logic channel of 14.1 um, 123.3 um of the width
+Fit sequencer, registers, ring node      the northeast corner, east of the bank row, about 64 um wide
+Stream FIFO and output                   against the east edge, in the middle third
+======================================== ======================================================================
+
+A lane pair (two banks and their channel) is 30.816 um wide as in ``jde``,
+so the bank row takes 123.264 um from the west edge of the core. Every port
+keeps its edge of ``jde``. The following table gives the stretch and pitch
+of each group on the estimated outline.
+
+======================= ======= ======== ============================================= ==============
+Ports                   Edge    Pins     Stretch                                       Pitch (um)
+======================= ======= ======== ============================================= ==============
+``smp_data``,           south   161      the core width less 2 um at each end, about   about 1.15
+``smp_valid``                            183 um
+``m_axis_*``            east    92       the middle third, about 42 um                 about 0.46
+``ring_*``,             north   108      east of the bank row, about 60 um             about 0.56
+``clk_ring``,
+``rst_ring_n``
+``clk_smp``             west    1        the southwest corner                          \-
+``rst_smp_n``,          west    10       south of the bank row                         \-
+``scan_*``
+======================= ======= ======== ============================================= ==============
+
+The ring pins, on M5, are spaced more tightly than on ``jde`` (about 0.70 um),
+and still at more than ten M5 tracks each.
+
+15.5 Clock
+----------
+
+The tree has the structure of ``jde`` (section 12): the pin at the
+southwest corner, a trunk on M6 and M7 to the hub near the centre, and eight
+first-level gates there, for the front end, each of the four lanes with its
+banks, the fit sequencer and the register block, and the always-enabled gate
+for control. Every sink passes the same number of gate levels, and the
+scripted step after the tree pads early leaf nets to the latency of the
+northeast branch.
+
+The insertion cap is 350 ps at the slow corner and the skew cap 80 ps. On
+``jde`` the latest arrival was 287.3 ps at SS over a reach of 292 um from
+the pin to the northeast corner (section 13.4). The reach of ``jde4`` is
+about 317 um. Only the wire part of the insertion grows with it, so scaling
+all of ``jde``'s insertion by the reach (312 ps) overstates it, and the
+insertion is planned at 310 ps at SS, with skew within 80 ps and the port
+registers within 44 ps of the mean arrival. The figures are to come from the
+project's clock check and sign-off's ``clocks`` on the routed ``jde4``.
+
+15.6 Power grid
+---------------
+
+The grid of ``jde4`` keeps the layers, widths and via rules of ``jde``
+(Gotland-JDE Power Grid and Bumps, section 1), and takes each bank as 3 mW.
+The bump sites keep their pitch of 21.6 um by 38 um. Nine columns fit the
+width and are centred on it, and the last of three rows stays 20.64 um from
+the north edge, as in ``jde``, because the worst drop of ``jde`` on both
+rails lies in the bank row. The following table gives the sites for a die of
+width *W* and height *H* (um), with ``VDD`` where the sum of row and column
+index is even, so that ``VDD`` has 14 bumps and ``VSS`` 13.
+
+=========== ==================================================================
+Rows (y)    H - 96.64, H - 58.64, H - 20.64 (about 30.1, 68.1 and 106.1)
+Columns (x) (W - 172.8) / 2 + 21.6 k, for k = 0 to 8 (from about 8.6)
+Pad, feed   as for ``jde``: 16 x 16 um, five points on every M9 strap of the
+            bump's rail that lies wholly under the pad
+=========== ==================================================================
+
+The load rises more than the bump count. The cells grow with the
+synthesized area (1.25 times) and the banks from 18 to 24 mW, so the load of
+each rail rises by 25% to 33%, against 14 bumps for 12 on ``VDD`` and 13 for
+12 on ``VSS``. Scaling the drop of release 1.1, 2.36% on ``VDD`` and 2.20% on
+``VSS`` (run record "Area recovery"), by the load per bump gives 2.5% to 2.7%
+on each rail. That overstates the drop in the bank row, whose own load per
+unit area does not change, but ``jde`` leaves only 0.14 points of the
+specification's 2.5% on ``VDD``, no more than the rise, so the grid of
+``jde`` alone is not enough.
+
+M8 and M9 already have the widest straps that the rules allow (2 um) on the
+densest pitch (7.2 um), so the grid is made stronger below them. Over the
+bank row the M7 straps stand at half pitch, 2.7 um instead of 5.4 um. M7 and
+M9 have about the same sheet resistance in the flow's layer values, so this
+adds about a quarter to the vertical conductance that carries the bank
+current north from the last bump row. The lane columns keep the pitch of
+``jde``. Their drop in ``jde`` lies below the bank row's, their load per unit
+area rises by about 5% (1.25 times the cells on about 1.2 times the core),
+and half-pitch M7 straps there would take another fifth of the M7 tracks,
+which the lanes and the clock trunk use. If the first drop run still exceeds
+2.5% on a rail, the M6 straps over the bank row go to half pitch next. The
+drop of each rail, its worst place and the share left to the chip grid are to
+come from the first static drop run on the routed ``jde4``.
+
+15.7 Power
+----------
+
+The power targets of ``jde`` hold for ``jde4`` on the same three workloads,
+each with its own full load. Full load on the pattern workload is four edges
+a cycle (4.5 GBd at 4 samples per UI), and quarter load one edge a cycle,
+every record in lane 0. Pseudo-random NRZ carries four crossings a word only
+with a transition in every UI, which is the clock pattern, so its full-load
+phase runs at the densest rate it carries, 3.0 crossings a word as on
+``jde``, and its quarter-load phase at 0.75. Two crossings then fall in one
+word in part of the quarter-load words (17% of them on ``jde``), and lane 1
+wakes for the second.
+Pseudo-random PAM4 keeps its rates of 3.0 and 0.75 crossings a word. Each
+phase must reach its edge rate within 2%.
+
+The following table gives the ratios measured on ``jde`` (section 14.4)
+and those estimated for ``jde4`` from the unit breakdown of ``jde`` (run
+record "Power Breakdown of the Pseudo-Random Workload"), before the first
+layout.
+
+============== ============= ============= ==============================================================
+Workload       ``jde``       ``jde4``      Basis of the estimate
+               quarter/full  estimated
+============== ============= ============= ==============================================================
+pattern        41.5%         about 37%     lane 3 adds about 6 mW at full load, lane 0 goes from 0.75 to
+                                           1 record a cycle at quarter load (about 1 mW)
+pseudo-random  44.3%         about 41%     same rates, no crossing dropped at full load (8% dropped on
+NRZ                                        ``jde``) and lane 3 awake for the fourth crossing of a word,
+                                           quarter load unchanged
+pseudo-random  42.7%         about 43%     same rates and regular spacing, lane 3 idle, both phases
+PAM4                                       as on ``jde``
+============== ============= ============= ==============================================================
+
+Idle stays near 1 mW, under 4% of full load. The front end, which does not
+shrink with the edge rate, is where a quarter-load ratio over 45% would be
+cut. The ratios, each phase's edge rate and the lane that takes each record
+are to come from the project's power check on the routed ``jde4`` with all
+three workloads.
+
+15.8 Figures to come
+--------------------
+
+The testbench and the model serve both levels, and each level has its own
+bench runs, mutants, coverage and checks. The following table lists the
+figures of ``jde4`` that are not yet measured, with the target and the run
+that is to give each.
+
+=================================== ============================ ==================================================
+Figure                              Target or plan               Run
+=================================== ============================ ==================================================
+timed edges per lane and cycle      at least 1.0, at four edges  testbench workload run of ``jde4``
+                                    a cycle
+edges dropped at 4.5 GBd            ``CNT_DROP`` = 0             testbench runs of ``jde4`` at 4.5 GBd: pattern,
+                                                                 pseudo-random NRZ and PAM4, and slow jitter that
+                                                                 forces carries in consecutive slots
+worst stream latency                at most 24 cycles (17, 18    every testbench run of ``jde4`` with
+                                    carried)                     ``m_axis_tready`` high
+fit time                            3,540 + 4 ``HIST_SHIFT``     testbench fit and interlock runs of ``jde4``
+                                    cycles
+routed utilization, derived         54% derived, at most 54.5%   utilization check on the routed ``jde4``, run
+outline                             at sign-off                  record "Four-lane derivative: first full pass"
+insertion and skew of ``clk_smp``   310 ps planned, cap 350 ps,  project's clock check, sign-off ``clocks``
+                                    skew at most 80 ps
+static drop per rail                at most 2.5%                 first static drop run on the routed ``jde4``
+power ratios on three workloads     idle at most 15%, quarter    project's power check on the routed ``jde4``
+                                    load at most 45%
+gated flops, SLVT share             at least 90%, at most 25%    project's checks on the routed ``jde4``
+scan chain lengths                  four chains, every flop      scan stitching and shift simulation of ``jde4``
+                                    shifted
+setup, hold and every sign-off      SIGNOFF PASS                 ``make signoff`` for ``jde4``
+check
+=================================== ============================ ==================================================
