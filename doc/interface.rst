@@ -9,9 +9,11 @@ Gotland-JDE Interface Specification
 1. Ports
 ========
 
-The ports are grouped by interface, and each interface sits on one edge of
-the macro, as the following table shows. ``LANES`` is 3, so slot 3 of the
-stream beat is always empty.
+The engine is built at two levels, ``jde`` with three lanes and ``jde4``
+with four, each a macro of its own name (plan, section 1). Both have the
+same ports, grouped by interface, and each interface sits on one edge of the
+macro, as the following table shows. In ``jde`` slot 3 of the stream beat is
+always empty. In ``jde4`` it carries lane 3.
 
 ===================== ======= ===== =========== ============ ==============================================
 Port                  Width   Dir   Clock       Edge         Function
@@ -105,7 +107,7 @@ writes, and are acknowledged.
 ======= ================ ===== ======================================================================= =============
 Address Name             Type  Fields                                                                  Reset
 ======= ================ ===== ======================================================================= =============
-0x000   ID               RO    [31:8] 0x4A4445, [3:0] LANES                                            0x4A444503
+0x000   ID               RO    [31:8] 0x4A4445, [3:0] LANES                                            see below
 0x001   CTRL             RW    [0] RUN, [1] PAM4, [2] LOOP_EN                                          0
 0x002   STATUS           RO    [0] running, [1] fit busy, [2] clear pass busy, [3] bank access denied, 0
                                [4] RUN refused
@@ -131,6 +133,7 @@ Address Name             Type  Fields                                           
 0x020   RES_DISAGREE     RO    [24:0] of those, records with disagreeing symbols (closes a read)       0
 ======= ================ ===== ======================================================================= =============
 
+``ID`` reads 0x4A444503 in ``jde`` and 0x4A444504 in ``jde4``.
 ``STATUS[3]`` is set when a bank access is refused, and ``STATUS[4]`` when a
 write that sets ``RUN`` is refused (section 4.3). A read of ``STATUS`` returns
 both and then clears them. The counters clear at slot 0 of each run, and
@@ -197,8 +200,8 @@ its window and keeps them while it runs, so a write during a fit never
 changes its result.
 
 The fit of a window that ends shortly before the clearing write runs on for
-up to 3,563 cycles after the window's last slot and owns the banks meanwhile
-(plan, section 8). A ``CTRL`` write with ``RUN`` = 1 that lands while ``RUN``
+up to 3,568 cycles after the window's last slot and owns the banks meanwhile
+(plan, sections 8 and 13.2). A ``CTRL`` write with ``RUN`` = 1 that lands while ``RUN``
 is clear and the fit is busy is therefore refused. The decision is made at
 the ``clk_smp`` edge at which the write lands, from the fit's busy flag in the
 cycle before that edge, which is the ``STATUS[1]`` that a read landing at the
@@ -247,20 +250,37 @@ values of section 4.2. A ``clk_ring`` reset changes neither.
 4.4 Bank words
 --------------
 
-Bank words are at ``0x800`` to ``0xFFF``: ``addr[10:8]`` selects the bank
-(0 to 3 the pattern banks of lanes 0 to 3, 4 to 7 the histogram banks),
+Bank words are at ``0x800`` to ``0xFFF``: ``addr[10:8]`` selects the bank,
 ``addr[7:1]`` the word and ``addr[0]`` the half (0 for bits 31..0, 1 for bits
-63..32). A write changes only its half. A bank access is served only when
-every one of the following holds as it starts:
+63..32). Word *w*, half *h*, of a bank is therefore at its base plus
+2\ *w* + *h*. The following table gives the eight banks.
+
+====== =================== ================ =========== ===========
+Bank   Kind and lane       Addresses        ``jde``     ``jde4``
+====== =================== ================ =========== ===========
+0      pattern, lane 0     0x800 to 0x8FF   built       built
+1      pattern, lane 1     0x900 to 0x9FF   built       built
+2      pattern, lane 2     0xA00 to 0xAFF   built       built
+3      pattern, lane 3     0xB00 to 0xBFF   not built   built
+4      histogram, lane 0   0xC00 to 0xCFF   built       built
+5      histogram, lane 1   0xD00 to 0xDFF   built       built
+6      histogram, lane 2   0xE00 to 0xEFF   built       built
+7      histogram, lane 3   0xF00 to 0xFFF   not built   built
+====== =================== ================ =========== ===========
+
+The pseudo-inverse is written into histogram words 64 to 127 of lanes 0 and
+1 (plan, section 8.2), at 0xC80 to 0xCFF and 0xD80 to 0xDFF at both levels.
+A write changes only its half. A bank access is served only when every one
+of the following holds as it starts:
 
 * acquisition is stopped (section 4.3),
 * no fit is running, from the end of a window until its results are out,
 * no clear pass is running,
-* the bank belongs to a lane that is built.
+* the bank belongs to a lane that is built (banks 3 and 7 are not built in
+  ``jde``).
 
 Otherwise the access is acknowledged, a write is ignored, a read returns 0,
-and ``STATUS[3]`` is set. The pseudo-inverse is written into
-histogram words 64 to 127 of lanes 0 and 1 (plan, section 8.2).
+and ``STATUS[3]`` is set.
 
 5. Requests that meet
 =====================
@@ -281,11 +301,14 @@ CTRL write with RUN = 0, or while RUN is set, during a fit  served normally, nev
 STATUS read, then rst_ring_n before the result is taken     STATUS[3] and STATUS[4] are cleared, and the result is lost
 register write while RUN is set                             staged, takes effect from the next run (section 4.3)
 ring access to a bank during a fit or while running          acknowledged, write ignored, read 0, STATUS[3] set
+ring access to bank 3 or 7 (section 4.4)                    in jde, acknowledged, write ignored, read 0, STATUS[3] set. In jde4, served
+                                                            as every bank
 ring access to a register during a fit                      served normally
 ring access during a clk_smp reset or clear pass            not answered until the pass ends, then served
 mailbox request while one is pending                        the frame is forwarded with ack low and changes nothing
 two crossings of one word for one lane                      cannot happen: the second takes the next lane, or the carry
-two crossings carried in a row                              both are timed, each one slot late, the carried record in lane 0
+crossings carried in consecutive slots                      every one is timed, one slot late, in lane 0 (plan, section 3.4)
+more crossings in a slot than lanes, a carried one included the first left over is carried on, the rest are dropped and counted in CNT_DROP
 stream back-pressure                                        beats wait in the four-beat FIFO, then are dropped and counted
 fit result ready while a result read is open                held in the second set until the read closes or RES_SEQ is read
 =========================================================== ===========================================================================
