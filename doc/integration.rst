@@ -327,7 +327,7 @@ and takes effect from the next run, and a read returns the value written
 thresholds, ``DIST`` and ``PHASE_INIT`` written after the write that sets
 ``RUN`` but before the first valid word. After a run, software waits until
 ``STATUS[1]`` reads 0 before it sets ``RUN`` again, because the fit of the
-run's last window may still own the banks for up to 3,563 cycles. From
+run's last window may still own the banks for up to 3,568 cycles. From
 release 1.4 a write that sets ``RUN`` earlier is refused: ``RUN`` stays clear
 and ``STATUS[4]`` is set, although the frame is acknowledged. Software that
 cannot poll first reads ``CTRL`` or ``STATUS`` after the write and sets
