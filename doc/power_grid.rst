@@ -71,3 +71,15 @@ VSS     2.21%        15.5         last lane's pattern bank
 The drop of the chip grid above the macro comes on top of these figures, so
 the share of the limit that the chip grid may take is what is left of it,
 0.14 points on ``VDD``.
+
+4. Four-lane derivative
+=======================
+
+The four-lane level ``jde4`` keeps the layers, widths and via rules of
+section 1. Its M7 straps stand at half pitch (2.7 um) over the bank row, and
+its bump sites keep the pitch of section 2 over its own outline, nine
+columns centred on the width and three rows, the last 20.64 um from the
+north edge. The specification, section 15.6, gives the sites and the reason
+for both changes. The drop of ``jde4`` and the share left to the chip are to
+come from its first static drop run, and the feed points are written from
+its final DEF as for ``jde``.
