@@ -27,12 +27,12 @@ asynchronous).
 The same RTL is built at two levels, each a macro of its own name, so that
 one chip can hold both. The following table gives them.
 
-========= ================ ========= ======= ===================================
-Level     Top and macro    LANES     Banks   Release
-========= ================ ========= ======= ===================================
-``jde``   ``jde``          3         6       1.4, signed off
-``jde4``  ``jde4``         4         8       2.0, four-lane derivative (section 15)
-========= ================ ========= ======= ===================================
+========= ================ ========= ======= ==============================================
+Level     Top and macro    LANES     Banks   Releases
+========= ================ ========= ======= ==============================================
+``jde``   ``jde``          3         6       signed off in 1.4, laid out again in 2.0
+``jde4``  ``jde4``         4         8       new in 2.0, the four-lane derivative (section 15)
+========= ================ ========= ======= ==============================================
 
 The first synthesis at full size gave 66,147 cells for four lanes and 52,191
 for three (run record "Outline for three lanes"), and three lanes came
@@ -1091,7 +1091,8 @@ Standard-cell area (um2)       8,310        10,394       1.25
 The requirements plan four lanes at about 50,000 cells, as an estimate. The
 planned size of ``jde4`` is corrected to its synthesized count, about 71,500
 cells and 10,400 um2, and is neither padded nor cut. The fourth lane, with
-its share of the compaction and the stream, adds 13,791 cells.
+its share of the compaction, the stream and the fit's bank ports, adds 13,791
+cells.
 
 15.3 Outline
 ------------
@@ -1101,9 +1102,10 @@ settings as for ``jde`` (section 13.3). Utilization counts cells, taps,
 clock and hold buffers and spares, without fill, plus the eight banks of
 280.9 um2 (2,247 um2), over the core.
 
-The routed standard-cell area of ``jde`` was 96% of its synthesized area
-(7,985 um2 on release 1.3 against 8,310 um2), so ``jde4`` is estimated at
-about 10,000 um2 of routed cells. With the banks and taps, 54% gives a first
+The routed standard-cell area of ``jde`` was 96% of its synthesized area:
+7,985 um2 on the layout of release 1.3, against 8,310 um2 at the synthesis of
+commit 6744a05, whose RTL adds only the interlock to that of release 1.3.
+``jde4`` is therefore estimated at about 10,000 um2 of routed cells. With the banks and taps, 54% gives a first
 outline of about 190 x 127 um (about 24,100 um2 of die), on which the
 routed layout is expected near 53%. The first full layout of ``jde4`` runs
 on that outline.
