@@ -158,8 +158,8 @@ PAM4, 4.0 a word   full     \-        36.277    \-       \-       \-
 Every estimate is within its limit. The pattern ratio falls to 14.534 /
 37.306 = 39.0%, because full load gains a whole lane (5.3 mW, 1.1 mW in its
 clock branch and 1.1 mW in the detector) while quarter load gains only lane
-0's fourth record in four cycles. NRZ falls to 12.088 / 28.882 = 41.9%, because full
-load takes the crossings that three lanes drop and lane 3 (+2.4 mW), while
+0's fourth record in four cycles. NRZ falls to 12.088 / 28.882 = 41.9%,
+because full load takes the crossings that three lanes drop and lane 3 (+2.4 mW), while
 quarter load has the same lane records as on ``jde`` and adds only the
 fourth lane's standing costs (0.36 mW). The PAM4 walk gives 14.527 / 36.277
 = 40.0%. Idle stays between 2.9% and 3.8%.
@@ -167,8 +167,8 @@ fourth lane's standing costs (0.36 mW). The PAM4 walk gives 14.527 / 36.277
 PAM4 at 3.0 crossings a word is the only ratio that rises, from 42.7% to
 12.474 / 28.709 = 43.5%. Its full load never reaches lane 3, so it gains
 only the standing costs (0.38 mW) that quarter load pays as well. That
-leaves about 0.45 mW of quarter-load power to the limit, and the estimate is over
-the design aim of 43%. With every standing cost of the fourth lane doubled
+leaves about 0.45 mW of quarter-load power to the limit, and the estimate
+is over the design aim of 43%. With every standing cost of the fourth lane doubled
 it reaches 44.2% (NRZ 42.6%). What does not shrink with the edge rate there
 is the front end: the detector (3.07 mW), the shared clock tree (1.36 mW),
 the top level (1.25 mW, 0.92 mW of it word rate) and the timing unit
@@ -213,7 +213,7 @@ phases (the PAM4 reading and the pattern's edge positions) are still to be
 set. The record energies at 4 samples per UI (pattern and PAM4 walk) are
 taken from ``jde``'s phases at 16/3, and lane 3 at NRZ full load uses the
 full-load energy of lanes 0 to 2. Lane 0 at pattern quarter load uses the
-quarter-load record energy; with the full-load energy it would draw 0.7 mW
+quarter-load record energy. With the full-load energy it would draw 0.7 mW
 less, giving 37.1%. The detector's cost per placed record, the share of a
 lane select, the top-level wiring and the growth with the die width are
 judgements and not measured.
