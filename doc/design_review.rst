@@ -393,25 +393,25 @@ cover marked planned has not run yet.
    * - 50
      - Pseudo-random NRZ at 4 samples per UI carries four crossings a word only with a transition in every UI, which is the clock pattern, so its full-load phase cannot run at four edges a cycle. At quarter load two crossings fall in one word about a quarter of the time, so lane 1 takes records and "every edge goes to lane 0" was false. With full load taken at the lower random rate and lane 1 awake, quarter over full load was estimated at about 46.5%
      - high
-     - The pseudo-random NRZ full-load phase runs at its densest rate, 3.0 crossings a word, and quarter load at a quarter of it, each phase within 2% of its rate. Every workload's ratio is estimated for four lanes before the first layout (specification, section 15.7)
-     - planned: power check on the routed ``jde4``, all three workloads, with each phase's edge rate
+     - Every workload's full-load phase runs at the densest rate its signal carries, 3.0 crossings a word for pseudo-random NRZ and 4.0 for the PAM4 walk, and quarter load at a quarter of it, each phase within 2% of its rate. Every workload's ratio is estimated for four lanes before the first layout (specification, section 15.7)
+     - estimate in the run record "Four-Lane Power Estimate" (39.0%, 41.9% and 40.0%). Power check on the routed ``jde4``, all three workloads, with each phase's edge rate (planned)
    * - 51
      - The cells of ``jde`` grew 9.1% from placement (8,252 um2) to the hold repair (9,000 um2), and the spares add 1.5%. An outline at 54% of the placed area of ``jde4`` (about 9,130 um2 of cells and 2,247 um2 of banks) routes at about 58.6%, over the bar of 54.5%, and that area would then be locked
      - high
      - The first full layout runs on the estimated outline of about 190 x 127 um. The outline is derived from its routed area at 54%, and the die area is locked only after a layout on it shows 54.5% or less (specification, section 15.3)
-     - planned: utilization check on the routed ``jde4``, run record "Four-lane derivative: first full pass"
+     - utilization check on the routed ``jde4``, and the run record "Four-lane derivative: first full pass" (planned)
    * - 52
-     - Edges at pairs 0, 4, 8 and 12, and slow jitter that moves every edge 0.2 sample earlier: word *w* holds five crossings and carries one, and word *w* + 1 holds four and the carried one. The plan's rule that a second carry in a row is dropped would drop one edge a word while the shift holds, where the specification and the RTL carry in every slot. The plan also gave ``m_axis_tuser`` 16 bits against the port's 17
+     - Edges at pairs 0, 4, 8 and 12, and slow jitter that moves every edge 0.2 sample earlier. Word *w* then holds five crossings and carries one, and word *w* + 1 holds four and the carried one. The plan's rule that a second carry in a row is dropped would drop one edge a word while the shift holds, where the specification and the RTL carry in every slot. The plan also gave ``m_axis_tuser`` 16 bits against the port's 17
      - low
      - No design change. The specification already allows a carry in every slot and drops nothing while *n* words hold at most 4\ *n* + 1 crossings (section 3.4), and the plan of the derivative now states that rule and 17 bits
-     - planned: testbench run of ``jde4`` at 4.5 GBd with slow jitter that forces carries in consecutive slots, ``CNT_DROP`` at 0
+     - testbench run of ``jde4`` at 4.5 GBd with slow jitter that forces carries in consecutive slots, ``CNT_DROP`` at 0 (planned)
    * - 53
      - Sign-off's lock check needs a copy in the project of every locked file. The commit of release 1.4 holds no limits of ``jde4``, so its rebuild beside the new lock gives SIGNOFF FAIL on ``lock``
      - low
      - Release 1.4, and any earlier release, is rebuilt from its commit in a clean clone with no lock folder beside it, and its DEF and GDS are held to its checksums in ``runs/`` (specification, section 15)
-     - planned: rebuild of release 1.4 in such a clone, held to ``runs/release_1.4.sha256``
+     - rebuild of release 1.4 in such a clone, held to ``runs/release_1.4.sha256`` (planned)
    * - 54
      - The specification gave the fit at most 3,563 cycles after the window's last slot. Its four divisions each take ``HIST_SHIFT`` steps more, so the fit ends 3,540 + 4 ``HIST_SHIFT`` cycles after the last slot, 3,568 at ``HIST_SHIFT`` = 7. Software that sets ``RUN`` 3,564 cycles after a window's end at ``HIST_SHIFT`` = 7 is refused, against the stated bound. The schedule does not depend on ``LANES``
      - low
      - No design change. The specification gives the budget by step and at most 3,568 cycles, 44% of the gap, at both levels (specification, section 13.2), and the interface specification and integration notes follow it
-     - planned: fit run at ``HIST_SHIFT`` = 7 that reads ``STATUS[1]`` at the bound, on both levels
+     - fit run at ``HIST_SHIFT`` = 7 that reads ``STATUS[1]`` at the bound, on both levels (planned)

@@ -789,7 +789,7 @@ A record leaves 17 cycles after its word arrives, and 18 for a carried
 crossing, against the limit of 24 (section 10), at both levels.
 
 The fit must end within the 8,192-slot gap after its window. Its schedule is
-fixed and does not depend on the data or on ``LANES``: the pattern merge adds
+fixed and does not depend on the data or on ``LANES``. The pattern merge adds
 the lanes of one address in cycles 3 to 6 of its 17-cycle step, the period of
 the divider, and the histogram merge adds four bins in every step, a lane
 that is not built giving zero. The following table gives the budget, in
@@ -1102,8 +1102,8 @@ settings as for ``jde`` (section 13.3). Utilization counts cells, taps,
 clock and hold buffers and spares, without fill, plus the eight banks of
 280.9 um2 (2,247 um2), over the core.
 
-The routed standard-cell area of ``jde`` was 96% of its synthesized area:
-7,985 um2 on the layout of release 1.3, against 8,310 um2 at the synthesis of
+The routed standard-cell area of ``jde`` was 96% of its synthesized area,
+7,985 um2 on the layout of release 1.3 against 8,310 um2 at the synthesis of
 commit 6744a05, whose RTL adds only the interlock to that of release 1.3.
 ``jde4`` is therefore estimated at about 10,000 um2 of routed cells. With the banks and taps, 54% gives a first
 outline of about 190 x 127 um (about 24,100 um2 of die), on which the
@@ -1230,41 +1230,51 @@ come from the first static drop run on the routed ``jde4``.
 15.7 Power
 ----------
 
-The power targets of ``jde`` hold for ``jde4`` on the same three workloads,
-each with its own full load. Full load on the pattern workload is four edges
-a cycle (4.5 GBd at 4 samples per UI), and quarter load one edge a cycle,
-every record in lane 0. Pseudo-random NRZ carries four crossings a word only
-with a transition in every UI, which is the clock pattern, so its full-load
-phase runs at the densest rate it carries, 3.0 crossings a word as on
-``jde``, and its quarter-load phase at 0.75. Two crossings then fall in one
-word in part of the quarter-load words (17% of them on ``jde``), and lane 1
-wakes for the second.
-Pseudo-random PAM4 keeps its rates of 3.0 and 0.75 crossings a word. Each
-phase must reach its edge rate within 2%.
+The power targets of ``jde`` hold for ``jde4`` on the same three workloads.
+Each workload's full-load phase runs at the densest edge rate that its
+signal carries within 4 to 16 samples per UI, and its quarter-load phase at a
+quarter of that rate, each within 2%. The following table gives the phases.
 
-The following table gives the ratios measured on ``jde`` (section 14.4)
-and those estimated for ``jde4`` from the unit breakdown of ``jde`` (run
-record "Power Breakdown of the Pseudo-Random Workload"), before the first
-layout.
+================== ================================== ================================== ===============
+Workload           Full load, crossings a word        Quarter load, crossings a word     On ``jde``
+================== ================================== ================================== ===============
+pattern            4.0, the clock pattern at 4        1.0, a transition every fourth UI  3.0 and 0.75
+                   samples per UI (4.5 GBd)           at the same rate, all in lane 0
+pseudo-random NRZ  3.0, as on ``jde``                 0.75, as on ``jde``                3.0 and 0.75
+pseudo-random PAM4 4.0, the level walk at 4 samples   1.0, two PRBS23 bits a symbol at   3.0 and 0.75
+                   per UI, a timed step in every UI   8 samples per UI
+================== ================================== ================================== ===============
 
-============== ============= ============= ==============================================================
-Workload       ``jde``       ``jde4``      Basis of the estimate
-               quarter/full  estimated
-============== ============= ============= ==============================================================
-pattern        41.5%         about 37%     lane 3 adds about 6 mW at full load, lane 0 goes from 0.75 to
-                                           1 record a cycle at quarter load (about 1 mW)
-pseudo-random  44.3%         about 41%     same rates, no crossing dropped at full load (8% dropped on
-NRZ                                        ``jde``) and lane 3 awake for the fourth crossing of a word,
-                                           quarter load unchanged
-pseudo-random  42.7%         about 43%     same rates and regular spacing, lane 3 idle, both phases
-PAM4                                       as on ``jde``
-============== ============= ============= ==============================================================
+Pseudo-random NRZ carries four crossings a word only with a transition in
+every UI, which is the clock pattern, so 3.0 is its densest rate. At its
+quarter load two crossings fall in one word in 17% of the words, and lane 1
+wakes for the second. The PAM4 walk has a timed step in every UI, so its
+densest rate is four crossings a word. Its full load at 3.0, as on ``jde``,
+would never reach lane 3 and would pay the fourth lane's standing costs in
+both phases. Quarter load must stay at a quarter of its own full load.
+Pseudo-random NRZ at 1.0 crossings a word against a full load of 3.0 would
+give about 48.8%.
 
-Idle stays near 1 mW, under 4% of full load. The front end, which does not
-shrink with the edge rate, is where a quarter-load ratio over 45% would be
-cut. The ratios, each phase's edge rate and the lane that takes each record
-are to come from the project's power check on the routed ``jde4`` with all
-three workloads.
+The following table gives the ratios measured on ``jde`` (section 14.4) and
+those estimated for ``jde4`` from the unit breakdown of ``jde``, before any
+layout of ``jde4`` (run record "Four-Lane Power Estimate"). The estimates rest
+on the typical-only bank view.
+
+================== ============== ============== ============== ==============
+Workload           ``jde``        ``jde4``       ``jde``        ``jde4``
+                   quarter/full   quarter/full   idle/full      idle/full
+                                  estimated                     estimated
+================== ============== ============== ============== ==============
+pattern            41.5%          39.0%          3.4%           2.9%
+pseudo-random NRZ  44.3%          41.9%          3.7%           3.8%
+pseudo-random PAM4 42.7%          40.0%          3.5%           3.0%
+================== ============== ============== ============== ==============
+
+PAM4 at 3.0 crossings a word would instead give about 43.5%. The front end,
+which does not shrink with the edge rate, draws about half of the
+quarter-load power, and is where a ratio over 45% would be cut. The ratios,
+each phase's edge rate and the records taken by each lane are to come from
+the project's power check on the routed ``jde4`` with all three workloads.
 
 15.8 Figures to come
 --------------------
