@@ -373,8 +373,8 @@ than the two groups beside the register block hold.
 =====================================
 
 The plan of the four-lane level ``jde4`` (specification, section 15) was
-reviewed against the requirements and the locked limits before its layout,
-by working concrete cases through it: the workloads of the power ratios at
+reviewed against the requirements in one round before its layout, by
+working concrete cases through it: the workloads of the power ratios at
 four lanes, the outline from placed and routed area, carries at 4.5 GBd and
 the rebuild of the signed-off release beside the new limits. The following
 table keeps each finding that held, numbered on from section 5. Row 54 came
