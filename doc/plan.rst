@@ -1207,7 +1207,7 @@ The load rises more than the bump count. The cells grow with the
 synthesized area (1.25 times) and the banks from 18 to 24 mW, so the load of
 each rail rises by 25% to 33%, against 14 bumps for 12 on ``VDD`` and 13 for
 12 on ``VSS``. Scaling the drop of release 1.1, 2.36% on ``VDD`` and 2.20% on
-``VSS`` (run record "Area recovery"), by the load per bump gives 2.5% to 2.7%
+``VSS`` (run record "Area Recovery"), by the load per bump gives 2.5% to 2.7%
 on each rail. That overstates the drop in the bank row, whose own load per
 unit area does not change, but ``jde`` leaves only 0.14 points of the
 specification's 2.5% on ``VDD``, no more than the rise, so the grid of
