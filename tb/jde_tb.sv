@@ -43,7 +43,11 @@ module jde_tb;
   wire  [31:0]  ring_out_data;
   wire  [3:0]   scan_out;
 
+`ifdef JDE_FOUR_LANES
+  jde4 dut (
+`else
   jde dut (
+`endif
     .clk_smp        (clk_smp),
     .rst_smp_n      (rst_smp_n),
     .smp_data       (smp_data),
@@ -77,6 +81,10 @@ module jde_tb;
   // ==========================================================================
 
   localparam int POWER_SLOTS = 10000;
+
+  // Rate registers of the full-rate clock pattern, one edge a lane a word
+  localparam longint FULL_RATE_UPS = (LANES == 4) ? 24'h40_0000 : 24'h30_0000;
+  localparam int     FULL_RATE_SPU = (LANES == 4) ? 8192 : 10923;
 
   string       test_name   = "workload";
   int          seed        = 1;
@@ -190,6 +198,8 @@ module jde_tb;
   int             records_by_word [longint];
   int             carry_records   = 0;
   int             carry_runs      = 0;
+  int             carry_series    = 0;
+  int             carry_longest   = 0;
   longint         last_carry_slot = -10;
   int             tie_sum         = 0;
   int             tie_count       = 0;
@@ -405,8 +415,14 @@ module jde_tb;
     end
     if (got.tuser[16]) begin
       carry_records++;
-      if (last_carry_slot == slot - 1)
+      if (last_carry_slot == slot - 1) begin
         carry_runs++;
+        carry_series++;
+      end else begin
+        carry_series = 1;
+      end
+      if (carry_series > carry_longest)
+        carry_longest = carry_series;
       last_carry_slot = slot;
     end
   endfunction
@@ -1182,11 +1198,12 @@ module jde_tb;
       return records;
     endfunction
 
-    // Full-rate NRZ clock pattern at 16/3 samples per UI, three edges a word,
-    // as many as the lanes time. The edges sit 0.1 sample before the word
-    // boundaries, so jitter moves them across and the carry runs in series.
+    // Full-rate NRZ clock pattern at 16 / LANES samples per UI, one edge a
+    // lane in every word (4.5 GBd at four lanes). The edges sit 0.1 sample
+    // before the word boundaries, so jitter moves them across and the carry
+    // runs in series.
     task automatic nrz_full_rate();
-      nrz_setup(16.0 / 3.0, SOURCE_CLOCK);
+      nrz_setup(16.0 / real'(LANES), SOURCE_CLOCK);
       wave.start     = 15.9;
       wave.rise      = 1.6;
       wave.rj        = 0.02;
@@ -1214,8 +1231,8 @@ module jde_tb;
       cfg.tail_min     = 24;
       loop_terms_clear();
       run_start(0.0);
-      expect_value("workload: UPS for 16/3 samples per UI", cfg.ups, 24'h30_0000);
-      expect_value("workload: SPU for 16/3 samples per UI", cfg.spu, 10923);
+      expect_value($sformatf("workload: UPS for 16/%0d samples per UI", LANES), cfg.ups, FULL_RATE_UPS);
+      expect_value($sformatf("workload: SPU for 16/%0d samples per UI", LANES), cfg.spu, FULL_RATE_SPU);
 
       // Window 1 ends at slot 2047, and its fit within 3,563 cycles
       wait_slot(2047 + 3564);
@@ -1240,6 +1257,73 @@ module jde_tb;
       $display("FIGURE lane_edges_per_cycle %0.4f", real'(records) / real'(target));
       $display("FIGURE steady_start_ns %0.1f", slot0_time + period_ns * real'(first_word));
       $display("FIGURE steady_end_ns %0.1f", slot0_time + period_ns * real'(end_word));
+
+      carry_series_run();
+    endtask
+
+    // Span of words from first_min on, ending before end_max, whose ends lie
+    // clear of edges by the given distance in samples
+    task automatic clear_span(longint first_min, longint end_max, real distance, output longint first_word,
+                              output longint end_word);
+      first_word = first_min;
+      while (first_word < end_max && wave.edge_near(wave_word0 + first_word, distance))
+        first_word++;
+      end_word = end_max;
+      while (end_word > first_word && wave.edge_near(wave_word0 + end_word, distance))
+        end_word--;
+    endtask
+
+    // Records of the words of a span against the edges that the generator
+    // put into them, for signals in which every symbol change is timed
+    task automatic every_edge_timed(string where, longint first_word, longint end_word, int min_words);
+      int edges;
+      int records;
+      edges   = wave.edges_between(wave_word0 + first_word, wave_word0 + end_word);
+      records = records_between(first_word, end_word);
+      $display("%s: words %0d to %0d, %0d generator edges, %0d records", where, first_word, end_word - 1, edges,
+               records);
+      expect_true($sformatf("%s: span of %0d words too short to count edges", where, end_word - first_word),
+                  end_word - first_word >= min_words);
+      expect_value({where, ": records against generator edges"}, records, edges);
+    endtask
+
+    // Clock pattern with one edge a lane a word, whose edges drift slowly
+    // across the word boundary. Periodic jitter of 0.1 sample over 2,000 UI
+    // moves the edge of pair 0 into pair 15 of the word before and back.
+    // While the edges lie early, the first such word holds LANES + 1
+    // crossings and every later word LANES of its own and the carried one,
+    // so a crossing is carried in every slot of the series and none may be
+    // dropped.
+    task automatic carry_series_run();
+      longint first_word;
+      longint end_word;
+
+      nrz_setup(16.0 / real'(LANES), SOURCE_CLOCK);
+      wave.start     = 0.0;
+      wave.rise      = 1.6;
+      wave.rj        = 0.004;
+      wave.pj        = -0.1 / wave.spu;
+      wave.pj_period = 2000.0;
+      wave.noise     = 2.0;
+      cfg.loop_en      = 1'b1;
+      cfg.loop_gain    = 5;
+      cfg.hist_shift   = 3;
+      cfg.window_words = 60000;
+      carry_records = 0;
+      carry_runs    = 0;
+      carry_longest = 0;
+      run_start(0.0);
+      wait_slot(2400);
+      run_stop();
+      check_counters("carry series");
+      expect_value("carry series: crossings dropped", model.cnt_drop, 0);
+      $display("carry series: %0d carried records, %0d in consecutive slots, longest series %0d slots",
+               carry_records, carry_runs, carry_longest);
+      expect_true($sformatf("carry series: longest series of carries only %0d slots", carry_longest),
+                  carry_longest >= 150);
+      clear_span(100, last_valid_slot - 100, 0.05, first_word, end_word);
+      every_edge_timed("carry series", first_word, end_word, 1500);
+      bank_check_used("carry series", 0);
     endtask
 
     // ========================================================================
@@ -1390,6 +1474,9 @@ module jde_tb;
       wait_result(1, 1'b0, "pam4 window 1");
       run_stop();
       check_counters("pam4 at 4 samples per UI");
+      $display("pam4 at 4 samples per UI: %0d crossings dropped", model.cnt_drop);
+      if (LANES == 4)
+        expect_value("pam4 at 4.5 GBd: crossings dropped", model.cnt_drop, 0);
 
       adjacent = 0;
       outer    = 0;
@@ -1899,6 +1986,57 @@ module jde_tb;
         word = model.read_bank(4, hot_hist);
         expect_value("banks: model bin after saturation", word[16*hot_field +: 16], 65535);
       end
+
+      banks_full_sums();
+    endtask
+
+    // Pattern words and bins at the limits of their fields in every lane,
+    // merged by the fit of a one-word window on a flat signal. The merged sum
+    // needs 34 bits and the merged count and bin 18 bits, and a sum cut to
+    // fewer bits changes the sign or the size of the mean.
+    task automatic banks_full_sums();
+      int        addresses [5] = '{9, 10, 17, 18, 33};
+      bit [31:0] status;
+      bit [63:0] word;
+      bit [31:0] sum;
+      string     means;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_write(lane, 9, {32'h8000_0000, 16'hFFFF, 16'h0}, 2'b11);
+        bank_write(lane, 10, {32'h7FFF_FFFF, 16'hFFFF, 16'h0}, 2'b11);
+        sum = (lane == 0) ? 32'h8000_0000 : 32'h7FFF_FFFF;
+        bank_write(lane, 17, {sum, 16'hFFFF, 16'h0}, 2'b11);
+        bank_write(lane, 18, {~sum, 16'hFFFF, 16'h0}, 2'b11);
+        bank_write(lane, 33, {32'(-40000 * (lane + 1)), 16'(20000 + lane), 16'h0}, 2'b11);
+        bank_write(lane_bank(lane, 1), 20, 64'hFFFF_FFFF_FFFF_FFFF, 2'b11);
+        bank_write(lane_bank(lane, 1), 43, {16'hFFFF, 16'(1000 * lane), 16'hFFFE, 16'h0001}, 2'b11);
+      end
+
+      nrz_setup(8.0, SOURCE_LIST);
+      wave.pattern = '{1};
+      cfg.hist_shift   = 1;
+      cfg.window_words = 1;
+      cfg.tail_min     = 0;
+      run_start(0.0);
+      wait_slot(40);
+      run_stop();
+      for (int polls = 0; polls < 400; polls++) begin
+        reg_read(REG_STATUS, status);
+        if (!status[1])
+          break;
+      end
+      expect_true("banks full sums: the fit did not end", !status[1]);
+      wait_result(1, 1'b0, "banks full sums");
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (addresses[i])
+          bank_check(lane, addresses[i], "banks full sums, merged pattern word");
+        bank_check(lane_bank(lane, 1), 20, "banks full sums, histogram word after the merge");
+      end
+      foreach (addresses[i]) begin
+        word  = model.read_bank(0, addresses[i]);
+        means = {means, $sformatf(" %0d", $signed(word[15:0]))};
+      end
+      $display("banks full sums: means of pattern words 9, 10, 17, 18 and 33:%s", means);
     endtask
 
     // ========================================================================
@@ -3291,18 +3429,45 @@ module jde_tb;
     // Crafted rising edges at pair 7 with one set of taps, so that t * UPS
     // and the edge phase both leave a remainder of exactly half a rounding
     // step: every such record meets a tie in both rounding steps of the TIE.
-    // The words around them move the crafted edge through lanes 0 to 2 and
+    // The words around them move the crafted edge through every lane and
     // through a carried crossing. The phase drifts by 1/4096 UI a slot, so
     // the TIE sweeps through zero.
-    string tie_layouts [7] = '{"LLLLLL0123HHHHHH",    // lane 0
-                               "HHHLLL0123HHHHHH",    // lane 1
-                               "HHLLLHHHLLLHHHLL",    // five crossings, one carried, one dropped
-                               "LLHHHL0123HHHHHH",    // carried behind the carried one
-                               "HHHHHHHHLLLLLLLL",    // carried crossing in lane 0
-                               "LLHHHL0123HHHHHH",    // lane 2
-                               "HHHHHHHHLLLLLLLL"};
-    int    tie_lanes [7]   = '{0, 1, -1, -1, 0, 2, -1};
-    bit    tie_carried [7] = '{0, 0, 0, 0, 1, 0, 0};
+    string tie_layouts_3 [7] = '{"LLLLLL0123HHHHHH",    // lane 0
+                                 "HHHLLL0123HHHHHH",    // lane 1
+                                 "HHLLLHHHLLLHHHLL",    // five crossings, one carried, one dropped
+                                 "LLHHHL0123HHHHHH",    // carried behind the carried one
+                                 "HHHHHHHHLLLLLLLL",    // carried crossing in lane 0
+                                 "LLHHHL0123HHHHHH",    // lane 2
+                                 "HHHHHHHHLLLLLLLL"};
+    int    tie_lanes_3 [7]   = '{0, 1, -1, -1, 0, 2, -1};
+
+    // Four lanes need four crossings ahead of the crafted one to carry it,
+    // which runs of two samples give under DIST = 1
+    string tie_layouts_4 [8] = '{"LLLLLL0123HHHHHH",    // lane 0
+                                 "HHHLLL0123HHHHHH",    // lane 1
+                                 "HHLLHHLLHHLLHHLL",    // eight crossings, one carried, three dropped
+                                 "HHLLHH0123HHHHHH",    // carried behind the carried one
+                                 "HHHHHHHHLLLLLLLL",    // carried crossing in lane 0
+                                 "LLHHLL0123HHHHHH",    // lane 2
+                                 "HHLLHH0123HHHHHH",    // lane 3
+                                 "HHHHHHHHLLLLLLLL"};
+    int    tie_lanes_4 [8]   = '{0, 1, -1, -1, 0, 2, 3, -1};
+
+    localparam int TIE_PLACES   = (LANES == 4) ? 8 : 7;
+    localparam int TIE_DISTANCE = (LANES == 4) ? 1 : 2;
+
+    function automatic string tie_layout(int place);
+      return (LANES == 4) ? tie_layouts_4[place] : tie_layouts_3[place];
+    endfunction
+
+    function automatic int tie_lane(int place);
+      return (LANES == 4) ? tie_lanes_4[place] : tie_lanes_3[place];
+    endfunction
+
+    // The crafted edge of the place before is carried into lane 0
+    function automatic bit tie_carried(int place);
+      return place == 4;
+    endfunction
 
     task automatic test_rounding();
       int         taps [4];
@@ -3329,13 +3494,13 @@ module jde_tb;
       crafted_words.push_back(build_word("LLLLLLLLLLLLLLLL", taps));
       crafted_valid.push_back(1'b1);
       for (int slot = 1; slot < 2000; slot++) begin
-        crafted_words.push_back(build_word(tie_layouts[(slot - 1) % 7], taps));
+        crafted_words.push_back(build_word(tie_layout((slot - 1) % TIE_PLACES), taps));
         crafted_valid.push_back(1'b1);
       end
 
       cfg            = model.reset_config();
       cfg.thresh1    = 0;
-      cfg.distance   = 2;
+      cfg.distance   = TIE_DISTANCE;
       cfg.ups        = (1 << 21) + 256;
       cfg.spu        = 16384;
       cfg.hist_shift = 3;
@@ -3350,12 +3515,14 @@ module jde_tb;
       foreach (recent_records[i]) begin
         if (recent_records[i].slot <= 0)
           continue;
-        place = (recent_records[i].slot - 1) % 7;
-        if (recent_records[i].lane == tie_lanes[place] && recent_records[i].prev == tie_carried[place])
+        place = (recent_records[i].slot - 1) % TIE_PLACES;
+        if (recent_records[i].lane == tie_lane(place) && recent_records[i].prev == tie_carried(place))
           crafted_places[place] = 1;
       end
-      $display("rounding: edge time %0d, crafted edges seen in %0d of 4 places", edge_time, crafted_places.size());
-      expect_true("rounding: the crafted edge did not reach every lane and the carry", crafted_places.size() == 4);
+      $display("rounding: edge time %0d, crafted edges seen in %0d of %0d places", edge_time, crafted_places.size(),
+               LANES + 1);
+      expect_true("rounding: the crafted edge did not reach every lane and the carry",
+                  crafted_places.size() == LANES + 1);
       expect_true("rounding: no crossing was dropped", model.cnt_drop > 0);
       crafted_words.delete();
       crafted_valid.delete();
@@ -3387,10 +3554,10 @@ module jde_tb;
                   above_gaps > 0);
       expect_true("clamp: no record with TIE near -0.5 or +0.5 UI", tie_late_count > 0 && tie_early_count > 0);
 
-      // Every pattern word of lanes 1 and 2 that the model holds as nonzero
+      // Every pattern word of lanes 1 upward that the model holds as nonzero
       random_levels_run("random levels, NRZ", 1'b0, 400);
       random_levels_run("random levels, PAM4", 1'b1, 400);
-      for (int lane = 1; lane < 3; lane++)
+      for (int lane = 1; lane < LANES; lane++)
         for (int word = 0; word < 128; word++)
           if (model.read_bank(lane, word) != 64'h0)
             bank_check(lane, word, "random levels");
@@ -3437,7 +3604,7 @@ module jde_tb;
       int     rate;
       longint product;
       int     place;
-      int     positive [3][3];
+      int     positive [3][4];
 
       foreach (positive[k, lane])
         positive[k][lane] = 0;
@@ -3457,13 +3624,13 @@ module jde_tb;
         for (int slot = 1; slot < 50; slot++) begin
           if (kind == 2 && slot > 1)
             void'(tie_taps(remainder, -1, taps));
-          crafted_words.push_back(build_word(tie_layouts[(slot - 1) % 7], taps));
+          crafted_words.push_back(build_word(tie_layout((slot - 1) % TIE_PLACES), taps));
           crafted_valid.push_back(1'b1);
         end
 
         cfg            = model.reset_config();
         cfg.thresh1    = 0;
-        cfg.distance   = 2;
+        cfg.distance   = TIE_DISTANCE;
         cfg.ups        = (rate << 20) + ((kind == 2) ? 0 : (rng.below(256) << 12) + 256);
         cfg.spu        = (32768 + rate / 2) / rate;
         cfg.hist_shift = 3;
@@ -3478,20 +3645,20 @@ module jde_tb;
         foreach (recent_records[i]) begin
           if (recent_records[i].slot <= 0 || recent_records[i].tie <= 0)
             continue;
-          place = (recent_records[i].slot - 1) % 7;
-          if (tie_lanes[place] >= 0 && recent_records[i].lane == tie_lanes[place] &&
-              recent_records[i].prev == tie_carried[place])
-            positive[kind][tie_lanes[place]]++;
+          place = (recent_records[i].slot - 1) % TIE_PLACES;
+          if (tie_lane(place) >= 0 && recent_records[i].lane == tie_lane(place) &&
+              recent_records[i].prev == tie_carried(place))
+            positive[kind][tie_lane(place)]++;
         end
         crafted_words.delete();
         crafted_valid.delete();
       end
 
       foreach (positive[k]) begin
-        $display("rounding sweep, %s: crafted edges with positive TIE in lanes 0 to 2: %0d %0d %0d", kinds[k],
-                 positive[k][0], positive[k][1], positive[k][2]);
-        expect_true({"rounding sweep, ", kinds[k], ": no crafted edge with positive TIE in lane 0 or 2"},
-                    positive[k][0] > 0 && positive[k][2] > 0);
+        $display("rounding sweep, %s: crafted edges with positive TIE in lanes 0 to 3: %0d %0d %0d %0d", kinds[k],
+                 positive[k][0], positive[k][1], positive[k][2], positive[k][3]);
+        expect_true($sformatf("rounding sweep, %s: no crafted edge with positive TIE in lane 0 or %0d", kinds[k],
+                              LANES - 1), positive[k][0] > 0 && positive[k][LANES - 1] > 0);
       end
     endtask
 
@@ -3625,13 +3792,31 @@ module jde_tb;
     // reference, not the crossings, so UPS is 768 above the rate, which
     // moves them by 1/64 sample a word through every place between two
     // samples. The centres 5.5 UI before an early edge fall below index 0.
+    // Independent samples give about two crossings of T1 a word, too few for
+    // lane 3, so at four lanes the sign of the samples runs for two or three
+    // samples at a time, which gives about six.
     task automatic random_levels_run(string name, bit pam4, int words);
       int samples [16];
-      int lane_records [3] = '{0, 0, 0};
+      int lane_records [4] = '{0, 0, 0, 0};
+      bit too_few;
+      bit negative;
+      int run_left;
 
+      negative = 1'b0;
+      run_left = 0;
       repeat (words) begin
-        foreach (samples[i])
-          samples[i] = rng.between(-300, 300);
+        foreach (samples[i]) begin
+          if (LANES == 4) begin
+            if (run_left == 0) begin
+              negative = !negative;
+              run_left = rng.between(2, 3);
+            end
+            run_left--;
+            samples[i] = negative ? -1 - rng.below(300) : rng.below(301);
+          end else begin
+            samples[i] = rng.between(-300, 300);
+          end
+        end
         push_crafted(samples, 1'b1);
       end
 
@@ -3653,12 +3838,14 @@ module jde_tb;
       crafted_words.delete();
       crafted_valid.delete();
 
+      too_few = 1'b0;
       foreach (recent_records[i])
-        if (recent_records[i].lane < 3)
-          lane_records[recent_records[i].lane]++;
-      $display("%s: of the last %0d records, %0d in lane 0, %0d in lane 1, %0d in lane 2", name,
-               recent_records.size(), lane_records[0], lane_records[1], lane_records[2]);
-      expect_true({name, ": lanes 1 and 2 took too few records"}, lane_records[1] > 50 && lane_records[2] > 50);
+        lane_records[recent_records[i].lane]++;
+      for (int lane = 1; lane < LANES; lane++)
+        too_few |= lane_records[lane] <= 50;
+      $display("%s: of the last %0d records, %0d %0d %0d %0d in lanes 0 to 3", name, recent_records.size(),
+               lane_records[0], lane_records[1], lane_records[2], lane_records[3]);
+      expect_true($sformatf("%s: lanes 1 to %0d took too few records", name, LANES - 1), !too_few);
     endtask
 
     // The fit of a window that ended before the stop is still running when
@@ -3679,21 +3866,29 @@ module jde_tb;
       watchdog_us = 70.0;
       power_up(1'b0);
 
-      // Edges closer than four samples overrun the lanes and the carry
+      // Edges closer than four samples (4.7 crossings a word) overrun the
+      // lanes and the carry at either level, so every lane holds a record
+      // in every slot and the crossings that find no lane are dropped
       nrz_setup(3.4, SOURCE_CLOCK);
       wave.start = 0.9;
       wave.rise  = 1.0;
       wave.rj    = 0.02;
       cfg.distance = 1;
       run_start(0.0);
+      lane_window(50, 350);
       wait_slot(400);
       run_stop();
       check_counters("stream above the lane rate");
-      expect_true("stream: no crossing was dropped above the lane rate", model.cnt_drop > 0);
+      $display("stream above the lane rate: %0d beats, records by lane %0d %0d %0d %0d, %0d dropped",
+               lane_beats, lane_records[0], lane_records[1], lane_records[2], lane_records[3], model.cnt_drop);
+      for (int k = 0; k < LANES; k++)
+        expect_value($sformatf("stream above the lane rate: records in lane %0d", k), lane_records[k], lane_beats);
+      expect_true($sformatf("stream: only %0d crossings dropped above the lane rate", model.cnt_drop),
+                  real'(model.cnt_drop) > 0.9 * 400.0 * (16.0 / 3.4 - real'(LANES)));
 
       // At 4.5 GBd every word holds four crossings and late edges make five.
       // Three lanes time three edges a slot, and the rest are carried and
-      // then dropped.
+      // then dropped. Four lanes time every edge.
       nrz_setup(4.0, SOURCE_CLOCK);
       wave.start     = 3.9;
       wave.rise      = 1.6;
@@ -3710,11 +3905,22 @@ module jde_tb;
       $display("stream at 4.5 GBd: %0d beats, records by lane %0d %0d %0d %0d, %0d carried in series, %0d dropped",
                lane_beats, lane_records[0], lane_records[1], lane_records[2], lane_records[3], carry_runs,
                model.cnt_drop);
-      for (int k = 0; k < LANES; k++)
-        expect_value($sformatf("stream at 4.5 GBd: records in lane %0d", k), lane_records[k], lane_beats);
       expect_value("stream at 4.5 GBd: beats", lane_beats, 1300);
-      expect_true("stream at 4.5 GBd: too few crossings dropped", model.cnt_drop > 1000);
-      expect_true("stream at 4.5 GBd: too few carries in consecutive slots", carry_runs > 1000);
+      if (LANES == 4) begin
+        longint first_word;
+        longint end_word;
+        expect_value("stream at 4.5 GBd: crossings dropped", model.cnt_drop, 0);
+        expect_true($sformatf("stream at 4.5 GBd: lane 3 holds %0d records in %0d beats", lane_records[3], lane_beats),
+                    lane_records[3] > lane_beats * 9 / 10);
+        expect_true("stream at 4.5 GBd: too few carries in consecutive slots", carry_runs > 200);
+        steady_span(100, last_valid_slot - 100, first_word, end_word);
+        every_edge_timed("stream at 4.5 GBd", first_word, end_word, 1000);
+      end else begin
+        for (int k = 0; k < LANES; k++)
+          expect_value($sformatf("stream at 4.5 GBd: records in lane %0d", k), lane_records[k], lane_beats);
+        expect_true("stream at 4.5 GBd: too few crossings dropped", model.cnt_drop > 1000);
+        expect_true("stream at 4.5 GBd: too few carries in consecutive slots", carry_runs > 1000);
+      end
 
       // Random stalls at full load
       nrz_setup(4.0, SOURCE_CLOCK);
@@ -4210,6 +4416,8 @@ module jde_tb;
       longint end_word;
       int     full_lanes [4];
       int     full_beats;
+      int     full_records;
+      int     quarter_records;
       int     records;
       real    fraction;
 
@@ -4229,9 +4437,7 @@ module jde_tb;
       wait_slot(full_end);
 
       // Quarter load, one transition every fourth UI
-      wave.source     = SOURCE_LIST;
-      wave.pattern    = '{1, 1, 1, 1, 0, 0, 0, 0};
-      wave.list_index = 0;
+      quarter_pattern();
       quarter_first   = full_end + 300;
       quarter_end     = quarter_first + POWER_SLOTS;
       wait_slot(quarter_first);
@@ -4246,8 +4452,9 @@ module jde_tb;
       idle_first     = quarter_end + 100;
       idle_end       = idle_first + POWER_SLOTS;
       wait_slot(idle_first);
-      fraction = real'(lane_records[0] + lane_records[1] + lane_records[2] + lane_records[3]) /
-                 real'(full_lanes[0] + full_lanes[1] + full_lanes[2] + full_lanes[3]);
+      full_records    = full_lanes[0] + full_lanes[1] + full_lanes[2] + full_lanes[3];
+      quarter_records = lane_records[0] + lane_records[1] + lane_records[2] + lane_records[3];
+      fraction        = real'(quarter_records) / real'(full_records);
       $display("power: full load %0d beats, records by lane %0d %0d %0d %0d", full_beats, full_lanes[0],
                full_lanes[1], full_lanes[2], full_lanes[3]);
       $display("power: quarter load %0d beats, records by lane %0d %0d %0d %0d", lane_beats, lane_records[0],
@@ -4256,6 +4463,8 @@ module jde_tb;
         expect_value($sformatf("power: quarter load records in lane %0d", k), lane_records[k], 0);
       expect_true($sformatf("power: quarter load at %0.4f of the full edge rate", fraction),
                   fraction > 0.245 && fraction < 0.255);
+      phase_rate("full", full_records, real'(LANES));
+      phase_rate("quarter", quarter_records, real'(LANES) / 4.0);
       lane_window(idle_first, idle_end);
       wait_slot(idle_end);
       expect_value("power: beats in the idle phase", lane_beats, 0);
@@ -4285,21 +4494,24 @@ module jde_tb;
       $display("FIGURE idle_start_ns %0.1f", slot0_time + period_ns * real'(idle_first));
       $display("FIGURE idle_end_ns %0.1f", slot0_time + period_ns * real'(idle_end));
 
-      // Pseudo-random data, one run a phase
+      // Pseudo-random data, one run a phase. NRZ reaches 3.0 crossings a
+      // word at most, at 4 samples per UI, where three lanes drop some of
+      // them. PAM4 reaches one edge a lane a word at 16 / LANES samples per
+      // UI. Each quarter load is a quarter of its full load.
       random_signal(1'b0, SOURCE_DENSE, 4.0);
-      random_phase("random_full", 1.0);
+      random_phase("random_full", 3.0, LANES == 4);
       power_stop("random_full");
 
       random_signal(1'b0, SOURCE_PRBS23, 32.0 / 3.0);
-      random_phase("random_quarter", 0.25);
+      random_phase("random_quarter", 0.75, 1'b1);
       power_stop("random_quarter");
 
-      random_signal(1'b1, SOURCE_WALK, 16.0 / 3.0);
-      random_phase("random_pam4_full", 1.0);
+      random_signal(1'b1, SOURCE_WALK, 16.0 / real'(LANES));
+      random_phase("random_pam4_full", real'(LANES), 1'b1);
       power_stop("random_pam4_full");
 
-      random_signal(1'b1, SOURCE_PRBS23, 32.0 / 3.0);
-      random_phase("random_pam4_quarter", 0.25);
+      random_signal(1'b1, SOURCE_PRBS23, 32.0 / real'(LANES));
+      random_phase("random_pam4_quarter", real'(LANES) / 4.0, 1'b0);
 
       // Idle after pseudo-random data
       hold_idle_word = 1'b1;
@@ -4341,15 +4553,51 @@ module jde_tb;
       cfg.tail_min     = 24;
     endtask
 
-    // One phase of POWER_SLOTS cycles in a run of its own. Its edge rate is
-    // the timed crossings (records and drops) a slot over LANES, and must lie
-    // within 2% of the rate asked for.
-    task automatic random_phase(string name, real rate);
+    // Edge rate of a phase of POWER_SLOTS cycles from its timed crossings
+    // (records and drops), a cycle and over LANES, within 2% of the edges a
+    // cycle asked for
+    task automatic phase_rate(string name, int timed, real edges_per_cycle);
+      real measured;
+      measured = real'(timed) / real'(POWER_SLOTS);
+      expect_true($sformatf("power: %s at %0.4f edges a cycle against %0.4f", name, measured, edges_per_cycle),
+                  measured > 0.98 * edges_per_cycle && measured < 1.02 * edges_per_cycle);
+      $display("FIGURE %s_edges_per_cycle %0.4f", name, measured);
+      $display("FIGURE %s_edge_rate %0.4f", name, measured / real'(LANES));
+    endtask
+
+    // Quarter load of the clock pattern: one transition every fourth UI,
+    // placed near the middle of a word. At four lanes the edges lie 16
+    // samples apart, and on a word boundary jitter would put two into some
+    // words and a record into lane 1.
+    task automatic quarter_pattern();
+      real place;
+      real best;
+      int  first;
+      best  = 99.0;
+      first = 0;
+      for (int k = 0; k < 4; k++) begin
+        place = wave.origin_time + real'(wave.symbol_count + k - wave.origin_index) * wave.spu;
+        place = place - 16.0 * $floor(place / 16.0);
+        if ((place - 8.0) * (place - 8.0) < best) begin
+          best  = (place - 8.0) * (place - 8.0);
+          first = k;
+        end
+      end
+      wave.source     = SOURCE_LIST;
+      wave.pattern    = '{1, 1, 1, 1, 0, 0, 0, 0};
+      wave.list_index = (4 - first) % 4;
+    endtask
+
+    // One phase of POWER_SLOTS cycles in a run of its own. With all_timed,
+    // no crossing may be dropped and every symbol change of the generator
+    // must give a record.
+    task automatic random_phase(string name, real edges_per_cycle, bit all_timed);
       longint first;
       longint last;
       longint drops;
+      longint first_word;
+      longint end_word;
       int     records;
-      real    measured;
 
       run_start(0.0);
       ring_traffic = 1'b1;
@@ -4362,13 +4610,15 @@ module jde_tb;
       drops = model.cnt_drop - drops;
       wait_slot(last + 100);
 
-      records  = lane_records[0] + lane_records[1] + lane_records[2] + lane_records[3];
-      measured = real'(records + drops) / real'(LANES * POWER_SLOTS);
+      records = lane_records[0] + lane_records[1] + lane_records[2] + lane_records[3];
       $display("power: %s %0d beats, records by lane %0d %0d %0d %0d, %0d dropped", name, lane_beats,
                lane_records[0], lane_records[1], lane_records[2], lane_records[3], drops);
-      expect_true($sformatf("power: %s at %0.4f of the full edge rate", name, measured),
-                  measured > 0.98 * rate && measured < 1.02 * rate);
-      $display("FIGURE %s_edge_rate %0.4f", name, measured);
+      phase_rate(name, records + int'(drops), edges_per_cycle);
+      if (all_timed) begin
+        expect_value({"power: ", name, " crossings dropped"}, drops, 0);
+        clear_span(first, last, 0.3, first_word, end_word);
+        every_edge_timed({"power: ", name}, first_word, end_word, POWER_SLOTS / 2);
+      end
       $display("FIGURE %s_start_ns %0.1f", name, slot0_time + period_ns * real'(first));
       $display("FIGURE %s_end_ns %0.1f", name, slot0_time + period_ns * real'(last));
     endtask

@@ -28,8 +28,12 @@ package jde_tb_pkg;
 
   localparam int RESULT_WORDS = 17;
 
-  // Lanes of the engine as built
+  // Lanes of the level under test
+`ifdef JDE_FOUR_LANES
+  localparam int LANES = 4;
+`else
   localparam int LANES = 3;
+`endif
 
   localparam bit [31:0] ID_VALUE          = {24'h4A_4445, 8'(LANES)};
   localparam bit [31:0] THRESH_HIGH_RESET = 32'h0002_0000;
