@@ -148,11 +148,32 @@ normally half the samples per UI; 0 is taken as 1 and values above 8 as 8).
 For any pair at most one threshold can qualify, because *A* and *B* decide
 *j*. A pair therefore holds at most one candidate, with its threshold index.
 
-A candidate in pair *n* is timed unless a candidate of the same threshold lies
-in one of the pairs *n*-D+1 to *n*-1, which may be in the previous word (the
-hold-off). This state is carried across words. The first crossing of a noisy
-edge is thus timed and the rest are not, and two timed crossings of one
-threshold are always at least ``D`` pairs apart.
+A candidate of threshold *j* in pair *n* is timed unless a crossing of
+threshold *j* was timed in one of the ``D`` pairs *n*-D to *n*-1 (the
+hold-off). These pairs can lie in the previous word, so the timed crossings
+of pairs 8 to 15 of every word are carried to the next with their
+thresholds. A crossing timed here holds off the next ``D`` pairs even when
+the compaction then drops it (section 3.4) or the timing unit finds one of
+its symbols in an invalid word (section 5.3). A candidate that is held off
+holds off nothing. Two timed crossings of one threshold therefore lie at
+least ``D`` + 1 pairs apart, and a noisy edge whose candidates of one
+threshold lie within ``D`` pairs after its first one gives one record.
+
+For example, with ``D`` = 2 in NRZ and ``T1`` = 0, samples ``s[n-2]`` to
+``s[n+5]`` of -100, -50, -5, 3, -2, 8, 60 and 100 cross ``T1`` in pairs *n*,
+*n*\ +1 and *n*\ +2. Pairs *n* and *n*\ +2 are rising candidates (A = 0,
+B = 3), and the falling crossing of pair *n*\ +1 is no candidate, because
+B > A. Pair *n* is timed and holds off pair *n*\ +2, so the edge gives one
+record. Release 1.4 held a candidate off only by a candidate in pairs
+*n*-D+1 to *n*-1, and timed this edge twice.
+
+The hold-off never removes an edge without noise that qualifies. Such an
+edge qualifies in pair *n* only when ``s[n-D]`` lies after the last crossing
+of its threshold, so the timed crossing of the edge before lies at least
+``D`` + 1 pairs earlier. Crossings ``D`` + 1 samples or more apart always lie
+that many pairs apart. At 4 samples per UI and ``D`` = 2, edges without noise
+are therefore all candidates and all timed while neighbouring edges stay at
+least 3 samples (0.75 UI) apart.
 
 A crossing needs samples ``s[n-D]`` to ``s[n+1+D]`` (taps ``s[n-1]`` to
 ``s[n+2]`` lie inside that span). If the pair's own samples are valid but the
@@ -1039,9 +1060,10 @@ is signed off with ``signoff/jde4.toml`` against its own locked limits, which
 hold every target of ``jde`` and take eight banks at 3 mW each.
 
 Both levels are laid out by the main flow from the sources of release 1.4,
-with the ``RUN`` interlock in the RTL. ``jde`` is laid out again on its
-frozen outline of 174.96 x 116.64 um, and the level parameter must not change
-its layout. Release 1.4, the metal-only change, keeps its signed-off figures.
+with the ``RUN`` interlock in the RTL. The one change of function in release
+2.0 is the hold-off of section 3.3, at both levels. ``jde`` is laid out again
+on its frozen outline of 174.96 x 116.64 um, and the level parameter must not
+change its layout. Release 1.4, the metal-only change, keeps its signed-off figures.
 Its commit holds no limits of ``jde4``, and the lock check needs a copy of
 every locked file, so it is rebuilt from that commit in a clean clone with
 no lock folder beside it, and its DEF and GDS are held to the release
