@@ -211,6 +211,15 @@ A second carry in a row is therefore never a drop. Only a word whose own
 crossings and the carried one exceed five drops, and it drops those beyond
 the fifth.
 
+With an edge in every UI, that bound holds while the edges advance (move
+earlier) by at most 1 UI (4 samples) over any span against a grid of exactly
+4 samples per UI, and each further UI of advance drops one crossing. Take the
+clock pattern with its crossings 0.1 sample after samples 0, 4, 8 and 12 of
+every word. An advance past 0.1 sample starts the carry, and the first drop
+comes only past 4.1 samples, so a run whose edges advance 4.2 samples, just
+over 1 UI, drops exactly one crossing, and a run that advances 4.0 samples
+drops none.
+
 4. Interpolation
 ================
 
@@ -1311,9 +1320,10 @@ Figure                              Target or plan               Run
 =================================== ============================ ==================================================
 timed edges per lane and cycle      at least 1.0, at four edges  testbench workload run of ``jde4``
                                     a cycle
-edges dropped at 4.5 GBd            ``CNT_DROP`` = 0             testbench runs of ``jde4`` at 4.5 GBd: pattern,
-                                                                 pseudo-random NRZ and PAM4, and slow jitter that
-                                                                 forces carries in consecutive slots
+edges dropped at 4.5 GBd            ``CNT_DROP`` = 0 while the   testbench runs of ``jde4`` at 4.5 GBd: pattern,
+                                    edges advance at most 1 UI,  pseudo-random NRZ and PAM4, slow jitter within
+                                    exactly 1 for 4.2 samples    1 UI that forces carries in consecutive slots, and
+                                    (section 3.4)                the advance of 4.2 samples of section 3.4
 worst stream latency                at most 24 cycles (17, 18    every testbench run of ``jde4`` with
                                     carried)                     ``m_axis_tready`` high
 fit time                            3,540 + 4 ``HIST_SHIFT``     testbench fit and interlock runs of ``jde4``
