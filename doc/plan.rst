@@ -473,10 +473,15 @@ address, and then its lane's histogram bank.
    histogram:  field bin[1:0] of word bin[7:2]:  if field != 65535: field = field + 1
 
 The count and bin saturate at 65,535 and the word is then left as it is.
-Within a window of at most 65,535 valid words each lane sees at most one
-record a slot, so saturation needs a window of that length with a carry in
-almost every slot. The sum of up to 65,535 TIE values of 12 bits and sign
-needs 29 bits, and 32 are kept.
+A lane takes at most one record a slot, so a window of 65,535 valid words can
+fill a count without any carry. In ``jde4`` the clock pattern at 4 samples
+per UI with its rising edges in pairs 0 and 8 gives lane 0 the rising edge of
+pair 0 (address 0x55) in every slot, so with ``WINDOW`` = 65,535 its count
+ends at 65,535 and the merged count C[0x55] of lanes 0 and 2 is 131,070.
+Only lane 0 can take more than 65,535 records in a window, from crossings
+carried into invalid slots of the window or out of its last slot, and such a
+record meets the saturated count. The sum of up to 65,535 TIE values of 12
+bits and sign needs 29 bits, and 32 are kept.
 
 Each bank update is a four-stage read-modify-write (B0 to B3) with the last
 two written words kept (B4, B5) and forwarded newest first, so that one entry
