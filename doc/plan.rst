@@ -1225,19 +1225,27 @@ project's clock check and sign-off's ``clocks`` on the routed ``jde4``.
 
 The grid of ``jde4`` keeps the layers, widths and via rules of ``jde``
 (Gotland-JDE Power Grid and Bumps, section 1), and takes each bank as 3 mW.
-The bump sites keep their pitch of 21.6 um by 38 um. Nine columns fit the
-width and are centred on it, and the last of three rows stays 20.64 um from
-the north edge, as in ``jde``, because the worst drop of ``jde`` on both
-rails lies in the bank row. The following table gives the sites for a die of
-width *W* and height *H* (um), with ``VDD`` where the sum of row and column
-index is even, so that ``VDD`` has 14 bumps and ``VSS`` 13.
+The bump sites stand for the chip's bumps, so they keep the pitch of ``jde``,
+21.6 um by 38 um, and are not moved to suit the outline. Nine columns are
+centred on the width, and the last of three rows stays 20.64 um from the
+north edge, as in ``jde``, because the worst drop of ``jde`` on both rails
+lies in the bank row. The following table gives the sites for a die of width
+*W* and height *H* (um), with ``VDD`` where the sum of row and column index
+is even, so that ``VDD`` has 14 bumps and ``VSS`` 13.
 
 =========== ==================================================================
 Rows (y)    H - 96.64, H - 58.64, H - 20.64 (about 30.1, 68.1 and 106.1)
 Columns (x) (W - 172.8) / 2 + 21.6 k, for k = 0 to 8 (from about 8.6)
-Pad, feed   as for ``jde``: 16 x 16 um, five points on every M9 strap of the
-            bump's rail that lies wholly under the pad
+Pad         16 x 16 um, centred on the site, as for ``jde``
+Feed        five points, 3.5 um apart, on every M9 strap of the bump's rail
+            that lies wholly under the pad and inside the die
 =========== ==================================================================
+
+The pad centres of columns 0 and 8 lie 172.8 um apart, so their pads stay
+inside the die only on a width of 188.8 um or more. The outline is derived
+at 54% all the same, with no floor on the width. On a narrower die the outer
+pads overhang the side edges, and they feed only the straps that lie wholly
+under them inside the die.
 
 The load rises more than the bump count. The cells grow with the
 synthesized area (1.25 times) and the banks from 18 to 24 mW, so the load of

@@ -45,7 +45,7 @@ Rows (y)    20, 58, 96
 Columns (x) 10.5 + 21.6 k, for k = 0 to 7 (10.5 to 161.7)
 Pad         16 x 16 um, centred on the site
 Feed        five points, 3.5 um apart, along every M9 strap of the
-            bump's rail that lies wholly under the pad
+            bump's rail that lies wholly under the pad and inside the die
 =========== =====================================================
 
 The feed points in the sign-off configuration are written from the final DEF
@@ -80,6 +80,9 @@ section 1. Its M7 straps stand at half pitch (2.7 um) over the bank row, and
 its bump sites keep the pitch of section 2 over its own outline, nine
 columns centred on the width and three rows, the last 20.64 um from the
 north edge. The specification, section 15.6, gives the sites and the reason
-for both changes. The drop of ``jde4`` and the share left to the chip are to
-come from its first static drop run, and the feed points are written from
-its final DEF as for ``jde``.
+for both changes. The sites are the chip's and are not moved for the
+outline, so on a die narrower than 188.8 um the pads of the outer columns
+overhang the side edges. The feed rule of section 2 then takes only the
+straps inside the die under them. The drop of ``jde4`` and the share left to
+the chip are to come from its first static drop run, and the feed points are
+written from its final DEF as for ``jde``.
