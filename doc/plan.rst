@@ -1013,9 +1013,10 @@ register bits that share an enable, as four-drive gates (``ICGx4``) of up
 to 256 bits each, about 210 in all in ``jde``. The tree of a first-level
 branch then reaches few gates, and the clock tree behind each gate runs only
 in the cycles in which that gate is enabled. At a quarter of the edge rate
-on pseudo-random NRZ, lane 1 of ``jde`` takes a record in one cycle of
-eight, but its first-level gate is open for nearly every cycle, because a
-record keeps it open through all sixteen stages of the lane.
+on pseudo-random NRZ, lane 1 of ``jde`` takes 0.128 records a cycle, about
+one cycle of eight (run record "Power Breakdown of the Pseudo-Random
+Workload"), but its first-level gate is open for nearly every cycle, because
+a record keeps it open through all sixteen stages of the lane.
 
 The register block has a first-level gate of its own, enabled by the OR of
 the load conditions of its registers. The stop counter, the settings
@@ -1275,8 +1276,11 @@ come from the first static drop run on the routed ``jde4``.
 ----------
 
 The power targets of ``jde`` hold for ``jde4`` on the same three workloads.
-Each workload's full-load phase runs at the densest edge rate that its
-signal carries within 4 to 16 samples per UI, and its quarter-load phase at a
+On the pattern workload quarter load is a quarter of the full edge rate,
+four edges a cycle at full load and one at quarter load, which is the
+specification's target. The two pseudo-random workloads are further aims of
+the design. Each workload's full-load phase runs at the densest edge rate set
+for its signal within 4 to 16 samples per UI, and its quarter-load phase at a
 quarter of that rate, each within 2%. The following table gives the phases.
 
 ================== ================================== ================================== ===============
@@ -1290,14 +1294,19 @@ pseudo-random PAM4 4.0, the level walk at 4 samples   1.0, two PRBS23 bits a sym
 ================== ================================== ================================== ===============
 
 Pseudo-random NRZ carries four crossings a word only with a transition in
-every UI, which is the clock pattern, so 3.0 is its densest rate. At its
-quarter load two crossings fall in one word in 17% of the words, and lane 1
-wakes for the second. The PAM4 walk has a timed step in every UI, so its
-densest rate is four crossings a word. Its full load at 3.0, as on ``jde``,
-would never reach lane 3 and would pay the fourth lane's standing costs in
-both phases. Quarter load must stay at a quarter of its own full load.
-Pseudo-random NRZ at 1.0 crossings a word against a full load of 3.0 would
-give about 48.8%.
+every UI, which is the clock pattern. Its full load therefore keeps the
+signal of ``jde``, with a transition in three UI of four, and its 3.0
+crossings a word are taken as its densest rate. At its quarter load two
+crossings can fall in one word, and lane 1 takes the second, 0.128 records a
+cycle on ``jde`` (section 14.3). The estimate below takes the same share for
+``jde4``, whose own figure is to come from the testbench's power run of
+``jde4``. The PAM4 walk has a timed step in every UI, so its densest rate is
+four crossings a word. Its full load at 3.0, as on ``jde``, would never
+reach lane 3 and would pay the fourth lane's standing costs in both phases.
+Quarter load must stay at a quarter of its own full load. Pseudo-random NRZ
+at 1.0 crossings a word, a quarter of four lanes' rate, against its full
+load of 3.0 is estimated at about 48.8%, over 45%. That phase is not run,
+and the figure is not measured.
 
 The following table gives the ratios measured on ``jde`` (section 14.4) and
 those estimated for ``jde4`` from the unit breakdown of ``jde``, before any
@@ -1316,9 +1325,10 @@ pseudo-random PAM4 42.7%          40.0%          3.5%           3.0%
 
 PAM4 at 3.0 crossings a word would instead give about 43.5%. The front end,
 which does not shrink with the edge rate, draws about half of the
-quarter-load power, and is where a ratio over 45% would be cut. The ratios,
-each phase's edge rate and the records taken by each lane are to come from
-the project's power check on the routed ``jde4`` with all three workloads.
+quarter-load power, and is where a ratio over 45% would be cut. The ratios
+and each phase's edge rate are to come from the project's power check on the
+routed ``jde4`` with all three workloads, and the records taken by each lane
+from the testbench's power run of ``jde4``.
 
 15.8 Figures to come
 --------------------
