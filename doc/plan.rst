@@ -1213,11 +1213,12 @@ scripted step after the tree pads early leaf nets to the latency of the
 northeast branch.
 
 The insertion cap is 350 ps at the slow corner and the skew cap 80 ps. On
-``jde`` the latest arrival was 287.3 ps at SS over a reach of 292 um from
-the pin to the northeast corner (section 13.4). The reach of ``jde4`` is
-about 317 um. Only the wire part of the insertion grows with it, so scaling
-all of ``jde``'s insertion by the reach (312 ps) overstates it, and the
-insertion is planned at 310 ps at SS, with skew within 80 ps and the port
+``jde`` the latest arrival was 287.3 ps at SS, at the read clock pin of the
+lane 1 pattern bank (section 13.4), and the reach from the pin to the
+northeast corner is 292 um. The reach of ``jde4`` is about 317 um. No layout
+of ``jde`` measured its insertion by branch, or split it into wire and
+gates, so the insertion of ``jde4`` is planned at 312 ps at SS, the whole of
+``jde``'s insertion scaled by the reach, with skew within 80 ps and the port
 registers within 44 ps of the mean arrival. The figures are to come from the
 project's clock check and sign-off's ``clocks`` on the routed ``jde4``.
 
@@ -1353,7 +1354,7 @@ fit time                            3,540 + 4 ``HIST_SHIFT``     testbench fit a
                                     cycles
 routed utilization, derived         54% derived, at most 54.5%   utilization check on the routed ``jde4``, run
 outline                             at sign-off                  record "Four-lane derivative: first full pass"
-insertion and skew of ``clk_smp``   310 ps planned, cap 350 ps,  project's clock check, sign-off ``clocks``
+insertion and skew of ``clk_smp``   312 ps planned, cap 350 ps,  project's clock check, sign-off ``clocks``
                                     skew at most 80 ps
 static drop per rail                at most 2.5%                 first static drop run on the routed ``jde4``
 power ratios on three workloads     idle at most 15%, quarter    project's power check on the routed ``jde4``
