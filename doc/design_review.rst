@@ -378,8 +378,22 @@ working concrete cases through it: the workloads of the power ratios at
 four lanes, the outline from placed and routed area, carries at 4.5 GBd and
 the rebuild of the signed-off release beside the new limits. The following
 table keeps each finding that held, numbered on from section 5. Row 54 came
-later, when the fit's cycles were worked through the RTL for four lanes. A
-cover marked planned has not run yet.
+later, when the fit's cycles were worked through the RTL for four lanes.
+
+The specification of the derivative was then reviewed in one round by one
+reviewer who had no part in it and was given only the requirements and the
+specification (the plan and the interface specification as they stood after
+row 54). The review worked concrete cases through the documents and
+simulated nothing. Rows 55 to 61 keep its findings. It recomputed the pin
+counts and pitches, the bank row and the core, the estimated outline at
+53.4%, the 27 bump sites, the latency, the fit's cycles, the bank addresses,
+the bit growth and the stability of the tracking loop, and found them
+consistent. It did not check
+whether the northeast corner holds the fit sequencer, nor the drop at the
+front end, whose lowest bump row lies about 30 um above the south edge
+against 20 um in ``jde``. Both stay open as risks.
+
+A cover marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +429,38 @@ cover marked planned has not run yet.
      - low
      - No design change. The specification gives the budget by step and at most 3,568 cycles, 44% of the gap, at both levels (specification, section 13.2), and the interface specification and integration notes follow it
      - fit run at ``HIST_SHIFT`` = 7 that reads ``STATUS[1]`` at the bound, on both levels (planned)
+   * - 55
+     - Nine bump columns at 21.6 um put the outer pad centres 172.8 um apart, so the 16 um pads stay inside the die only on a width of 188.8 um or more. The outline derived at 54% is about 188.9 um wide from 9,978 um2 of routed cells, and any routed area below 9,966 um2 puts the outer pads over both side edges (9,850 um2 gives 187.9 um, 0.44 um over each edge)
+     - medium
+     - The bump sites are the chip's, at the pitch of ``jde``, and an outer column's pad may overhang the edge. The block is fed only on its own M9 straps that lie wholly under a pad and inside the die. The outline keeps 54% with no floor on the width (specification, section 15.6, and Power Grid and Bumps, sections 2 and 4)
+     - static drop of sign-off on the routed ``jde4`` (planned)
+   * - 56
+     - Pseudo-random NRZ runs its quarter load at 0.75 crossings a word, 3/16 of the full edge rate of ``jde4`` (four edges a cycle), and its full load of 3.0 comes from the transition density chosen for the workload (a plain PRBS at 4 samples per UI gives 2.0), so "3.0 is its densest rate" did not follow. At 1.0 crossings a word the specification's own estimate is about 48.8%
+     - medium
+     - No change of the rule. The specification's quarter load is a quarter of the full edge rate on the pattern workload, four edges a cycle and one, which meets the requirement as written. The pseudo-random workloads are the design's own further aims, each at its densest rate as row 50 set them, NRZ at 3.0 and 0.75 crossings a word, and section 15.7 now gives this reason. Known weakness, not measured: NRZ at 1.0 crossings a word against 3.0 is estimated at 48.8% (run record "Four-Lane Power Estimate")
+     - power check on the routed ``jde4``, three workloads at their set rates (planned). NRZ at 1.0 crossings a word: none
+   * - 57
+     - ``DIST`` = 2, NRZ, ``T1`` = 0, samples ``s[n-2]`` to ``s[n+5]`` of -100, -50, -5, 3, -2, 8, 60, 100. Pairs *n* and *n*\ +2 are rising candidates, and pair *n*\ +1 falls without qualifying. The hold-off covered only pair *n*\ +1, so the edge gave two records 0.4 UI apart. The second, an outlier of about +1,640 LSB, entered the pattern mean and the histogram tail, and at 4.5 GBd counted against the 4\ *n*\ +1 bound
+     - medium
+     - Design change at both levels, planned for release 2.0 before the RTL freeze: a crossing timed in pair *n* holds off its threshold's candidates in pairs *n*\ +1 to *n*\ +D, across words, so the case gives one record (specification, section 3.3). An edge without noise that qualifies lies at least D + 1 pairs after the edge before, so none is held off, and at 4 samples per UI and ``DIST`` = 2 none is lost while neighbouring edges stay 3 samples apart. Known weakness: candidates that run on for more than D pairs after the timed one are timed again (at ``DIST`` = 2, candidates in pairs *n*, *n*\ +2 and *n*\ +4 give records in *n* and *n*\ +4)
+     - ``noise`` run with these samples at ``DIST`` = 2, one record (planned)
+   * - 58
+     - Zero drops at 4.5 GBd hold only while the edges advance by at most 1 UI against a grid of exactly 4 samples per UI over any span, and the slow-jitter run of the derivative had no such bound. A clock pattern 100 ppm fast starts to carry near word 63, first drops near word 2,563, and then drops one every 2,500 words, about 26 in a window of 65,535 words
+     - low
+     - No design change. The bound is stated, with a run of 4.2 samples of advance, just over 1 UI, that drops exactly one crossing (specification, sections 3.4 and 15.8)
+     - testbench run of ``jde4`` at 4.5 GBd with slow jitter within the bound, ``CNT_DROP`` at 0, and the run of 4.2 samples, ``CNT_DROP`` at 1 (planned)
+   * - 59
+     - The specification said that saturation needs a window of 65,535 words with a carry in almost every slot. The clock pattern at 4 samples per UI with ``WINDOW`` = 65,535 and no carry gives lane 0 the rising edge of pair 0 (address 0x55) in every slot, so its count reaches 65,535 and the merged count C[0x55] is 131,070
+     - low
+     - No design change, since the widths and the saturation hold. The remark is reworded with this case (specification, section 7.3)
+     - testbench case of ``jde4`` with this window, lane 0 count 65,535 and merged count 131,070 (planned)
+   * - 60
+     - At NRZ quarter load the specification gave lane 1 a record in one cycle of eight (section 14.3) and two crossings in one word in 17% of the words (section 15.7), and the NRZ estimates rest on lane 1's share
+     - low
+     - One figure, the 0.128 records a cycle measured on ``jde`` (run record "Power Breakdown of the Pseudo-Random Workload"), which the estimate takes for ``jde4`` as well. The share on ``jde4`` is to come from its testbench power run (specification, sections 14.3 and 15.7)
+     - testbench power run of ``jde4``, records by lane (planned)
+   * - 61
+     - Scaling only the wire part of the 287.3 ps of ``jde`` to 310 ps puts about 265 ps of it in wire and 22 ps in gates, yet the first-level gate alone takes 46 to 75 ps at SS. The reach was taken to the northeast corner, while the latest sink of ``jde`` is the lane 1 pattern bank
+     - low
+     - Planned at 312 ps, the whole insertion of ``jde`` scaled by the reach (317 against 292 um), because no layout of ``jde`` measured its insertion by branch (specification, section 15.5)
+     - project's clock check and sign-off ``clocks`` on the routed ``jde4`` (planned)
