@@ -306,7 +306,8 @@ the edges average at most three a word, which an NRZ signal with an edge in
 every UI meets up to 3.375 GBd (5.33 samples per UI). At 4.5 GBd (4 samples
 per UI) such a signal brings four edges a word, and one edge a word is
 dropped and counted in ``CNT_DROP``. Four lanes (``LANES`` = 4) time every
-edge at 4.5 GBd. That build gave 66,147 cells at the first full-size
+edge at 4.5 GBd while jitter advances the edges by at most 1 UI over any
+span (specification, section 3.4). That build gave 66,147 cells at the first full-size
 synthesis against 52,191 for three lanes, and was taken through the clock
 tree but not routed.
 

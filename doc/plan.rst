@@ -1306,8 +1306,8 @@ four crossings a word. Its full load at 3.0, as on ``jde``, would never
 reach lane 3 and would pay the fourth lane's standing costs in both phases.
 Quarter load must stay at a quarter of its own full load. Pseudo-random NRZ
 at 1.0 crossings a word, a quarter of four lanes' rate, against its full
-load of 3.0 is estimated at about 48.8%, over 45%. That phase is not run,
-and the figure is not measured.
+load of 3.0 is estimated at about 48.8%, over 45% (run record "Four-Lane
+Power Estimate"). That phase is not run, and the figure is not measured.
 
 The following table gives the ratios measured on ``jde`` (section 14.4) and
 those estimated for ``jde4`` from the unit breakdown of ``jde``, before any
