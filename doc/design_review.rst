@@ -442,7 +442,7 @@ A cover marked planned has not run yet.
    * - 57
      - ``DIST`` = 2, NRZ, ``T1`` = 0, samples ``s[n-2]`` to ``s[n+5]`` of -100, -50, -5, 3, -2, 8, 60, 100. Pairs *n* and *n*\ +2 are rising candidates, and pair *n*\ +1 falls without qualifying. The hold-off covered only pair *n*\ +1, so the edge gave two records 0.4 UI apart. The second, an outlier of about +1,640 LSB, entered the pattern mean and the histogram tail, and at 4.5 GBd counted against the 4\ *n*\ +1 bound
      - medium
-     - Design change at both levels, planned for release 2.0 before the RTL freeze: a crossing timed in pair *n* holds off its threshold's candidates in pairs *n*\ +1 to *n*\ +D, across words, so the case gives one record (specification, section 3.3). An edge without noise that qualifies lies at least D + 1 pairs after the edge before, so none is held off, and at 4 samples per UI and ``DIST`` = 2 none is lost while neighbouring edges stay 3 samples apart. Known weakness: candidates that run on for more than D pairs after the timed one are timed again (at ``DIST`` = 2, candidates in pairs *n*, *n*\ +2 and *n*\ +4 give records in *n* and *n*\ +4)
+     - Design change at both levels, planned for release 2.0 before the RTL freeze: a candidate in pair *n* holds off its threshold's candidates in pairs *n*\ +1 to *n*\ +D, across words, so the case gives one record (specification, section 3.3). An edge without noise that qualifies lies at least D + 1 pairs after the edge before, so none is held off, and at 4 samples per UI and ``DIST`` = 2 none is lost while neighbouring edges stay 3 samples apart. The hold-off counts candidates, as in release 1.4, so that no pair's decision waits on the pairs before it
      - ``noise`` run with these samples at ``DIST`` = 2, one record (planned)
    * - 58
      - Zero drops at 4.5 GBd hold only while the edges advance by at most 1 UI against a grid of exactly 4 samples per UI over any span, and the slow-jitter run of the derivative had no such bound. A clock pattern 100 ppm fast starts to carry near word 63, first drops near word 2,563, and then drops one every 2,500 words, about 26 in a window of 65,535 words

@@ -148,28 +148,28 @@ normally half the samples per UI; 0 is taken as 1 and values above 8 as 8).
 For any pair at most one threshold can qualify, because *A* and *B* decide
 *j*. A pair therefore holds at most one candidate, with its threshold index.
 
-A candidate of threshold *j* in pair *n* is timed unless a crossing of
-threshold *j* was timed in one of the ``D`` pairs *n*-D to *n*-1 (the
-hold-off). These pairs can lie in the previous word, so the timed crossings
-of pairs 8 to 15 of every word are carried to the next with their
-thresholds. A crossing timed here holds off the next ``D`` pairs even when
-the compaction then drops it (section 3.4) or the timing unit finds one of
-its symbols in an invalid word (section 5.3). A candidate that is held off
-holds off nothing. Two timed crossings of one threshold therefore lie at
-least ``D`` + 1 pairs apart, and a noisy edge whose candidates of one
-threshold lie within ``D`` pairs after its first one gives one record.
+A candidate of threshold *j* in pair *n* is timed unless a candidate of
+threshold *j* lies in one of the ``D`` pairs *n*-D to *n*-1 (the hold-off).
+These pairs can lie in the previous word, so the candidates of pairs 8 to 15
+of every word are carried to the next with their thresholds. A candidate
+holds off the next ``D`` pairs whether it is timed or not, and whether the
+compaction then drops it (section 3.4) or the timing unit finds one of its
+symbols in an invalid word (section 5.3). The first candidate of a noisy
+edge is thus timed and the rest are not, as long as they follow each other
+within ``D`` pairs, and two timed crossings of one threshold lie at least
+``D`` + 1 pairs apart.
 
 For example, with ``D`` = 2 in NRZ and ``T1`` = 0, samples ``s[n-2]`` to
 ``s[n+5]`` of -100, -50, -5, 3, -2, 8, 60 and 100 cross ``T1`` in pairs *n*,
 *n*\ +1 and *n*\ +2. Pairs *n* and *n*\ +2 are rising candidates (A = 0,
 B = 3), and the falling crossing of pair *n*\ +1 is no candidate, because
-B > A. Pair *n* is timed and holds off pair *n*\ +2, so the edge gives one
-record. Release 1.4 held a candidate off only by a candidate in pairs
+B > A. Pair *n* is timed and its candidate holds off pair *n*\ +2, so the
+edge gives one record. Release 1.4 held a candidate off only by a candidate in pairs
 *n*-D+1 to *n*-1, and timed this edge twice.
 
 The hold-off never removes an edge without noise that qualifies. Such an
 edge qualifies in pair *n* only when ``s[n-D]`` lies after the last crossing
-of its threshold, so the timed crossing of the edge before lies at least
+of its threshold, so every candidate of the edge before lies at least
 ``D`` + 1 pairs earlier. Crossings ``D`` + 1 samples or more apart always lie
 that many pairs apart. At 4 samples per UI and ``D`` = 2, edges without noise
 are therefore all candidates and all timed while neighbouring edges stay at
