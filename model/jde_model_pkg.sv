@@ -664,9 +664,10 @@ package jde_model_pkg;
         if (!crossed[j] || ((s1 >= threshold(j, slot_cfg)) != (b > a)))
           continue;
 
-        // A held-off candidate still holds off the candidates after it, so a
-        // run of noise crossings closer than D pairs gives one record.
-        held = candidate_seen[j] && (16 * w + n) - candidate_pair[j] <= d - 1;
+        // A candidate holds off its threshold in the next D pairs, held off
+        // itself or not, so a run of noise crossings at most D pairs apart
+        // gives one record.
+        held = candidate_seen[j] && (16 * w + n) - candidate_pair[j] <= d;
         candidate_seen[j] = 1;
         candidate_pair[j] = 16 * w + n;
         if (held)

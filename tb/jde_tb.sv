@@ -83,7 +83,7 @@ module jde_tb;
   localparam int POWER_SLOTS = 10000;
 
   // Rate registers of the full-rate clock pattern, one edge a lane a word
-  localparam longint FULL_RATE_UPS = (LANES == 4) ? 24'h40_0000 : 24'h30_0000;
+  localparam longint FULL_RATE_UPS = (LANES == 4) ? 64'h40_0000 : 64'h30_0000;
   localparam int     FULL_RATE_SPU = (LANES == 4) ? 8192 : 10923;
 
   string       test_name   = "workload";
@@ -1259,6 +1259,8 @@ module jde_tb;
       $display("FIGURE steady_end_ns %0.1f", slot0_time + period_ns * real'(end_word));
 
       carry_series_run();
+      advance_run(16.0 / real'(LANES), 0);
+      advance_run(16.0 / real'(LANES) + 0.2, 1);
     endtask
 
     // Span of words from first_min on, ending before end_max, whose ends lie
@@ -1324,6 +1326,52 @@ module jde_tb;
       clear_span(100, last_valid_slot - 100, 0.05, first_word, end_word);
       every_edge_timed("carry series", first_word, end_word, 1500);
       bank_check_used("carry series", 0);
+    endtask
+
+    // Clock pattern with one edge a lane a word, its crossings 0.1 sample
+    // after samples 0, 16 / LANES and so on, whose edges advance by the
+    // given samples over 1,000 words and then hold. The carry starts past
+    // 0.1 sample and the first drop comes past one UI and 0.1 sample, so an
+    // advance of one UI drops nothing and one of a UI and 0.2 sample drops
+    // exactly one crossing.
+    task automatic advance_run(real samples, int drops);
+      string  where;
+      longint first_word;
+      longint end_word;
+      int     edges;
+      int     records;
+
+      where = $sformatf("advance of %0.1f samples", samples);
+      nrz_setup(16.0 / real'(LANES), SOURCE_CLOCK);
+      wave.start           = 0.1;
+      wave.rise            = 1.6;
+      wave.rj              = 0.0;
+      wave.pj              = 0.0;
+      wave.noise           = 2.0;
+      wave.advance_ui      = samples / wave.spu;
+      wave.advance_from    = 200 * LANES;
+      wave.advance_symbols = 1000 * LANES;
+      cfg.loop_en      = 1'b1;
+      cfg.loop_gain    = 5;
+      cfg.hist_shift   = 3;
+      cfg.window_words = 60000;
+      carry_longest = 0;
+      run_start(0.0);
+      wait_slot(1500);
+      run_stop();
+      wave.advance_ui = 0.0;
+      check_counters(where);
+      expect_value({where, ": crossings dropped"}, model.cnt_drop, drops);
+      clear_span(100, last_valid_slot - 100, 0.05, first_word, end_word);
+      edges   = wave.edges_between(wave_word0 + first_word, wave_word0 + end_word);
+      records = records_between(first_word, end_word);
+      $display("%s: words %0d to %0d, %0d generator edges, %0d records, %0d dropped, longest series of carries %0d",
+               where, first_word, end_word - 1, edges, records, model.cnt_drop, carry_longest);
+      expect_true($sformatf("%s: span of %0d words too short to count edges", where, end_word - first_word),
+                  end_word - first_word >= 1200);
+      expect_value({where, ": records against generator edges less the drops"}, records, edges - drops);
+      expect_true($sformatf("%s: longest series of carries only %0d slots", where, carry_longest),
+                  carry_longest >= 300);
     endtask
 
     // ========================================================================
@@ -1835,10 +1883,69 @@ module jde_tb;
       hold_sweep(1'b0, 1);
       for (int threshold = 0; threshold < 3; threshold++)
         hold_sweep(1'b1, threshold);
+      hold_example();
+    endtask
+
+    // The noisy edge of the specification's hold-off example under DIST = 2:
+    // samples -100, -50, -5, 3, -2, 8, 60 and 100 from s[n-2] on cross T1
+    // rising in pairs n and n + 2 and falling in n + 1, which is no
+    // candidate. The candidate of pair n holds off the one of pair n + 2, so
+    // the edge gives one record. It is placed with pair n at every place in
+    // a word, rising and falling, with flat samples around it.
+    task automatic hold_example();
+      int samples [$];
+      int noisy [8] = '{-100, -50, -5, 3, -2, 8, 60, 100};
+      int level;
+      int words [16];
+      int edges;
+
+      errors_shown = errors;
+      edges = 0;
+      level = -100;
+      repeat (48)
+        samples.push_back(level);
+      for (int place = 0; place < 16; place++)
+        for (int rising = 1; rising >= 0; rising--) begin
+          while ((samples.size() + 2) % 16 != place)
+            samples.push_back(level);
+          foreach (noisy[i])
+            samples.push_back(rising ? noisy[i] : -noisy[i]);
+          level = rising ? 100 : -100;
+          repeat (12)
+            samples.push_back(level);
+          edges++;
+        end
+      while (samples.size() % 16 != 0)
+        samples.push_back(level);
+      repeat (64)
+        samples.push_back(level);
+      for (int w = 0; w < samples.size() / 16; w++) begin
+        foreach (words[i])
+          words[i] = samples[16 * w + i];
+        push_crafted(words, 1'b1);
+      end
+
+      cfg              = model.reset_config();
+      cfg.thresh0      = -200;
+      cfg.thresh1      = 0;
+      cfg.thresh2      = 200;
+      cfg.distance     = 2;
+      set_rate(5.0);
+      cfg.hist_shift   = 3;
+      cfg.window_words = 60000;
+      cfg.phase_init   = rng.next32();
+      crafted_start();
+      wait_slot(samples.size() / 16 - 3);
+      run_stop();
+      check_counters("hold-off example");
+      $display("hold-off example: %0d noisy edges, %0d records", edges, recent_records.size());
+      expect_value("hold-off example: records", recent_records.size(), edges);
+      crafted_words.delete();
+      crafted_valid.delete();
     endtask
 
     // Words in which a candidate in pair n - d holds off one of the same
-    // threshold in pair n under DIST = 8, for d = 2 to 7 and n = d to 15,
+    // threshold in pair n under DIST = 8, for d = 2 to 8 and n = d to 15,
     // rising and falling. A crossing back in pair n - d + 1 lies between the
     // two and is no candidate, because its direction disagrees with its
     // level codes. Each word sits between words at its start and end levels,
@@ -1855,13 +1962,14 @@ module jde_tb;
       string where;
 
       where    = pam4 ? $sformatf("hold sweep, PAM4, T%0d", threshold) : "hold sweep, NRZ";
+      errors_shown = errors;
       low      = pam4 ? lows[threshold] : -200;
       high     = pam4 ? highs[threshold] : 200;
       samples  = '{default: low};
       patterns = 0;
       repeat (4)
         push_crafted(samples, 1'b1);
-      for (int d = 2; d < 8; d++)
+      for (int d = 2; d <= 8; d++)
         for (int n = d; n < 16; n++)
           for (int rising = 1; rising >= 0; rising--) begin
             sign = rising ? 1 : -1;
@@ -1941,7 +2049,7 @@ module jde_tb;
       int        hot_tie;
       int        hot_bin;
 
-      watchdog_us = 120.0;
+      watchdog_us = 260.0;
       power_up(1'b0);
 
       // Lane 0 hits one pattern entry and one bin in every slot
@@ -1988,6 +2096,53 @@ module jde_tb;
       end
 
       banks_full_sums();
+      banks_full_window();
+    endtask
+
+    // Windows of 65,535 valid words of the clock pattern with one edge a
+    // lane a word, its rising edges in pair 0, so that every lane takes a
+    // record in every slot without a carry. At four lanes lanes 0 and 2 take
+    // every rising edge, so their counts of pattern 0x55 reach 65,535 and
+    // the merged count is 131,070. The first window loses the records of its
+    // first words, whose symbols lie before slot 0, so the second window is
+    // the full one. The loop is off and the reference lags by 0.1 UI, so
+    // that a merged count cut to 16 bits would double the mean.
+    task automatic banks_full_window();
+      jde_result_t result;
+      bit [31:0]   value;
+      int          window_number;
+      longint      second_end;
+
+      reg_read(REG_RES_SEQ, value);
+      window_number = int'(value[15:0]) + 1;
+      nrz_setup(16.0 / real'(LANES), SOURCE_CLOCK);
+      wave.start = 0.5;
+      wave.rise  = 1.6;
+      wave.noise = 2.0;
+      cfg.loop_en      = 1'b0;
+      cfg.hist_shift   = 3;
+      cfg.window_words = 65535;
+      cfg.tail_min     = 24;
+      carry_records    = 0;
+      run_start(0.1);
+      wait_slot(65535 + 60);
+      wait_result(window_number, 1'b0, "banks full window, first window");
+      second_end = 65534 + GAP_SLOTS + 65535;
+      wait_slot(second_end + 60);
+      wait_result(window_number + 1, 1'b0, "banks full window, second window");
+      run_stop();
+      check_counters("banks full window");
+      expect_value("banks full window: crossings carried", carry_records, 0);
+      expect_true("banks full window: no result", find_result(window_number + 1, result));
+      expect_value("banks full window: records of the second window", result.edges, LANES * 65535);
+      bank_check_used("banks full window", 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_check(lane, 'h55, "banks full window, merged rising pattern");
+        bank_check(lane, 'h2A, "banks full window, merged falling pattern");
+      end
+      value = 32'(model.read_bank(0, 'h55));
+      $display("banks full window: %0d records, merged mean of pattern 0x55 %0d", result.edges,
+               $signed(value[15:0]));
     endtask
 
     // Pattern words and bins at the limits of their fields in every lane,
@@ -2839,6 +2994,10 @@ module jde_tb;
     int busy_first = -1;
     int busy_last  = -1;
 
+    // HIST_SHIFT of the one-word windows. The fit ends 3,540 + 4 HIST_SHIFT
+    // cycles after its window's last slot.
+    int interlock_shift = 3;
+
     // Every sequence starts from a clk_smp reset, so that the banks hold only
     // the loaded words and a fault in one sequence does not reach the next
     task automatic interlock_reset();
@@ -2883,7 +3042,7 @@ module jde_tb;
       nrz_setup(8.0, SOURCE_LIST);
       wave.pattern     = '{1};
       cfg.pam4         = pam4;
-      cfg.hist_shift   = 3;
+      cfg.hist_shift   = interlock_shift;
       cfg.window_words = 1;
       cfg.tail_min     = 16;
       wave.retime();
@@ -3142,6 +3301,19 @@ module jde_tb;
                busy_last);
     endtask
 
+    // At HIST_SHIFT = 7 the fit takes longest, and ends at the bound of
+    // 3,568 cycles after its window's last slot. A read landing at slot
+    // 3,568 must find it busy, and one landing at slot 3,569 ended.
+    task automatic fit_bound();
+      bit busy;
+      interlock_shift = 7;
+      busy_probe(3568, 1'b0, busy);
+      expect_true("fit bound: a read at slot 3,568 after the window found the fit ended at HIST_SHIFT 7", busy);
+      busy_probe(3569, 1'b0, busy);
+      expect_true("fit bound: a read at slot 3,569 after the window found the fit busy at HIST_SHIFT 7", !busy);
+      interlock_shift = 3;
+    endtask
+
     // A write that keeps RUN set lands in the first cycle that reads the fit
     // busy and is taken, with PAM4 and LOOP_EN for the next run
     task automatic interlock_keep_first();
@@ -3396,6 +3568,8 @@ module jde_tb;
     task automatic interlock();
       find_busy_first();
       find_busy_last();
+      expect_value("interlock: last read that finds the fit busy at HIST_SHIFT 3", busy_last, 3540 + 4 * 3);
+      fit_bound();
       interlock_keep_first();
       interlock_back_to_back();
       interlock_refused_at(1'b0, 1'b1, 1800, 1'b1, 1'b0);
@@ -4468,6 +4642,7 @@ module jde_tb;
       lane_window(idle_first, idle_end);
       wait_slot(idle_end);
       expect_value("power: beats in the idle phase", lane_beats, 0);
+      phase_rate("idle", lane_records[0] + lane_records[1] + lane_records[2] + lane_records[3], 0.0);
 
       ring_traffic = 1'b0;
       repeat (2)
@@ -4521,6 +4696,7 @@ module jde_tb;
       lane_window(idle_first, idle_end);
       wait_slot(idle_end);
       expect_value("power: beats in the idle phase after pseudo-random data", lane_beats, 0);
+      phase_rate("random_idle", lane_records[0] + lane_records[1] + lane_records[2] + lane_records[3], 0.0);
       $display("FIGURE random_idle_start_ns %0.1f", slot0_time + period_ns * real'(idle_first));
       $display("FIGURE random_idle_end_ns %0.1f", slot0_time + period_ns * real'(idle_end));
 
@@ -4555,12 +4731,12 @@ module jde_tb;
 
     // Edge rate of a phase of POWER_SLOTS cycles from its timed crossings
     // (records and drops), a cycle and over LANES, within 2% of the edges a
-    // cycle asked for
+    // cycle asked for, so none in an idle phase
     task automatic phase_rate(string name, int timed, real edges_per_cycle);
       real measured;
       measured = real'(timed) / real'(POWER_SLOTS);
       expect_true($sformatf("power: %s at %0.4f edges a cycle against %0.4f", name, measured, edges_per_cycle),
-                  measured > 0.98 * edges_per_cycle && measured < 1.02 * edges_per_cycle);
+                  measured >= 0.98 * edges_per_cycle && measured <= 1.02 * edges_per_cycle);
       $display("FIGURE %s_edges_per_cycle %0.4f", name, measured);
       $display("FIGURE %s_edge_rate %0.4f", name, measured / real'(LANES));
     endtask

@@ -201,6 +201,12 @@ package jde_tb_pkg;
     real pj         = 0.0;
     real pj_period  = 64.0;
     real dcd        = 0.0;
+
+    // Advance of the edges against the grid, in UI, reached in a ramp over
+    // advance_symbols symbols from advance_from symbols after the anchor
+    real    advance_ui      = 0.0;
+    longint advance_from    = 0;
+    longint advance_symbols = 1;
     real noise      = 0.0;
     real noise_peak = 0.0;
     real start      = 0.5;
@@ -309,6 +315,12 @@ package jde_tb_pkg;
       real jitter;
       value  = next_symbol();
       jitter = rj * rng.gauss() + pj * $sin(6.283185307179586 * real'(symbol_count) / pj_period);
+      if (advance_ui != 0.0) begin
+        real ramp;
+        ramp   = real'(symbol_count - origin_index - advance_from) / real'(advance_symbols);
+        ramp   = (ramp < 0.0) ? 0.0 : (ramp > 1.0) ? 1.0 : ramp;
+        jitter = jitter - advance_ui * ramp;
+      end
       if (value > last_symbol)
         jitter = jitter + dcd / 2.0;
       else if (value < last_symbol)
