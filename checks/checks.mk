@@ -3,14 +3,47 @@
 # ==============================================================================
 
 JDE_ROOT    ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
-RESULTS_DIR ?= $(JDE_ROOT)/build/flow/results/asap7/jde/base
-CHECKS_DIR  ?= $(JDE_ROOT)/build/checks
+
+# ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+LEVEL       ?= jde
+DESIGN_JSON ?= $(JDE_ROOT)/$(if $(filter jde,$(LEVEL)),design.json,designs/$(LEVEL).json)
+RESULTS_DIR ?= $(JDE_ROOT)/build/flow/results/asap7/$(LEVEL)/base
+SYNTH_DIR   ?= $(JDE_ROOT)/build/$(LEVEL)/synth
+CHECKS_DIR  ?= $(JDE_ROOT)/build/$(LEVEL)/checks
+
+# Fields of the design description, each read once on first use, so that a
+# make call that runs no check never reads it
+design_info = $(shell cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) python3 checks/design_info.py $(DESIGN_JSON) $(1))
+define design_field
+$(1) = $$(eval $(1) := $$(call design_info,$(2)))$$($(1))
+endef
+$(eval $(call design_field,CHECK_TOP,top))
+$(eval $(call design_field,CHECK_LANES,lanes))
+$(eval $(call design_field,CHECK_PERIOD,period))
+$(eval $(call design_field,CHECK_RTL,files))
+$(eval $(call design_field,CHECK_INC,inc))
+$(eval $(call design_field,CHECK_SDC,sdc))
+$(eval $(call design_field,CHECK_BENCH_FILES,bench-files))
+$(eval $(call design_field,CHECK_BENCH_INC,bench-inc))
+$(eval $(call design_field,CHECK_BENCH_DEFINES,bench-defines))
+$(eval $(call design_field,CHECK_BENCH_TESTS,bench-tests))
 
 # Tool runs: clock gating, scan shift, outputs after reset, power ratios,
 # operand isolation, loop sum terms
 include $(JDE_ROOT)/tools/checks.mk
 
-.PHONY: checks checks-faults check-slvt check-slvt-placed check-slvt-final check-slvt-faults
+.PHONY: check-design checks checks-faults check-slvt check-slvt-placed check-slvt-final check-slvt-faults
+
+# The level's top module carries the level's name.
+check-design:
+	@test -n "$(CHECK_TOP)" -a -n "$(CHECK_LANES)" -a -n "$(CHECK_RTL)" \
+	    || { echo "checks: FAIL no readable design description at $(DESIGN_JSON)"; exit 1; }
+	@test "$(CHECK_TOP)" = "$(LEVEL)" \
+	    || { echo "checks: FAIL $(DESIGN_JSON) has top $(CHECK_TOP), and the level is $(LEVEL)"; exit 1; }
+	@echo "checks: level $(LEVEL), $(CHECK_LANES) lanes, $(DESIGN_JSON)$(if $(CHECK_BENCH_DEFINES), with $(CHECK_BENCH_DEFINES))"
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -18,10 +51,10 @@ include $(JDE_ROOT)/tools/checks.mk
 
 check-slvt: check-slvt-placed check-slvt-final
 
-check-slvt-placed: $(CHECKS_DIR)/netlist/3_place.v
-	cd $(JDE_ROOT) && python3 checks/slvt_share.py $<
+check-slvt-placed: check-design $(CHECKS_DIR)/netlist/3_place.v
+	cd $(JDE_ROOT) && python3 checks/slvt_share.py $(CHECKS_DIR)/netlist/3_place.v
 
-check-slvt-final:
+check-slvt-final: check-design
 	cd $(JDE_ROOT) && python3 checks/slvt_share.py $(RESULTS_DIR)/6_final.v
 
 # A netlist with a third of its logic in SLVT must fail on its share.
@@ -41,8 +74,8 @@ check-slvt-faults:
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k CHECK_STAGE=6_final RESET_NETLIST=$(RESULTS_DIR)/6_final.v \
 	    check-clock-gating check-slvt check-scan check-reset-x check-reset-x-netlist \
-	    check-power-activity check-power check-power-workload-faults check-operand-isolation check-loop-sum \
-	    check-bench-second
+	    check-power-activity check-power check-power-load-faults check-power-workload-faults \
+	    check-operand-isolation check-loop-sum check-bench-second
 
 # Every check on its spoiled input
 checks-faults:

@@ -38,7 +38,10 @@ if {[ord::get_db_block] eq "NULL"} {
             read_lef $lef
         }
         read_verilog $::env(JDE_NETLIST)
-        link_design jde
+        if {![info exists ::env(JDE_TOP)]} {
+            error "clock_gating: FAIL JDE_TOP names no top module"
+        }
+        link_design $::env(JDE_TOP)
     } else {
         error "clock_gating: FAIL neither JDE_ODB nor JDE_NETLIST is set"
     }

@@ -2,15 +2,17 @@
 # ==============================================================================
 # mutant_model.py : single-clock proof model of the engine
 # ==============================================================================
-"""usage: mutant_model.py IN.json OUT.json"""
+"""usage: mutant_model.py IN.json OUT.json TOP"""
 
 import json
 import sys
 
 
-def main(source, target):
+def main(source, target, top):
     design = json.load(open(source))
-    module = design["modules"]["jde"]
+    if top not in design["modules"]:
+        sys.exit("mutant_model: no module %s in %s" % (top, source))
+    module = design["modules"][top]
     cells = module["cells"]
     ports = module["ports"]
     netnames = module["netnames"]
@@ -156,12 +158,12 @@ def main(source, target):
     if left:
         sys.exit("mutant_model: cells left that the model cannot hold: %s" % ", ".join(left))
 
-    design["modules"] = {"jde": module}
+    design["modules"] = {top: module}
     json.dump(design, open(target, "w"))
     print("mutant_model: %d gates, %d ring flops cut, %d cells" % (len(gates), cut, len(cells)))
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], sys.argv[3])

@@ -3,8 +3,10 @@
 # ==============================================================================
 
 JDE_ROOT       ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
+LEVEL          ?= jde
 MUTANT_RTL     ?= $(JDE_ROOT)/rtl
-MUTANT_DIR     ?= $(JDE_ROOT)/build/mutant_proofs
+MUTANT_TOP     ?= $(LEVEL)
+MUTANT_DIR     ?= $(JDE_ROOT)/build/$(LEVEL)/mutant_proofs
 MUTANT_SECONDS ?= 1200
 
 # Survivors to prove, by draw and number, and mutants that change the
@@ -13,7 +15,7 @@ MUTANT_PROOFS  ?= default_5 default_17 draw1_18 s4_28
 MUTANT_FAULTS  := fault_counter
 
 MUTANT_SOURCES := jde_sync jde_clock_gate jde_bank_ram jde_detect jde_interp jde_timing jde_tie \
-                  jde_stream jde_pattern_bank jde_hist_bank jde_qscale_rom jde_fit jde_regs jde_ring jde
+                  jde_stream jde_pattern_bank jde_hist_bank jde_qscale_rom jde_fit jde_regs jde_ring $(MUTANT_TOP)
 
 .PHONY: mutant-proofs mutant-proofs-faults
 .PRECIOUS: $(MUTANT_DIR)/%/step.aig $(MUTANT_DIR)/%/proof.log
@@ -26,10 +28,11 @@ MUTANT_SOURCES := jde_sync jde_clock_gate jde_bank_ram jde_detect jde_interp jde
 define mutant_model
 	mkdir -p $(1)
 	cd $(1) && TMPDIR=/tmp yosys -q -l read.log -p "read_verilog -sv -lib $(JDE_ROOT)/checks/mutant_boxes.v; \
-	    read_slang --top jde --ignore-timing --ignore-assertions $(foreach f,$(MUTANT_SOURCES),$(2)/$(f).v); \
+	    read_slang --top $(MUTANT_TOP) -I $(2) --ignore-timing --ignore-assertions \
+	    $(foreach f,$(MUTANT_SOURCES),$(2)/$(f).v); \
 	    proc; flatten; opt_clean; memory -nomap; memory_map; opt_clean; setattr -unset init; \
 	    write_json design.json" > /dev/null
-	python3 $(JDE_ROOT)/checks/mutant_model.py $(1)/design.json $(1)/words.json
+	python3 $(JDE_ROOT)/checks/mutant_model.py $(1)/design.json $(1)/words.json $(MUTANT_TOP)
 	cd $(1) && TMPDIR=/tmp yosys -q -p "read_json words.json; techmap; opt_clean; write_json model.json" > /dev/null
 endef
 

@@ -67,9 +67,17 @@ def observed(module):
     return found
 
 
+# The model of one RTL copy holds its top module alone
+def only_module(path):
+    modules = json.load(open(path))["modules"]
+    if len(modules) != 1:
+        sys.exit("mutant_step: %s holds %d modules, not one" % (path, len(modules)))
+    return next(iter(modules.values()))
+
+
 def main(clean_path, mutant_path, target):
-    clean = json.load(open(clean_path))["modules"]["jde"]
-    mutant = json.load(open(mutant_path))["modules"]["jde"]
+    clean = only_module(clean_path)
+    mutant = only_module(mutant_path)
 
     # Clean state bits by register name
     clean_names = named_bits(clean)

@@ -5,6 +5,7 @@
 
 import argparse
 import ast
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -110,11 +111,28 @@ def split_name(name):
 # RTL
 # ------------------------------------------------------------------------------
 
+# Text of an RTL file with its includes in place, from the file's own folder
+# or the include folders
+def read_source(path, includes, depth=0):
+    if depth > 8:
+        raise CheckError(f"{path}: includes nested too deep")
+
+    def insert(match):
+        for folder in [os.path.dirname(path)] + includes:
+            candidate = os.path.join(folder, match.group(1))
+            if os.path.isfile(candidate):
+                return read_source(candidate, includes, depth + 1)
+        raise CheckError(f"{path}: include {match.group(1)} is in no include folder")
+
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    return re.sub(r'`include\s+"([^"]+)"', insert, text)
+
+
 class Rtl:
-    def __init__(self, files, top):
+    def __init__(self, files, top, includes):
         self.modules = {}
         for path in files:
-            text = re.sub(r"//[^\n]*", "", open(path).read())
+            text = read_source(path, includes)
             for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.S | re.M):
                 self.modules[match.group(1)] = match.group(2)
         if top not in self.modules:
@@ -199,7 +217,7 @@ def read_netlist(path):
 # ------------------------------------------------------------------------------
 
 def resolve(arguments):
-    rtl = Rtl(arguments.rtl, arguments.top)
+    rtl = Rtl(arguments.rtl, arguments.top, arguments.include)
     flops = read_netlist(arguments.netlist) if arguments.netlist else None
     scope = arguments.scope
     stages = []
@@ -491,7 +509,8 @@ def main():
     monitor = commands.add_parser("monitor", help="write the monitor bound into the bench")
     monitor.add_argument("--list", required=True)
     monitor.add_argument("--design", required=True, help="label of the design in the report")
-    monitor.add_argument("--top", default="jde")
+    monitor.add_argument("--top", required=True)
+    monitor.add_argument("--include", action="append", default=[], help="folder of the RTL's includes")
     monitor.add_argument("--scope", default="jde_tb.dut")
     monitor.add_argument("--netlist", help="netlist whose flops are watched; the RTL otherwise")
     monitor.add_argument("--output", required=True)

@@ -41,7 +41,7 @@ if {[info exists ::env(JDE_ODB)]} {
         read_lef [readable $lef]
     }
     read_verilog [readable [need JDE_NETLIST]]
-    link_design jde
+    link_design [need JDE_TOP]
 }
 
 read_sdc [readable [need JDE_SDC]]

@@ -41,7 +41,12 @@ module reset_x_tb;
   wire [31:0] ring_out_data;
   wire [3:0]  scan_out;
 
+  // Top of the level
+`ifdef JDE_FOUR_LANES
+  jde4 u_dut (
+`else
   jde u_dut (
+`endif
     .clk_smp        (clk_smp),
     .rst_smp_n      (rst_smp_n),
     .smp_data       (smp_data),

@@ -43,7 +43,12 @@ module scan_shift_tb #(
   wire [15:0] ring_out_addr;
   wire [31:0] ring_out_data;
 
+  // Top of the level
+`ifdef JDE_FOUR_LANES
+  jde4 u_dut (
+`else
   jde u_dut (
+`endif
     .clk_smp        (clk_smp),
     .rst_smp_n      (rst_smp_n),
     .smp_data       (smp_data),
