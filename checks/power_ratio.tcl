@@ -240,8 +240,26 @@ foreach workload $chosen {
     }
 }
 
+# Edge rate of each phase, from the activity run's stream records and the
+# bench's figures (power_phases.py); a phase without a rate fails.
+set rates {}
+set handle [open [readable [need JDE_PHASE_RATES]]]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^phase (\w+) \S+ \S+ (\d+) ([0-9.]+) ([0-9.]+) (bench|stream) ([0-9 ]+)$} $line -> \
+            name cycles edges records source lanes]} {
+        dict set rates $name [list $edges $records $source $lanes]
+    } elseif {![regexp {^lanes \d+$} $line]} {
+        close $handle
+        fail "cannot read '$line' of $::env(JDE_PHASE_RATES)"
+    }
+}
+close $handle
+
 set power {}
 foreach phase $phases {
+    if {![dict exists $rates $phase]} {
+        fail "no edge rate of phase $phase in $::env(JDE_PHASE_RATES)"
+    }
     set path [readable [need JDE_ACTIVITY_[string toupper $phase]]]
     set cycles [expr {[duration_ps $path] / $period}]
     if {$cycles >= $max_cycles} {
@@ -273,6 +291,9 @@ foreach phase $phases {
         [expr {1e3 * [dict get $groups Macro]}]]
     puts [format "power_ratio: %-19s %s, %.0f cycles, %.1f%% of pins annotated, %.2f%% unknown" \
         "" [file tail $path] $cycles $coverage $unknown]
+    lassign [dict get $rates $phase] edges records source lanes
+    puts [format "power_ratio: %-19s %.3f edges a cycle (%s), %.3f records a cycle, by lane %s" \
+        "" $edges [expr {$source eq "bench" ? "bench figure" : "stream records"}] $records $lanes]
     lassign [store_toggles] bits rate never
     puts [format "power_ratio: %-19s history store %d bits, %.4f toggles a bit and cycle, %d bits never toggle" \
         "" $bits $rate $never]
