@@ -55,7 +55,8 @@ $(MUTANT_DIR)/%/step.aig: $(MUTANT_DIR)/clean/model.json $(JDE_ROOT)/tests/cases
 # ------------------------------------------------------------------------------
 
 # Property-directed reachability from the all-zero state. A miter that
-# synthesis already reduced to a constant 0 has nothing left to prove.
+# synthesis already reduced to a constant 0 has nothing left to prove; an
+# empty or cut miter file is no such proof.
 $(MUTANT_DIR)/%/proof.log: $(MUTANT_DIR)/%/step.aig
 	cd $(MUTANT_DIR)/$* && { /usr/bin/time -f "wall %e s" timeout $$(( $(MUTANT_SECONDS) + 600 )) \
 	    yosys-abc -c "read_aiger step.aig; print_stats; pdr -T $(MUTANT_SECONDS); print_status"; \
@@ -67,7 +68,8 @@ mutant-proofs: $(foreach m,$(MUTANT_PROOFS),$(MUTANT_DIR)/$(m)/proof.log)
 	    if grep -q '^exit 0' $$dir/proof.log && grep -q '^Property proved' $$dir/proof.log; then \
 	        echo "mutant $$m: proved ($$(grep '^wall' $$dir/proof.log))"; \
 	    elif head -2 $$dir/step.aig | awk 'NR == 1 { ok = $$4 == 0 && $$5 == 1 && $$6 == 0 } \
-	                                       NR == 2 { exit !(ok && $$0 == "0") }'; then \
+	                                       NR == 2 { constant = ok && $$0 == "0" } \
+	                                       END { exit !(NR == 2 && constant) }'; then \
 	        echo "mutant $$m: proved, the miter is a constant 0"; \
 	    else \
 	        echo "mutant $$m: NOT proved, see $$dir/proof.log"; status=1; \
