@@ -3,8 +3,10 @@
 # ==============================================================================
 
 JDE_ROOT       ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
+LEVEL          ?= jde
 MUTANT_RTL     ?= $(JDE_ROOT)/rtl
-MUTANT_DIR     ?= $(JDE_ROOT)/build/mutant_proofs
+MUTANT_TOP     ?= $(LEVEL)
+MUTANT_DIR     ?= $(JDE_ROOT)/build/$(LEVEL)/mutant_proofs
 MUTANT_SECONDS ?= 1200
 
 # Survivors to prove, by draw and number, and mutants that change the
@@ -13,7 +15,7 @@ MUTANT_PROOFS  ?= default_5 default_17 draw1_18 s4_28
 MUTANT_FAULTS  := fault_counter
 
 MUTANT_SOURCES := jde_sync jde_clock_gate jde_bank_ram jde_detect jde_interp jde_timing jde_tie \
-                  jde_stream jde_pattern_bank jde_hist_bank jde_qscale_rom jde_fit jde_regs jde_ring jde
+                  jde_stream jde_pattern_bank jde_hist_bank jde_qscale_rom jde_fit jde_regs jde_ring $(MUTANT_TOP)
 
 .PHONY: mutant-proofs mutant-proofs-faults
 .PRECIOUS: $(MUTANT_DIR)/%/step.aig $(MUTANT_DIR)/%/proof.log
@@ -26,10 +28,11 @@ MUTANT_SOURCES := jde_sync jde_clock_gate jde_bank_ram jde_detect jde_interp jde
 define mutant_model
 	mkdir -p $(1)
 	cd $(1) && TMPDIR=/tmp yosys -q -l read.log -p "read_verilog -sv -lib $(JDE_ROOT)/checks/mutant_boxes.v; \
-	    read_slang --top jde --ignore-timing --ignore-assertions $(foreach f,$(MUTANT_SOURCES),$(2)/$(f).v); \
+	    read_slang --top $(MUTANT_TOP) -I $(2) --ignore-timing --ignore-assertions \
+	    $(foreach f,$(MUTANT_SOURCES),$(2)/$(f).v); \
 	    proc; flatten; opt_clean; memory -nomap; memory_map; opt_clean; setattr -unset init; \
 	    write_json design.json" > /dev/null
-	python3 $(JDE_ROOT)/checks/mutant_model.py $(1)/design.json $(1)/words.json
+	python3 $(JDE_ROOT)/checks/mutant_model.py $(1)/design.json $(1)/words.json $(MUTANT_TOP)
 	cd $(1) && TMPDIR=/tmp yosys -q -p "read_json words.json; techmap; opt_clean; write_json model.json" > /dev/null
 endef
 
@@ -52,7 +55,8 @@ $(MUTANT_DIR)/%/step.aig: $(MUTANT_DIR)/clean/model.json $(JDE_ROOT)/tests/cases
 # ------------------------------------------------------------------------------
 
 # Property-directed reachability from the all-zero state. A miter that
-# synthesis already reduced to a constant 0 has nothing left to prove.
+# synthesis already reduced to a constant 0 has nothing left to prove; an
+# empty or cut miter file is no such proof.
 $(MUTANT_DIR)/%/proof.log: $(MUTANT_DIR)/%/step.aig
 	cd $(MUTANT_DIR)/$* && { /usr/bin/time -f "wall %e s" timeout $$(( $(MUTANT_SECONDS) + 600 )) \
 	    yosys-abc -c "read_aiger step.aig; print_stats; pdr -T $(MUTANT_SECONDS); print_status"; \
@@ -64,7 +68,8 @@ mutant-proofs: $(foreach m,$(MUTANT_PROOFS),$(MUTANT_DIR)/$(m)/proof.log)
 	    if grep -q '^exit 0' $$dir/proof.log && grep -q '^Property proved' $$dir/proof.log; then \
 	        echo "mutant $$m: proved ($$(grep '^wall' $$dir/proof.log))"; \
 	    elif head -2 $$dir/step.aig | awk 'NR == 1 { ok = $$4 == 0 && $$5 == 1 && $$6 == 0 } \
-	                                       NR == 2 { exit !(ok && $$0 == "0") }'; then \
+	                                       NR == 2 { constant = ok && $$0 == "0" } \
+	                                       END { exit !(NR == 2 && constant) }'; then \
 	        echo "mutant $$m: proved, the miter is a constant 0"; \
 	    else \
 	        echo "mutant $$m: NOT proved, see $$dir/proof.log"; status=1; \

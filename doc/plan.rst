@@ -148,11 +148,32 @@ normally half the samples per UI; 0 is taken as 1 and values above 8 as 8).
 For any pair at most one threshold can qualify, because *A* and *B* decide
 *j*. A pair therefore holds at most one candidate, with its threshold index.
 
-A candidate in pair *n* is timed unless a candidate of the same threshold lies
-in one of the pairs *n*-D+1 to *n*-1, which may be in the previous word (the
-hold-off). This state is carried across words. The first crossing of a noisy
-edge is thus timed and the rest are not, and two timed crossings of one
-threshold are always at least ``D`` pairs apart.
+A candidate of threshold *j* in pair *n* is timed unless a candidate of
+threshold *j* lies in one of the ``D`` pairs *n*-D to *n*-1 (the hold-off).
+These pairs can lie in the previous word, so the candidates of pairs 8 to 15
+of every word are carried to the next with their thresholds. A candidate
+holds off the next ``D`` pairs whether it is timed or not, and whether the
+compaction then drops it (section 3.4) or the timing unit finds one of its
+symbols in an invalid word (section 5.3). The first candidate of a noisy
+edge is thus timed and the rest are not, as long as they follow each other
+within ``D`` pairs, and two timed crossings of one threshold lie at least
+``D`` + 1 pairs apart.
+
+For example, with ``D`` = 2 in NRZ and ``T1`` = 0, samples ``s[n-2]`` to
+``s[n+5]`` of -100, -50, -5, 3, -2, 8, 60 and 100 cross ``T1`` in pairs *n*,
+*n*\ +1 and *n*\ +2. Pairs *n* and *n*\ +2 are rising candidates (A = 0,
+B = 3), and the falling crossing of pair *n*\ +1 is no candidate, because
+B > A. Pair *n* is timed and its candidate holds off pair *n*\ +2, so the
+edge gives one record. Release 1.4 held a candidate off only by a candidate in pairs
+*n*-D+1 to *n*-1, and timed this edge twice.
+
+The hold-off never removes an edge without noise that qualifies. Such an
+edge qualifies in pair *n* only when ``s[n-D]`` lies after the last crossing
+of its threshold, so every candidate of the edge before lies at least
+``D`` + 1 pairs earlier. Crossings ``D`` + 1 samples or more apart always lie
+that many pairs apart. At 4 samples per UI and ``D`` = 2, edges without noise
+are therefore all candidates and all timed while neighbouring edges stay at
+least 3 samples (0.75 UI) apart.
 
 A crossing needs samples ``s[n-D]`` to ``s[n+1+D]`` (taps ``s[n-1]`` to
 ``s[n+2]`` lie inside that span). If the pair's own samples are valid but the
@@ -189,6 +210,15 @@ crossing is carried in every slot while the shift holds and none is dropped.
 A second carry in a row is therefore never a drop. Only a word whose own
 crossings and the carried one exceed five drops, and it drops those beyond
 the fifth.
+
+With an edge in every UI, that bound holds while the edges advance (move
+earlier) by at most 1 UI (4 samples) over any span against a grid of exactly
+4 samples per UI, and each further UI of advance drops one crossing. Take the
+clock pattern with its crossings 0.1 sample after samples 0, 4, 8 and 12 of
+every word. An advance past 0.1 sample starts the carry, and the first drop
+comes only past 4.1 samples, so a run whose edges advance 4.2 samples, just
+over 1 UI, drops exactly one crossing, and a run that advances 4.0 samples
+drops none.
 
 4. Interpolation
 ================
@@ -443,10 +473,15 @@ address, and then its lane's histogram bank.
    histogram:  field bin[1:0] of word bin[7:2]:  if field != 65535: field = field + 1
 
 The count and bin saturate at 65,535 and the word is then left as it is.
-Within a window of at most 65,535 valid words each lane sees at most one
-record a slot, so saturation needs a window of that length with a carry in
-almost every slot. The sum of up to 65,535 TIE values of 12 bits and sign
-needs 29 bits, and 32 are kept.
+A lane takes at most one record a slot, so a window of 65,535 valid words can
+fill a count without any carry. In ``jde4`` the clock pattern at 4 samples
+per UI with its rising edges in pairs 0 and 8 gives lane 0 the rising edge of
+pair 0 (address 0x55) in every slot, so with ``WINDOW`` = 65,535 its count
+ends at 65,535 and the merged count C[0x55] of lanes 0 and 2 is 131,070.
+Only lane 0 can take more than 65,535 records in a window, from crossings
+carried into invalid slots of the window or out of its last slot, and such a
+record meets the saturated count. The sum of up to 65,535 TIE values of 12
+bits and sign needs 29 bits, and 32 are kept.
 
 Each bank update is a four-stage read-modify-write (B0 to B3) with the last
 two written words kept (B4, B5) and forwarded newest first, so that one entry
@@ -978,9 +1013,10 @@ register bits that share an enable, as four-drive gates (``ICGx4``) of up
 to 256 bits each, about 210 in all in ``jde``. The tree of a first-level
 branch then reaches few gates, and the clock tree behind each gate runs only
 in the cycles in which that gate is enabled. At a quarter of the edge rate
-on pseudo-random NRZ, lane 1 of ``jde`` takes a record in one cycle of
-eight, but its first-level gate is open for nearly every cycle, because a
-record keeps it open through all sixteen stages of the lane.
+on pseudo-random NRZ, lane 1 of ``jde`` takes 0.128 records a cycle, about
+one cycle of eight (run record "Power Breakdown of the Pseudo-Random
+Workload"), but its first-level gate is open for nearly every cycle, because
+a record keeps it open through all sixteen stages of the lane.
 
 The register block has a first-level gate of its own, enabled by the OR of
 the load conditions of its registers. The stop counter, the settings
@@ -1039,9 +1075,10 @@ is signed off with ``signoff/jde4.toml`` against its own locked limits, which
 hold every target of ``jde`` and take eight banks at 3 mW each.
 
 Both levels are laid out by the main flow from the sources of release 1.4,
-with the ``RUN`` interlock in the RTL. ``jde`` is laid out again on its
-frozen outline of 174.96 x 116.64 um, and the level parameter must not change
-its layout. Release 1.4, the metal-only change, keeps its signed-off figures.
+with the ``RUN`` interlock in the RTL. The one change of function in release
+2.0 is the hold-off of section 3.3, at both levels. ``jde`` is laid out again
+on its frozen outline of 174.96 x 116.64 um, and the level parameter must not
+change its layout. Release 1.4, the metal-only change, keeps its signed-off figures.
 Its commit holds no limits of ``jde4``, and the lock check needs a copy of
 every locked file, so it is rebuilt from that commit in a clean clone with
 no lock folder beside it, and its DEF and GDS are held to the release
@@ -1176,11 +1213,12 @@ scripted step after the tree pads early leaf nets to the latency of the
 northeast branch.
 
 The insertion cap is 350 ps at the slow corner and the skew cap 80 ps. On
-``jde`` the latest arrival was 287.3 ps at SS over a reach of 292 um from
-the pin to the northeast corner (section 13.4). The reach of ``jde4`` is
-about 317 um. Only the wire part of the insertion grows with it, so scaling
-all of ``jde``'s insertion by the reach (312 ps) overstates it, and the
-insertion is planned at 310 ps at SS, with skew within 80 ps and the port
+``jde`` the latest arrival was 287.3 ps at SS, at the read clock pin of the
+lane 1 pattern bank (section 13.4), and the reach from the pin to the
+northeast corner is 292 um. The reach of ``jde4`` is about 317 um. No layout
+of ``jde`` measured its insertion by branch, or split it into wire and
+gates, so the insertion of ``jde4`` is planned at 312 ps at SS, the whole of
+``jde``'s insertion scaled by the reach, with skew within 80 ps and the port
 registers within 44 ps of the mean arrival. The figures are to come from the
 project's clock check and sign-off's ``clocks`` on the routed ``jde4``.
 
@@ -1189,19 +1227,27 @@ project's clock check and sign-off's ``clocks`` on the routed ``jde4``.
 
 The grid of ``jde4`` keeps the layers, widths and via rules of ``jde``
 (Gotland-JDE Power Grid and Bumps, section 1), and takes each bank as 3 mW.
-The bump sites keep their pitch of 21.6 um by 38 um. Nine columns fit the
-width and are centred on it, and the last of three rows stays 20.64 um from
-the north edge, as in ``jde``, because the worst drop of ``jde`` on both
-rails lies in the bank row. The following table gives the sites for a die of
-width *W* and height *H* (um), with ``VDD`` where the sum of row and column
-index is even, so that ``VDD`` has 14 bumps and ``VSS`` 13.
+The bump sites stand for the chip's bumps, so they keep the pitch of ``jde``,
+21.6 um by 38 um, and are not moved to suit the outline. Nine columns are
+centred on the width, and the last of three rows stays 20.64 um from the
+north edge, as in ``jde``, because the worst drop of ``jde`` on both rails
+lies in the bank row. The following table gives the sites for a die of width
+*W* and height *H* (um), with ``VDD`` where the sum of row and column index
+is even, so that ``VDD`` has 14 bumps and ``VSS`` 13.
 
 =========== ==================================================================
 Rows (y)    H - 96.64, H - 58.64, H - 20.64 (about 30.1, 68.1 and 106.1)
 Columns (x) (W - 172.8) / 2 + 21.6 k, for k = 0 to 8 (from about 8.6)
-Pad, feed   as for ``jde``: 16 x 16 um, five points on every M9 strap of the
-            bump's rail that lies wholly under the pad
+Pad         16 x 16 um, centred on the site, as for ``jde``
+Feed        five points, 3.5 um apart, on every M9 strap of the bump's rail
+            that lies wholly under the pad and inside the die
 =========== ==================================================================
+
+The pad centres of columns 0 and 8 lie 172.8 um apart, so their pads stay
+inside the die only on a width of 188.8 um or more. The outline is derived
+at 54% all the same, with no floor on the width. On a narrower die the outer
+pads overhang the side edges, and they feed only the straps that lie wholly
+under them inside the die.
 
 The load rises more than the bump count. The cells grow with the
 synthesized area (1.25 times) and the banks from 18 to 24 mW, so the load of
@@ -1231,8 +1277,11 @@ come from the first static drop run on the routed ``jde4``.
 ----------
 
 The power targets of ``jde`` hold for ``jde4`` on the same three workloads.
-Each workload's full-load phase runs at the densest edge rate that its
-signal carries within 4 to 16 samples per UI, and its quarter-load phase at a
+On the pattern workload quarter load is a quarter of the full edge rate,
+four edges a cycle at full load and one at quarter load, which is the
+specification's target. The two pseudo-random workloads are further aims of
+the design. Each workload's full-load phase runs at the densest edge rate set
+for its signal within 4 to 16 samples per UI, and its quarter-load phase at a
 quarter of that rate, each within 2%. The following table gives the phases.
 
 ================== ================================== ================================== ===============
@@ -1246,14 +1295,19 @@ pseudo-random PAM4 4.0, the level walk at 4 samples   1.0, two PRBS23 bits a sym
 ================== ================================== ================================== ===============
 
 Pseudo-random NRZ carries four crossings a word only with a transition in
-every UI, which is the clock pattern, so 3.0 is its densest rate. At its
-quarter load two crossings fall in one word in 17% of the words, and lane 1
-wakes for the second. The PAM4 walk has a timed step in every UI, so its
-densest rate is four crossings a word. Its full load at 3.0, as on ``jde``,
-would never reach lane 3 and would pay the fourth lane's standing costs in
-both phases. Quarter load must stay at a quarter of its own full load.
-Pseudo-random NRZ at 1.0 crossings a word against a full load of 3.0 would
-give about 48.8%.
+every UI, which is the clock pattern. Its full load therefore keeps the
+signal of ``jde``, with a transition in three UI of four, and its 3.0
+crossings a word are taken as its densest rate. At its quarter load two
+crossings can fall in one word, and lane 1 takes the second, 0.128 records a
+cycle on ``jde`` (section 14.3). The estimate below takes the same share for
+``jde4``, whose own figure is to come from the testbench's power run of
+``jde4``. The PAM4 walk has a timed step in every UI, so its densest rate is
+four crossings a word. Its full load at 3.0, as on ``jde``, would never
+reach lane 3 and would pay the fourth lane's standing costs in both phases.
+Quarter load must stay at a quarter of its own full load. Pseudo-random NRZ
+at 1.0 crossings a word, a quarter of four lanes' rate, against its full
+load of 3.0 is estimated at about 48.8%, over 45% (run record "Four-Lane
+Power Estimate"). That phase is not run, and the figure is not measured.
 
 The following table gives the ratios measured on ``jde`` (section 14.4) and
 those estimated for ``jde4`` from the unit breakdown of ``jde``, before any
@@ -1272,9 +1326,10 @@ pseudo-random PAM4 42.7%          40.0%          3.5%           3.0%
 
 PAM4 at 3.0 crossings a word would instead give about 43.5%. The front end,
 which does not shrink with the edge rate, draws about half of the
-quarter-load power, and is where a ratio over 45% would be cut. The ratios,
-each phase's edge rate and the records taken by each lane are to come from
-the project's power check on the routed ``jde4`` with all three workloads.
+quarter-load power, and is where a ratio over 45% would be cut. The ratios
+and each phase's edge rate are to come from the project's power check on the
+routed ``jde4`` with all three workloads, and the records taken by each lane
+from the testbench's power run of ``jde4``.
 
 15.8 Figures to come
 --------------------
@@ -1289,16 +1344,17 @@ Figure                              Target or plan               Run
 =================================== ============================ ==================================================
 timed edges per lane and cycle      at least 1.0, at four edges  testbench workload run of ``jde4``
                                     a cycle
-edges dropped at 4.5 GBd            ``CNT_DROP`` = 0             testbench runs of ``jde4`` at 4.5 GBd: pattern,
-                                                                 pseudo-random NRZ and PAM4, and slow jitter that
-                                                                 forces carries in consecutive slots
+edges dropped at 4.5 GBd            ``CNT_DROP`` = 0 while the   testbench runs of ``jde4`` at 4.5 GBd: pattern,
+                                    edges advance at most 1 UI,  pseudo-random NRZ and PAM4, slow jitter within
+                                    exactly 1 for 4.2 samples    1 UI that forces carries in consecutive slots, and
+                                    (section 3.4)                the advance of 4.2 samples of section 3.4
 worst stream latency                at most 24 cycles (17, 18    every testbench run of ``jde4`` with
                                     carried)                     ``m_axis_tready`` high
 fit time                            3,540 + 4 ``HIST_SHIFT``     testbench fit and interlock runs of ``jde4``
                                     cycles
 routed utilization, derived         54% derived, at most 54.5%   utilization check on the routed ``jde4``, run
 outline                             at sign-off                  record "Four-lane derivative: first full pass"
-insertion and skew of ``clk_smp``   310 ps planned, cap 350 ps,  project's clock check, sign-off ``clocks``
+insertion and skew of ``clk_smp``   312 ps planned, cap 350 ps,  project's clock check, sign-off ``clocks``
                                     skew at most 80 ps
 static drop per rail                at most 2.5%                 first static drop run on the routed ``jde4``
 power ratios on three workloads     idle at most 15%, quarter    project's power check on the routed ``jde4``
