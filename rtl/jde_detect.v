@@ -497,6 +497,15 @@ module jde_detect #(
     end
   end
 
+  // Pairs 8 to 15 hold off the next word's first pairs
+  always @(posedge clk_front) begin
+    if (reset) begin
+      flag_previous <= 24'd0;
+    end else if ((|flag_candidate[47:24]) | (|flag_previous)) begin
+      flag_previous <= flag_candidate[47:24];
+    end
+  end
+
   always @(posedge clk_front) begin
     if (reset) begin
       flag_gap <= 15'd0;
@@ -552,42 +561,30 @@ module jde_detect #(
   // Hold-off and rank
   // --------------------------------------------------------------------------
 
-  // Timed crossings of pairs -8 to 15 by threshold, index m holding pair m-8
-  wire [47:0] timed_threshold;
-  wire [71:0] timed_history = {timed_threshold, flag_previous};
+  // Candidates of pairs -8 to 15, index m holding pair m-8
+  wire [71:0] candidate_history = {flag_candidate, flag_previous};
 
   wire [15:0]         timed;
   wire [RANKS*15-1:0] rank_step_0;
 
-  // A held-off candidate holds off nothing, so each pair waits for the
-  // outcome of the pairs before it.
   generate
     for (n = 0; n < 16; n = n + 1) begin : g_hold
-      wire [2:0] own = flag_candidate[3*n +: 3];
+      wire [2:0] own = candidate_history[3*(n+8) +: 3];
 
-      // A timed crossing of the same threshold in pairs n-D to n-1 holds it off
-      wire [2:0] held = timed_history[3*(n+7) +: 3] |
-                        ({3{distance_above[1]}} & timed_history[3*(n+6) +: 3]) |
-                        ({3{distance_above[2]}} & timed_history[3*(n+5) +: 3]) |
-                        ({3{distance_above[3]}} & timed_history[3*(n+4) +: 3]) |
-                        ({3{distance_above[4]}} & timed_history[3*(n+3) +: 3]) |
-                        ({3{distance_above[5]}} & timed_history[3*(n+2) +: 3]) |
-                        ({3{distance_above[6]}} & timed_history[3*(n+1) +: 3]) |
-                        ({3{distance_above[7]}} & timed_history[3*n +: 3]);
+      // A candidate of the same threshold in pairs n-D to n-1 holds it off,
+      // whether it was timed or not
+      wire [2:0] held = candidate_history[3*(n+7) +: 3] |
+                        ({3{distance_above[1]}} & candidate_history[3*(n+6) +: 3]) |
+                        ({3{distance_above[2]}} & candidate_history[3*(n+5) +: 3]) |
+                        ({3{distance_above[3]}} & candidate_history[3*(n+4) +: 3]) |
+                        ({3{distance_above[4]}} & candidate_history[3*(n+3) +: 3]) |
+                        ({3{distance_above[5]}} & candidate_history[3*(n+2) +: 3]) |
+                        ({3{distance_above[6]}} & candidate_history[3*(n+1) +: 3]) |
+                        ({3{distance_above[7]}} & candidate_history[3*n +: 3]);
 
-      assign timed_threshold[3*n +: 3] = own & ~held;
-      assign timed[n]                  = |timed_threshold[3*n +: 3];
+      assign timed[n] = |(own & ~held);
     end
   endgenerate
-
-  // Pairs 8 to 15 hold off the next word's first pairs
-  always @(posedge clk_front) begin
-    if (reset) begin
-      flag_previous <= 24'd0;
-    end else if ((|timed_threshold[47:24]) | (|flag_previous)) begin
-      flag_previous <= timed_threshold[47:24];
-    end
-  end
 
   // Prefix counts of timed crossings over pairs 0 to n, saturating at LANES+1
   wire [RANKS*15-1:0] rank_step_1;
