@@ -24,6 +24,19 @@ module jde_pattern_bank (
 );
 
   // --------------------------------------------------------------------------
+  // Histogram shift
+  // --------------------------------------------------------------------------
+
+  // Copied at every lane clock edge from the register block in the far
+  // corner. The setting changes only while acquisition is stopped, and the
+  // lane clock runs for several cycles before a record reaches B3.
+  reg [2:0] shift_copy;
+
+  always @(posedge clk) begin
+    shift_copy <= cfg_hist_shift;
+  end
+
+  // --------------------------------------------------------------------------
   // Pipeline registers
   // --------------------------------------------------------------------------
 
@@ -172,10 +185,10 @@ module jde_pattern_bank (
   // Round to nearest with ties away from zero: add half a step, less one for
   // a negative residual, then shift arithmetically.
   wire               negative = b3_residual[16];
-  wire        [7:0]  half     = (8'd1 << cfg_hist_shift) >> 1;
-  wire        [7:0]  rounding = half - {7'd0, negative & (|cfg_hist_shift)};
+  wire        [7:0]  half     = (8'd1 << shift_copy) >> 1;
+  wire        [7:0]  rounding = half - {7'd0, negative & (|shift_copy)};
   wire signed [17:0] biased   = {negative, b3_residual} + {10'd0, rounding};
-  wire signed [17:0] scaled   = biased >>> cfg_hist_shift;
+  wire signed [17:0] scaled   = biased >>> shift_copy;
 
   // Offset by 128 and clamp to 0..255
   wire               in_range = (&scaled[17:7]) | ~(|scaled[17:7]);

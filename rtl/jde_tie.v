@@ -40,6 +40,22 @@ module jde_tie (
   localparam [18:0] ANCHOR_OWN     = 19'd373376;
   localparam [18:0] ANCHOR_CARRIED = 19'd307840;
 
+  // --------------------------------------------------------------------------
+  // Rate settings
+  // --------------------------------------------------------------------------
+
+  // The settings come from the register block in the far corner, so each
+  // lane takes its own copy at every edge of its clock. They change only
+  // while acquisition is stopped, and the lane clock runs for several cycles
+  // before an edge reaches T1, so the copies equal them whenever they are read.
+  reg [23:0] ups_copy;
+  reg [15:0] spu_copy;
+
+  always @(posedge clk) begin
+    ups_copy <= cfg_ups;
+    spu_copy <= cfg_spu;
+  end
+
   genvar digit;
   genvar k;
 
@@ -58,7 +74,7 @@ module jde_tie (
       wire [2:0]  triple    = time_bits[2*digit +: 3];
       wire        one       = triple[1] ^ triple[0];
       wire        two       = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
-      wire [24:0] magnitude = ({25{one}} & {1'b0, cfg_ups}) | ({25{two}} & {cfg_ups, 1'b0});
+      wire [24:0] magnitude = ({25{one}} & {1'b0, ups_copy}) | ({25{two}} & {ups_copy, 1'b0});
       wire [24:0] partial   = magnitude ^ {25{triple[2]}};
       wire [35:0] placed    = {11'd0, partial} << (2 * digit);
 
@@ -114,7 +130,7 @@ module jde_tie (
   /* verilator lint_on UNUSEDSIGNAL */
 
   wire [18:0] anchor_base = edge_prev ? ANCHOR_CARRIED : ANCHOR_OWN;
-  wire [18:0] anchor      = {2'b00, edge_time} + {3'b000, cfg_spu} + anchor_base;
+  wire [18:0] anchor      = {2'b00, edge_time} + {3'b000, spu_copy} + anchor_base;
 
   reg         stage1_valid;
   reg         stage1_prev;
@@ -213,7 +229,7 @@ module jde_tie (
       wire [2:0]  triple    = whole_bits[2*digit +: 3];
       wire        one       = triple[1] ^ triple[0];
       wire        two       = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
-      wire [16:0] magnitude = ({17{one}} & {1'b0, cfg_spu}) | ({17{two}} & {cfg_spu, 1'b0});
+      wire [16:0] magnitude = ({17{one}} & {1'b0, spu_copy}) | ({17{two}} & {spu_copy, 1'b0});
       wire [16:0] partial   = magnitude ^ {17{~triple[2]}};
       wire [31:0] placed    = {14'd0, triple[2], partial} << (2 * digit);
 
@@ -230,7 +246,7 @@ module jde_tie (
     end
   endgenerate
 
-  wire [31:0] round_row  = {14'd0, ~stage2_round, {17{stage2_round}} & ~{1'b0, cfg_spu}};
+  wire [31:0] round_row  = {14'd0, ~stage2_round, {17{stage2_round}} & ~{1'b0, spu_copy}};
   wire [31:0] anchor_row = {2'b00, stage2_anchor, stage2_negative, {10{~stage2_negative}}};
   wire [31:0] last_row   = {21'd0, whole_negate[5], 10'd0};
 
@@ -267,8 +283,8 @@ module jde_tie (
 
   // UI centres m = -3, -5 and -6 lie 3, 5 and 6 times SPU / 2048 samples
   // before the centre after the edge
-  wire [17:0] spu_times_3 = {2'b00, cfg_spu} + {1'b0, cfg_spu, 1'b0};
-  wire [18:0] spu_times_5 = {3'b000, cfg_spu} + {1'b0, cfg_spu, 2'b00};
+  wire [17:0] spu_times_3 = {2'b00, spu_copy} + {1'b0, spu_copy, 1'b0};
+  wire [18:0] spu_times_5 = {3'b000, spu_copy} + {1'b0, spu_copy, 2'b00};
 
   reg         stage3_valid;
   reg         stage3_prev;
@@ -306,10 +322,10 @@ module jde_tie (
   wire [18:0] centre_offset [0:6];
 
   assign centre_offset[0] = 19'd0;
-  assign centre_offset[1] = {3'b000, cfg_spu};
-  assign centre_offset[2] = {2'b00, cfg_spu, 1'b0};
+  assign centre_offset[1] = {3'b000, spu_copy};
+  assign centre_offset[2] = {2'b00, spu_copy, 1'b0};
   assign centre_offset[3] = {1'b0, stage3_spu3};
-  assign centre_offset[4] = {1'b0, cfg_spu, 2'b00};
+  assign centre_offset[4] = {1'b0, spu_copy, 2'b00};
   assign centre_offset[5] = stage3_spu5;
   assign centre_offset[6] = {stage3_spu3, 1'b0};
 
