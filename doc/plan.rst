@@ -477,7 +477,9 @@ A lane takes at most one record a slot, so a window of 65,535 valid words can
 fill a count without any carry. In ``jde4`` the clock pattern at 4 samples
 per UI with its rising edges in pairs 0 and 8 gives lane 0 the rising edge of
 pair 0 (address 0x55) in every slot, so with ``WINDOW`` = 65,535 its count
-ends at 65,535 and the merged count C[0x55] of lanes 0 and 2 is 131,070.
+ends at 65,535 and the merged count C[0x55] of lanes 0 and 2 is 131,070. This
+holds from the second window of a run on. The first window loses the records
+of its first words, whose symbols lie before slot 0 (section 5.3).
 Only lane 0 can take more than 65,535 records in a window, from crossings
 carried into invalid slots of the window or out of its last slot, and such a
 record meets the saturated count. The sum of up to 65,535 TIE values of 12
