@@ -1883,25 +1883,34 @@ module jde_tb;
       hold_sweep(1'b0, 1);
       for (int threshold = 0; threshold < 3; threshold++)
         hold_sweep(1'b1, threshold);
-      hold_example();
+      hold_edges("hold-off example", '{-100, -50, -5, 3, -2, 8, 60, 100}, 1'b0, 1);
+
+      // Candidates in pairs n, n + 2 and n + 4, each holding off the next.
+      // A hold-off by timed crossings alone would time pair n + 4 as well.
+      hold_edges("hold-off chain, NRZ", '{-100, -50, -5, 3, -2, 8, -3, 7, 60, 100}, 1'b0, 1);
+      hold_edges("hold-off chain, PAM4, T2", '{-100, -50, -5, 3, -2, 8, -3, 7, 60, 100}, 1'b1, 2);
     endtask
 
-    // The noisy edge of the specification's hold-off example under DIST = 2:
-    // samples -100, -50, -5, 3, -2, 8, 60 and 100 from s[n-2] on cross T1
-    // rising in pairs n and n + 2 and falling in n + 1, which is no
-    // candidate. The candidate of pair n holds off the one of pair n + 2, so
-    // the edge gives one record. It is placed with pair n at every place in
-    // a word, rising and falling, with flat samples around it.
-    task automatic hold_example();
+    // Noisy edges under DIST = 2, given as samples from s[n-2] on, whose
+    // rising crossings in pairs n, n + 2 and so on are candidates and whose
+    // falling crossings between them are not, because their direction
+    // disagrees with their level codes. The specification's hold-off example
+    // is -100, -50, -5, 3, -2, 8, 60 and 100. Each candidate holds off the
+    // next, so every edge gives one record. The edge is placed with pair n
+    // at every place in a word, rising and falling, with flat samples around
+    // it, and is scaled to the band of the given threshold.
+    task automatic hold_edges(string where, int noisy [], bit pam4, int threshold);
+      int middles [3] = '{-200, 0, 200};
       int samples [$];
-      int noisy [8] = '{-100, -50, -5, 3, -2, 8, 60, 100};
+      int middle;
       int level;
       int words [16];
       int edges;
 
       errors_shown = errors;
-      edges = 0;
-      level = -100;
+      edges  = 0;
+      middle = pam4 ? middles[threshold] : 0;
+      level  = middle - 100;
       repeat (48)
         samples.push_back(level);
       for (int place = 0; place < 16; place++)
@@ -1909,8 +1918,8 @@ module jde_tb;
           while ((samples.size() + 2) % 16 != place)
             samples.push_back(level);
           foreach (noisy[i])
-            samples.push_back(rising ? noisy[i] : -noisy[i]);
-          level = rising ? 100 : -100;
+            samples.push_back(middle + (rising ? noisy[i] : -noisy[i]));
+          level = middle + (rising ? 100 : -100);
           repeat (12)
             samples.push_back(level);
           edges++;
@@ -1926,6 +1935,7 @@ module jde_tb;
       end
 
       cfg              = model.reset_config();
+      cfg.pam4         = pam4;
       cfg.thresh0      = -200;
       cfg.thresh1      = 0;
       cfg.thresh2      = 200;
@@ -1937,9 +1947,9 @@ module jde_tb;
       crafted_start();
       wait_slot(samples.size() / 16 - 3);
       run_stop();
-      check_counters("hold-off example");
-      $display("hold-off example: %0d noisy edges, %0d records", edges, recent_records.size());
-      expect_value("hold-off example: records", recent_records.size(), edges);
+      check_counters(where);
+      $display("%s: %0d noisy edges, %0d records", where, edges, recent_records.size());
+      expect_value({where, ": records"}, recent_records.size(), edges);
       crafted_words.delete();
       crafted_valid.delete();
     endtask
