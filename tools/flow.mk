@@ -2,24 +2,32 @@
 # flow.mk : synthesis, layout and equivalence of the jitter engine
 # ==============================================================================
 
-JDE_ROOT  ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
-FLOW_HOME ?= /opt/orfs/flow
-THREADS   ?= 8
+JDE_ROOT    ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
+FLOW_HOME   ?= /opt/orfs/flow
+THREADS     ?= 8
+LEVEL       ?= jde
+DESIGN_JSON ?= $(if $(filter jde,$(LEVEL)),design.json,designs/$(LEVEL).json)
 
-SYNTH_DIR   := $(JDE_ROOT)/build/synth
+# The level names the top module, the flow's design and every result folder.
+LEVEL_DIR   := $(JDE_ROOT)/build/$(LEVEL)
+SYNTH_DIR   := $(LEVEL_DIR)/synth
+NETLIST     := $(SYNTH_DIR)/$(LEVEL).v
 FLOW_DIR    := $(JDE_ROOT)/build/flow
-STAMP_DIR   := $(FLOW_DIR)/stamps
-RESULTS_DIR := $(FLOW_DIR)/results/asap7/jde/base
-REPORTS_DIR := $(FLOW_DIR)/reports/asap7/jde/base
-ECO_RESULTS := $(FLOW_DIR)/results/asap7/jde/eco
-ECO_REPORTS := $(FLOW_DIR)/reports/asap7/jde/eco
-LOG_DIR     := $(FLOW_DIR)/logs/asap7/jde/base
+STAMP_DIR   := $(FLOW_DIR)/stamps/$(LEVEL)
+RESULTS_DIR := $(FLOW_DIR)/results/asap7/$(LEVEL)/base
+REPORTS_DIR := $(FLOW_DIR)/reports/asap7/$(LEVEL)/base
+LOG_DIR     := $(FLOW_DIR)/logs/asap7/$(LEVEL)/base
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(LEVEL)/eco
+ECO_REPORTS := $(FLOW_DIR)/reports/asap7/$(LEVEL)/eco
+ECO_LOGS    := $(FLOW_DIR)/logs/asap7/$(LEVEL)/eco
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
-# The RTL as design.json lists it, else every file of rtl/
-RTL_FILES ?= $(if $(wildcard $(JDE_ROOT)/design.json),\
-    $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(JDE_ROOT)/design.json),\
-    $(patsubst $(JDE_ROOT)/%,%,$(sort $(wildcard $(JDE_ROOT)/rtl/*.v))))
+# The RTL as the level's design description lists it
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(JDE_ROOT)/$(DESIGN_JSON))
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files in $(DESIGN_JSON))
+endif
 FUNC_SDC  := constraints/jde_func.sdc
 SHIFT_SDC := constraints/jde_shift.sdc
 
@@ -54,13 +62,13 @@ endef
 # Synthesis (gatesyn)
 # ------------------------------------------------------------------------------
 
-STAGE_FILES_synth    = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
-STAGE_SETTINGS_synth =
-STAGE_RESTART_synth  = $(SYNTH_DIR)/jde.v
+STAGE_FILES_synth    = $(RTL_FILES) rtl/jde_top.vh tools/synth.tcl $(FUNC_SDC)
+STAGE_SETTINGS_synth = $(LEVEL)
+STAGE_RESTART_synth  = $(NETLIST)
 
-$(SYNTH_DIR)/jde.v: $(STAMP_DIR)/synth.sha256
+$(NETLIST): $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
-	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) JDE_TOP=jde FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) JDE_TOP=$(LEVEL) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/gatesyn.log; exit 1; }
 
@@ -85,7 +93,7 @@ CTS_SETTINGS := -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75
     -root_buf BUFx12_ASAP7_75t_SL -max_skew 40 -apply_ndr root_only
 
 # Hooks by stage; the stamps hash them, and ORFS is told to ignore their dates.
-FLOORPLAN_HOOKS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl \
+FLOORPLAN_HOOKS := flow/config.mk flow/$(LEVEL).mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl \
     flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 CTS_HOOKS       := flow/cts_pre.tcl flow/cts_post.tcl
@@ -96,7 +104,7 @@ FINISH_HOOKS    :=
 LAYOUT_HOOKS    := $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS) $(ECO_HOOKS) $(FINISH_HOOKS)
 
 STAGE_FILES_floorplan    = $(FLOORPLAN_HOOKS)
-STAGE_SETTINGS_floorplan = '$(LAYOUT_DONT_USE)'
+STAGE_SETTINGS_floorplan = '$(LAYOUT_DONT_USE)' $(LEVEL)
 STAGE_RESTART_floorplan  = $(RESULTS_DIR)/1_synth.odb
 STAGE_FILES_place        = $(PLACE_HOOKS) scripts/spare_list.tcl
 STAGE_RESTART_place      = $(RESULTS_DIR)/3_1_place_gp_skip_io.odb
@@ -119,6 +127,7 @@ LAYOUT_STAMPS := $(foreach stage,floorplan place cts grt route eco finish,$(STAM
 # otherwise merge the GDS again on every call.
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(JDE_ROOT)/flow/config.mk \
+    LEVEL=$(LEVEL) \
     FLOW_HOME=$(FLOW_HOME) \
     WORK_HOME=$(FLOW_DIR) \
     OPENROAD_EXE=/usr/local/bin/laypnr \
@@ -128,7 +137,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil -o check-klayout \
     $(foreach hook,$(LAYOUT_HOOKS),-o $(JDE_ROOT)/$(hook))
 
-$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/jde.v
+$(RESULTS_DIR)/1_2_yosys.v: $(NETLIST)
 	$(copy_if_changed)
 
 $(RESULTS_DIR)/1_2_yosys.sdc: $(JDE_ROOT)/$(FUNC_SDC)
@@ -138,7 +147,7 @@ LAYOUT_INPUTS := $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc $(LAYOU
 
 .PHONY: synth floorplan place cts grt route finish gds
 
-synth: $(SYNTH_DIR)/jde.v
+synth: $(NETLIST)
 
 floorplan place cts grt route: $(LAYOUT_INPUTS)
 	$(ORFS) $@
@@ -170,7 +179,8 @@ gds: finish
 	$(ORFS) gds
 
 # DEF of a saved stage, for sign-off and pictures
-$(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/5_1_grt.def: $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb
+$(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/5_1_grt.def: \
+        $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb
 	cd $(JDE_ROOT) && JDE_ODB=$< JDE_DEF=$@ laypnr -exit scripts/write_def.tcl > $(LOG_DIR)/$*_def.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/$*_def.log; exit 1; }
 
@@ -274,20 +284,21 @@ flow-constraints-faults: place
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
-EQ_DIR := $(realpath $(JDE_ROOT)/build)/equivalence
+EQ_DIR := $(realpath $(JDE_ROOT)/build)/$(LEVEL)/equivalence
 
 equivalence: place
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_NETLIST=$(EQ_DIR)/in/placed.v \
 	    laypnr -exit scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
-	cd $(JDE_ROOT) && gatesyn ref --top jde \
+	cd $(JDE_ROOT) && gatesyn ref --top $(LEVEL) -I rtl \
 	    --lib $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	    --lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
 	    -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) \
 	    > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' tools/equivalence.yaml > $(EQ_DIR)/job.yaml
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' -e 's|@TOP@|$(LEVEL)|g' \
+	    tools/equivalence.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck exit $$status, which is no pass"; exit 1; fi
@@ -340,42 +351,51 @@ stage-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	    echo "$(TIMING_STAGE) $$corner: $$(grep -E '^(worst slack|tns)' $$log | tr '\n' ' ')"; \
 	done
 
-# The final layout of the metal-only ECO in full under build/, a small copy
-# for the repository (runs/layout.png), and the change's area with its used
-# spares and new nets highlighted (runs/eco_change.png), which needs the GUI
-# build of OpenROAD, off screen
+# Pictures of a saved stage (PICTURE_STAGE), in full and as a small copy,
+# made by OpenROAD off screen from the stage's DEF
+PICTURE_STAGE ?= 6_final
 LAYOUT_PICTURE = cd $(JDE_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) JDE_DEF=$< \
     JDE_IMAGE=$(1) JDE_RESOLUTION=$(2) openroad -no_init -exit scripts/layout_picture.tcl \
     > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
 
-layout-picture: $(ECO_RESULTS)/6_final.def
-	$(call LAYOUT_PICTURE,$(ECO_REPORTS)/layout.png,0.1)
-	$(call LAYOUT_PICTURE,$(JDE_ROOT)/runs/layout.png,0.4)
-	cd $(JDE_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) JDE_DEF=$< \
-	    JDE_SPARES_BEFORE=$(SPARE_LIST) JDE_SPARES_AFTER=$(ECO_RESULTS)/spare_cells.txt \
-	    JDE_IMAGE=$(JDE_ROOT)/runs/eco_change.png JDE_RESOLUTION=0.03 \
-	    openroad -no_init -gui scripts/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
+layout-picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
+	$(call LAYOUT_PICTURE,$(REPORTS_DIR)/layout_$(PICTURE_STAGE).png,0.1)
+	$(call LAYOUT_PICTURE,$(REPORTS_DIR)/layout_$(PICTURE_STAGE)_small.png,0.4)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
 
 # Hand-off views of the routed layout
-VIEWS_RESULTS := $(ECO_RESULTS)
+VIEWS_RESULTS := $(RESULTS_DIR)
 include $(JDE_ROOT)/tools/views.mk
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO of release 1.3
+# Metal-only ECO of a routed release
 # ------------------------------------------------------------------------------
 
-# The RTL and bench of release 1.4 are those of 1.3 with the patches of eco/,
-# applied to a copy. Synthesis of that copy is the reference of the
-# equivalence check, and the change itself is wired from the spare cells of
-# the routed 1.3 layout.
-ECO_BUILD      := $(JDE_ROOT)/build/eco
+# A change made once the base layers are fixed starts from the routed layout
+# of a release, which make rebuilds and holds to the checksums of the file
+# that ECO_START_SUM names (sha256sum's format, with a line for 6_final.def).
+# Its RTL and bench changes are the patches of eco/, applied to a copy. Its
+# layout change is the list of functions that ECO_CHANGE names, wired from
+# the spare cells of that layout. No start and no change is recorded for the
+# layouts of release 2.0 yet, and the rules stop until both are named.
+ECO_START_SUM ?=
+ECO_CHANGE    ?=
+
+define eco_named
+	@test -n "$(ECO_START_SUM)" && test -f "$(ECO_START_SUM)" \
+	    || { echo "eco: ECO_START_SUM names no checksum file of the start layout"; exit 1; }
+	@test -n "$(ECO_CHANGE)" && test -f "$(ECO_CHANGE)" \
+	    || { echo "eco: ECO_CHANGE names no file of the change"; exit 1; }
+endef
+
+# The RTL and bench of a change are the level's sources with the patches of
+# eco/, applied to a copy. Synthesis of that copy is the reference of the
+# equivalence check.
+ECO_BUILD      := $(LEVEL_DIR)/eco
 ECO_SOURCES    := $(ECO_BUILD)/src
 ECO_SYNTH_DIR  := $(ECO_BUILD)/synth
-ECO_LOGS       := $(FLOW_DIR)/logs/asap7/jde/eco
 ECO_PATCHES    := $(sort $(wildcard $(JDE_ROOT)/eco/*.patch))
 ECO_RTL_FILES   = $(if $(wildcard $(ECO_BUILD)/design.json),\
     $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json))
@@ -386,39 +406,41 @@ ECO_ORFS := $(subst DESIGN_CONFIG=$(JDE_ROOT)/flow/config.mk,DESIGN_CONFIG=$(JDE
 
 .PHONY: eco-sources eco-synth eco-patch eco-finish
 
-# Sources of 1.4: the patches applied to a copy of rtl/, tb/, model/ and the
-# design description. The copy also links the project's other folders, so
-# that the own checks run on it as they run on the project. Sign-off reads a
-# second design description whose paths name the copy.
+# Sources of the change: the patches applied to a copy of rtl/, tb/, model/
+# and the design description. The copy also links the project's other
+# folders, so that the own checks run on it as they run on the project.
+# Sign-off reads a second design description whose paths name the copy.
 ECO_LINKED := checks constraints doc flow runs scripts signoff tests tools views
 
 eco-sources: $(ECO_SOURCES)/design.json
 
-$(ECO_SOURCES)/design.json: $(JDE_ROOT)/design.json $(ECO_PATCHES) $(JDE_ROOT)/scripts/eco_design.py \
-        $(wildcard $(JDE_ROOT)/rtl/*.v $(JDE_ROOT)/tb/* $(JDE_ROOT)/model/*)
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cd $(JDE_ROOT) && cp -r rtl tb model design.json $(ECO_SOURCES)/
+$(ECO_SOURCES)/design.json: $(JDE_ROOT)/$(DESIGN_JSON) $(ECO_PATCHES) $(JDE_ROOT)/scripts/eco_design.py \
+        $(wildcard $(JDE_ROOT)/rtl/*.v $(JDE_ROOT)/rtl/*.vh $(JDE_ROOT)/tb/* $(JDE_ROOT)/model/*)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/$(dir $(DESIGN_JSON))
+	cd $(JDE_ROOT) && cp -r rtl tb model $(ECO_SOURCES)/ && cp $(DESIGN_JSON) $(ECO_SOURCES)/$(DESIGN_JSON)
 	@for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$(basename $$patch)"; \
 	    patch -s -p1 -d $(ECO_SOURCES) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	for folder in $(ECO_LINKED); do ln -s $(JDE_ROOT)/$$folder $(ECO_SOURCES)/$$folder; done
 	ln -s "$$(cd $(JDE_ROOT)/build && pwd -P)" $(ECO_SOURCES)/build
-	cd $(JDE_ROOT) && python3 scripts/eco_design.py $(ECO_SOURCES)/design.json build/eco/src $(ECO_BUILD)/design.json
+	cd $(JDE_ROOT) && python3 scripts/eco_design.py $(ECO_SOURCES)/$(DESIGN_JSON) build/$(LEVEL)/eco/src $(ECO_BUILD)/design.json
+	test $(DESIGN_JSON) = design.json || cp $(ECO_BUILD)/design.json $(ECO_SOURCES)/design.json
 
 STAGE_FILES_eco_synth    = $(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC)
-STAGE_RESTART_eco_synth  = $(ECO_SYNTH_DIR)/jde.v
+STAGE_SETTINGS_eco_synth = $(LEVEL)
+STAGE_RESTART_eco_synth  = $(ECO_SYNTH_DIR)/$(LEVEL).v
 
-eco-synth: $(ECO_SYNTH_DIR)/jde.v
+eco-synth: $(ECO_SYNTH_DIR)/$(LEVEL).v
 
-$(ECO_SYNTH_DIR)/jde.v: $(ECO_SOURCES)/design.json $(STAMP_DIR)/eco_synth.sha256
+# The copy's own rtl/ holds the included body.
+$(ECO_SYNTH_DIR)/$(LEVEL).v: $(ECO_SOURCES)/design.json $(STAMP_DIR)/eco_synth.sha256
 	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) JDE_TOP=jde FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	cd $(JDE_ROOT) && JDE_ROOT=$(ECO_SOURCES) JDE_TOP=$(LEVEL) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(ECO_SYNTH_DIR)/gatesyn.log; exit 1; }
 
 # The change on the spare cells, as a layout script
-ECO_CHANGE := $(JDE_ROOT)/eco/run_interlock.txt
 ECO_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(PLATFORM)/lef/fakeregfile_128x64.lef
 ECO_LIBS := $(foreach vt,LVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -426,6 +448,7 @@ ECO_LIBS := $(foreach vt,LVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_
     $(foreach group,SIMPLE AO OA,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
 
 $(ECO_RESULTS)/eco_patch.tcl: $(ECO_CHANGE) $(JDE_ROOT)/scripts/eco_spares.py $(JDE_ROOT)/scripts/eco_netlist.py | finish
+	$(eco_named)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cd $(JDE_ROOT) && python3 scripts/eco_spares.py $(ECO_CHANGE) \
 	    $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.def $(SPARE_LIST) \
@@ -433,19 +456,19 @@ $(ECO_RESULTS)/eco_patch.tcl: $(ECO_CHANGE) $(JDE_ROOT)/scripts/eco_spares.py $(
 	    --patch $@.partial --report $(ECO_REPORTS)/eco_spares.rpt > /dev/null
 	mv $@.partial $@
 
-# The patch on the routed 1.3 layout, its changed nets routed again
+# The patch on the routed start layout, its changed nets routed again
 eco-patch: $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
-        $(JDE_ROOT)/flow/eco_spares.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/runs/release_1.3.sha256 \
-        $(JDE_ROOT)/scripts/spare_list.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl $(ECO_START_SUM) \
+        $(JDE_ROOT)/flow/eco_spares.tcl $(JDE_ROOT)/flow/eco_config.mk $(JDE_ROOT)/scripts/spare_list.tcl
+	$(eco_named)
 	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(JDE_ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
 	    ECO_START_DEF=$(RESULTS_DIR)/6_final.def \
-	    ECO_START_SUM=$(JDE_ROOT)/runs/release_1.3.sha256 ECO_START_SPARES=$(SPARE_LIST) \
+	    ECO_START_SUM=$(abspath $(ECO_START_SUM)) ECO_START_SPARES=$(SPARE_LIST) \
 	    ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl > /dev/null \
 	    || { tail -20 $(ECO_LOGS)/5_0_eco_patch.log; exit 1; }
 	@test -f $@ || { echo "eco: no $(notdir $@) written, see $(ECO_LOGS)/5_0_eco_patch.log"; exit 1; }
@@ -454,7 +477,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl \
 # The ECO stage must fail a patch that leaves a used spare's input on its tie
 # net, a patch that moves a cell, and a start whose DEF differs from the
 # recorded one. Each runs in a variant of its own, ecofault.
-ECO_FAULT_RESULTS := $(FLOW_DIR)/results/asap7/jde/ecofault
+ECO_FAULT_RESULTS := $(FLOW_DIR)/results/asap7/$(LEVEL)/ecofault
 ECO_FAULT_RUN = cp $(RESULTS_DIR)/6_final.odb $(ECO_FAULT_RESULTS)/5_0_start.odb; \
     cp $(RESULTS_DIR)/6_final.sdc $(ECO_FAULT_RESULTS)/5_0_start.sdc; \
     $(ECO_ORFS) run FLOW_VARIANT=ecofault RUN_SCRIPT=$(JDE_ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_0_eco_$(1) \
@@ -466,14 +489,15 @@ ECO_FAULT_RUN = cp $(RESULTS_DIR)/6_final.odb $(ECO_FAULT_RESULTS)/5_0_start.odb
 .PHONY: eco-patch-faults
 
 eco-patch-faults: $(ECO_RESULTS)/eco_patch.tcl
+	$(eco_named)
 	rm -rf $(ECO_FAULT_RESULTS) && mkdir -p $(ECO_FAULT_RESULTS)
 	awk '/eco_connect .* A1 / && !done { done = 1; next } { print }' $< > $(ECO_FAULT_RESULTS)/tied.tcl
 	{ cat $<; echo 'set moved [eco_find_inst spare_1_2]; $$moved setLocation {*}[$$moved getLocation]; $$moved setOrient MX'; } \
 	    > $(ECO_FAULT_RESULTS)/moved.tcl
 	sed 's/^[0-9a-f]\{64\}  6_final.def/0000000000000000000000000000000000000000000000000000000000000000  6_final.def/' \
-	    $(JDE_ROOT)/runs/release_1.3.sha256 > $(ECO_FAULT_RESULTS)/start.sha256
-	$(call ECO_FAULT_RUN,tied,$(JDE_ROOT)/runs/release_1.3.sha256,$(ECO_FAULT_RESULTS)/tied.tcl,is still tied or open)
-	$(call ECO_FAULT_RUN,moved,$(JDE_ROOT)/runs/release_1.3.sha256,$(ECO_FAULT_RESULTS)/moved.tcl,the change altered the cell)
+	    $(ECO_START_SUM) > $(ECO_FAULT_RESULTS)/start.sha256
+	$(call ECO_FAULT_RUN,tied,$(abspath $(ECO_START_SUM)),$(ECO_FAULT_RESULTS)/tied.tcl,is still tied or open)
+	$(call ECO_FAULT_RUN,moved,$(abspath $(ECO_START_SUM)),$(ECO_FAULT_RESULTS)/moved.tcl,the change altered the cell)
 	$(call ECO_FAULT_RUN,start,$(ECO_FAULT_RESULTS)/start.sha256,$<,the release recorded)
 
 # No repair follows: a metal-only change adds no cell, so the routed patch
@@ -484,3 +508,13 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_route.odb
 
 eco-finish: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) finish
+
+# The change's area with its used spares and new nets highlighted, which
+# needs the GUI build of OpenROAD, off screen
+eco-picture: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_LOGS)
+	cd $(JDE_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) JDE_DEF=$< \
+	    JDE_SPARES_BEFORE=$(SPARE_LIST) JDE_SPARES_AFTER=$(ECO_RESULTS)/spare_cells.txt \
+	    JDE_IMAGE=$(ECO_REPORTS)/eco_change.png JDE_RESOLUTION=0.03 \
+	    openroad -no_init -gui scripts/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
