@@ -4,16 +4,34 @@
 
 JDE_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 SIGNOFF  ?= signoff
-CONFIG   := signoff/jde.toml
 
-.PHONY: all test bench mutants early views signoff eco-checks qscale clean
+# ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+# jde is the three-lane macro, jde4 the four-lane one. Each has its own top
+# module, design description, sign-off configuration and build folders.
+LEVELS := jde jde4
+LEVEL  ?= jde
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is '$(LEVEL)', which is none of $(LEVELS))
+endif
+
+DESIGN_JSON := $(if $(filter jde,$(LEVEL)),design.json,designs/$(LEVEL).json)
+CONFIG      := signoff/$(LEVEL).toml
+CHECKS_DIR  := $(JDE_ROOT)/build/$(LEVEL)/checks
+SIGNOFF_OUT := build/$(LEVEL)/signoff
+
+.PHONY: all test test-level bench mutants early views signoff signoff-level eco-checks qscale clean
 
 all: place
 
 # Tool-specific stages: synthesis, layout, equivalence
 include tools/flow.mk
 
-# The project's own checks of targets that sign-off does not measure
+# The project's own checks of targets that sign-off does not measure. They
+# read the level's results, synthesized netlist, spare list and design
+# description from the variables set above and in tools/flow.mk.
 include checks/checks.mk
 
 # Equivalence proofs of mutant survivors, outside CI
@@ -31,18 +49,18 @@ qscale:
 # Verification
 # ------------------------------------------------------------------------------
 
-bench: eco-sources
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+bench:
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
-mutants: eco-sources
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
+mutants:
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only mutants --out $(SIGNOFF_OUT)-mutants
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC of the routed layout in
-# build/views; a view that is missing or empty fails the target.
+# build/views/LEVEL; a view that is missing or empty fails the target.
 views: $(VIEW_FILES)
 	@status=0; for view in $(VIEW_FILES); do \
 	    [ -s $$view ] || { echo "views: $$view is missing or empty"; status=1; }; \
@@ -53,38 +71,48 @@ views: $(VIEW_FILES)
 # ------------------------------------------------------------------------------
 
 early: place $(RESULTS_DIR)/3_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff-early
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(SIGNOFF_OUT)-early
 
-# Continuous integration: sources, bench and mutants, then the flow through
-# placement with its own checks, equivalence and the early sign-off
-test: eco-sources
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+# Continuous integration, for every level in turn: sources, bench and
+# mutants, then the flow through placement with its own checks, equivalence
+# and the early sign-off. Every level runs, and any failure fails the target.
+test:
+	@status=0; for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level test-level || { echo "test: $$level failed"; status=1; }; \
+	done; exit $$status
+
+test-level:
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-ci
 	$(MAKE) flow-check flow-check-faults flow-constraints flow-constraints-faults
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(ECO_CHECKS) check-bench-second
+	$(MAKE) check-bench-second
 
-# The own checks of the release: the ECO's layout, with the patched sources.
-# The flop of the change that no chain reaches is listed with its reason.
-ECO_CHECKS = $(MAKE) --no-print-directory -C $(JDE_ROOT)/build/eco/src -f checks/checks.mk \
-    JDE_ROOT=$(JDE_ROOT)/build/eco/src RESULTS_DIR=$(ECO_RESULTS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-    CHECKS_DIR=$(JDE_ROOT)/build/eco/checks UNSCANNED_LIST=$(JDE_ROOT)/eco/unscanned_flops.txt \
-    PLACED_RESULTS_DIR=$(RESULTS_DIR)
+# The own checks of an ECO's layout, with the patched sources
+ECO_UNSCANNED ?= none
+ECO_CHECKS = $(MAKE) --no-print-directory -C $(ECO_SOURCES) -f checks/checks.mk \
+    JDE_ROOT=$(ECO_SOURCES) LEVEL=$(LEVEL) DESIGN_JSON=design.json RESULTS_DIR=$(ECO_RESULTS) \
+    SYNTH_DIR=$(ECO_SYNTH_DIR) CHECKS_DIR=$(ECO_BUILD)/checks SPARE_LIST=$(ECO_RESULTS)/spare_cells.txt \
+    UNSCANNED_LIST=$(ECO_UNSCANNED) PLACED_RESULTS_DIR=$(RESULTS_DIR)
 
 eco-checks: eco-finish
 	$(ECO_CHECKS) -k checks
 
-# The 1.3 layout to GDS, its metal-only ECO, the hand-off views, the sign-off
-# command in full, then the project's own checks of the routed design. Every
-# part runs, and any failure fails the target.
-signoff: eco-finish eco-synth
+# Every level from its sources to GDS, its hand-off views, the sign-off
+# command in full, then the project's own checks of the routed design. The
+# levels run one after the other, so that two whole sign-off runs never
+# share the machine. Every part runs, and any failure fails the target.
+signoff:
+	@status=0; for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || { echo "signoff: $$level failed"; status=1; }; \
+	done; exit $$status
+
+signoff-level: gds
 	@status=0; \
 	$(MAKE) views || status=1; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff || status=1; \
-	$(MAKE) eco-patch-faults || status=1; \
-	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final \
-	    CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_REPORTS=$(ECO_REPORTS) || status=1; \
-	$(ECO_CHECKS) -k checks || status=1; \
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_OUT)-full || status=1; \
+	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 clean:

@@ -5,9 +5,16 @@
 HOOK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 JDE_ROOT := $(patsubst %/,%,$(dir $(HOOK_DIR)))
 
-export DESIGN_NAME     = jde
-export DESIGN_NICKNAME = jde
+# The level (jde or jde4) is the top module and the name of every result.
+LEVEL ?= jde
+
+export DESIGN_NAME     = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM        = asap7
+export JDE_LEVEL       = $(LEVEL)
+
+# Outline, bank row and grid of the level
+include $(HOOK_DIR)/$(LEVEL).mk
 
 # ------------------------------------------------------------------------------
 # Design
@@ -45,20 +52,15 @@ export LAYER_PARASITICS_FILE = $(HOOK_DIR)/layer_rc.tcl
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline holds the cell area measured at RTL freeze at the target
-# utilization, and is the one fixed then (174.96 x 116.64 um). The six banks are 280.9 um2
-# each. The die is 1.5:1, its width on 0.432 um (site and M5 track). Rows
-# start on the 0.27 um grid, and the core ends on the 2.16 um grid (row and
-# M4 track), so that the banks sit flush with it on track; the height allows
-# half a grid step for that. The core starts 1.296 um in, where the first
-# pattern bank's pins (its east edge at 9.656 um) lie between two M5 tracks;
-# at 1.35 um a track ran along the pin ends, and the router left 105
-# end-of-line and spacing faults there (run record "Detailed route of three
-# lanes"). The power change grew the cells past this outline; the small
-# cells, scan chains by clock gate and delay cells for hold brought them back
-# within it (run record "Area recovery").
-CELL_AREA_UM2   = 8610
-BANK_AREA_UM2   = 1685
+# The outline holds the level's cell area (flow/LEVEL.mk) and its banks at
+# the target utilization. The die is 1.5:1, its width on 0.432 um (site and
+# M5 track). Rows start on the 0.27 um grid, and the core ends on the 2.16 um
+# grid (row and M4 track), so that the banks sit flush with it on track; the
+# height allows half a grid step for that. The core starts 1.296 um in, where
+# the first pattern bank's pins (its east edge at 9.656 um) lie between two
+# M5 tracks; at 1.35 um a track ran along the pin ends, and the router left
+# 105 end-of-line and spacing faults there (run record "Detailed route of
+# three lanes").
 UTILIZATION_PCT = 54
 ASPECT_RATIO    = 1.5
 CORE_MARGIN_UM  = 1.296

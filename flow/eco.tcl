@@ -198,6 +198,52 @@ proc destroy_wires {nets} {
     }
 }
 
+# Cells named as sources of the router's violations
+proc knot_cells {block report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set cells {}
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $name]
+        }
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Moves the cells by legalization with two free sites each side, all other
+# cells locked, and returns their signal and clock nets by name.
+proc open_knots {block cells} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -instances [lmap inst $cells {$inst getName}] -left 2 -right 2
+    detailed_placement
+    set_placement_padding -instances [lmap inst $cells {$inst getName}] -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
 # The global route stage's capacity by layer, which also clears old
 # congestion reports.
 source $flow_dir/grt_pre.tcl
@@ -234,6 +280,7 @@ set no_pin      {}
 set untouchable {}
 set rerouted    {}
 set touched     {}
+set opened      {}
 set round_log   {}
 for {set round 1} {$round <= $rounds} {incr round} {
     set hold_ends  [all_ends $timing hold_ends]
@@ -394,6 +441,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lappend rerouted {*}[dict keys $nets]
         destroy_wires [dict values $nets]
     }
+
+    # A knot that the router cannot open is given room: the cells that its
+    # violations name move to the nearest sites with two free sites on each
+    # side, every other cell locked, and their nets are routed again. Seen
+    # once at the pins of two abutting cells in the fit sequencer of four
+    # lanes (DRT-9910, three end-of-line faults on M2 after six rounds).
+    for {set attempt 1} {$attempt <= 2 && [file exists $drc_report] && [file size $drc_report] > 0} {incr attempt} {
+        set cells [knot_cells $block $drc_report]
+        if {![llength $cells]} break
+        global_route -start_incremental
+        set nets [open_knots $block $cells]
+        destroy_wires [dict values $nets]
+        global_route -end_incremental
+        detailed_route {*}$route_args
+        lappend opened {*}[lmap inst $cells {$inst getName}]
+        set touched [dict merge $touched $nets]
+        puts "eco: knot at [lmap inst $cells {$inst getName}] given room, [dict size $nets] nets routed again"
+    }
     if {[file exists $drc_report] && [file size $drc_report] > 0} {
         error "eco: the router left violations ($drc_report)"
     }
@@ -458,6 +523,7 @@ puts $summary "cells added               [llength $added], of which [llength $de
 puts $summary "cells resized             [llength [lsort -unique $resized]]"
 puts $summary "cells moved               [llength [lsort -unique $moved]]"
 puts $summary "nets routed again         [dict size $touched], and [llength $rerouted] after DRT-1231"
+puts $summary "cells given room at knots [llength [lsort -unique $opened]]"
 puts $summary "ends without setup room   [llength $no_room]"
 puts $summary "ends on no input pin      [llength $no_pin]"
 puts $summary "ends on dont_touch nets   [llength $untouchable]"

@@ -26,7 +26,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # 3 mW each in a small area, so the M8 and M9 straps are as wide as the rules allow
 # (2 um) and three times as dense as at first; at 1.6 um on a 21.6 um pitch
 # the drop reached 5.7% at the first lane's histogram bank (run record
-# "Static drop at the bank row").
+# "Static drop at the bank row"). Their pitch is the level's.
+set top_pitch   $::env(PDN_TOP_PITCH_UM)
+set top_spacing [format %.3f [expr {$top_pitch / 2 - 2.0}]]
 
 # Layer   width   spacing   pitch   offset
 add_pdn_stripe -grid core -layer M1 -width 0.018                -pitch 0.54 -offset 0     -followpins
@@ -34,8 +36,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018                -pitch 0.54 -off
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 5.4  -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.600 -pitch 7.2  -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.600 -pitch 7.2  -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing $top_spacing -pitch $top_pitch -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing $top_spacing -pitch $top_pitch -offset 2.000
 
 # The default via arrays from M6 up break the cut spacing of the rule deck, so
 # the cuts are pitched apart by hand.

@@ -6,18 +6,51 @@
 
 Usage: bump_sources.py DEF
 
-The bumps stand in three rows and eight columns, VDD and VSS alternating
-along each row and from row to row. Each bump is a square pad; every M9 strap
-of its rail that lies wholly under the pad is fed at five points along it.
+The chip's bumps stand on a grid of 21.6 um columns and 38 um rows whose
+first site lies 10.5 um east and 20 um north of the macro's southwest
+corner. Every site whose pad lies inside the die outline of the DEF is a
+bump, VDD and VSS alternating along each row and from row to row, so the
+three-lane outline holds three rows of eight. Each bump is a square pad;
+every M9 strap of its rail that lies wholly under the pad is fed at five
+points along it.
 """
 
 import re
 import sys
 
-ROWS_UM = (20.0, 58.0, 96.0)
-COLUMNS_UM = tuple(10.5 + 21.6 * column for column in range(8))
+FIRST_COLUMN_UM = 10.5
+FIRST_ROW_UM = 20.0
+COLUMN_PITCH_UM = 21.6
+ROW_PITCH_UM = 38.0
 PAD_UM = 16.0
 ALONG_UM = (-7.0, -3.5, 0.0, 3.5, 7.0)
+
+
+def die_outline(def_path):
+    """Width and height of the die in um."""
+    units = 1000.0
+    with open(def_path) as handle:
+        for line in handle:
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = float(found.group(1))
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                low_x, low_y, high_x, high_y = (int(value) for value in found.groups())
+                if low_x or low_y:
+                    sys.exit(f"bump_sources: the die of {def_path} starts at ({low_x}, {low_y}), not at the origin")
+                return high_x / units, high_y / units
+    sys.exit(f"bump_sources: no DIEAREA in {def_path}")
+
+
+def sites(first, pitch, extent):
+    """Centres of the sites along one side whose pads lie inside the die."""
+    found = []
+    centre = first
+    while centre + PAD_UM / 2 <= extent:
+        found.append(round(centre, 3))
+        centre += pitch
+    return found
 
 
 def m9_straps(def_path):
@@ -50,12 +83,19 @@ def m9_straps(def_path):
 
 
 def main():
+    if len(sys.argv) != 2:
+        sys.exit(__doc__)
+    width, height = die_outline(sys.argv[1])
+    columns = sites(FIRST_COLUMN_UM, COLUMN_PITCH_UM, width)
+    rows = sites(FIRST_ROW_UM, ROW_PITCH_UM, height)
+    if not columns or not rows:
+        sys.exit(f"bump_sources: no bump site fits the die of {width} x {height} um")
     straps = m9_straps(sys.argv[1])
     if not straps["VDD"] or not straps["VSS"]:
         sys.exit("bump_sources: no vertical M9 straps of VDD and VSS in the DEF")
     points = {"VDD": [], "VSS": []}
-    for row, y in enumerate(ROWS_UM):
-        for column, x in enumerate(COLUMNS_UM):
+    for row, y in enumerate(rows):
+        for column, x in enumerate(columns):
             rail = "VDD" if (row + column) % 2 == 0 else "VSS"
             under = sorted(s for s in straps[rail] if abs(s - x) <= PAD_UM / 2 - 1.0)
             if not under:

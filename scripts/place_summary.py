@@ -26,7 +26,7 @@ def instance_modules(rtl_dir):
     """Map each instance name of the RTL to the module it instantiates."""
     pattern = re.compile(r"\b(jde_\w+|fakeregfile_\w+|ICG\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(")
     modules = {}
-    for path in sorted(pathlib.Path(rtl_dir).glob("*.v")):
+    for path in sorted(pathlib.Path(rtl_dir).glob("*.v*")):
         text = re.sub(r"//[^\n]*", "", path.read_text())
         for module, instance in pattern.findall(text):
             if not instance.startswith("jde_") and instance not in ("module",):
@@ -53,7 +53,7 @@ def module_path(name, modules):
     """Modules from the top down to the instance, generate blocks left out."""
     levels = split_name(name)[:-1]
     found = [modules[level] for level in levels if level in modules]
-    return "/".join(["jde"] + found)
+    return "/".join(["top"] + found)
 
 
 def lane_free(unit):

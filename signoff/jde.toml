@@ -3,28 +3,13 @@
 # ==============================================================================
 
 include = "signoff/jde.limits.toml"
-design  = "build/eco/design.json"
+design  = "design.json"
 
-# Release 1.4 is a metal-only ECO of the routed layout of release 1.3. Its
-# RTL and bench are those of 1.3 with the patches of eco/, which make applies
-# to a copy under build/eco/src, and files.synth is that copy synthesized.
+# The three-lane macro, laid out by the main flow on its frozen outline
 [files]
-synth = "build/eco/synth/jde.v"
-def   = "build/flow/results/asap7/jde/eco/6_final.def"
-gds   = "build/flow/results/asap7/jde/eco/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Frozen layout
-# ------------------------------------------------------------------------------
-
-# The ECO starts from the routed layout of release 1.3, which make rebuilds
-# from the same sources and holds to the checksum in runs/. The change is
-# wired in metal from spare cells that the main flow placed, so every cell,
-# fill included, stays where it was.
-[frozen]
-start  = "build/flow/results/asap7/jde/base/6_final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: only wires and vias may differ from the routed 1.3 layout"
+synth = "build/jde/synth/jde.v"
+def   = "build/flow/results/asap7/jde/base/6_final.def"
+gds   = "build/flow/results/asap7/jde/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -97,15 +82,15 @@ reason = "slot 3 of the stream word has no lane with three lanes and is held low
 # from the routed layout.
 [[rebuilt]]
 committed = "views/jde.lef"
-built     = "build/views/jde.lef"
+built     = "build/views/jde/jde.lef"
 
 [[rebuilt]]
 committed = "views/jde_SS.lib"
-built     = "build/views/jde_SS.lib"
+built     = "build/views/jde/jde_SS.lib"
 
 [[rebuilt]]
 committed = "views/jde_FF.lib"
-built     = "build/views/jde_FF.lib"
+built     = "build/views/jde/jde_FF.lib"
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -7,6 +7,7 @@ source [file join [file dirname [file normalize [info script]]] libraries.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set view     $::env(JDE_VIEW)
 set corner   $::env(JDE_CORNER)
+set macro    u_$::env(JDE_LEVEL)
 
 # ------------------------------------------------------------------------------
 # Design
@@ -30,7 +31,7 @@ if {$view eq "model"} {
     error "compare_timing: JDE_VIEW is $view, not model or flat"
 }
 read_verilog $::env(JDE_TOP)
-link_design jde_top
+link_design $::env(JDE_LEVEL)_top
 set ideal_clock_ports $::env(JDE_IDEAL_CLOCK_PORTS)
 read_sdc $::env(JDE_TOP_SDC)
 
@@ -55,7 +56,7 @@ if {$view eq "flat"} {
             error "compare_timing: unparsed driver '$name' in the annotation report"
         }
         foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver]] {
-            if {[string match u_jde/* [get_full_name $pin]]} {
+            if {[string match $macro/* [get_full_name $pin]]} {
                 lappend bare $name
                 break
             }
@@ -132,7 +133,7 @@ set_timing_derate -late  1.0 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 foreach clock {clk_smp clk_ring} {
     if {$view eq "model"} {
-        set pin [get_pins u_jde/$clock]
+        set pin [get_pins $macro/$clock]
         foreach property {arrival_min_rise arrival_max_rise slew_min_rise slew_max_rise} {
             puts $output [join [list clock $clock $property [get_property $pin $property]] \t]
         }
@@ -143,7 +144,7 @@ foreach clock {clk_smp clk_ring} {
     set latest -1e30
     set total 0.0
     foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
-        if {![string match u_jde/* [get_full_name $pin]]} continue
+        if {![string match $macro/* [get_full_name $pin]]} continue
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
         set earliest [expr {min($earliest, $early)}]

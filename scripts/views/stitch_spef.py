@@ -72,6 +72,15 @@ def top_net(macro, port):
     return f"{net}[{bit}]"
 
 
+def top_module(path):
+    """Name of the first module of the top netlist."""
+    for line in open(path):
+        found = re.match(r"\s*module\s+(\w+)", line)
+        if found:
+            return found.group(1)
+    fail(f"no module in {path}")
+
+
 def main():
     if len(sys.argv) != 5:
         fail("usage: stitch_spef.py TOP_NETLIST INSTANCE MACRO_SPEF OUTPUT")
@@ -119,7 +128,7 @@ def main():
         for line in spef:
             words = line.split()
             if line.startswith("*DESIGN "):
-                out.write('*DESIGN "jde_top"\n')
+                out.write(f'*DESIGN "{top_module(top_path)}"\n')
                 continue
             if line.startswith("*") and not line.startswith("*D_NET") and words and words[0] in (
                     "*NAME_MAP", "*PORTS", "*CONN", "*CAP", "*RES", "*END"):

@@ -19,4 +19,4 @@ read_sdc $::env(JDE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(JDE_SPEF)
 
-write_timing_model -library_name jde_$corner -cell_name jde $::env(JDE_LIBERTY)
+write_timing_model -library_name $::env(JDE_LEVEL)_$corner -cell_name $::env(JDE_LEVEL) $::env(JDE_LIBERTY)
