@@ -246,7 +246,7 @@ area-breakdown:
 SPARE_LIST := $(RESULTS_DIR)/spare_cells.txt
 include $(JDE_ROOT)/tools/spare_faults.mk
 
-FLOORPLAN_CHECK = JDE_ODB=$(RESULTS_DIR)/3_place.odb laypnr -exit scripts/check_floorplan.tcl
+FLOORPLAN_CHECK = JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_LEVEL=$(LEVEL) laypnr -exit scripts/check_floorplan.tcl
 
 flow-check: place
 	cd $(JDE_ROOT) && JDE_SPARES=$(SPARE_LIST) $(FLOORPLAN_CHECK)
@@ -254,7 +254,8 @@ flow-check: place
 # The floorplan check must fail each rule that a spoiled copy breaks, and a
 # spoiled spare list.
 flow-check-faults: place
-	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_SPARES=$(SPARE_LIST) laypnr -exit tests/cases/floorplan_faults.tcl
+	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_LEVEL=$(LEVEL) JDE_SPARES=$(SPARE_LIST) \
+	    laypnr -exit tests/cases/floorplan_faults.tcl
 	$(call spare_list_faults,$(RESULTS_DIR)/3_place.odb,$(SPARE_LIST),$(REPORTS_DIR)/floorplan_spares,$(FLOORPLAN_CHECK),FAIL spare_cells)
 
 # Constraints, macros and supplies of the placed design, in each mode
