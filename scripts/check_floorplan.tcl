@@ -2,8 +2,9 @@
 # check_floorplan.tcl : placed design against the floorplan and scan rules
 # ==============================================================================
 
-# Reads the loaded database and flow/config.mk; prints one line a rule and
-# ends with the counts. Settings that the rules need come from config.mk.
+# Reads the loaded database, flow/config.mk and the level's settings
+# (JDE_LEVEL, flow/LEVEL.mk); prints one line a rule and ends with the
+# counts.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set passed   0
@@ -49,17 +50,26 @@ proc um {value} {
 # Settings
 # ------------------------------------------------------------------------------
 
+set level [expr {[info exists ::env(JDE_LEVEL)] ? $::env(JDE_LEVEL) : "jde"}]
 set settings {}
-set config [open $root/flow/config.mk]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^(?:export\s+)?([A-Z_0-9]+)\s*:?=\s*(\S.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+foreach file [list $root/flow/config.mk $root/flow/$level.mk] {
+    if {![file readable $file]} {
+        verdict settings 0 "no settings file $file for the level $level"
+        puts "$passed passed, $failed failed"
+        exit 1
     }
+    set config [open $file]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^(?:export\s+)?([A-Z_0-9]+)\s*:?=\s*(\S.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        }
+    }
+    close $config
 }
-close $config
-foreach key {UTILIZATION_PCT ASPECT_RATIO BANK_CHANNEL_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach key {UTILIZATION_PCT ASPECT_RATIO CORE_MARGIN_UM CELL_AREA_UM2 BANK_AREA_UM2 BANK_CHANNEL_UM
+             MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $key]} {
-        verdict settings 0 "config.mk sets no $key"
+        verdict settings 0 "config.mk and $level.mk set no $key"
         puts "$passed passed, $failed failed"
         exit 1
     }
@@ -70,6 +80,38 @@ set channel [dict get $settings BANK_CHANNEL_UM]
 
 set die  [$block getDieArea]
 set core [$block getCoreArea]
+
+# ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+# The block is named after the level, and its lane count is the one that
+# the level's top module sets.
+set lanes_rtl ""
+if {[file readable $root/rtl/$level.v]} {
+    set handle [open $root/rtl/$level.v]
+    regexp {parameter\s+LANES\s*=\s*([0-9]+)} [read $handle] -> lanes_rtl
+    close $handle
+}
+set level_banks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr level_banks
+    }
+}
+verdict level [expr {[$block getName] eq $level && $lanes_rtl ne "" && $level_banks == 2 * $lanes_rtl}] \
+    "block [$block getName] for the level $level, [expr {$lanes_rtl eq "" ? "no LANES in rtl/$level.v" : "$lanes_rtl lanes in rtl/$level.v"}], $level_banks banks placed"
+
+# The outline that the level's settings derive: the cells and banks at the
+# target utilization, 1.5:1, the width on 0.432 um and half a row grid of
+# height to spare, as flow/config.mk writes it.
+set core_need [expr {([dict get $settings CELL_AREA_UM2] + [dict get $settings BANK_AREA_UM2]) * 100.0 / $target_util}]
+set margin    [dict get $settings CORE_MARGIN_UM]
+set width     [expr {ceil($target_aspect * (sqrt($core_need / $target_aspect) + 2 * $margin + 1.08) / 0.432 - 1e-6) * 0.432}]
+set height    [expr {$width / $target_aspect}]
+verdict outline [expr {abs([um [$die dx]] - $width) < 0.002 && abs([um [$die dy]] - $height) < 0.002
+                       && [$die xMin] == 0 && [$die yMin] == 0}] \
+    [format "die %.3f x %.3f um, settings of %s derive %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $level $width $height]
 
 # ------------------------------------------------------------------------------
 # Outline and utilization

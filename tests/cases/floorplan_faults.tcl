@@ -27,7 +27,7 @@ set die [$block getDieArea]
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - $height}] \
     [expr {[$die xMax] / 2 + $height}] [$die yMax]
 
-# The lane 2 channel left without its soft blockage
+# A lane channel left without its soft blockage
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         odb::dbBlockage_destroy $blockage
@@ -47,16 +47,45 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Chain 1 cut after its first flop, which the port reaches directly or
+# through its buffer
+set net [[$block findBTerm "scan_in\[1\]"] getNet]
+set first ""
+for {set depth 0} {$depth < 4 && $first eq ""} {incr depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set first [$iterm getInst]
+        } else {
+            set net [[[$iterm getInst] findITerm Y] getNet]
+        }
+        break
+    }
+}
+if {$first eq ""} {
+    error "floorplan_faults: found no first flop on chain 1"
+}
+foreach iterm [[[$first findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        $iterm disconnect
+        $iterm connect [odb::dbNet_create $block spoiled_cut]
+        break
+    }
+}
+
 # A buffer on scan_en that drives nothing
 set idle [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] spoiled_idle]
 [$idle findITerm A] connect [[$block findBTerm scan_en] getNet]
 [$idle findITerm Y] connect [odb::dbNet_create $block spoiled_idle_out]
 
+# The settings of the other level
+set ::env(JDE_LEVEL) [expr {[$block getName] eq "jde" ? "jde4" : "jde"}]
+
 set ::keep_running 1
 source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] scripts check_floorplan.tcl]
 
 set missed {}
-foreach rule {macro_orientation pin_sides keepouts clock_gate_enables cell_loads} {
+foreach rule {level outline macro_orientation pin_sides keepouts scan_chains clock_gate_enables cell_loads} {
     if {[dict get $verdicts $rule]} {
         lappend missed $rule
     }
