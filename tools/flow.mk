@@ -285,7 +285,8 @@ flow-constraints-faults: place
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
-EQ_DIR := $(realpath $(JDE_ROOT)/build)/$(LEVEL)/equivalence
+# The folder is resolved when the rule runs, once placement has made it.
+EQ_DIR = $(or $(realpath $(JDE_ROOT)/build),$(error equivalence: no build folder))/$(LEVEL)/equivalence
 
 equivalence: place
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
