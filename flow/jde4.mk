@@ -6,16 +6,16 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The first outline is an estimate. The first synthesis of four lanes (RTL of
-# commit 6744a05) gave 71,502 cells and 10,394 um2 with eight banks at their
-# Liberty area of 275.2 um2, so 8,193 um2 of standard cells. The three-lane
-# block of the same commit grew from 6,668 um2 of standard cells after
-# synthesis to 8,061 um2 when routed (cells, taps, clock and hold buffers
-# and spares, without fill), by a factor of 1.209. The same growth gives
-# 9,900 um2 for four lanes, and with eight banks of 280.9 um2 the outline is
-# 189.216 x 126.144 um. The outline is derived again from the routed area of
-# the first layout on it.
-CELL_AREA_UM2 = 9900
+# The outline holds the routed area of the first layout of four lanes at the
+# target utilization. That layout ran on an outline estimated from the first
+# synthesis (RTL of commit 6744a05: 71,502 cells and 10,394 um2 with eight
+# banks at their Liberty area of 275.2 um2, so 8,193 um2 of standard cells),
+# grown as the three-lane block of the same commit grew from synthesis to
+# its routed layout (6,668 to 8,061 um2, a factor of 1.209): 9,900 um2 and
+# 189.216 x 126.144 um. Routed, it held 9,817 um2 of cells, taps, clock and
+# hold buffers and spares without fill, 53.1% of its core with the banks.
+# With eight banks of 280.9 um2 the outline is 188.784 x 125.856 um.
+CELL_AREA_UM2 = 9817
 BANK_AREA_UM2 = 2247
 
 # ------------------------------------------------------------------------------
