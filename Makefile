@@ -75,18 +75,21 @@ early: place $(RESULTS_DIR)/3_place.def
 
 # Continuous integration, for every level in turn: sources, bench and
 # mutants, then the flow through placement with its own checks, equivalence
-# and the early sign-off. Every level runs, and any failure fails the target.
+# and the early sign-off. Every part of every level runs, and any failure
+# fails the target.
 test:
 	@status=0; for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level test-level || { echo "test: $$level failed"; status=1; }; \
 	done; exit $$status
 
 test-level:
-	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-ci
-	$(MAKE) flow-check flow-check-faults flow-constraints flow-constraints-faults
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-bench-second
+	@status=0; \
+	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-ci || status=1; \
+	$(MAKE) flow-check flow-check-faults flow-constraints flow-constraints-faults || status=1; \
+	$(MAKE) equivalence || status=1; \
+	$(MAKE) early || status=1; \
+	$(MAKE) check-bench-second || status=1; \
+	exit $$status
 
 # The own checks of an ECO's layout, with the patched sources
 ECO_UNSCANNED ?= none
