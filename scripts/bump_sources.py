@@ -4,24 +4,26 @@
 # ==============================================================================
 """Print the [power] sources of the sign-off configuration for a DEF.
 
-Usage: bump_sources.py DEF
+Usage: bump_sources.py DEF --columns N [--first-column X]
 
-The chip's bumps stand on a grid of 21.6 um columns and 38 um rows whose
-first site lies 10.5 um east and 20 um north of the macro's southwest
-corner. Every site whose pad lies inside the die outline of the DEF is a
-bump, VDD and VSS alternating along each row and from row to row, so the
-three-lane outline holds three rows of eight. Each bump is a square pad;
-every M9 strap of its rail that lies wholly under the pad is fed at five
-points along it.
+The bumps are the chip's, on a pitch of 21.6 um in x and 38 um in y. They
+stand in three rows, the last 20.64 um from the north edge of the die
+outline in the DEF, and in N columns from X, or centred on the width
+where no X is given. VDD and VSS alternate along each row and from row to
+row, VDD where the sum of row and column index is even. Each bump is a
+16 um square pad, which may overhang a side edge; every M9 strap of its
+rail that lies wholly under the pad, inside the die, is fed at five points
+along it.
 """
 
+import argparse
 import re
 import sys
 
-FIRST_COLUMN_UM = 10.5
-FIRST_ROW_UM = 20.0
 COLUMN_PITCH_UM = 21.6
 ROW_PITCH_UM = 38.0
+ROWS = 3
+NORTH_MARGIN_UM = 20.64
 PAD_UM = 16.0
 ALONG_UM = (-7.0, -3.5, 0.0, 3.5, 7.0)
 
@@ -41,16 +43,6 @@ def die_outline(def_path):
                     sys.exit(f"bump_sources: the die of {def_path} starts at ({low_x}, {low_y}), not at the origin")
                 return high_x / units, high_y / units
     sys.exit(f"bump_sources: no DIEAREA in {def_path}")
-
-
-def sites(first, pitch, extent):
-    """Centres of the sites along one side whose pads lie inside the die."""
-    found = []
-    centre = first
-    while centre + PAD_UM / 2 <= extent:
-        found.append(round(centre, 3))
-        centre += pitch
-    return found
 
 
 def m9_straps(def_path):
@@ -83,21 +75,27 @@ def m9_straps(def_path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    width, height = die_outline(sys.argv[1])
-    columns = sites(FIRST_COLUMN_UM, COLUMN_PITCH_UM, width)
-    rows = sites(FIRST_ROW_UM, ROW_PITCH_UM, height)
-    if not columns or not rows:
-        sys.exit(f"bump_sources: no bump site fits the die of {width} x {height} um")
-    straps = m9_straps(sys.argv[1])
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_path")
+    parser.add_argument("--columns", type=int, required=True)
+    parser.add_argument("--first-column", type=float)
+    arguments = parser.parse_args()
+    width, height = die_outline(arguments.def_path)
+    span = COLUMN_PITCH_UM * (arguments.columns - 1)
+    first = (width - span) / 2 if arguments.first_column is None else arguments.first_column
+    columns = [round(first + COLUMN_PITCH_UM * column, 3) for column in range(arguments.columns)]
+    rows = [round(height - NORTH_MARGIN_UM - ROW_PITCH_UM * (ROWS - 1 - row), 3) for row in range(ROWS)]
+    if rows[0] - PAD_UM / 2 < 0:
+        sys.exit(f"bump_sources: a die {height} um high holds no {ROWS} rows of pads")
+    straps = m9_straps(arguments.def_path)
     if not straps["VDD"] or not straps["VSS"]:
         sys.exit("bump_sources: no vertical M9 straps of VDD and VSS in the DEF")
     points = {"VDD": [], "VSS": []}
     for row, y in enumerate(rows):
         for column, x in enumerate(columns):
             rail = "VDD" if (row + column) % 2 == 0 else "VSS"
-            under = sorted(s for s in straps[rail] if abs(s - x) <= PAD_UM / 2 - 1.0)
+            under = sorted(s for s in straps[rail]
+                           if abs(s - x) <= PAD_UM / 2 - 1.0 and 1.0 <= s <= width - 1.0)
             if not under:
                 sys.exit(f"bump_sources: the {rail} bump at ({x:.1f}, {y:.1f}) covers no {rail} strap")
             for strap in under:

@@ -97,9 +97,9 @@ built     = "build/views/jde/jde_FF.lib"
 # ------------------------------------------------------------------------------
 
 # The chip feeds M9 at assumed bump sites, twelve a rail in three rows, as
-# the power grid document states. The points below are written by
-# scripts/bump_sources.py from the final DEF: five along each M9 strap of the
-# bump's rail under its 16 um pad.
+# the power grid document states. The points below are written from the
+# final DEF by scripts/bump_sources.py (--columns 8 --first-column 10.5):
+# five along each M9 strap of the bump's rail under its 16 um pad.
 [power]
 sources.VDD = [
     ["M9", 6.896, 13.0], ["M9", 6.896, 16.5], ["M9", 6.896, 20.0], ["M9", 6.896, 23.5], ["M9", 6.896, 27.0],

@@ -90,63 +90,70 @@ built     = "build/views/jde4/jde4_FF.lib"
 # Power grid
 # ------------------------------------------------------------------------------
 
-# The chip feeds M9 at assumed bump sites, three rows of eight on the grid
-# of the three-lane macro, as the power grid document states. The points
-# below are written by scripts/bump_sources.py from the final DEF: five
-# along each M9 strap of the bump's rail under its 16 um pad.
+# The chip feeds M9 at assumed bump sites on the pitch of the three-lane
+# macro, three rows of nine columns centred on the width, as the
+# specification states. The points below are written from the final DEF by
+# scripts/bump_sources.py (--columns 9): five along each M9 strap of the
+# bump's rail under its 16 um pad, inside the die.
 [power]
 sources.VDD = [
-    ["M9", 6.496, 13.0], ["M9", 6.496, 16.5], ["M9", 6.496, 20.0], ["M9", 6.496, 23.5], ["M9", 6.496, 27.0],
-    ["M9", 12.896, 13.0], ["M9", 12.896, 16.5], ["M9", 12.896, 20.0], ["M9", 12.896, 23.5], ["M9", 12.896, 27.0],
-    ["M9", 51.296, 13.0], ["M9", 51.296, 16.5], ["M9", 51.296, 20.0], ["M9", 51.296, 23.5], ["M9", 51.296, 27.0],
-    ["M9", 57.696, 13.0], ["M9", 57.696, 16.5], ["M9", 57.696, 20.0], ["M9", 57.696, 23.5], ["M9", 57.696, 27.0],
-    ["M9", 96.096, 13.0], ["M9", 96.096, 16.5], ["M9", 96.096, 20.0], ["M9", 96.096, 23.5], ["M9", 96.096, 27.0],
-    ["M9", 102.496, 13.0], ["M9", 102.496, 16.5], ["M9", 102.496, 20.0], ["M9", 102.496, 23.5], ["M9", 102.496, 27.0],
-    ["M9", 134.496, 13.0], ["M9", 134.496, 16.5], ["M9", 134.496, 20.0], ["M9", 134.496, 23.5], ["M9", 134.496, 27.0],
-    ["M9", 140.896, 13.0], ["M9", 140.896, 16.5], ["M9", 140.896, 20.0], ["M9", 140.896, 23.5], ["M9", 140.896, 27.0],
-    ["M9", 25.696, 51.0], ["M9", 25.696, 54.5], ["M9", 25.696, 58.0], ["M9", 25.696, 61.5], ["M9", 25.696, 65.0],
-    ["M9", 32.096, 51.0], ["M9", 32.096, 54.5], ["M9", 32.096, 58.0], ["M9", 32.096, 61.5], ["M9", 32.096, 65.0],
-    ["M9", 38.496, 51.0], ["M9", 38.496, 54.5], ["M9", 38.496, 58.0], ["M9", 38.496, 61.5], ["M9", 38.496, 65.0],
-    ["M9", 70.496, 51.0], ["M9", 70.496, 54.5], ["M9", 70.496, 58.0], ["M9", 70.496, 61.5], ["M9", 70.496, 65.0],
-    ["M9", 76.896, 51.0], ["M9", 76.896, 54.5], ["M9", 76.896, 58.0], ["M9", 76.896, 61.5], ["M9", 76.896, 65.0],
-    ["M9", 115.296, 51.0], ["M9", 115.296, 54.5], ["M9", 115.296, 58.0], ["M9", 115.296, 61.5], ["M9", 115.296, 65.0],
-    ["M9", 121.696, 51.0], ["M9", 121.696, 54.5], ["M9", 121.696, 58.0], ["M9", 121.696, 61.5], ["M9", 121.696, 65.0],
-    ["M9", 160.096, 51.0], ["M9", 160.096, 54.5], ["M9", 160.096, 58.0], ["M9", 160.096, 61.5], ["M9", 160.096, 65.0],
-    ["M9", 166.496, 51.0], ["M9", 166.496, 54.5], ["M9", 166.496, 58.0], ["M9", 166.496, 61.5], ["M9", 166.496, 65.0],
-    ["M9", 6.496, 89.0], ["M9", 6.496, 92.5], ["M9", 6.496, 96.0], ["M9", 6.496, 99.5], ["M9", 6.496, 103.0],
-    ["M9", 12.896, 89.0], ["M9", 12.896, 92.5], ["M9", 12.896, 96.0], ["M9", 12.896, 99.5], ["M9", 12.896, 103.0],
-    ["M9", 51.296, 89.0], ["M9", 51.296, 92.5], ["M9", 51.296, 96.0], ["M9", 51.296, 99.5], ["M9", 51.296, 103.0],
-    ["M9", 57.696, 89.0], ["M9", 57.696, 92.5], ["M9", 57.696, 96.0], ["M9", 57.696, 99.5], ["M9", 57.696, 103.0],
-    ["M9", 96.096, 89.0], ["M9", 96.096, 92.5], ["M9", 96.096, 96.0], ["M9", 96.096, 99.5], ["M9", 96.096, 103.0],
-    ["M9", 102.496, 89.0], ["M9", 102.496, 92.5], ["M9", 102.496, 96.0], ["M9", 102.496, 99.5], ["M9", 102.496, 103.0],
-    ["M9", 134.496, 89.0], ["M9", 134.496, 92.5], ["M9", 134.496, 96.0], ["M9", 134.496, 99.5], ["M9", 134.496, 103.0],
-    ["M9", 140.896, 89.0], ["M9", 140.896, 92.5], ["M9", 140.896, 96.0], ["M9", 140.896, 99.5], ["M9", 140.896, 103.0],
+    ["M9", 6.496, 22.2], ["M9", 6.496, 25.7], ["M9", 6.496, 29.2], ["M9", 6.496, 32.7], ["M9", 6.496, 36.2],
+    ["M9", 12.896, 22.2], ["M9", 12.896, 25.7], ["M9", 12.896, 29.2], ["M9", 12.896, 32.7], ["M9", 12.896, 36.2],
+    ["M9", 44.896, 22.2], ["M9", 44.896, 25.7], ["M9", 44.896, 29.2], ["M9", 44.896, 32.7], ["M9", 44.896, 36.2],
+    ["M9", 51.296, 22.2], ["M9", 51.296, 25.7], ["M9", 51.296, 29.2], ["M9", 51.296, 32.7], ["M9", 51.296, 36.2],
+    ["M9", 57.696, 22.2], ["M9", 57.696, 25.7], ["M9", 57.696, 29.2], ["M9", 57.696, 32.7], ["M9", 57.696, 36.2],
+    ["M9", 89.696, 22.2], ["M9", 89.696, 25.7], ["M9", 89.696, 29.2], ["M9", 89.696, 32.7], ["M9", 89.696, 36.2],
+    ["M9", 96.096, 22.2], ["M9", 96.096, 25.7], ["M9", 96.096, 29.2], ["M9", 96.096, 32.7], ["M9", 96.096, 36.2],
+    ["M9", 134.496, 22.2], ["M9", 134.496, 25.7], ["M9", 134.496, 29.2], ["M9", 134.496, 32.7], ["M9", 134.496, 36.2],
+    ["M9", 140.896, 22.2], ["M9", 140.896, 25.7], ["M9", 140.896, 29.2], ["M9", 140.896, 32.7], ["M9", 140.896, 36.2],
+    ["M9", 179.296, 22.2], ["M9", 179.296, 25.7], ["M9", 179.296, 29.2], ["M9", 179.296, 32.7], ["M9", 179.296, 36.2],
+    ["M9", 185.696, 22.2], ["M9", 185.696, 25.7], ["M9", 185.696, 29.2], ["M9", 185.696, 32.7], ["M9", 185.696, 36.2],
+    ["M9", 25.696, 60.2], ["M9", 25.696, 63.7], ["M9", 25.696, 67.2], ["M9", 25.696, 70.7], ["M9", 25.696, 74.2],
+    ["M9", 32.096, 60.2], ["M9", 32.096, 63.7], ["M9", 32.096, 67.2], ["M9", 32.096, 70.7], ["M9", 32.096, 74.2],
+    ["M9", 70.496, 60.2], ["M9", 70.496, 63.7], ["M9", 70.496, 67.2], ["M9", 70.496, 70.7], ["M9", 70.496, 74.2],
+    ["M9", 76.896, 60.2], ["M9", 76.896, 63.7], ["M9", 76.896, 67.2], ["M9", 76.896, 70.7], ["M9", 76.896, 74.2],
+    ["M9", 115.296, 60.2], ["M9", 115.296, 63.7], ["M9", 115.296, 67.2], ["M9", 115.296, 70.7], ["M9", 115.296, 74.2],
+    ["M9", 121.696, 60.2], ["M9", 121.696, 63.7], ["M9", 121.696, 67.2], ["M9", 121.696, 70.7], ["M9", 121.696, 74.2],
+    ["M9", 153.696, 60.2], ["M9", 153.696, 63.7], ["M9", 153.696, 67.2], ["M9", 153.696, 70.7], ["M9", 153.696, 74.2],
+    ["M9", 160.096, 60.2], ["M9", 160.096, 63.7], ["M9", 160.096, 67.2], ["M9", 160.096, 70.7], ["M9", 160.096, 74.2],
+    ["M9", 6.496, 98.2], ["M9", 6.496, 101.7], ["M9", 6.496, 105.2], ["M9", 6.496, 108.7], ["M9", 6.496, 112.2],
+    ["M9", 12.896, 98.2], ["M9", 12.896, 101.7], ["M9", 12.896, 105.2], ["M9", 12.896, 108.7], ["M9", 12.896, 112.2],
+    ["M9", 44.896, 98.2], ["M9", 44.896, 101.7], ["M9", 44.896, 105.2], ["M9", 44.896, 108.7], ["M9", 44.896, 112.2],
+    ["M9", 51.296, 98.2], ["M9", 51.296, 101.7], ["M9", 51.296, 105.2], ["M9", 51.296, 108.7], ["M9", 51.296, 112.2],
+    ["M9", 57.696, 98.2], ["M9", 57.696, 101.7], ["M9", 57.696, 105.2], ["M9", 57.696, 108.7], ["M9", 57.696, 112.2],
+    ["M9", 89.696, 98.2], ["M9", 89.696, 101.7], ["M9", 89.696, 105.2], ["M9", 89.696, 108.7], ["M9", 89.696, 112.2],
+    ["M9", 96.096, 98.2], ["M9", 96.096, 101.7], ["M9", 96.096, 105.2], ["M9", 96.096, 108.7], ["M9", 96.096, 112.2],
+    ["M9", 134.496, 98.2], ["M9", 134.496, 101.7], ["M9", 134.496, 105.2], ["M9", 134.496, 108.7], ["M9", 134.496, 112.2],
+    ["M9", 140.896, 98.2], ["M9", 140.896, 101.7], ["M9", 140.896, 105.2], ["M9", 140.896, 108.7], ["M9", 140.896, 112.2],
+    ["M9", 179.296, 98.2], ["M9", 179.296, 101.7], ["M9", 179.296, 105.2], ["M9", 179.296, 108.7], ["M9", 179.296, 112.2],
+    ["M9", 185.696, 98.2], ["M9", 185.696, 101.7], ["M9", 185.696, 105.2], ["M9", 185.696, 108.7], ["M9", 185.696, 112.2],
 ]
 sources.VSS = [
-    ["M9", 28.896, 13.0], ["M9", 28.896, 16.5], ["M9", 28.896, 20.0], ["M9", 28.896, 23.5], ["M9", 28.896, 27.0],
-    ["M9", 35.296, 13.0], ["M9", 35.296, 16.5], ["M9", 35.296, 20.0], ["M9", 35.296, 23.5], ["M9", 35.296, 27.0],
-    ["M9", 73.696, 13.0], ["M9", 73.696, 16.5], ["M9", 73.696, 20.0], ["M9", 73.696, 23.5], ["M9", 73.696, 27.0],
-    ["M9", 80.096, 13.0], ["M9", 80.096, 16.5], ["M9", 80.096, 20.0], ["M9", 80.096, 23.5], ["M9", 80.096, 27.0],
-    ["M9", 112.096, 13.0], ["M9", 112.096, 16.5], ["M9", 112.096, 20.0], ["M9", 112.096, 23.5], ["M9", 112.096, 27.0],
-    ["M9", 118.496, 13.0], ["M9", 118.496, 16.5], ["M9", 118.496, 20.0], ["M9", 118.496, 23.5], ["M9", 118.496, 27.0],
-    ["M9", 124.896, 13.0], ["M9", 124.896, 16.5], ["M9", 124.896, 20.0], ["M9", 124.896, 23.5], ["M9", 124.896, 27.0],
-    ["M9", 156.896, 13.0], ["M9", 156.896, 16.5], ["M9", 156.896, 20.0], ["M9", 156.896, 23.5], ["M9", 156.896, 27.0],
-    ["M9", 163.296, 13.0], ["M9", 163.296, 16.5], ["M9", 163.296, 20.0], ["M9", 163.296, 23.5], ["M9", 163.296, 27.0],
-    ["M9", 9.696, 51.0], ["M9", 9.696, 54.5], ["M9", 9.696, 58.0], ["M9", 9.696, 61.5], ["M9", 9.696, 65.0],
-    ["M9", 16.096, 51.0], ["M9", 16.096, 54.5], ["M9", 16.096, 58.0], ["M9", 16.096, 61.5], ["M9", 16.096, 65.0],
-    ["M9", 48.096, 51.0], ["M9", 48.096, 54.5], ["M9", 48.096, 58.0], ["M9", 48.096, 61.5], ["M9", 48.096, 65.0],
-    ["M9", 54.496, 51.0], ["M9", 54.496, 54.5], ["M9", 54.496, 58.0], ["M9", 54.496, 61.5], ["M9", 54.496, 65.0],
-    ["M9", 92.896, 51.0], ["M9", 92.896, 54.5], ["M9", 92.896, 58.0], ["M9", 92.896, 61.5], ["M9", 92.896, 65.0],
-    ["M9", 99.296, 51.0], ["M9", 99.296, 54.5], ["M9", 99.296, 58.0], ["M9", 99.296, 61.5], ["M9", 99.296, 65.0],
-    ["M9", 137.696, 51.0], ["M9", 137.696, 54.5], ["M9", 137.696, 58.0], ["M9", 137.696, 61.5], ["M9", 137.696, 65.0],
-    ["M9", 144.096, 51.0], ["M9", 144.096, 54.5], ["M9", 144.096, 58.0], ["M9", 144.096, 61.5], ["M9", 144.096, 65.0],
-    ["M9", 28.896, 89.0], ["M9", 28.896, 92.5], ["M9", 28.896, 96.0], ["M9", 28.896, 99.5], ["M9", 28.896, 103.0],
-    ["M9", 35.296, 89.0], ["M9", 35.296, 92.5], ["M9", 35.296, 96.0], ["M9", 35.296, 99.5], ["M9", 35.296, 103.0],
-    ["M9", 73.696, 89.0], ["M9", 73.696, 92.5], ["M9", 73.696, 96.0], ["M9", 73.696, 99.5], ["M9", 73.696, 103.0],
-    ["M9", 80.096, 89.0], ["M9", 80.096, 92.5], ["M9", 80.096, 96.0], ["M9", 80.096, 99.5], ["M9", 80.096, 103.0],
-    ["M9", 112.096, 89.0], ["M9", 112.096, 92.5], ["M9", 112.096, 96.0], ["M9", 112.096, 99.5], ["M9", 112.096, 103.0],
-    ["M9", 118.496, 89.0], ["M9", 118.496, 92.5], ["M9", 118.496, 96.0], ["M9", 118.496, 99.5], ["M9", 118.496, 103.0],
-    ["M9", 124.896, 89.0], ["M9", 124.896, 92.5], ["M9", 124.896, 96.0], ["M9", 124.896, 99.5], ["M9", 124.896, 103.0],
-    ["M9", 156.896, 89.0], ["M9", 156.896, 92.5], ["M9", 156.896, 96.0], ["M9", 156.896, 99.5], ["M9", 156.896, 103.0],
-    ["M9", 163.296, 89.0], ["M9", 163.296, 92.5], ["M9", 163.296, 96.0], ["M9", 163.296, 99.5], ["M9", 163.296, 103.0],
+    ["M9", 28.896, 22.2], ["M9", 28.896, 25.7], ["M9", 28.896, 29.2], ["M9", 28.896, 32.7], ["M9", 28.896, 36.2],
+    ["M9", 35.296, 22.2], ["M9", 35.296, 25.7], ["M9", 35.296, 29.2], ["M9", 35.296, 32.7], ["M9", 35.296, 36.2],
+    ["M9", 67.296, 22.2], ["M9", 67.296, 25.7], ["M9", 67.296, 29.2], ["M9", 67.296, 32.7], ["M9", 67.296, 36.2],
+    ["M9", 73.696, 22.2], ["M9", 73.696, 25.7], ["M9", 73.696, 29.2], ["M9", 73.696, 32.7], ["M9", 73.696, 36.2],
+    ["M9", 112.096, 22.2], ["M9", 112.096, 25.7], ["M9", 112.096, 29.2], ["M9", 112.096, 32.7], ["M9", 112.096, 36.2],
+    ["M9", 118.496, 22.2], ["M9", 118.496, 25.7], ["M9", 118.496, 29.2], ["M9", 118.496, 32.7], ["M9", 118.496, 36.2],
+    ["M9", 156.896, 22.2], ["M9", 156.896, 25.7], ["M9", 156.896, 29.2], ["M9", 156.896, 32.7], ["M9", 156.896, 36.2],
+    ["M9", 163.296, 22.2], ["M9", 163.296, 25.7], ["M9", 163.296, 29.2], ["M9", 163.296, 32.7], ["M9", 163.296, 36.2],
+    ["M9", 3.296, 60.2], ["M9", 3.296, 63.7], ["M9", 3.296, 67.2], ["M9", 3.296, 70.7], ["M9", 3.296, 74.2],
+    ["M9", 9.696, 60.2], ["M9", 9.696, 63.7], ["M9", 9.696, 67.2], ["M9", 9.696, 70.7], ["M9", 9.696, 74.2],
+    ["M9", 48.096, 60.2], ["M9", 48.096, 63.7], ["M9", 48.096, 67.2], ["M9", 48.096, 70.7], ["M9", 48.096, 74.2],
+    ["M9", 54.496, 60.2], ["M9", 54.496, 63.7], ["M9", 54.496, 67.2], ["M9", 54.496, 70.7], ["M9", 54.496, 74.2],
+    ["M9", 92.896, 60.2], ["M9", 92.896, 63.7], ["M9", 92.896, 67.2], ["M9", 92.896, 70.7], ["M9", 92.896, 74.2],
+    ["M9", 99.296, 60.2], ["M9", 99.296, 63.7], ["M9", 99.296, 67.2], ["M9", 99.296, 70.7], ["M9", 99.296, 74.2],
+    ["M9", 131.296, 60.2], ["M9", 131.296, 63.7], ["M9", 131.296, 67.2], ["M9", 131.296, 70.7], ["M9", 131.296, 74.2],
+    ["M9", 137.696, 60.2], ["M9", 137.696, 63.7], ["M9", 137.696, 67.2], ["M9", 137.696, 70.7], ["M9", 137.696, 74.2],
+    ["M9", 144.096, 60.2], ["M9", 144.096, 63.7], ["M9", 144.096, 67.2], ["M9", 144.096, 70.7], ["M9", 144.096, 74.2],
+    ["M9", 176.096, 60.2], ["M9", 176.096, 63.7], ["M9", 176.096, 67.2], ["M9", 176.096, 70.7], ["M9", 176.096, 74.2],
+    ["M9", 182.496, 60.2], ["M9", 182.496, 63.7], ["M9", 182.496, 67.2], ["M9", 182.496, 70.7], ["M9", 182.496, 74.2],
+    ["M9", 28.896, 98.2], ["M9", 28.896, 101.7], ["M9", 28.896, 105.2], ["M9", 28.896, 108.7], ["M9", 28.896, 112.2],
+    ["M9", 35.296, 98.2], ["M9", 35.296, 101.7], ["M9", 35.296, 105.2], ["M9", 35.296, 108.7], ["M9", 35.296, 112.2],
+    ["M9", 67.296, 98.2], ["M9", 67.296, 101.7], ["M9", 67.296, 105.2], ["M9", 67.296, 108.7], ["M9", 67.296, 112.2],
+    ["M9", 73.696, 98.2], ["M9", 73.696, 101.7], ["M9", 73.696, 105.2], ["M9", 73.696, 108.7], ["M9", 73.696, 112.2],
+    ["M9", 112.096, 98.2], ["M9", 112.096, 101.7], ["M9", 112.096, 105.2], ["M9", 112.096, 108.7], ["M9", 112.096, 112.2],
+    ["M9", 118.496, 98.2], ["M9", 118.496, 101.7], ["M9", 118.496, 105.2], ["M9", 118.496, 108.7], ["M9", 118.496, 112.2],
+    ["M9", 156.896, 98.2], ["M9", 156.896, 101.7], ["M9", 156.896, 105.2], ["M9", 156.896, 108.7], ["M9", 156.896, 112.2],
+    ["M9", 163.296, 98.2], ["M9", 163.296, 101.7], ["M9", 163.296, 105.2], ["M9", 163.296, 108.7], ["M9", 163.296, 112.2],
 ]
