@@ -184,8 +184,13 @@ Wire length                         338,677 um     338,792 um
 Power at the workload (sign-off)    72.40 mW       72.40 mW
 =================================== ============== ============== ==================
 
-Sign-off counts 270 more logic cells on the ECO's layout, where nine spare
-cells became logic. The cause of the other 261 was not looked into.
+Sign-off counts logic cells on the synthesized netlist, not on the layout,
+so the 270 more of the ECO are the synthesis of the patched RTL against that
+of 1.3: the new flop of ``STATUS[4]`` and 269 combinational cells that
+synthesis placed otherwise. No used spare is among them, and both layouts
+hold the same 64,768 placed cells. An earlier version of this record gave
+nine of them as used spares and left 261 unexplained (run record "Rebuild
+of Release 1.4").
 
 The following table gives the standard-cell power of every phase of the
 power run, from the own power check at TT with the hand-off views'
