@@ -1155,9 +1155,27 @@ spares add 1.5%, so 54% of the placed area of ``jde4`` would route at about
 58.6%, over the sign-off bar of 54.5%. The outline is therefore derived once,
 from the routed area of the first full layout at 54%, and the next layout
 runs on it. Its die area joins the locked limits as a goal on
-``die_area_um2`` only after a layout on it shows 54.5% or less. The derived
-outline and its utilization are to come from the utilization check on the
-routed ``jde4`` and the run record "Four-lane derivative: first full pass".
+``die_area_um2`` only after a layout on it shows 54.5% or less.
+
+The following table gives the derivation (run record "Four-Lane
+Derivative: First Full Pass"). The first layout grew the synthesized
+standard cells of ``jde4`` (8,193 um2 without the banks) by the factor of
+1.209 that ``jde`` showed from synthesis to routing at the same commit, and
+routed at 53.1%. Its routed area of 9,817 um2 with the banks at 54% gives the
+fixed outline of 188.784 x 125.856 um (23,759.6 um2), set in
+``flow/jde4.mk`` at commit 9785236.
+
+=============================== ================== ================== ==================
+Figure                          First layout       Second layout      Release build
+=============================== ================== ================== ==================
+RTL                             commit 6744a05     commit 6744a05     frozen, 3a1650c
+Outline (um)                    189.216 x 126.144  188.784 x 125.856  188.784 x 125.856
+Routed cells, without fill      9,817 um2          9,848 um2          9,916 um2
+Utilization with the banks      53.1%              53.3%              54.1%
+=============================== ================== ================== ==================
+
+The release build gives 54.06% at sign-off, within the bar of 54.5%, so the
+die area of 23,760 um2 is the goal of ``signoff/jde4.toml``.
 
 15.4 Floorplan
 --------------
@@ -1333,37 +1351,48 @@ and each phase's edge rate are to come from the project's power check on the
 routed ``jde4`` with all three workloads, and the records taken by each lane
 from the testbench's power run of ``jde4``.
 
-15.8 Figures to come
---------------------
+15.8 Measured figures
+---------------------
 
-The testbench and the model serve both levels, and each level has its own
-bench runs, mutants, coverage and checks. The following table lists the
-figures of ``jde4`` that are not yet measured, with the target and the run
-that is to give each.
+The following table gives the figures of both levels from ``make signoff``
+of commit 3a1650c in a clean clone at eight threads (run record "Four-Lane
+Derivative: First Full Pass"). Sign-off figures come from the command's
+report, the others from the project's own checks of the same routed
+databases.
 
-=================================== ============================ ==================================================
-Figure                              Target or plan               Run
-=================================== ============================ ==================================================
-timed edges per lane and cycle      at least 1.0, at four edges  testbench workload run of ``jde4``
-                                    a cycle
-edges dropped at 4.5 GBd            ``CNT_DROP`` = 0 while the   testbench runs of ``jde4`` at 4.5 GBd: pattern,
-                                    edges advance at most 1 UI,  pseudo-random NRZ and PAM4, slow jitter within
-                                    exactly 1 for 4.2 samples    1 UI that forces carries in consecutive slots, and
-                                    (section 3.4)                the advance of 4.2 samples of section 3.4
-worst stream latency                at most 24 cycles (17, 18    every testbench run of ``jde4`` with
-                                    carried)                     ``m_axis_tready`` high
-fit time                            3,540 + 4 ``HIST_SHIFT``     testbench fit and interlock runs of ``jde4``
-                                    cycles
-routed utilization, derived         54% derived, at most 54.5%   utilization check on the routed ``jde4``, run
-outline                             at sign-off                  record "Four-lane derivative: first full pass"
-insertion and skew of ``clk_smp``   312 ps planned, cap 350 ps,  project's clock check, sign-off ``clocks``
-                                    skew at most 80 ps
-static drop per rail                at most 2.5%                 first static drop run on the routed ``jde4``
-power ratios on three workloads     idle at most 15%, quarter    project's power check on the routed ``jde4``
-                                    load at most 45%
-gated flops, SLVT share             at least 90%, at most 25%    project's checks on the routed ``jde4``
-scan chain lengths                  four chains, every flop      scan stitching and shift simulation of ``jde4``
-                                    shifted
-setup, hold and every sign-off      SIGNOFF PASS                 ``make signoff`` for ``jde4``
-check
-=================================== ============================ ==================================================
+=================================== ============================ ================ ================
+Figure                              Target                       ``jde``          ``jde4``
+=================================== ============================ ================ ================
+timed edges per lane and cycle      at least 1.0                 1.0              1.0
+edges dropped at 4.5 GBd            0 within 1 UI of advance,    0 and 1          0 and 1
+                                    exactly 1 for 4.2 samples
+worst stream latency                at most 24 cycles            17               17
+setup slack, SS                     at least 0 (aim +15 ps)      +28.8 ps         +24.5 ps
+hold slack, FF                      own margin 10 ps             +13.0 ps         +13.1 ps
+insertion of ``clk_smp``, SS        at most 350 ps               310.0 ps         324.8 ps
+skew, late spread, SS               at most 80 ps                56.1 ps          57.7 ps
+port registers to mean arrival      44 ps                        6.9 ps           8.3 ps
+utilization                         54% derived, 54.5% bar       50.6%            54.1%
+static drop, VDD and VSS            at most 2.5%                 1.58%, 1.47%     1.27%, 1.27%
+gated flops                         at least 90%                 98.78%           98.95%
+SLVT share, routed                  at most 25%                  5.74%            12.04%
+scan chains                         four, every flop shifted     8,428 flops      9,839 flops
+idle / full, pattern                at most 15%                  3.4%             3.4%
+quarter / full, pattern             at most 45%                  41.6%            44.9%
+quarter / full, pseudo-random NRZ   at most 45%                  45.0%            43.1%
+quarter / full, pseudo-random PAM4  at most 45%                  43.0%            41.4%
+=================================== ============================ ================ ================
+
+The drop is lower than the 2.36% of release 1.4 because sign-off takes it at
+the power of the workload run, which fell from 72.4 mW to 45.4 mW for
+``jde`` (bank macros from 50.8 to 34.1 mW). The workload run of the bench
+changed for four lanes in release 2.0, and the cause of the fall was not
+looked into further. The insertion of
+``jde4`` is 12.8 ps over the plan of 312 ps and within the cap.
+
+15.9 RTL freeze
+---------------
+
+The RTL of release 2.0 was frozen at commit 3a1650c after the first full
+pass of both levels. Later RTL changes name their reason from a report, a
+review finding or a failing test.
