@@ -48,6 +48,14 @@ Release 1.2                     sign-off      +2.9      0         +12.8     \-  
 (commit efca0a5)
 Release 1.3                     sign-off      +28.1     0         +12.9     0          0       8,064
 Release 1.4: metal-only ECO     sign-off      +28.1     0         +13.0     0          0       8,064
+Four lanes, first layout,       ECO           +21.6     0         +13.0     0          3       9,817
+estimated outline (6744a05)
+Four lanes, derived outline     sign-off      +17.8     0         +13.0     0          0       9,848
+(6744a05)
+Three lanes, release build of   sign-off      +28.8     0         +13.0     0          0       8,111
+2.0 (3a1650c)
+Four lanes, release build of    sign-off      +24.5     0         +13.1     0          0       9,916
+2.0 (3a1650c)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -103,6 +111,16 @@ rebuilt the 1.3 layout, held it to its checksum and wired the interlock from
 nine spare cells (record "Metal-only ECO"). The incremental global route of
 the 18 changed nets left no edge over capacity. The area is unchanged, since
 no cell was added or moved.
+
+The four-lane rows are the record "Four-Lane Derivative: First Full Pass".
+The first ran on the outline estimated from the first synthesis of
+``jde4`` and gives the ECO stage's own timer, since its detailed route left
+three violations that the ECO stage mended (the DRC column counts them). The
+second ran on the outline derived from the first one's routed area, and its
+figures are sign-off's ``--only`` runs of timing and layout. The last two
+rows are ``make signoff`` of commit 3a1650c from an empty build folder in a
+clean clone, which laid out both levels with the main flow. Area there is
+sign-off's cell area, taps and spares in and banks out.
 
 2. Figures of the routed design
 ===============================
