@@ -408,59 +408,59 @@ A cover marked planned has not run yet.
      - Pseudo-random NRZ at 4 samples per UI carries four crossings a word only with a transition in every UI, which is the clock pattern, so its full-load phase cannot run at four edges a cycle. At quarter load two crossings fall in one word about a quarter of the time, so lane 1 takes records and "every edge goes to lane 0" was false. With full load taken at the lower random rate and lane 1 awake, quarter over full load was estimated at about 46.5%
      - high
      - Every workload's full-load phase runs at the densest rate its signal carries, 3.0 crossings a word for pseudo-random NRZ and 4.0 for the PAM4 walk, and quarter load at a quarter of it, each phase within 2% of its rate. Every workload's ratio is estimated for four lanes before the first layout (specification, section 15.7)
-     - estimate in the run record "Four-Lane Power Estimate" (39.0%, 41.9% and 40.0%). Power check on the routed ``jde4``, all three workloads, with each phase's edge rate (planned)
+     - estimate in the run record "Four-Lane Power Estimate" (39.0%, 41.9% and 40.0%). Power check on the routed ``jde4``, all three workloads, with each phase's edge rate: 44.9%, 43.1% and 41.4% (run record "Four-Lane Derivative: First Full Pass")
    * - 51
      - The cells of ``jde`` grew 9.1% from placement (8,252 um2) to the hold repair (9,000 um2), and the spares add 1.5%. An outline at 54% of the placed area of ``jde4`` (about 9,130 um2 of cells and 2,247 um2 of banks) routes at about 58.6%, over the bar of 54.5%, and that area would then be locked
      - high
      - The first full layout runs on the estimated outline of about 190 x 127 um. The outline is derived from its routed area at 54%, and the die area is locked only after a layout on it shows 54.5% or less (specification, section 15.3)
-     - utilization check on the routed ``jde4``, and the run record "Four-lane derivative: first full pass" (planned)
+     - utilization check on the routed ``jde4``, 53.3% on the derived outline and 54.1% at the release build (run record "Four-Lane Derivative: First Full Pass")
    * - 52
      - Edges at pairs 0, 4, 8 and 12, and slow jitter that moves every edge 0.2 sample earlier. Word *w* then holds five crossings and carries one, and word *w* + 1 holds four and the carried one. The plan's rule that a second carry in a row is dropped would drop one edge a word while the shift holds, where the specification and the RTL carry in every slot. The plan also gave ``m_axis_tuser`` 16 bits against the port's 17
      - low
      - No design change. The specification already allows a carry in every slot and drops nothing while *n* words hold at most 4\ *n* + 1 crossings (section 3.4), and the plan of the derivative now states that rule and 17 bits
-     - testbench run of ``jde4`` at 4.5 GBd with slow jitter that forces carries in consecutive slots, ``CNT_DROP`` at 0 (planned)
+     - testbench run of ``jde4`` at 4.5 GBd with slow jitter that forces carries in consecutive slots, ``CNT_DROP`` at 0 (passes, ``tb/README.rst``, section 9)
    * - 53
      - Sign-off's lock check needs a copy in the project of every locked file. The commit of release 1.4 holds no limits of ``jde4``, so its rebuild beside the new lock gives SIGNOFF FAIL on ``lock``
      - low
      - Release 1.4, and any earlier release, is rebuilt from its commit in a clean clone with no lock folder beside it, and its DEF and GDS are held to its checksums in ``runs/`` (specification, section 15)
-     - rebuild of release 1.4 in such a clone, held to ``runs/release_1.4.sha256`` (planned)
+     - rebuild of release 1.4 in such a clone, held to ``runs/release_1.4.sha256``: equal, SIGNOFF PASS (run record "Rebuild of Release 1.4")
    * - 54
      - The specification gave the fit at most 3,563 cycles after the window's last slot. Its four divisions each take ``HIST_SHIFT`` steps more, so the fit ends 3,540 + 4 ``HIST_SHIFT`` cycles after the last slot, 3,568 at ``HIST_SHIFT`` = 7. Software that sets ``RUN`` 3,564 cycles after a window's end at ``HIST_SHIFT`` = 7 is refused, against the stated bound. The schedule does not depend on ``LANES``
      - low
      - No design change. The specification gives the budget by step and at most 3,568 cycles, 44% of the gap, at both levels (specification, section 13.2), and the interface specification and integration notes follow it
-     - fit run at ``HIST_SHIFT`` = 7 that reads ``STATUS[1]`` at the bound, on both levels (planned)
+     - fit run at ``HIST_SHIFT`` = 7 that reads ``STATUS[1]`` at the bound, on both levels (passes: busy at 3,568, ended at 3,569)
    * - 55
      - Nine bump columns at 21.6 um put the outer pad centres 172.8 um apart, so the 16 um pads stay inside the die only on a width of 188.8 um or more. The outline derived at 54% is about 188.9 um wide from 9,978 um2 of routed cells, and any routed area below 9,966 um2 puts the outer pads over both side edges (9,850 um2 gives 187.9 um, 0.44 um over each edge)
      - medium
      - The bump sites are the chip's, at the pitch of ``jde``, and an outer column's pad may overhang the edge. The block is fed only on its own M9 straps that lie wholly under a pad and inside the die. The outline keeps 54% with no floor on the width (specification, section 15.6, and Power Grid and Bumps, sections 2 and 4)
-     - static drop of sign-off on the routed ``jde4`` (planned)
+     - static drop of sign-off on the routed ``jde4``: 1.27% per rail
    * - 56
      - Pseudo-random NRZ runs its quarter load at 0.75 crossings a word, 3/16 of the full edge rate of ``jde4`` (four edges a cycle), and its full load of 3.0 comes from the transition density chosen for the workload (a plain PRBS at 4 samples per UI gives 2.0), so "3.0 is its densest rate" did not follow. At 1.0 crossings a word the specification's own estimate is about 48.8%
      - medium
      - No change of the rule. The specification's quarter load is a quarter of the full edge rate on the pattern workload, four edges a cycle and one, which meets the requirement as written. The pseudo-random workloads are the design's own further aims, each at its densest rate as row 50 set them, NRZ at 3.0 and 0.75 crossings a word, and section 15.7 now gives this reason. Known weakness, not measured: NRZ at 1.0 crossings a word against 3.0 is estimated at 48.8% (run record "Four-Lane Power Estimate")
-     - power check on the routed ``jde4``, three workloads at their set rates (planned). NRZ at 1.0 crossings a word: none
+     - power check on the routed ``jde4``, three workloads at their set rates (passes). NRZ at 1.0 crossings a word: none
    * - 57
      - ``DIST`` = 2, NRZ, ``T1`` = 0, samples ``s[n-2]`` to ``s[n+5]`` of -100, -50, -5, 3, -2, 8, 60, 100. Pairs *n* and *n*\ +2 are rising candidates, and pair *n*\ +1 falls without qualifying. The hold-off covered only pair *n*\ +1, so the edge gave two records 0.4 UI apart. The second, an outlier of about +1,640 LSB, entered the pattern mean and the histogram tail, and at 4.5 GBd counted against the 4\ *n*\ +1 bound
      - medium
      - Design change at both levels, planned for release 2.0 before the RTL freeze: a candidate in pair *n* holds off its threshold's candidates in pairs *n*\ +1 to *n*\ +D, across words, so the case gives one record (specification, section 3.3). An edge without noise that qualifies lies at least D + 1 pairs after the edge before, so none is held off, and at 4 samples per UI and ``DIST`` = 2 none is lost while neighbouring edges stay 3 samples apart. The hold-off counts candidates, as in release 1.4, so that no pair's decision waits on the pairs before it
-     - ``noise`` run with these samples at ``DIST`` = 2, one record (planned)
+     - ``noise`` run with these samples at ``DIST`` = 2, one record (passes; fails on the 1.4 rule and on a rule of timed crossings alone)
    * - 58
      - Zero drops at 4.5 GBd hold only while the edges advance by at most 1 UI against a grid of exactly 4 samples per UI over any span, and the slow-jitter run of the derivative had no such bound. A clock pattern 100 ppm fast starts to carry near word 63, first drops near word 2,563, and then drops one every 2,500 words, about 26 in a window of 65,535 words
      - low
      - No design change. The bound is stated, with a run of 4.2 samples of advance, just over 1 UI, that drops exactly one crossing (specification, sections 3.4 and 15.8)
-     - testbench run of ``jde4`` at 4.5 GBd with slow jitter within the bound, ``CNT_DROP`` at 0, and the run of 4.2 samples, ``CNT_DROP`` at 1 (planned)
+     - testbench run of ``jde4`` at 4.5 GBd with slow jitter within the bound, ``CNT_DROP`` at 0, and the run of 4.2 samples, ``CNT_DROP`` at 1 (both pass)
    * - 59
      - The specification said that saturation needs a window of 65,535 words with a carry in almost every slot. The clock pattern at 4 samples per UI with ``WINDOW`` = 65,535 and no carry gives lane 0 the rising edge of pair 0 (address 0x55) in every slot, so its count reaches 65,535 and the merged count C[0x55] is 131,070
      - low
      - No design change, since the widths and the saturation hold. The remark is reworded with this case (specification, section 7.3)
-     - testbench case of ``jde4`` with this window, lane 0 count 65,535 and merged count 131,070 (planned)
+     - testbench case of ``jde4`` with this window, lane 0 count 65,535 and merged count 131,070 (passes from the second window on)
    * - 60
      - At NRZ quarter load the specification gave lane 1 a record in one cycle of eight (section 14.3) and two crossings in one word in 17% of the words (section 15.7), and the NRZ estimates rest on lane 1's share
      - low
      - One figure, the 0.128 records a cycle measured on ``jde`` (run record "Power Breakdown of the Pseudo-Random Workload"), which the estimate takes for ``jde4`` as well. The share on ``jde4`` is to come from its testbench power run (specification, sections 14.3 and 15.7)
-     - testbench power run of ``jde4``, records by lane (planned)
+     - testbench power run of ``jde4``, records by lane: lane 1 takes 0.128 records a cycle
    * - 61
      - Scaling only the wire part of the 287.3 ps of ``jde`` to 310 ps puts about 265 ps of it in wire and 22 ps in gates, yet the first-level gate alone takes 46 to 75 ps at SS. The reach was taken to the northeast corner, while the latest sink of ``jde`` is the lane 1 pattern bank
      - low
      - Planned at 312 ps, the whole insertion of ``jde`` scaled by the reach (317 against 292 um), because no layout of ``jde`` measured its insertion by branch (specification, section 15.5)
-     - project's clock check and sign-off ``clocks`` on the routed ``jde4`` (planned)
+     - project's clock check and sign-off ``clocks`` on the routed ``jde4``: 324.8 ps, 12.8 ps over the plan and within the cap
