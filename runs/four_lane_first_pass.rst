@@ -156,7 +156,16 @@ its fault run failing as it must.
 7. Record runs
 ==============
 
-To come from ``signoff run --record`` of each level on the same build.
+``signoff run --record`` of each level on the same build, with the timing
+models of commit 365f377, wrote ``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS jde: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS jde4: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``record`` is not applicable while it writes, and ``lock`` was not applicable
+in that clone; ``signoff lock`` in the working tree passes.
 
 8. Not done
 ===========

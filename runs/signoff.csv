@@ -1,39 +1,101 @@
 name,figure,value
+jde,bench_full_edge_rate,1
+jde,bench_full_edges_per_cycle,3
 jde,bench_full_end_ns,10067.2
 jde,bench_full_start_ns,1178.3
+jde,bench_idle_edge_rate,0
+jde,bench_idle_edges_per_cycle,0
 jde,bench_idle_end_ns,28200.5
 jde,bench_idle_start_ns,19311.6
 jde,bench_lane_edges_per_cycle,1
+jde,bench_quarter_edge_rate,0.25
+jde,bench_quarter_edges_per_cycle,0.7499
 jde,bench_quarter_end_ns,19222.7
 jde,bench_quarter_load_fraction,0.25
 jde,bench_quarter_start_ns,10333.8
 jde,bench_random_full_edge_rate,1.0006
+jde,bench_random_full_edges_per_cycle,3.0017
 jde,bench_random_full_end_ns,38746.9
 jde,bench_random_full_start_ns,29858
+jde,bench_random_idle_edge_rate,0
+jde,bench_random_idle_edges_per_cycle,0
 jde,bench_random_idle_end_ns,79573.8
 jde,bench_random_idle_start_ns,70684.9
 jde,bench_random_pam4_full_edge_rate,1
+jde,bench_random_pam4_full_edges_per_cycle,3
 jde,bench_random_pam4_full_end_ns,59916.8
 jde,bench_random_pam4_full_start_ns,51027.9
 jde,bench_random_pam4_quarter_edge_rate,0.2507
+jde,bench_random_pam4_quarter_edges_per_cycle,0.752
 jde,bench_random_pam4_quarter_end_ns,70507.1
 jde,bench_random_pam4_quarter_start_ns,61618.2
 jde,bench_random_quarter_edge_rate,0.25
+jde,bench_random_quarter_edges_per_cycle,0.7501
 jde,bench_random_quarter_end_ns,49337.2
 jde,bench_random_quarter_start_ns,40448.3
 jde,bench_steady_end_ns,10539.9
 jde,bench_steady_start_ns,1129.3
 jde,bench_stream_latency_cycles,17
-jde,cell_area_um2,7985.41
+jde,cell_area_um2,8111.35
 jde,core_area_um2,19500
 jde,die_area_um2,20407.3
 jde,excepted_endpoints,336
 jde,exceptions,15
-jde,hold_slack_ns,0.012977
+jde,hold_slack_ns,0.013031
 jde,max_delays_ns,10.8889
 jde,period_ns,0.888889
-jde,power_mw,72.4048
-jde,setup_slack_ns,0.028129
-jde,synth_cells,57863
-jde,timed_endpoints,35212
-jde,wire_length_um,338792
+jde,power_mw,45.4401
+jde,setup_slack_ns,0.028833
+jde,synth_cells,58507
+jde,timed_endpoints,36130
+jde,wire_length_um,334783
+jde4,bench_full_edge_rate,1
+jde4,bench_full_edges_per_cycle,4
+jde4,bench_full_end_ns,10067.2
+jde4,bench_full_start_ns,1178.3
+jde4,bench_idle_edge_rate,0
+jde4,bench_idle_edges_per_cycle,0
+jde4,bench_idle_end_ns,28200.5
+jde4,bench_idle_start_ns,19311.6
+jde4,bench_lane_edges_per_cycle,1
+jde4,bench_quarter_edge_rate,0.25
+jde4,bench_quarter_edges_per_cycle,1
+jde4,bench_quarter_end_ns,19222.7
+jde4,bench_quarter_load_fraction,0.25
+jde4,bench_quarter_start_ns,10333.8
+jde4,bench_random_full_edge_rate,0.7504
+jde4,bench_random_full_edges_per_cycle,3.0018
+jde4,bench_random_full_end_ns,38746.9
+jde4,bench_random_full_start_ns,29858
+jde4,bench_random_idle_edge_rate,0
+jde4,bench_random_idle_edges_per_cycle,0
+jde4,bench_random_idle_end_ns,79573.8
+jde4,bench_random_idle_start_ns,70684.9
+jde4,bench_random_pam4_full_edge_rate,1
+jde4,bench_random_pam4_full_edges_per_cycle,4
+jde4,bench_random_pam4_full_end_ns,59916.8
+jde4,bench_random_pam4_full_start_ns,51027.9
+jde4,bench_random_pam4_quarter_edge_rate,0.2521
+jde4,bench_random_pam4_quarter_edges_per_cycle,1.0085
+jde4,bench_random_pam4_quarter_end_ns,70507.1
+jde4,bench_random_pam4_quarter_start_ns,61618.2
+jde4,bench_random_quarter_edge_rate,0.1875
+jde4,bench_random_quarter_edges_per_cycle,0.7501
+jde4,bench_random_quarter_end_ns,49337.2
+jde4,bench_random_quarter_start_ns,40448.3
+jde4,bench_steady_end_ns,10507.9
+jde4,bench_steady_start_ns,1132.8
+jde4,bench_stream_latency_cycles,17
+jde4,cell_area_um2,9916.5
+jde4,core_area_um2,22672.6
+jde4,die_area_um2,23759.6
+jde4,excepted_endpoints,336
+jde4,exceptions,15
+jde4,hold_slack_ns,0.01306
+jde4,max_delays_ns,10.8889
+jde4,period_ns,0.888889
+jde4,power_mw,50.4984
+jde4,setup_slack_ns,0.024477
+jde4,synth_cells,72811
+jde4,timed_endpoints,42454
+jde4,wire_length_um,450155
