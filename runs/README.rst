@@ -127,7 +127,7 @@ sign-off's cell area, taps and spares in and banks out.
 
 The project's own clock check (``make clock-check CLOCK_STAGE=6_final``)
 times every register and bank clock pin of ``clk_smp`` on the routed design
-of the last row above (release 1.4), 8,077 sinks in all, of
+of the row of release 1.4, 8,077 sinks in all, of
 which 12 are bank clock pins, the spare cells' tied clock pins left out, with the wires extracted and one corner loaded
 at a time. Insertion is the latest arrival. Skew is the spread
 of the late arrivals, from the earliest sink to the latest, and the spread of
@@ -154,7 +154,10 @@ TT       217.5                42.3                 64.9
 FF       179.1                37.0                 55.1
 ======== ==================== ==================== ====================
 
-``layout.png`` shows the routed design of the last row above without its
-supply straps. It is written by ``make layout-picture``, which also writes a
-full-size picture under ``build/`` and ``eco_change.png``, the area of the
-metal-only change with its used cells and new nets highlighted.
+``layout.png`` and ``layout_jde4.png`` show the routed designs of ``jde``
+and ``jde4`` of the release build of 2.0 without their supply straps, and
+the record "Four-Lane Derivative: First Full Pass" gives both levels' clock
+figures on that build. ``make LEVEL=... layout-picture`` writes them under
+``build/`` at 0.1 and 0.4 um a pixel, and the small ones were copied here.
+``eco_change.png`` is the area of the metal-only change of release 1.4 with
+its used cells and new nets highlighted.
