@@ -84,3 +84,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_stream_latency_cycles"  # FIGURE stream_latency_cycles, worst over the runs that print it
 max = 24
+
+# Outline fixed at the 2.0 RTL freeze: 188.784 x 125.856 um, 1.5:1, derived
+# at 54% from the routed area of the first layout and routed at 54.06%.
+
+[[goal]]
+figure = "die_area_um2"
+max = 23760

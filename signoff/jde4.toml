@@ -12,18 +12,6 @@ def   = "build/flow/results/asap7/jde4/base/6_final.def"
 gds   = "build/flow/results/asap7/jde4/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# The outline derived from the routed area of the first layout of four lanes
-# at 54% (188.784 x 125.856 um), which the second layout on it routed at
-# 53.3% (run record "Four-Lane Derivative: First Full Pass"). The locked
-# limits take the goal over once the outline is locked.
-[[goal]]
-figure = "die_area_um2"
-max = 23760
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
