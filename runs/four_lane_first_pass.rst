@@ -63,8 +63,9 @@ the later layouts routed clean.
 The worst setup paths of the release build at SS in the functional mode are
 below. On ``jde4`` the interpolator's divider and the detector's lane
 samples into lane 2's filter lead. The compaction into four lanes is no
-longer among them: its rank selects kept +159 ps routed in a layout of the
-RTL engineer's, against +126 ps at three lanes.
+longer among them: its rank selects kept +159 ps in a routed layout made
+before the freeze, whose commit was not recorded, against +126 ps at three
+lanes.
 
 .. code-block:: text
 
