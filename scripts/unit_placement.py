@@ -482,6 +482,38 @@ def path_units(paths_file, count):
 
 
 # ------------------------------------------------------------------------------
+# Wire length by unit
+# ------------------------------------------------------------------------------
+
+def wire_spans(level, box_of, units, nets, cells, outputs, count):
+    """Half-perimeter wire length of the nets, summed by the units they join."""
+    totals = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    for _net, pins in nets:
+        points = [centre(box_of[inst]) for inst, _pin in pins if inst in box_of]
+        if len(points) < 2 or len(pins) > 64:
+            continue
+        joined = sorted({(units.get(inst) or bank_name(inst)).replace(" bank logic", " banks")
+                         .replace(" interp", "").replace(" tie", "") for inst, _pin in pins})
+        key = " / ".join(joined)
+        if len(joined) > 3:
+            drivers = [inst for inst, pin in pins if inst in cells and pin in outputs[cells[inst][0]]]
+            source = (units.get(drivers[0]) or "port or other") if drivers else "a port"
+            key = f"from {source} to three units more"
+        xs = [x for x, _y in points]
+        ys = [y for _x, y in points]
+        totals[key][0] += 1
+        totals[key][1] += max(xs) - min(xs)
+        totals[key][2] += max(ys) - min(ys)
+    print(f"wires: {level}, half-perimeter length by the units a net joins (lanes whole), um")
+    print(f"{'units':<48} {'nets':>7} {'x':>10} {'y':>10}")
+    all_x = sum(v[1] for v in totals.values())
+    all_y = sum(v[2] for v in totals.values())
+    for key, (nets_count, x, y) in sorted(totals.items(), key=lambda kv: -(kv[1][1] + kv[1][2]))[:count]:
+        print(f"{key:<48} {nets_count:>7} {x:>10.0f} {y:>10.0f}")
+    print(f"{'all':<48} {sum(v[0] for v in totals.values()):>7} {all_x:>10.0f} {all_y:>10.0f}")
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -498,6 +530,7 @@ def main():
     parser.add_argument("--spread", action="store_true")
     parser.add_argument("--paths")
     parser.add_argument("--count", type=int, default=100)
+    parser.add_argument("--wires", action="store_true")
     parser.add_argument("--guide")
     parser.add_argument("--window", type=float, nargs=4)
     args = parser.parse_args()
@@ -531,6 +564,8 @@ def main():
         corner(args.level, box_of, units, banks, core)
     if args.paths:
         path_units(args.paths, args.count)
+    if args.wires:
+        wire_spans(args.level, box_of, units, nets, cells, outputs, 15)
     if args.guide:
         if not args.window:
             sys.exit("unit_placement: --guide needs --window")
