@@ -56,6 +56,8 @@ Three lanes, release build of   sign-off      +28.8     0         +13.0     0   
 2.0 (3a1650c)
 Four lanes, release build of    sign-off      +24.5     0         +13.1     0          0       9,916
 2.0 (3a1650c)
+Four-lane floorplan, placement  sign-off      +24.5     0         +13.1     0          0       9,916
+by unit (3a1650c)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -122,6 +124,12 @@ rows are ``make signoff`` of commit 3a1650c from an empty build folder in a
 clean clone, which laid out both levels with the main flow. Area there is
 sign-off's cell area, taps and spares in and banks out.
 
+The floorplan row is the record "Four-Lane Floorplan". It measures the
+routed layouts of that release build by unit and adds no layout stage, so
+its row repeats the figures of the release build of ``jde4``. Its one global
+placement with the lane columns as fences was not carried further, and the
+record gives its figures.
+
 2. Figures of the routed design
 ===============================
 
@@ -157,7 +165,10 @@ FF       179.1                37.0                 55.1
 ``layout.png`` and ``layout_jde4.png`` show the routed designs of ``jde``
 and ``jde4`` of the release build of 2.0 without their supply straps, and
 the record "Four-Lane Derivative: First Full Pass" gives both levels' clock
-figures on that build. ``make LEVEL=... layout-picture`` writes them under
+figures on that build. ``placement_jde.png`` and ``placement_jde4.png`` show
+the cells of the same layouts coloured by unit. ``scripts/unit_placement.py``
+draws them from each level's final DEF, and the record "Four-Lane
+Floorplan" gives the command. ``make LEVEL=... layout-picture`` writes them under
 ``build/`` at 0.1 and 0.4 um a pixel, and the small ones were copied here.
 ``eco_change.png`` is the area of the metal-only change of release 1.4 with
 its used cells and new nets highlighted.
