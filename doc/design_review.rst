@@ -391,7 +391,8 @@ the bit growth and the stability of the tracking loop, and found them
 consistent. It did not check
 whether the northeast corner holds the fit sequencer, nor the drop at the
 front end, whose lowest bump row lies about 30 um above the south edge
-against 20 um in ``jde``. Both stay open as risks.
+against 20 um in ``jde``. Both were left open as risks. Row 62 answers the
+first from the routed layout.
 
 A cover marked planned has not run yet.
 
@@ -464,3 +465,8 @@ A cover marked planned has not run yet.
      - low
      - Planned at 312 ps, the whole insertion of ``jde`` scaled by the reach (317 against 292 um), because no layout of ``jde`` measured its insertion by branch (specification, section 15.5)
      - project's clock check and sign-off ``clocks`` on the routed ``jde4``: 324.8 ps, 12.8 ps over the plan and within the cap
+   * - 62
+     - The plan puts the fit sequencer, the registers and the ring node in the northeast corner east of the bank row, and the review did not check that they fit. On ``jde4`` that corner is 62.9 x 33.6 um (2,114 um2). The fit sequencer takes 1,069 um2 of cells and the registers and ring node 499 um2, together 74% of the corner, over the placement density of 60%
+     - low
+     - No design change. The corner holds the fit sequencer alone (51%), not with the registers and ring node. The routed layout puts two thirds of the fit sequencer there (720 um2) and fills the corner to 46%. The rest of the fit sequencer stands west of it around the banks of lanes 2 and 3, and the registers and ring node spread south and west from the ring pins. The region table of the specification states this (section 15.4)
+     - placement by unit of the release build of ``jde4``, with the corner's cell area by unit (run record "Four-Lane Floorplan"); setup +24.5 ps and no edge over capacity on that layout

@@ -751,7 +751,7 @@ no asynchronous reset.
 
 The outline is a 1.5:1 rectangle at 54% utilization, placed along the data
 flow from south to north. The following table gives the regions of ``jde``,
-and section 15.5 gives those of ``jde4``.
+and section 15.4 gives those of ``jde4``.
 
 ======================================== =====================================================================
 Region                                   Place
@@ -764,6 +764,15 @@ Banks                                    a row along the north edge, three lane 
 Fit sequencer, registers, ring node      the northeast corner, east of the bank row
 Stream FIFO and output                   against the east edge, in the middle third
 ======================================== =====================================================================
+
+The table gives the plan. The routed layout of ``jde`` in release 2.0 holds
+the pins, the bank row and the clock pin as planned, and its units stand as
+section 15.4 gives for ``jde4``, for the same reasons: the TIE units share a
+band around the timing unit, the interpolators line the detector, and each
+lane's bank logic stands south of its own pair. Its fit sequencer stands
+west of the centre, south of the bank logic of lanes 0 and 1, and the
+interpolator of lane 2 takes the northeast corner (run record "Four-Lane
+Floorplan").
 
 ``clk_smp`` enters at the southwest corner. A trunk runs to a hub near the
 centre, where the first-level clock gates sit: one for the front end, one for
@@ -1180,24 +1189,62 @@ die area of 23,760 um2 is the goal of ``signoff/jde4.toml``.
 15.4 Floorplan
 --------------
 
-The data flow runs south to north as in ``jde``. The following table gives
-the regions of ``jde4``.
+The data flow runs south to north as in ``jde``. The pins, the bank row, the
+lane channels, the clock pin and the hub are placed by script. The units are
+placed by the flow's placer, bounded only by them, and do not stand in the
+four lane columns that the plan first set. The following table gives the
+regions that the routed layout of the release build holds (run record
+"Four-Lane Floorplan", which shows the placement by unit).
 
 ======================================== ======================================================================
 Region                                   Place
 ======================================== ======================================================================
-Input registers, comparators             along the south edge, each sample under its own pins, sample 0 at the
-                                         west
-Crossing flags, compaction into four     a band north of them
-lanes, lane select
-Lanes 0 to 3                             four columns, west to east, each with its interpolator, TIE unit and
-                                         bank logic
-Shared timing unit                       between lanes 1 and 2, under the clock hub
+Input registers                          along the south edge, under their pins
+Comparators, crossing flags, compaction  the middle of the south band, about x = 90 to 134 um and up to
+into four lanes, lane select             y = 40 um
+Interpolators                            along the south half beside the detector, in the order 0, 3, 2, 1
+                                         from the west
+TIE units                                one band across the middle (y = 30 to 66 um), shared by the four
+                                         lanes
+Shared timing unit                       in that band, its level-code history in the west and its phase
+                                         accumulator and loop east of the centre
+Bank logic                               south of its own lane pair, within 19 to 25 um of its banks
 Banks                                    a row along the north edge, four lane pairs from the west, each pair
                                          facing its own logic channel of 14.1 um, 123.3 um of the width
-Fit sequencer, registers, ring node      the northeast corner, east of the bank row, about 64 um wide
+Fit sequencer                            the northeast corner, east of the bank row, about 63 um wide, with a
+                                         third of its area west of it around the banks of lanes 2 and 3
+Registers, ring node                     from the ring pins on the north edge south and west of the corner
 Stream FIFO and output                   against the east edge, in the middle third
 ======================================== ======================================================================
+
+Two shared buses set this layout. Every TIE unit reads the timing unit's
+level-code history (512 bits) and both 32-bit phases, so the four TIE units
+stand around the timing unit and the history stays short, where lane columns
+would carry it across the width four times. Every interpolator takes its 40
+samples from the detector's lane select, so the interpolators line the
+detector in the order that placement finds. Only the bank logic is held to
+its own pair, by its banks. The interpolators and TIE units therefore lie 56
+to 186 um from their own banks, on the whole no nearer to them than to the
+others', and the long hop of each lane is the record from its TIE unit to
+its bank logic.
+
+The lane columns are not set as fences. Exclusive fences as wide as the bank
+pairs, each holding its lane's cells at 55%, lengthen the wiring of global
+placement by 24% and put its busiest 1% at 13.9 times the routing target,
+against 1.06 without them. Most of that growth is the timing unit's history
+and phases crossing the columns to the TIE units. Fences whose groups hold
+none of the lanes' cells stop global placement (GPL-0301), because the other
+cells must then fit in the 7,623 um2 outside them.
+
+The mixing costs neither timing nor routing. None of the 100 worst setup
+paths at SS runs from one lane to another. They lie inside an interpolator
+or TIE unit, or run from the detector to an interpolator or from a TIE unit
+to the timing unit, over a mean of 9 to 42 um. The tightest spot of the
+global route, at (86.6, 84.4) um and 115% of what detailed routing can fill,
+lies beside the mouth of lane 2's histogram channel, where the eight banks'
+read words meet the fit sequencer's merge and the bank-word select of the
+ring reads. Global routing ends with no edge over capacity and detailed
+routing with no violation.
 
 A lane pair (two banks and their channel) is 30.816 um wide as in ``jde``,
 so the bank row takes 123.264 um from the west edge of the core. Every port
