@@ -155,8 +155,8 @@ Synthesis drew the gates of that select into the top level, and placement
 put them here, between the banks of lanes 0 to 2 in the west and the fit
 sequencer and register block in the east (for example ``_5082_``, a NOR4 at
 (86.9, 84.8) um that takes lanes 0, 1 and 3 and drives ``u_regs`` and
-``u_fit``). Two are clock nets, and one net touches an interpolator or TIE
-unit. The peak is therefore where the eight banks' read words converge under
+``u_fit``). Two join only clock or scan-enable buffers, and one net touches
+an interpolator or TIE unit. The peak is therefore where the eight banks' read words converge under
 the bank row, which a floorplan with one fit sequencer reading every bank
 keeps wherever it puts that select, and not the mixing of the lanes.
 
