@@ -171,9 +171,12 @@ in that clone; ``signoff lock`` in the working tree passes.
 8. Not done
 ===========
 
-- The lane columns of the plan were not reached on ``jde4``: the
-  interpolators stand west to east, but the TIE units share one band across
-  the middle and the timing unit spreads east of the centre. Pins, bank row,
+- The lane columns of the plan were not reached on ``jde4``. The
+  interpolators stand along the south half in the order 0, 3, 2, 1 from the
+  west, the TIE units share one band across the middle, and the timing
+  unit's history lies in the west, as measured in the run record "Four-Lane
+  Floorplan" (an earlier reading of the picture had the interpolators in
+  lane order and the timing unit east of the centre). Pins, bank row,
   channels, hub and clock pin follow the plan. Placement regions for the
   lanes stopped global placement (GPL-0301) and were dropped.
 - The views comparison (``make views-compare``) fails on both levels, by up
