@@ -101,10 +101,11 @@ ECO_CHECKS = $(MAKE) --no-print-directory -C $(ECO_SOURCES) -f checks/checks.mk 
 eco-checks: eco-finish
 	$(ECO_CHECKS) -k checks
 
-# Every level from its sources to GDS, its hand-off views, the sign-off
-# command in full, then the project's own checks of the routed design. The
-# levels run one after the other, so that two whole sign-off runs never
-# share the machine. Every part runs, and any failure fails the target.
+# Every level from its sources to GDS, its hand-off views and their
+# comparison with flat timing, the sign-off command in full, then the
+# project's own checks of the routed design. The levels run one after the
+# other, so that two whole sign-off runs never share the machine. Every part
+# runs, and any failure fails the target.
 signoff:
 	@status=0; for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || { echo "signoff: $$level failed"; status=1; }; \
@@ -113,6 +114,7 @@ signoff:
 signoff-level: gds
 	@status=0; \
 	$(MAKE) views || status=1; \
+	$(MAKE) views-compare views-compare-faults || status=1; \
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_OUT)-full || status=1; \
 	$(MAKE) -k clock-check clock-check-faults CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) -k checks || status=1; \
