@@ -244,7 +244,92 @@ spoiled comparisons failed on its own figure:
    compare_timing: .../faults/missing/flat_SS.tsv lacks the arrival_max_rise figure of clk_ring
    compare_timing: .../faults/unparsed/model_SS.tsv:160: unparsed figure 'n/a'
 
-7. Not done
+7. Release 2.0 layouts
+======================
+
+The views of both levels were built by ``make views`` from the routed
+layouts of ``make signoff`` of commit 3a1650c, with the view scripts of
+commit 690d00f and ``VIEWS_RESULTS`` set to that build's results, and
+compared by ``make views-compare`` at two threads. The models equal the
+committed ones byte for byte. The comparison failed at both levels:
+
+.. code-block:: text
+
+   jde   compare_timing: FAIL SS earliest latency clk_smp: model 237.01, flat 231.84, differs by +5.17 ps, 0.17 ps over the 5.0 ps bound
+   jde   compare_timing: FAIL SS latest latency clk_smp: model 301.58, flat 296.43, differs by +5.14 ps, 0.14 ps over the 5.0 ps bound
+   jde   compare_timing: FAIL FF sample setup smp_data[6]: model 829.54, flat 833.21, differs by -3.67 ps, 0.67 ps over the 3.0 ps bound
+   jde   compare_timing: FAIL FF sample hold smp_data[6]: model -36.56, flat -39.57, differs by +3.01 ps, 0.01 ps over the 3.0 ps bound
+   jde4  compare_timing: FAIL SS earliest latency clk_smp: model 247.26, flat 242.03, differs by +5.23 ps, 0.23 ps over the 5.0 ps bound
+   jde4  compare_timing: FAIL SS latest latency clk_smp: model 314.96, flat 309.76, differs by +5.20 ps, 0.20 ps over the 5.0 ps bound
+
+At ``jde4`` every port stayed within its bound, the nearest being the FF
+setup of ``smp_data[11]`` at -2.94 ps. Every ``clk_ring`` figure was within
+0.4 ps at both levels.
+
+The view scripts changed since release 1.4 only in taking the level's name,
+and neither known hazard of the model writer applies. Each model is written
+in a session with its own corner alone, and from the functional constraints
+without their ``set_driving_cell`` lines. With the clock ports driven ideally
+(``COMPARE_CLOCKS=ideal``) both levels passed, every clock latency within
+0.05 ps and every port within 1.7 ps (``jde``) and 1.0 ps (``jde4``), at
+both corners. The models therefore hold the macro's own timing, and the
+whole latency difference comes from the test top's ``BUFx8`` at the clock
+port, as in section 4.
+
+The ``clk_smp`` pin of each macro feeds an unbuffered trunk that runs from
+the southwest corner to the root buffer at the hub. A Liberty pin holds that
+trunk as one capacitance, so a timer reading the model has the driver charge
+the whole trunk before the pin switches, and then adds the trunk's wire delay
+inside the clock tree arcs. Flat timing sees the trunk's resistance shield
+most of it from the driver. The trunks of release 2.0 are longer and heavier
+than that of release 1.4, and the driver's error grew by about 1 ps at SS.
+The following table gives the trunk and the arrival at the driver's output
+(the clock port) in each view at SS, in sessions of the same test top
+without derates.
+
+============ ================ ================ ============ ============ ==========
+Layout       Pin capacitance  Trunk            Port, model  Port, flat   Latency
+             of the SS model  resistance       (ps)         (ps)         difference
+                                                                         (ps)
+============ ================ ================ ============ ============ ==========
+1.4 rebuild  17.30 fF         1,871 ohm        14.4         8.9          +4.7
+2.0 ``jde``  18.16 fF         2,119 ohm        15.1         8.5          +5.2
+2.0 ``jde4`` 19.48 fF         2,034 ohm        16.0         9.2          +5.2
+============ ================ ================ ============ ============ ==========
+
+The 1.4 row is the rebuild of release 1.4 at commit 2f16515 (run record
+"Rebuild of Release 1.4"), whose comparison gave 2.5 ps at the ports and
+4.7 ps on the latency. At the ports the test top's flops hang on the same
+port net through their ``BUFx12``, so in the model they are clocked later
+than flat timing by the driver's error, 4.9 ps at FF, while the macro's
+capture moves by only 3.1 ps. ``smp_data[6]`` of ``jde`` adds 1.4 ps of its
+own, which the ideal run also shows. Its pin reaches its input buffer over
+7.3 fF of wire, which the model lumps in the same way.
+
+No change to the views, or to how they are written, removes this. A Liberty
+pin cannot hold the trunk's resistance. A pin capacitance or arcs fitted to
+one driver would be wrong for every other driver, and would understate the
+load that the chip's clock driver must carry. The models stay as they are,
+and the bounds too.
+
+The error goes with the trunk. In a trial on a copy of the routed ``jde``,
+outside the flow, a ``BUFx12`` was placed at the ``clk_smp`` pin to drive the
+trunk, and routed incrementally with no violation. The views of that copy
+passed ``make views-compare`` with 1.6 ps at the ports (FF hold of
+``smp_data[6]``) and 0.1 ps on the ``clk_smp`` latency, and
+``make views-compare-faults`` caught all four spoiled cases. The latest
+``clk_smp`` arrival without derate rose by 12.0 ps at SS, from 296.4 to
+308.4 ps, because the trial adds a stage. On ``jde4`` the same 12 ps with its 5%
+derate would take the insertion from 324.8 ps to about 337 ps, within the
+limit of 350 ps but with little margin left. Moving the root buffer itself
+to the pin keeps the number of stages. Either is a change of the clock tree
+of both layouts, which was not made here.
+
+``make signoff`` now runs ``make views-compare`` and
+``make views-compare-faults`` at each level and fails when they fail, so it
+fails at both levels until the trunk is driven from inside the macro.
+
+8. Not done
 ===========
 
 The models cover the functional mode at SS and FF only. Scan shift and the
@@ -262,3 +347,9 @@ for its exceptions stand in the source constraints only. The cause of the
 7.8 ps shift-mode difference from sign-off was not found. The GDS is the
 flow's merged GDS, copied, and the LEF abstract was checked only against the
 Liberty pin list and by the ``rebuilt`` check.
+
+On the layouts of release 2.0 the comparison fails at both levels, and its
+spoiled cases were run only on the trial copy of section 7, which was made
+for ``jde`` alone. The trial's routed copy was checked by the router alone,
+and its figure for ``jde4`` is an estimate. The repeatability builds of
+section 5 were not repeated.
