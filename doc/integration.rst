@@ -6,103 +6,132 @@
 Gotland-JDE Integration Notes
 ==========================================
 
-Gotland-JDE is delivered as one flat ASAP7 macro, ``jde``, with three edge
-lanes and six bank macros inside it. The chip carries one for each input
-channel. These notes describe release 1.1. Its figures are those of the
-sign-off run of commit 4508505 and of the project's checks on the routed
-layout of that run. A figure kept from the RTL freeze, for comparison, says
-that it is from commit 8326978.
+Gotland-JDE is delivered as two flat ASAP7 macros of the same RTL. ``jde``
+has three edge lanes and six bank macros, and ``jde4`` has four lanes and
+eight banks, which time every edge at 4.5 GBd. The chip carries one engine
+for each input channel, and each macro has its own name, so one chip can
+hold both. Their ports, clocks, resets, modes and port budgets are the same.
+
+These notes describe release 2.0 as built at commit 3a1650c. Its figures
+come from ``make signoff`` of that commit in a clean clone, from sign-off's
+record runs on the same build and from the project's checks of its routed
+layouts (run record "Four-Lane Derivative: First Full Pass"). Release 2.0
+is not yet signed off, and its release build will give the final figures.
+The bank macros (``fakeregfile_128x64``) have a typical timing and power view
+only, so every figure that involves them is an estimate.
 
 1. Hand-off views
 =================
 
-``make views`` builds every view from the repository into ``build/views/``.
-The following table lists the views.
+``make views LEVEL=jde`` and ``make views LEVEL=jde4`` build every view of a
+level from the repository into ``build/views/LEVEL/``. The following table
+lists the views, with ``LEVEL`` standing for ``jde`` or ``jde4``.
 
-=================== ================================= ========================================= ==============
-View                File in ``build/views/``          Built from                                Corner
-=================== ================================= ========================================= ==============
-Layout              ``jde.gds``                       final GDS of the routed layout            all
-Abstract            ``jde.lef``                       routed layout                             all
-Timing, slow        ``jde_SS.lib``                    routed layout, SS libraries and SPEF      SS
-                                                      alone
-Timing, fast        ``jde_FF.lib``                    routed layout, FF libraries and SPEF      FF
-                                                      alone
-Netlist             ``jde.v``                         routed netlist without supply pins, taps, all
-                                                      fill and decap cells
-Netlist, supplies   ``jde_supply.v``                  routed netlist with ``VDD`` and ``VSS``   all
-                                                      and every cell
-Parasitics          ``jde_SS.spef``, ``jde_TT.spef``, OpenROAD extraction of the routed layout  SS, TT, FF
-                    ``jde_FF.spef``
-Constraints         ``jde_func.sdc``,                 both modes, written from the routed       all
-                    ``jde_shift.sdc``                 session
-=================== ================================= ========================================= ==============
+=================== ===================================== ========================================= ==============
+View                File in ``build/views/LEVEL/``        Built from                                Corner
+=================== ===================================== ========================================= ==============
+Layout              ``LEVEL.gds``                         final GDS of the routed layout            all
+Abstract            ``LEVEL.lef``                         routed layout                             all
+Timing, slow        ``LEVEL_SS.lib``                      routed layout, SS libraries and SPEF      SS
+                                                          alone
+Timing, fast        ``LEVEL_FF.lib``                      routed layout, FF libraries and SPEF      FF
+                                                          alone
+Netlist             ``LEVEL.v``                           routed netlist without supply pins, taps, all
+                                                          fill and decap cells
+Netlist, supplies   ``LEVEL_supply.v``                    routed netlist with ``VDD`` and ``VSS``   all
+                                                          and every cell
+Parasitics          ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, OpenROAD extraction of the routed layout  SS, TT, FF
+                    ``LEVEL_FF.spef``
+Constraints         ``LEVEL_func.sdc``,                   both modes, written from the routed       all
+                    ``LEVEL_shift.sdc``                   session
+=================== ===================================== ========================================= ==============
 
-The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-Each Liberty model is written in a session of its own with only its corner
-loaded, because with both loaded the fast model takes the slow
-clock-to-output. Both are written from the functional constraints without
-their ``set_driving_cell`` lines, since a timing model otherwise counts the
-clock port's driving cell into every arc. The chip's own drivers take its
-place. The shift mode and the TT corner have no model.
+The LEF macro and the Liberty cell carry the level's name (``jde`` or
+``jde4``), and the Liberty libraries are named after the level and corner
+(``jde4_SS``, for example). The corners are SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C). Each Liberty model is written in a session of its
+own with only its corner loaded, because with both loaded the fast model
+takes the slow clock-to-output. Both are written from the functional
+constraints without their ``set_driving_cell`` lines, since a timing model
+otherwise counts the clock port's driving cell into every arc. The chip's
+own drivers take its place. The shift mode and the TT corner have no model.
 
 The delay arcs of a model (clock-to-output and the clock tree arcs) carry no
 derate, while its setup and hold checks already hold the constraints' 5%
 derates. The chip must therefore derate the model as it derates any cell.
 The three SPEF files are the same extraction, because the kit's rules hold
-one RC model, and they equal the parasitics of sign-off.
+one RC model. On the build of commit 3a1650c the SS file of ``jde4`` and the
+FF file of ``jde`` were compared with sign-off's parasitics and differ only
+in the ``*DATE`` line.
+
+The LEF and the two Liberty files of each level are also committed in
+``views/`` (``jde4.lef``, ``jde4_SS.lib`` and ``jde4_FF.lib`` beside those of
+``jde``), and sign-off checks that they equal the ones just built. The bank
+macros have no layout in the PDK, so their cells are empty in the GDS.
 
 ``make views-compare`` times a test top with one flop on every data pin of
 the macro, once through the models and once through the routed netlist with
-its parasitics. It fails when the setup or hold slack at any port differs by
-more than 3 ps, or a clock latency by more than 5 ps. These bounds are small
-against the 44 ps within which the port registers lie around the mean
-arrival and the 10 ps hold margin kept for integration (specification,
-sections 13.4 and 13.6). On the layout of commit 4508505 the largest
-differences were 2.3 ps at a port (setup of the sample inputs at FF) and
-4.6 ps on the ``clk_smp`` latency at SS (run record "Hand-off Views against
-Flat Timing", section 6).
-
-The LEF and the two Liberty files are also committed in ``views/``, and
-sign-off checks that they equal the ones just built. The bank macros
-(``fakeregfile_128x64``) have no layout in the PDK, so their cells are empty
-in the GDS. Their timing view is typical only and is derated by 10% in the
-constraints, so every timing figure that involves them is an estimate.
+its parasitics, and ``make signoff`` runs it at both levels. It fails when
+the setup or hold slack at any port differs by more than 3 ps, or a clock
+latency by more than 5 ps. On the build of commit 3a1650c it fails at both
+levels (run record "Hand-off Views against Flat Timing", section 7). The
+``clk_smp`` pin feeds an unbuffered trunk of 17 to 18 fF and about 2 kOhm to the
+root buffer at the centre of the macro, which a Liberty pin holds as one
+load. With a ``BUFx8`` at the pin, a timer reading the model therefore
+places the ``clk_smp`` sinks up to 5.2 ps later at SS and 3.2 ps later at FF
+than flat timing, and the port slacks differ by up to 3.7 ps (``jde``) and
+2.9 ps (``jde4``). With the clock ports driven ideally the models agree with
+flat timing within 0.05 ps on the latency and 1.7 ps at the ports. The chip's
+tree should therefore be balanced to the flat figures of section 3, not to
+the model's arcs behind the chip's driver.
 
 2. Outline and pins
 ===================
 
-The macro is 174.96 x 116.64 um (20,407 um2). It is built in orientation
-N (R0) and is placed in the chip in that orientation, with the sample word
-facing south towards the ADC deinterleaver, the stream east and the ring
-north. The outline is the one fixed at the RTL freeze (commit 8326978), and
-it meets the die area goal of 20,408 um2 (specification, section 13.3).
-The following table gives the pins, with positions of their centres along
-the edge in um from the south-west corner.
+Both macros are built in orientation N (R0) and are placed in the chip in
+that orientation, with the sample word facing south towards the ADC
+deinterleaver, the stream east and the ring north. The following table gives
+the outlines.
 
-======================================= ======= ======= ==========================================
-Pins                                    Edge    Layer   Position
-======================================= ======= ======= ==========================================
-``smp_data[159:0]``                     south   M5      x 3.8 to 171.1, ten bits a sample, sample 0
-                                                        at the west
-``smp_valid``                           south   M5      x 87.5
-``clk_smp``                             west    M4      y 2.0
-``rst_smp_n``                           west    M4      y 9.0
-``scan_en``                             west    M4      y 16.4
-``scan_in[3:0]``, ``scan_out[3:0]``     west    M4      y 23.7 to 75.2, in pairs by chain
-``m_axis_*``                            east    M4      y 39.1 to 77.5
-``clk_ring``                            north   M5      x 96.1
-``rst_ring_n``                          north   M5      x 96.8
-``ring_node_id[3:0]``                   north   M5      x 97.5 to 99.6
-``ring_in_*``, ``ring_out_*``           north   M5      x 100.3 to 171.3, each input beside its
-                                                        forwarded output
-``VDD``                                 core    M9      24 straps at x 6.896 + 7.2 k
-``VSS``                                 core    M9      24 straps at x 3.296 + 7.2 k
-======================================= ======= ======= ==========================================
+========== ====================== ============ ============== ===================================
+Level      Outline (um)           Area (um2)   Utilization    Origin of the outline
+========== ====================== ============ ============== ===================================
+``jde``    174.96 x 116.64        20,407       50.6%          fixed at the RTL freeze (commit
+                                                              8326978)
+``jde4``   188.784 x 125.856      23,760       54.1%          derived from the first routed
+                                                              layout of ``jde4`` at 54%
+========== ====================== ============ ============== ===================================
 
-Signals are routed on M2 to M7 inside the macro. M8 and M9 carry the supply
-grid. The supply pins are its vertical M9 straps, 2 um wide, running from
-y 1.34 to 114.49 um, and the chip grid joins them from above.
+Every pin keeps its edge and layer at both levels. The following table gives
+the pins, with positions of their centres along the edge in um from the
+south-west corner.
+
+======================================= ======= ======= ======================== ========================
+Pins                                    Edge    Layer   ``jde``                  ``jde4``
+======================================= ======= ======= ======================== ========================
+``smp_data[159:0]``                     south   M5      x 3.8 to 171.1           x 3.9 to 184.9
+``smp_valid``                           south   M5      x 87.5                   x 94.4
+``clk_smp``                             west    M4      y 2.0                    y 2.0
+``rst_smp_n``                           west    M4      y 9.0                    y 9.5
+``scan_en``                             west    M4      y 16.4                   y 17.7
+``scan_in[3:0]``, ``scan_out[3:0]``     west    M4      y 23.7 to 75.2           y 25.9 to 83.4
+``m_axis_*``                            east    M4      y 39.1 to 77.5           y 42.2 to 83.7
+``clk_ring``                            north   M5      x 96.1                   x 126.8
+``rst_ring_n``                          north   M5      x 96.8                   x 127.4
+``ring_node_id[3:0]``                   north   M5      x 97.5 to 99.6           x 127.9 to 129.6
+``ring_in_*``, ``ring_out_*``           north   M5      x 100.3 to 171.3         x 130.1 to 185.2
+``VDD``                                 core    M9      24 straps at             29 straps at
+                                                        x 6.896 + 7.2 k          x 6.496 + 6.4 k
+``VSS``                                 core    M9      24 straps at             29 straps at
+                                                        x 3.296 + 7.2 k          x 3.296 + 6.4 k
+======================================= ======= ======= ======================== ========================
+
+The sample word takes ten pins a sample, sample 0 at the west. The scan pins
+stand in pairs by chain, and each ring input stands beside its forwarded
+output. Signals are routed on M2 to M7 inside the macros. M8 and M9 carry the
+supply grid. The supply pins are its vertical M9 straps, 2 um wide, running
+from y 1.341 to 114.489 um on ``jde`` and to 123.129 um on ``jde4``, and the
+chip grid joins them from above.
 
 3. Clocks
 =========
@@ -112,28 +141,34 @@ corner. ``clk_ring`` runs at 100 MHz, asynchronous to it. In the shift mode
 both run at 10 ns.
 
 The following table gives the arrivals from each clock pin to the register
-and bank clock pins, for balancing in the chip's tree. They come from the
-routed layout of commit 4508505. The latest and earliest arrivals
-are those of the project's clock check, with the 5% late and early derates,
-and the mean arrivals are those of sign-off's port register check.
+and bank clock pins, for balancing in the chip's tree. The latest and
+earliest arrivals are those of the project's clock check on the routed
+layouts, with the 5% late and early derates. The mean arrivals are those of
+sign-off's port register check in its record run.
 
-======== ================= ================= ================= =================
-Corner   ``clk_smp``       ``clk_smp``       ``clk_smp``       ``clk_ring``
-         latest (ps)       earliest (ps)     mean (ps)         mean (ps)
-======== ================= ================= ================= =================
-SS       285.7             204.0             232.0             82.4
-TT       216.8             154.1             176.6             62.3
-FF       180.3             126.0             146.6             51.1
-======== ================= ================= ================= =================
+======== ======== ============ ============ ============ ============
+Level    Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring``
+                  latest (ps)  earliest     mean (ps)    mean (ps)
+                               (ps)
+======== ======== ============ ============ ============ ============
+``jde``  SS       310.0        219.5        244.7        98.3
+``jde``  TT       236.9        167.0        187.1        74.9
+``jde``  FF       196.6        137.8        155.6        61.8
+``jde4`` SS       324.8        229.8        259.3        94.7
+``jde4`` TT       246.6        171.7        197.6        72.2
+``jde4`` FF       203.8        139.4        163.9        59.7
+======== ======== ============ ============ ============ ============
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore bring the ``clk_smp`` edge to the chip registers that
-exchange data with the macro at the mean arrival after the pin. The macro's
-``clk_smp`` port registers lie within 7.8 ps of the mean at SS, 5.4 ps at TT
-and 5.1 ps at FF, against sign-off's limit of 44 ps, and its ``clk_ring``
-port registers within 2.1 ps. In the project's clock check the late
-arrivals at every ``clk_smp`` sink spread 47.2 ps at SS (specification,
-section 13.5).
+exchange data with a macro at that macro's mean arrival after the pin, which
+lies 14.6 ps later on ``jde4`` than on ``jde`` at SS. The ``clk_smp`` port
+registers lie within 6.9 ps of the mean on ``jde`` and 8.3 ps on ``jde4``,
+against sign-off's limit of 44 ps. In the project's clock check the late
+arrivals at every ``clk_smp`` sink spread 56.1 ps on ``jde`` and 57.7 ps on
+``jde4`` at SS (specification, section 13.5). The latest sink is the read
+clock of a pattern bank at both levels, that of lane 0 on ``jde`` and of
+lane 2 on ``jde4``.
 
 4. Port budgets
 ===============
@@ -142,8 +177,8 @@ Each budget is the time spent outside the macro, counted from the clock edge
 at the macro's registers, taken at their mean arrival at each corner. An
 input must reach its pin no later than its maximum delay after that edge, and
 must not change before it. An output leaves its pin in time for its maximum
-delay outside, and changes no earlier than that edge. The following table
-gives the budgets of the functional mode.
+delay outside, and changes no earlier than that edge. Both levels share the
+constraints. The following table gives the budgets of the functional mode.
 
 =========================================== ===== =========== =========== =========== ===============================
 Ports                                       Dir   Clock       Max (ps)    Min (ps)    Outside
@@ -152,7 +187,7 @@ Ports                                       Dir   Clock       Max (ps)    Min (p
 ``m_axis_tready``                           in    clk_smp     450         0           memory controller
 ``m_axis_tdata``, ``_tkeep``, ``_tvalid``,  out   clk_smp     450         0           memory controller, across the
 ``_tlast``, ``_tuser``                                                                die
-``ring_in_*``                                in    clk_ring    4,500       0           previous ring node
+``ring_in_*``                               in    clk_ring    4,500       0           previous ring node
 ``ring_node_id``                            in    clk_ring    4,500       0           static strap
 ``ring_out_*``                              out   clk_ring    4,500       0           next ring node
 ``scan_en``, ``scan_in[2:0]``               in    clk_smp     4,500       0           tester
@@ -170,13 +205,21 @@ has 4,500 ps at the 10 ns period. The path from each reset pin to its
 synchronizers is bounded to one ``clk_smp`` period inside the macro and has
 no hold check.
 
-Hold on the macro alone is +32.0 ps at SS, +20.3 ps at TT and +12.9 ps at
-FF, the same in both modes (sign-off run of commit 4508505). The
-specification asks for at least +10 ps at every corner and mode, to leave
-room for flat timing in the chip and for its tree at the ``clk_smp`` pin
-(specification, section 13.6), and every corner meets it. The margin is
-made by the hold ECO stage of the layout flow (run record "Hold Margin
-ECO"). Setup on the macro alone is +25.3 ps at SS.
+The specification asks for at least +10 ps of hold at every corner and mode,
+to leave room for flat timing in the chip and for its tree at the
+``clk_smp`` pin (specification, section 13.6). The following table gives the
+worst slack of each macro alone in sign-off's record run, the same in both
+modes for hold.
+
+========== ============== ============== ============== ==============
+Level      Setup, SS      Hold, SS       Hold, TT       Hold, FF
+========== ============== ============== ============== ==============
+``jde``    +28.8 ps       +35.0 ps       +20.2 ps       +13.0 ps
+``jde4``   +24.5 ps       +29.7 ps       +20.1 ps       +13.1 ps
+========== ============== ============== ============== ==============
+
+The hold margin is made by the hold ECO stage of the layout flow (run record
+"Hold Margin ECO").
 
 5. Resets
 =========
@@ -185,7 +228,7 @@ Both resets are active low and can be asserted and released at any time
 against their clocks. Inside the macro they act synchronously, because the
 ASAP7 scan flops have no asynchronous reset, so the clocks must run while a
 reset is held and its minimum length counts running cycles. The following
-table gives the two resets.
+table gives the two resets, which are the same at both levels.
 
 ================ ================================= ============================ ========================
 Reset            Clears                            Synchronizers                Minimum length
@@ -208,20 +251,21 @@ interface specification, section 6.
 6. Scan
 =======
 
-The macro has four scan chains of mux-D flops (ASAP7 ``SDFH``), stitched by
+Each macro has four scan chains of mux-D flops (ASAP7 ``SDFH``), stitched by
 location after placement, the flops of each clock gate in one run.
 Stitching sets the lengths anew in every layout run. The following table
-gives them as stitched in the layout of commit 4508505.
+gives them as stitched in the layouts of commit 3a1650c.
 
-====== ================================= ============ ========= ===================================
-Chain  Ports                             Clock        Flops     Flops taken
-====== ================================= ============ ========= ===================================
-0      ``scan_in[0]``, ``scan_out[0]``   clk_smp      2,633     gates of the southern third of the
-                                                                clk_smp flops
-1      ``scan_in[1]``, ``scan_out[1]``   clk_smp      2,618     gates of the middle third
-2      ``scan_in[2]``, ``scan_out[2]``   clk_smp      2,608     gates of the northern third
-3      ``scan_in[3]``, ``scan_out[3]``   clk_ring     135       every clk_ring flop
-====== ================================= ============ ========= ===================================
+====== ================================= ============ ========= ========= ===================================
+Chain  Ports                             Clock        ``jde``   ``jde4``  Flops taken
+                                                      flops     flops
+====== ================================= ============ ========= ========= ===================================
+0      ``scan_in[0]``, ``scan_out[0]``   clk_smp      2,861     3,250     gates of the southern third of the
+                                                                          clk_smp flops
+1      ``scan_in[1]``, ``scan_out[1]``   clk_smp      2,677     3,225     gates of the middle third
+2      ``scan_in[2]``, ``scan_out[2]``   clk_smp      2,755     3,229     gates of the northern third
+3      ``scan_in[3]``, ``scan_out[3]``   clk_ring     135       135       every clk_ring flop
+====== ================================= ============ ========= ========= ===================================
 
 Each chain visits the clock gates of its band in rows of alternate
 direction, east first, taking each gate's flops from the one nearest the
@@ -237,16 +281,28 @@ In the shift mode ``scan_en`` is high and both clocks run at 10 ns. Every
 clock gate takes ``scan_en`` on its test enable, so every flop is clocked
 during shift. Capture has no mode of its own. With ``scan_en`` low, the
 functional mode times every capture path at 888.9 ps, shorter than the
-tester's period. The project's shift simulation of the routed netlist passed
-every bit through every chain, 7,994 of 7,994 scan flops.
+tester's period. The project's shift simulation of the routed netlists
+passed every bit through every chain, 8,428 of 8,428 scan flops on ``jde``
+and 9,839 of 9,839 on ``jde4``.
 
-7. Supply and bumps
-===================
+7. Supply, bumps and power
+==========================
 
-The macro has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of
-section 2. Its static drop was computed with the chip feeding those straps at
-the bump sites of the following table, 16 um square pads centred on the
-sites, twelve for each rail (Gotland-JDE Power Grid and Bumps, section 2).
+7.1 Grid and bumps
+------------------
+
+Each macro has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of
+section 2. The grid below them is described in the power grid document
+(Gotland-JDE Power Grid and Bumps). On ``jde4`` the M8 and M9 straps stand on
+a 6.4 um pitch against 7.2 um on ``jde``, and its M7 straps at half pitch
+over the bank row. The static drop was computed with the chip feeding the M9
+straps at assumed bump sites, 16 um square pads centred on the sites, with
+five feed points 3.5 um apart on every strap of the pad's rail that lies
+wholly under the pad and inside the die. The bump sites stand for the chip's
+bumps, so both levels keep one pitch, 21.6 um by 38 um.
+
+On ``jde`` twelve bumps feed each rail. The following table gives them, in
+um from the south-west corner of the macro.
 
 ========== ================================= =================================
 Row y (um) ``VDD`` bumps, x (um)             ``VSS`` bumps, x (um)
@@ -256,29 +312,82 @@ Row y (um) ``VDD`` bumps, x (um)             ``VSS`` bumps, x (um)
 96         10.5, 53.7, 96.9, 140.1           32.1, 75.3, 118.5, 161.7
 ========== ================================= =================================
 
-The chip's bump map must give each rail at least this cover over the macro,
-with every M9 strap of the rail that lies under a pad joined to it. The
-specification limits the static drop to 2.5% a rail, and the drops of the
-chip and the macro add. The following table gives the macro's drop in the
-sign-off run of commit 4508505 and the share left to the chip,
-from its bumps to the macro's pins.
+On ``jde4`` nine columns are centred on the width, and the last of three rows
+stands 20.64 um from the north edge, as on ``jde``, so that the bank row
+keeps its bumps (specification, section 15.6). ``VDD`` has 14 bumps and
+``VSS`` 13. The following table gives them.
 
-======= ======================== ==============================
-Rail    Drop in the macro        Left to the chip
-======= ======================== ==============================
-VDD     2.358% (16.5 mV)         0.14 points (about 1.0 mV)
-VSS     2.198% (15.4 mV)         0.30 points (about 2.1 mV)
-======= ======================== ==============================
+========== ============================================ ============================================
+Row y (um) ``VDD`` bumps, x (um)                        ``VSS`` bumps, x (um)
+========== ============================================ ============================================
+29.216     7.992, 51.192, 94.392, 137.592, 180.792      29.592, 72.792, 115.992, 159.192
+67.216     29.592, 72.792, 115.992, 159.192             7.992, 51.192, 94.392, 137.592, 180.792
+105.216    7.992, 51.192, 94.392, 137.592, 180.792      29.592, 72.792, 115.992, 159.192
+========== ============================================ ============================================
 
-The drop takes each bank macro as 3 mW, as the specification sets, with the
-standard cells at their power on the testbench workload. On that workload the
-same run gave 74.6 mW in all at the typical corner, 23.7 mW in standard
-cells and 50.8 mW in the six bank macros, whose power view is typical only,
-so the bank figure is an estimate and lies well above the 3 mW a bank that
-the drop assumes. The project's power check on the same layout gave
-31.0 mW of standard-cell power at full load, 13.4 mW at quarter load
-(43.1%) and 1.7 mW idle (5.4%), which section 14.3 of the specification
-gives in full.
+The pads of the outer columns of ``jde4`` reach 0.008 um beyond the side
+edges and feed only the straps inside the die. Its lowest row stands about
+29 um from the south edge, against 20 um on ``jde``, above the input
+registers. The chip's bump map must give each rail of each macro at least
+this cover, with every M9 strap of the rail that lies under a pad joined to
+it.
+
+7.2 Static drop
+---------------
+
+The specification limits the static drop to 2.5% a rail, and the drops of
+the chip and the macro add. The drop takes each bank macro as 3 mW, as the
+specification sets, with the standard cells at sign-off's power of the
+testbench's workload run. The following table gives the drop in sign-off's
+record run of each level on the build of commit 3a1650c and the share left
+to the chip, from its bumps to the macro's pins.
+
+========== ======= ======================== ============================ ==============================
+Level      Rail    Drop in the macro        Worst place                  Left to the chip
+========== ======= ======================== ============================ ==============================
+``jde``    VDD     1.58% (11.0 mV)          lane 0 histogram bank        0.92 points (about 6.4 mV)
+``jde``    VSS     1.47% (10.3 mV)                                       1.03 points (about 7.2 mV)
+``jde4``   VDD     1.27% (8.9 mV)           lane 0 histogram bank        1.23 points (about 8.6 mV)
+``jde4``   VSS     1.27% (8.9 mV)                                        1.23 points (about 8.6 mV)
+========== ======= ======================== ============================ ==============================
+
+Sign-off's power averages the whole workload run, its idle and quarter-load
+phases included, so these drops lie below those at full load. The share
+left to the chip must be taken from a drop at full load, which these
+figures are not. Release 1.4 gave 2.36% on ``VDD`` at a workload power of
+72.4 mW (specification, section 15.8).
+
+7.3 Power
+---------
+
+The following table gives the power of each macro. The standard-cell
+figures come from the project's power check on the routed netlist of the
+build of commit 3a1650c, with the TT Liberty and the TT parasitics of the
+hand-off views, 10,000 cycles a phase (run record "Four-Lane Derivative:
+First Full Pass", section 5). The bank figures come from the typical-only
+bank view and are estimates. The last rows are sign-off's power of the
+workload run in its record run on the same build.
+
+============================================ =============== =============== ===================================
+Figure                                       ``jde`` (mW)    ``jde4`` (mW)   Run
+============================================ =============== =============== ===================================
+Standard cells, pattern, full load           29.298          31.240          own power check
+Standard cells, pattern, quarter load        12.180          14.030          own power check
+Standard cells, idle (valid low, ring on)    1.008           1.065           own power check
+Standard cells, pseudo-random NRZ, full      26.568          28.756          own power check
+Standard cells, pseudo-random NRZ, quarter   11.944          12.390          own power check
+Standard cells, pseudo-random PAM4, full     28.524          34.915          own power check
+Standard cells, pseudo-random PAM4, quarter  12.278          14.443          own power check
+Bank macros, pattern, full load              37.183          49.540          own power check, estimate
+Workload run, in all                         45.440          50.498          sign-off record run
+Workload run, bank macros                    34.060          41.121          sign-off record run, estimate
+============================================ =============== =============== ===================================
+
+Full load is one edge per lane and cycle on the pattern and PAM4 workloads
+(three edges a cycle on ``jde``, four on ``jde4``), and 3.0 crossings a word
+on pseudo-random NRZ at both levels. Quarter load is a quarter of each
+workload's full load. In the same check idle is at most 3.8% of full load
+and quarter load at most 45.0% at both levels.
 
 8. Stream consumer
 ==================
@@ -301,17 +410,57 @@ time. A beat is never changed while ``m_axis_tvalid`` is high and
 ============
 
 Each lane times one crossing a cycle, and one crossing of a word can be
-carried into the next slot. With three lanes every edge is timed as long as
-the edges average at most three a word, which an NRZ signal with an edge in
-every UI meets up to 3.375 GBd (5.33 samples per UI). At 4.5 GBd (4 samples
-per UI) such a signal brings four edges a word, and one edge a word is
-dropped and counted in ``CNT_DROP``. Four lanes (``LANES`` = 4) time every
-edge at 4.5 GBd while jitter advances the edges by at most 1 UI over any
-span (specification, section 3.4). That build gave 66,147 cells at the first full-size
-synthesis against 52,191 for three lanes, and was taken through the clock
-tree but not routed.
+carried into the next slot. Every edge is timed as long as *n* words hold at
+most *Ln* + 1 crossings, *L* being the number of lanes (specification,
+section 3.4). ``jde`` therefore times every edge of an NRZ signal with an
+edge in every UI up to 3.375 GBd (5.33 samples per UI). At 4.5 GBd (4 samples
+per UI) such a signal brings four edges a word, and ``jde`` drops about one
+a word and counts it in ``CNT_DROP``. ``jde4`` times every edge at 4.5 GBd
+while jitter advances the edges by at most 1 UI over any span, with
+``CNT_DROP`` at 0. A chip that must time every edge at 4.5 GBd takes
+``jde4``.
 
-10. Software sequence
+10. Differences between the levels and from release 1.4
+=======================================================
+
+The two macros have the same ports and registers. The following table gives
+what differs between them at the ports, at the registers and in the
+layout.
+
+=================================== ============================= =================================
+Item                                ``jde``                       ``jde4``
+=================================== ============================= =================================
+Macro and Liberty cell              ``jde``                       ``jde4``
+Edge lanes and bank macros          3 and 6                       4 and 8
+``ID`` reset value                  0x4A444503                    0x4A444504
+Stream slot 3 (data bits 63 to 48,  always empty, tied to 0       lane 3
+keep bits 7 and 6)
+Bank words at 0xB00 to 0xBFF and    not built, access refused     pattern and histogram bank of
+0xF00 to 0xFFF                      and ``STATUS[3]`` set         lane 3
+Outline                             174.96 x 116.64 um            188.784 x 125.856 um
+Pin positions                       section 2                     section 2, same edges and layers
+``clk_smp`` insertion, SS           310.0 ps                      324.8 ps
+M8 and M9 strap pitch               7.2 um                        6.4 um
+Bumps, ``VDD`` and ``VSS``          12 and 12                     14 and 13
+Scan flops                          8,428                         9,839
+=================================== ============================= =================================
+
+With four records a slot, the tracking loop of ``jde4`` settles only with
+``LOOP_GAIN`` of 5 or more (specification, section 5.1).
+
+Release 2.0 changes one function at both levels, the detector's hold-off
+(specification, section 3.3). A candidate crossing of a threshold is now
+timed only if no candidate of the same threshold lies in the ``DIST`` pairs
+before it, and every candidate holds off the next ``DIST`` pairs whether it
+is timed or not. Release 1.4 looked only at the ``DIST`` - 1 pairs before a
+candidate, and with ``DIST`` = 2 it timed a noisy edge whose candidates lay
+two pairs apart twice. A noisy edge now gives one record, and two timed
+crossings of one threshold lie at least ``DIST`` + 1 pairs apart. The
+hold-off never removes an edge without noise that qualifies. Software that
+counted records per edge, or set ``DIST`` for release 1.4, must allow for
+this.
+
+11. Software sequence
 =====================
 
 A measurement is set up while ``CTRL.RUN`` is clear: thresholds, ``DIST``,
@@ -320,6 +469,7 @@ A measurement is set up while ``CTRL.RUN`` is clear: thresholds, ``DIST``,
 and 1. Setting ``RUN`` starts acquisition at the next valid word, with the
 settings that hold when that write lands. Results are read from ``RES_SEQ`` to
 ``RES_DISAGREE`` in order, and polling ``RES_SEQ`` shows each new window.
+Reading ``ID`` tells the two levels apart.
 
 Configuration registers may be written at any time. A write while ``RUN`` is
 set, or in the 32 ``clk_smp`` cycles after the write that clears it, is held
