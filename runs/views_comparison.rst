@@ -312,18 +312,32 @@ one driver would be wrong for every other driver, and would understate the
 load that the chip's clock driver must carry. The models stay as they are,
 and the bounds too.
 
-The error goes with the trunk. In a trial on a copy of the routed ``jde``,
-outside the flow, a ``BUFx12`` was placed at the ``clk_smp`` pin to drive the
-trunk, and routed incrementally with no violation. The views of that copy
-passed ``make views-compare`` with 1.6 ps at the ports (FF hold of
-``smp_data[6]``) and 0.1 ps on the ``clk_smp`` latency, and
-``make views-compare-faults`` caught all four spoiled cases. The latest
-``clk_smp`` arrival without derate rose by 12.0 ps at SS, from 296.4 to
-308.4 ps, because the trial adds a stage. On ``jde4`` the same 12 ps with its 5%
-derate would take the insertion from 324.8 ps to about 337 ps, within the
-limit of 350 ps but with little margin left. Moving the root buffer itself
-to the pin keeps the number of stages. Either is a change of the clock tree
-of both layouts, which was not made here.
+The error goes with the trunk, which two trials on copies of the routed
+layouts, outside the flow, showed. The first placed a ``BUFx12`` at the
+``clk_smp`` pin of ``jde`` to drive the trunk. The second moved the root
+buffer itself (``clkbuf_0_clk_smp``, a ``BUFx12``) from the hub to the pin at
+both levels, so that it drives the trunk and the first-level gates. Each copy
+was routed incrementally with no violation, and its views passed
+``make views-compare``. On the first copy ``make views-compare-faults`` also
+caught all four spoiled cases. The following table gives the largest
+differences and the flat ``clk_smp`` arrivals at SS without derate.
+
+===================== ========== ============ ============== ==============
+Layout                Port (ps)  ``clk_smp``  Flat earliest  Flat latest
+                                 latency (ps) (ps)           (ps)
+===================== ========== ============ ============== ==============
+``jde``, 3a1650c      3.7        5.2          231.8          296.4
+``jde``, added buffer 1.6        0.1          243.6          308.4
+``jde``, root moved   1.6        0.1          227.1          296.9
+``jde4``, 3a1650c     2.9        5.2          242.0          309.8
+``jde4``, root moved  1.0        0.1          238.9          307.2
+===================== ========== ============ ============== ==============
+
+The added buffer is one more stage and delays every sink by 12 ps. Moving
+the root buffer keeps the latest arrival within 0.5 ps at ``jde`` and takes
+2.6 ps off it at ``jde4``, but the earliest ``jde`` sink comes 4.7 ps sooner,
+so the spread without derate widens from 64.6 to 69.8 ps. Either is a change
+of the clock tree of both layouts, which was not made here.
 
 ``make signoff`` now runs ``make views-compare`` and
 ``make views-compare-faults`` at each level and fails when they fail, so it
@@ -349,7 +363,8 @@ flow's merged GDS, copied, and the LEF abstract was checked only against the
 Liberty pin list and by the ``rebuilt`` check.
 
 On the layouts of release 2.0 the comparison fails at both levels, and its
-spoiled cases were run only on the trial copy of section 7, which was made
-for ``jde`` alone. The trial's routed copy was checked by the router alone,
-and its figure for ``jde4`` is an estimate. The repeatability builds of
-section 5 were not repeated.
+spoiled cases were run only on the copy of section 7 with the added buffer.
+The trial copies were checked by the router alone, with the fill cells near
+the pin taken out and not put back, and neither sign-off nor the project's
+clock check was run on them. The repeatability builds of section 5 were not
+repeated.
