@@ -346,9 +346,9 @@ to the chip, from its bumps to the macro's pins.
 Level      Rail    Drop in the macro        Worst place                  Left to the chip
 ========== ======= ======================== ============================ ==============================
 ``jde``    VDD     1.58% (11.0 mV)          lane 0 histogram bank        0.92 points (about 6.4 mV)
-``jde``    VSS     1.47% (10.3 mV)                                       1.03 points (about 7.2 mV)
+``jde``    VSS     1.47% (10.3 mV)          lane 2 pattern bank          1.03 points (about 7.2 mV)
 ``jde4``   VDD     1.27% (8.9 mV)           lane 0 histogram bank        1.23 points (about 8.6 mV)
-``jde4``   VSS     1.27% (8.9 mV)                                        1.23 points (about 8.6 mV)
+``jde4``   VSS     1.27% (8.9 mV)           lane 3 pattern bank          1.23 points (about 8.6 mV)
 ========== ======= ======================== ============================ ==============================
 
 Sign-off's power averages the whole workload run, its idle and quarter-load
