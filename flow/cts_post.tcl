@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_post.tcl : bank clocks on the register tree, constraints, repair
+# cts_post.tcl : root buffer, bank clocks, constraints, repair
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -125,8 +125,47 @@ foreach inst [$block getInsts] {
 if {!$hung} {
     error "cts_post: no bank clock pin was taken off before the tree"
 }
+
+# ------------------------------------------------------------------------------
+# Root buffer at the clk_smp pin
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves the root buffer at the hub, so the trunk from the
+# southwest pin hangs unbuffered on the port. A timing model lumps that trunk
+# into the pin's capacitance and then reads the chip's clock driver about
+# 5 ps late, so the root buffer goes next to the pin and drives the trunk.
+set clock_port [$block findBTerm clk_smp]
+set port_loads [[$clock_port getNet] getITerms]
+set root [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] != 1 || ![regexp {^BUF} [[$root getMaster] getName]]} {
+    error "cts_post: clk_smp drives [llength $port_loads] pins, not the tree's root buffer alone"
+}
+set hub_location [$root getLocation]
+
+set pin_box [$clock_port getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pin_row ""
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$pin_row eq "" || abs($row_y - $pin_y) < abs([lindex [$pin_row getOrigin] 1] - $pin_y)} {
+        set pin_row $row
+    }
+}
+set core [$block getCoreArea]
+$root setOrient [$pin_row getOrient]
+$root setLocation [$core xMin] [lindex [$pin_row getOrigin] 1]
+$root setPlacementStatus PLACED
+
 global_connect
 detailed_placement
+
+$root setPlacementStatus FIRM
+set root_box [$root getBBox]
+puts [format "cts_post: %s moved from (%.3f, %.3f) to (%.3f, %.3f), %.1f um from the clk_smp pin" \
+    [$root getName] [expr {[lindex $hub_location 0] / $dbu}] [expr {[lindex $hub_location 1] / $dbu}] \
+    [expr {[$root_box xMin] / $dbu}] [expr {[$root_box yMin] / $dbu}] \
+    [expr {(abs([$root_box xMin] - $pin_x) + abs([$root_box yMin] - $pin_y)) / $dbu}]]
 
 # ------------------------------------------------------------------------------
 # Constraints and repair
