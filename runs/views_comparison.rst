@@ -343,7 +343,96 @@ of the clock tree of both layouts, which was not made here.
 ``make views-compare-faults`` at each level and fails when they fail, so it
 fails at both levels until the trunk is driven from inside the macro.
 
-8. Not done
+8. Root buffer at the clock pin
+===============================
+
+The flow now builds the tree as before and then moves its root buffer. The
+post-clock-tree step (``flow/cts_post.tcl``) takes the one cell on the
+``clk_smp`` port net, which must be a buffer, sets it into the row nearest
+the pin at the west edge of the core, legalises it and fixes it there. This
+happens after the bank clock pins are hung on the register tree and before
+the constraints are read again for the timing repair, so the repair, global
+and detailed routing, the ECO stage and the views all see the buffer at the
+pin. The buffer then drives the trunk to the hub, which keeps the tree's
+non-default rule, and the pin itself carries only a short stub. The step
+prints where the buffer went:
+
+.. code-block:: text
+
+   jde   cts_post: clkbuf_0_clk_smp moved from (85.860, 56.700) to (1.404, 2.160), 1.5 um from the clk_smp pin
+   jde4  cts_post: clkbuf_0_clk_smp moved from (92.070, 61.290) to (1.404, 2.160), 1.5 um from the clk_smp pin
+
+``clk_ring`` keeps its root buffer, since its comparison stayed within
+0.4 ps. The input buffers of the sample pins are not moved either. With the
+trunk driven from inside, ``smp_data[6]`` of ``jde`` differs from flat timing
+by -0.4 ps (setup) and +0.5 ps (hold) at FF, so the 7.3 fF of its own input
+wire is no longer near the bound.
+
+Both levels were laid out from synthesis with ``make gds LEVEL=... THREADS=4``
+at commit 17b4407, whose RTL, constraints and other flow scripts are those of
+3a1650c. The synthesized netlists equal those of the 3a1650c build byte for
+byte. ``make views``, ``make views-compare`` and ``make views-compare-faults``
+then ran at four threads, and each passed at both levels, with every spoiled
+case failing on its own figure. The following table gives the largest
+differences from flat timing and the flat ``clk_smp`` arrivals of the
+comparison at SS without derate.
+
+================== ============ ============== ============== ============== ==============
+Layout             Port (ps)    ``clk_smp``    ``clk_ring``   Flat earliest  Flat latest
+                                latency (ps)   latency (ps)   (ps)           (ps)
+================== ============ ============== ============== ============== ==============
+``jde``, 3a1650c   3.7          5.2            0.4            231.8          296.4
+``jde``, 17b4407   0.9          0.1            0.4            226.5          297.8
+``jde4``, 3a1650c  2.9          5.2            0.4            242.0          309.8
+``jde4``, 17b4407  1.1          0.1            0.3            238.1          307.9
+================== ============ ============== ============== ============== ==============
+
+.. code-block:: text
+
+   jde   Bounds: 3.0 ps on every port slack, largest difference 0.9 ps; 5.0 ps on every clock latency, largest difference 0.4 ps.
+   jde   compare_timing: PASS 1372 figures within their bounds
+   jde4  Bounds: 3.0 ps on every port slack, largest difference 1.1 ps; 5.0 ps on every clock latency, largest difference 0.3 ps.
+   jde4  compare_timing: PASS 1444 figures within their bounds
+
+The clock and timing figures of the new layouts come from
+``signoff run -j 4 signoff/LEVEL.toml --only timing --out build/LEVEL/so-timing``,
+which passed all eight timing checks at both levels, from ``--only
+placement`` for the area, and from the project's clock check
+(``make clock-check CLOCK_STAGE=6_final``). The following table sets them
+beside the ``make signoff`` run of 3a1650c, with the release margins.
+
+================================== ============== ========== ========== ========== ==========
+Figure                             Margin         ``jde``    ``jde``    ``jde4``   ``jde4``
+                                                  3a1650c    17b4407    3a1650c    17b4407
+================================== ============== ========== ========== ========== ==========
+Setup, SS (sign-off)               at least +15   +28.8 ps   +20.9 ps   +24.5 ps   +31.9 ps
+Hold, FF (sign-off)                at least +10   +13.0 ps   +12.9 ps   +13.1 ps   +13.0 ps
+Insertion, SS (own)                at most 330    310.0 ps   311.3 ps   324.8 ps   324.3 ps
+Skew, late spread, SS (own)        at most 65     56.1 ps    60.1 ps    57.7 ps    58.6 ps
+Earliest sink, SS, early (own)     \-             219.5 ps   215.0 ps   229.8 ps   227.2 ps
+Mean arrival, SS (sign-off)        \-             244.7 ps   244.5 ps   259.3 ps   256.3 ps
+``clock_skew_ns`` (sign-off)       \-             29.3 ps    34.4 ps    29.9 ps    29.3 ps
+Port registers to mean (sign-off)  44 ps          6.9 ps     10.1 ps    8.3 ps     8.8 ps
+Cell area (sign-off)               \-             8,111 um2  8,110 um2  9,916 um2  9,931 um2
+Utilization (sign-off)             at most 54.5%  50.6%      50.6%      54.1%      54.1%
+================================== ============== ========== ========== ========== ==========
+
+Every margin holds at both levels. The latest sink of each level stays
+within 1.3 ps of the 3a1650c build. The earliest ``jde`` sink comes 4.5 ps
+sooner, as in the trial of section 7, and the late spread grows by 4.0 ps to
+60.1 ps, 4.9 ps inside its margin. At ``jde4`` the spread grows by 0.9 ps.
+
+Setup at ``jde`` fell by 7.9 ps. Its worst path now runs from the detector's
+lane select to the lane 0 interpolator
+(``u_detect.lane_samples[5]`` to ``g_lane[0].u_interp.filter_phase_2[13]``),
+whose capture clock arrives 37 ps before its launch clock, through the lane
+gate on one side and the front-end gate on the other. The repair after the
+tree took another course than in 3a1650c: it inserted no setup buffers and
+1,462 hold buffers, against 203 and 1,038 there, and ended at 11.9 ps of
+estimated setup slack, against 24.4 ps. Setup at ``jde4`` rose by 7.4 ps. Which part
+of either change is the root buffer's and which the repair's is not known.
+
+9. Not done
 ===========
 
 The models cover the functional mode at SS and FF only. Scan shift and the
@@ -362,9 +451,15 @@ for its exceptions stand in the source constraints only. The cause of the
 flow's merged GDS, copied, and the LEF abstract was checked only against the
 Liberty pin list and by the ``rebuilt`` check.
 
-On the layouts of release 2.0 the comparison fails at both levels, and its
-spoiled cases were run only on the copy of section 7 with the added buffer.
-The trial copies were checked by the router alone, with the fill cells near
-the pin taken out and not put back, and neither sign-off nor the project's
-clock check was run on them. The repeatability builds of section 5 were not
-repeated.
+With the root buffer at the pin (section 8), the comparison passes at both
+levels, 2.1 ps and 1.9 ps inside the port bound and at least 4.6 ps inside
+the latency bound. That layout was timed with ``--only timing`` and
+``--only placement`` and the project's clock check alone. Its DRC, LVS,
+routing, antenna, power and drop checks, the other own checks and a whole
+sign-off run were not made, and its grid is that of 3a1650c. The committed
+LEF and models in ``views/`` are still those of 3a1650c, so they must be
+written again from the release build, as must the clock figures of the
+integration notes. The trial copies of section 7 were checked by the router
+alone, with the fill cells near the pin taken out and not put back, and
+neither sign-off nor the project's clock check was run on them. The
+repeatability builds of section 5 were not repeated.
