@@ -58,6 +58,10 @@ Four lanes, release build of    sign-off      +24.5     0         +13.1     0   
 2.0 (3a1650c)
 Four-lane floorplan, placement  sign-off      +24.5     0         +13.1     0          0       9,916
 by unit (3a1650c)
+Three lanes, root buffer at     sign-off      +20.9     0         +12.9     0          0       8,110
+the clock pin (17b4407)
+Four lanes, root buffer at the  sign-off      +31.9     0         +13.0     0          0       9,931
+clock pin (17b4407)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -129,6 +133,12 @@ routed layouts of that release build by unit and adds no layout stage, so
 its row repeats the figures of the release build of ``jde4``. Its one global
 placement with the lane columns as fences was not carried further, and the
 record gives its figures.
+
+The last two rows are the record "Hand-off Views against Flat Timing",
+section 8. Both levels were laid out from synthesis with the root buffer of
+``clk_smp`` moved to its pin, at four threads. Their figures are sign-off's
+``--only timing`` and ``--only placement`` runs, and the overflow and DRC
+columns the router's own counts. No whole sign-off run was made on them.
 
 2. Figures of the routed design
 ===============================
