@@ -362,6 +362,10 @@ prints where the buffer went:
    jde   cts_post: clkbuf_0_clk_smp moved from (85.860, 56.700) to (1.404, 2.160), 1.5 um from the clk_smp pin
    jde4  cts_post: clkbuf_0_clk_smp moved from (92.070, 61.290) to (1.404, 2.160), 1.5 um from the clk_smp pin
 
+The step stops the flow when the port net holds anything but one buffer.
+Run on the placed database of ``jde``, before the tree, it stopped with
+``cts_post: clk_smp drives 11 pins, not the tree's root buffer alone``.
+
 ``clk_ring`` keeps its root buffer, since its comparison stayed within
 0.4 ps. The input buffers of the sample pins are not moved either. With the
 trunk driven from inside, ``smp_data[6]`` of ``jde`` differs from flat timing
@@ -454,7 +458,8 @@ Liberty pin list and by the ``rebuilt`` check.
 With the root buffer at the pin (section 8), the comparison passes at both
 levels, 2.1 ps and 1.9 ps inside the port bound and at least 4.6 ps inside
 the latency bound. That layout was timed with ``--only timing`` and
-``--only placement`` and the project's clock check alone. Its DRC, LVS,
+``--only placement``, the project's clock check and its spoiled cases
+(``make clock-check-faults``, which passed at both levels) alone. Its DRC, LVS,
 routing, antenna, power and drop checks, the other own checks and a whole
 sign-off run were not made, and its grid is that of 3a1650c. The committed
 LEF and models in ``views/`` are still those of 3a1650c, so they must be
