@@ -1325,6 +1325,8 @@ module jde_tb;
                   carry_longest >= 150);
       clear_span(100, last_valid_slot - 100, 0.05, first_word, end_word);
       every_edge_timed("carry series", first_word, end_word, 1500);
+      $display("FIGURE carry_start_ns %0.1f", slot0_time + period_ns * real'(first_word));
+      $display("FIGURE carry_end_ns %0.1f", slot0_time + period_ns * real'(end_word));
       bank_check_used("carry series", 0);
     endtask
 
@@ -1367,6 +1369,8 @@ module jde_tb;
       records = records_between(first_word, end_word);
       $display("%s: words %0d to %0d, %0d generator edges, %0d records, %0d dropped, longest series of carries %0d",
                where, first_word, end_word - 1, edges, records, model.cnt_drop, carry_longest);
+      $display("FIGURE advance%0d_start_ns %0.1f", drops, slot0_time + period_ns * real'(first_word));
+      $display("FIGURE advance%0d_end_ns %0.1f", drops, slot0_time + period_ns * real'(end_word));
       expect_true($sformatf("%s: span of %0d words too short to count edges", where, end_word - first_word),
                   end_word - first_word >= 1200);
       expect_value({where, ": records against generator edges less the drops"}, records, edges - drops);
