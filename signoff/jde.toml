@@ -101,6 +101,12 @@ built     = "build/views/jde/jde_FF.lib"
 # final DEF by scripts/bump_sources.py (--columns 8 --first-column 10.5):
 # five along each M9 strap of the bump's rail under its 16 um pad.
 [power]
+# The grid is judged at full load, so the window is the workload's carry
+# series. Every bank accumulates in every slot there, and its standard cells
+# draw 28.7 mW, against 24.9 mW over the steady interval, whose banks stand
+# still through the fit gap, and 28.2 mW over an advance run.
+from_ns = "carry_start_ns"
+to_ns   = "carry_end_ns"
 sources.VDD = [
     ["M9", 6.896, 13.0], ["M9", 6.896, 16.5], ["M9", 6.896, 20.0], ["M9", 6.896, 23.5], ["M9", 6.896, 27.0],
     ["M9", 14.096, 13.0], ["M9", 14.096, 16.5], ["M9", 14.096, 20.0], ["M9", 14.096, 23.5], ["M9", 14.096, 27.0],

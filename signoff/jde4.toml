@@ -96,6 +96,12 @@ built     = "build/views/jde4/jde4_FF.lib"
 # scripts/bump_sources.py (--columns 9): five along each M9 strap of the
 # bump's rail under its 16 um pad, inside the die.
 [power]
+# The grid is judged at full load, so the window is the workload's carry
+# series. Every bank accumulates in every slot there, and its standard cells
+# draw 29.7 mW, against 25.9 mW over the steady interval, whose banks stand
+# still through the fit gap, and 26.9 mW over an advance run.
+from_ns = "carry_start_ns"
+to_ns   = "carry_end_ns"
 sources.VDD = [
     ["M9", 6.496, 22.2], ["M9", 6.496, 25.7], ["M9", 6.496, 29.2], ["M9", 6.496, 32.7], ["M9", 6.496, 36.2],
     ["M9", 12.896, 22.2], ["M9", 12.896, 25.7], ["M9", 12.896, 29.2], ["M9", 12.896, 32.7], ["M9", 12.896, 36.2],
