@@ -18,5 +18,7 @@ BANK_AREA_UM2 = 1685
 # ------------------------------------------------------------------------------
 
 # Pitch of the M8 and M9 straps, which carry the chip grid over the block
-# (flow/pdn.tcl)
-export PDN_TOP_PITCH_UM = 7.2
+# (flow/pdn.tcl). On 7.2 um the drop at full load reached 2.58% of VDD at the
+# bank supply of lane 0's histogram bank, 17 um along M8 from the nearest VDD
+# bump, so the straps stand on 6.4 um as in the four-lane macro.
+export PDN_TOP_PITCH_UM = 6.4

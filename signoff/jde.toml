@@ -108,42 +108,57 @@ built     = "build/views/jde/jde_FF.lib"
 from_ns = "carry_start_ns"
 to_ns   = "carry_end_ns"
 sources.VDD = [
-    ["M9", 6.896, 13.0], ["M9", 6.896, 16.5], ["M9", 6.896, 20.0], ["M9", 6.896, 23.5], ["M9", 6.896, 27.0],
-    ["M9", 14.096, 13.0], ["M9", 14.096, 16.5], ["M9", 14.096, 20.0], ["M9", 14.096, 23.5], ["M9", 14.096, 27.0],
-    ["M9", 50.096, 13.0], ["M9", 50.096, 16.5], ["M9", 50.096, 20.0], ["M9", 50.096, 23.5], ["M9", 50.096, 27.0],
-    ["M9", 57.296, 13.0], ["M9", 57.296, 16.5], ["M9", 57.296, 20.0], ["M9", 57.296, 23.5], ["M9", 57.296, 27.0],
-    ["M9", 93.296, 13.0], ["M9", 93.296, 16.5], ["M9", 93.296, 20.0], ["M9", 93.296, 23.5], ["M9", 93.296, 27.0],
-    ["M9", 100.496, 13.0], ["M9", 100.496, 16.5], ["M9", 100.496, 20.0], ["M9", 100.496, 23.5], ["M9", 100.496, 27.0],
-    ["M9", 136.496, 13.0], ["M9", 136.496, 16.5], ["M9", 136.496, 20.0], ["M9", 136.496, 23.5], ["M9", 136.496, 27.0],
-    ["M9", 143.696, 13.0], ["M9", 143.696, 16.5], ["M9", 143.696, 20.0], ["M9", 143.696, 23.5], ["M9", 143.696, 27.0],
-    ["M9", 28.496, 51.0], ["M9", 28.496, 54.5], ["M9", 28.496, 58.0], ["M9", 28.496, 61.5], ["M9", 28.496, 65.0],
-    ["M9", 35.696, 51.0], ["M9", 35.696, 54.5], ["M9", 35.696, 58.0], ["M9", 35.696, 61.5], ["M9", 35.696, 65.0],
-    ["M9", 71.696, 51.0], ["M9", 71.696, 54.5], ["M9", 71.696, 58.0], ["M9", 71.696, 61.5], ["M9", 71.696, 65.0],
-    ["M9", 78.896, 51.0], ["M9", 78.896, 54.5], ["M9", 78.896, 58.0], ["M9", 78.896, 61.5], ["M9", 78.896, 65.0],
-    ["M9", 114.896, 51.0], ["M9", 114.896, 54.5], ["M9", 114.896, 58.0], ["M9", 114.896, 61.5], ["M9", 114.896, 65.0],
-    ["M9", 122.096, 51.0], ["M9", 122.096, 54.5], ["M9", 122.096, 58.0], ["M9", 122.096, 61.5], ["M9", 122.096, 65.0],
-    ["M9", 158.096, 51.0], ["M9", 158.096, 54.5], ["M9", 158.096, 58.0], ["M9", 158.096, 61.5], ["M9", 158.096, 65.0],
-    ["M9", 165.296, 51.0], ["M9", 165.296, 54.5], ["M9", 165.296, 58.0], ["M9", 165.296, 61.5], ["M9", 165.296, 65.0],
-    ["M9", 6.896, 89.0], ["M9", 6.896, 92.5], ["M9", 6.896, 96.0], ["M9", 6.896, 99.5], ["M9", 6.896, 103.0],
-    ["M9", 14.096, 89.0], ["M9", 14.096, 92.5], ["M9", 14.096, 96.0], ["M9", 14.096, 99.5], ["M9", 14.096, 103.0],
-    ["M9", 50.096, 89.0], ["M9", 50.096, 92.5], ["M9", 50.096, 96.0], ["M9", 50.096, 99.5], ["M9", 50.096, 103.0],
-    ["M9", 57.296, 89.0], ["M9", 57.296, 92.5], ["M9", 57.296, 96.0], ["M9", 57.296, 99.5], ["M9", 57.296, 103.0],
-    ["M9", 93.296, 89.0], ["M9", 93.296, 92.5], ["M9", 93.296, 96.0], ["M9", 93.296, 99.5], ["M9", 93.296, 103.0],
-    ["M9", 100.496, 89.0], ["M9", 100.496, 92.5], ["M9", 100.496, 96.0], ["M9", 100.496, 99.5], ["M9", 100.496, 103.0],
-    ["M9", 136.496, 89.0], ["M9", 136.496, 92.5], ["M9", 136.496, 96.0], ["M9", 136.496, 99.5], ["M9", 136.496, 103.0],
-    ["M9", 143.696, 89.0], ["M9", 143.696, 92.5], ["M9", 143.696, 96.0], ["M9", 143.696, 99.5], ["M9", 143.696, 103.0],
+    ["M9", 6.496, 13.0], ["M9", 6.496, 16.5], ["M9", 6.496, 20.0], ["M9", 6.496, 23.5], ["M9", 6.496, 27.0],
+    ["M9", 12.896, 13.0], ["M9", 12.896, 16.5], ["M9", 12.896, 20.0], ["M9", 12.896, 23.5], ["M9", 12.896, 27.0],
+    ["M9", 51.296, 13.0], ["M9", 51.296, 16.5], ["M9", 51.296, 20.0], ["M9", 51.296, 23.5], ["M9", 51.296, 27.0],
+    ["M9", 57.696, 13.0], ["M9", 57.696, 16.5], ["M9", 57.696, 20.0], ["M9", 57.696, 23.5], ["M9", 57.696, 27.0],
+    ["M9", 96.096, 13.0], ["M9", 96.096, 16.5], ["M9", 96.096, 20.0], ["M9", 96.096, 23.5], ["M9", 96.096, 27.0],
+    ["M9", 102.496, 13.0], ["M9", 102.496, 16.5], ["M9", 102.496, 20.0], ["M9", 102.496, 23.5], ["M9", 102.496, 27.0],
+    ["M9", 134.496, 13.0], ["M9", 134.496, 16.5], ["M9", 134.496, 20.0], ["M9", 134.496, 23.5], ["M9", 134.496, 27.0],
+    ["M9", 140.896, 13.0], ["M9", 140.896, 16.5], ["M9", 140.896, 20.0], ["M9", 140.896, 23.5], ["M9", 140.896, 27.0],
+    ["M9", 25.696, 51.0], ["M9", 25.696, 54.5], ["M9", 25.696, 58.0], ["M9", 25.696, 61.5], ["M9", 25.696, 65.0],
+    ["M9", 32.096, 51.0], ["M9", 32.096, 54.5], ["M9", 32.096, 58.0], ["M9", 32.096, 61.5], ["M9", 32.096, 65.0],
+    ["M9", 38.496, 51.0], ["M9", 38.496, 54.5], ["M9", 38.496, 58.0], ["M9", 38.496, 61.5], ["M9", 38.496, 65.0],
+    ["M9", 70.496, 51.0], ["M9", 70.496, 54.5], ["M9", 70.496, 58.0], ["M9", 70.496, 61.5], ["M9", 70.496, 65.0],
+    ["M9", 76.896, 51.0], ["M9", 76.896, 54.5], ["M9", 76.896, 58.0], ["M9", 76.896, 61.5], ["M9", 76.896, 65.0],
+    ["M9", 115.296, 51.0], ["M9", 115.296, 54.5], ["M9", 115.296, 58.0], ["M9", 115.296, 61.5], ["M9", 115.296, 65.0],
+    ["M9", 121.696, 51.0], ["M9", 121.696, 54.5], ["M9", 121.696, 58.0], ["M9", 121.696, 61.5], ["M9", 121.696, 65.0],
+    ["M9", 160.096, 51.0], ["M9", 160.096, 54.5], ["M9", 160.096, 58.0], ["M9", 160.096, 61.5], ["M9", 160.096, 65.0],
+    ["M9", 166.496, 51.0], ["M9", 166.496, 54.5], ["M9", 166.496, 58.0], ["M9", 166.496, 61.5], ["M9", 166.496, 65.0],
+    ["M9", 6.496, 89.0], ["M9", 6.496, 92.5], ["M9", 6.496, 96.0], ["M9", 6.496, 99.5], ["M9", 6.496, 103.0],
+    ["M9", 12.896, 89.0], ["M9", 12.896, 92.5], ["M9", 12.896, 96.0], ["M9", 12.896, 99.5], ["M9", 12.896, 103.0],
+    ["M9", 51.296, 89.0], ["M9", 51.296, 92.5], ["M9", 51.296, 96.0], ["M9", 51.296, 99.5], ["M9", 51.296, 103.0],
+    ["M9", 57.696, 89.0], ["M9", 57.696, 92.5], ["M9", 57.696, 96.0], ["M9", 57.696, 99.5], ["M9", 57.696, 103.0],
+    ["M9", 96.096, 89.0], ["M9", 96.096, 92.5], ["M9", 96.096, 96.0], ["M9", 96.096, 99.5], ["M9", 96.096, 103.0],
+    ["M9", 102.496, 89.0], ["M9", 102.496, 92.5], ["M9", 102.496, 96.0], ["M9", 102.496, 99.5], ["M9", 102.496, 103.0],
+    ["M9", 134.496, 89.0], ["M9", 134.496, 92.5], ["M9", 134.496, 96.0], ["M9", 134.496, 99.5], ["M9", 134.496, 103.0],
+    ["M9", 140.896, 89.0], ["M9", 140.896, 92.5], ["M9", 140.896, 96.0], ["M9", 140.896, 99.5], ["M9", 140.896, 103.0],
 ]
 sources.VSS = [
-    ["M9", 32.096, 13.0], ["M9", 32.096, 16.5], ["M9", 32.096, 20.0], ["M9", 32.096, 23.5], ["M9", 32.096, 27.0],
-    ["M9", 75.296, 13.0], ["M9", 75.296, 16.5], ["M9", 75.296, 20.0], ["M9", 75.296, 23.5], ["M9", 75.296, 27.0],
+    ["M9", 28.896, 13.0], ["M9", 28.896, 16.5], ["M9", 28.896, 20.0], ["M9", 28.896, 23.5], ["M9", 28.896, 27.0],
+    ["M9", 35.296, 13.0], ["M9", 35.296, 16.5], ["M9", 35.296, 20.0], ["M9", 35.296, 23.5], ["M9", 35.296, 27.0],
+    ["M9", 73.696, 13.0], ["M9", 73.696, 16.5], ["M9", 73.696, 20.0], ["M9", 73.696, 23.5], ["M9", 73.696, 27.0],
+    ["M9", 80.096, 13.0], ["M9", 80.096, 16.5], ["M9", 80.096, 20.0], ["M9", 80.096, 23.5], ["M9", 80.096, 27.0],
+    ["M9", 112.096, 13.0], ["M9", 112.096, 16.5], ["M9", 112.096, 20.0], ["M9", 112.096, 23.5], ["M9", 112.096, 27.0],
     ["M9", 118.496, 13.0], ["M9", 118.496, 16.5], ["M9", 118.496, 20.0], ["M9", 118.496, 23.5], ["M9", 118.496, 27.0],
-    ["M9", 161.696, 13.0], ["M9", 161.696, 16.5], ["M9", 161.696, 20.0], ["M9", 161.696, 23.5], ["M9", 161.696, 27.0],
-    ["M9", 10.496, 51.0], ["M9", 10.496, 54.5], ["M9", 10.496, 58.0], ["M9", 10.496, 61.5], ["M9", 10.496, 65.0],
-    ["M9", 53.696, 51.0], ["M9", 53.696, 54.5], ["M9", 53.696, 58.0], ["M9", 53.696, 61.5], ["M9", 53.696, 65.0],
-    ["M9", 96.896, 51.0], ["M9", 96.896, 54.5], ["M9", 96.896, 58.0], ["M9", 96.896, 61.5], ["M9", 96.896, 65.0],
-    ["M9", 140.096, 51.0], ["M9", 140.096, 54.5], ["M9", 140.096, 58.0], ["M9", 140.096, 61.5], ["M9", 140.096, 65.0],
-    ["M9", 32.096, 89.0], ["M9", 32.096, 92.5], ["M9", 32.096, 96.0], ["M9", 32.096, 99.5], ["M9", 32.096, 103.0],
-    ["M9", 75.296, 89.0], ["M9", 75.296, 92.5], ["M9", 75.296, 96.0], ["M9", 75.296, 99.5], ["M9", 75.296, 103.0],
+    ["M9", 124.896, 13.0], ["M9", 124.896, 16.5], ["M9", 124.896, 20.0], ["M9", 124.896, 23.5], ["M9", 124.896, 27.0],
+    ["M9", 156.896, 13.0], ["M9", 156.896, 16.5], ["M9", 156.896, 20.0], ["M9", 156.896, 23.5], ["M9", 156.896, 27.0],
+    ["M9", 163.296, 13.0], ["M9", 163.296, 16.5], ["M9", 163.296, 20.0], ["M9", 163.296, 23.5], ["M9", 163.296, 27.0],
+    ["M9", 9.696, 51.0], ["M9", 9.696, 54.5], ["M9", 9.696, 58.0], ["M9", 9.696, 61.5], ["M9", 9.696, 65.0],
+    ["M9", 16.096, 51.0], ["M9", 16.096, 54.5], ["M9", 16.096, 58.0], ["M9", 16.096, 61.5], ["M9", 16.096, 65.0],
+    ["M9", 48.096, 51.0], ["M9", 48.096, 54.5], ["M9", 48.096, 58.0], ["M9", 48.096, 61.5], ["M9", 48.096, 65.0],
+    ["M9", 54.496, 51.0], ["M9", 54.496, 54.5], ["M9", 54.496, 58.0], ["M9", 54.496, 61.5], ["M9", 54.496, 65.0],
+    ["M9", 92.896, 51.0], ["M9", 92.896, 54.5], ["M9", 92.896, 58.0], ["M9", 92.896, 61.5], ["M9", 92.896, 65.0],
+    ["M9", 99.296, 51.0], ["M9", 99.296, 54.5], ["M9", 99.296, 58.0], ["M9", 99.296, 61.5], ["M9", 99.296, 65.0],
+    ["M9", 137.696, 51.0], ["M9", 137.696, 54.5], ["M9", 137.696, 58.0], ["M9", 137.696, 61.5], ["M9", 137.696, 65.0],
+    ["M9", 144.096, 51.0], ["M9", 144.096, 54.5], ["M9", 144.096, 58.0], ["M9", 144.096, 61.5], ["M9", 144.096, 65.0],
+    ["M9", 28.896, 89.0], ["M9", 28.896, 92.5], ["M9", 28.896, 96.0], ["M9", 28.896, 99.5], ["M9", 28.896, 103.0],
+    ["M9", 35.296, 89.0], ["M9", 35.296, 92.5], ["M9", 35.296, 96.0], ["M9", 35.296, 99.5], ["M9", 35.296, 103.0],
+    ["M9", 73.696, 89.0], ["M9", 73.696, 92.5], ["M9", 73.696, 96.0], ["M9", 73.696, 99.5], ["M9", 73.696, 103.0],
+    ["M9", 80.096, 89.0], ["M9", 80.096, 92.5], ["M9", 80.096, 96.0], ["M9", 80.096, 99.5], ["M9", 80.096, 103.0],
+    ["M9", 112.096, 89.0], ["M9", 112.096, 92.5], ["M9", 112.096, 96.0], ["M9", 112.096, 99.5], ["M9", 112.096, 103.0],
     ["M9", 118.496, 89.0], ["M9", 118.496, 92.5], ["M9", 118.496, 96.0], ["M9", 118.496, 99.5], ["M9", 118.496, 103.0],
-    ["M9", 161.696, 89.0], ["M9", 161.696, 92.5], ["M9", 161.696, 96.0], ["M9", 161.696, 99.5], ["M9", 161.696, 103.0],
+    ["M9", 124.896, 89.0], ["M9", 124.896, 92.5], ["M9", 124.896, 96.0], ["M9", 124.896, 99.5], ["M9", 124.896, 103.0],
+    ["M9", 156.896, 89.0], ["M9", 156.896, 92.5], ["M9", 156.896, 96.0], ["M9", 156.896, 99.5], ["M9", 156.896, 103.0],
+    ["M9", 163.296, 89.0], ["M9", 163.296, 92.5], ["M9", 163.296, 96.0], ["M9", 163.296, 99.5], ["M9", 163.296, 103.0],
 ]
