@@ -22,14 +22,15 @@ M1, M2  horizontal    0.018       0.54         each other, and M2 to M5
 M5      vertical      0.120       5.4          M6, and the banks' M4 bars
 M6      horizontal    0.288       5.4          M7
 M7      vertical      0.544       5.4          M8
-M8      horizontal    2.000       7.2          M9
-M9      vertical      2.000       7.2          chip grid (block pins)
+M8      horizontal    2.000       6.4          M9
+M9      vertical      2.000       6.4          chip grid (block pins)
 ======= ============= =========== ============ ==================================
 
 Vias from M6 upwards are pitched apart by hand (0.078 um between cuts from M6
 to M8, 0.114 um from M8 to M9), since the default arrays break the cut
 spacing of the rule deck. M8 and M9 are as wide as the rules allow, because
-their sheet resistance carries most of the drop at the bank row.
+their sheet resistance carries most of the drop at the bank row. They stood
+on 7.2 um until the drop was judged at full load (section 3).
 
 2. Supply bumps
 ===============
@@ -56,33 +57,51 @@ least this cover over the macro.
 3. Static drop
 ==============
 
-Each bank macro is taken as 3 mW. The following table gives the drop that
-the full sign-off run of the table of runs measured at that load and the
-workload's cell power (82.8 mW in all), against the specification's limit of
-2.5% a rail.
+The grid is judged at full load. Sign-off takes the power of the workload
+run over its carry series (``carry_start_ns`` to ``carry_end_ns``), the
+full-load phase with the most standard-cell power, in which every bank
+accumulates in every slot. Each bank macro draws its Liberty power in that
+window and the 3 mW that the specification sets. Without a window, sign-off
+averaged the whole run, whose stopped spans between the phases pulled the
+power of ``jde`` down to 45.4 mW and hid the load of the grid (run record
+"Sign-Off Power Window and Static Drop").
 
-======= ============ ============ ============================================
-Rail    Drop         Drop (mV)    Worst place
-======= ============ ============ ============================================
-VDD     2.36%        16.5         first lane's histogram bank
-VSS     2.21%        15.5         last lane's pattern bank
-======= ============ ============ ============================================
+The following table gives the drop of each rail at both levels against the
+specification's limit of 2.5%, from sign-off's ``power`` and ``ir`` runs
+of that record: ``jde`` on its layout with the straps of section 1, and
+``jde4`` on the release build of commit 3a1650c.
 
-The drop of the chip grid above the macro comes on top of these figures, so
-the share of the limit that the chip grid may take is what is left of it,
-0.14 points on ``VDD``.
+========= ========= ========== ======== ============ ================================= ================
+Level     Power     Rail       Drop     Drop (mV)    Worst place (x, y in um)          Input registers
+          (mW)
+========= ========= ========== ======== ============ ================================= ================
+``jde``   83.9      ``VDD``    2.45%    17.2         lane 0 histogram bank             0.41%
+                                                     (27.9, 97.8)
+``jde``   83.9      ``VSS``    2.24%    15.7         lane 2 pattern bank (67.1, 97.4)  0.36%
+``jde4``  103.2     ``VDD``    2.29%    16.0         lane 0 histogram bank             0.38%
+                                                     (27.9, 106.5)
+``jde4``  103.2     ``VSS``    2.29%    16.1         lane 3 pattern bank (97.9, 106.1) 0.34%
+========= ========= ========== ======== ============ ================================= ================
+
+The worst drop of each rail lies at the supply node of a bank, in the bank
+row by the top bump row. The standard cells see at most 1.64% (``jde``) and
+1.46% (``jde4``), along the north edge above the banks. The input registers
+on the south edge see less than 0.5% at both levels, although the lowest
+bump row of ``jde4`` lies about 30 um from that edge against 20 um on
+``jde``. On straps of 7.2 um, ``jde`` reached 2.58% on ``VDD``. The drop of
+the chip grid above the macro comes on top of these figures, so the chip
+grid may take what is left of the limit, 0.05 points on ``VDD`` of ``jde``
+and 0.21 points on each rail of ``jde4``.
 
 4. Four-lane derivative
 =======================
 
-The four-lane level ``jde4`` keeps the layers, widths and via rules of
-section 1. Its M7 straps stand at half pitch (2.7 um) over the bank row, and
-its bump sites keep the pitch of section 2 over its own outline, nine
-columns centred on the width and three rows, the last 20.64 um from the
-north edge. The specification, section 15.6, gives the sites and the reason
-for both changes. The sites are the chip's and are not moved for the
-outline, so on a die narrower than 188.8 um the pads of the outer columns
-overhang the side edges. The feed rule of section 2 then takes only the
-straps inside the die under them. The drop of ``jde4`` and the share left to
-the chip are to come from its first static drop run, and the feed points are
-written from its final DEF as for ``jde``.
+The four-lane level ``jde4`` keeps the layers, widths, pitches and via rules
+of section 1. Its bump sites keep the pitch of section 2 over its own
+outline, in nine columns centred on the width and three rows, the last
+20.64 um from the north edge. The specification, section 15.6, gives the
+sites. The sites are the chip's and are not moved for the outline, so on a
+die narrower than 188.8 um the pads of the outer columns overhang the side
+edges. The feed rule of section 2 then takes only the straps inside the die
+under them. The feed points are written from the final DEF of ``jde4`` as
+for ``jde``, and section 3 gives its drop.

@@ -56,6 +56,8 @@ Three lanes, release build of   sign-off      +28.8     0         +13.0     0   
 2.0 (3a1650c)
 Four lanes, release build of    sign-off      +24.5     0         +13.1     0          0       9,916
 2.0 (3a1650c)
+Three lanes, M8 and M9 straps   sign-off      +20.9     0         +12.9     0          0       8,081
+on 6.4 um, drop at full load
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -121,6 +123,13 @@ figures are sign-off's ``--only`` runs of timing and layout. The last two
 rows are ``make signoff`` of commit 3a1650c from an empty build folder in a
 clean clone, which laid out both levels with the main flow. Area there is
 sign-off's cell area, taps and spares in and banks out.
+
+The last row is the record "Sign-Off Power Window and Static Drop". With
+sign-off's power taken over the workload's carry series, the drop of the
+release layout of ``jde`` reached 2.58% on ``VDD``, and the same netlist was
+laid out again at three threads with its M8 and M9 straps on 6.4 um. Its
+figures are sign-off's ``--only`` runs of slack, placement, routing, power
+and drop on that layout, which gave 2.45% on ``VDD`` and 2.24% on ``VSS``.
 
 2. Figures of the routed design
 ===============================
