@@ -9,9 +9,10 @@ Usage: drop_map.py IR_FOLDER CONFIG.toml OUTPUT.png [--limit PCT] [--um-per-pixe
 
 IR_FOLDER is the ir/ folder of a sign-off run (VDD.voltage.csv and
 VSS.voltage.csv), and CONFIG the sign-off configuration whose [power]
-sources fed it. Each pixel shows the worst drop of the pins inside it, from
-dark blue at no drop through green and yellow to red at the limit; pixels
-over the limit are white. The feed points are black, and a scale from 0 to
+sources fed it. Each square of the map (--um-per-pixel a side, drawn
+--zoom pixels wide) shows the worst drop of the pins inside it, from dark
+blue at no drop through green and yellow to red at the limit, and white
+over the limit. The feed points are black, and a scale from 0 to
 the limit runs along the bottom. The worst pin of each rail is printed,
 and the worst pin of the instances that --cells matches. Needs the klayout
 module for the PNG.
@@ -79,7 +80,7 @@ def main():
     parser.add_argument("config")
     parser.add_argument("output")
     parser.add_argument("--limit", type=float, default=2.5, help="drop limit in percent of the supply")
-    parser.add_argument("--um-per-pixel", type=float, default=1.0)
+    parser.add_argument("--um-per-pixel", type=float, default=1.0, help="side of a square of the map")
     parser.add_argument("--zoom", type=int, default=3, help="pixels a side for each step of the map")
     parser.add_argument("--cells", help="instance names whose worst pin is printed too")
     args = parser.parse_args()
@@ -132,7 +133,7 @@ def main():
         for row in range(rows + SCALE_PIXELS, rows + 2 * SCALE_PIXELS):
             image.set_pixel(column, row, tint)
     image.write_png(args.output)
-    print(f"drop_map: {args.output}, {args.um_per_pixel} um a pixel, scale 0 to {args.limit}%")
+    print(f"drop_map: {args.output}, {step} um a square, scale 0 to {args.limit}%")
 
 
 if __name__ == "__main__":
