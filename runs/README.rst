@@ -62,6 +62,8 @@ Three lanes, root buffer at     sign-off      +20.9     0         +12.9     0   
 the clock pin (17b4407)
 Four lanes, root buffer at the  sign-off      +31.9     0         +13.0     0          0       9,931
 clock pin (17b4407)
+Three lanes, M8 and M9 straps   sign-off      +20.9     0         +12.9     0          0       8,081
+on 6.4 um, drop at full load
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -134,11 +136,18 @@ its row repeats the figures of the release build of ``jde4``. Its one global
 placement with the lane columns as fences was not carried further, and the
 record gives its figures.
 
-The last two rows are the record "Hand-off Views against Flat Timing",
+The two rows of the root buffer are the record "Hand-off Views against Flat Timing",
 section 8. Both levels were laid out from synthesis with the root buffer of
 ``clk_smp`` moved to its pin, at four threads. Their figures are sign-off's
 ``--only timing`` and ``--only placement`` runs, and the overflow and DRC
 columns the router's own counts. No whole sign-off run was made on them.
+
+The row of the straps on 6.4 um is the record "Sign-Off Power Window and Static Drop". With
+sign-off's power taken over the workload's carry series, the drop of the
+release layout of ``jde`` reached 2.58% on ``VDD``, and the same netlist was
+laid out again at three threads with its M8 and M9 straps on 6.4 um. Its
+figures are sign-off's ``--only`` runs of slack, placement, routing, power
+and drop on that layout, which gave 2.45% on ``VDD`` and 2.24% on ``VSS``.
 
 2. Figures of the routed design
 ===============================
