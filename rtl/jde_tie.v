@@ -45,15 +45,20 @@ module jde_tie (
   // --------------------------------------------------------------------------
 
   // The settings come from the register block in the far corner, so each
-  // lane takes its own copy at every edge of its clock. They change only
-  // while acquisition is stopped, and the lane clock runs for several cycles
-  // before an edge reaches T1, so the copies equal them whenever they are read.
+  // lane takes its own copy. They change only while acquisition is stopped,
+  // and the lane clock runs for several cycles before an edge reaches T1, so
+  // the copies equal them whenever they are read. The copies load only at a
+  // reset or when a setting differs, which keeps their clock still in a run.
   reg [23:0] ups_copy;
   reg [15:0] spu_copy;
 
+  wire settings_changed = (ups_copy != cfg_ups) | (spu_copy != cfg_spu);
+
   always @(posedge clk) begin
-    ups_copy <= cfg_ups;
-    spu_copy <= cfg_spu;
+    if (reset | settings_changed) begin
+      ups_copy <= cfg_ups;
+      spu_copy <= cfg_spu;
+    end
   end
 
   genvar digit;
