@@ -517,9 +517,27 @@ module jde_detect #(
   always @(posedge clk_front) begin
     if (word_valid) begin
       flag_rising <= candidate_rising;
-      flag_levels <= word_levels;
     end
   end
+
+  // The level words only reach the history. In NRZ the low bit of each code
+  // equals the high bit and no reader takes it, so the low bits hold there
+  // in every level stage, which keeps half of the history's write bus still.
+  generate
+    for (n = 0; n < 16; n = n + 1) begin : g_flag_levels
+      always @(posedge clk_front) begin
+        if (word_valid) begin
+          flag_levels[2*n+1] <= word_levels[2*n+1];
+        end
+      end
+
+      always @(posedge clk_front) begin
+        if (word_valid & pam4_mode) begin
+          flag_levels[2*n] <= word_levels[2*n];
+        end
+      end
+    end
+  endgenerate
 
   // Sample 15 is also a tap of pair 0 of the next word, which crosses in the
   // port register
@@ -714,9 +732,24 @@ module jde_detect #(
   always @(posedge clk_front) begin
     if (flag_valid) begin
       rank_rising <= flag_rising;
-      rank_levels <= flag_levels;
     end
   end
+
+  generate
+    for (n = 0; n < 16; n = n + 1) begin : g_rank_levels
+      always @(posedge clk_front) begin
+        if (flag_valid) begin
+          rank_levels[2*n+1] <= flag_levels[2*n+1];
+        end
+      end
+
+      always @(posedge clk_front) begin
+        if (flag_valid & pam4_mode) begin
+          rank_levels[2*n] <= flag_levels[2*n];
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk_front) begin
     if (flag_valid & ((|candidate_index) | (|rank_index))) begin
@@ -913,13 +946,31 @@ module jde_detect #(
     if (reset) begin
       slot_word_valid <= 1'b0;
       slot_gap        <= 4'd0;
-      slot_levels     <= 32'd0;
     end else begin
       slot_word_valid <= rank_valid;
       slot_gap        <= rank_gap;
-      slot_levels     <= rank_valid ? rank_levels : 32'd0;
     end
   end
+
+  generate
+    for (n = 0; n < 16; n = n + 1) begin : g_slot_levels
+      always @(posedge clk_front) begin
+        if (reset) begin
+          slot_levels[2*n+1] <= 1'b0;
+        end else begin
+          slot_levels[2*n+1] <= rank_valid & rank_levels[2*n+1];
+        end
+      end
+
+      always @(posedge clk_front) begin
+        if (reset) begin
+          slot_levels[2*n] <= 1'b0;
+        end else if (pam4_mode) begin
+          slot_levels[2*n] <= rank_valid & rank_levels[2*n];
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk_front) begin
     if (reset) begin
