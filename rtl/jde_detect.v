@@ -567,11 +567,14 @@ module jde_detect #(
   // s[0] to s[15], s[-1]
   reg [17:0] flag_need;
 
+  // Held while the crossings repeat from word to word
+  wire [17:0] need_next = {tail_crossed, sample_need, pair_crossed[0]};
+
   always @(posedge clk_front) begin
     if (reset) begin
       flag_need <= 18'd0;
-    end else begin
-      flag_need <= {tail_crossed, sample_need, pair_crossed[0]};
+    end else if (need_next != flag_need) begin
+      flag_need <= need_next;
     end
   end
 
@@ -803,17 +806,25 @@ module jde_detect #(
     if (reset) begin
       window_open  <= 1'b0;
       window_count <= 16'd0;
-      window_gap   <= 13'd0;
     end else if (~rank_run) begin
       window_open  <= 1'b0;
     end else if (window_slot) begin
       window_open  <= ~window_last;
       window_count <= window_words;
-      window_gap   <= 13'd0;
     end else begin
       window_open  <= &gap_slots;
       window_count <= 16'd0;
-      window_gap   <= gap_slots + 13'd1;
+    end
+  end
+
+  // Inside a window the gap count stays zero without a load
+  always @(posedge clk) begin
+    if (reset) begin
+      window_gap <= 13'd0;
+    end else if (rank_run & ~window_slot) begin
+      window_gap <= gap_slots + 13'd1;
+    end else if (rank_run & (|window_gap)) begin
+      window_gap <= 13'd0;
     end
   end
 

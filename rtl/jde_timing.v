@@ -50,15 +50,33 @@ module jde_timing #(
   reg  [9:1]  first_delay;
   reg  [10:1] last_delay;
 
+  // Each chain loads only when a flag moves, so its clock stays still
+  // through a run
+  wire [10:1] run_next   = {run_delay[9:1], slot_run};
+  wire [9:1]  first_next = {first_delay[8:1], slot_first};
+  wire [10:1] last_next  = {last_delay[9:1], slot_last};
+
   always @(posedge clk) begin
     if (reset) begin
-      run_delay   <= 10'd0;
+      run_delay <= 10'd0;
+    end else if (run_next != run_delay) begin
+      run_delay <= run_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
       first_delay <= 9'd0;
-      last_delay  <= 10'd0;
-    end else begin
-      run_delay   <= {run_delay[9:1], slot_run};
-      first_delay <= {first_delay[8:1], slot_first};
-      last_delay  <= {last_delay[9:1], slot_last};
+    end else if (first_next != first_delay) begin
+      first_delay <= first_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      last_delay <= 10'd0;
+    end else if (last_next != last_delay) begin
+      last_delay <= last_next;
     end
   end
 
@@ -189,10 +207,15 @@ module jde_timing #(
   reg  [14:0] constant_part;
   reg  [28:4] phase_step;
 
+  // Loaded in the run's first slot, and later only when a value changes
+  wire [15:0]  gain_next = {16{loop_active_next}} & gain_one_hot;
+  wire [28:4]  step_next = {1'b0, cfg_ups} + {14'd0, {3{loop_active_next}} & whole_next[2:0], 8'd0};
+  wire         step_load = first_delay[5] | (gain_next != gain_select) | (step_next != phase_step);
+
   always @(posedge clk) begin
-    if (run_delay[5]) begin
-      gain_select    <= {16{loop_active_next}} & gain_one_hot;
-      phase_step     <= {1'b0, cfg_ups} + {14'd0, {3{loop_active_next}} & whole_next[2:0], 8'd0};
+    if (run_delay[5] & step_load) begin
+      gain_select    <= gain_next;
+      phase_step     <= step_next;
     end
   end
 
