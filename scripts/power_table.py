@@ -22,10 +22,13 @@ def read_breakdown(path):
     return rows, units
 
 
-def compare(before_path, after_path, labels):
+def compare(before_path, after_path, labels, names):
     before, _ = read_breakdown(before_path)
     after, units = read_breakdown(after_path)
-    phases = ["random_full", "random_quarter", "random_pam4_full", "random_pam4_quarter"]
+    chosen = [workload for workload in WORKLOADS if workload[0] in names]
+    if len(chosen) != len(names):
+        sys.exit(f"power_table: workloads are {', '.join(name for name, _, _ in WORKLOADS)}")
+    phases = [phase for _, full, quarter in chosen for phase in (full, quarter)]
     for unit in units:
         for phase in phases:
             if (phase, unit) not in before or (phase, unit) not in after:
@@ -33,7 +36,9 @@ def compare(before_path, after_path, labels):
     widths = [24] + [9] * (2 * len(phases))
     rule = " ".join("=" * width for width in widths)
     print(rule)
-    head = ["Unit", "NRZ full", "", "quarter", "", "PAM4 full", "", "quarter", ""]
+    head = ["Unit"]
+    for name, _, _ in chosen:
+        head += [f"{name} full", "", "quarter", ""]
     print(" ".join(text.ljust(width) for text, width in zip(head, widths)).rstrip())
     print(" ".join(text.ljust(width) for text, width in zip([""] + labels * len(phases), widths)).rstrip())
     print(rule)
@@ -46,11 +51,11 @@ def compare(before_path, after_path, labels):
 
 
 def main():
-    if len(sys.argv) == 6 and sys.argv[1] == "--compare":
-        compare(sys.argv[2], sys.argv[3], sys.argv[4:6])
+    if len(sys.argv) >= 6 and sys.argv[1] == "--compare":
+        compare(sys.argv[2], sys.argv[3], sys.argv[4:6], sys.argv[6:] or ["NRZ", "PAM4"])
         return
     if len(sys.argv) != 2:
-        sys.exit("usage: power_table.py BREAKDOWN_CSV | --compare BEFORE_CSV AFTER_CSV BEFORE_LABEL AFTER_LABEL")
+        sys.exit("usage: power_table.py BREAKDOWN_CSV | --compare BEFORE_CSV AFTER_CSV BEFORE_LABEL AFTER_LABEL [WORKLOAD...]")
     rows, units = read_breakdown(sys.argv[1])
     for _, full, quarter in WORKLOADS:
         for unit in units:
