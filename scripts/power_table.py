@@ -33,7 +33,8 @@ def compare(before_path, after_path, labels, names):
         for phase in phases:
             if (phase, unit) not in before or (phase, unit) not in after:
                 sys.exit(f"power_table: no {phase} figure for {unit} in both files")
-    widths = [24] + [9] * (2 * len(phases))
+    column = max([9] + [len(f"{name} full") for name, _, _ in chosen])
+    widths = [24] + [column] * (2 * len(phases))
     rule = " ".join("=" * width for width in widths)
     print(rule)
     head = ["Unit"]
