@@ -978,7 +978,11 @@ rank window    s[16], s[17]   pair 14 or 15 crosses
 
 A copy that is not loaded keeps a sample that no lane reads. The port
 register, the compares, the level codes, the hold-off state, the level words
-of the history and the valid and slot flags advance in every valid slot.
+of the history and the valid and slot flags advance in every valid slot. In
+NRZ mode the low bit of each level code equals the high bit, and the TIE
+units read only the high bit of each symbol, so the low bits of the level
+words (``flag_levels``, ``rank_levels``, ``slot_levels`` and the history's
+write bus) load only in PAM4 mode and hold in NRZ.
 
 The detector keeps local copies of the thresholds, ``DIST`` and ``PAM4``,
 which follow the settings of section 3.1 only while no word of a run is in its
@@ -987,6 +991,12 @@ port, flag and rank stages or the carry. The write that sets ``RUN`` sets
 one edge later at the earliest, so the copies hold the run's settings from
 slot 0. The words taken before the write that clears ``RUN`` are detected with
 the settings of their run.
+
+Each lane's TIE unit keeps its own copies of ``UPS`` and ``SPU``, and each
+pattern bank one of ``HIST_SHIFT``, so that no setting crosses the die to
+every lane. The TIE copies load at a ``clk_smp`` reset and when a setting
+differs from its copy, and the lane clock runs for at least five cycles
+before T1 reads them, so they equal the settings whenever they are read.
 
 14.2 Level history and record stamp
 -----------------------------------
@@ -1031,6 +1041,10 @@ detector's crossing flags, rank selects, rank indexes and gap and drop flags
 load only when their next or present value is not zero, so that they
 hold zero without a clock edge in words without a crossing. The timing
 unit's gain mask and constant part load only while acquisition is stopped.
+Its slot flag chains load only when a flag moves, and its loop step and
+gain select in the first slot of a run and then only when their value
+changes. The detector's window fields (``flag_need``) and its gap count
+load only when their value changes.
 The TIE's edge-phase adder holds the phase of the lane's last edge in a slot
 without an edge (section 10.1).
 
@@ -1396,3 +1410,19 @@ looked into further. The insertion of
 The RTL of release 2.0 was frozen at commit 3a1650c after the first full
 pass of both levels. Later RTL changes name their reason from a report, a
 review finding or a failing test.
+
+The changes of section 14 to the settings copies, the NRZ level words and
+the registers that repeat their value (commits 17188a8 to 76dc860) came
+from the unit breakdown of the release build, where two quarter-load
+ratios lay within 0.1 point of 45%. Laid out at four threads, they give the
+following ratios of quarter to full load (run record "Power Ratios with
+Margin"), and full load falls in every workload.
+
+================== ============ ============ ============ ============
+Workload           ``jde``      ``jde``      ``jde4``     ``jde4``
+                   3a1650c      76dc860      3a1650c      76dc860
+================== ============ ============ ============ ============
+pattern            41.6%        40.6%        44.9%        41.6%
+pseudo-random NRZ  45.0%        43.5%        43.1%        40.8%
+pseudo-random PAM4 43.0%        42.5%        41.4%        40.3%
+================== ============ ============ ============ ============

@@ -56,6 +56,10 @@ Three lanes, release build of   sign-off      +28.8     0         +13.0     0   
 2.0 (3a1650c)
 Four lanes, release build of    sign-off      +24.5     0         +13.1     0          0       9,916
 2.0 (3a1650c)
+Power ratios with margin,       sign-off      +23.1     0         +13.0     \-         \-      8,195
+three lanes (76dc860)
+Power ratios with margin, four  sign-off      +23.1     0         +13.0     \-         \-      10,042
+lanes (76dc860)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -121,6 +125,12 @@ figures are sign-off's ``--only`` runs of timing and layout. The last two
 rows are ``make signoff`` of commit 3a1650c from an empty build folder in a
 clean clone, which laid out both levels with the main flow. Area there is
 sign-off's cell area, taps and spares in and banks out.
+
+The last two rows are the record "Power Ratios with Margin", the RTL of
+commit 76dc860 laid out by the main flow at four threads. Their figures are
+sign-off's ``--only`` runs of the slack check, area is the final report's
+standard-cell area without the banks, and the router's overflow and
+violations were not read.
 
 2. Figures of the routed design
 ===============================
