@@ -64,6 +64,10 @@ Four lanes, root buffer at the  sign-off      +31.9     0         +13.0     0   
 clock pin (17b4407)
 Three lanes, M8 and M9 straps   sign-off      +20.9     0         +12.9     0          0       8,081
 on 6.4 um, drop at full load
+Power ratios with margin,       sign-off      +23.1     0         +13.0     \-         \-      8,195
+three lanes (76dc860)
+Power ratios with margin, four  sign-off      +23.1     0         +13.0     \-         \-      10,042
+lanes (76dc860)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -148,6 +152,12 @@ release layout of ``jde`` reached 2.58% on ``VDD``, and the same netlist was
 laid out again at three threads with its M8 and M9 straps on 6.4 um. Its
 figures are sign-off's ``--only`` runs of slack, placement, routing, power
 and drop on that layout, which gave 2.45% on ``VDD`` and 2.24% on ``VSS``.
+
+The two rows of the power ratios are the record "Power Ratios with Margin", the RTL of
+commit 76dc860 laid out by the main flow at four threads. Their figures are
+sign-off's ``--only`` runs of the slack check, area is the final report's
+standard-cell area without the banks, and the router's overflow and
+violations were not read.
 
 2. Figures of the routed design
 ===============================
