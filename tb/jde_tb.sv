@@ -317,6 +317,11 @@ module jde_tb;
     bit     drops_allowed;
 
     beats_received++;
+    // The word of a slot is driven at the falling edge of its cycle and taken
+    // at the next rising edge, and this beat, taken with m_axis_tready set, is
+    // transferred at the next rising edge too. The difference of cycles is
+    // therefore the count of clk_smp edges from the one that registers the
+    // word to the one that transfers the beat.
     current = cycle - slot0_cycle;
     latency = int'((current - longint'(got.tuser[15:0])) & 65535);
     slot    = current - latency;
@@ -4155,6 +4160,24 @@ module jde_tb;
       stall_first = -1;
       check_counters("stream pending tlast");
       expect_true("stream: the window's tlast was not sent again after an overflow", tlast_resent > 0);
+
+      // Again at a window end of stamp 624 (0x270), so that each of the low
+      // ten stamp bits is sent as 0 and as 1 by the two markers
+      nrz_setup(4.0, SOURCE_CLOCK);
+      wave.start = 1.7;
+      wave.rise  = 1.2;
+      cfg.window_words = 625;
+      tlast_resent = 0;
+      stream_fit_wait();
+      run_start(0.0);
+      end_slot    = 624;
+      stall_first = slot0_cycle + end_slot + latency_beat - 12;
+      stall_last  = slot0_cycle + end_slot + latency_beat + 6;
+      wait_slot(1025);
+      run_stop();
+      stall_first = -1;
+      check_counters("stream pending tlast, second stamp");
+      expect_true("stream: the tlast of stamp 624 was not sent again after an overflow", tlast_resent > 0);
 
       // Every record disagrees when SPU puts all centres on one sample, so
       // that CNT_DISAGREE saturates
