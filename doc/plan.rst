@@ -628,20 +628,32 @@ specification.
 10. Pipeline and latency
 ========================
 
-The following table budgets the path from the sample word at the port to its
-beat at the port, with ``m_axis_tready`` high. The total must stay at or
-below 24 cycles.
+The latency of a record is counted in ``clk_smp`` rising edges, from the
+edge at which the port register takes its sample word to the edge at which
+the consumer takes its beat (``m_axis_tvalid`` and ``m_axis_tready`` high).
+It must stay at or below 24 cycles while ``m_axis_tready`` is high. Every
+stage below is one register, so a path of *N* stages takes *N* cycles. The
+following table gives the stages of a record of lane *L*, with the
+registers that hold it.
 
-====================================================== =======
-Stage                                                  Cycles
-====================================================== =======
-port register, look-ahead word                         2
-level codes, qualification, compaction, lane select    3
-polyphase filter, sub-interval, refinement             6
-edge phase, TIE, symbols                               4
-record, FIFO bypass, output register                   2
-total (one more for a carried crossing)                17
-====================================================== =======
+====================================================== ======= ==================================================
+Stage                                                  Cycles  Registers
+====================================================== ======= ==================================================
+port register, look-ahead word                         2       ``input_data``, ``word_data``
+crossing flags, candidates and ranks, compaction and   3       flag stage, rank stage, ``lane_samples``
+lane select
+polyphase filter, sub-interval, refinement             6       ``filter_phase_*`` to ``edge_time``
+edge phase, TIE, symbols, record                       4       TIE stages 1 to 3, ``rec_valid``
+FIFO bypass into the output register                   1       ``output_data``
+record of the word's own crossing                      16
+carried crossing, one slot in the carry registers      17
+====================================================== ======= ==================================================
+
+The worst record is therefore a carried one, at 17 cycles at both levels.
+The testbench prints this count as ``stream_latency_cycles`` in every run in
+which ``m_axis_tready`` stays high, and its ``workload`` run, whose carries
+come in consecutive slots, gives 17 at both levels (run record "Mutants and
+Latency of Release 2.0").
 
 10.1 Operand isolation
 ----------------------
@@ -822,7 +834,7 @@ are the same at both levels, and four lanes give at most 4 x 65,535 =
 13.2 Latency and fit
 --------------------
 
-A record leaves 17 cycles after its word arrives, and 18 for a carried
+A record leaves 16 cycles after its word is taken, and 17 for a carried
 crossing, against the limit of 24 (section 10), at both levels.
 
 The fit must end within the 8,192-slot gap after its window. Its schedule is
