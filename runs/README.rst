@@ -56,6 +56,8 @@ Three lanes, release build of   sign-off      +28.8     0         +13.0     0   
 2.0 (3a1650c)
 Four lanes, release build of    sign-off      +24.5     0         +13.1     0          0       9,916
 2.0 (3a1650c)
+Mutants and latency of 2.0,     RTL bench     \-        \-        \-        \-         \-      \-
+both levels (4b24260)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -121,6 +123,12 @@ figures are sign-off's ``--only`` runs of timing and layout. The last two
 rows are ``make signoff`` of commit 3a1650c from an empty build folder in a
 clean clone, which laid out both levels with the main flow. Area there is
 sign-off's cell area, taps and spares in and banks out.
+
+The row of the mutants of 2.0 (record "Mutants and Latency of Release 2.0")
+lays nothing out. It gives the survivor proofs and draws of sign-off's
+``mutants`` check on the RTL of commit 3a1650c, with the bench of commit
+4b24260, and the latency count that the bench and the specification now
+share.
 
 2. Figures of the routed design
 ===============================
