@@ -277,8 +277,9 @@ undecided or not run is listed below.
   at both levels.
 * The default draw and draw 1 were not run again with the new ``stream``
   case, which holds no mutant of their survivors.
-* The new case was run in seed 1 only, and not under the second simulator
-  (``make check-bench-second``).
+* The new case was run in seed 1 only. ``stream`` also passes with it under
+  the second simulator at both levels (``make check-bench-second
+  CHECK_BENCH_TESTS=stream``). Survivor 8 was applied on ``jde4`` only.
 * Draw 1 of release 1.3, drawn again with the present sign-off, gives 105
   to the bank's ``busy`` term and 107 to ``drop_event``. The testbench notes
   (section 9.5) took 105 for the ``drop_event`` mutant, which is 105 of draw
