@@ -643,7 +643,7 @@ port register, look-ahead word                         2       ``input_data``, `
 crossing flags, candidates and ranks, compaction and   3       flag stage, rank stage, ``lane_samples``
 lane select
 polyphase filter, sub-interval, refinement             6       ``filter_phase_*`` to ``edge_time``
-edge phase, TIE, symbols, record                       4       TIE stages 1 to 3, ``rec_valid``
+edge phase, TIE, symbols, record                       4       TIE stages 1 to 3, the record (``rec_*``)
 FIFO bypass into the output register                   1       ``output_data``
 record of the word's own crossing                      16
 carried crossing, one slot in the carry registers      17
