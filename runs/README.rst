@@ -68,6 +68,8 @@ Power ratios with margin,       sign-off      +23.1     0         +13.0     \-  
 three lanes (76dc860)
 Power ratios with margin, four  sign-off      +23.1     0         +13.0     \-         \-      10,042
 lanes (76dc860)
+Mutants and latency of 2.0,     RTL bench     \-        \-        \-        \-         \-      \-
+both levels (4b24260)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -158,6 +160,12 @@ commit 76dc860 laid out by the main flow at four threads. Their figures are
 sign-off's ``--only`` runs of the slack check, area is the final report's
 standard-cell area without the banks, and the router's overflow and
 violations were not read.
+
+The row of the mutants of 2.0 (record "Mutants and Latency of Release 2.0")
+lays nothing out. It gives the survivor proofs and draws of sign-off's
+``mutants`` check on the RTL of commit 3a1650c, with the bench of commit
+4b24260, and the latency count that the bench and the specification now
+share.
 
 2. Figures of the routed design
 ===============================
