@@ -10,9 +10,10 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # ------------------------------------------------------------------------------
 
 # Both clock pins of a bank (25 fF each) get a buffer of their own beside
-# them. It hangs on the net that feeds the leaf buffers of the bank's own
-# branch nearest the pins, so that it stands level with those leaf buffers
-# and the bank is clocked with the registers around it.
+# them. It hangs on the net one level above the leaf buffers of the bank's
+# own branch, nearest the pins. Level with the leaf buffers, the pins and
+# the wire to the histogram bank left the bank pins of jde4 up to 28 ps after
+# the latest register, which set the late spread of the tree.
 proc ::register_leaves {net} {
     # Nets below net, through the tree's buffers and inverters, that drive
     # register clock pins
@@ -92,6 +93,11 @@ foreach inst [$block getInsts] {
         set driver [::net_driver $leaf]
         if {$driver eq "" || $leaf eq $root} continue
         set parent [[[$driver getInst] findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        set upper [::net_driver $parent]
+        if {$parent ne $root && $upper ne "" && [regexp {^BUF} [[[$upper getInst] getMaster] getName]]} {
+            set parent [[[$upper getInst] findITerm A] getNet]
+        }
         if {$parent ne "NULL"} {
             dict set parents [$parent getName] $parent
         }
