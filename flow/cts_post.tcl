@@ -174,6 +174,41 @@ puts [format "cts_post: %s moved from (%.3f, %.3f) to (%.3f, %.3f), %.1f um from
     [expr {(abs([$root_box xMin] - $pin_x) + abs([$root_box yMin] - $pin_y)) / $dbu}]]
 
 # ------------------------------------------------------------------------------
+# Input buffers at their pins
+# ------------------------------------------------------------------------------
+
+# Placement pulls an input port's buffer towards its loads, up to 70 um from
+# the pin. A timing model lumps that wire into the pin's capacitance, which
+# put smp_data[1] of jde4 3.7 ps off flat timing at FF, so each input buffer
+# goes back next to its pin and drives the wire itself.
+set core [$block getCoreArea]
+set moved 0
+set input_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+    set box   [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend input_buffers $buffer
+    incr moved
+}
+detailed_placement
+foreach buffer $input_buffers {
+    $buffer setPlacementStatus FIRM
+}
+puts "cts_post: $moved input buffers placed at their pins"
+
+# ------------------------------------------------------------------------------
 # Constraints and repair
 # ------------------------------------------------------------------------------
 
