@@ -1,4 +1,10 @@
 name,figure,value
+jde,bench_advance0_end_ns,32636.6
+jde,bench_advance0_start_ns,31481
+jde,bench_advance1_end_ns,35257.1
+jde,bench_advance1_start_ns,34101.5
+jde,bench_carry_end_ns,14034.7
+jde,bench_carry_start_ns,12081.8
 jde,bench_full_edge_rate,1
 jde,bench_full_edges_per_cycle,3
 jde,bench_full_end_ns,10067.2
@@ -36,19 +42,25 @@ jde,bench_random_quarter_start_ns,40448.3
 jde,bench_steady_end_ns,10539.9
 jde,bench_steady_start_ns,1129.3
 jde,bench_stream_latency_cycles,17
-jde,cell_area_um2,8111.35
+jde,cell_area_um2,8100.63
 jde,core_area_um2,19500
 jde,die_area_um2,20407.3
 jde,excepted_endpoints,336
 jde,exceptions,15
-jde,hold_slack_ns,0.013031
+jde,hold_slack_ns,0.013013
 jde,max_delays_ns,10.8889
 jde,period_ns,0.888889
-jde,power_mw,45.4401
-jde,setup_slack_ns,0.028833
-jde,synth_cells,58507
-jde,timed_endpoints,36130
-jde,wire_length_um,334783
+jde,power_mw,83.2505
+jde,setup_slack_ns,0.020113
+jde,synth_cells,58842
+jde,timed_endpoints,36172
+jde,wire_length_um,344898
+jde4,bench_advance0_end_ns,42806.8
+jde4,bench_advance0_start_ns,41651.3
+jde4,bench_advance1_end_ns,45416.7
+jde4,bench_advance1_start_ns,44261.1
+jde4,bench_carry_end_ns,14037.3
+jde4,bench_carry_start_ns,12081.8
 jde4,bench_full_edge_rate,1
 jde4,bench_full_edges_per_cycle,4
 jde4,bench_full_end_ns,10067.2
@@ -86,16 +98,16 @@ jde4,bench_random_quarter_start_ns,40448.3
 jde4,bench_steady_end_ns,10507.9
 jde4,bench_steady_start_ns,1132.8
 jde4,bench_stream_latency_cycles,17
-jde4,cell_area_um2,9916.5
+jde4,cell_area_um2,9928.92
 jde4,core_area_um2,22672.6
 jde4,die_area_um2,23759.6
 jde4,excepted_endpoints,336
 jde4,exceptions,15
-jde4,hold_slack_ns,0.01306
+jde4,hold_slack_ns,0.013047
 jde4,max_delays_ns,10.8889
 jde4,period_ns,0.888889
-jde4,power_mw,50.4984
-jde4,setup_slack_ns,0.024477
-jde4,synth_cells,72811
-jde4,timed_endpoints,42454
-jde4,wire_length_um,450155
+jde4,power_mw,102.88
+jde4,setup_slack_ns,0.015142
+jde4,synth_cells,72464
+jde4,timed_endpoints,42498
+jde4,wire_length_um,454289
