@@ -786,12 +786,28 @@ west of the centre, south of the bank logic of lanes 0 and 1, and the
 interpolator of lane 2 takes the northeast corner (run record "Four-Lane
 Floorplan").
 
-``clk_smp`` enters at the southwest corner. A trunk runs to a hub near the
+``clk_smp`` enters at the southwest corner. The root buffer of the tree
+stands in the core row next to the pin and drives a trunk to a hub near the
 centre, where the first-level clock gates sit: one for the front end, one for
 each lane with its banks, one for the fit sequencer, one for the register
 block, and an always-enabled gate for control, so that every sink passes
 through the same number of gate levels. The insertion delay cap is 350 ps
 and the skew cap 80 ps.
+
+The tree is built with its root buffer at the hub, and the flow then moves
+that buffer to the pin, so that the pin carries only a short stub. An
+unbuffered trunk on the pin is a single capacitance in a timing model, which
+makes a timer reading the model place every sink about 5 ps later than flat
+timing does (run record "Hand-off Views against Flat Timing", section 7).
+
+The bank clock pins are taken off before the tree and hung on the register
+tree after it. Each bank gets a buffer of its own beside its clock pins,
+driven from the net one level above the leaf buffers of the bank's own
+branch, at the point of that net nearest the pins. A bank buffer level with
+the leaf buffers clocked the bank pins of ``jde4`` up to 28 ps after the
+latest register, because of the two 25 fF pins and the wire out to the
+histogram bank, and set a late spread of 71.1 ps at SS in the project's
+clock check on the layout of commit 3441112.
 
 Spare cells for later metal-only changes are placed after global placement
 and scan stitching: groups of two flops, a clock gate, NAND, NOR, inverters,
@@ -913,8 +929,8 @@ spare cells of section 12 (69 groups, 1.5% of the placed cell area).
 --------------------
 
 The insertion budget from the ``clk_smp`` pin to the furthest sink is 350 ps
-at the slow corner: a trunk to the hub (about 100 um on M6 and M7), the
-first-level gate (46 to 75 ps at the slow corner), the gated tree below it
+at the slow corner: the root buffer at the pin, a trunk to the hub (about
+100 um on M6 and M7), the first-level gate (46 to 75 ps at the slow corner), the gated tree below it
 and the second-level gates that synthesis inferred. Every sink passes the
 same number of gate levels, which keeps the skew within 80 ps. Port
 registers sit within 5% of the period (44 ps) of the mean arrival.
@@ -1298,12 +1314,12 @@ and still at more than ten M5 tracks each.
 ----------
 
 The tree has the structure of ``jde`` (section 12): the pin at the
-southwest corner, a trunk on M6 and M7 to the hub near the centre, and eight
-first-level gates there, for the front end, each of the four lanes with its
-banks, the fit sequencer and the register block, and the always-enabled gate
-for control. Every sink passes the same number of gate levels, and the
-scripted step after the tree pads early leaf nets to the latency of the
-northeast branch.
+southwest corner with the root buffer beside it, a trunk on M6 and M7 to the
+hub near the centre, and eight first-level gates there, for the front end,
+each of the four lanes with its banks, the fit sequencer and the register
+block, and the always-enabled gate for control. Every sink passes the same
+number of gate levels, and each bank's clock buffer hangs on the net one
+level above the leaf buffers of its own branch.
 
 The insertion cap is 350 ps at the slow corner and the skew cap 80 ps. On
 ``jde`` the latest arrival was 287.3 ps at SS, at the read clock pin of the
@@ -1312,8 +1328,9 @@ northeast corner is 292 um. The reach of ``jde4`` is about 317 um. No layout
 of ``jde`` measured its insertion by branch, or split it into wire and
 gates, so the insertion of ``jde4`` is planned at 312 ps at SS, the whole of
 ``jde``'s insertion scaled by the reach, with skew within 80 ps and the port
-registers within 44 ps of the mean arrival. The figures are to come from the
-project's clock check and sign-off's ``clocks`` on the routed ``jde4``.
+registers within 44 ps of the mean arrival. Section 15.8 gives the
+figures of the project's clock check and of sign-off's ``clocks`` on the
+routed ``jde4``.
 
 15.6 Power grid
 ---------------
@@ -1352,19 +1369,16 @@ unit area does not change, but ``jde`` leaves only 0.14 points of the
 specification's 2.5% on ``VDD``, no more than the rise, so the grid of
 ``jde`` alone is not enough.
 
-M8 and M9 already have the widest straps that the rules allow (2 um) on the
-densest pitch (7.2 um), so the grid is made stronger below them. Over the
-bank row the M7 straps stand at half pitch, 2.7 um instead of 5.4 um. M7 and
-M9 have about the same sheet resistance in the flow's layer values, so this
-adds about a quarter to the vertical conductance that carries the bank
-current north from the last bump row. The lane columns keep the pitch of
-``jde``. Their drop in ``jde`` lies below the bank row's, their load per unit
-area rises by about 5% (1.25 times the cells on about 1.2 times the core),
-and half-pitch M7 straps there would take another fifth of the M7 tracks,
-which the lanes and the clock trunk use. If the first drop run still exceeds
-2.5% on a rail, the M6 straps over the bank row go to half pitch next. The
-drop of each rail, its worst place and the share left to the chip grid are to
-come from the first static drop run on the routed ``jde4``.
+M8 and M9 carry most of the drop at the bank row and already have the
+widest straps that the rules allow (2 um). The grid of ``jde4`` therefore
+sets them on a 6.4 um pitch instead of 7.2 um, which adds 12.5% to their
+metal over the whole core and leaves 1.2 um between neighbouring straps,
+against the rules' 1.0 um. M5 to M7 keep their pitch of 5.4 um. ``jde``
+takes the same pitch in release 2.0, because on 7.2 um its drop at full
+load reached 2.58% on ``VDD`` at the supply of lane 0's histogram bank (run
+record "Sign-Off Power Window and Static Drop"), so both levels now share
+one grid. Section 15.8 gives the drop of each rail and the share left to the
+chip grid.
 
 15.7 Power
 ----------
@@ -1427,41 +1441,75 @@ from the testbench's power run of ``jde4``.
 15.8 Measured figures
 ---------------------
 
-The following table gives the figures of both levels from ``make signoff``
-of commit 3a1650c in a clean clone at eight threads (run record "Four-Lane
-Derivative: First Full Pass"). Sign-off figures come from the command's
-report, the others from the project's own checks of the same routed
-databases.
+The figures below belong to the layouts of commit c1c65d0 at eight threads,
+which hold the root buffer at the ``clk_smp`` pin, the bank clock buffers of
+section 12, the M8 and M9 straps on 6.4 um at both levels and the power
+changes of section 14. The checks that were not run on these layouts keep
+the figures of an earlier run, named in the last column. The following
+table gives the runs.
 
-=================================== ============================ ================ ================
-Figure                              Target                       ``jde``          ``jde4``
-=================================== ============================ ================ ================
-timed edges per lane and cycle      at least 1.0                 1.0              1.0
-edges dropped at 4.5 GBd            0 within 1 UI of advance,    0 and 1          0 and 1
+=========== =====================================================================
+Run         Made by
+=========== =====================================================================
+c1c65d0     sign-off's ``--only`` runs of timing, power, drop, placement and
+            routing on the layouts of commit c1c65d0
+clock       the project's clock check (``make clock-check CLOCK_STAGE=6_final``)
+            on the same layouts
+bench       the testbench under sign-off at commit 4b24260 (run record
+            "Mutants and Latency of Release 2.0")
+3a1650c     ``make signoff`` of commit 3a1650c in a clean clone at eight threads
+            (run record "Four-Lane Derivative: First Full Pass")
+76dc860     the project's power check on the layouts of commit 76dc860 at four
+            threads, whose RTL is that of c1c65d0 (run record "Power Ratios
+            with Margin")
+=========== =====================================================================
+
+The following table gives the figures of both levels against their targets.
+
+=================================== ========================== ============== ============== ========
+Figure                              Target                     ``jde``        ``jde4``       Run
+=================================== ========================== ============== ============== ========
+timed edges per lane and cycle      at least 1.0               1.0            1.0            3a1650c
+edges dropped at 4.5 GBd            0 within 1 UI of advance,  0 and 1        0 and 1        3a1650c
                                     exactly 1 for 4.2 samples
-worst stream latency                at most 24 cycles            17               17
-setup slack, SS                     at least 0 (aim +15 ps)      +28.8 ps         +24.5 ps
-hold slack, FF                      own margin 10 ps             +13.0 ps         +13.1 ps
-insertion of ``clk_smp``, SS        at most 350 ps               310.0 ps         324.8 ps
-skew, late spread, SS               at most 80 ps                56.1 ps          57.7 ps
-port registers to mean arrival      44 ps                        6.9 ps           8.3 ps
-utilization                         54% derived, 54.5% bar       50.6%            54.1%
-static drop, VDD and VSS            at most 2.5%                 1.58%, 1.47%     1.27%, 1.27%
-gated flops                         at least 90%                 98.78%           98.95%
-SLVT share, routed                  at most 25%                  5.74%            12.04%
-scan chains                         four, every flop shifted     8,428 flops      9,839 flops
-idle / full, pattern                at most 15%                  3.4%             3.4%
-quarter / full, pattern             at most 45%                  41.6%            44.9%
-quarter / full, pseudo-random NRZ   at most 45%                  45.0%            43.1%
-quarter / full, pseudo-random PAM4  at most 45%                  43.0%            41.4%
-=================================== ============================ ================ ================
+worst stream latency                at most 24 cycles          17             17             bench
+setup slack, SS                     at least 0 (aim +15 ps)    +19.7 ps       +19.5 ps       c1c65d0
+hold slack, FF                      own margin 10 ps           +13.0 ps       +13.0 ps       c1c65d0
+insertion of ``clk_smp``, SS        at most 350 ps             269.1 ps       294.9 ps       clock
+skew, late spread, SS               at most 80 ps              25.1 ps        38.2 ps        clock
+port registers to mean arrival      44 ps                      8.5 ps         8.4 ps         c1c65d0
+utilization                         54% derived, 54.5% bar     50.6%          54.1%          c1c65d0
+power at the carry series           \-                         83.3 mW        102.8 mW       c1c65d0
+static drop, ``VDD``                at most 2.5%               2.45%          2.28%          c1c65d0
+static drop, ``VSS``                at most 2.5%               2.24%          2.30%          c1c65d0
+gated flops                         at least 90%               98.78%         98.95%         3a1650c
+SLVT share, routed                  at most 25%                5.74%          12.04%         3a1650c
+scan chains                         four, every flop shifted   8,428 flops    9,839 flops    3a1650c
+idle / full, pattern                at most 15%                2.9%           2.8%           76dc860
+quarter / full, pattern             at most 45%                40.6%          41.6%          76dc860
+quarter / full, pseudo-random NRZ   at most 45%                43.5%          40.8%          76dc860
+quarter / full, pseudo-random PAM4  at most 45%                42.5%          40.3%          76dc860
+=================================== ========================== ============== ============== ========
 
-The drop is lower than the 2.36% of release 1.4 because sign-off takes it at
-the power of the workload run, which fell from 72.4 mW to 45.4 mW for
-``jde`` (bank macros from 50.8 to 34.1 mW). The workload run of the bench
-changed for four lanes in release 2.0, and the cause of the fall was not
-looked into further. The insertion of
-``jde4`` is 12.8 ps over the plan of 312 ps and within the cap.
+Sign-off takes the drop at its power over the workload's carry series
+(``carry_start_ns`` to ``carry_end_ns``), the full-load phase with the most
+standard-cell power, in which every bank accumulates in every slot. The
+power there includes the banks, each at its Liberty power and the 3 mW of
+the specification. Averaged over the whole workload run, whose stopped spans
+between its phases take most of its time, the power of ``jde`` was 45.4 mW
+on the build of 3a1650c and its drop 1.58% on ``VDD``, which understated the
+load of the grid (run record "Sign-Off Power Window and Static Drop"). The
+worst drop of every rail lies at the supply node of a bank in the bank row:
+lane 0's histogram bank on ``VDD`` at both levels, lane 2's pattern bank on
+``VSS`` of ``jde`` and lane 3's on ``VSS`` of ``jde4``. The chip grid may
+therefore take 0.05 points on ``VDD`` and 0.26 points on ``VSS`` of
+``jde``, and 0.22 and 0.20 points on ``jde4``.
+
+The insertion of ``jde4`` is 17.1 ps under the plan of 312 ps. Its late
+spread fell from 71.1 ps on the layout of commit 3441112, where the bank
+buffers stood level with the leaf buffers, to 38.2 ps. The latest sink at
+SS is now a register of lane 2's histogram bank logic at both levels,
+against a bank clock pin before.
 
 15.9 RTL freeze
 ---------------
