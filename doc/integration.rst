@@ -12,11 +12,15 @@ eight banks, which time every edge at 4.5 GBd. The chip carries one engine
 for each input channel, and each macro has its own name, so one chip can
 hold both. Their ports, clocks, resets, modes and port budgets are the same.
 
-These notes describe release 2.0 as built at commit 3a1650c. Its figures
-come from ``make signoff`` of that commit in a clean clone, from sign-off's
-record runs on the same build and from the project's checks of its routed
-layouts (run record "Four-Lane Derivative: First Full Pass"). Release 2.0
-is not yet signed off, and its release build will give the final figures.
+These notes describe release 2.0 on the layouts of commit c1c65d0 at eight
+threads, which the release build lays out again. Their timing, clock, drop
+and power figures come from sign-off's ``--only`` runs of timing, power,
+drop, placement and routing on those layouts, from the project's clock check
+and from ``make views-compare`` of the same layouts. Figures that these runs
+do not give come from ``make signoff`` of commit 3a1650c in a clean clone
+(run record "Four-Lane Derivative: First Full Pass") or from the run that
+each table names. Release 2.0 is not yet signed off, and its release build
+will give the final figures.
 The bank macros (``fakeregfile_128x64``) have a typical timing and power view
 only, so every figure that involves them is an estimate.
 
@@ -73,17 +77,23 @@ macros have no layout in the PDK, so their cells are empty in the GDS.
 the macro, once through the models and once through the routed netlist with
 its parasitics, and ``make signoff`` runs it at both levels. It fails when
 the setup or hold slack at any port differs by more than 3 ps, or a clock
-latency by more than 5 ps. On the build of commit 3a1650c it fails at both
-levels (run record "Hand-off Views against Flat Timing", section 7). The
-``clk_smp`` pin feeds an unbuffered trunk of 17 to 18 fF and about 2 kOhm to the
-root buffer at the centre of the macro, which a Liberty pin holds as one
-load. With a ``BUFx8`` at the pin, a timer reading the model therefore
-places the ``clk_smp`` sinks up to 5.2 ps later at SS and 3.2 ps later at FF
-than flat timing, and the port slacks differ by up to 3.7 ps (``jde``) and
-2.9 ps (``jde4``). With the clock ports driven ideally the models agree with
-flat timing within 0.05 ps on the latency and 1.7 ps at the ports. The chip's
-tree should therefore be balanced to the flat figures of section 3, not to
-the model's arcs behind the chip's driver.
+latency by more than 5 ps. On the build of commit 3a1650c it failed at both
+levels, because the ``clk_smp`` pin fed an unbuffered trunk of 17 to 18 fF
+and about 2 kOhm to the root buffer at the hub, which a Liberty pin holds as
+one load (run record "Hand-off Views against Flat Timing", section 7). The
+root buffer now stands beside the pin and drives the trunk (specification,
+section 12).
+
+On the layouts of commit c1c65d0 the comparison passes at ``jde``, within
+0.5 ps at every port and 0.3 ps on every clock latency. At ``jde4`` every
+clock latency agrees within 0.4 ps, but the setup and hold of
+``smp_data[1]`` at FF differ from flat timing by 3.66 ps and 3.24 ps, 0.66 ps
+and 0.24 ps over the bound, so the comparison fails at ``jde4`` on these
+layouts. Its cause was not traced. On the layout of commit 17b4407, with the
+same root buffer, ``jde4`` passed within 1.1 ps at the ports (run record
+"Hand-off Views against Flat Timing", section 8). Since the clock latencies
+of the models agree with flat timing at both levels, the chip's tree can be
+balanced to the models' clock tree arcs, which section 3 gives.
 
 2. Outline and pins
 ===================
@@ -120,10 +130,10 @@ Pins                                    Edge    Layer   ``jde``                 
 ``rst_ring_n``                          north   M5      x 96.8                   x 127.4
 ``ring_node_id[3:0]``                   north   M5      x 97.5 to 99.6           x 127.9 to 129.6
 ``ring_in_*``, ``ring_out_*``           north   M5      x 100.3 to 171.3         x 130.1 to 185.2
-``VDD``                                 core    M9      24 straps at             29 straps at
-                                                        x 6.896 + 7.2 k          x 6.496 + 6.4 k
-``VSS``                                 core    M9      24 straps at             29 straps at
-                                                        x 3.296 + 7.2 k          x 3.296 + 6.4 k
+``VDD``                                 core    M9      27 straps at             29 straps at
+                                                        x 6.496 + 6.4 k          x 6.496 + 6.4 k
+``VSS``                                 core    M9      27 straps at             29 straps at
+                                                        x 3.296 + 6.4 k          x 3.296 + 6.4 k
 ======================================= ======= ======= ======================== ========================
 
 The sample word takes ten pins a sample, sample 0 at the west. The scan pins
@@ -141,34 +151,51 @@ corner. ``clk_ring`` runs at 100 MHz, asynchronous to it. In the shift mode
 both run at 10 ns.
 
 The following table gives the arrivals from each clock pin to the register
-and bank clock pins, for balancing in the chip's tree. The latest and
-earliest arrivals are those of the project's clock check on the routed
-layouts, with the 5% late and early derates. The mean arrivals are those of
-sign-off's port register check in its record run.
+and bank clock pins. The latest and earliest arrivals are those of the
+project's clock check on the routed layouts, with the 5% late and early
+derates. The mean arrivals are those of sign-off's port register check.
 
 ======== ======== ============ ============ ============ ============
 Level    Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring``
                   latest (ps)  earliest     mean (ps)    mean (ps)
                                (ps)
 ======== ======== ============ ============ ============ ============
-``jde``  SS       310.0        219.5        244.7        98.3
-``jde``  TT       236.9        167.0        187.1        74.9
-``jde``  FF       196.6        137.8        155.6        61.8
-``jde4`` SS       324.8        229.8        259.3        94.7
-``jde4`` TT       246.6        171.7        197.6        72.2
-``jde4`` FF       203.8        139.4        163.9        59.7
+``jde``  SS       269.1        210.1        238.5        94.6
+``jde``  TT       205.6        160.1        183.5        72.1
+``jde``  FF       171.9        131.8        153.5        59.5
+``jde4`` SS       294.9        218.0        253.3        102.3
+``jde4`` TT       231.5        169.3        200.1        78.2
+``jde4`` FF       197.7        142.5        171.4        64.8
 ======== ======== ============ ============ ============ ============
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore bring the ``clk_smp`` edge to the chip registers that
 exchange data with a macro at that macro's mean arrival after the pin, which
-lies 14.6 ps later on ``jde4`` than on ``jde`` at SS. The ``clk_smp`` port
-registers lie within 6.9 ps of the mean on ``jde`` and 8.3 ps on ``jde4``,
-against sign-off's limit of 44 ps. In the project's clock check the late
-arrivals at every ``clk_smp`` sink spread 56.1 ps on ``jde`` and 57.7 ps on
-``jde4`` at SS (specification, section 13.5). The latest sink is the read
-clock of a pattern bank at both levels, that of lane 0 on ``jde`` and of
-lane 2 on ``jde4``.
+lies 14.9 ps later on ``jde4`` than on ``jde`` at SS. The ``clk_smp`` port
+registers lie within 8.5 ps of the mean on ``jde`` and 8.4 ps on ``jde4``
+at every corner, against sign-off's limit of 44 ps. In the project's clock
+check the late arrivals at every ``clk_smp`` sink spread 25.1 ps on ``jde``
+and 38.2 ps on ``jde4`` at SS (specification, section 13.5). The latest sink
+at SS is a register of lane 2's histogram bank logic at both levels.
+
+The timing models carry the latency of each clock as the arcs
+``min_clock_tree_path`` and ``max_clock_tree_path`` of its pin, without
+derate. The following table gives them as ``make views-compare`` reads
+them, from the test top's clock port through the ``BUFx8`` that drives the
+macro's pin, beside the mean of flat timing over the same sinks. At both
+levels and corners the models' arcs lie within 0.4 ps of flat timing, so
+these are the latencies to use at integration.
+
+======== ======== ============ ============ ============ ============ ============
+Level    Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring`` ``clk_ring``
+                  min (ps)     max (ps)     flat mean    min (ps)     max (ps)
+                                            (ps)
+======== ======== ============ ============ ============ ============ ============
+``jde``  SS       222.9        259.1        239.4        92.7         99.9
+``jde``  FF       140.7        167.1        154.0        57.9         62.9
+``jde4`` SS       230.8        281.1        254.1        100.2        107.1
+``jde4`` FF       151.3        191.0        171.7        63.3         68.3
+======== ======== ============ ============ ============ ============ ============
 
 4. Port budgets
 ===============
@@ -208,14 +235,14 @@ no hold check.
 The specification asks for at least +10 ps of hold at every corner and mode,
 to leave room for flat timing in the chip and for its tree at the
 ``clk_smp`` pin (specification, section 13.6). The following table gives the
-worst slack of each macro alone in sign-off's record run, the same in both
+worst slack of each macro alone in sign-off's timing run, the same in both
 modes for hold.
 
 ========== ============== ============== ============== ==============
 Level      Setup, SS      Hold, SS       Hold, TT       Hold, FF
 ========== ============== ============== ============== ==============
-``jde``    +28.8 ps       +35.0 ps       +20.2 ps       +13.0 ps
-``jde4``   +24.5 ps       +29.7 ps       +20.1 ps       +13.1 ps
+``jde``    +19.7 ps       +32.8 ps       +20.3 ps       +13.0 ps
+``jde4``   +19.5 ps       +32.5 ps       +20.5 ps       +13.0 ps
 ========== ============== ============== ============== ==============
 
 The hold margin is made by the hold ECO stage of the layout flow (run record
@@ -293,16 +320,18 @@ and 9,839 of 9,839 on ``jde4``.
 
 Each macro has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of
 section 2. The grid below them is described in the power grid document
-(Gotland-JDE Power Grid and Bumps). On ``jde4`` the M8 and M9 straps stand on
-a 6.4 um pitch against 7.2 um on ``jde``, and its M7 straps at half pitch
-over the bank row. The static drop was computed with the chip feeding the M9
-straps at assumed bump sites, 16 um square pads centred on the sites, with
-five feed points 3.5 um apart on every strap of the pad's rail that lies
-wholly under the pad and inside the die. The bump sites stand for the chip's
-bumps, so both levels keep one pitch, 21.6 um by 38 um.
+(Gotland-JDE Power Grid and Bumps). At both levels the M8 and M9 straps
+stand on a 6.4 um pitch and M5 to M7 on 5.4 um. The M9 pins of ``jde``
+therefore lie at other places than in release 1.4, whose straps stood on
+7.2 um. The static drop was computed with the chip feeding the M9 straps at
+assumed bump sites, 16 um square pads centred on the sites, with five feed
+points 3.5 um apart on every strap of the pad's rail that lies wholly under
+the pad and inside the die. The bump sites stand for the chip's bumps, so
+both levels keep one pitch, 21.6 um by 38 um.
 
-On ``jde`` twelve bumps feed each rail. The following table gives them, in
-um from the south-west corner of the macro.
+On ``jde`` twelve bumps feed each rail, through 25 straps (125 feed points)
+on ``VDD`` and 26 straps (130 points) on ``VSS``. The following table gives
+the bumps, in um from the south-west corner of the macro.
 
 ========== ================================= =================================
 Row y (um) ``VDD`` bumps, x (um)             ``VSS`` bumps, x (um)
@@ -336,58 +365,70 @@ it.
 ---------------
 
 The specification limits the static drop to 2.5% a rail, and the drops of
-the chip and the macro add. The drop takes each bank macro as 3 mW, as the
-specification sets, with the standard cells at sign-off's power of the
-testbench's workload run. The following table gives the drop in sign-off's
-record run of each level on the build of commit 3a1650c and the share left
-to the chip, from its bumps to the macro's pins.
+the chip and the macro add. The drop is taken at full load, at sign-off's
+power over the workload's carry series, the full-load phase with the most
+standard-cell power (section 7.3). Each bank macro draws its Liberty power
+there and the 3 mW that the specification sets. The following table gives
+the drop of each rail, its worst place (x, y in um) and the share left to
+the chip, from its bumps to the macro's pins.
 
-========== ======= ======================== ============================ ==============================
-Level      Rail    Drop in the macro        Worst place                  Left to the chip
-========== ======= ======================== ============================ ==============================
-``jde``    VDD     1.58% (11.0 mV)          lane 0 histogram bank        0.92 points (about 6.4 mV)
-``jde``    VSS     1.47% (10.3 mV)          lane 2 pattern bank          1.03 points (about 7.2 mV)
-``jde4``   VDD     1.27% (8.9 mV)           lane 0 histogram bank        1.23 points (about 8.6 mV)
-``jde4``   VSS     1.27% (8.9 mV)           lane 3 pattern bank          1.23 points (about 8.6 mV)
-========== ======= ======================== ============================ ==============================
+========== ======= ==================== ===================================== ============================
+Level      Rail    Drop in the macro    Worst place                           Left to the chip
+========== ======= ==================== ===================================== ============================
+``jde``    VDD     2.45% (17.2 mV)      lane 0 histogram bank (27.9, 97.8)    0.05 points (about 0.3 mV)
+``jde``    VSS     2.24% (15.7 mV)      lane 2 pattern bank (67.1, 97.4)      0.26 points (about 1.8 mV)
+``jde4``   VDD     2.28% (16.0 mV)      lane 0 histogram bank (27.9, 106.5)   0.22 points (about 1.5 mV)
+``jde4``   VSS     2.30% (16.1 mV)      lane 3 pattern bank (97.9, 106.1)     0.20 points (about 1.4 mV)
+========== ======= ==================== ===================================== ============================
 
-Sign-off's power averages the whole workload run, its idle and quarter-load
-phases included, so these drops lie below those at full load. The share
-left to the chip must be taken from a drop at full load, which these
-figures are not. Release 1.4 gave 2.36% on ``VDD`` at a workload power of
-72.4 mW (specification, section 15.8).
+The worst drop of every rail lies at the supply node of a bank, in the bank
+row by the top bump row, and the chip's grid over the bank row takes what is
+left. Averaged over the whole workload run, whose stopped spans between its
+phases take most of its time, the drop of ``jde`` on the build of 3a1650c was
+only 1.58% on ``VDD`` and understated the load (run record "Sign-Off Power
+Window and Static Drop"). The input registers on the south edge saw at most
+0.41% (``jde``) and 0.38% (``jde4``) in the same record, on layouts with the
+same grid.
 
 7.3 Power
 ---------
 
 The following table gives the power of each macro. The standard-cell
-figures come from the project's power check on the routed netlist of the
-build of commit 3a1650c, with the TT Liberty and the TT parasitics of the
-hand-off views, 10,000 cycles a phase (run record "Four-Lane Derivative:
-First Full Pass", section 5). The bank figures come from the typical-only
-bank view and are estimates. The last rows are sign-off's power of the
-workload run in its record run on the same build.
+figures of the three workloads come from the project's power check on the
+layouts of commit 76dc860 at four threads, whose RTL is that of c1c65d0,
+with the TT Liberty and the TT parasitics of the hand-off views, 10,000
+cycles a phase (run record "Power Ratios with Margin"). The power check was
+not completed on the layouts of commit c1c65d0. The idle and bank rows come
+from the same check on the build of commit 3a1650c (run record "Four-Lane
+Derivative: First Full Pass", section 5), and the last rows from sign-off's
+power over the carry series on the layouts of commit c1c65d0. The bank
+figures come from the typical-only bank view and are estimates.
 
-============================================ =============== =============== ===================================
+============================================ =============== =============== ====================================
 Figure                                       ``jde`` (mW)    ``jde4`` (mW)   Run
-============================================ =============== =============== ===================================
-Standard cells, pattern, full load           29.298          31.240          own power check
-Standard cells, pattern, quarter load        12.180          14.030          own power check
-Standard cells, idle (valid low, ring on)    1.008           1.065           own power check
-Standard cells, pseudo-random NRZ, full      26.568          28.756          own power check
-Standard cells, pseudo-random NRZ, quarter   11.944          12.390          own power check
-Standard cells, pseudo-random PAM4, full     28.524          34.915          own power check
-Standard cells, pseudo-random PAM4, quarter  12.278          14.443          own power check
-Bank macros, pattern, full load              37.183          49.540          own power check, estimate
-Workload run, in all                         45.440          50.498          sign-off record run
-Workload run, bank macros                    34.060          41.121          sign-off record run, estimate
-============================================ =============== =============== ===================================
+============================================ =============== =============== ====================================
+Standard cells, pattern, full load           28.587          30.771          own power check, 76dc860
+Standard cells, pattern, quarter load        11.609          12.789          own power check, 76dc860
+Standard cells, pseudo-random NRZ, full      26.098          27.966          own power check, 76dc860
+Standard cells, pseudo-random NRZ, quarter   11.363          11.414          own power check, 76dc860
+Standard cells, pseudo-random PAM4, full     28.338          34.421          own power check, 76dc860
+Standard cells, pseudo-random PAM4, quarter  12.050          13.866          own power check, 76dc860
+Standard cells, idle (valid low, ring on)    1.008           1.065           own power check, 3a1650c
+Bank macros, pattern, full load              37.183          49.540          own power check, 3a1650c, estimate
+Carry series, in all                         83.264          102.806         sign-off, c1c65d0
+Carry series, standard cells                 28.088          29.248          sign-off, c1c65d0
+Carry series, bank macros                    55.176          73.558          sign-off, c1c65d0, estimate
+============================================ =============== =============== ====================================
 
 Full load is one edge per lane and cycle on the pattern and PAM4 workloads
 (three edges a cycle on ``jde``, four on ``jde4``), and 3.0 crossings a word
 on pseudo-random NRZ at both levels. Quarter load is a quarter of each
-workload's full load. In the same check idle is at most 3.8% of full load
-and quarter load at most 45.0% at both levels.
+workload's full load. In the check of commit 76dc860 idle is 2.9% (``jde``)
+and 2.8% (``jde4``) of full load on the pattern workload, and quarter load
+at most 43.5% at both levels. The carry series is sign-off's window of the
+workload run (``carry_start_ns`` to ``carry_end_ns``), in which every bank
+accumulates in every slot. The bank rows hold each bank's Liberty power and
+the 3 mW that the specification sets.
 
 8. Stream consumer
 ==================
@@ -439,14 +480,17 @@ Bank words at 0xB00 to 0xBFF and    not built, access refused     pattern and hi
 0xF00 to 0xFFF                      and ``STATUS[3]`` set         lane 3
 Outline                             174.96 x 116.64 um            188.784 x 125.856 um
 Pin positions                       section 2                     section 2, same edges and layers
-``clk_smp`` insertion, SS           310.0 ps                      324.8 ps
-M8 and M9 strap pitch               7.2 um                        6.4 um
+``clk_smp`` insertion, SS           269.1 ps                      294.9 ps
+M9 supply straps a rail             27                            29
 Bumps, ``VDD`` and ``VSS``          12 and 12                     14 and 13
 Scan flops                          8,428                         9,839
 =================================== ============================= =================================
 
 With four records a slot, the tracking loop of ``jde4`` settles only with
 ``LOOP_GAIN`` of 5 or more (specification, section 5.1).
+
+In the layout, release 2.0 moves the ``clk_smp`` root buffer of ``jde`` to
+the pin and its M9 supply pins to a 6.4 um pitch (sections 1 and 7.1).
 
 Release 2.0 changes one function at both levels, the detector's hold-off
 (specification, section 3.3). A candidate crossing of a threshold is now
