@@ -29,8 +29,9 @@ M9      vertical      2.000       6.4          chip grid (block pins)
 Vias from M6 upwards are pitched apart by hand (0.078 um between cuts from M6
 to M8, 0.114 um from M8 to M9), since the default arrays break the cut
 spacing of the rule deck. M8 and M9 are as wide as the rules allow, because
-their sheet resistance carries most of the drop at the bank row. They stood
-on 7.2 um until the drop was judged at full load (section 3).
+their sheet resistance carries most of the drop at the bank row. Both
+levels have them on 6.4 um. ``jde`` had them on 7.2 um until its drop was
+judged at full load (section 3).
 
 2. Supply bumps
 ===============
@@ -67,20 +68,22 @@ power of ``jde`` down to 45.4 mW and hid the load of the grid (run record
 "Sign-Off Power Window and Static Drop").
 
 The following table gives the drop of each rail at both levels against the
-specification's limit of 2.5%, from sign-off's ``power`` and ``ir`` runs
-of that record: ``jde`` on its layout with the straps of section 1, and
-``jde4`` on the release build of commit 3a1650c.
+specification's limit of 2.5%, from sign-off's ``power`` and ``ir`` runs on
+the layouts of commit c1c65d0 at eight threads, which have the straps of
+section 1. Power includes the banks. The last column is the worst pin of the
+input registers on the south edge, which ``scripts/drop_map.py`` read from
+the same runs.
 
 ========= ========= ========== ======== ============ ================================= ================
 Level     Power     Rail       Drop     Drop (mV)    Worst place (x, y in um)          Input registers
           (mW)
 ========= ========= ========== ======== ============ ================================= ================
-``jde``   83.9      ``VDD``    2.45%    17.2         lane 0 histogram bank             0.41%
+``jde``   83.3      ``VDD``    2.45%    17.2         lane 0 histogram bank             0.45%
                                                      (27.9, 97.8)
-``jde``   83.9      ``VSS``    2.24%    15.7         lane 2 pattern bank (67.1, 97.4)  0.36%
-``jde4``  103.2     ``VDD``    2.29%    16.0         lane 0 histogram bank             0.38%
+``jde``   83.3      ``VSS``    2.24%    15.7         lane 2 pattern bank (67.1, 97.4)  0.36%
+``jde4``  102.8     ``VDD``    2.28%    16.0         lane 0 histogram bank             0.37%
                                                      (27.9, 106.5)
-``jde4``  103.2     ``VSS``    2.29%    16.1         lane 3 pattern bank (97.9, 106.1) 0.34%
+``jde4``  102.8     ``VSS``    2.30%    16.1         lane 3 pattern bank (97.9, 106.1) 0.33%
 ========= ========= ========== ======== ============ ================================= ================
 
 The worst drop of each rail lies at the supply node of a bank, in the bank
@@ -88,10 +91,11 @@ row by the top bump row. The standard cells see at most 1.64% (``jde``) and
 1.46% (``jde4``), along the north edge above the banks. The input registers
 on the south edge see less than 0.5% at both levels, although the lowest
 bump row of ``jde4`` lies about 30 um from that edge against 20 um on
-``jde``. On straps of 7.2 um, ``jde`` reached 2.58% on ``VDD``. The drop of
-the chip grid above the macro comes on top of these figures, so the chip
-grid may take what is left of the limit, 0.05 points on ``VDD`` of ``jde``
-and 0.21 points on each rail of ``jde4``.
+``jde``. On straps of 7.2 um, the release build of commit 3a1650c reached
+2.58% on ``VDD`` of ``jde``. The drop of the chip grid above the macro comes
+on top of these figures, so the chip grid may take what is left of the
+limit, 0.05 points on ``VDD`` and 0.26 points on ``VSS`` of ``jde``, and
+0.22 and 0.20 points on ``jde4``.
 
 4. Four-lane derivative
 =======================
