@@ -1407,8 +1407,8 @@ signal of ``jde``, with a transition in three UI of four, and its 3.0
 crossings a word are taken as its densest rate. At its quarter load two
 crossings can fall in one word, and lane 1 takes the second, 0.128 records a
 cycle on ``jde`` (section 14.3). The estimate below takes the same share for
-``jde4``, whose own figure is to come from the testbench's power run of
-``jde4``. The PAM4 walk has a timed step in every UI, so its densest rate is
+``jde4``, and the testbench's power run of ``jde4`` gives 0.128 records a
+cycle as well (design review, row 60). The PAM4 walk has a timed step in every UI, so its densest rate is
 four crossings a word. Its full load at 3.0, as on ``jde``, would never
 reach lane 3 and would pay the fourth lane's standing costs in both phases.
 Quarter load must stay at a quarter of its own full load. Pseudo-random NRZ
@@ -1433,10 +1433,9 @@ pseudo-random PAM4 42.7%          40.0%          3.5%           3.0%
 
 PAM4 at 3.0 crossings a word would instead give about 43.5%. The front end,
 which does not shrink with the edge rate, draws about half of the
-quarter-load power, and is where a ratio over 45% would be cut. The ratios
-and each phase's edge rate are to come from the project's power check on the
-routed ``jde4`` with all three workloads, and the records taken by each lane
-from the testbench's power run of ``jde4``.
+quarter-load power, and is where a ratio over 45% would be cut. Sections
+15.8 and 15.9 give the ratios that the project's power check measured on the
+routed ``jde4`` with all three workloads.
 
 15.8 Measured figures
 ---------------------
