@@ -930,8 +930,9 @@ spare cells of section 12 (69 groups, 1.5% of the placed cell area).
 
 The insertion budget from the ``clk_smp`` pin to the furthest sink is 350 ps
 at the slow corner: the root buffer at the pin, a trunk to the hub (about
-100 um on M6 and M7), the first-level gate (46 to 75 ps at the slow corner), the gated tree below it
-and the second-level gates that synthesis inferred. Every sink passes the
+100 um on M6 and M7), the first-level gate (46 to 75 ps at the slow
+corner), the gated tree below it and the second-level gates that synthesis
+inferred. Every sink passes the
 same number of gate levels, which keeps the skew within 80 ps. Port
 registers sit within 5% of the period (44 ps) of the mean arrival.
 
@@ -1408,8 +1409,8 @@ crossings a word are taken as its densest rate. At its quarter load two
 crossings can fall in one word, and lane 1 takes the second, 0.128 records a
 cycle on ``jde`` (section 14.3). The estimate below takes the same share for
 ``jde4``, and the testbench's power run of ``jde4`` gives 0.128 records a
-cycle as well (design review, row 60). The PAM4 walk has a timed step in every UI, so its densest rate is
-four crossings a word. Its full load at 3.0, as on ``jde``, would never
+cycle as well (design review, row 60). The PAM4 walk has a timed step in
+every UI, so its densest rate is four crossings a word. Its full load at 3.0, as on ``jde``, would never
 reach lane 3 and would pay the fourth lane's standing costs in both phases.
 Quarter load must stay at a quarter of its own full load. Pseudo-random NRZ
 at 1.0 crossings a word, a quarter of four lanes' rate, against its full
