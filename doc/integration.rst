@@ -13,10 +13,10 @@ for each input channel, and each macro has its own name, so one chip can
 hold both. Their ports, clocks, resets, modes and port budgets are the same.
 
 These notes describe release 2.0 on the layouts of commit c1c65d0 at eight
-threads, which the release build lays out again. Their timing, clock, drop
-and power figures come from sign-off's ``--only`` runs of timing, power,
-drop, placement and routing on those layouts, from the project's clock check
-and from ``make views-compare`` of the same layouts. Figures that these runs
+threads. Their timing, clock, drop and power figures come from sign-off's
+``--only`` runs of timing, power, drop, placement and routing on those
+layouts, from the project's clock check and from ``make views-compare`` of
+the same layouts. Figures that these runs
 do not give come from ``make signoff`` of commit 3a1650c in a clean clone
 (run record "Four-Lane Derivative: First Full Pass") or from the run that
 each table names. Release 2.0 is not yet signed off, and its release build
