@@ -799,6 +799,10 @@ that buffer to the pin, so that the pin carries only a short stub. An
 unbuffered trunk on the pin is a single capacitance in a timing model, which
 makes a timer reading the model place every sink about 5 ps later than flat
 timing does (run record "Hand-off Views against Flat Timing", section 7).
+For the same reason each input port's buffer is set back next to its pin
+after the tree, and fixed there. Placement pulls it up to 70 um towards its
+loads, and a model that lumps that wire into the pin put ``smp_data[1]`` of
+``jde4`` 3.7 ps off flat timing at FF.
 
 The bank clock pins are taken off before the tree and hung on the register
 tree after it. Each bank gets a buffer of its own beside its clock pins,
@@ -1441,47 +1445,48 @@ routed ``jde4`` with all three workloads.
 15.8 Measured figures
 ---------------------
 
-The figures below belong to the layouts of commit c1c65d0 at eight threads,
-which hold the root buffer at the ``clk_smp`` pin, the bank clock buffers of
-section 12, the M8 and M9 straps on 6.4 um at both levels and the power
-changes of section 14. The checks that were not run on these layouts keep
-the figures of an earlier run, named in the last column. The following
-table gives the runs.
+The figures below belong to the layouts of commit 133a7e8 at eight threads,
+which hold the root buffer and the input buffers at their pins, the bank
+clock buffers of section 12, the M8 and M9 straps on 6.4 um at both levels
+and the power changes of section 14. Sign-off's whole run with ``--record``
+gave SIGNOFF PASS on them at both levels. The checks that were not run on
+these layouts keep the figures of an earlier run, named in the last column.
+The following table gives the runs.
 
 =========== =====================================================================
 Run         Made by
 =========== =====================================================================
-c1c65d0     sign-off's ``--only`` runs of timing, power, drop, placement and
-            routing on the layouts of commit c1c65d0
+133a7e8     sign-off's whole run with ``--record`` on the layouts of commit
+            133a7e8, its testbench runs included
 clock       the project's clock check (``make clock-check CLOCK_STAGE=6_final``)
             on the same layouts
-bench       the testbench under sign-off at commit 4b24260 (run record
-            "Mutants and Latency of Release 2.0")
 3a1650c     ``make signoff`` of commit 3a1650c in a clean clone at eight threads
             (run record "Four-Lane Derivative: First Full Pass")
 76dc860     the project's power check on the layouts of commit 76dc860 at four
-            threads, whose RTL is that of c1c65d0 (run record "Power Ratios
+            threads, whose RTL is that of 133a7e8 (run record "Power Ratios
             with Margin")
 =========== =====================================================================
 
 The following table gives the figures of both levels against their targets.
+The edges dropped are those of the two advance runs of the workload, at 4.0
+and 4.2 samples on ``jde4`` and at 5.3 and 5.5 samples on ``jde``.
 
 =================================== ========================== ============== ============== ========
 Figure                              Target                     ``jde``        ``jde4``       Run
 =================================== ========================== ============== ============== ========
-timed edges per lane and cycle      at least 1.0               1.0            1.0            3a1650c
-edges dropped at 4.5 GBd            0 within 1 UI of advance,  0 and 1        0 and 1        3a1650c
-                                    exactly 1 for 4.2 samples
-worst stream latency                at most 24 cycles          17             17             bench
-setup slack, SS                     at least 0 (aim +15 ps)    +19.7 ps       +19.5 ps       c1c65d0
-hold slack, FF                      own margin 10 ps           +13.0 ps       +13.0 ps       c1c65d0
-insertion of ``clk_smp``, SS        at most 350 ps             269.1 ps       294.9 ps       clock
-skew, late spread, SS               at most 80 ps              25.1 ps        38.2 ps        clock
-port registers to mean arrival      44 ps                      8.5 ps         8.4 ps         c1c65d0
-utilization                         54% derived, 54.5% bar     50.6%          54.1%          c1c65d0
-power at the carry series           \-                         83.3 mW        102.8 mW       c1c65d0
-static drop, ``VDD``                at most 2.5%               2.45%          2.28%          c1c65d0
-static drop, ``VSS``                at most 2.5%               2.24%          2.30%          c1c65d0
+timed edges per lane and cycle      at least 1.0               1.0            1.0            133a7e8
+edges dropped, advance runs         0 within 1 UI of advance,  0 and 1        0 and 1        133a7e8
+                                    exactly 1 just over it
+worst stream latency                at most 24 cycles          17             17             133a7e8
+setup slack, SS                     at least 0 (aim +15 ps)    +20.1 ps       +15.1 ps       133a7e8
+hold slack, FF                      own margin 10 ps           +13.0 ps       +13.0 ps       133a7e8
+insertion of ``clk_smp``, SS        at most 350 ps             271.5 ps       293.0 ps       clock
+skew, late spread, SS               at most 80 ps              26.7 ps        37.8 ps        clock
+port registers to mean arrival      44 ps                      9.6 ps         9.3 ps         133a7e8
+utilization                         54% derived, 54.5% bar     50.6%          54.1%          133a7e8
+power at the carry series           \-                         83.3 mW        102.9 mW       133a7e8
+static drop, ``VDD``                at most 2.5%               2.45%          2.28%          133a7e8
+static drop, ``VSS``                at most 2.5%               2.24%          2.30%          133a7e8
 gated flops                         at least 90%               98.78%         98.95%         3a1650c
 SLVT share, routed                  at most 25%                5.74%          12.04%         3a1650c
 scan chains                         four, every flop shifted   8,428 flops    9,839 flops    3a1650c
@@ -1505,11 +1510,12 @@ lane 0's histogram bank on ``VDD`` at both levels, lane 2's pattern bank on
 therefore take 0.05 points on ``VDD`` and 0.26 points on ``VSS`` of
 ``jde``, and 0.22 and 0.20 points on ``jde4``.
 
-The insertion of ``jde4`` is 17.1 ps under the plan of 312 ps. Its late
+The insertion of ``jde4`` is 19.0 ps under the plan of 312 ps. Its late
 spread fell from 71.1 ps on the layout of commit 3441112, where the bank
-buffers stood level with the leaf buffers, to 38.2 ps. The latest sink at
+buffers stood level with the leaf buffers, to 37.8 ps. The latest sink at
 SS is now a register of lane 2's histogram bank logic at both levels,
-against a bank clock pin before.
+against a bank clock pin before. The setup slack of ``jde4`` keeps the aim
+of +15 ps by 0.1 ps.
 
 15.9 RTL freeze
 ---------------
