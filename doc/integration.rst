@@ -12,11 +12,11 @@ eight banks, which time every edge at 4.5 GBd. The chip carries one engine
 for each input channel, and each macro has its own name, so one chip can
 hold both. Their ports, clocks, resets, modes and port budgets are the same.
 
-These notes describe release 2.0 on the layouts of commit c1c65d0 at eight
-threads. Their timing, clock, drop and power figures come from sign-off's
-``--only`` runs of timing, power, drop, placement and routing on those
-layouts, from the project's clock check and from ``make views-compare`` of
-the same layouts. Figures that these runs
+These notes describe release 2.0 on the layouts of commit 133a7e8 at eight
+threads, on which sign-off's whole run with ``--record`` gave SIGNOFF PASS at
+both levels. Their timing, clock, drop and power figures come from that run,
+from the project's clock check and from ``make views-compare`` of the same
+layouts. Figures that these runs
 do not give come from ``make signoff`` of commit 3a1650c in a clean clone
 (run record "Four-Lane Derivative: First Full Pass") or from the run that
 each table names. Release 2.0 is not yet signed off, and its release build
@@ -84,16 +84,15 @@ one load (run record "Hand-off Views against Flat Timing", section 7). The
 root buffer now stands beside the pin and drives the trunk (specification,
 section 12).
 
-On the layouts of commit c1c65d0 the comparison passes at ``jde``, within
-0.5 ps at every port and 0.3 ps on every clock latency. At ``jde4`` every
-clock latency agrees within 0.4 ps, but the setup and hold of
-``smp_data[1]`` at FF differ from flat timing by 3.66 ps and 3.24 ps, 0.66 ps
-and 0.24 ps over the bound, so the comparison fails at ``jde4`` on these
-layouts. Its cause was not traced. On the layout of commit 17b4407, with the
-same root buffer, ``jde4`` passed within 1.1 ps at the ports (run record
-"Hand-off Views against Flat Timing", section 8). Since the clock latencies
-of the models agree with flat timing at both levels, the chip's tree can be
-balanced to the models' clock tree arcs, which section 3 gives.
+The same holds for the wire behind an input pin. On the layouts of commit
+c1c65d0 the buffer of ``smp_data[1]`` of ``jde4`` stood away from its pin, and
+its setup and hold at FF differed from flat timing by 3.66 ps and 3.24 ps,
+over the bound. Every input buffer now stands next to its pin as well.
+
+On the layouts of commit 133a7e8 the comparison passes at both levels, within
+0.5 ps (``jde``) and 0.6 ps (``jde4``) at every port and within 0.3 ps and
+0.4 ps on every clock latency. The chip's tree can therefore be balanced to
+the models' clock tree arcs, which section 3 gives.
 
 2. Outline and pins
 ===================
@@ -160,22 +159,22 @@ Level    Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring``
                   latest (ps)  earliest     mean (ps)    mean (ps)
                                (ps)
 ======== ======== ============ ============ ============ ============
-``jde``  SS       269.1        210.1        238.5        94.6
-``jde``  TT       205.6        160.1        183.5        72.1
-``jde``  FF       171.9        131.8        153.5        59.5
-``jde4`` SS       294.9        218.0        253.3        102.3
-``jde4`` TT       231.5        169.3        200.1        78.2
-``jde4`` FF       197.7        142.5        171.4        64.8
+``jde``  SS       271.5        210.2        238.2        94.6
+``jde``  TT       207.7        160.6        183.3        72.0
+``jde``  FF       174.9        132.1        153.3        59.5
+``jde4`` SS       293.0        218.4        251.2        102.3
+``jde4`` TT       229.7        169.0        198.0        78.3
+``jde4`` FF       196.2        142.0        169.2        64.8
 ======== ======== ============ ============ ============ ============
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore bring the ``clk_smp`` edge to the chip registers that
 exchange data with a macro at that macro's mean arrival after the pin, which
-lies 14.9 ps later on ``jde4`` than on ``jde`` at SS. The ``clk_smp`` port
-registers lie within 8.5 ps of the mean on ``jde`` and 8.4 ps on ``jde4``
+lies 13.0 ps later on ``jde4`` than on ``jde`` at SS. The ``clk_smp`` port
+registers lie within 9.6 ps of the mean on ``jde`` and 9.3 ps on ``jde4``
 at every corner, against sign-off's limit of 44 ps. In the project's clock
-check the late arrivals at every ``clk_smp`` sink spread 25.1 ps on ``jde``
-and 38.2 ps on ``jde4`` at SS (specification, section 13.5). The latest sink
+check the late arrivals at every ``clk_smp`` sink spread 26.7 ps on ``jde``
+and 37.8 ps on ``jde4`` at SS (specification, section 13.5). The latest sink
 at SS is a register of lane 2's histogram bank logic at both levels.
 
 The timing models carry the latency of each clock as the arcs
@@ -191,10 +190,10 @@ Level    Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring`` ``clk_ring
                   min (ps)     max (ps)     flat mean    min (ps)     max (ps)
                                             (ps)
 ======== ======== ============ ============ ============ ============ ============
-``jde``  SS       222.9        259.1        239.4        92.7         99.9
-``jde``  FF       140.7        167.1        154.0        57.9         62.9
-``jde4`` SS       230.8        281.1        254.1        100.2        107.1
-``jde4`` FF       151.3        191.0        171.7        63.3         68.3
+``jde``  SS       221.6        259.3        239.1        92.6         99.5
+``jde``  FF       140.3        168.7        153.7        57.8         62.7
+``jde4`` SS       230.3        278.5        251.9        100.1        107.1
+``jde4`` FF       150.1        188.1        169.5        63.4         68.4
 ======== ======== ============ ============ ============ ============ ============
 
 4. Port budgets
@@ -235,14 +234,14 @@ no hold check.
 The specification asks for at least +10 ps of hold at every corner and mode,
 to leave room for flat timing in the chip and for its tree at the
 ``clk_smp`` pin (specification, section 13.6). The following table gives the
-worst slack of each macro alone in sign-off's timing run, the same in both
+worst slack of each macro alone in sign-off's record run, the same in both
 modes for hold.
 
 ========== ============== ============== ============== ==============
 Level      Setup, SS      Hold, SS       Hold, TT       Hold, FF
 ========== ============== ============== ============== ==============
-``jde``    +19.7 ps       +32.8 ps       +20.3 ps       +13.0 ps
-``jde4``   +19.5 ps       +32.5 ps       +20.5 ps       +13.0 ps
+``jde``    +20.1 ps       +35.2 ps       +20.4 ps       +13.0 ps
+``jde4``   +15.1 ps       +32.7 ps       +20.1 ps       +13.0 ps
 ========== ============== ============== ============== ==============
 
 The hold margin is made by the hold ECO stage of the layout flow (run record
@@ -383,25 +382,26 @@ Level      Rail    Drop in the macro    Worst place                           Le
 
 The worst drop of every rail lies at the supply node of a bank, in the bank
 row by the top bump row, and the chip's grid over the bank row takes what is
-left. Averaged over the whole workload run, whose stopped spans between its
-phases take most of its time, the drop of ``jde`` on the build of 3a1650c was
-only 1.58% on ``VDD`` and understated the load (run record "Sign-Off Power
-Window and Static Drop"). The input registers on the south edge saw at most
-0.41% (``jde``) and 0.38% (``jde4``) in the same record, on layouts with the
-same grid.
+left. The input registers on the south edge see at most 0.46% (``jde``) and
+0.36% (``jde4``), as ``scripts/drop_map.py`` reads the same run. Averaged
+over the whole workload run, whose stopped spans between its phases take
+most of its time, the drop of ``jde`` on the build of 3a1650c was only 1.58%
+on ``VDD`` and understated the load (run record "Sign-Off Power Window and
+Static Drop").
 
 7.3 Power
 ---------
 
 The following table gives the power of each macro. The standard-cell
 figures of the three workloads come from the project's power check on the
-layouts of commit 76dc860 at four threads, whose RTL is that of c1c65d0,
+layouts of commit 76dc860 at four threads, whose RTL is that of 133a7e8,
 with the TT Liberty and the TT parasitics of the hand-off views, 10,000
 cycles a phase (run record "Power Ratios with Margin"). The power check was
-not completed on the layouts of commit c1c65d0. The idle and bank rows come
+not run on the layouts of commit 133a7e8. The idle and bank rows come
 from the same check on the build of commit 3a1650c (run record "Four-Lane
 Derivative: First Full Pass", section 5), and the last rows from sign-off's
-power over the carry series on the layouts of commit c1c65d0. The bank
+power over the carry series in its record run on the layouts of commit
+133a7e8. The bank
 figures come from the typical-only bank view and are estimates.
 
 ============================================ =============== =============== ====================================
@@ -415,9 +415,9 @@ Standard cells, pseudo-random PAM4, full     28.338          34.421          own
 Standard cells, pseudo-random PAM4, quarter  12.050          13.866          own power check, 76dc860
 Standard cells, idle (valid low, ring on)    1.008           1.065           own power check, 3a1650c
 Bank macros, pattern, full load              37.183          49.540          own power check, 3a1650c, estimate
-Carry series, in all                         83.264          102.806         sign-off, c1c65d0
-Carry series, standard cells                 28.088          29.248          sign-off, c1c65d0
-Carry series, bank macros                    55.176          73.558          sign-off, c1c65d0, estimate
+Carry series, in all                         83.251          102.880         sign-off, 133a7e8
+Carry series, standard cells                 28.075          29.321          sign-off, 133a7e8
+Carry series, bank macros                    55.175          73.558          sign-off, 133a7e8, estimate
 ============================================ =============== =============== ====================================
 
 Full load is one edge per lane and cycle on the pattern and PAM4 workloads
@@ -480,7 +480,7 @@ Bank words at 0xB00 to 0xBFF and    not built, access refused     pattern and hi
 0xF00 to 0xFFF                      and ``STATUS[3]`` set         lane 3
 Outline                             174.96 x 116.64 um            188.784 x 125.856 um
 Pin positions                       section 2                     section 2, same edges and layers
-``clk_smp`` insertion, SS           269.1 ps                      294.9 ps
+``clk_smp`` insertion, SS           271.5 ps                      293.0 ps
 M9 supply straps a rail             27                            29
 Bumps, ``VDD`` and ``VSS``          12 and 12                     14 and 13
 Scan flops                          8,428                         9,839
@@ -489,8 +489,9 @@ Scan flops                          8,428                         9,839
 With four records a slot, the tracking loop of ``jde4`` settles only with
 ``LOOP_GAIN`` of 5 or more (specification, section 5.1).
 
-In the layout, release 2.0 moves the ``clk_smp`` root buffer of ``jde`` to
-the pin and its M9 supply pins to a 6.4 um pitch (sections 1 and 7.1).
+In the layout, release 2.0 moves the ``clk_smp`` root buffer and the input
+buffers of ``jde`` to their pins and its M9 supply pins to a 6.4 um pitch
+(sections 1 and 7.1).
 
 Release 2.0 changes one function at both levels, the detector's hold-off
 (specification, section 3.3). A candidate crossing of a threshold is now
