@@ -434,7 +434,7 @@ A cover marked planned has not run yet.
      - Nine bump columns at 21.6 um put the outer pad centres 172.8 um apart, so the 16 um pads stay inside the die only on a width of 188.8 um or more. The outline derived at 54% is about 188.9 um wide from 9,978 um2 of routed cells, and any routed area below 9,966 um2 puts the outer pads over both side edges (9,850 um2 gives 187.9 um, 0.44 um over each edge)
      - medium
      - The bump sites are the chip's, at the pitch of ``jde``, and an outer column's pad may overhang the edge. The block is fed only on its own M9 straps that lie wholly under a pad and inside the die. The outline keeps 54% with no floor on the width (specification, section 15.6, and Power Grid and Bumps, sections 2 and 4)
-     - static drop of sign-off at the workload's carry series on the layout of commit c1c65d0 at eight threads: 2.28% on ``VDD`` and 2.30% on ``VSS`` of ``jde4``, with the outer pads feeding only the straps inside the die
+     - static drop of sign-off at the workload's carry series in its record run on the layout of commit 133a7e8 at eight threads: 2.28% on ``VDD`` and 2.30% on ``VSS`` of ``jde4``, with the outer pads feeding only the straps inside the die
    * - 56
      - Pseudo-random NRZ runs its quarter load at 0.75 crossings a word, 3/16 of the full edge rate of ``jde4`` (four edges a cycle), and its full load of 3.0 comes from the transition density chosen for the workload (a plain PRBS at 4 samples per UI gives 2.0), so "3.0 is its densest rate" did not follow. At 1.0 crossings a word the specification's own estimate is about 48.8%
      - medium
@@ -464,7 +464,7 @@ A cover marked planned has not run yet.
      - Scaling only the wire part of the 287.3 ps of ``jde`` to 310 ps puts about 265 ps of it in wire and 22 ps in gates, yet the first-level gate alone takes 46 to 75 ps at SS. The reach was taken to the northeast corner, while the latest sink of ``jde`` is the lane 1 pattern bank
      - low
      - Planned at 312 ps, the whole insertion of ``jde`` scaled by the reach (317 against 292 um), because no layout of ``jde`` measured its insertion by branch (specification, section 15.5)
-     - project's clock check and sign-off ``clocks`` on the routed ``jde4``: 324.8 ps on the build of 3a1650c, 12.8 ps over the plan, and 294.9 ps on the layout of commit c1c65d0 at eight threads, with the root buffer at the pin, both within the cap
+     - project's clock check and sign-off ``clocks`` on the routed ``jde4``: 324.8 ps on the build of 3a1650c, 12.8 ps over the plan, and 293.0 ps on the layout of commit 133a7e8 at eight threads, with the root buffer at the pin, both within the cap
    * - 62
      - The plan puts the fit sequencer, the registers and the ring node in the northeast corner east of the bank row, and the review did not check that they fit. On ``jde4`` that corner is 62.9 x 33.6 um (2,114 um2). The fit sequencer takes 1,069 um2 of cells and the registers and ring node 499 um2, together 74% of the corner, over the placement density of 60%
      - low

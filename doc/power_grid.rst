@@ -68,9 +68,9 @@ power of ``jde`` down to 45.4 mW and hid the load of the grid (run record
 "Sign-Off Power Window and Static Drop").
 
 The following table gives the drop of each rail at both levels against the
-specification's limit of 2.5%, from sign-off's ``power`` and ``ir`` runs on
-the layouts of commit c1c65d0 at eight threads, which have the straps of
-section 1. Power includes the banks. The last column is the worst pin of the
+specification's limit of 2.5%, from sign-off's ``power`` and ``ir`` checks
+in its record run on the layouts of commit 133a7e8 at eight threads, which
+have the straps of section 1. Power includes the banks. The last column is the worst pin of the
 input registers on the south edge, which ``scripts/drop_map.py`` read from
 the same runs.
 
@@ -78,12 +78,12 @@ the same runs.
 Level     Power     Rail       Drop     Drop (mV)    Worst place (x, y in um)          Input registers
           (mW)
 ========= ========= ========== ======== ============ ================================= ================
-``jde``   83.3      ``VDD``    2.45%    17.2         lane 0 histogram bank             0.45%
+``jde``   83.3      ``VDD``    2.45%    17.2         lane 0 histogram bank             0.46%
                                                      (27.9, 97.8)
 ``jde``   83.3      ``VSS``    2.24%    15.7         lane 2 pattern bank (67.1, 97.4)  0.36%
-``jde4``  102.8     ``VDD``    2.28%    16.0         lane 0 histogram bank             0.37%
+``jde4``  102.9     ``VDD``    2.28%    16.0         lane 0 histogram bank             0.36%
                                                      (27.9, 106.5)
-``jde4``  102.8     ``VSS``    2.30%    16.1         lane 3 pattern bank (97.9, 106.1) 0.33%
+``jde4``  102.9     ``VSS``    2.30%    16.1         lane 3 pattern bank (97.9, 106.1) 0.33%
 ========= ========= ========== ======== ============ ================================= ================
 
 The worst drop of each rail lies at the supply node of a bank, in the bank
