@@ -70,6 +70,8 @@ Power ratios with margin, four  sign-off      +23.1     0         +13.0     \-  
 lanes (76dc860)
 Mutants and latency of 2.0,     RTL bench     \-        \-        \-        \-         \-      \-
 both levels (4b24260)
+Mutants of 2.0 on the RTL of    RTL bench     \-        \-        \-        \-         \-      \-
+76dc860, both levels (dc7bc94)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The first global route of three lanes left 4 edges over capacity after
@@ -161,11 +163,14 @@ sign-off's ``--only`` runs of the slack check, area is the final report's
 standard-cell area without the banks, and the router's overflow and
 violations were not read.
 
-The row of the mutants of 2.0 (record "Mutants and Latency of Release 2.0")
-lays nothing out. It gives the survivor proofs and draws of sign-off's
-``mutants`` check on the RTL of commit 3a1650c, with the bench of commit
-4b24260, and the latency count that the bench and the specification now
-share.
+The two rows of the mutants of 2.0 (record "Mutants and Latency of Release
+2.0") lay nothing out. The first gives the survivor proofs and draws of
+sign-off's ``mutants`` check on the RTL of commit 3a1650c, with the bench of
+commit 4b24260, and the latency count that the bench and the specification
+now share. The second repeats the default draw and draw 1 at both levels
+and draw 5 on ``jde4`` on the RTL of commit 76dc860, which the power
+changes left and the release carries, with the bench of commit dc7bc94, and
+the proofs of their survivors on that RTL.
 
 2. Figures of the routed design
 ===============================

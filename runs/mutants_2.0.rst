@@ -9,8 +9,10 @@ Mutants and Latency of Release 2.0
 1. Runs
 =======
 
-The RTL of release 2.0 is that of commit 3a1650c, and the bench of these
-runs is that commit's with one more case in ``stream`` (section 3). Sign-off's
+The draws of sections 1 to 5 are those of the RTL of commit 3a1650c, and
+section 6 repeats them on the RTL of commit 76dc860, which the release
+carries. The bench of these runs is that of commit 3a1650c with one more
+case in ``stream`` (section 3). Sign-off's
 ``mutants`` check was run with ``--only mutants`` on one core for each draw
 in the following table. The default draw is that of ``make signoff`` of
 commit 3a1650c, whose bench lacks only that case, and none of its survivors
@@ -259,7 +261,167 @@ total       8.69       9.38
 The twelve runs stay well under the 40 s that the sign-off allows them
 together. ``workload`` and ``power`` are unchanged.
 
-6. What failed or was not done
+6. Draws on the RTL of Commit 76dc860
+=====================================
+
+The power changes of the specification, section 14 (commits 17188a8,
+f6fb80f and 76dc860), came after the draws above. They touch the TIE units'
+settings copies, the level stages and window gap count of the detector, and
+the slot flag chains and loop step of the timing unit. The RTL of the
+release is that of commit 76dc860, and the draws change with it, because
+they are taken from the RTL. The default draw, draw 1 at both levels and
+draw 5 on ``jde4`` were therefore run again on it at commit dc7bc94, whose
+bench is that of section 3 with four more figure lines in ``workload``.
+The commands were those of section 1, one core each and four at a time:
+
+.. code-block:: text
+
+   signoff run -j 1 signoff/jde.toml --only mutants --out build/jde/signoff-mutants-def
+   signoff run -j 1 signoff/jde.toml --only mutants --seed 1 --out build/jde/signoff-mutants-s1
+   signoff run -j 1 signoff/jde4.toml --only mutants --seed 5 --out build/jde4/signoff-mutants-s5
+
+The default draw and draw 1 of ``jde4`` ran with ``signoff/jde4.toml`` and
+their own output folders.
+
+The following table gives the runs. With no mutant applied every run
+passed, and each check passed its bars.
+
+========= ======= ================== ================== ======== ================================
+Draw      Level   All modules        Control logic      Time (s) Survivors
+========= ======= ================== ================== ======== ================================
+default   jde     27 of 30, 1 proved 17 of 20, 1 proved 1,261    5, 12, 17, 90, 95, 110
+default   jde4    27 of 30, 1 proved 17 of 20, 1 proved 1,459    5, 12, 17, 90, 95, 110
+1         jde     29 of 30, 1 proved 16 of 20, 2 proved 1,193    19, 94, 97, 105, 107
+1         jde4    29 of 30, 1 proved 16 of 20, 2 proved 1,443    19, 94, 97, 105, 110
+5         jde4    29 of 30           15 of 20, 2 proved 1,425    10, 92, 94, 102, 107, 111
+========= ======= ================== ================== ======== ================================
+
+Every survivor but one is a mutant of the draws on commit 3a1650c, with the
+same place and change, so its answer carries over. The new one is 110 of
+the default draw. Survivor 94 of draw 1 is the tail program wait, which
+sign-off set aside on commit 3a1650c. Sign-off's own analysis of it now
+ends at its limit of 20 s of CPU time without an answer
+(``mutants/proofs/spread94.log``), where on commit 3a1650c it proved it in
+1.84 s, so the mutant stays a survivor.
+
+``make mutant-proofs`` was run again on the RTL of commit 76dc860 for every
+survivor with a case, at both levels, at the 1,200 s limit of the make
+rules and one core a proof. Four new cases hold the mutants whose case was
+missing or no longer fits: ``mutant_default_110.patch``,
+``mutant_s1_94.patch``, ``mutant_s1_97.patch``, because the case of
+``sample_need[14]`` no longer applies to the detector, and
+``mutant_s1_19.patch``. The last clears bit 4 of the word step ahead of
+the borrow, exactly as sign-off does, where the earlier case of survivor 18
+clears the bit after it. Both were proved.
+
+The following table gives each survivor with its mutant on commit 3a1650c
+and its answer. Proof times are the wall times that the make rules print,
+on ``jde`` and then on ``jde4``.
+
+======== ============ ============== ============================================ ==========================================
+Draw     No.          On 3a1650c     Change                                       Answer
+======== ============ ============== ============================================ ==========================================
+default  5            default 5      ``high_carry[12]`` stuck at 1                proved at both levels, the miter is a
+                                                                                  constant 0
+default  12           default 12     lane 0 clock gate enable stuck at 1          kept, power only (testbench notes,
+                                                                                  section 7.5); proof undecided at 1,200 s
+default  17           default 17     load condition of ``count_disagree`` stuck   proved, 0.41 s and 0.40 s
+                                     at 1
+default  90           default 90     ``stage2_valid`` inverted as the load        kept, no port (testbench notes, section
+                                     condition of ``stage3_spu5``                 7.7); refuted at frame 2 as a next-state
+                                                                                  proof
+default  95           default 95     load condition of the ``DIST > d`` copies    kept, no port (testbench notes, section
+                                     stuck at 1                                   7.7); proof undecided at 1,200 s
+default  110          new            ``step_next != phase_step`` stuck at 0 in    proved, 3.84 s and 7.20 s
+                                     the loop step load condition
+1        19           1, 18          bit 4 of the word step of ``g_centre[2]``    proved, 20.59 s and 12.68 s
+                                     stuck at 0 in lane 1
+1        94           1, 94, set     ``finish_local == 24`` stuck at 1 in         proved, 0.87 s and 0.59 s
+                      aside          ``finish_wait``
+1        97           1, 97          ``sample_need[14]`` stuck at 1               kept, no port (below); refuted at frame
+                                                                                  2 as a next-state proof
+1        105 (jde),   1, 104 and 109 ``b2_valid`` stuck at 1 in ``busy`` of the   kept, power only (testbench notes,
+         110 (jde4)                  lane 2 pattern bank                          section 7.5)
+1        107 (jde),   1, 106 and 104 ``drop_event`` stuck at 1                    proved, 0.80 s and 1.27 s
+         105 (jde4)                                                               (``mutant_s1_105.patch``)
+5        10           5, 10          lane 3 clock gate enable stuck at 1          kept, power only (section 4); proof
+                                                                                  undecided at 1,200 s
+5        92           5, 92          load condition of ``res_seq`` stuck at 1     kept, no port (section 4); proof
+                                                                                  undecided at 1,200 s
+5        94           5, 94          ``THRESH_HIGH`` term of ``config_write``     kept, no port (section 4); proof
+                                     inverted                                     undecided at 1,200 s
+5        102          5, 102         load condition of the ring node's            kept, no port (section 4); refuted at
+                                     ``result`` inverted                          frame 0, a ``clk_ring`` flop that the
+                                                                                  model cuts
+5        107          5, 107         ``divide_last`` inverted as the load         kept, no port (section 4); proof
+                                     condition of ``quotient_kind``               undecided at 1,200 s
+5        111          5, 111         load condition of ``count_drop`` stuck at 1  proved, 0.76 s on ``jde4``
+======== ============ ============== ============================================ ==========================================
+
+The proofs ran in three runs of the target on ``jde`` and six on ``jde4``,
+at most four at a time, with the default limit:
+
+.. code-block:: text
+
+   make mutant-proofs LEVEL=jde MUTANT_PROOFS="default_110"
+   make mutant-proofs LEVEL=jde MUTANT_PROOFS="default_5 default_17 draw1_18 s1_105 s1_97 s1_94"
+   make mutant-proofs LEVEL=jde MUTANT_PROOFS="s1_19 default_90 default_12 default_95"
+
+``jde4`` took the same cases and ``s5_10``, ``s5_92``, ``s5_94``,
+``s5_102``, ``s5_107`` and ``s5_111``. The make rules summed up the proofs
+of ``jde`` as follows, and those of ``jde4`` gave the same answer for every
+case that both levels ran.
+
+.. code-block:: text
+
+   mutant default_110: proved (wall 3.84 s)
+   mutant default_5: proved, the miter is a constant 0
+   mutant default_17: proved (wall 0.41 s)
+   mutant draw1_18: proved (wall 40.40 s)
+   mutant s1_105: proved (wall 0.80 s)
+   mutant s1_97: NOT proved, see .../jde/mutant_proofs/s1_97/proof.log
+   mutant s1_94: proved (wall 0.87 s)
+   mutant s1_19: proved (wall 20.59 s)
+   mutant default_90: NOT proved, see .../jde/mutant_proofs/default_90/proof.log
+   mutant default_12: NOT proved, see .../jde/mutant_proofs/default_12/proof.log
+   mutant default_95: NOT proved, see .../jde/mutant_proofs/default_95/proof.log
+
+The earlier case of survivor 18 proved in 10.68 s on ``jde4``.
+
+**Loop step load (110).** The timing unit loads ``gain_select`` and
+``phase_step`` in the run's first slot and then only when one of them would
+change. ``step_next`` is ``UPS`` plus the whole part of the loop constant
+while the loop is active. ``UPS`` and ``LOOP_GAIN`` change only while the
+register block is stopped, 32 cycles after ``RUN`` clears, by when the slot
+flags of the run have left ``run_delay``. Within a run ``step_next``
+therefore changes only with ``loop_active_next``, and ``gain_next``, whose
+one-hot gain is never zero, changes in the same cycle. The step term is
+redundant, and its proof (``mutant_default_110.patch``) holds at both
+levels.
+
+**Reasons that carry over.** The reasons of section 4 and of the
+testbench notes (sections 7.5 and 7.7) were read again against the three
+changes. The TIE copies of ``UPS`` and ``SPU`` now load at a reset and when
+a setting differs from its copy, which is the one change behind a lane gate
+that is not under a valid flag. With a lane gate held on (12 and 10), the
+mutant's copy takes a new setting at an earlier edge, and T1 reads it only
+after the gated clock has run for five cycles, so the mutant's copy and the
+clean one hold the same value whenever they are read. The copies still
+equal ``SPU`` at every lane edge that loads ``stage3_spu5``, which the
+reason of survivor 90 needs. The ``DIST > d`` copies and the detector's run
+flags (95), the register block (17, 92, 94 of draw 5, the ``drop_event``
+mutant and 111), the fit (94 of draw 1, 107 of draw 5), the pattern bank and
+the ring node (102) did not change.
+
+**Flag stage sample 14 (97).** The window field of sample 14 in
+``flag_need`` now loads only when it changes. With ``sample_need[14]``
+stuck at 1 the field holds 1, so sample 14 of every valid word is carried
+into the flag stage and the rank window. A pick reads that sample only for
+a crossing of pairs 12 to 15, and such a crossing sets the field in the
+clean detector as well, so every pick reads the same sample. The field and
+the two sample copies differ only where no pick reads them.
+
+7. What failed or was not done
 ==============================
 
 No test of this record fails, so no miss is added. What was left
@@ -300,21 +462,40 @@ jde      99.56% (2,052 / 2,061)  99.10% (1,322 / 1,334)
 jde4     99.95% (2,060 / 2,061)  99.70% (1,330 / 1,334)
 ======== ======================= =======================
 
+On the RTL of commit 76dc860 (section 6) no survivor needed a test, so the
+bench is unchanged and no miss is added. What was left undecided or not
+run there is listed below.
+
+* Proofs that ended undecided at their limit of 1,200 s: default 12
+  (frame 18 at both levels), default 95 (frame 86 at both
+  levels), and 10, 92, 94 and 107 of draw 5 on ``jde4`` (frames 33,
+  10, 65 and 58). These survivors stand on their reasons.
+* Refuted next-state proofs: default 90 (frame 2 at both levels),
+  97 of draw 1 (frame 2 at both levels) and 102 of draw 5 (frame 0). They
+  change a register that no output shows at once and stand on their
+  reasons.
+* The lane 2 bank's ``busy`` mutant of draw 1 has no case and no proof, as
+  on commit 3a1650c.
+* Sign-off's ``coverage`` check was not run again, since the bench differs
+  from that of section 3 only in the figure lines of ``workload``.
+* Draw 1 of release 1.3 belongs to the RTL of commit 6d2de9c and was not
+  drawn again. The same seed on this RTL is draw 1 above.
+
 The README's list of open items should read as follows for the two rows
 that this record closes or changes.
 
 ======================= ================================================== ===========================
 Item                    State at 2.0                                       Shown by
 ======================= ================================================== ===========================
-Mutant survivors        default draw 27 of 30 and 18 of 20 at each level,  run record "Mutants and
-                        5 and 17 proved, 12, 90 and 95 kept; draw 1 29 of  Latency of Release 2.0"
-                        30 and 17 of 20 at each level, 18 and the
-                        ``drop_event`` mutant proved, ``sample_need[14]``
-                        and the lane 2 bank's ``busy`` kept; draw 5 on
-                        ``jde4`` 29 of 30 and
-                        15 of 20 with the marker case, 111 proved, 10,
-                        92, 94, 102 and 107 kept; of the 1.3 draw 1, 26
-                        caught, 95 set aside, 105 kept and 107 proved
+Mutant survivors        on the RTL of commit 76dc860, the default draw     run record "Mutants and
+                        27 of 30 and 17 of 20 at each level, 5, 17 and     Latency of Release 2.0"
+                        110 proved, 12, 90 and 95 kept; draw 1 29 of 30
+                        and 16 of 20 at each level, 19, the tail program
+                        wait and the ``drop_event`` mutant proved,
+                        ``sample_need[14]`` and the lane 2 bank's
+                        ``busy`` kept; draw 5 on ``jde4`` 29 of 30 and 15
+                        of 20 with the marker case, 111 proved, 10, 92,
+                        94, 102 and 107 kept
 Latency counting        closed at 2.0: the bench and the specification     specification, section 10
                         count from the edge that takes the word to the
                         edge that transfers the beat, 16 cycles a record
