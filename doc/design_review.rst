@@ -51,8 +51,8 @@ with its severity, the fix now in the specification, and the testbench run
    * - 6
      - Gated clock branches built by the tree tool were 84 ps out of balance
      - high
-     - Same gate depth for every sink, and a padding step after the tree
-     - clock balance run
+     - Same gate depth for every sink. No padding step after the tree was built: the tree builder balances the branches, and the bank clock buffers hang one level above the leaf buffers (specification, section 12)
+     - own clock check, late spread 26.7 ps (``jde``) and 37.8 ps (``jde4``) at SS on the layouts of commit 133a7e8
    * - 7
      - Pair 15, phase 7 and a rounding up gave an edge time of 65,536, which wrapped to 0 in 16 bits
      - medium
