@@ -469,4 +469,4 @@ A cover marked planned has not run yet.
      - The plan puts the fit sequencer, the registers and the ring node in the northeast corner east of the bank row, and the review did not check that they fit. On ``jde4`` that corner is 62.9 x 33.6 um (2,114 um2). The fit sequencer takes 1,069 um2 of cells and the registers and ring node 499 um2, together 74% of the corner, over the placement density of 60%
      - low
      - No design change. The corner holds the fit sequencer alone (51%), not with the registers and ring node. The routed layout puts two thirds of the fit sequencer there (720 um2) and fills the corner to 46%. The rest of the fit sequencer stands west of it around the banks of lanes 2 and 3, and the registers and ring node spread south and west from the ring pins. The region table of the specification states this (section 15.4)
-     - placement by unit of the release build of ``jde4``, with the corner's cell area by unit (run record "Four-Lane Floorplan"); setup +24.5 ps and no edge over capacity on that layout
+     - placement by unit of the build of 3a1650c of ``jde4``, with the corner's cell area by unit (run record "Four-Lane Floorplan"); setup +24.5 ps and no edge over capacity on that layout. The release layout of commit 0fde93c places none of the fit sequencer in the corner, which holds lane cells (33% of it), the registers and ring node (4%) and the timing unit (3%), with setup +15.1 ps (run record "Release 2.0")

@@ -72,7 +72,26 @@ Mutants and latency of 2.0,     RTL bench     \-        \-        \-        \-  
 both levels (4b24260)
 Mutants of 2.0 on the RTL of    RTL bench     \-        \-        \-        \-         \-      \-
 76dc860, both levels (dc7bc94)
+Three lanes, combined, bank     sign-off      +19.7     0         +13.0     \-         0       8,100
+clocks one level up (c1c65d0)
+Four lanes, combined, bank      sign-off      +19.5     0         +13.0     \-         0       9,930
+clocks one level up (c1c65d0)
+Three lanes, release build of   sign-off      +20.1     0         +13.0     0          0       8,101
+2.0 (0fde93c)
+Four lanes, release build of    sign-off      +15.1     0         +13.0     0          0       9,929
+2.0 (0fde93c)
 =============================== ============= ========= ========= ========= ========== ======= ============
+
+The combined rows and the release rows are the record "Release 2.0". The
+combined layouts were built in the working tree at eight threads and read
+by sign-off's ``--only`` runs; the layout of commit 3441112 before them is
+given in that record only, since its reports were overwritten. The release
+rows are ``make signoff`` of commit 0fde93c from an empty build folder in a
+clean clone, with the lock beside it, and their layouts equal those of the
+working tree at commit 133a7e8. Their overflow is the global router's
+count of edges short of tracks after repair; its last report also lists 8
+tracks over on as many edges at ``jde`` and 2 at ``jde4``, and detailed
+routing ended with no violation.
 
 The first global route of three lanes left 4 edges over capacity after
 repair, and the first detailed route 1,072 violations; the figures above
@@ -205,12 +224,14 @@ FF       179.1                37.0                 55.1
 ======== ==================== ==================== ====================
 
 ``layout.png`` and ``layout_jde4.png`` show the routed designs of ``jde``
-and ``jde4`` of the release build of 2.0 without their supply straps, and
-the record "Four-Lane Derivative: First Full Pass" gives both levels' clock
-figures on that build. ``placement_jde.png`` and ``placement_jde4.png`` show
-the cells of the same layouts coloured by unit. ``scripts/unit_placement.py``
-draws them from each level's final DEF, and the record "Four-Lane
-Floorplan" gives the command. ``make LEVEL=... layout-picture`` writes them under
-``build/`` at 0.1 and 0.4 um a pixel, and the small ones were copied here.
+and ``jde4`` of the release build of 2.0 (commit 0fde93c) without their
+supply straps, and ``placement_jde.png`` and ``placement_jde4.png`` the
+cells of the same layouts coloured by unit; the record "Release 2.0" shows
+them. ``placement_jde_3a1650c.png`` and ``placement_jde4_3a1650c.png`` are
+the same pictures of the build of 3a1650c, which the record "Four-Lane
+Floorplan" measures. ``scripts/unit_placement.py`` draws them from each
+level's final DEF. ``make LEVEL=... layout-picture`` writes the routed
+pictures under ``build/`` at 0.1 and 0.4 um a pixel, and the small ones were
+copied here.
 ``eco_change.png`` is the area of the metal-only change of release 1.4 with
 its used cells and new nets highlighted.

@@ -30,11 +30,11 @@ added (9,818 cells of ``jde4``, 7,437 of ``jde``) take the unit of most of
 the cells that they drive, and failing that of most of their neighbours.
 Twelve cells of ``jde4`` and sixteen of ``jde`` are left without a unit.
 
-.. image:: placement_jde4.png
+.. image:: placement_jde4_3a1650c.png
    :width: 700
    :alt: placement of jde4 by unit, interpolators along the south half, TIE units in one middle band
 
-.. image:: placement_jde.png
+.. image:: placement_jde_3a1650c.png
    :width: 700
    :alt: placement of jde by unit, fit sequencer west of the centre, lane 2 interpolator in the northeast
 
@@ -44,7 +44,7 @@ from each routed database, with the Python that has the KLayout module:
 .. code-block:: text
 
    $PYTHON_EXE scripts/unit_placement.py build/flow/results/asap7/jde4/base/6_final.def \
-       --level jde4 --picture runs/placement_jde4.png --distances --corner --spread
+       --level jde4 --picture runs/placement_jde4_3a1650c.png --distances --corner --spread
 
 2. Where the units stand
 ========================
