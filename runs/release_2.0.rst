@@ -108,17 +108,18 @@ cases included:
    jde   power_ratio: random      quarter / full   43.5% against at most 45%
    jde4  power_ratio: pattern     quarter / full   41.8% against at most 45%
 
-The runs with ``--release`` on the same build gave SIGNOFF PASS at both
-levels, and the run with ``--record`` gave SIGNOFF PASS at ``jde`` (29
-passed, ``record`` not applicable while it writes) and wrote the same
-``runs/signoff.csv`` as the one committed. The ``--record`` run of ``jde4``
-was still running when this record was written.
+The runs with ``--release`` and ``--record`` on the same build gave
+SIGNOFF PASS at both levels (``record`` is not applicable in a run that
+writes it), and the ``--record`` runs left ``runs/signoff.csv`` as
+committed, so the record, the timing models and ``views/`` are those of
+this build.
 
 .. code-block:: text
 
    jde   --release  SIGNOFF PASS jde: 30 passed; not applicable: frozen, antenna, levels, faults
    jde4  --release  SIGNOFF PASS jde4: 30 passed; not applicable: frozen, antenna, levels, faults
    jde   --record   SIGNOFF PASS jde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   jde4  --record   SIGNOFF PASS jde4: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The DEF and both netlists of each level equal those of the working tree's
 build byte for byte. The GDS differs only in the write dates of its library
