@@ -9,13 +9,20 @@ SIGNOFF  ?= signoff
 # Level
 # ------------------------------------------------------------------------------
 
-# jde is the three-lane macro, jde4 the four-lane one. Each has its own top
-# module, design description, sign-off configuration and build folders.
-LEVELS := jde jde4
+# jde is the three-lane macro and jde4 the four-lane one, both at
+# 1.125 GHz. jde4f is the four-lane engine's fast grade at 1.25 GHz, which
+# keeps the top module jde4, so that one bench serves it. Each level has its
+# own design description, sign-off configuration and build folders.
+LEVELS := jde jde4 jde4f
 LEVEL  ?= jde
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)', which is none of $(LEVELS))
 endif
+
+TOP_jde   := jde
+TOP_jde4  := jde4
+TOP_jde4f := jde4
+TOP       := $(TOP_$(LEVEL))
 
 DESIGN_JSON := $(if $(filter jde,$(LEVEL)),design.json,designs/$(LEVEL).json)
 CONFIG      := signoff/$(LEVEL).toml

@@ -9,6 +9,7 @@ JDE_ROOT    ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..))
 # ------------------------------------------------------------------------------
 
 LEVEL       ?= jde
+TOP         ?= $(LEVEL)
 DESIGN_JSON ?= $(JDE_ROOT)/$(if $(filter jde,$(LEVEL)),design.json,designs/$(LEVEL).json)
 RESULTS_DIR ?= $(JDE_ROOT)/build/flow/results/asap7/$(LEVEL)/base
 SYNTH_DIR   ?= $(JDE_ROOT)/build/$(LEVEL)/synth
@@ -37,12 +38,13 @@ include $(JDE_ROOT)/tools/checks.mk
 
 .PHONY: check-design checks checks-faults check-slvt check-slvt-placed check-slvt-final check-slvt-faults
 
-# The level's top module carries the level's name.
+# The level's top module carries the level's name, or the four-lane name for
+# the fast grade (the Makefile's TOP).
 check-design:
 	@test -n "$(CHECK_TOP)" -a -n "$(CHECK_LANES)" -a -n "$(CHECK_RTL)" \
 	    || { echo "checks: FAIL no readable design description at $(DESIGN_JSON)"; exit 1; }
-	@test "$(CHECK_TOP)" = "$(LEVEL)" \
-	    || { echo "checks: FAIL $(DESIGN_JSON) has top $(CHECK_TOP), and the level is $(LEVEL)"; exit 1; }
+	@test "$(CHECK_TOP)" = "$(TOP)" \
+	    || { echo "checks: FAIL $(DESIGN_JSON) has top $(CHECK_TOP), and the level $(LEVEL) has $(TOP)"; exit 1; }
 	@echo "checks: level $(LEVEL), $(CHECK_LANES) lanes, $(DESIGN_JSON)$(if $(CHECK_BENCH_DEFINES), with $(CHECK_BENCH_DEFINES))"
 
 # ------------------------------------------------------------------------------

@@ -5,10 +5,12 @@
 HOOK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 JDE_ROOT := $(patsubst %/,%,$(dir $(HOOK_DIR)))
 
-# The level (jde or jde4) is the top module and the name of every result.
-LEVEL ?= jde
+# The level (jde, jde4 or jde4f) names every result. Its top module is the
+# level's name, except for the fast grade jde4f, whose top module is jde4.
+LEVEL   ?= jde
+JDE_TOP ?= $(LEVEL)
 
-export DESIGN_NAME     = $(LEVEL)
+export DESIGN_NAME     = $(JDE_TOP)
 export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM        = asap7
 export JDE_LEVEL       = $(LEVEL)
