@@ -11,7 +11,7 @@ DESIGN_JSON ?= $(if $(filter jde,$(LEVEL)),design.json,designs/$(LEVEL).json)
 # The level names the top module, the flow's design and every result folder.
 LEVEL_DIR   := $(JDE_ROOT)/build/$(LEVEL)
 SYNTH_DIR   := $(LEVEL_DIR)/synth
-NETLIST     := $(SYNTH_DIR)/$(LEVEL).v
+NETLIST      = $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR    := $(JDE_ROOT)/build/flow
 STAMP_DIR   := $(FLOW_DIR)/stamps/$(LEVEL)
 RESULTS_DIR := $(FLOW_DIR)/results/asap7/$(LEVEL)/base
@@ -28,6 +28,18 @@ RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files in $(DESIGN_JSON))
 endif
+# Top module, defines and clk_smp period of the level. The fast grade keeps
+# the top module jde4, and its define selects the registers it adds.
+TOP         ?= $(LEVEL)
+RTL_DEFINES ?= $(shell cd $(JDE_ROOT) && python3 checks/design_info.py $(DESIGN_JSON) defines)
+SMP_PERIOD_PS := $(shell cd $(JDE_ROOT) && python3 -c 'import sys; print("%g" % (float(sys.argv[1]) * 1000))' \
+    $$(python3 checks/design_info.py $(DESIGN_JSON) period))
+ifeq ($(strip $(SMP_PERIOD_PS)),)
+$(error no clk_smp period in $(DESIGN_JSON))
+endif
+export JDE_SMP_PERIOD_PS := $(SMP_PERIOD_PS)
+export JDE_DEFINES       := $(RTL_DEFINES)
+
 FUNC_SDC  := constraints/jde_func.sdc
 SHIFT_SDC := constraints/jde_shift.sdc
 
@@ -63,12 +75,12 @@ endef
 # ------------------------------------------------------------------------------
 
 STAGE_FILES_synth    = $(RTL_FILES) rtl/jde_top.vh tools/synth.tcl $(FUNC_SDC)
-STAGE_SETTINGS_synth = $(LEVEL)
+STAGE_SETTINGS_synth = $(LEVEL) $(TOP) $(RTL_DEFINES) $(SMP_PERIOD_PS)
 STAGE_RESTART_synth  = $(NETLIST)
 
 $(NETLIST): $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
-	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) JDE_TOP=$(LEVEL) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	cd $(JDE_ROOT) && JDE_ROOT=$(JDE_ROOT) JDE_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/gatesyn.log; exit 1; }
 
@@ -104,7 +116,7 @@ FINISH_HOOKS    :=
 LAYOUT_HOOKS    := $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(GRT_HOOKS) $(ROUTE_HOOKS) $(ECO_HOOKS) $(FINISH_HOOKS)
 
 STAGE_FILES_floorplan    = $(FLOORPLAN_HOOKS)
-STAGE_SETTINGS_floorplan = '$(LAYOUT_DONT_USE)' $(LEVEL)
+STAGE_SETTINGS_floorplan = '$(LAYOUT_DONT_USE)' $(LEVEL) $(TOP) $(SMP_PERIOD_PS)
 STAGE_RESTART_floorplan  = $(RESULTS_DIR)/1_synth.odb
 STAGE_FILES_place        = $(PLACE_HOOKS) scripts/spare_list.tcl
 STAGE_RESTART_place      = $(RESULTS_DIR)/3_1_place_gp_skip_io.odb
@@ -128,6 +140,7 @@ LAYOUT_STAMPS := $(foreach stage,floorplan place cts grt route eco finish,$(STAM
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(JDE_ROOT)/flow/config.mk \
     LEVEL=$(LEVEL) \
+    JDE_TOP=$(TOP) \
     FLOW_HOME=$(FLOW_HOME) \
     WORK_HOME=$(FLOW_DIR) \
     OPENROAD_EXE=/usr/local/bin/laypnr \
@@ -293,13 +306,13 @@ equivalence: place
 	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_NETLIST=$(EQ_DIR)/in/placed.v \
 	    laypnr -exit scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
-	cd $(JDE_ROOT) && gatesyn ref --top $(LEVEL) -I rtl \
+	cd $(JDE_ROOT) && gatesyn ref --top $(TOP) -I rtl $(addprefix -D ,$(RTL_DEFINES)) \
 	    --lib $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	    --lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
 	    -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) \
 	    > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' -e 's|@TOP@|$(LEVEL)|g' \
+	sed -e 's|@PLATFORM@|$(PLATFORM)|g' -e 's|@THREADS@|$(THREADS)|g' -e 's|@TOP@|$(TOP)|g' \
 	    tools/equivalence.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; \

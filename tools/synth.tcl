@@ -50,7 +50,12 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # The lane count and scan chains are the top module's defaults; both tops
 # include their shared body from rtl/.
-read_rtl -top $top -include $root/rtl $rtl_files
+# The fast grade's define selects the registers that it adds.
+set define_options {}
+foreach define $::env(JDE_DEFINES) {
+    lappend define_options -define $define
+}
+read_rtl -top $top -include $root/rtl {*}$define_options $rtl_files
 
 # Every register of the text keeps its name and polarity, so that the
 # register-level checks pair them with the RTL.
