@@ -20,9 +20,6 @@
   "inc": [
     "rtl"
   ],
-  "defines": {
-    "JDE_FAST_GRADE": 1
-  },
   "clocks": [
     {
       "port": "clk_smp",

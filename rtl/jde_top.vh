@@ -35,18 +35,6 @@
 );
 
   // --------------------------------------------------------------------------
-  // Speed grade
-  // --------------------------------------------------------------------------
-
-  // The fast grade (1.25 GHz) adds pipeline registers in the units that take
-  // FAST_GRADE. Without the define the body is that of the 1.125 GHz levels.
-`ifdef JDE_FAST_GRADE
-  localparam FAST_GRADE = 1;
-`else
-  localparam FAST_GRADE = 0;
-`endif
-
-  // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
 
