@@ -53,8 +53,10 @@ STAGE_FILES_views_extract    = scripts/views/extract.tcl flow/layer_rc.tcl
 STAGE_SETTINGS_views_extract = '$(VIEW_CORNERS)'
 STAGE_RESTART_views_extract  = $(VIEW_SPEFS)
 STAGE_FILES_views_model      = scripts/views/write_model.tcl scripts/views/libraries.tcl $(FUNC_SDC)
+STAGE_SETTINGS_views_model   = $(TOP) $(SMP_PERIOD_PS)
 STAGE_RESTART_views_model    = $(VIEW_MODELS)
 STAGE_FILES_views_sdc        = scripts/views/write_sdc.tcl scripts/views/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_SETTINGS_views_sdc     = $(SMP_PERIOD_PS)
 STAGE_RESTART_views_sdc      = $(VIEW_SDCS)
 
 $(VIEWS_STAMPS)/%.sha256: FORCE
@@ -93,7 +95,9 @@ $(VIEW_SPEFS) &: $(VIEWS_WORK)/$(LEVEL).def $(VIEWS_STAMPS)/views_extract.sha256
 # ------------------------------------------------------------------------------
 
 # The clock port's driver would be counted into every arc of a model, so the
-# models are written from the functional constraints without drivers.
+# models are written from the functional constraints without drivers. Files
+# carry the level and the cell inside keeps the top module, so that jde4f's
+# models describe the macro jde4.
 $(VIEWS_WORK)/$(LEVEL)_func_model.sdc: $(JDE_ROOT)/$(FUNC_SDC)
 	@mkdir -p $(@D)
 	awk 'skip { skip = /\\$$/; next } /^[ \t]*set_driving_cell/ { skip = /\\$$/; next } { print }' $< > $@.new
@@ -101,12 +105,14 @@ $(VIEWS_WORK)/$(LEVEL)_func_model.sdc: $(JDE_ROOT)/$(FUNC_SDC)
 	mv $@.new $@
 
 $(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_WORK)/$(LEVEL)_func_model.sdc $(VIEWS_STAMPS)/views_model.sha256
-	$(call views_run,JDE_CORNER=$* JDE_LEVEL=$(LEVEL) JDE_ODB=$(ROUTED).odb JDE_SDC=$(VIEWS_WORK)/$(LEVEL)_func_model.sdc \
+	$(call views_run,JDE_CORNER=$* JDE_LEVEL=$(LEVEL) JDE_MACRO=$(TOP) JDE_SMP_PERIOD_PS=$(SMP_PERIOD_PS) \
+	    JDE_ODB=$(ROUTED).odb JDE_SDC=$(VIEWS_WORK)/$(LEVEL)_func_model.sdc \
 	    JDE_SPEF=$< JDE_LIBERTY=$@ $(VIEWS_LAYPNR),write_model.tcl,model_$*.log)
 	$(call views_note,$@,/* , */)
 
+# The written constraints hold the level's clk_smp period as a number.
 $(VIEWS_DIR)/$(LEVEL)_%.sdc: $(VIEW_SPEFS) $(VIEWS_STAMPS)/views_sdc.sha256
-	$(call views_run,JDE_MODE=$* JDE_CORNERS='$(VIEW_CORNERS)' JDE_ODB=$(ROUTED).odb \
+	$(call views_run,JDE_MODE=$* JDE_CORNERS='$(VIEW_CORNERS)' JDE_SMP_PERIOD_PS=$(SMP_PERIOD_PS) JDE_ODB=$(ROUTED).odb \
 	    JDE_SDC=constraints/jde_$*.sdc JDE_SPEF=$(VIEWS_DIR)/$(LEVEL)_%s.spef JDE_OUTPUT=$@ \
 	    $(VIEWS_LAYPNR),write_sdc.tcl,sdc_$*.log)
 	$(call views_note,$@,# ,)
@@ -139,7 +145,8 @@ COMPARE_DIR    ?= $(VIEWS_WORK)/compare_$(COMPARE_CLOCKS)
 # 3: timing model, 4: output folder).
 define compare_session
 ( cd $(JDE_ROOT) && FLOW_HOME=$(FLOW_HOME) JDE_VIEW=$(1) JDE_CORNER=$(2) \
-    JDE_LEVEL=$(LEVEL) JDE_TOP=tests/views/$(LEVEL)_top.v JDE_TOP_SDC=tests/views/$(LEVEL)_top.sdc \
+    JDE_LEVEL=$(LEVEL) JDE_MACRO=$(TOP) JDE_SMP_PERIOD_PS=$(SMP_PERIOD_PS) \
+    JDE_TOP=tests/views/$(LEVEL)_top.v JDE_TOP_SDC=tests/views/$(LEVEL)_top.sdc \
     JDE_IDEAL_CLOCK_PORTS=$(if $(filter ideal,$(COMPARE_CLOCKS)),1,0) \
     JDE_LEF=$(VIEWS_DIR)/$(LEVEL).lef JDE_LIBERTY=$(3) \
     JDE_NETLIST=$(VIEWS_DIR)/$(LEVEL).v JDE_SPEF=$(COMPARE_DIR)/$(LEVEL)_top_$(2).spef \
@@ -149,16 +156,17 @@ define compare_session
 endef
 
 # The test top is generated from the macro's pins and kept in tests/views;
-# a copy that no longer matches the LEF stops the comparison. The bounds on
-# the differences stand in compare_timing.py, which fails on any figure
-# beyond them.
+# a copy that no longer matches the LEF stops the comparison. The top takes
+# the level's name and its instance the macro's (jde4f_top holds u_jde4).
+# The bounds on the differences stand in compare_timing.py, which fails on
+# any figure beyond them.
 views-compare: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).v $(VIEW_MODELS) $(VIEW_SPEFS)
 	@mkdir -p $(COMPARE_DIR)
 	cd $(JDE_ROOT) && python3 scripts/views/test_top.py $(VIEWS_DIR)/$(LEVEL).lef $(COMPARE_DIR)/$(LEVEL)_top.v
 	@cmp -s $(COMPARE_DIR)/$(LEVEL)_top.v $(JDE_ROOT)/tests/views/$(LEVEL)_top.v \
 	    || { echo "views-compare: tests/views/$(LEVEL)_top.v does not match the LEF; run scripts/views/test_top.py views/$(LEVEL).lef tests/views/$(LEVEL)_top.v"; exit 1; }
 	@cd $(JDE_ROOT) && for corner in $(MODEL_CORNERS); do \
-	    python3 scripts/views/stitch_spef.py tests/views/$(LEVEL)_top.v u_$(LEVEL) $(VIEWS_DIR)/$(LEVEL)_$$corner.spef \
+	    python3 scripts/views/stitch_spef.py tests/views/$(LEVEL)_top.v u_$(TOP) $(VIEWS_DIR)/$(LEVEL)_$$corner.spef \
 	        $(COMPARE_DIR)/$(LEVEL)_top_$$corner.spef || exit 1; \
 	    for view in model flat; do \
 	        $(call compare_session,$${view},$${corner},$(VIEWS_DIR)/$(LEVEL)_$${corner}.lib,$(COMPARE_DIR)); \
