@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] libraries.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set view     $::env(JDE_VIEW)
 set corner   $::env(JDE_CORNER)
-set macro    u_$::env(JDE_LEVEL)
+set macro    u_$::env(JDE_MACRO)
 
 # ------------------------------------------------------------------------------
 # Design
@@ -34,6 +34,12 @@ read_verilog $::env(JDE_TOP)
 link_design $::env(JDE_LEVEL)_top
 set ideal_clock_ports $::env(JDE_IDEAL_CLOCK_PORTS)
 read_sdc $::env(JDE_TOP_SDC)
+
+# The test top runs clk_smp at the macro's own period.
+set smp_period [get_property [get_clocks clk_smp] period]
+if {abs($smp_period - $::env(JDE_SMP_PERIOD_PS)) > 0.001} {
+    error "compare_timing: clk_smp of the test top has period $smp_period ps, not the level's $::env(JDE_SMP_PERIOD_PS) ps"
+}
 
 # Only the top's own nets, which reach no pin of the macro, may lack
 # parasitics.

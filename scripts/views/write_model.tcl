@@ -19,4 +19,12 @@ read_sdc $::env(JDE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(JDE_SPEF)
 
-write_timing_model -library_name $::env(JDE_LEVEL)_$corner -cell_name $::env(JDE_LEVEL) $::env(JDE_LIBERTY)
+# The constraints must give clk_smp the level's own period.
+set smp_period [get_property [get_clocks clk_smp] period]
+if {abs($smp_period - $::env(JDE_SMP_PERIOD_PS)) > 0.001} {
+    error "write_model: clk_smp has period $smp_period ps, not the level's $::env(JDE_SMP_PERIOD_PS) ps"
+}
+
+# The library carries the level and the cell keeps the top module, so that a
+# chip instantiates jde4 from either four-lane grade.
+write_timing_model -library_name $::env(JDE_LEVEL)_$corner -cell_name $::env(JDE_MACRO) $::env(JDE_LIBERTY)

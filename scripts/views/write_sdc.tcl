@@ -23,6 +23,13 @@ set ::clock_tree_built 1
 read_sdc $::env(JDE_SDC)
 set_propagated_clock [all_clocks]
 
+# The functional constraints must give clk_smp the level's own period,
+# which the written view then holds as a number.
+set smp_period [get_property [get_clocks clk_smp] period]
+if {$::env(JDE_MODE) eq "func" && abs($smp_period - $::env(JDE_SMP_PERIOD_PS)) > 0.001} {
+    error "write_sdc: clk_smp has period $smp_period ps, not the level's $::env(JDE_SMP_PERIOD_PS) ps"
+}
+
 # Worst slack by corner, to set beside sign-off's
 foreach corner $corners {
     puts [format "slack %s %s setup %.1f hold %.1f" $::env(JDE_MODE) $corner \
