@@ -6,10 +6,14 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The first layout runs on an estimated outline: the routed cell area of
-# jde4 (9,817 um2) grown by 8% for the fast grade's added registers and the
-# upsizing at 800 ps. The outline is derived from this layout's routed area.
-CELL_AREA_UM2 = 10600
+# The outline holds the routed area of the first layout of the fast grade at
+# the target utilization. That layout ran on an outline estimated from the
+# routed area of jde4 (9,817 um2) grown by 8% for the fast grade, 10,600 um2
+# and 194.832 x 129.888 um, with the RTL of release 2.0 at 800 ps. Routed,
+# it held 10,092 um2 of cells, taps, clock and hold buffers and spares
+# without fill, 50.9% of its core with the banks. With eight banks of
+# 280.9 um2 the outline is 190.944 x 127.296 um.
+CELL_AREA_UM2 = 10092
 BANK_AREA_UM2 = 2247
 
 # ------------------------------------------------------------------------------
