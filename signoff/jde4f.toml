@@ -70,14 +70,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # Slot 3 of the stream word carries lane 3, so no output is held constant.
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed abstract and timing models of the fast grade, which make views
+# builds again from the routed layout. Their file names carry the level, and
+# the macro and cell inside are jde4.
+[[rebuilt]]
+committed = "views/jde4f.lef"
+built     = "build/views/jde4f/jde4f.lef"
+
+[[rebuilt]]
+committed = "views/jde4f_SS.lib"
+built     = "build/views/jde4f/jde4f_SS.lib"
+
+[[rebuilt]]
+committed = "views/jde4f_FF.lib"
+built     = "build/views/jde4f/jde4f_FF.lib"
+
+# ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 
 # The chip feeds M9 at assumed bump sites on the pitch of the three-lane
 # macro, three rows of nine columns centred on the width, as the
-# specification states. The points below are written from the final DEF by
-# scripts/bump_sources.py (--columns 9): five along each M9 strap of the
-# bump's rail under its 16 um pad, inside the die.
+# specification states. The points below are written from the final DEF of
+# this level by scripts/bump_sources.py (--columns 9): five along each M9
+# strap of the bump's rail under its 16 um pad, inside the die.
 [power]
 # The grid is judged at full load, so the window is the workload's carry
 # series. Every bank accumulates in every slot there, and its standard cells
@@ -86,63 +105,71 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 from_ns = "carry_start_ns"
 to_ns   = "carry_end_ns"
 sources.VDD = [
-    ["M9", 6.496, 22.2], ["M9", 6.496, 25.7], ["M9", 6.496, 29.2], ["M9", 6.496, 32.7], ["M9", 6.496, 36.2],
-    ["M9", 12.896, 22.2], ["M9", 12.896, 25.7], ["M9", 12.896, 29.2], ["M9", 12.896, 32.7], ["M9", 12.896, 36.2],
-    ["M9", 44.896, 22.2], ["M9", 44.896, 25.7], ["M9", 44.896, 29.2], ["M9", 44.896, 32.7], ["M9", 44.896, 36.2],
-    ["M9", 51.296, 22.2], ["M9", 51.296, 25.7], ["M9", 51.296, 29.2], ["M9", 51.296, 32.7], ["M9", 51.296, 36.2],
-    ["M9", 57.696, 22.2], ["M9", 57.696, 25.7], ["M9", 57.696, 29.2], ["M9", 57.696, 32.7], ["M9", 57.696, 36.2],
-    ["M9", 89.696, 22.2], ["M9", 89.696, 25.7], ["M9", 89.696, 29.2], ["M9", 89.696, 32.7], ["M9", 89.696, 36.2],
-    ["M9", 96.096, 22.2], ["M9", 96.096, 25.7], ["M9", 96.096, 29.2], ["M9", 96.096, 32.7], ["M9", 96.096, 36.2],
-    ["M9", 134.496, 22.2], ["M9", 134.496, 25.7], ["M9", 134.496, 29.2], ["M9", 134.496, 32.7], ["M9", 134.496, 36.2],
-    ["M9", 140.896, 22.2], ["M9", 140.896, 25.7], ["M9", 140.896, 29.2], ["M9", 140.896, 32.7], ["M9", 140.896, 36.2],
-    ["M9", 179.296, 22.2], ["M9", 179.296, 25.7], ["M9", 179.296, 29.2], ["M9", 179.296, 32.7], ["M9", 179.296, 36.2],
-    ["M9", 185.696, 22.2], ["M9", 185.696, 25.7], ["M9", 185.696, 29.2], ["M9", 185.696, 32.7], ["M9", 185.696, 36.2],
-    ["M9", 25.696, 60.2], ["M9", 25.696, 63.7], ["M9", 25.696, 67.2], ["M9", 25.696, 70.7], ["M9", 25.696, 74.2],
-    ["M9", 32.096, 60.2], ["M9", 32.096, 63.7], ["M9", 32.096, 67.2], ["M9", 32.096, 70.7], ["M9", 32.096, 74.2],
-    ["M9", 70.496, 60.2], ["M9", 70.496, 63.7], ["M9", 70.496, 67.2], ["M9", 70.496, 70.7], ["M9", 70.496, 74.2],
-    ["M9", 76.896, 60.2], ["M9", 76.896, 63.7], ["M9", 76.896, 67.2], ["M9", 76.896, 70.7], ["M9", 76.896, 74.2],
-    ["M9", 115.296, 60.2], ["M9", 115.296, 63.7], ["M9", 115.296, 67.2], ["M9", 115.296, 70.7], ["M9", 115.296, 74.2],
-    ["M9", 121.696, 60.2], ["M9", 121.696, 63.7], ["M9", 121.696, 67.2], ["M9", 121.696, 70.7], ["M9", 121.696, 74.2],
-    ["M9", 153.696, 60.2], ["M9", 153.696, 63.7], ["M9", 153.696, 67.2], ["M9", 153.696, 70.7], ["M9", 153.696, 74.2],
-    ["M9", 160.096, 60.2], ["M9", 160.096, 63.7], ["M9", 160.096, 67.2], ["M9", 160.096, 70.7], ["M9", 160.096, 74.2],
-    ["M9", 6.496, 98.2], ["M9", 6.496, 101.7], ["M9", 6.496, 105.2], ["M9", 6.496, 108.7], ["M9", 6.496, 112.2],
-    ["M9", 12.896, 98.2], ["M9", 12.896, 101.7], ["M9", 12.896, 105.2], ["M9", 12.896, 108.7], ["M9", 12.896, 112.2],
-    ["M9", 44.896, 98.2], ["M9", 44.896, 101.7], ["M9", 44.896, 105.2], ["M9", 44.896, 108.7], ["M9", 44.896, 112.2],
-    ["M9", 51.296, 98.2], ["M9", 51.296, 101.7], ["M9", 51.296, 105.2], ["M9", 51.296, 108.7], ["M9", 51.296, 112.2],
-    ["M9", 57.696, 98.2], ["M9", 57.696, 101.7], ["M9", 57.696, 105.2], ["M9", 57.696, 108.7], ["M9", 57.696, 112.2],
-    ["M9", 89.696, 98.2], ["M9", 89.696, 101.7], ["M9", 89.696, 105.2], ["M9", 89.696, 108.7], ["M9", 89.696, 112.2],
-    ["M9", 96.096, 98.2], ["M9", 96.096, 101.7], ["M9", 96.096, 105.2], ["M9", 96.096, 108.7], ["M9", 96.096, 112.2],
-    ["M9", 134.496, 98.2], ["M9", 134.496, 101.7], ["M9", 134.496, 105.2], ["M9", 134.496, 108.7], ["M9", 134.496, 112.2],
-    ["M9", 140.896, 98.2], ["M9", 140.896, 101.7], ["M9", 140.896, 105.2], ["M9", 140.896, 108.7], ["M9", 140.896, 112.2],
-    ["M9", 179.296, 98.2], ["M9", 179.296, 101.7], ["M9", 179.296, 105.2], ["M9", 179.296, 108.7], ["M9", 179.296, 112.2],
-    ["M9", 185.696, 98.2], ["M9", 185.696, 101.7], ["M9", 185.696, 105.2], ["M9", 185.696, 108.7], ["M9", 185.696, 112.2],
+    ["M9", 6.296, 23.7], ["M9", 6.296, 27.2], ["M9", 6.296, 30.7], ["M9", 6.296, 34.2], ["M9", 6.296, 37.7],
+    ["M9", 12.296, 23.7], ["M9", 12.296, 27.2], ["M9", 12.296, 30.7], ["M9", 12.296, 34.2], ["M9", 12.296, 37.7],
+    ["M9", 48.296, 23.7], ["M9", 48.296, 27.2], ["M9", 48.296, 30.7], ["M9", 48.296, 34.2], ["M9", 48.296, 37.7],
+    ["M9", 54.296, 23.7], ["M9", 54.296, 27.2], ["M9", 54.296, 30.7], ["M9", 54.296, 34.2], ["M9", 54.296, 37.7],
+    ["M9", 90.296, 23.7], ["M9", 90.296, 27.2], ["M9", 90.296, 30.7], ["M9", 90.296, 34.2], ["M9", 90.296, 37.7],
+    ["M9", 96.296, 23.7], ["M9", 96.296, 27.2], ["M9", 96.296, 30.7], ["M9", 96.296, 34.2], ["M9", 96.296, 37.7],
+    ["M9", 102.296, 23.7], ["M9", 102.296, 27.2], ["M9", 102.296, 30.7], ["M9", 102.296, 34.2], ["M9", 102.296, 37.7],
+    ["M9", 132.296, 23.7], ["M9", 132.296, 27.2], ["M9", 132.296, 30.7], ["M9", 132.296, 34.2], ["M9", 132.296, 37.7],
+    ["M9", 138.296, 23.7], ["M9", 138.296, 27.2], ["M9", 138.296, 30.7], ["M9", 138.296, 34.2], ["M9", 138.296, 37.7],
+    ["M9", 144.296, 23.7], ["M9", 144.296, 27.2], ["M9", 144.296, 30.7], ["M9", 144.296, 34.2], ["M9", 144.296, 37.7],
+    ["M9", 180.296, 23.7], ["M9", 180.296, 27.2], ["M9", 180.296, 30.7], ["M9", 180.296, 34.2], ["M9", 180.296, 37.7],
+    ["M9", 186.296, 23.7], ["M9", 186.296, 27.2], ["M9", 186.296, 30.7], ["M9", 186.296, 34.2], ["M9", 186.296, 37.7],
+    ["M9", 24.296, 61.7], ["M9", 24.296, 65.2], ["M9", 24.296, 68.7], ["M9", 24.296, 72.2], ["M9", 24.296, 75.7],
+    ["M9", 30.296, 61.7], ["M9", 30.296, 65.2], ["M9", 30.296, 68.7], ["M9", 30.296, 72.2], ["M9", 30.296, 75.7],
+    ["M9", 36.296, 61.7], ["M9", 36.296, 65.2], ["M9", 36.296, 68.7], ["M9", 36.296, 72.2], ["M9", 36.296, 75.7],
+    ["M9", 72.296, 61.7], ["M9", 72.296, 65.2], ["M9", 72.296, 68.7], ["M9", 72.296, 72.2], ["M9", 72.296, 75.7],
+    ["M9", 78.296, 61.7], ["M9", 78.296, 65.2], ["M9", 78.296, 68.7], ["M9", 78.296, 72.2], ["M9", 78.296, 75.7],
+    ["M9", 114.296, 61.7], ["M9", 114.296, 65.2], ["M9", 114.296, 68.7], ["M9", 114.296, 72.2], ["M9", 114.296, 75.7],
+    ["M9", 120.296, 61.7], ["M9", 120.296, 65.2], ["M9", 120.296, 68.7], ["M9", 120.296, 72.2], ["M9", 120.296, 75.7],
+    ["M9", 156.296, 61.7], ["M9", 156.296, 65.2], ["M9", 156.296, 68.7], ["M9", 156.296, 72.2], ["M9", 156.296, 75.7],
+    ["M9", 162.296, 61.7], ["M9", 162.296, 65.2], ["M9", 162.296, 68.7], ["M9", 162.296, 72.2], ["M9", 162.296, 75.7],
+    ["M9", 6.296, 99.7], ["M9", 6.296, 103.2], ["M9", 6.296, 106.7], ["M9", 6.296, 110.2], ["M9", 6.296, 113.7],
+    ["M9", 12.296, 99.7], ["M9", 12.296, 103.2], ["M9", 12.296, 106.7], ["M9", 12.296, 110.2], ["M9", 12.296, 113.7],
+    ["M9", 48.296, 99.7], ["M9", 48.296, 103.2], ["M9", 48.296, 106.7], ["M9", 48.296, 110.2], ["M9", 48.296, 113.7],
+    ["M9", 54.296, 99.7], ["M9", 54.296, 103.2], ["M9", 54.296, 106.7], ["M9", 54.296, 110.2], ["M9", 54.296, 113.7],
+    ["M9", 90.296, 99.7], ["M9", 90.296, 103.2], ["M9", 90.296, 106.7], ["M9", 90.296, 110.2], ["M9", 90.296, 113.7],
+    ["M9", 96.296, 99.7], ["M9", 96.296, 103.2], ["M9", 96.296, 106.7], ["M9", 96.296, 110.2], ["M9", 96.296, 113.7],
+    ["M9", 102.296, 99.7], ["M9", 102.296, 103.2], ["M9", 102.296, 106.7], ["M9", 102.296, 110.2], ["M9", 102.296, 113.7],
+    ["M9", 132.296, 99.7], ["M9", 132.296, 103.2], ["M9", 132.296, 106.7], ["M9", 132.296, 110.2], ["M9", 132.296, 113.7],
+    ["M9", 138.296, 99.7], ["M9", 138.296, 103.2], ["M9", 138.296, 106.7], ["M9", 138.296, 110.2], ["M9", 138.296, 113.7],
+    ["M9", 144.296, 99.7], ["M9", 144.296, 103.2], ["M9", 144.296, 106.7], ["M9", 144.296, 110.2], ["M9", 144.296, 113.7],
+    ["M9", 180.296, 99.7], ["M9", 180.296, 103.2], ["M9", 180.296, 106.7], ["M9", 180.296, 110.2], ["M9", 180.296, 113.7],
+    ["M9", 186.296, 99.7], ["M9", 186.296, 103.2], ["M9", 186.296, 106.7], ["M9", 186.296, 110.2], ["M9", 186.296, 113.7],
 ]
 sources.VSS = [
-    ["M9", 28.896, 22.2], ["M9", 28.896, 25.7], ["M9", 28.896, 29.2], ["M9", 28.896, 32.7], ["M9", 28.896, 36.2],
-    ["M9", 35.296, 22.2], ["M9", 35.296, 25.7], ["M9", 35.296, 29.2], ["M9", 35.296, 32.7], ["M9", 35.296, 36.2],
-    ["M9", 67.296, 22.2], ["M9", 67.296, 25.7], ["M9", 67.296, 29.2], ["M9", 67.296, 32.7], ["M9", 67.296, 36.2],
-    ["M9", 73.696, 22.2], ["M9", 73.696, 25.7], ["M9", 73.696, 29.2], ["M9", 73.696, 32.7], ["M9", 73.696, 36.2],
-    ["M9", 112.096, 22.2], ["M9", 112.096, 25.7], ["M9", 112.096, 29.2], ["M9", 112.096, 32.7], ["M9", 112.096, 36.2],
-    ["M9", 118.496, 22.2], ["M9", 118.496, 25.7], ["M9", 118.496, 29.2], ["M9", 118.496, 32.7], ["M9", 118.496, 36.2],
-    ["M9", 156.896, 22.2], ["M9", 156.896, 25.7], ["M9", 156.896, 29.2], ["M9", 156.896, 32.7], ["M9", 156.896, 36.2],
-    ["M9", 163.296, 22.2], ["M9", 163.296, 25.7], ["M9", 163.296, 29.2], ["M9", 163.296, 32.7], ["M9", 163.296, 36.2],
-    ["M9", 3.296, 60.2], ["M9", 3.296, 63.7], ["M9", 3.296, 67.2], ["M9", 3.296, 70.7], ["M9", 3.296, 74.2],
-    ["M9", 9.696, 60.2], ["M9", 9.696, 63.7], ["M9", 9.696, 67.2], ["M9", 9.696, 70.7], ["M9", 9.696, 74.2],
-    ["M9", 48.096, 60.2], ["M9", 48.096, 63.7], ["M9", 48.096, 67.2], ["M9", 48.096, 70.7], ["M9", 48.096, 74.2],
-    ["M9", 54.496, 60.2], ["M9", 54.496, 63.7], ["M9", 54.496, 67.2], ["M9", 54.496, 70.7], ["M9", 54.496, 74.2],
-    ["M9", 92.896, 60.2], ["M9", 92.896, 63.7], ["M9", 92.896, 67.2], ["M9", 92.896, 70.7], ["M9", 92.896, 74.2],
-    ["M9", 99.296, 60.2], ["M9", 99.296, 63.7], ["M9", 99.296, 67.2], ["M9", 99.296, 70.7], ["M9", 99.296, 74.2],
-    ["M9", 131.296, 60.2], ["M9", 131.296, 63.7], ["M9", 131.296, 67.2], ["M9", 131.296, 70.7], ["M9", 131.296, 74.2],
-    ["M9", 137.696, 60.2], ["M9", 137.696, 63.7], ["M9", 137.696, 67.2], ["M9", 137.696, 70.7], ["M9", 137.696, 74.2],
-    ["M9", 144.096, 60.2], ["M9", 144.096, 63.7], ["M9", 144.096, 67.2], ["M9", 144.096, 70.7], ["M9", 144.096, 74.2],
-    ["M9", 176.096, 60.2], ["M9", 176.096, 63.7], ["M9", 176.096, 67.2], ["M9", 176.096, 70.7], ["M9", 176.096, 74.2],
-    ["M9", 182.496, 60.2], ["M9", 182.496, 63.7], ["M9", 182.496, 67.2], ["M9", 182.496, 70.7], ["M9", 182.496, 74.2],
-    ["M9", 28.896, 98.2], ["M9", 28.896, 101.7], ["M9", 28.896, 105.2], ["M9", 28.896, 108.7], ["M9", 28.896, 112.2],
-    ["M9", 35.296, 98.2], ["M9", 35.296, 101.7], ["M9", 35.296, 105.2], ["M9", 35.296, 108.7], ["M9", 35.296, 112.2],
-    ["M9", 67.296, 98.2], ["M9", 67.296, 101.7], ["M9", 67.296, 105.2], ["M9", 67.296, 108.7], ["M9", 67.296, 112.2],
-    ["M9", 73.696, 98.2], ["M9", 73.696, 101.7], ["M9", 73.696, 105.2], ["M9", 73.696, 108.7], ["M9", 73.696, 112.2],
-    ["M9", 112.096, 98.2], ["M9", 112.096, 101.7], ["M9", 112.096, 105.2], ["M9", 112.096, 108.7], ["M9", 112.096, 112.2],
-    ["M9", 118.496, 98.2], ["M9", 118.496, 101.7], ["M9", 118.496, 105.2], ["M9", 118.496, 108.7], ["M9", 118.496, 112.2],
-    ["M9", 156.896, 98.2], ["M9", 156.896, 101.7], ["M9", 156.896, 105.2], ["M9", 156.896, 108.7], ["M9", 156.896, 112.2],
-    ["M9", 163.296, 98.2], ["M9", 163.296, 101.7], ["M9", 163.296, 105.2], ["M9", 163.296, 108.7], ["M9", 163.296, 112.2],
+    ["M9", 27.296, 23.7], ["M9", 27.296, 27.2], ["M9", 27.296, 30.7], ["M9", 27.296, 34.2], ["M9", 27.296, 37.7],
+    ["M9", 33.296, 23.7], ["M9", 33.296, 27.2], ["M9", 33.296, 30.7], ["M9", 33.296, 34.2], ["M9", 33.296, 37.7],
+    ["M9", 69.296, 23.7], ["M9", 69.296, 27.2], ["M9", 69.296, 30.7], ["M9", 69.296, 34.2], ["M9", 69.296, 37.7],
+    ["M9", 75.296, 23.7], ["M9", 75.296, 27.2], ["M9", 75.296, 30.7], ["M9", 75.296, 34.2], ["M9", 75.296, 37.7],
+    ["M9", 111.296, 23.7], ["M9", 111.296, 27.2], ["M9", 111.296, 30.7], ["M9", 111.296, 34.2], ["M9", 111.296, 37.7],
+    ["M9", 117.296, 23.7], ["M9", 117.296, 27.2], ["M9", 117.296, 30.7], ["M9", 117.296, 34.2], ["M9", 117.296, 37.7],
+    ["M9", 123.296, 23.7], ["M9", 123.296, 27.2], ["M9", 123.296, 30.7], ["M9", 123.296, 34.2], ["M9", 123.296, 37.7],
+    ["M9", 153.296, 23.7], ["M9", 153.296, 27.2], ["M9", 153.296, 30.7], ["M9", 153.296, 34.2], ["M9", 153.296, 37.7],
+    ["M9", 159.296, 23.7], ["M9", 159.296, 27.2], ["M9", 159.296, 30.7], ["M9", 159.296, 34.2], ["M9", 159.296, 37.7],
+    ["M9", 165.296, 23.7], ["M9", 165.296, 27.2], ["M9", 165.296, 30.7], ["M9", 165.296, 34.2], ["M9", 165.296, 37.7],
+    ["M9", 3.296, 61.7], ["M9", 3.296, 65.2], ["M9", 3.296, 68.7], ["M9", 3.296, 72.2], ["M9", 3.296, 75.7],
+    ["M9", 9.296, 61.7], ["M9", 9.296, 65.2], ["M9", 9.296, 68.7], ["M9", 9.296, 72.2], ["M9", 9.296, 75.7],
+    ["M9", 15.296, 61.7], ["M9", 15.296, 65.2], ["M9", 15.296, 68.7], ["M9", 15.296, 72.2], ["M9", 15.296, 75.7],
+    ["M9", 45.296, 61.7], ["M9", 45.296, 65.2], ["M9", 45.296, 68.7], ["M9", 45.296, 72.2], ["M9", 45.296, 75.7],
+    ["M9", 51.296, 61.7], ["M9", 51.296, 65.2], ["M9", 51.296, 68.7], ["M9", 51.296, 72.2], ["M9", 51.296, 75.7],
+    ["M9", 57.296, 61.7], ["M9", 57.296, 65.2], ["M9", 57.296, 68.7], ["M9", 57.296, 72.2], ["M9", 57.296, 75.7],
+    ["M9", 93.296, 61.7], ["M9", 93.296, 65.2], ["M9", 93.296, 68.7], ["M9", 93.296, 72.2], ["M9", 93.296, 75.7],
+    ["M9", 99.296, 61.7], ["M9", 99.296, 65.2], ["M9", 99.296, 68.7], ["M9", 99.296, 72.2], ["M9", 99.296, 75.7],
+    ["M9", 135.296, 61.7], ["M9", 135.296, 65.2], ["M9", 135.296, 68.7], ["M9", 135.296, 72.2], ["M9", 135.296, 75.7],
+    ["M9", 141.296, 61.7], ["M9", 141.296, 65.2], ["M9", 141.296, 68.7], ["M9", 141.296, 72.2], ["M9", 141.296, 75.7],
+    ["M9", 177.296, 61.7], ["M9", 177.296, 65.2], ["M9", 177.296, 68.7], ["M9", 177.296, 72.2], ["M9", 177.296, 75.7],
+    ["M9", 183.296, 61.7], ["M9", 183.296, 65.2], ["M9", 183.296, 68.7], ["M9", 183.296, 72.2], ["M9", 183.296, 75.7],
+    ["M9", 27.296, 99.7], ["M9", 27.296, 103.2], ["M9", 27.296, 106.7], ["M9", 27.296, 110.2], ["M9", 27.296, 113.7],
+    ["M9", 33.296, 99.7], ["M9", 33.296, 103.2], ["M9", 33.296, 106.7], ["M9", 33.296, 110.2], ["M9", 33.296, 113.7],
+    ["M9", 69.296, 99.7], ["M9", 69.296, 103.2], ["M9", 69.296, 106.7], ["M9", 69.296, 110.2], ["M9", 69.296, 113.7],
+    ["M9", 75.296, 99.7], ["M9", 75.296, 103.2], ["M9", 75.296, 106.7], ["M9", 75.296, 110.2], ["M9", 75.296, 113.7],
+    ["M9", 111.296, 99.7], ["M9", 111.296, 103.2], ["M9", 111.296, 106.7], ["M9", 111.296, 110.2], ["M9", 111.296, 113.7],
+    ["M9", 117.296, 99.7], ["M9", 117.296, 103.2], ["M9", 117.296, 106.7], ["M9", 117.296, 110.2], ["M9", 117.296, 113.7],
+    ["M9", 123.296, 99.7], ["M9", 123.296, 103.2], ["M9", 123.296, 106.7], ["M9", 123.296, 110.2], ["M9", 123.296, 113.7],
+    ["M9", 153.296, 99.7], ["M9", 153.296, 103.2], ["M9", 153.296, 106.7], ["M9", 153.296, 110.2], ["M9", 153.296, 113.7],
+    ["M9", 159.296, 99.7], ["M9", 159.296, 103.2], ["M9", 159.296, 106.7], ["M9", 159.296, 110.2], ["M9", 159.296, 113.7],
+    ["M9", 165.296, 99.7], ["M9", 165.296, 103.2], ["M9", 165.296, 106.7], ["M9", 165.296, 110.2], ["M9", 165.296, 113.7],
 ]
