@@ -1,0 +1,34 @@
+# ==============================================================================
+# hop_paths.tcl : slack of the record hop and the stream ready
+# ==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] load_corner.tcl]
+
+puts [format "corner %s, wires %s" $corner $::wires]
+
+# Worst setup slack (ps, the constraints' unit) and the two ends of one
+# group of paths, or a failure when the group holds no path
+proc worst_path {label from {to {}}} {
+    set ends [expr {[llength $to] ? [list -to $to] : {}}]
+    set paths [find_timing_paths -path_delay max -from $from {*}$ends -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "hop_paths: FAIL no path for $label"
+    }
+    set path [lindex $paths 0]
+    puts [format "%-26s %8.1f ps  %s -> %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# Record hop from each lane's TIE unit to its two banks' logic
+set lanes [llength [get_cells -quiet {g_lane[*].u_tie.rec_valid*}]]
+if {$lanes == 0} {
+    error "hop_paths: FAIL no lane's record register found"
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set tie   [get_cells "g_lane\\\[$lane\\\].u_tie.rec_*"]
+    set banks [get_cells "g_lane\\\[$lane\\\].u_pattern_bank.* g_lane\\\[$lane\\\].u_hist_bank.*"]
+    worst_path "lane $lane TIE to banks" $tie $banks
+}
+
+# Stream ready, with the port's input delay, to any end (clock gates too)
+worst_path "m_axis_tready" [get_ports m_axis_tready]
