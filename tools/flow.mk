@@ -209,7 +209,7 @@ PLACE_REPORT = cd $(JDE_ROOT) && JDE_SDC=$(FUNC_SDC) JDE_ODB=$(RESULTS_DIR)/$(1)
     || { tail -20 $(REPORTS_DIR)/$(2).log; exit 1; }
 
 .PHONY: place-report flow-check flow-check-faults flow-constraints flow-constraints-faults \
-    equivalence clock-check clock-check-faults stage-timing layout-picture flow-clean
+    equivalence clock-check clock-check-faults stage-timing hop-paths layout-picture flow-clean
 
 place-report: place
 	$(call PLACE_REPORT,3_4_place_resized,placed)
@@ -365,6 +365,14 @@ stage-timing: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	        || { tail -20 $$log; exit 1; }; \
 	    echo "$(TIMING_STAGE) $$corner: $$(grep -E '^(worst slack|tns)' $$log | tr '\n' ' ')"; \
 	done
+
+# Setup slack of each lane's record hop from its TIE unit to its banks, and
+# of m_axis_tready, at the slow corner on a saved stage (TIMING_STAGE)
+hop-paths: $(RESULTS_DIR)/$(TIMING_STAGE).odb
+	cd $(JDE_ROOT) && JDE_CORNER=SS JDE_ODB=$< FLOW_HOME=$(FLOW_HOME) JDE_SDC=$(FUNC_SDC) \
+	    laypnr -threads $(THREADS) -exit scripts/hop_paths.tcl > $(REPORTS_DIR)/hop_paths_$(TIMING_STAGE).log 2>&1 \
+	    || { tail -20 $(REPORTS_DIR)/hop_paths_$(TIMING_STAGE).log; exit 1; }
+	@sed -n '/^corner/,$$p' $(REPORTS_DIR)/hop_paths_$(TIMING_STAGE).log
 
 # Pictures of a saved stage (PICTURE_STAGE), in full and as a small copy,
 # made by OpenROAD off screen from the stage's DEF
