@@ -1,5 +1,5 @@
 # ==============================================================================
-# hop_paths.tcl : slack of the record hop and the stream ready
+# hop_paths.tcl : slack of the record hop and other named paths
 # ==============================================================================
 
 source [file join [file dirname [file normalize [info script]]] load_corner.tcl]
@@ -29,6 +29,15 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set banks [get_cells "g_lane\\\[$lane\\\].u_pattern_bank.* g_lane\\\[$lane\\\].u_hist_bank.*"]
     worst_path "lane $lane TIE to banks" $tie $banks
 }
+
+# Loop ring from the records of every lane into the reference phase
+worst_path "loop ring" [get_cells {g_lane[*].u_tie.rec_*}] [get_cells {u_timing.phase_current*}]
+
+# Bank update B2: registered read data and forwarded words into B3
+worst_path "pattern bank B2" [get_cells {g_lane[*].u_pattern_bank.b2_* g_lane[*].u_pattern_bank.b3_word* \
+    g_lane[*].u_pattern_bank.b4_word* g_lane[*].u_pattern_bank.b5_word*}] [get_cells {g_lane[*].u_pattern_bank.b3_*}]
+worst_path "histogram bank B2" [get_cells {g_lane[*].u_hist_bank.b2_* g_lane[*].u_hist_bank.b3_word* \
+    g_lane[*].u_hist_bank.b4_word* g_lane[*].u_hist_bank.b5_word*}] [get_cells {g_lane[*].u_hist_bank.b3_*}]
 
 # Stream ready, with the port's input delay, to any end (clock gates too)
 worst_path "m_axis_tready" [get_ports m_axis_tready]
