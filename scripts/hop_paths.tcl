@@ -30,6 +30,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     worst_path "lane $lane TIE to banks" $tie $banks
 }
 
+# Detector's lane samples into the filters of every lane
+worst_path "detector to filters" [get_cells {u_detect.lane_*}] [get_cells {g_lane[*].u_interp.filter_*}]
+
+# Interpolator into the TIE unit of its own lane
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend edges {*}[get_cells "g_lane\\\[$lane\\\].u_interp.edge_*"]
+    lappend stages {*}[get_cells "g_lane\\\[$lane\\\].u_tie.stage1_*"]
+}
+worst_path "interpolator to TIE unit" $edges $stages
+
 # Loop ring from the records of every lane into the reference phase
 worst_path "loop ring" [get_cells {g_lane[*].u_tie.rec_*}] [get_cells {u_timing.phase_current*}]
 
