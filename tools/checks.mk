@@ -13,6 +13,10 @@ CHECK_SEED    ?= 1
 LAYPNR_CHECK = timeout $(CHECK_TIMEOUT) laypnr -threads $(CHECK_THREADS) -exit
 POPPY_CHECK  = timeout $(CHECK_TIMEOUT) poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
+# Every run takes the level's own clk_smp period: the benches as +period_ns,
+# the functional constraints in picoseconds.
+CHECK_PERIOD_PS = $(shell awk 'BEGIN { printf "%g", $(CHECK_PERIOD) * 1000 }')
+
 # Defines and include folders of the level's RTL and benches, for Poppy and
 # Verilator alike
 RTL_OPTIONS   = $(addprefix -I,$(CHECK_INC)) $(addprefix -D,$(CHECK_BENCH_DEFINES))
@@ -121,7 +125,7 @@ check-clock-gating: check-design
 # Synthesis places no spare cells.
 check-clock-gating-synth: check-design
 	@mkdir -p $(CHECKS_DIR)
-	cd $(JDE_ROOT) && JDE_NETLIST=$(SYNTH_DIR)/$(LEVEL).v JDE_TOP=$(CHECK_TOP) JDE_LEFS="$(LAYOUT_LEFS)" JDE_SPARES=none \
+	cd $(JDE_ROOT) && JDE_NETLIST=$(SYNTH_DIR)/$(TOP).v JDE_TOP=$(CHECK_TOP) JDE_LEFS="$(LAYOUT_LEFS)" JDE_SPARES=none \
 	    $(LAYPNR_CHECK) checks/clock_gating.tcl > $(call GATING_LOG,synth) 2>&1; \
 	    $(call gating_verdict,$(call GATING_LOG,synth))
 
@@ -205,9 +209,10 @@ check-scan-faults: check-design $(SCAN_NETLIST)
 # ------------------------------------------------------------------------------
 
 RESET_DIR      = $(CHECKS_DIR)/reset
-RESET_NETLIST ?= $(SYNTH_DIR)/$(LEVEL).v
+RESET_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
-RESET_SIM = cd $(JDE_ROOT) && $(POPPY_CHECK) $(RTL_OPTIONS) $(1) checks/reset_x_tb.sv --top reset_x_tb > $(2) 2>&1
+RESET_SIM = cd $(JDE_ROOT) && $(POPPY_CHECK) $(RTL_OPTIONS) $(1) checks/reset_x_tb.sv --top reset_x_tb \
+    +period_ns=$(CHECK_PERIOD) > $(2) 2>&1
 
 check-reset-x: check-design
 	@mkdir -p $(RESET_DIR)
@@ -256,7 +261,8 @@ POWER_WORKLOADS     ?= pattern random random_pam4
 POWER_RANDOM_ENV     = $(foreach phase,$(POWER_RANDOM_PHASES),\
     JDE_ACTIVITY_$(shell echo $(phase) | tr a-z A-Z)=$(POWER_DIR)/$(phase).saif)
 
-POWER_ENV = JDE_LIBS="$(POWER_LIBS)" JDE_SDC=$(CHECK_SDC) JDE_TOP=$(CHECK_TOP) PLATFORM_DIR=$(PLATFORM)
+POWER_ENV = JDE_LIBS="$(POWER_LIBS)" JDE_SDC=$(CHECK_SDC) JDE_SMP_PERIOD_PS=$(CHECK_PERIOD_PS) JDE_TOP=$(CHECK_TOP) \
+    PLATFORM_DIR=$(PLATFORM)
 
 # The bench's power run on the netlist of POWER_ODB under Verilator, from a
 # random two-state start; its FIGURE lines give the phases. Verilator's SAIF
@@ -273,14 +279,15 @@ POWER_VERILATE = timeout $(CHECK_TIMEOUT) verilator --timing --timescale 1ns/1ps
     --x-initial unique --x-assign unique --cc --main --exe --prefix Vpower --top-module jde_tb -o power_sim \
     --output-groups $(CHECK_THREADS) --output-split-cfuncs 1000 $(BENCH_OPTIONS) --Mdir $(POWER_SIM_DIR)/obj
 POWER_RUN      = timeout $(CHECK_TIMEOUT) $(POWER_SIM_DIR)/obj/power_sim +verilator+rand+reset+2 \
-    +verilator+seed+$(CHECK_SEED) +test=power
+    +verilator+seed+$(CHECK_SEED) +test=power +period_ns=$(CHECK_PERIOD)
 
 # Edge rate of each phase from the run's figures and stream records
-# (1: run log, 2: output). POWER_FULL_RATES may set a workload's full load
-# in edges a cycle in place of its default (random_pam4=3.0).
+# (1: run log, 2: output, 3: clk_smp period in ns, the level's if not
+# given). POWER_FULL_RATES may set a workload's full load in edges a cycle in
+# place of its default (random_pam4=3.0).
 POWER_FULL_RATES ?=
 POWER_PHASES      = python3 checks/power_phases.py $(1) $(POWER_SIM_DIR)/records.txt --lanes $(CHECK_LANES) \
-    --period-ns $(CHECK_PERIOD) $(addprefix --full-rate ,$(POWER_FULL_RATES)) --output $(2)
+    --period-ns $(or $(3),$(CHECK_PERIOD)) $(addprefix --full-rate ,$(POWER_FULL_RATES)) --output $(2)
 
 check-power-activity: check-design $(POWER_NETLIST)
 	@mkdir -p $(POWER_SIM_DIR)
@@ -307,7 +314,11 @@ check-power-activity: check-design $(POWER_NETLIST)
 	    status=$$?; cat $(POWER_DIR)/load.log; [ $$status -eq 0 ] && grep -q '^power_load: PASS' $(POWER_DIR)/load.log
 
 # The load rates with the NRZ pseudo-random quarter load given the bench
-# figures of its full load must fail that workload alone.
+# figures of its full load must fail that workload alone, and the run's
+# records read at a clk_smp period a tenth longer than the level's must fail
+# on the period.
+POWER_WRONG_PERIOD = $(shell awk 'BEGIN { printf "%.6f", $(CHECK_PERIOD) * 1.1 }')
+
 check-power-load-faults: check-design
 	@mkdir -p $(POWER_DIR)/faults
 	script=; for figure in edges_per_cycle edge_rate; do \
@@ -321,6 +332,10 @@ check-power-load-faults: check-design
 	    $(call check_failed,power_load,$(POWER_DIR)/faults/load.log,^power_load: random quarter load at 100.0%) \
 	    && ! grep -q '^power_load: \(pattern\|random_pam4\) ' $(POWER_DIR)/faults/load.log \
 	    && echo "power_load: the check failed the pseudo-random quarter load alone, as it must"
+	cd $(JDE_ROOT) && $(call POWER_PHASES,$(POWER_SIM_DIR)/run.log,$(POWER_DIR)/faults/period_phases.txt,$(POWER_WRONG_PERIOD)) \
+	    > $(POWER_DIR)/faults/period.log 2>&1; \
+	    $(call check_failed,power_load,$(POWER_DIR)/faults/period.log,^power_load: FAIL the clk_smp period of the run is) \
+	    && echo "power_load: the check failed the records read at $(POWER_WRONG_PERIOD) ns, as it must"
 
 # Routed design, extracted parasitics and the phases of the netlist run. The
 # ratios hold only at the loads of the specification, so a load off its rate
@@ -420,7 +435,8 @@ cd $(JDE_ROOT) && { $(call ISOLATION_VERILATE,$(1)) $(1)/cells.v $(BANK_MODEL) $
     && make -s -C $(1)/obj -f Visolation.mk -j $(CHECK_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=; } \
     > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 cd $(JDE_ROOT) && rm -f $(1)/monitor.log && timeout $(CHECK_TIMEOUT) $(1)/obj/isolation_sim +verilator+rand+reset+2 \
-    +verilator+seed+$(CHECK_SEED) +test=power +isolation_file=$(1)/monitor.log > $(1)/run.log 2>&1; \
+    +verilator+seed+$(CHECK_SEED) +test=power +period_ns=$(CHECK_PERIOD) +isolation_file=$(1)/monitor.log \
+    > $(1)/run.log 2>&1; \
     [ $$? -ne 124 ] || echo "operand_isolation: FAIL time-out after $(CHECK_TIMEOUT) s"
 cd $(JDE_ROOT) && python3 checks/operand_isolation.py report $(1)/monitor.log $(1)/run.log > $(1)/report.log 2>&1
 endef

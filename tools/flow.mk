@@ -8,7 +8,8 @@ THREADS     ?= 8
 LEVEL       ?= jde
 DESIGN_JSON ?= $(if $(filter jde,$(LEVEL)),design.json,designs/$(LEVEL).json)
 
-# The level names the top module, the flow's design and every result folder.
+# The level names every result folder. Its top module (TOP) names the
+# synthesized netlist and the flow's design.
 LEVEL_DIR   := $(JDE_ROOT)/build/$(LEVEL)
 SYNTH_DIR   := $(LEVEL_DIR)/synth
 NETLIST      = $(SYNTH_DIR)/$(TOP).v
@@ -259,7 +260,7 @@ area-breakdown:
 SPARE_LIST := $(RESULTS_DIR)/spare_cells.txt
 include $(JDE_ROOT)/tools/spare_faults.mk
 
-FLOORPLAN_CHECK = JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_LEVEL=$(LEVEL) laypnr -exit scripts/check_floorplan.tcl
+FLOORPLAN_CHECK = JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_LEVEL=$(LEVEL) JDE_TOP=$(TOP) laypnr -exit scripts/check_floorplan.tcl
 
 flow-check: place
 	cd $(JDE_ROOT) && JDE_SPARES=$(SPARE_LIST) $(FLOORPLAN_CHECK)
@@ -267,7 +268,7 @@ flow-check: place
 # The floorplan check must fail each rule that a spoiled copy breaks, and a
 # spoiled spare list.
 flow-check-faults: place
-	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_LEVEL=$(LEVEL) JDE_SPARES=$(SPARE_LIST) \
+	cd $(JDE_ROOT) && JDE_ODB=$(RESULTS_DIR)/3_place.odb JDE_LEVEL=$(LEVEL) JDE_TOP=$(TOP) JDE_SPARES=$(SPARE_LIST) \
 	    laypnr -exit tests/cases/floorplan_faults.tcl
 	$(call spare_list_faults,$(RESULTS_DIR)/3_place.odb,$(SPARE_LIST),$(REPORTS_DIR)/floorplan_spares,$(FLOORPLAN_CHECK),FAIL spare_cells)
 
@@ -443,15 +444,15 @@ $(ECO_SOURCES)/design.json: $(JDE_ROOT)/$(DESIGN_JSON) $(ECO_PATCHES) $(JDE_ROOT
 	test $(DESIGN_JSON) = design.json || cp $(ECO_BUILD)/design.json $(ECO_SOURCES)/design.json
 
 STAGE_FILES_eco_synth    = $(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC)
-STAGE_SETTINGS_eco_synth = $(LEVEL)
-STAGE_RESTART_eco_synth  = $(ECO_SYNTH_DIR)/$(LEVEL).v
+STAGE_SETTINGS_eco_synth = $(LEVEL) $(TOP) $(RTL_DEFINES) $(SMP_PERIOD_PS)
+STAGE_RESTART_eco_synth  = $(ECO_SYNTH_DIR)/$(TOP).v
 
-eco-synth: $(ECO_SYNTH_DIR)/$(LEVEL).v
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
 # The copy's own rtl/ holds the included body.
-$(ECO_SYNTH_DIR)/$(LEVEL).v: $(ECO_SOURCES)/design.json $(STAMP_DIR)/eco_synth.sha256
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SOURCES)/design.json $(STAMP_DIR)/eco_synth.sha256
 	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(JDE_ROOT) && JDE_ROOT=$(ECO_SOURCES) JDE_TOP=$(LEVEL) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	cd $(JDE_ROOT) && JDE_ROOT=$(ECO_SOURCES) JDE_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/gatesyn.log 2>&1 \
 	    || { tail -40 $(ECO_SYNTH_DIR)/gatesyn.log; exit 1; }
 

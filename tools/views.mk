@@ -101,7 +101,7 @@ $(VIEWS_WORK)/$(LEVEL)_func_model.sdc: $(JDE_ROOT)/$(FUNC_SDC)
 	mv $@.new $@
 
 $(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/$(LEVEL)_%.spef $(VIEWS_WORK)/$(LEVEL)_func_model.sdc $(VIEWS_STAMPS)/views_model.sha256
-	$(call views_run,JDE_CORNER=$* JDE_LEVEL=$(LEVEL) JDE_ODB=$(ROUTED).odb JDE_SDC=$(VIEWS_WORK)/$(LEVEL)_func_model.sdc \
+	$(call views_run,JDE_CORNER=$* JDE_LEVEL=$(LEVEL) JDE_MACRO=$(TOP) JDE_ODB=$(ROUTED).odb JDE_SDC=$(VIEWS_WORK)/$(LEVEL)_func_model.sdc \
 	    JDE_SPEF=$< JDE_LIBERTY=$@ $(VIEWS_LAYPNR),write_model.tcl,model_$*.log)
 	$(call views_note,$@,/* , */)
 
@@ -136,10 +136,12 @@ COMPARE_CLOCKS ?= driven
 COMPARE_DIR    ?= $(VIEWS_WORK)/compare_$(COMPARE_CLOCKS)
 
 # Times the test top in one view at one corner (1: model or flat, 2: corner,
-# 3: timing model, 4: output folder).
+# 3: timing model, 4: output folder). The test top is the macro's, which the
+# fast grade shares with the four-lane level, and its constraints take the
+# level's clk_smp period.
 define compare_session
 ( cd $(JDE_ROOT) && FLOW_HOME=$(FLOW_HOME) JDE_VIEW=$(1) JDE_CORNER=$(2) \
-    JDE_LEVEL=$(LEVEL) JDE_TOP=tests/views/$(LEVEL)_top.v JDE_TOP_SDC=tests/views/$(LEVEL)_top.sdc \
+    JDE_MACRO=$(TOP) JDE_TOP=tests/views/$(TOP)_top.v JDE_TOP_SDC=tests/views/$(TOP)_top.sdc \
     JDE_IDEAL_CLOCK_PORTS=$(if $(filter ideal,$(COMPARE_CLOCKS)),1,0) \
     JDE_LEF=$(VIEWS_DIR)/$(LEVEL).lef JDE_LIBERTY=$(3) \
     JDE_NETLIST=$(VIEWS_DIR)/$(LEVEL).v JDE_SPEF=$(COMPARE_DIR)/$(LEVEL)_top_$(2).spef \
@@ -155,10 +157,10 @@ endef
 views-compare: $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL).v $(VIEW_MODELS) $(VIEW_SPEFS)
 	@mkdir -p $(COMPARE_DIR)
 	cd $(JDE_ROOT) && python3 scripts/views/test_top.py $(VIEWS_DIR)/$(LEVEL).lef $(COMPARE_DIR)/$(LEVEL)_top.v
-	@cmp -s $(COMPARE_DIR)/$(LEVEL)_top.v $(JDE_ROOT)/tests/views/$(LEVEL)_top.v \
-	    || { echo "views-compare: tests/views/$(LEVEL)_top.v does not match the LEF; run scripts/views/test_top.py views/$(LEVEL).lef tests/views/$(LEVEL)_top.v"; exit 1; }
+	@cmp -s $(COMPARE_DIR)/$(LEVEL)_top.v $(JDE_ROOT)/tests/views/$(TOP)_top.v \
+	    || { echo "views-compare: tests/views/$(TOP)_top.v does not match the LEF; run scripts/views/test_top.py views/$(LEVEL).lef tests/views/$(TOP)_top.v"; exit 1; }
 	@cd $(JDE_ROOT) && for corner in $(MODEL_CORNERS); do \
-	    python3 scripts/views/stitch_spef.py tests/views/$(LEVEL)_top.v u_$(LEVEL) $(VIEWS_DIR)/$(LEVEL)_$$corner.spef \
+	    python3 scripts/views/stitch_spef.py tests/views/$(TOP)_top.v u_$(TOP) $(VIEWS_DIR)/$(LEVEL)_$$corner.spef \
 	        $(COMPARE_DIR)/$(LEVEL)_top_$$corner.spef || exit 1; \
 	    for view in model flat; do \
 	        $(call compare_session,$${view},$${corner},$(VIEWS_DIR)/$(LEVEL)_$${corner}.lib,$(COMPARE_DIR)); \
