@@ -41,11 +41,11 @@ include $(JDE_ROOT)/tools/checks.mk
 # The level's top module carries the level's name, or the four-lane name for
 # the fast grade (the Makefile's TOP).
 check-design:
-	@test -n "$(CHECK_TOP)" -a -n "$(CHECK_LANES)" -a -n "$(CHECK_RTL)" \
+	@test -n "$(CHECK_TOP)" -a -n "$(CHECK_LANES)" -a -n "$(CHECK_RTL)" -a -n "$(CHECK_PERIOD)" \
 	    || { echo "checks: FAIL no readable design description at $(DESIGN_JSON)"; exit 1; }
 	@test "$(CHECK_TOP)" = "$(TOP)" \
 	    || { echo "checks: FAIL $(DESIGN_JSON) has top $(CHECK_TOP), and the level $(LEVEL) has $(TOP)"; exit 1; }
-	@echo "checks: level $(LEVEL), $(CHECK_LANES) lanes, $(DESIGN_JSON)$(if $(CHECK_BENCH_DEFINES), with $(CHECK_BENCH_DEFINES))"
+	@echo "checks: level $(LEVEL), top $(CHECK_TOP), $(CHECK_LANES) lanes, clk_smp $(CHECK_PERIOD) ns, $(DESIGN_JSON)$(if $(CHECK_BENCH_DEFINES), with $(CHECK_BENCH_DEFINES))"
 
 # ------------------------------------------------------------------------------
 # SLVT share

@@ -5,7 +5,7 @@
 JDE_ROOT       ?= $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/..)))
 LEVEL          ?= jde
 MUTANT_RTL     ?= $(JDE_ROOT)/rtl
-MUTANT_TOP     ?= $(LEVEL)
+MUTANT_TOP     ?= $(or $(TOP),$(LEVEL))
 MUTANT_DIR     ?= $(JDE_ROOT)/build/$(LEVEL)/mutant_proofs
 MUTANT_SECONDS ?= 1200
 
@@ -28,7 +28,7 @@ MUTANT_SOURCES := jde_sync jde_clock_gate jde_bank_ram jde_detect jde_interp jde
 define mutant_model
 	mkdir -p $(1)
 	cd $(1) && TMPDIR=/tmp yosys -q -l read.log -p "read_verilog -sv -lib $(JDE_ROOT)/checks/mutant_boxes.v; \
-	    read_slang --top $(MUTANT_TOP) -I $(2) --ignore-timing --ignore-assertions \
+	    read_slang --top $(MUTANT_TOP) -I $(2) $(addprefix -D ,$(RTL_DEFINES)) --ignore-timing --ignore-assertions \
 	    $(foreach f,$(MUTANT_SOURCES),$(2)/$(f).v); \
 	    proc; flatten; opt_clean; memory -nomap; memory_map; opt_clean; setattr -unset init; \
 	    write_json design.json" > /dev/null

@@ -8,7 +8,8 @@
 // +dump_end_ns. Verilator's SAIF counts from time 0 in any case, so a phase is
 // the difference of the dumps that end at its start and at its end
 // (power_window.py). With +record_file it writes the time and filled slots of
-// every stream beat, from which power_phases.py takes each phase's records.
+// every stream beat, from which power_phases.py takes each phase's records,
+// and the clock period that the run ended on.
 module power_dump (
   input wire       clk,
   input wire       tvalid,
@@ -21,6 +22,8 @@ module power_dump (
   string  record_path;
   integer record_file = 0;
   longint beats       = 0;
+  real    last_edge   = -1.0;
+  real    clock_ns    = 0.0;
 
   initial if ($value$plusargs("dump_file=%s", path)) begin
     if (!$value$plusargs("dump_end_ns=%f", end_ns) || end_ns <= 0.0) begin
@@ -45,14 +48,20 @@ module power_dump (
   end
 
   always @(posedge clk)
-    if (record_file != 0 && tvalid === 1'b1 && tready === 1'b1) begin
-      beats++;
-      if (tkeep !== 8'h00)
-        $fwrite(record_file, "beat %0.3f %b\n", $realtime, {tkeep[6], tkeep[4], tkeep[2], tkeep[0]});
+    if (record_file != 0) begin
+      if (last_edge >= 0.0)
+        clock_ns = $realtime - last_edge;
+      last_edge = $realtime;
+      if (tvalid === 1'b1 && tready === 1'b1) begin
+        beats++;
+        if (tkeep !== 8'h00)
+          $fwrite(record_file, "beat %0.3f %b\n", $realtime, {tkeep[6], tkeep[4], tkeep[2], tkeep[0]});
+      end
     end
 
   final
     if (record_file != 0) begin
+      $fwrite(record_file, "clock %0.6f\n", clock_ns);
       $fwrite(record_file, "end %0.3f %0d\n", $realtime, beats);
       $fclose(record_file);
     end

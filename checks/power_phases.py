@@ -22,6 +22,10 @@ NRZ_FULL_RATE = 3.0
 QUARTER_SHARE = 0.25
 TOLERANCE     = 0.02
 
+# The simulator rounds each half period to whole picoseconds, so 0.888889 ns
+# runs as 0.888 ns.
+PERIOD_TOLERANCE_NS = 0.001
+
 
 def fail(message):
     print(f"power_load: FAIL {message}")
@@ -45,9 +49,11 @@ def read_figures(path):
     return figures
 
 
-# Times and filled slots of the stream beats, and the closing line
+# Times and filled slots of the stream beats, the clock period and the
+# closing line
 def read_beats(path, lanes):
     beats = []
+    clock = None
     closed = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -56,13 +62,20 @@ def read_beats(path, lanes):
             if any(mask[lanes:]):
                 fail(f"{path}:{number}: a slot beyond lane {lanes - 1} is filled")
             beats.append((float(words[1]), mask))
+        elif len(words) == 2 and words[0] == "clock" and clock is None and not closed:
+            try:
+                clock = float(words[1])
+            except ValueError:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
         elif len(words) == 3 and words[0] == "end" and not closed:
             closed = True
         else:
             fail(f"{path}:{number}: cannot read '{line.strip()}'")
     if not closed:
         fail(f"{path} has no closing line, so the run stopped early")
-    return beats
+    if clock is None:
+        fail(f"{path} gives no clk_smp period")
+    return beats, clock
 
 
 def main():
@@ -86,7 +99,9 @@ def main():
         full_rates[workload] = float(value)
 
     figures = read_figures(arguments.run_log)
-    beats = read_beats(arguments.records, lanes)
+    beats, clock = read_beats(arguments.records, lanes)
+    if abs(clock - arguments.period_ns) > PERIOD_TOLERANCE_NS:
+        fail(f"the clk_smp period of the run is {clock:.6f} ns, not the level's {arguments.period_ns:.6f} ns")
 
     # Records leave the stream within the stream latency of their word, so a
     # phase's window is taken at the output; its edges are off by no more than
@@ -114,7 +129,7 @@ def main():
         rate = bench if bench is not None else records
         rates[phase] = (rate, records, by_lane, cycles, start, end, "bench" if bench is not None else "stream")
 
-    print(f"power_load: {lanes} lanes, edge rates in crossings a cycle")
+    print(f"power_load: {lanes} lanes, clk_smp period {clock:.6f} ns, edge rates in crossings a cycle")
     print(f"  {'phase':<20} {'cycles':>7} {'edges':>7} {'records':>8}  records by lane")
     for phase in PHASES:
         rate, records, by_lane, cycles, _start, _end, source = rates[phase]

@@ -70,6 +70,7 @@ if {[info exists ::env(JDE_SPEF)]} {
 puts "power_ratio: parasitics $parasitics"
 
 set period [get_property [get_clocks clk_smp] period]
+puts [format "power_ratio: clk_smp period %.3f ps" $period]
 set pins   [get_pins -hierarchical *]
 set scope  [need JDE_SCOPE]
 

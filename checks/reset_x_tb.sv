@@ -7,7 +7,6 @@
 module reset_x_tb;
 
   // Minimum reset lengths from the interface specification, section 6
-  localparam real SMP_PERIOD_NS     = 0.888889;
   localparam real RING_PERIOD_NS    = 10.0;
   localparam      SMP_RESET_CYCLES  = 4;
   localparam      RING_RESET_CYCLES = 4;
@@ -75,7 +74,18 @@ module reset_x_tb;
     .scan_out       (scan_out)
   );
 
-  always #(SMP_PERIOD_NS / 2)  clk_smp  = ~clk_smp;
+  // The clk_smp period is the level's own, so the run has no default.
+  real smp_period_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", smp_period_ns) || smp_period_ns <= 0.0) begin
+      $display("reset_x: FAIL no clk_smp period, +period_ns");
+      $fatal(1);
+    end
+    $display("reset_x: clk_smp period %0.6f ns", smp_period_ns);
+    forever #(smp_period_ns / 2) clk_smp = ~clk_smp;
+  end
+
   always #(RING_PERIOD_NS / 2) clk_ring = ~clk_ring;
 
   // --------------------------------------------------------------------------
