@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Reads the loaded database, flow/config.mk and the level's settings
-# (JDE_LEVEL, flow/LEVEL.mk); prints one line a rule and ends with the
-# counts.
+# (JDE_LEVEL, flow/LEVEL.mk) and top module (JDE_TOP, the level's name if
+# not set); prints one line a rule and ends with the counts.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set passed   0
@@ -51,6 +51,7 @@ proc um {value} {
 # ------------------------------------------------------------------------------
 
 set level [expr {[info exists ::env(JDE_LEVEL)] ? $::env(JDE_LEVEL) : "jde"}]
+set top   [expr {[info exists ::env(JDE_TOP)] ? $::env(JDE_TOP) : $level}]
 set settings {}
 foreach file [list $root/flow/config.mk $root/flow/$level.mk] {
     if {![file readable $file]} {
@@ -85,11 +86,11 @@ set core [$block getCoreArea]
 # Level
 # ------------------------------------------------------------------------------
 
-# The block is named after the level, and its lane count is the one that
-# the level's top module sets.
+# The block is named after the level's top module, and its lane count is the
+# one that this module sets.
 set lanes_rtl ""
-if {[file readable $root/rtl/$level.v]} {
-    set handle [open $root/rtl/$level.v]
+if {[file readable $root/rtl/$top.v]} {
+    set handle [open $root/rtl/$top.v]
     regexp {parameter\s+LANES\s*=\s*([0-9]+)} [read $handle] -> lanes_rtl
     close $handle
 }
@@ -99,8 +100,8 @@ foreach inst [$block getInsts] {
         incr level_banks
     }
 }
-verdict level [expr {[$block getName] eq $level && $lanes_rtl ne "" && $level_banks == 2 * $lanes_rtl}] \
-    "block [$block getName] for the level $level, [expr {$lanes_rtl eq "" ? "no LANES in rtl/$level.v" : "$lanes_rtl lanes in rtl/$level.v"}], $level_banks banks placed"
+verdict level [expr {[$block getName] eq $top && $lanes_rtl ne "" && $level_banks == 2 * $lanes_rtl}] \
+    "block [$block getName] for the level $level with top $top, [expr {$lanes_rtl eq "" ? "no LANES in rtl/$top.v" : "$lanes_rtl lanes in rtl/$top.v"}], $level_banks banks placed"
 
 # The outline that the level's settings derive: the cells and banks at the
 # target utilization, 1.5:1, the width on 0.432 um and half a row grid of

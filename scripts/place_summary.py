@@ -7,17 +7,18 @@ setup paths with their units and logic depth, grouped by unit pair.
 
 Usage: place_summary.py REPORT_DIR TAG [RTL_DIR]
 
-The reports are TAG_cells.tsv, TAG_paths.json and TAG.log in REPORT_DIR.
+The reports are TAG_cells.tsv, TAG_paths.json and TAG.log in REPORT_DIR. The
+level's clk_smp period is taken from JDE_SMP_PERIOD_PS, in ps.
 """
 
 import collections
 import csv
 import json
+import os
 import pathlib
 import re
 import sys
 
-PERIOD_PS = 888.889
 LAYOUT_PREFIXES = ("input", "output", "place", "rebuffer", "split", "clone", "wire",
                    "hold", "TAP_", "PHY_", "tie", "clkbuf", "clkload", "cts", "delay", "gate")
 
@@ -65,6 +66,10 @@ def is_logic(cell):
 
 
 def main():
+    try:
+        period_ps = float(os.environ["JDE_SMP_PERIOD_PS"])
+    except (KeyError, ValueError):
+        sys.exit("place_summary: JDE_SMP_PERIOD_PS gives no clk_smp period")
     report_dir = pathlib.Path(sys.argv[1])
     tag = sys.argv[2]
     rtl_dir = pathlib.Path(sys.argv[3]) if len(sys.argv) > 3 else pathlib.Path(__file__).resolve().parents[1] / "rtl"
@@ -140,7 +145,7 @@ def main():
     failing = [row for row in rows if row["slack"] < 0]
     print(f"\nendpoints read {len(rows)}, failing {len(failing)}; "
           f"worst {min((r['slack'] for r in rows), default=0):.1f} ps "
-          f"({100.0 * min((r['slack'] for r in rows), default=0) / PERIOD_PS:.1f}% of the period)")
+          f"({100.0 * min((r['slack'] for r in rows), default=0) / period_ps:.1f}% of the {period_ps:g} ps period)")
 
     print("\nfailing endpoints by unit pair (lanes folded):")
     pairs = collections.defaultdict(list)

@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] libraries.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set view     $::env(JDE_VIEW)
 set corner   $::env(JDE_CORNER)
-set macro    u_$::env(JDE_LEVEL)
+set macro    u_$::env(JDE_MACRO)
 
 # ------------------------------------------------------------------------------
 # Design
@@ -31,7 +31,7 @@ if {$view eq "model"} {
     error "compare_timing: JDE_VIEW is $view, not model or flat"
 }
 read_verilog $::env(JDE_TOP)
-link_design $::env(JDE_LEVEL)_top
+link_design $::env(JDE_MACRO)_top
 set ideal_clock_ports $::env(JDE_IDEAL_CLOCK_PORTS)
 read_sdc $::env(JDE_TOP_SDC)
 

@@ -7,10 +7,10 @@ macro, as the chip's neighbours do, for timing the hand-off views.
 
 Usage: test_top.py LEF OUTPUT
 
-The macro takes the name of the LEF file (views/jde4.lef holds jde4).
+The LEF holds one macro, whose name need not be the file's: views/jde4f.lef
+holds jde4, the top module of the fast grade.
 """
 
-import os
 import re
 import sys
 
@@ -24,6 +24,14 @@ CLOCK_BUFFER = "BUFx12_ASAP7_75t_L"
 DOMAINS = (("smp_", "clk_smp"), ("m_axis_", "clk_smp"), ("ring_", "clk_ring"))
 DIRECT = ("clk_", "rst_", "scan_")
 SUPPLIES = ("VDD", "VSS")
+
+
+def read_macro(path):
+    """Return the name of the one macro of the LEF."""
+    names = [line.split()[1] for line in open(path) if line.split()[:1] == ["MACRO"] and len(line.split()) > 1]
+    if len(names) != 1:
+        raise SystemExit(f"test_top: {path} holds {len(names)} macros, not one")
+    return names[0]
 
 
 def read_pins(path):
@@ -68,7 +76,7 @@ def main():
     global MACRO
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
-    MACRO = os.path.splitext(os.path.basename(sys.argv[1]))[0]
+    MACRO = read_macro(sys.argv[1])
     pins = read_pins(sys.argv[1])
 
     ports = []

@@ -19,4 +19,6 @@ read_sdc $::env(JDE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(JDE_SPEF)
 
-write_timing_model -library_name $::env(JDE_LEVEL)_$corner -cell_name $::env(JDE_LEVEL) $::env(JDE_LIBERTY)
+# The library carries the level's name and the cell the macro's, which the
+# fast grade shares with the four-lane level.
+write_timing_model -library_name $::env(JDE_LEVEL)_$corner -cell_name $::env(JDE_MACRO) $::env(JDE_LIBERTY)

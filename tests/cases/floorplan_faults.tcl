@@ -78,8 +78,9 @@ set idle [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 [$idle findITerm A] connect [[$block findBTerm scan_en] getNet]
 [$idle findITerm Y] connect [odb::dbNet_create $block spoiled_idle_out]
 
-# The settings of the other level
+# The settings and top module of a level with another top
 set ::env(JDE_LEVEL) [expr {[$block getName] eq "jde" ? "jde4" : "jde"}]
+set ::env(JDE_TOP)   $::env(JDE_LEVEL)
 
 set ::keep_running 1
 source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] scripts check_floorplan.tcl]

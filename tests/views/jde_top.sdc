@@ -9,7 +9,8 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_smp  -period 888.889 [get_ports clk_smp]
+# clk_smp runs at the level's period, which the fast grade shortens.
+create_clock -name clk_smp  -period $::env(JDE_SMP_PERIOD_PS) [get_ports clk_smp]
 create_clock -name clk_ring -period 10000.0 [get_ports clk_ring]
 
 set_clock_uncertainty -setup 27 [all_clocks]
