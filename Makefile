@@ -80,13 +80,27 @@ views: $(VIEW_FILES)
 early: place $(RESULTS_DIR)/3_place.def
 	$(SIGNOFF) run -j $(THREADS) $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(SIGNOFF_OUT)-early
 
-# Continuous integration, for every level in turn: sources, bench and
-# mutants, then the flow through placement with its own checks, equivalence
-# and the early sign-off. Every part of every level runs, and any failure
-# fails the target.
+# Continuous integration of every level: sources, bench and mutants, then
+# the flow through placement with its own checks, equivalence and the early
+# sign-off. The levels run side by side at CI_THREADS threads each, so that
+# three fit the machine's 15 cores. Each level writes its own log in build/ci,
+# which is printed whole when the level ends. Every part of every level runs,
+# and any failure fails the target.
+CI_THREADS ?= 4
+CI_DIR     := build/ci
+
 test:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@for level in $(LEVELS); do \
+	    { start=$$(date +%s); \
+	      $(MAKE) --no-print-directory LEVEL=$$level THREADS=$(CI_THREADS) test-level > $(CI_DIR)/$$level.log 2>&1; \
+	      echo $$? > $(CI_DIR)/$$level.status; \
+	      echo "$$(( $$(date +%s) - start ))" > $(CI_DIR)/$$level.seconds; \
+	      flock $(CI_DIR)/print.lock sh -c 'cat $$1.log; echo "test: $$0 ended with status $$(cat $$1.status) after $$(cat $$1.seconds) s"' \
+	          $$level $(CI_DIR)/$$level; } & \
+	done; wait
 	@status=0; for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory LEVEL=$$level test-level || { echo "test: $$level failed"; status=1; }; \
+	    [ "$$(cat $(CI_DIR)/$$level.status 2>/dev/null)" = 0 ] || { echo "test: $$level failed"; status=1; }; \
 	done; exit $$status
 
 test-level:
@@ -101,7 +115,7 @@ test-level:
 # The own checks of an ECO's layout, with the patched sources
 ECO_UNSCANNED ?= none
 ECO_CHECKS = $(MAKE) --no-print-directory -C $(ECO_SOURCES) -f checks/checks.mk \
-    JDE_ROOT=$(ECO_SOURCES) LEVEL=$(LEVEL) DESIGN_JSON=design.json RESULTS_DIR=$(ECO_RESULTS) \
+    JDE_ROOT=$(ECO_SOURCES) LEVEL=$(LEVEL) TOP=$(TOP) DESIGN_JSON=design.json RESULTS_DIR=$(ECO_RESULTS) \
     SYNTH_DIR=$(ECO_SYNTH_DIR) CHECKS_DIR=$(ECO_BUILD)/checks SPARE_LIST=$(ECO_RESULTS)/spare_cells.txt \
     UNSCANNED_LIST=$(ECO_UNSCANNED) PLACED_RESULTS_DIR=$(RESULTS_DIR)
 
