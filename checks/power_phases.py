@@ -23,8 +23,9 @@ QUARTER_SHARE = 0.25
 TOLERANCE     = 0.02
 
 # The simulator rounds each half period to whole picoseconds, so 0.888889 ns
-# runs as 0.888 ns.
-PERIOD_TOLERANCE_NS = 0.001
+# runs as 0.888 ns. The bound leaves room for that and stays far below the
+# 88.9 ps between the speed grades.
+PERIOD_TOLERANCE_NS = 0.002
 
 
 def fail(message):
