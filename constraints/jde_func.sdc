@@ -8,13 +8,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# The fast grade runs clk_smp at 800 ps and names its period in
-# JDE_SMP_PERIOD_PS; the other levels run at 888.889 ps.
-if {[info exists ::env(JDE_SMP_PERIOD_PS)]} {
-    set smp_period $::env(JDE_SMP_PERIOD_PS)
-} else {
-    set smp_period 888.889
-}
+# The level's period of clk_smp: 888.889 ps, or 800 ps for the fast grade.
+# The build and sign-off pass it in JDE_SMP_PERIOD_PS, and the constraints
+# stop without it, so that no level is timed at another's period.
+set smp_period $::env(JDE_SMP_PERIOD_PS)
 set ring_period  10000.0
 
 create_clock -name clk_smp  -period $smp_period  [get_ports clk_smp]

@@ -18,6 +18,7 @@ gds   = "build/flow/results/asap7/jde/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/jde_func.sdc"]
+vars = { JDE_SMP_PERIOD_PS = "888.889" }
 
 [[mode]]
 name = "shift"
