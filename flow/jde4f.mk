@@ -25,3 +25,8 @@ BANK_AREA_UM2 = 2247
 # widest the rules allow, and close to the rules' 1.0 um spacing on a
 # 6.0 um pitch, which adds 6.7% of metal to the chip grid's share.
 export PDN_TOP_PITCH_UM = 6.0
+
+# The worst drop of both rails lies at a bank's supply (lane 0's histogram
+# bank on VDD and lane 3's pattern bank on VSS), most of it between the grid
+# and the bank, so the bank grid adds M5 straps over each bank (flow/pdn.tcl).
+export PDN_BANK_M5_PITCH_UM = 1.8

@@ -57,3 +57,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -orient {R0 MY}
 add_pdn_connect -grid banks -layers {M4 M5}
+
+# Each bank feeds its bars from the one or two M5 straps of each rail that
+# cross it at the core pitch of 5.4 um, and at 3.35 mW a bank of the fast
+# grade dropped 2.68% of VDD, 13 mV of it between the grid and the bank.
+# Where the level sets PDN_BANK_M5_PITCH_UM, the bank grid adds M5 straps on
+# that pitch over the inside of each bank, clear of the pin edge, tied to M6.
+if {[info exists ::env(PDN_BANK_M5_PITCH_UM)]} {
+    add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 \
+        -pitch $::env(PDN_BANK_M5_PITCH_UM) -offset 1.200
+    add_pdn_connect -grid banks -layers {M5 M6}
+}
