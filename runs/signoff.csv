@@ -111,3 +111,59 @@ jde4,setup_slack_ns,0.015142
 jde4,synth_cells,72464
 jde4,timed_endpoints,42498
 jde4,wire_length_um,454289
+jde4f,bench_advance0_end_ns,41602.8
+jde4f,bench_advance0_start_ns,40562.8
+jde4f,bench_advance1_end_ns,44042.8
+jde4f,bench_advance1_start_ns,43002.8
+jde4f,bench_carry_end_ns,12792.4
+jde4f,bench_carry_start_ns,11032.4
+jde4f,bench_full_edge_rate,1
+jde4f,bench_full_edges_per_cycle,4
+jde4f,bench_full_end_ns,9172.4
+jde4f,bench_full_start_ns,1172.4
+jde4f,bench_idle_edge_rate,0
+jde4f,bench_idle_edges_per_cycle,0
+jde4f,bench_idle_end_ns,25492.4
+jde4f,bench_idle_start_ns,17492.4
+jde4f,bench_lane_edges_per_cycle,1
+jde4f,bench_quarter_edge_rate,0.25
+jde4f,bench_quarter_edges_per_cycle,1
+jde4f,bench_quarter_end_ns,17412.4
+jde4f,bench_quarter_load_fraction,0.25
+jde4f,bench_quarter_start_ns,9412.4
+jde4f,bench_random_full_edge_rate,0.7504
+jde4f,bench_random_full_edges_per_cycle,3.0018
+jde4f,bench_random_full_end_ns,35052.4
+jde4f,bench_random_full_start_ns,27052.4
+jde4f,bench_random_idle_edge_rate,0
+jde4f,bench_random_idle_edges_per_cycle,0
+jde4f,bench_random_idle_end_ns,72192.4
+jde4f,bench_random_idle_start_ns,64192.4
+jde4f,bench_random_pam4_full_edge_rate,1
+jde4f,bench_random_pam4_full_edges_per_cycle,4
+jde4f,bench_random_pam4_full_end_ns,54332.4
+jde4f,bench_random_pam4_full_start_ns,46332.4
+jde4f,bench_random_pam4_quarter_edge_rate,0.2521
+jde4f,bench_random_pam4_quarter_edges_per_cycle,1.0083
+jde4f,bench_random_pam4_quarter_end_ns,64032.4
+jde4f,bench_random_pam4_quarter_start_ns,56032.4
+jde4f,bench_random_quarter_edge_rate,0.1875
+jde4f,bench_random_quarter_edges_per_cycle,0.7502
+jde4f,bench_random_quarter_end_ns,44712.4
+jde4f,bench_random_quarter_start_ns,36712.4
+jde4f,bench_steady_end_ns,9521.2
+jde4f,bench_steady_start_ns,1083.6
+jde4f,bench_stream_latency_cycles,17
+jde4f,cell_area_um2,9986.98
+jde4f,core_area_um2,23342.5
+jde4f,die_area_um2,24306.4
+jde4f,excepted_endpoints,336
+jde4f,exceptions,15
+jde4f,hold_slack_ns,0.013031
+jde4f,max_delays_ns,10.8
+jde4f,period_ns,0.8
+jde4f,power_mw,114.822
+jde4f,setup_slack_ns,0.01756
+jde4f,synth_cells,73005
+jde4f,timed_endpoints,42498
+jde4f,wire_length_um,434946
