@@ -18,21 +18,24 @@ separates data-dependent jitter (DDJ) per bit position and fits dual-Dirac
 tails to the residual histogram.
 
 The engine is one flat ASAP7 macro, clocked by ``clk_smp`` at 1.125 GHz
-(888.889 ps). Its size is set by the parameter ``LANES``, the number of edge
+(888.889 ps), or at 1.25 GHz (800 ps) in the fast grade. Its size is set by the parameter ``LANES``, the number of edge
 lanes. Each lane times one crossing per cycle and owns one pattern bank and
 one histogram bank, each a ``fakeregfile_128x64`` macro. Configuration and
 results are reached over the chip's register ring on ``clk_ring`` (100 MHz,
 asynchronous).
 
-The same RTL is built at two levels, each a macro of its own name, so that
-one chip can hold both. The following table gives them.
+The same RTL is built at three levels. ``jde`` and ``jde4`` are macros of
+their own names, so that one chip can hold both. ``jde4f`` is ``jde4`` closed
+at 1.25 GHz, a speed grade of the same macro, and a chip takes one grade of
+``jde4``. The following table gives them.
 
-========= ================ ========= ======= ==============================================
-Level     Top and macro    LANES     Banks   Releases
-========= ================ ========= ======= ==============================================
-``jde``   ``jde``          3         6       signed off in 1.4, laid out again in 2.0
-``jde4``  ``jde4``         4         8       new in 2.0, the four-lane derivative (section 15)
-========= ================ ========= ======= ==============================================
+========= ================ ========= ======= ========== ================================================
+Level     Top and macro    LANES     Banks   clk_smp    Releases
+========= ================ ========= ======= ========== ================================================
+``jde``   ``jde``          3         6       1.125 GHz  signed off in 1.4, laid out again in 2.0
+``jde4``  ``jde4``         4         8       1.125 GHz  new in 2.0, the four-lane derivative (section 15)
+``jde4f`` ``jde4``         4         8       1.25 GHz   to come in 2.1, the fast grade (section 16)
+========= ================ ========= ======= ========== ================================================
 
 The first synthesis at full size gave 66,147 cells for four lanes and 52,191
 for three (run record "Outline for three lanes"), and three lanes came
@@ -295,7 +298,8 @@ The reference phase is a 32-bit accumulator ``P`` in UI, unsigned Q8.24,
 which wraps modulo 256 UI. ``P[w]`` is the reference phase at sample 0 of
 slot *w*. ``UPS`` (UI per sample, Q0.24) and ``SPU`` (samples per UI, Q5.11)
 are registers that software sets to agree. The supported range is 4 to 16
-samples per UI (1.125 to 4.5 GBd).
+samples per UI (1.125 to 4.5 GBd, and 1.25 to 5.0 GBd on the fast grade of
+section 16).
 
 .. code-block:: text
 
@@ -1539,3 +1543,204 @@ pattern            41.6%        40.6%        44.9%        41.6%
 pseudo-random NRZ  45.0%        43.5%        43.1%        40.8%
 pseudo-random PAM4 43.0%        42.5%        41.4%        40.3%
 ================== ============ ============ ============ ============
+
+16. Fast grade
+==============
+
+``jde4f`` is the four-lane engine closed at 1.25 GHz (800 ps), for an ADC of
+20 GS/s. It is the RTL of release 2.0 with ``LANES`` = 4 under the top module
+``jde4``, so the testbench and model of release 2.0 serve it unchanged. Its
+function, ports, registers, cycle counts and latency are those of ``jde4``.
+At one timed edge per lane per cycle and 4 to 16 samples per UI it covers
+1.25 to 5.0 GBd. It is signed off with ``signoff/jde4f.toml`` against its own
+locked limits, which hold every target of ``jde4`` at 800 ps and take each
+bank at 3.35 mW, the 3 mW of the requirements scaled to the clock. Its
+hand-off views carry the grade in their file names (``jde4f.lef``,
+``jde4f_SS.lib`` and so on) and the macro name ``jde4`` inside.
+
+The level's design description (``designs/jde4f.json``) gives the period,
+which the build passes to the constraints in ``JDE_SMP_PERIOD_PS``, and its
+flow settings (``flow/jde4f.mk``) give the outline and the strap pitch. No
+other setting of the flow differs from ``jde4``.
+
+16.1 Pipeline and latency
+-------------------------
+
+The fast grade adds no register. The plan expected every endpoint with less
+than about 90 ps of slack at 1.125 GHz to need a change at 800 ps, and
+listed a register for each stage outside the loop ring, the fit, the
+register block and the mailbox. The first placement at 800 ps, with scan
+flops, clock gates, 5% OCV and 27 ps of uncertainty in, missed by 21.8 ps at
+SS before the placement's repair and met by 36.1 ps after it, and work on the
+RTL was to stop within 40 ps (5% of the period). The first full pass then
+met setup at sign-off with +20.0 ps. The following table gives the paths of
+the plan on the layout of the derived outline (section 16.3), from the
+project's own timer with extracted wires at SS (``make hop-paths`` and the
+placement report on the routed database).
+
+================================================ ================= ===================
+Path                                             Plan at 800 ps    Routed, 800 ps
+================================================ ================= ===================
+detector's lane samples into the filters         register at the   +15.3 ps
+                                                 receiving end
+interpolator divider, refinement                 one more stage    +22.0 ps
+interpolator into the TIE unit, same lane        register in T1    +22.3 ps
+TIE unit internal, T2 to T4                      restructure       +18.6 ps
+TIE units into the loop adder (loop ring)        no register       +18.9 ps
+pattern bank B2 from registered read data        restructure       +22.1 ps
+histogram bank B2                                \-                +128.2 ps
+``m_axis_tready`` into the stream                final select      +15.5 ps
+record hop, TIE unit to bank logic, four lanes   checked first     +175.8 to +218.7 ps
+================================================ ================= ===================
+
+Sign-off's worst setup path on the final layout is ``m_axis_tready`` into
+the stream's clock gate, at +17.6 ps, against the release aim of +15 ps.
+
+The cycle counts of the loop ring, the bank update, the fit sequencer, the
+register block and the mailbox are therefore those of sections 5.1, 7.3,
+13.2 and the interface specification, and the accept and drop rule of
+``m_axis_tready`` is unchanged. A record takes 16 cycles and a carried one
+17, as in section 10, against the bound of 24. The testbench's
+``stream_latency_cycles`` is 17 at 800 ps.
+
+16.2 Size
+---------
+
+The first synthesis of ``jde4f`` at 800 ps gave 73,013 cells, 9,844
+registers and 8,397 um2 of standard cells, against 72,472 cells at 888.9 ps
+from the same RTL. The plan's estimate of about 78,000 logic cells assumed
+added registers and upsizing, and is corrected to the synthesized count.
+Sign-off counts 72,665 logic cells, buffers and ties aside, under the locked
+ceiling of 100,000. The layout adds little: the routed cells of the first
+layout, taps, clock and hold buffers and spares included, take 10,092 um2,
+0.7% over the 10,022 um2 of the release build of ``jde4``. Timing repair at
+800 ps uses more SLVT cells than at 888.9 ps, 20.1% of all cells on the routed
+layout against 6.2% on ``jde4``, within the specification's 25%.
+
+16.3 Outline
+------------
+
+The outline is a 1.5:1 rectangle at 54% utilization, derived once in the
+flow settings as for ``jde4`` (section 15.3). The first layout ran on
+``jde4``'s routed area grown by 8% for the registers that the plan expected,
+10,600 um2, which gave 194.832 x 129.888 um. The following table gives the
+derivation (run record "Fast Grade: First Full Pass"). The column of the
+derived outline is its final layout, with the bank straps of section 16.5.
+
+=============================== ================== ==================
+Figure                          First layout       Derived outline
+=============================== ================== ==================
+RTL                             release 2.0        release 2.0, frozen
+Outline (um)                    194.832 x 129.888  190.944 x 127.296
+Setup at placement, SS, before  -21.8 ps           -21.1 ps
+repair
+Setup at placement, SS, after   +36.1 ps           +38.5 ps
+repair
+Routed cells, without fill      10,092 um2         10,082 um2
+Utilization with the banks      50.9%              52.8%
+Setup, SS / hold, FF            +20.0 / +13.1 ps   +17.6 / +13.0 ps
+(sign-off)
+=============================== ================== ==================
+
+The derived die area of 24,306 um2 routes at 52.8%, within the bar of 54.5%,
+and is the goal of ``signoff/jde4f.toml``. The derivation's own slack (the
+core margin and the half grid step for the banks) leaves it about one point
+under 54%, as it left ``jde4``'s second layout at 53.3%.
+
+16.4 Floorplan and clock
+------------------------
+
+The edges, pins, pin order, bank row, lane channels, clock pin, hub and
+tree of ``jde4`` stand unchanged (section 15.4 and 15.5). The units stand
+where placement puts them, as on ``jde4``: the four TIE units gather east of
+the hub beside the shared timing unit, and each lane's bank logic stays in
+its channel under its banks. From the cells of a TIE unit to its
+banks' pin side the mean Manhattan distance is 81.6 to 137.6 um, against
+62.3 to 151.0 um on the release build of ``jde4``. The record hop keeps at
+least 175.8 ps, so no placed path at 800 ps calls for moving a unit.
+
+The project's clock check gives the following figures on the routed layouts
+at SS, against the cap of 350 ps and the aim of 330 ps for insertion, and the
+cap of 80 ps and the aim of 65 ps for skew (the late spread).
+
+=========================== ============== ============== ==============
+Figure                      First layout   Derived        ``jde4``,
+                                           outline        release 2.0
+=========================== ============== ============== ==============
+insertion, latest sink      293.9 ps       298.1 ps          293.0 ps
+skew, late spread           44.5 ps        30.0 ps         37.8 ps
+=========================== ============== ============== ==============
+
+16.5 Power grid
+---------------
+
+Power rises with the clock by 11% before any upsizing, and the banks draw
+3.35 mW each, so the drop of ``jde4`` (2.28% on ``VDD`` and 2.30% on
+``VSS``) would reach about 2.6%. The worst drop of every rail of ``jde4``
+lies at a bank supply in the bank row (section 15.8), so the grid of
+``jde4f`` sets the M8 and M9 straps on a 6.0 um pitch instead of 6.4 um,
+which adds 6.7% to their metal and leaves 1.0 um between neighbouring
+straps, the rules' spacing. The bump sites keep the pitch of ``jde``, nine
+columns centred on the width and the last row 20.64 um from the north edge.
+
+That was enough on the first outline but not on the derived one, where the
+drop of ``VDD`` reached 2.68% at lane 0's histogram bank. About 13 mV of its
+18.7 mV lay between the grid and the bank. A bank feeds its M4 bars only
+from the M5 straps that cross it, one or two of each rail at the core pitch
+of 5.4 um, 0.12 um wide and tied to M6 every 5.4 um along the bank's
+33.6 um, and how many cross a bank moves with the outline. The bank grid of
+``jde4f`` therefore adds M5 straps on 1.8 um over the inside of each bank,
+four of each rail, clear of its pin edge and tied to M6. M1 to M7 elsewhere
+keep the grid of ``jde4``. The following table gives sign-off's static drop
+at the workload's carry series.
+
+=========================== ============== ============== ============== ==============
+Figure                      First layout   Derived        Derived        ``jde4``,
+                                           outline        outline, bank  release 2.0
+                                                          straps
+=========================== ============== ============== ============== ==============
+power at the carry series   114.3 mW       114.4 mW       114.8 mW       102.9 mW
+static drop, ``VDD``        2.41%          2.68%          1.53%          2.28%
+static drop, ``VSS``        2.35%          2.48%          1.62%          2.30%
+=========================== ============== ============== ============== ==============
+
+With the bank straps the worst drop of both rails lies at the clock buffers
+of the bank clock pins in the bank row, and the chip grid may take 0.97
+points on ``VDD`` and 0.88 points on ``VSS``.
+
+16.6 Power
+----------
+
+The workloads and their phases are those of ``jde4`` (section 15.7), run at
+800 ps. The following table gives the ratios that the project's power check
+measured on the routed layout of the derived outline at 1.25 GHz.
+
+================== ============ ============ ============ ============ ============
+Workload           Full load    Quarter      Idle         Quarter /    Idle /
+                   (mW)         load (mW)    (mW)         full         full
+================== ============ ============ ============ ============ ============
+pattern            34.903       15.075       1.126        43.2%        3.2%
+pseudo-random NRZ  31.534       13.148       1.127        41.7%        3.6%
+pseudo-random PAM4 38.960       15.839       1.127        40.7%        2.9%
+================== ============ ============ ============ ============ ============
+
+The figures are standard-cell power at TT from the testbench's power run on
+the routed netlist of commit a86d740, 10,000 cycles a phase, with the
+hand-off views' TT parasitics (``make LEVEL=jde4f checks``). Full load on the
+pattern workload is 1.7% over ``jde4``'s 30.9 mW of release 2.0 scaled to
+the clock, and the ratios stay within 1.6 points of
+``jde4``'s (section 15.9). Every phase ran at its rate, and the other own
+checks passed on the same layout: 99.25% of flops gated, 20.07% SLVT, four
+scan chains shifting all 9,844 flops, every output known after reset, and
+no operand change without an edge in 30,400 slots of each lane.
+
+16.7 RTL freeze
+---------------
+
+The RTL of the fast grade is frozen at commit 266965a, where its RTL is that
+of release 2.0, after the first full pass called for no change. The
+outline of 190.944 x 127.296 um is fixed with it.
+``jde`` and ``jde4`` built from commit a86d740, which holds the level
+settings and the constraints that take the period from the level, give DEF,
+netlists and GDS digests equal to ``runs/release_2.0.sha256``, so they keep
+their layouts and sign-off of release 2.0.
