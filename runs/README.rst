@@ -80,6 +80,12 @@ Three lanes, release build of   sign-off      +20.1     0         +13.0     0   
 2.0 (0fde93c)
 Four lanes, release build of    sign-off      +15.1     0         +13.0     0          0       9,929
 2.0 (0fde93c)
+Fast grade, first layout,       sign-off      +20.0     0         +13.1     0          0       9,996
+estimated outline (0c68e1c)
+Fast grade, derived outline     sign-off      +20.9     0         +13.0     0          0       10,014
+(d548328)
+Fast grade, bank straps on the  sign-off      +17.6     0         +13.0     0          0       9,987
+derived outline (a86d740)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The combined rows and the release rows are the record "Release 2.0". The
@@ -191,6 +197,13 @@ and draw 5 on ``jde4`` on the RTL of commit 76dc860, which the power
 changes left and the release carries, with the bench of commit dc7bc94, and
 the proofs of their survivors on that RTL.
 
+The three rows of the fast grade are the record "Fast Grade: First Full
+Pass", each a whole sign-off run of ``jde4f`` at 800 ps on a layout built
+in the working tree at eight threads. The first gave SIGNOFF FAIL on
+``record`` alone, the second on ``ir`` (2.68% of ``VDD`` at a bank), and the
+third, with ``--record``, SIGNOFF PASS. Area is sign-off's cell area, banks
+out.
+
 2. Figures of the routed design
 ===============================
 
@@ -233,5 +246,7 @@ Floorplan" measures. ``scripts/unit_placement.py`` draws them from each
 level's final DEF. ``make LEVEL=... layout-picture`` writes the routed
 pictures under ``build/`` at 0.1 and 0.4 um a pixel, and the small ones were
 copied here.
+``layout_jde4f.png`` and ``placement_jde4f.png`` show the final layout of
+``jde4f`` (commit a86d740) in the same way.
 ``eco_change.png`` is the area of the metal-only change of release 1.4 with
 its used cells and new nets highlighted.
