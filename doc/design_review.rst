@@ -470,3 +470,51 @@ A cover marked planned has not run yet.
      - low
      - No design change. The corner holds the fit sequencer alone (51%), not with the registers and ring node. The routed layout puts two thirds of the fit sequencer there (720 um2) and fills the corner to 46%. The rest of the fit sequencer stands west of it around the banks of lanes 2 and 3, and the registers and ring node spread south and west from the ring pins. The region table of the specification states this (section 15.4)
      - placement by unit of the build of 3a1650c of ``jde4``, with the corner's cell area by unit (run record "Four-Lane Floorplan"); setup +24.5 ps and no edge over capacity on that layout. The release layout of commit 0fde93c places none of the fit sequencer in the corner, which holds lane cells (33% of it), the registers and ring node (4%) and the timing unit (3%), with setup +15.1 ps (run record "Release 2.0")
+
+7. Review of the fast grade
+===========================
+
+The plan of the fast grade ``jde4f`` (specification, section 16) was
+reviewed against the requirements, the plan and the released tree in one
+round before its layout. The review worked the loop ring, the stream's
+accept and drop rule, the bank update, the fit's cycle counts and the CI
+time through the plan at 800 ps, and took the locked testbench at 800 ps
+for sound. The following table keeps each finding that held, numbered on
+from section 6. The first layout at 800 ps then showed that none of the
+planned registers was needed, so the fast grade adds none, and the rows
+give that outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 63
+     - ``phase_current``, T2, T3, T4 and the loop adder form a ring of four registers, which gives C[w] = S[w-3]. A register at the timing unit's input, on the TIE-to-loop path, makes C[w] = S[w-4], and the locked model fails the workload run from the first corrected slot
+     - high
+     - No register inside the ring. Its paths were to close by placing each lane's T4 beside the loop adder and recoding T2 and T3. At 800 ps the ring closes by sizing and placement alone, and the fast grade adds no register anywhere (specification, section 16.1)
+     - workload run with the loop on at 800 ps in sign-off's runs of ``jde4f`` (passes); loop ring at +18.9 ps at SS on the final layout (``make hop-paths``)
+   * - 64
+     - With ``m_axis_tready`` low in cycles 10 to 13 at full load, the interface's rule drops beat 13 alone. A two-entry skid buffer on a registered ready sees ready low in cycle 14 as well and drops beat 14, so ``CNT_OVERFLOW`` reads 2 and the locked testbench fails
+     - high
+     - No skid buffer and no deferred drop. The rule stays on the cycle's own ready, as in release 2.0, and its path meets 800 ps: +15.5 ps on the project's timer and sign-off's worst path of the final layout, into the stream's clock gate, at +17.6 ps. No directed test of the cycle in which ready rises was added, since the deferred drop was not built
+     - stream run of the locked testbench at 800 ps (passes); sign-off's setup check of ``jde4f``
+   * - 65
+     - "Not among the 100 worst" meant only above +39.7 ps on the project's timer. B2 was +31.7 ps at sign-off on ``jde`` at 1.125 GHz, about -57 ps if scaled to 800 ps, and the requirements fix it at one cycle. The interpolator into the TIE unit, lane 2's interpolator and the stream ports had no planned change, and a register between interpolator and TIE unit makes a carried record 21 cycles
+     - medium
+     - Every path was judged on the placed timing at 800 ps instead of by scaling. The first placement missed by 21.8 ps before repair and met by 36.1 ps after it, within the 40 ps at which RTL work stops, so B2 keeps its structure and no stage is added. The latency stays 17 cycles, seven under the bound (specification, section 16.1)
+     - placed and routed timing at SS (run record "Fast Grade: First Full Pass"): pattern bank B2 +22.1 ps, interpolator into TIE unit +22.3 ps; ``stream_latency_cycles`` 17 at 800 ps
+   * - 66
+     - The locked testbench checks that a write lands at the fourth ``clk_smp`` edge and counts the fit's busy span and end in cycles. A register in the fit's 17-cycle divider step makes each step 18 cycles and adds 128 cycles, so the ``fit`` run fails for good
+     - medium
+     - The fit sequencer, the register block, the mailbox and the slot and window flags keep their cycle counts. No register was added to them or elsewhere
+     - ``fit`` and ``ring`` runs of the locked testbench at 800 ps in sign-off's runs of ``jde4f`` (pass)
+   * - 67
+     - The project's equivalence proves the placed netlist, so CI at three levels places all three. Two levels took 992 s at release 2.0, so three in turn would take about 1,490 s, over the 20-minute aim
+     - medium
+     - ``make test`` runs the three levels side by side at four threads each, each into its own log, and fails if any fails
+     - ``.ci/run`` in a clean clone with an empty ``HOME``, the three levels side by side: 1,162 s on commit 19d2ccb with other jobs on the machine, and 841 s on commit bfd5d8f without them (tools README)
