@@ -99,9 +99,8 @@ built     = "build/views/jde4f/jde4f_FF.lib"
 # strap of the bump's rail under its 16 um pad, inside the die.
 [power]
 # The grid is judged at full load, so the window is the workload's carry
-# series. Every bank accumulates in every slot there, and its standard cells
-# draw 29.7 mW, against 25.9 mW over the steady interval, whose banks stand
-# still through the fit gap, and 26.9 mW over an advance run.
+# series, as for jde4. Every bank accumulates in every slot there, and the
+# block draws 114.8 mW with its banks at 800 ps.
 from_ns = "carry_start_ns"
 to_ns   = "carry_end_ns"
 sources.VDD = [
