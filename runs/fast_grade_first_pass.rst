@@ -107,6 +107,20 @@ Routed cells, without fill      10,092 um2         10,109 um2         10,082 um2
 Utilization with the banks      50.9%              52.9%              52.8%
 =============================== ================== ================== ==================
 
+Sign-off's whole run with ``--record`` on the final layout ended as
+follows.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+         setup/func/SS  0.01756 ns (at least 0), m_axis_tready to u_stream.clockgate$_4/ENA
+         hold/func/FF   0.013031 ns (at least 0), ring_in_data[24] to u_ring.mbox_wdata[24]$_DFFE_PP_/D
+   PASS  ir           2 of 2 items passed
+         drop/VDD  1.5276 % (at most 2.5), 10.7 mV at clkbuf_bank_g_lane_1__u_pattern_bank_u_ram_u_macro
+         drop/VSS  1.6211 % (at most 2.5), 11.3 mV at clkbuf_bank_g_lane_1__u_hist_bank_u_ram_u_macro
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS jde4f: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 The derivation leaves about one point under 54%, from the core margin and
 the half grid step that keeps the banks on track, as it left ``jde4``'s
 second layout at 53.3%. The die area of 24,306 um2 is the goal in
