@@ -85,3 +85,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_stream_latency_cycles"  # FIGURE stream_latency_cycles, worst over the runs that print it
 max = 24
+
+# Outline fixed at the fast grade's RTL freeze: 190.944 x 127.296 um, 1.5:1,
+# derived at 54% from the routed area of the first layout and routed at 52.8%.
+
+[[goal]]
+figure = "die_area_um2"
+max = 24307

@@ -173,14 +173,5 @@ sources.VSS = [
     ["M9", 165.296, 99.7], ["M9", 165.296, 103.2], ["M9", 165.296, 106.7], ["M9", 165.296, 110.2], ["M9", 165.296, 113.7],
 ]
 
-# ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# Outline fixed at the fast grade's RTL freeze: 190.944 x 127.296 um, 1.5:1,
-# derived at 54% from the routed area of the first layout and routed at
-# 52.8% with the bank straps (specification, section 16.3).
-
-[[goal]]
-figure = "die_area_um2"
-max = 24307
+# The outline, 190.944 x 127.296 um, is held by the die-area goal of the
+# locked limits (specification, section 16.3).
