@@ -210,7 +210,7 @@ PLACE_REPORT = cd $(JDE_ROOT) && JDE_SDC=$(FUNC_SDC) JDE_ODB=$(RESULTS_DIR)/$(1)
     || { tail -20 $(REPORTS_DIR)/$(2).log; exit 1; }
 
 .PHONY: place-report flow-check flow-check-faults flow-constraints flow-constraints-faults \
-    equivalence clock-check clock-check-faults stage-timing hop-paths layout-picture flow-clean
+    equivalence clock-check clock-check-faults stage-timing hop-paths slvt-by-unit layout-picture flow-clean
 
 place-report: place
 	$(call PLACE_REPORT,3_4_place_resized,placed)
@@ -374,6 +374,16 @@ hop-paths: $(RESULTS_DIR)/$(TIMING_STAGE).odb
 	    laypnr -threads $(THREADS) -exit scripts/hop_paths.tcl > $(REPORTS_DIR)/hop_paths_$(TIMING_STAGE).log 2>&1 \
 	    || { tail -20 $(REPORTS_DIR)/hop_paths_$(TIMING_STAGE).log; exit 1; }
 	@sed -n '/^corner/,$$p' $(REPORTS_DIR)/hop_paths_$(TIMING_STAGE).log
+
+# SLVT cells of a saved stage (TIMING_STAGE) by unit and origin, with the
+# worst endpoints of the paths through them, at the slow corner
+slvt-by-unit: $(RESULTS_DIR)/$(TIMING_STAGE).odb
+	cd $(JDE_ROOT) && JDE_CORNER=SS JDE_ODB=$< FLOW_HOME=$(FLOW_HOME) JDE_SDC=$(FUNC_SDC) \
+	    JDE_SYNTH_NETLIST=$(RESULTS_DIR)/1_2_yosys.v JDE_OUT=$(REPORTS_DIR)/slvt_by_unit_$(TIMING_STAGE).tsv \
+	    laypnr -threads $(THREADS) -exit scripts/slvt_by_unit.tcl > $(REPORTS_DIR)/slvt_by_unit_$(TIMING_STAGE).log 2>&1 \
+	    || { tail -20 $(REPORTS_DIR)/slvt_by_unit_$(TIMING_STAGE).log; exit 1; }
+	@grep '^slvt_by_unit: ' $(REPORTS_DIR)/slvt_by_unit_$(TIMING_STAGE).log
+	@column -t -s '	' $(REPORTS_DIR)/slvt_by_unit_$(TIMING_STAGE).tsv | cut -c1-160
 
 # Pictures of a saved stage (PICTURE_STAGE), in full and as a small copy,
 # made by OpenROAD off screen from the stage's DEF
