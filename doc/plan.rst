@@ -1617,6 +1617,18 @@ layout, taps, clock and hold buffers and spares included, take 10,092 um2,
 800 ps uses more SLVT cells than at 888.9 ps, 20.1% of all cells on the routed
 layout against 6.2% on ``jde4``, within the specification's 25%.
 
+Synthesis maps with both flavours at once and gives 30.6% SLVT at 800 ps
+(23.7% at 888.9 ps). The layout's repair does not try LVT before SLVT: it
+sizes every cell over both flavours together, for slack and area, and swaps
+the flavour in either direction. The timing-driven global placement takes
+the share to 19.7%, the repairs after placement and the tree hold it near
+20%. At ``jde4``, whose period is 88.9 ps longer, the repair at global route
+takes it from 11.6% to 6.2% (``make slvt-by-unit`` on each saved stage of the
+layouts of commit a86d740). Half of the SLVT cells of ``jde4f`` are in the
+interpolators, and 91% of those lie on paths with less than 80 ps of setup
+slack; the run record "Release 2.1" gives the table by unit with the
+endpoints.
+
 16.3 Outline
 ------------
 
@@ -1643,9 +1655,32 @@ Setup, SS / hold, FF            +20.0 / +13.1 ps   +17.6 / +13.0 ps
 =============================== ================== ==================
 
 The derived die area of 24,306 um2 routes at 52.8%, within the bar of 54.5%,
-and is the goal of ``signoff/jde4f.toml``. The derivation's own slack (the
-core margin and the half grid step for the banks) leaves it about one point
-under 54%, as it left ``jde4``'s second layout at 53.3%.
+and the locked limits of ``jde4f`` hold it as a goal of at most 24,307 um2.
+
+The derivation itself leaves the outline about one point under 54%, as it
+left ``jde4``'s second layout at 53.3%. It sizes the core at 54% (22,850 um2,
+123.42 um high), adds both core margins of 1.296 um and half of the banks'
+2.16 um grid step to the height, and takes the width as 1.5 times that
+height. Only the height snaps to the banks' grid, but the width carries the
+margins and the half step times 1.5, so the core comes out 3.22 um wider and
+0.51 um higher than the 54% core, 23,342 um2 in all. At the routed area that
+the derivation used this gives 52.86%, and the following table splits the
+1.14 points (``flow/config.mk``, outline formula).
+
+======================================================= ============= ============
+Cause                                                   Core area     Points of
+                                                        (um2)         utilization
+======================================================= ============= ============
+core margin, times 1.5 in the width (1.30 um)           160.6         0.37
+half grid step of the banks, times 1.5 in the width     200.8         0.46
+(1.62 um)
+width on the 0.432 um site grid (0.30 um)               37.3          0.09
+height: rounding (0.20 um) and the grid step at the     93.8          0.22
+core's top taking 0.31 um less than its allowance
+======================================================= ============= ============
+
+The formula stays as it is for ``jde4f``, because its outline is fixed at
+the RTL freeze and locked.
 
 16.4 Floorplan and clock
 ------------------------
