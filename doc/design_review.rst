@@ -517,4 +517,4 @@ give that outcome.
      - The project's equivalence proves the placed netlist, so CI at three levels places all three. Two levels took 992 s at release 2.0, so three in turn would take about 1,490 s, over the 20-minute aim
      - medium
      - ``make test`` runs the three levels side by side at four threads each, each into its own log, and fails if any fails
-     - ``.ci/run`` in a clean clone with an empty ``HOME``, the three levels side by side: 1,162 s on commit 19d2ccb with other jobs on the machine, and 841 s on commit bfd5d8f without them (tools README)
+     - ``.ci/run`` in a clean clone with an empty ``HOME``, the three levels side by side: 1,162 s on commit 19d2ccb with other jobs on the machine, 841 s on commit bfd5d8f without them, and 845 s on the release commit 199d107 of 2.1 beside its release build (tools README)
