@@ -6,30 +6,35 @@
 Gotland-JDE Integration Notes
 ==========================================
 
-Gotland-JDE is delivered as two flat ASAP7 macros of the same RTL. ``jde``
+Gotland-JDE is delivered as three flat ASAP7 macros of the same RTL. ``jde``
 has three edge lanes and six bank macros, and ``jde4`` has four lanes and
-eight banks, which time every edge at 4.5 GBd. The chip carries one engine
-for each input channel, and each macro has its own name, so one chip can
-hold both. Their ports, clocks, resets, modes and port budgets are the same.
+eight banks, which time every edge at 4.5 GBd, both at 1.125 GHz. ``jde4f``
+is the four-lane engine's fast grade at 1.25 GHz, which times every edge at
+5.0 GBd (section 12). The chip carries one engine for each input channel.
+Their ports, clocks, resets, modes and port budgets are the same. ``jde``
+has a module name of its own, so a chip can hold it beside either four-lane
+grade, but ``jde4`` and ``jde4f`` share the module name ``jde4``, so a chip
+holds one of the two grades, not both.
 
-These notes describe release 2.0 on the layouts of commit 133a7e8 at eight
-threads, on which sign-off's whole run with ``--record`` gave SIGNOFF PASS at
-both levels. Their timing, clock, drop and power figures come from that run,
-from the project's clock check and from ``make views-compare`` of the same
-layouts. Figures that these runs
-do not give come from ``make signoff`` of commit 3a1650c in a clean clone
-(run record "Four-Lane Derivative: First Full Pass") or from the run that
-each table names. Release 2.0 is not yet signed off, and its release build
-will give the final figures.
+These notes describe release 2.1. Its ``jde`` and ``jde4`` are the layouts of
+release 2.0, which the release build rebuilds byte for byte, so their
+figures are those of release 2.0: sign-off's whole run with ``--record`` on
+the layouts of commit 133a7e8 at eight threads, the project's clock check
+and ``make views-compare`` of the same layouts. Figures that these runs do
+not give come from ``make signoff`` of commit 3a1650c in a clean clone (run
+record "Four-Lane Derivative: First Full Pass") or from the run that each
+table names. Section 12 gives the figures of ``jde4f`` and names their run.
 The bank macros (``fakeregfile_128x64``) have a typical timing and power view
 only, so every figure that involves them is an estimate.
 
 1. Hand-off views
 =================
 
-``make views LEVEL=jde`` and ``make views LEVEL=jde4`` build every view of a
-level from the repository into ``build/views/LEVEL/``. The following table
-lists the views, with ``LEVEL`` standing for ``jde`` or ``jde4``.
+``make views LEVEL=jde``, ``LEVEL=jde4`` and ``LEVEL=jde4f`` build every view
+of a level from the repository into ``build/views/LEVEL/``. The following
+table lists the views, with ``LEVEL`` standing for ``jde``, ``jde4`` or
+``jde4f``. This section and sections 2 to 11 give ``jde`` and ``jde4``, and
+section 12 what differs at ``jde4f``.
 
 =================== ===================================== ========================================= ==============
 View                File in ``build/views/LEVEL/``        Built from                                Corner
@@ -280,18 +285,19 @@ interface specification, section 6.
 Each macro has four scan chains of mux-D flops (ASAP7 ``SDFH``), stitched by
 location after placement, the flops of each clock gate in one run.
 Stitching sets the lengths anew in every layout run. The following table
-gives them as stitched in the layouts of commit 3a1650c.
+gives them as stitched in the layouts of the release build of 2.1 (commit
+199d107), whose ``jde`` and ``jde4`` are the layouts of release 2.0.
 
-====== ================================= ============ ========= ========= ===================================
-Chain  Ports                             Clock        ``jde``   ``jde4``  Flops taken
-                                                      flops     flops
-====== ================================= ============ ========= ========= ===================================
-0      ``scan_in[0]``, ``scan_out[0]``   clk_smp      2,861     3,250     gates of the southern third of the
-                                                                          clk_smp flops
-1      ``scan_in[1]``, ``scan_out[1]``   clk_smp      2,677     3,225     gates of the middle third
-2      ``scan_in[2]``, ``scan_out[2]``   clk_smp      2,755     3,229     gates of the northern third
-3      ``scan_in[3]``, ``scan_out[3]``   clk_ring     135       135       every clk_ring flop
-====== ================================= ============ ========= ========= ===================================
+====== ================================= ============ ========= ========= ========= ===============================
+Chain  Ports                             Clock        ``jde``   ``jde4``  ``jde4f`` Flops taken
+                                                      flops     flops     flops
+====== ================================= ============ ========= ========= ========= ===============================
+0      ``scan_in[0]``, ``scan_out[0]``   clk_smp      2,787     3,238     3,246     gates of the southern third of
+                                                                                    the clk_smp flops
+1      ``scan_in[1]``, ``scan_out[1]``   clk_smp      2,792     3,296     3,228     gates of the middle third
+2      ``scan_in[2]``, ``scan_out[2]``   clk_smp      2,719     3,175     3,235     gates of the northern third
+3      ``scan_in[3]``, ``scan_out[3]``   clk_ring     135       135       135       every clk_ring flop
+====== ================================= ============ ========= ========= ========= ===============================
 
 Each chain visits the clock gates of its band in rows of alternate
 direction, east first, taking each gate's flops from the one nearest the
@@ -307,9 +313,10 @@ In the shift mode ``scan_en`` is high and both clocks run at 10 ns. Every
 clock gate takes ``scan_en`` on its test enable, so every flop is clocked
 during shift. Capture has no mode of its own. With ``scan_en`` low, the
 functional mode times every capture path at 888.9 ps, shorter than the
-tester's period. The project's shift simulation of the routed netlists
-passed every bit through every chain, 8,428 of 8,428 scan flops on ``jde``
-and 9,839 of 9,839 on ``jde4``.
+tester's period (800 ps at ``jde4f``). The project's shift simulation of
+the routed netlists of the release build passed every bit through every
+chain, 8,433 of 8,433 scan flops on ``jde`` and 9,844 of 9,844 on ``jde4``
+and on ``jde4f``.
 
 7. Supply, bumps and power
 ==========================
@@ -464,27 +471,31 @@ while jitter advances the edges by at most 1 UI over any span, with
 10. Differences between the levels and from release 1.4
 =======================================================
 
-The two macros have the same ports and registers. The following table gives
-what differs between them at the ports, at the registers and in the
+The three macros have the same ports and registers. The following table
+gives what differs between them at the ports, at the registers and in the
 layout.
 
-=================================== ============================= =================================
-Item                                ``jde``                       ``jde4``
-=================================== ============================= =================================
-Macro and Liberty cell              ``jde``                       ``jde4``
-Edge lanes and bank macros          3 and 6                       4 and 8
-``ID`` reset value                  0x4A444503                    0x4A444504
-Stream slot 3 (data bits 63 to 48,  always empty, tied to 0       lane 3
+=================================== ======================= ======================= =======================
+Item                                ``jde``                 ``jde4``                ``jde4f``
+=================================== ======================= ======================= =======================
+Macro and Liberty cell              ``jde``                 ``jde4``                ``jde4``
+View files and Liberty libraries    ``jde*``                ``jde4*``               ``jde4f*``
+``clk_smp``                         1.125 GHz               1.125 GHz               1.25 GHz
+Edge lanes and bank macros          3 and 6                 4 and 8                 4 and 8
+``ID`` reset value                  0x4A444503              0x4A444504              0x4A444504
+Stream slot 3 (data bits 63 to 48,  always empty, tied to 0 lane 3                  lane 3
 keep bits 7 and 6)
-Bank words at 0xB00 to 0xBFF and    not built, access refused     pattern and histogram bank of
-0xF00 to 0xFFF                      and ``STATUS[3]`` set         lane 3
-Outline                             174.96 x 116.64 um            188.784 x 125.856 um
-Pin positions                       section 2                     section 2, same edges and layers
-``clk_smp`` insertion, SS           271.5 ps                      293.0 ps
-M9 supply straps a rail             27                            29
-Bumps, ``VDD`` and ``VSS``          12 and 12                     14 and 13
-Scan flops                          8,428                         9,839
-=================================== ============================= =================================
+Bank words at 0xB00 to 0xBFF and    not built, access       pattern and histogram   pattern and histogram
+0xF00 to 0xFFF                      refused and             bank of lane 3          bank of lane 3
+                                    ``STATUS[3]`` set
+Outline (um)                        174.96 x 116.64         188.784 x 125.856       190.944 x 127.296
+Pin positions                       section 2               section 2, same edges   section 12.4, same
+                                                            and layers              edges and layers
+``clk_smp`` insertion, SS           271.5 ps                293.0 ps                298.1 ps
+M9 supply straps a rail             27 on 6.4 um            29 on 6.4 um            31 and 32 on 6.0 um
+Bumps, ``VDD`` and ``VSS``          12 and 12               14 and 13               14 and 13
+Scan flops                          8,433                   9,844                   9,844
+=================================== ======================= ======================= =======================
 
 With four records a slot, the tracking loop of ``jde4`` settles only with
 ``LOOP_GAIN`` of 5 or more (specification, section 5.1).
@@ -528,3 +539,237 @@ release 1.4 a write that sets ``RUN`` earlier is refused: ``RUN`` stays clear
 and ``STATUS[4]`` is set, although the frame is acknowledged. Software that
 cannot poll first reads ``CTRL`` or ``STATUS`` after the write and sets
 ``RUN`` again once the fit has ended.
+
+12. Fast grade ``jde4f``
+========================
+
+``jde4f`` is the four-lane engine closed at 1.25 GHz. It is the RTL of
+release 2.0 under the top module ``jde4``, on its own outline and supply
+grid, and behaves at its ports as ``jde4`` does (specification, section 16).
+The figures of this section come from the release build of ``jde4f`` at
+commit 199d107: sign-off's whole run (``make signoff``), the project's clock
+and power checks and ``make views-compare`` of the same layout. The bank
+macros have a typical view only, so every figure that involves them is an
+estimate.
+
+12.1 Macro name
+---------------
+
+``jde4`` and ``jde4f`` share the module name ``jde4``. The LEF macro, the
+Liberty cell and the netlist module of the fast grade are all named
+``jde4``, and only the file names (``jde4f.lef``, ``jde4f_SS.lib`` and so
+on) and the Liberty library names (``jde4f_SS``, ``jde4f_FF``) carry the
+grade. A chip therefore holds one grade of the four-lane engine or the
+other, not both. ``ID`` reads 0x4A444504 at both grades. ``jde`` has a name
+of its own and may stand beside either grade.
+
+12.2 Clock, rates and latency
+-----------------------------
+
+``clk_smp`` runs at 1.25 GHz (800 ps) from an ADC of 20 GS/s, sixteen
+samples a cycle. ``clk_ring`` stays at 100 MHz, and in the shift mode both
+clocks run at 10 ns, as at the other levels. At one timed edge per lane and
+cycle and 4 to 16 samples per UI the fast grade covers 1.25 to 5.0 GBd, and
+it times every edge of an NRZ signal with an edge in every UI at 5.0 GBd
+(four samples per UI) under the same jitter condition as ``jde4`` at
+4.5 GBd (section 9).
+
+The pipeline and every cycle count are those of ``jde4``. A record leaves
+16 cycles after the word that holds its edge, and a carried one 17 (13.6 ns
+at 800 ps, against 15.1 ns at ``jde4``), within the bound of 24 cycles. The
+software sequence of section 11 holds unchanged. Cycle counts that software
+waits out (the 128-cycle clear pass, the 32 cycles after ``RUN`` is cleared,
+up to 3,568 cycles of a fit) are shorter in time by the ratio of the
+periods, 0.9. The scan chains are given in section 6.
+
+12.3 Hand-off views
+-------------------
+
+``make views LEVEL=jde4f`` builds the views of section 1 from the routed
+layout into ``build/views/jde4f/``: ``jde4f.gds``, ``jde4f.lef``,
+``jde4f_SS.lib`` and ``jde4f_FF.lib``, ``jde4f.v`` and ``jde4f_supply.v``,
+``jde4f_SS.spef``, ``jde4f_TT.spef`` and ``jde4f_FF.spef``, and
+``jde4f_func.sdc`` and ``jde4f_shift.sdc``, which hold the 800 ps period as
+a number. The LEF and the two Liberty files are committed in ``views/`` as
+well, and sign-off checks that they equal the built ones. Each model is
+written in a session of its own with one corner loaded, from the functional
+constraints without their driving cells, as at the other levels.
+
+``make signoff`` compares the models with flat timing of the routed netlist
+(section 1). On the release build the comparison passed within 0.6 ps at
+every port and 0.6 ps on every clock latency.
+
+12.4 Outline and pins
+---------------------
+
+The outline is 190.944 x 127.296 um (24,306 um2), a 1.5:1 rectangle derived
+once at 54% of its routed area and the banks, and routed at 52.8%. It is held
+by the die-area goal of the locked limits. Every pin keeps the edge, layer
+and order of ``jde4``, spread over the larger outline. The following table
+gives the pins, in um from the south-west corner.
+
+======================================= ======= ======= ==============================
+Pins                                    Edge    Layer   ``jde4f``
+======================================= ======= ======= ==============================
+``smp_data[159:0]``                     south   M5      x 3.9 to 187.1
+``smp_valid``                           south   M5      x 95.5
+``clk_smp``                             west    M4      y 2.0
+``rst_smp_n``                           west    M4      y 9.6
+``scan_en``                             west    M4      y 18.0
+``scan_in[3:0]``, ``scan_out[3:0]``     west    M4      y 26.4 to 85.5
+``m_axis_*``                            east    M4      y 42.7 to 84.6
+``clk_ring``                            north   M5      x 126.8
+``rst_ring_n``                          north   M5      x 127.4
+``ring_node_id[3:0]``                   north   M5      x 128.0 to 129.7
+``ring_in_*``, ``ring_out_*``           north   M5      x 130.2 to 187.4
+``VDD``                                 core    M9      31 straps at x 6.296 + 6.0 k
+``VSS``                                 core    M9      32 straps at x 3.296 + 6.0 k
+======================================= ======= ======= ==============================
+
+The M9 straps are 2 um wide and run from y 1.341 to 125.289 um. They stand
+on a 6.0 um pitch, against 6.4 um at ``jde`` and ``jde4``, so a chip grid
+that joins them from above must follow that pitch.
+
+12.5 Clocks
+-----------
+
+The following table gives the arrivals from each clock pin at SS, TT and
+FF, as in section 3: latest and earliest from the project's clock check with
+the 5% derates, means from sign-off's port register check.
+
+======== ============ ============ ============ ============
+Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring``
+         latest (ps)  earliest     mean (ps)    mean (ps)
+                      (ps)
+======== ============ ============ ============ ============
+SS       298.1        230.7        260.1        92.0
+TT       230.4        174.7        201.1        70.1
+FF       193.1        143.0        168.7        58.2
+======== ============ ============ ============ ============
+
+The late arrivals at every ``clk_smp`` sink spread 30.0 ps at SS, and the
+port registers lie within 13.4 ps of the mean at every corner, against
+sign-off's limit of 40 ps at this period. The mean at SS lies 8.9 ps later
+than at ``jde4``. The timing models carry the latencies below, read as in
+section 3 through the ``BUFx8`` that drives the pin.
+
+======== ============ ============ ============ ============ ============
+Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring`` ``clk_ring``
+         min (ps)     max (ps)     flat mean    min (ps)     max (ps)
+                                   (ps)
+======== ============ ============ ============ ============ ============
+SS       245.7        286.3        260.9        89.1         97.8
+FF       152.5        186.3        169.2        55.9         64.2
+======== ============ ============ ============ ============ ============
+
+12.6 Port budgets
+-----------------
+
+The budgets keep their meaning and their values in time: the time outside
+the macro, from the clock edge at the macro's mean arrival (section 4). At
+800 ps the macro's side of the sample and stream ports is 89 ps shorter than
+at 1.125 GHz. The following table gives them in ns for the functional mode.
+
+=========================================== ===== =========== =========== =========== ================
+Ports                                       Dir   Clock       Max (ns)    Min (ns)    Left inside the
+                                                                                      cycle (ns)
+=========================================== ===== =========== =========== =========== ================
+``smp_data``, ``smp_valid``                 in    clk_smp     0.36        0           0.44
+``m_axis_tready``                           in    clk_smp     0.45        0           0.35
+``m_axis_tdata``, ``_tkeep``, ``_tvalid``,  out   clk_smp     0.45        0           0.35
+``_tlast``, ``_tuser``
+``ring_in_*``, ``ring_node_id``             in    clk_ring    4.5         0           5.5
+``ring_out_*``                              out   clk_ring    4.5         0           5.5
+``scan_en``, ``scan_in[2:0]``,              both  clk_smp     4.5         0           shift mode, 10 ns
+``scan_out[2:0]``
+``scan_in[3]``, ``scan_out[3]``             both  clk_ring    4.5         0           shift mode, 10 ns
+``rst_smp_n``, ``rst_ring_n``               in    own clock   0           0           one ``clk_smp``
+                                                                                      period inside
+=========================================== ===== =========== =========== =========== ================
+
+The macro's side is timed with the same 27 ps of setup and 8 ps of hold
+uncertainty, 5% derates, input drivers and output loads as at the other
+levels. The following table gives the worst slack of the macro alone in
+sign-off's run, the same in both modes for hold.
+
+========== ============== ============== ============== ==============
+Level      Setup, SS      Hold, SS       Hold, TT       Hold, FF
+========== ============== ============== ============== ==============
+``jde4f``  +17.6 ps       +32.6 ps       +20.2 ps       +13.0 ps
+========== ============== ============== ============== ==============
+
+The worst setup path runs from ``m_axis_tready`` into the stream's clock
+gate, so the consumer's ``tready`` is the port with the least room.
+
+12.7 Supply, bumps and drop
+---------------------------
+
+The grid is that of ``jde4`` with two changes (specification, section
+16.5): the M8 and M9 straps stand on 6.0 um, and each bank macro gets four
+M5 straps of each rail on a 1.8 um pitch over its inside, clear of its pin
+edge and tied to M6, because a bank fed only by the one or two M5 straps of
+the core pitch that cross it dropped 2.68% of ``VDD`` at 3.35 mW. The chip
+feeds the M9 straps at assumed bump sites of the same pitch as at the other
+levels, nine columns centred on the width and the last of three rows
+20.64 um from the north edge. ``VDD`` has 14 bumps and 165 feed points,
+``VSS`` 13 bumps and 160 points, five 3.5 um apart on every strap of the
+pad's rail that lies wholly under its 16 um pad. No pad overhangs the die.
+
+========== ================================================ ================================================
+Row y (um) ``VDD`` bumps, x (um)                            ``VSS`` bumps, x (um)
+========== ================================================ ================================================
+30.656     9.072, 52.272, 95.472, 138.672, 181.872          30.672, 73.872, 117.072, 160.272
+68.656     30.672, 73.872, 117.072, 160.272                 9.072, 52.272, 95.472, 138.672, 181.872
+106.656    9.072, 52.272, 95.472, 138.672, 181.872          30.672, 73.872, 117.072, 160.272
+========== ================================================ ================================================
+
+The drop is taken at full load, at sign-off's power over the workload's
+carry series, with each bank at its Liberty power and the 3.35 mW that the
+specification sets at this clock (the 3 mW of the other levels scaled to
+the clock). The following table gives the drop of each rail in the macro
+and the share of the 2.5% that it leaves to the chip's grid, from its bumps
+to the macro's pins.
+
+========== ==================== ===================================== ============================
+Rail       Drop in the macro    Worst place                           Left to the chip
+========== ==================== ===================================== ============================
+VDD        1.53% (10.7 mV)      clock buffer of lane 1's pattern      0.97 points (about 6.8 mV)
+                                bank (41.1, 123.7)
+VSS        1.62% (11.3 mV)      clock buffer of lane 1's histogram    0.88 points (about 6.2 mV)
+                                bank (53.9, 123.4)
+========== ==================== ===================================== ============================
+
+The worst drop of both rails lies in the bank row, by the top bump row. The
+fast grade leaves the chip more of the 2.5% than ``jde4`` (0.22 and 0.20
+points), because of the bank straps.
+
+12.8 Power
+----------
+
+The following table gives the power of the fast grade at 1.25 GHz. The
+standard-cell rows come from the project's power check on the routed
+netlist with the TT Liberty and the hand-off views' TT parasitics, 10,000
+cycles a phase, and the last rows from sign-off's power over the carry
+series. The bank figures come from the typical-only bank view and are
+estimates.
+
+============================================ =============== ====================================
+Figure                                       ``jde4f`` (mW)  Run
+============================================ =============== ====================================
+Standard cells, pattern, full load           34.903          own power check
+Standard cells, pattern, quarter load        15.075          own power check
+Standard cells, pseudo-random NRZ, full      31.534          own power check
+Standard cells, pseudo-random NRZ, quarter   13.148          own power check
+Standard cells, pseudo-random PAM4, full     38.960          own power check
+Standard cells, pseudo-random PAM4, quarter  15.839          own power check
+Standard cells, idle (valid low, ring on)    1.126           own power check
+Bank macros, pattern, full load              54.886          own power check, estimate
+Carry series, in all                         114.822         sign-off
+Carry series, standard cells                 33.116          sign-off
+Carry series, bank macros                    81.706          sign-off, estimate
+============================================ =============== ====================================
+
+Quarter load is at most 43.2% of full load and idle at most 3.6%, on all
+three workloads. Standard-cell power at full load on the pattern workload
+is 13.4% over the 30.771 mW of ``jde4`` in section 7.3, against 11.1% from
+the clock alone.
