@@ -32,9 +32,11 @@ at 1.25 GHz, a speed grade of the same macro, and a chip takes one grade of
 ========= ================ ========= ======= ========== ================================================
 Level     Top and macro    LANES     Banks   clk_smp    Releases
 ========= ================ ========= ======= ========== ================================================
-``jde``   ``jde``          3         6       1.125 GHz  signed off in 1.4, laid out again in 2.0
-``jde4``  ``jde4``         4         8       1.125 GHz  new in 2.0, the four-lane derivative (section 15)
-``jde4f`` ``jde4``         4         8       1.25 GHz   to come in 2.1, the fast grade (section 16)
+``jde``   ``jde``          3         6       1.125 GHz  signed off in 1.4, laid out again in 2.0, kept in
+                                                        2.1
+``jde4``  ``jde4``         4         8       1.125 GHz  new in 2.0, the four-lane derivative (section
+                                                        15), kept in 2.1
+``jde4f`` ``jde4``         4         8       1.25 GHz   new in 2.1, the fast grade (section 16)
 ========= ================ ========= ======= ========== ================================================
 
 The first synthesis at full size gave 66,147 cells for four lanes and 52,191

@@ -109,3 +109,21 @@ die narrower than 188.8 um the pads of the outer columns overhang the side
 edges. The feed rule of section 2 then takes only the straps inside the die
 under them. The feed points are written from the final DEF of ``jde4`` as
 for ``jde``, and section 3 gives its drop.
+
+5. Fast grade
+=============
+
+The fast grade ``jde4f`` keeps the layers, widths and via rules of section
+1 with two changes, both settings of its own level (``flow/jde4f.mk``): the
+M8 and M9 straps stand on a 6.0 um pitch (``PDN_TOP_PITCH_UM``), and the
+grid of the bank macros adds M5 straps of each rail, 0.12 um wide on a
+1.8 um pitch, over the inside of each bank, clear of its pin edge and tied
+to M6 (``PDN_BANK_M5_PITCH_UM``). With the M5 straps of the core pitch alone
+a bank at 3.35 mW dropped 2.68% of ``VDD``, 13 mV of it between the grid
+and the bank (specification, section 16.5). Its bump sites keep the pitch of
+section 2 in nine columns centred on its 190.944 um width and three rows,
+the last 20.64 um from the north edge; no pad overhangs the die. The feed
+points are written from its final DEF by the same script (165 on ``VDD``,
+160 on ``VSS``). On the release build of 2.1 the drop is 1.53% on ``VDD``
+and 1.62% on ``VSS`` at the workload's carry series (integration notes,
+section 12.7).
