@@ -86,6 +86,12 @@ Fast grade, derived outline     sign-off      +20.9     0         +13.0     0   
 (d548328)
 Fast grade, bank straps on the  sign-off      +17.6     0         +13.0     0          0       9,987
 derived outline (a86d740)
+Three lanes, release build of   sign-off      +20.1     0         +13.0     0          0       8,101
+2.1 (199d107)
+Four lanes, release build of    sign-off      +15.1     0         +13.0     0          0       9,929
+2.1 (199d107)
+Fast grade, release build of    sign-off      +17.6     0         +13.0     0          0       9,987
+2.1 (199d107)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The combined rows and the release rows are the record "Release 2.0". The
@@ -204,6 +210,12 @@ in the working tree at eight threads. The first gave SIGNOFF FAIL on
 third, with ``--record``, SIGNOFF PASS. Area is sign-off's cell area, banks
 out.
 
+The three release rows of 2.1 are the record "Release 2.1": ``make signoff``
+of commit 199d107 from an empty build folder in a clean clone, with the lock
+beside it, at eight threads. Their layouts equal those of release 2.0
+(``jde``, ``jde4``) and of commit a86d740 (``jde4f``) byte for byte, so
+their figures are those rows' figures.
+
 2. Figures of the routed design
 ===============================
 
@@ -247,6 +259,7 @@ level's final DEF. ``make LEVEL=... layout-picture`` writes the routed
 pictures under ``build/`` at 0.1 and 0.4 um a pixel, and the small ones were
 copied here.
 ``layout_jde4f.png`` and ``placement_jde4f.png`` show the final layout of
-``jde4f`` (commit a86d740) in the same way.
+``jde4f`` (commit a86d740) in the same way, which is also the layout of the
+release build of 2.1.
 ``eco_change.png`` is the area of the metal-only change of release 1.4 with
 its used cells and new nets highlighted.
