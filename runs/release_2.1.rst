@@ -334,7 +334,10 @@ into the stream's clock gate. On the port path the constraints' helper took
 another reference register for the budget in the timer's session, whose
 clock arrives 3.9 ps later, and the timer's own extraction put 3.4 ps more
 on the data path and 2.9 ps less on the capture clock. The figures rank the
-endpoints; sign-off's slacks are those of section 3.
+endpoints; sign-off's slacks are those of section 3. The report stops with a
+failure on a synthesized netlist that it cannot read or that holds no
+cell, and on a cell of no known unit or kind; the first two were tried on
+this layout and failed as they must.
 
 The clock tree takes 830 SLVT cells at ``jde4f`` and 849 at ``jde4``, since
 its buffers are SLVT by the flow's settings, about one point of each share.
