@@ -88,7 +88,9 @@ done             matches                        result delivered, mailbox idle  
 done             does not match                 result discarded, frame starts       low
 ================ ============================== ==================================== ===================
 
-The host therefore repeats a frame until it returns with ``ack`` high. A read
+A frame that is ignored or starts an access is forwarded with its data
+unchanged. The host therefore repeats a frame until it returns with ``ack``
+high. Only one host may have accesses to the engine outstanding. A read
 returns its data in ``ring_out_data``. A write returns its own data. The
 mailbox is busy from the start of an access until the ``clk_smp`` side has
 answered and the handshake has returned to zero. An access that is never
@@ -109,8 +111,8 @@ Address Name             Type  Fields                                           
 ======= ================ ===== ======================================================================= =============
 0x000   ID               RO    [31:8] 0x4A4445, [3:0] LANES                                            see below
 0x001   CTRL             RW    [0] RUN, [1] PAM4, [2] LOOP_EN                                          0
-0x002   STATUS           RO    [0] running, [1] fit busy, [2] clear pass busy, [3] bank access denied, 0
-                               [4] RUN refused
+0x002   STATUS           RO    [0] running (from slot 0 until RUN is cleared), [1] fit busy,           0
+                               [2] clear pass busy, [3] bank access denied, [4] RUN refused
 0x003   THRESH_LOW       RW    [9:0] T0, [25:16] T1 (signed)                                           0
 0x004   THRESH_HIGH      RW    [9:0] T2 (signed), [19:16] DIST                                         0x0002_0000
 0x005   UPS              RW    [23:0] UI per sample, Q0.24                                             0x0040_0000
@@ -159,7 +161,8 @@ next run. A write while acquisition is stopped takes effect one edge after it
 lands, and the ``PAM4`` and ``LOOP_EN`` of a ``CTRL`` write at the edge at
 which it lands. ``RUN`` itself is not staged, and the words taken up to and
 including the edge at which the clearing write lands belong to the run (plan,
-section 3.1).
+section 3.1). A ``CTRL`` write with ``RUN`` = 1 while ``RUN`` is set does not
+restart the run.
 
 Release 1.1 took the thresholds and ``DIST`` at slot 0 and ``PHASE_INIT`` in
 cycle 10 of slot 0, so a write that landed after the write that set ``RUN``

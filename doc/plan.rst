@@ -88,10 +88,12 @@ cycle. The slot number modulo 65,536 is the word stamp. At slot 0 the phase
 accumulator loads ``PHASE_INIT``, the counters ``CNT_*`` clear, and all word
 history is taken as invalid, so the words before slot 0 are never used.
 Clearing ``RUN`` stops acquisition at once: no crossing is looked for in later
-words, and a window in progress is abandoned without a fit. The words taken
-before the clock edge at which the clearing write lands, and the word taken at
-that edge, belong to the run, and their crossings, their records and the fit
-of a window that ended before the stop complete with the settings of the run.
+words, and they count as invalid words for the crossings and symbols of the
+run's last words, and a window in progress is abandoned without a fit. The
+words taken before the clock edge at which the clearing write lands, and the
+word taken at that edge, belong to the run, and their crossings, their
+records and the fit of a window that ended before the stop complete with the
+settings of the run.
 Settings written in the clearing ``CTRL`` write itself (``PAM4``, ``LOOP_EN``)
 or after it apply from the next run. A window abandoned this way leaves its
 partial sums in the banks, and the next run's first window adds to them, so
@@ -429,8 +431,9 @@ slot of its ``WINDOW`` -th valid word. The first window starts at slot 0.
 After a window ends at slot *e*, a gap of 8,192 slots follows, in which the
 fit runs, and the next window starts at slot *e* + 8,193. Records of slots in
 the gap are timed and streamed but not accumulated. A crossing carried out of
-slot *e* is accumulated in the window. ``WINDOW`` = 0 disables windows: no
-record is accumulated and no beat has ``tlast``.
+slot *e* is accumulated in the window. A crossing carried out of the gap's
+last slot belongs to the gap and is not accumulated. ``WINDOW`` = 0 disables
+windows: no record is accumulated and no beat has ``tlast``.
 
 7.2 Bank words
 --------------
@@ -512,10 +515,9 @@ has been written, and ends within the 8,192-slot gap (at most 3,568 cycles
 after the window's last slot, section 13.2). It copies the run's ``PAM4``, ``HIST_SHIFT``
 and ``TAIL_MIN`` at the window's last slot and keeps them while it runs. It
 owns the banks while it runs, and ``STATUS[1]`` reads 1 until it ends.
-``STATUS[1]`` rises 6 cycles after the window's last slot, at the start of
-the 32-slot wait, and falls when the results are out (3,552 cycles after the
-last slot for the one-word windows of the testbench's interlock cases). Its
-steps are the following.
+A ``STATUS`` read returns ``STATUS[1]`` = 1 when it lands 6 to 3,540 + 4H
+cycles after the window's last slot (3,552 at H = 3), and 0 from the next
+cycle, when the results are out. Its steps are the following.
 
 8.1 Pattern merge
 -----------------
