@@ -154,6 +154,7 @@ module jde_tb;
   bit             traffic_on     = 1'b0;
   bit             hold_idle_word = 1'b0;
   longint         valid_until    = -1;
+  longint         stop_last_slot = -1;
   bit             start_request  = 1'b0;
   bit             stop_request   = 1'b0;
   bit             model_active   = 1'b0;
@@ -1503,7 +1504,7 @@ module jde_tb;
       int s_before;
       int s_after;
 
-      watchdog_us = 320.0;
+      watchdog_us = 360.0;
       power_up(1'b0);
 
       wave.pam4   = 1'b1;
@@ -1619,6 +1620,43 @@ module jde_tb;
       // another write.
       settings_trial("settings 1, stop after the last record", 1'b0, '{1, 8, 3, 6});
       settings_trial("settings 2, stop with words in flight", 1'b1, '{2, 7, 4, 5});
+
+      // Stops with a crossing carried out of the last running slot
+      stop_carried = 0;
+      for (int trial = 0; trial < 4; trial++)
+        stop_carry_trial($sformatf("stop carry %0d", trial + 1), 1'(trial % 2));
+      $display("stop carry: %0d records carried out of the last running slot", stop_carried);
+      expect_true("stop carry: too few records carried out of the last running slot", stop_carried >= 3);
+    endtask
+
+    // A crossing carried out of the last running slot is timed in the next
+    // slot against the phase of its own word (specification, section 5.2).
+    // A square wave with an edge every 3 samples (4 at three lanes) carries a
+    // crossing out of every slot, and the rate of 5 samples per UI makes a
+    // slot's phase step 3.2 UI, so the phase of the slot before gives another
+    // TIE.
+    int stop_carried = 0;
+
+    task automatic stop_carry_trial(string where, bit loop_en);
+      smp_reset_pulse(4);
+      nrz_setup((LANES == 4) ? 3.0 : 4.0, SOURCE_CLOCK);
+      set_rate(5.0);
+      wave.start = 0.25 + 0.5 * rng.uniform();
+      wave.rise  = 1.0;
+      wave.rj    = 0.0;
+      wave.pj    = 0.0;
+      wave.noise = 0.0;
+      cfg.distance     = 1;
+      cfg.loop_en      = loop_en;
+      cfg.loop_gain    = 4;
+      cfg.hist_shift   = 3;
+      cfg.window_words = 60000;
+      run_start(0.0);
+      wait_slot(200 + rng.below(100));
+      stop_in_flight(where, 1'b0, loop_en, 0);
+      foreach (recent_records[i])
+        if (recent_records[i].prev && recent_records[i].slot == stop_last_slot + 1)
+          stop_carried++;
     endtask
 
     // clk_smp edges from the clk_ring edge at which the node takes a frame to
@@ -1674,6 +1712,7 @@ module jde_tb;
       @(posedge clk_ring);
       last_slot   = (clk_smp ? slots_pushed - 1 : slots_pushed - 2) + WRITE_EDGES - lag;
       valid_until = last_slot;
+      stop_last_slot = last_slot;
       @(negedge clk_ring);
       ring_idle();
       repeat (30)
