@@ -292,9 +292,12 @@ module jde_timing #(
   // Reference phase
   // --------------------------------------------------------------------------
 
-  // P[w] in cycle D + 7 of slot w
+  // P[w] in cycle D + 7 of slot w. The pair advances once more in the slot
+  // after the last running slot, so that a crossing carried out of that slot
+  // reads P[E] of its own word as the previous phase (specification, section
+  // 5.2). Only that carried crossing reads the pair in the slot after the run.
   wire        phase_load    = first_delay[6];
-  wire        phase_advance = run_delay[6];
+  wire        phase_advance = run_delay[6] | run_delay[7];
   wire [31:0] phase_base    = phase_current + {3'd0, phase_step, 4'd0};
 
   // Phase sums for a carry of 0, 1 and 2
