@@ -1064,8 +1064,12 @@ sample 15 with their valid bits, which a clamped index reads.
 
 The record stage counts the word stamp itself. The count is cleared with
 slot 0 of a run and advances with each running slot, ten cycles behind the
-slot flags of the detector. The slot after the last running slot reads the last stamp
-plus one, which a crossing carried out of the last slot needs.
+slot flags of the detector. The slot after the last running slot reads the
+last stamp plus one, which a crossing carried out of the last slot needs. For
+the same crossing the timing unit's pair of reference phases, ``P[w]`` and
+``P[w-1]``, advances with every running slot and once more in the slot after
+the last running slot *E*, so that the carried crossing reads ``P[E]``, the
+phase of its own word (section 5.2).
 
 14.3 Clock gates and holding registers
 --------------------------------------
