@@ -13,6 +13,11 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 set hold_target  [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}]
 set hold_aim     [expr {$hold_target + 1}]
 set setup_target 0.0
+# Setup repair aims at the release aim of +15 ps at SS and 2 ps past it, as
+# hold does, since this stage's timer read the slow corner up to 0.9 ps better
+# than sign-off on the layouts of release 2.2. Ends under the aim are repaired
+# where resizing and buffering can, but only a miss of the target fails.
+set setup_aim    17.0
 set allow_miss   [expr {[info exists ::env(ECO_ALLOW_MISS)] && [string is true -strict $::env(ECO_ALLOW_MISS)]}]
 set delay_cell   $::env(ECO_DELAY_CELL)
 set routed_odb   $::env(RESULTS_DIR)/5_route.odb
@@ -138,8 +143,8 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner ${wires}_extracted.spef
 }
 
-set before [corner_timing $hold_target $setup_target]
-print_timing "routed layout" $before $hold_target $setup_target
+set before [corner_timing $hold_target $setup_aim]
+print_timing "routed layout" $before $hold_target $setup_aim
 
 set hold_missed  [all_ends $before hold_ends]
 set setup_missed [all_ends $before setup_ends]
@@ -163,10 +168,10 @@ proc summary_table {channel before after} {
 if {![llength $hold_missed] && ![llength $setup_missed]} {
     file copy -force $routed_odb $result_odb
     set summary [open $summary_file w]
-    puts $summary "ECO of [file tail $routed_odb], hold target $hold_target ps (margin $hold_margin ps), setup target $setup_target ps"
+    puts $summary "ECO of [file tail $routed_odb], hold target $hold_target ps (margin $hold_margin ps), setup target $setup_target ps, aim $setup_aim ps"
     puts $summary ""
     summary_table $summary $before $before
-    puts $summary "no end under either target, layout unchanged"
+    puts $summary "no end under the hold target or the setup aim, layout unchanged"
     puts $summary "run time                  [expr {[clock seconds] - $started}] s"
     puts $summary "PASS"
     close $summary
@@ -306,7 +311,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # that meet it, which took 893 cells for 55 ends on a layout that the
     # flow had repaired to 13 ps.
     if {[llength $setup_ends]} {
-        repair_timing -setup -setup_margin $setup_target -skip_cell_moves -skip_last_gasp -verbose
+        repair_timing -setup -setup_margin $setup_aim -skip_cell_moves -skip_last_gasp -verbose
     }
     if {[llength $hold_ends]} {
         repair_timing -hold -hold_margin $hold_aim -hold_missed_only -skip_cell_moves -verbose
@@ -400,7 +405,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set touched [dict merge $touched $round_nets]
     if {![dict size $round_nets]} {
         global_route -end_incremental
-        lappend round_log "round $round: [llength $hold_ends] hold and [llength $setup_ends] setup ends under target, nothing changed"
+        lappend round_log "round $round: [llength $hold_ends] hold and [llength $setup_ends] setup ends under aim, nothing changed"
         break
     }
 
@@ -468,9 +473,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     extract_wires $wires
-    set timing [corner_timing $hold_target $setup_target]
-    print_timing "after round $round" $timing $hold_target $setup_target
-    lappend round_log [format "round %d: %d hold and %d setup ends under target, %d cells added, %d nets routed again" \
+    set timing [corner_timing $hold_target $setup_aim]
+    print_timing "after round $round" $timing $hold_target $setup_aim
+    lappend round_log [format "round %d: %d hold and %d setup ends under aim, %d cells added, %d nets routed again" \
         $round [llength $hold_ends] [llength $setup_ends] $round_added [dict size $round_nets]]
 }
 set no_room     [lsort -unique $no_room]
@@ -514,11 +519,11 @@ foreach name $hold_left {
 }
 
 set summary [open $summary_file w]
-puts $summary "ECO of [file tail $routed_odb], hold target $hold_target ps (margin $hold_margin ps), setup target $setup_target ps"
+puts $summary "ECO of [file tail $routed_odb], hold target $hold_target ps (margin $hold_margin ps), setup target $setup_target ps, aim $setup_aim ps"
 puts $summary ""
 summary_table $summary $before $after
 puts $summary "hold ends under target    [llength $hold_missed] before, $fixed of them mended, [llength $hold_left] after, $fallen of them new"
-puts $summary "setup ends under target   [llength $setup_missed] before, [llength $setup_left] after"
+puts $summary "setup ends under aim      [llength $setup_missed] before, [llength $setup_left] after"
 puts $summary "cells added               [llength $added], of which [llength $delayed] delay cells ($delay_cell)"
 puts $summary "cells resized             [llength [lsort -unique $resized]]"
 puts $summary "cells moved               [llength [lsort -unique $moved]]"
