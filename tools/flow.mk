@@ -413,7 +413,7 @@ include $(JDE_ROOT)/tools/views.mk
 # Its RTL and bench changes are the patches of eco/, applied to a copy. Its
 # layout change is the list of functions that ECO_CHANGE names, wired from
 # the spare cells of that layout. No start and no change is recorded for the
-# layouts of release 2.0 yet, and the rules stop until both are named.
+# layouts of release 2.2 yet, and the rules stop until both are named.
 ECO_START_SUM ?=
 ECO_CHANGE    ?=
 
