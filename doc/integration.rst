@@ -94,9 +94,9 @@ c1c65d0 the buffer of ``smp_data[1]`` of ``jde4`` stood away from its pin, and
 its setup and hold at FF differed from flat timing by 3.66 ps and 3.24 ps,
 over the bound. Every input buffer now stands next to its pin as well.
 
-On the layouts of commit 133a7e8 the comparison passes at both levels, within
-0.5 ps (``jde``) and 0.6 ps (``jde4``) at every port and within 0.3 ps and
-0.4 ps on every clock latency. The chip's tree can therefore be balanced to
+On the layouts of release 2.2 (``make signoff`` of commit 968f051) the
+comparison passes at both levels, within 0.5 ps at every port and within
+0.2 ps on every clock latency. The chip's tree can therefore be balanced to
 the models' clock tree arcs, which section 3 gives.
 
 2. Outline and pins
@@ -164,30 +164,31 @@ Level    Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring``
                   latest (ps)  earliest     mean (ps)    mean (ps)
                                (ps)
 ======== ======== ============ ============ ============ ============
-``jde``  SS       271.5        210.2        238.2        94.6
-``jde``  TT       207.7        160.6        183.3        72.0
-``jde``  FF       174.9        132.1        153.3        59.5
-``jde4`` SS       293.0        218.4        251.2        102.3
-``jde4`` TT       229.7        169.0        198.0        78.3
-``jde4`` FF       196.2        142.0        169.2        64.8
+``jde``  SS       291.3        215.4        242.9        89.3
+``jde``  TT       224.1        165.5        187.8        68.3
+``jde``  FF       186.9        137.9        157.5        56.6
+``jde4`` SS       306.9        223.7        256.1        94.5
+``jde4`` TT       238.1        175.1        200.3        71.6
+``jde4`` FF       200.5        147.8        169.9        58.7
 ======== ======== ============ ============ ============ ============
 
 The port budgets of section 4 count from the mean arrival. The chip's tree
 should therefore bring the ``clk_smp`` edge to the chip registers that
 exchange data with a macro at that macro's mean arrival after the pin, which
-lies 13.0 ps later on ``jde4`` than on ``jde`` at SS. The ``clk_smp`` port
-registers lie within 9.6 ps of the mean on ``jde`` and 9.3 ps on ``jde4``
+lies 13.2 ps later on ``jde4`` than on ``jde`` at SS. The ``clk_smp`` port
+registers lie within 11.9 ps of the mean on ``jde`` and 9.1 ps on ``jde4``
 at every corner, against sign-off's limit of 44 ps. In the project's clock
-check the late arrivals at every ``clk_smp`` sink spread 26.7 ps on ``jde``
-and 37.8 ps on ``jde4`` at SS (specification, section 13.5). The latest sink
-at SS is a register of lane 2's histogram bank logic at both levels.
+check the late arrivals at every ``clk_smp`` sink spread 43.3 ps on ``jde``
+and 44.3 ps on ``jde4`` at SS (specification, section 13.5). The latest sink
+at SS is a register of lane 1's histogram bank logic on ``jde`` and of lane
+2's pattern bank logic on ``jde4``.
 
 The timing models carry the latency of each clock as the arcs
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of its pin, without
 derate. The following table gives them as ``make views-compare`` reads
 them, from the test top's clock port through the ``BUFx8`` that drives the
 macro's pin, beside the mean of flat timing over the same sinks. At both
-levels and corners the models' arcs lie within 0.4 ps of flat timing, so
+levels and corners the models' arcs lie within 0.2 ps of flat timing, so
 these are the latencies to use at integration.
 
 ======== ======== ============ ============ ============ ============ ============
@@ -195,10 +196,10 @@ Level    Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring`` ``clk_ring
                   min (ps)     max (ps)     flat mean    min (ps)     max (ps)
                                             (ps)
 ======== ======== ============ ============ ============ ============ ============
-``jde``  SS       221.6        259.3        239.1        92.6         99.5
-``jde``  FF       140.3        168.7        153.7        57.8         62.7
-``jde4`` SS       230.3        278.5        251.9        100.1        107.1
-``jde4`` FF       150.1        188.1        169.5        63.4         68.4
+``jde``  SS       225.6        276.8        243.7        87.4         94.2
+``jde``  FF       144.6        177.7        158.0        55.3         60.6
+``jde4`` SS       234.9        291.5        256.9        86.0         101.3
+``jde4`` FF       155.9        192.7        170.3        54.8         63.8
 ======== ======== ============ ============ ============ ============ ============
 
 4. Port budgets
@@ -245,8 +246,8 @@ modes for hold.
 ========== ============== ============== ============== ==============
 Level      Setup, SS      Hold, SS       Hold, TT       Hold, FF
 ========== ============== ============== ============== ==============
-``jde``    +20.1 ps       +35.2 ps       +20.4 ps       +13.0 ps
-``jde4``   +15.1 ps       +32.7 ps       +20.1 ps       +13.0 ps
+``jde``    +20.7 ps       +32.6 ps       +19.7 ps       +13.0 ps
+``jde4``   +20.4 ps       +34.9 ps       +20.5 ps       +12.7 ps
 ========== ============== ============== ============== ==============
 
 The hold margin is made by the hold ECO stage of the layout flow (run record
@@ -381,7 +382,7 @@ the chip, from its bumps to the macro's pins.
 ========== ======= ==================== ===================================== ============================
 Level      Rail    Drop in the macro    Worst place                           Left to the chip
 ========== ======= ==================== ===================================== ============================
-``jde``    VDD     2.45% (17.2 mV)      lane 0 histogram bank (27.9, 97.8)    0.05 points (about 0.3 mV)
+``jde``    VDD     2.45% (17.1 mV)      lane 0 histogram bank (27.9, 97.8)    0.05 points (about 0.4 mV)
 ``jde``    VSS     2.24% (15.7 mV)      lane 2 pattern bank (67.1, 97.4)      0.26 points (about 1.8 mV)
 ``jde4``   VDD     2.28% (16.0 mV)      lane 0 histogram bank (27.9, 106.5)   0.22 points (about 1.5 mV)
 ``jde4``   VSS     2.30% (16.1 mV)      lane 3 pattern bank (97.9, 106.1)     0.20 points (about 1.4 mV)
@@ -389,8 +390,8 @@ Level      Rail    Drop in the macro    Worst place                           Le
 
 The worst drop of every rail lies at the supply node of a bank, in the bank
 row by the top bump row, and the chip's grid over the bank row takes what is
-left. The input registers on the south edge see at most 0.46% (``jde``) and
-0.36% (``jde4``), as ``scripts/drop_map.py`` reads the same run. Averaged
+left. The input registers on the south edge see at most 0.43% (``jde``) and
+0.44% (``jde4``), as ``scripts/drop_map.py`` reads the same run. Averaged
 over the whole workload run, whose stopped spans between its phases take
 most of its time, the drop of ``jde`` on the build of 3a1650c was only 1.58%
 on ``VDD`` and understated the load (run record "Sign-Off Power Window and
@@ -399,43 +400,40 @@ Static Drop").
 7.3 Power
 ---------
 
-The following table gives the power of each macro. The standard-cell
-figures of the three workloads come from the project's power check on the
-layouts of commit 76dc860 at four threads, whose RTL is that of 133a7e8,
-with the TT Liberty and the TT parasitics of the hand-off views, 10,000
-cycles a phase (run record "Power Ratios with Margin"). The power check was
-not run on the layouts of commit 133a7e8. The idle and bank rows come
-from the same check on the build of commit 3a1650c (run record "Four-Lane
-Derivative: First Full Pass", section 5), and the last rows from sign-off's
-power over the carry series in its record run on the layouts of commit
-133a7e8. The bank
-figures come from the typical-only bank view and are estimates.
+The following table gives the power of each macro, on the layouts of
+release 2.2 as ``make signoff`` of commit 968f051 built them (run record
+"Release 2.2"). The standard-cell and bank figures of the workloads come
+from the project's power check on those layouts, with the TT Liberty and
+the TT parasitics of the hand-off views, 10,000 cycles a phase, and the
+last rows from sign-off's power over the carry series in the same run. The
+bank figures come from the typical-only bank view and are estimates.
 
 ============================================ =============== =============== ====================================
 Figure                                       ``jde`` (mW)    ``jde4`` (mW)   Run
 ============================================ =============== =============== ====================================
-Standard cells, pattern, full load           28.587          30.771          own power check, 76dc860
-Standard cells, pattern, quarter load        11.609          12.789          own power check, 76dc860
-Standard cells, pseudo-random NRZ, full      26.098          27.966          own power check, 76dc860
-Standard cells, pseudo-random NRZ, quarter   11.363          11.414          own power check, 76dc860
-Standard cells, pseudo-random PAM4, full     28.338          34.421          own power check, 76dc860
-Standard cells, pseudo-random PAM4, quarter  12.050          13.866          own power check, 76dc860
-Standard cells, idle (valid low, ring on)    1.008           1.065           own power check, 3a1650c
-Bank macros, pattern, full load              37.183          49.540          own power check, 3a1650c, estimate
-Carry series, in all                         83.251          102.880         sign-off, 133a7e8
-Carry series, standard cells                 28.075          29.321          sign-off, 133a7e8
-Carry series, bank macros                    55.175          73.558          sign-off, 133a7e8, estimate
+Standard cells, pattern, full load           28.510          30.686          own power check, 968f051
+Standard cells, pattern, quarter load        11.440          12.954          own power check, 968f051
+Standard cells, pseudo-random NRZ, full      25.997          27.775          own power check, 968f051
+Standard cells, pseudo-random NRZ, quarter   11.278          11.515          own power check, 968f051
+Standard cells, pseudo-random PAM4, full     28.299          34.257          own power check, 968f051
+Standard cells, pseudo-random PAM4, quarter  11.966          13.907          own power check, 968f051
+Standard cells, idle (valid low, ring on)    0.828           0.918           own power check, 968f051
+Bank macros, pattern, full load              37.186          49.543          own power check, 968f051, estimate
+Carry series, in all                         83.127          102.719         sign-off, 968f051
+Carry series, standard cells                 27.937          29.163          sign-off, 968f051
+Carry series, bank macros                    55.189          73.557          sign-off, 968f051, estimate
 ============================================ =============== =============== ====================================
 
 Full load is one edge per lane and cycle on the pattern and PAM4 workloads
 (three edges a cycle on ``jde``, four on ``jde4``), and 3.0 crossings a word
 on pseudo-random NRZ at both levels. Quarter load is a quarter of each
-workload's full load. In the check of commit 76dc860 idle is 2.9% (``jde``)
-and 2.8% (``jde4``) of full load on the pattern workload, and quarter load
-at most 43.5% at both levels. The carry series is sign-off's window of the
-workload run (``carry_start_ns`` to ``carry_end_ns``), in which every bank
-accumulates in every slot. The bank rows hold each bank's Liberty power and
-the 3 mW that the specification sets.
+workload's full load. In the same check idle is 2.9% (``jde``) and 3.0%
+(``jde4``) of full load on the pattern workload, and quarter load at most
+43.4% (``jde``, pseudo-random NRZ) and 42.2% (``jde4``, pattern). The carry
+series is sign-off's window of the workload run (``carry_start_ns`` to
+``carry_end_ns``), in which every bank accumulates in every slot. The bank
+rows hold each bank's Liberty power and the 3 mW that the specification
+sets.
 
 8. Stream consumer
 ==================
@@ -596,14 +594,14 @@ written in a session of its own with one corner loaded, from the functional
 constraints without their driving cells, as at the other levels.
 
 ``make signoff`` compares the models with flat timing of the routed netlist
-(section 1). On the release build the comparison passed within 0.6 ps at
-every port and 0.6 ps on every clock latency.
+(section 1). On the release build the comparison passed within 0.5 ps at
+every port and 0.1 ps on every clock latency.
 
 12.4 Outline and pins
 ---------------------
 
 The outline is 190.944 x 127.296 um (24,306 um2), a 1.5:1 rectangle derived
-once at 54% of its routed area and the banks, and routed at 52.8%. It is held
+once at 54% of its routed area and the banks, and routed at 52.6%. It is held
 by the die-area goal of the locked limits. Every pin keeps the edge, layer
 and order of ``jde4``, spread over the larger outline. The following table
 gives the pins, in um from the south-west corner.
@@ -642,14 +640,14 @@ Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring``
          latest (ps)  earliest     mean (ps)    mean (ps)
                       (ps)
 ======== ============ ============ ============ ============
-SS       298.1        230.7        260.1        92.0
-TT       230.4        174.7        201.1        70.1
-FF       193.1        143.0        168.7        58.2
+SS       291.2        215.3        250.3        94.1
+TT       222.1        164.3        192.5        71.4
+FF       185.9        136.1        160.6        58.8
 ======== ============ ============ ============ ============
 
-The late arrivals at every ``clk_smp`` sink spread 30.0 ps at SS, and the
-port registers lie within 13.4 ps of the mean at every corner, against
-sign-off's limit of 40 ps at this period. The mean at SS lies 8.9 ps later
+The late arrivals at every ``clk_smp`` sink spread 38.3 ps at SS, and the
+port registers lie within 11.9 ps of the mean at every corner, against
+sign-off's limit of 40 ps at this period. The mean at SS lies 5.8 ps earlier
 than at ``jde4``. The timing models carry the latencies below, read as in
 section 3 through the ``BUFx8`` that drives the pin.
 
@@ -658,8 +656,8 @@ Corner   ``clk_smp``  ``clk_smp``  ``clk_smp``  ``clk_ring`` ``clk_ring``
          min (ps)     max (ps)     flat mean    min (ps)     max (ps)
                                    (ps)
 ======== ============ ============ ============ ============ ============
-SS       245.7        286.3        260.9        89.1         97.8
-FF       152.5        186.3        169.2        55.9         64.2
+SS       228.7        276.1        251.1        90.5         99.4
+FF       144.5        177.7        161.0        56.2         62.5
 ======== ============ ============ ============ ============ ============
 
 12.6 Port budgets
@@ -695,11 +693,12 @@ sign-off's run, the same in both modes for hold.
 ========== ============== ============== ============== ==============
 Level      Setup, SS      Hold, SS       Hold, TT       Hold, FF
 ========== ============== ============== ============== ==============
-``jde4f``  +17.6 ps       +32.6 ps       +20.2 ps       +13.0 ps
+``jde4f``  +16.3 ps       +34.7 ps       +20.4 ps       +13.0 ps
 ========== ============== ============== ============== ==============
 
-The worst setup path runs from ``m_axis_tready`` into the stream's clock
-gate, so the consumer's ``tready`` is the port with the least room.
+The worst setup path runs from ``m_axis_tready`` into the stream's
+``buffer_count[0]``, so the consumer's ``tready`` is the port with the least
+room.
 
 12.7 Supply, bumps and drop
 ---------------------------
@@ -733,9 +732,9 @@ to the macro's pins.
 ========== ==================== ===================================== ============================
 Rail       Drop in the macro    Worst place                           Left to the chip
 ========== ==================== ===================================== ============================
-VDD        1.53% (10.7 mV)      clock buffer of lane 1's pattern      0.97 points (about 6.8 mV)
+VDD        1.52% (10.6 mV)      clock buffer of lane 1's pattern      0.98 points (about 6.9 mV)
                                 bank (41.1, 123.7)
-VSS        1.62% (11.3 mV)      clock buffer of lane 1's histogram    0.88 points (about 6.2 mV)
+VSS        1.61% (11.3 mV)      clock buffer of lane 1's histogram    0.89 points (about 6.2 mV)
                                 bank (53.9, 123.4)
 ========== ==================== ===================================== ============================
 
@@ -746,7 +745,8 @@ points), because of the bank straps.
 12.8 Power
 ----------
 
-The following table gives the power of the fast grade at 1.25 GHz. The
+The following table gives the power of the fast grade at 1.25 GHz, on its
+layout of release 2.2 (``make signoff`` of commit 968f051). The
 standard-cell rows come from the project's power check on the routed
 netlist with the TT Liberty and the hand-off views' TT parasitics, 10,000
 cycles a phase, and the last rows from sign-off's power over the carry
@@ -756,20 +756,20 @@ estimates.
 ============================================ =============== ====================================
 Figure                                       ``jde4f`` (mW)  Run
 ============================================ =============== ====================================
-Standard cells, pattern, full load           34.903          own power check
-Standard cells, pattern, quarter load        15.075          own power check
-Standard cells, pseudo-random NRZ, full      31.534          own power check
-Standard cells, pseudo-random NRZ, quarter   13.148          own power check
-Standard cells, pseudo-random PAM4, full     38.960          own power check
-Standard cells, pseudo-random PAM4, quarter  15.839          own power check
-Standard cells, idle (valid low, ring on)    1.126           own power check
-Bank macros, pattern, full load              54.886          own power check, estimate
-Carry series, in all                         114.822         sign-off
-Carry series, standard cells                 33.116          sign-off
-Carry series, bank macros                    81.706          sign-off, estimate
+Standard cells, pattern, full load           34.809          own power check
+Standard cells, pattern, quarter load        14.969          own power check
+Standard cells, pseudo-random NRZ, full      31.482          own power check
+Standard cells, pseudo-random NRZ, quarter   13.138          own power check
+Standard cells, pseudo-random PAM4, full     38.848          own power check
+Standard cells, pseudo-random PAM4, quarter  15.792          own power check
+Standard cells, idle (valid low, ring on)    1.025           own power check
+Bank macros, pattern, full load              54.882          own power check, estimate
+Carry series, in all                         114.672         sign-off
+Carry series, standard cells                 32.971          sign-off
+Carry series, bank macros                    81.701          sign-off, estimate
 ============================================ =============== ====================================
 
-Quarter load is at most 43.2% of full load and idle at most 3.6%, on all
+Quarter load is at most 43.0% of full load and idle at most 3.3%, on all
 three workloads. Standard-cell power at full load on the pattern workload
-is 13.4% over the 30.771 mW of ``jde4`` in section 7.3, against 11.1% from
+is 13.4% over the 30.686 mW of ``jde4`` in section 7.3, against 11.1% from
 the clock alone.

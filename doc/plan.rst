@@ -1601,8 +1601,11 @@ histogram bank B2                                \-                +128.2 ps
 record hop, TIE unit to bank logic, four lanes   checked first     +175.8 to +218.7 ps
 ================================================ ================= ===================
 
-Sign-off's worst setup path on the final layout is ``m_axis_tready`` into
-the stream's clock gate, at +17.6 ps, against the release aim of +15 ps.
+Sign-off's worst setup path on the final layout of the first full pass
+(commit a86d740) is ``m_axis_tready`` into the stream's clock gate, at
++17.6 ps, against the release aim of +15 ps. On the layout of release 2.2 it
+is the same port into the stream's ``buffer_count[0]``, at +16.3 ps after
+the ECO stage's setup repair (run record "Release 2.2").
 
 The cycle counts of the loop ring, the bank update, the fit sequencer, the
 register block and the mailbox are therefore those of sections 5.1, 7.3,
@@ -1618,12 +1621,13 @@ The first synthesis of ``jde4f`` at 800 ps gave 73,013 cells, 9,844
 registers and 8,397 um2 of standard cells, against 72,472 cells at 888.9 ps
 from the same RTL. The plan's estimate of about 78,000 logic cells assumed
 added registers and upsizing, and is corrected to the synthesized count.
-Sign-off counts 72,665 logic cells, buffers and ties aside, under the locked
-ceiling of 100,000. The layout adds little: the routed cells of the first
+Sign-off counted 72,665 logic cells, buffers and ties aside, on that RTL
+(72,568 on the RTL of release 2.2), under the locked ceiling of 100,000. The layout adds little: the routed cells of the first
 layout, taps, clock and hold buffers and spares included, take 10,092 um2,
 0.7% over the 10,022 um2 of the release build of ``jde4``. Timing repair at
 800 ps uses more SLVT cells than at 888.9 ps, 20.1% of all cells on the routed
-layout against 6.2% on ``jde4``, within the specification's 25%.
+layout of commit a86d740 against 6.2% on ``jde4``, and 22.9% against 7.5% on
+the layouts of release 2.2, within the specification's 25%.
 
 Synthesis maps with both flavours at once and gives 30.6% SLVT at 800 ps
 (23.7% at 888.9 ps). The layout's repair does not try LVT before SLVT: it
@@ -1748,8 +1752,10 @@ static drop, ``VSS``        2.35%          2.48%          1.62%          2.30%
 =========================== ============== ============== ============== ==============
 
 With the bank straps the worst drop of both rails lies at the clock buffers
-of the bank clock pins in the bank row, and the chip grid may take 0.97
-points on ``VDD`` and 0.88 points on ``VSS``.
+of the bank clock pins in the bank row, and the chip grid could take 0.97
+points on ``VDD`` and 0.88 points on ``VSS`` of that layout; on the layout
+of release 2.2 it may take 0.98 and 0.89 points (integration notes, section
+12.7).
 
 16.6 Power
 ----------

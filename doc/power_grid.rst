@@ -124,6 +124,6 @@ and the bank (specification, section 16.5). Its bump sites keep the pitch of
 section 2 in nine columns centred on its 190.944 um width and three rows,
 the last 20.64 um from the north edge; no pad overhangs the die. The feed
 points are written from its final DEF by the same script (165 on ``VDD``,
-160 on ``VSS``). On the release build of 2.1 the drop is 1.53% on ``VDD``
-and 1.62% on ``VSS`` at the workload's carry series (integration notes,
+160 on ``VSS``). On the release build of 2.2 the drop is 1.52% on ``VDD``
+and 1.61% on ``VSS`` at the workload's carry series (integration notes,
 section 12.7).

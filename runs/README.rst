@@ -92,6 +92,16 @@ Four lanes, release build of    sign-off      +15.1     0         +13.0     0   
 2.1 (199d107)
 Fast grade, release build of    sign-off      +17.6     0         +13.0     0          0       9,987
 2.1 (199d107)
+Fast grade, mended timing unit  sign-off      +12.2     0         +13.0     0          0       \-
+(8462075)
+Fast grade, ECO setup aim of    sign-off      +16.3     0         +13.0     0          0       9,942
++17 ps (4a632fb)
+Three lanes, release build of   sign-off      +20.7     0         +13.0     0          0       8,100
+2.2 (968f051)
+Four lanes, release build of    sign-off      +20.4     0         +12.7     0          0       9,919
+2.2 (968f051)
+Fast grade, release build of    sign-off      +16.3     0         +13.0     0          0       9,942
+2.2 (968f051)
 =============================== ============= ========= ========= ========= ========== ======= ============
 
 The combined rows and the release rows are the record "Release 2.0". The
@@ -216,6 +226,15 @@ beside it, at eight threads. Their layouts equal those of release 2.0
 (``jde``, ``jde4``) and of commit a86d740 (``jde4f``) byte for byte, so
 their figures are those rows' figures.
 
+The two rows of the mended timing unit and the three release rows of 2.2 are
+the record "Release 2.2". The first two are layouts of ``jde4f`` built in the
+working tree at eight threads and read by sign-off's ``--only
+slack,electrical`` runs; the first was not read for area. The release rows
+are ``make signoff`` of commit 968f051 from an empty build folder in a clean
+clone, with the lock beside it, at eight threads; their DEFs equal those of
+the working tree at commit 4a632fb, so the second row is the layout of the
+release row of ``jde4f``. Area is sign-off's cell area, banks out.
+
 2. Figures of the routed design
 ===============================
 
@@ -261,5 +280,9 @@ copied here.
 ``layout_jde4f.png`` and ``placement_jde4f.png`` show the final layout of
 ``jde4f`` (commit a86d740) in the same way, which is also the layout of the
 release build of 2.1.
+``layout_jde_2.2.png``, ``layout_jde4_2.2.png`` and ``layout_jde4f_2.2.png``,
+and ``placement_jde_2.2.png``, ``placement_jde4_2.2.png`` and
+``placement_jde4f_2.2.png``, show the three layouts of the release build of
+2.2 (commit 968f051) in the same way; the record "Release 2.2" shows them.
 ``eco_change.png`` is the area of the metal-only change of release 1.4 with
 its used cells and new nets highlighted.

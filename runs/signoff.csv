@@ -42,19 +42,19 @@ jde,bench_random_quarter_start_ns,40448.3
 jde,bench_steady_end_ns,10539.9
 jde,bench_steady_start_ns,1129.3
 jde,bench_stream_latency_cycles,17
-jde,cell_area_um2,8100.63
+jde,cell_area_um2,8100.43
 jde,core_area_um2,19500
 jde,die_area_um2,20407.3
 jde,excepted_endpoints,336
 jde,exceptions,15
-jde,hold_slack_ns,0.013013
+jde,hold_slack_ns,0.013029
 jde,max_delays_ns,10.8889
 jde,period_ns,0.888889
-jde,power_mw,83.2505
-jde,setup_slack_ns,0.020113
-jde,synth_cells,58842
+jde,power_mw,83.1265
+jde,setup_slack_ns,0.020669
+jde,synth_cells,58416
 jde,timed_endpoints,36172
-jde,wire_length_um,344898
+jde,wire_length_um,348126
 jde4,bench_advance0_end_ns,42806.8
 jde4,bench_advance0_start_ns,41651.3
 jde4,bench_advance1_end_ns,45416.7
@@ -98,19 +98,19 @@ jde4,bench_random_quarter_start_ns,40448.3
 jde4,bench_steady_end_ns,10507.9
 jde4,bench_steady_start_ns,1132.8
 jde4,bench_stream_latency_cycles,17
-jde4,cell_area_um2,9928.92
+jde4,cell_area_um2,9919.21
 jde4,core_area_um2,22672.6
 jde4,die_area_um2,23759.6
 jde4,excepted_endpoints,336
 jde4,exceptions,15
-jde4,hold_slack_ns,0.013047
+jde4,hold_slack_ns,0.012748
 jde4,max_delays_ns,10.8889
 jde4,period_ns,0.888889
-jde4,power_mw,102.88
-jde4,setup_slack_ns,0.015142
-jde4,synth_cells,72464
+jde4,power_mw,102.719
+jde4,setup_slack_ns,0.020435
+jde4,synth_cells,72544
 jde4,timed_endpoints,42498
-jde4,wire_length_um,454289
+jde4,wire_length_um,460953
 jde4f,bench_advance0_end_ns,41602.8
 jde4f,bench_advance0_start_ns,40562.8
 jde4f,bench_advance1_end_ns,44042.8
@@ -154,16 +154,16 @@ jde4f,bench_random_quarter_start_ns,36712.4
 jde4f,bench_steady_end_ns,9521.2
 jde4f,bench_steady_start_ns,1083.6
 jde4f,bench_stream_latency_cycles,17
-jde4f,cell_area_um2,9986.98
+jde4f,cell_area_um2,9941.94
 jde4f,core_area_um2,23342.5
 jde4f,die_area_um2,24306.4
 jde4f,excepted_endpoints,336
 jde4f,exceptions,15
-jde4f,hold_slack_ns,0.013031
+jde4f,hold_slack_ns,0.013039
 jde4f,max_delays_ns,10.8
 jde4f,period_ns,0.8
-jde4f,power_mw,114.822
-jde4f,setup_slack_ns,0.01756
-jde4f,synth_cells,73005
+jde4f,power_mw,114.672
+jde4f,setup_slack_ns,0.016253
+jde4f,synth_cells,73098
 jde4f,timed_endpoints,42498
-jde4f,wire_length_um,434946
+jde4f,wire_length_um,443640
